@@ -173,14 +173,15 @@ Bits        Field        Meaning
 [127:124]   type         see the type table
 [123:116]   tag          request tag, copied into every completion of it
 [115:110]   length       payload length in 16-byte words
-[109:94]    first_be     byte enables of the first payload word
-[93:78]     last_be      byte enables of the last payload word, equal to
-                         first_be for a one-word packet
+[109:94]    first_be     byte enables of the first word (of the payload, or
+                         of the words read)
+[93:78]     last_be      byte enables of the last word, equal to first_be
+                         for a one-word packet
 [77:74]     status       completions: 0 OK, 1 unsupported request or
                          unmapped, 2 poisoned data, 3 link-down abort
 [73]        poison       some payload word is poisoned (CPL_D, PIO_WR)
-[72:65]     poison_half  bit 2k+h marks 64-bit half h of payload word k
-                         (CPL_D, PIO_WR, up to four words)
+[72:65]     poison_half  bit 65+2k+h marks 64-bit half h of payload word
+                         k (CPL_D, PIO_WR, up to four words)
 [64]        last         last completion of a request
 [63:0]      address      bus address (DMA), register address in [15:0]
                          (configuration), bus address (PIO), credit counts
