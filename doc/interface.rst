@@ -349,9 +349,13 @@ against them:
   and is seen by the snoop.
 * A line handed over by HIT_DIRTY is clean or invalid in the CPU, so no VICTIM
   of the same data follows.
-* The fabric accepts ``fab_rsp`` and ``fab_snp`` without waiting for the
-  slice to accept anything. Apart from the rules above, ``fab_rsp`` and
-  ``fab_snp`` are unordered inside the fabric.
+* The fabric holds ``fab_rsp_ready`` high whenever ``core_rst_n`` is
+  released, because it reserves room for every response when it sends the
+  request. The slice needs this, since PIO read data arriving on the link
+  cannot be held back.
+* The fabric accepts ``fab_snp`` without waiting for the slice to accept
+  anything. Apart from the rules above, ``fab_rsp`` and ``fab_snp`` are
+  unordered inside the fabric.
 
 Memory port
 -----------
