@@ -1,0 +1,523 @@
+Host data slice specification
+=============================
+
+The host data slice (``hds_slice``) joins one x4 serial link to one memory
+channel and to the coherent fabric. Our I/O die carries eight of them. It is
+built flat in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C), with
+about 50,000 placed instances and eight single-port SRAM macros. What is seen
+at its ports and registers is specified in "Host data slice interface", and
+this document refers to that by section.
+
+The organization follows the predecessor's data slice and control chip, as
+described in "The Design and Verification of the AlphaStation 600 5-series
+Workstation" (sections "Data Slice Chips", "Control Chip" and "Scatter/Gather
+Address Map"). We take from it the pairs of DMA buffers (write data with merge
+data, memory data with cache data), the DMA-write merge with flushed cache
+data, the four address windows with a translation cache of eight entries of
+four map entries with half of them lockable, and the 72/64 SEC-DED slicing of
+a wide memory word.
+
+Units
+-----
+
+=================== ==================== =====================================
+Unit                Domain               Function
+=================== ==================== =====================================
+``lane_rx`` x4      ``rx_clkN``          PIPE capture straight into the
+                                         elastic buffer row, skip and marker
+                                         detection, skip drop when the fill is
+                                         high, Gray write pointer
+``elastic_buffer``  ``rx_clkN`` write,   ``EB_DEPTH`` x 36 flops, read on the
+x4                  ``core_clk`` read    link-rate strobe, skip add when empty
+``rx_deskew``       ``core_clk``         per-lane store of ``EB_DEPTH - 1``
+                                         words, skip removal at each store's
+                                         head, alignment on ALIGN, 128-bit
+                                         stream
+``rx_packet``       ``core_clk``         header decode, credits, dispatch of
+                                         DMA writes, DMA reads, configuration
+                                         requests and PIO read completions
+``config_regs``     ``core_clk``         window, lock, status and counter
+                                         registers, map table access,
+                                         configuration completions
+``translate``       ``core_clk``         four windows, translation cache of 8
+                                         x 4 map entries, map table SRAM
+``dma_engine``      ``core_clk``         in-flight line table searched by line
+                                         address, snoop and memory issue,
+                                         slots, order of accesses to a line
+``merge_ecc``       ``core_clk``         256-bit select, bytewise merge,
+                                         check-bit generation, memory write
+                                         data
+``ecc_check``       ``core_clk``         check and correct: four slices on
+                                         ``mem_rd``, two on ``fab_req``, two on
+                                         ``fab_snpr``
+``fabric_port``     ``core_clk``         request, response and snoop channels
+``memory_port``     ``core_clk``         command, write data and read data
+                                         channels
+``tx_packet``       ``core_clk``         credits, completions, PIO packets,
+                                         transmit order, 128-bit stream
+``tx_fifo``         ``core_clk`` write,  four lane slices under their pins with
+                    ``tx_clk`` read      one pointer pair, one read controller
+                                         that pops all four lanes together and
+                                         inserts skip and align sets, TX output
+                                         registers
+=================== ==================== =====================================
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``hds_sram_64x256``,
+``hds_sram_256x128``, ``hds_sram_128x64``, ``hds_sram_256x34``,
+``hds_clock_gate``, ``hds_sync`` and ``hds_reset_sync``.
+
+Memories
+~~~~~~~~
+
+All eight are ASAP7 platform macros. Their Liberty is typical only, so every
+figure that rests on them below is an estimate, and timing derates them by
+10%. The macros have no write mask, so byte masks live in ``u_maskbuf`` and
+merging is done in logic. A poison flag for every 64-bit word of each buffer
+is held in flops beside it.
+
+================== ================= ============================== ==================== ======================
+Instance           Macro             Contents                       Written from         Read toward
+================== ================= ============================== ==================== ======================
+``u_wbuf_data``    fakeram7_64x256   32 DMA write line slots        link RX              merge
+``u_wbuf_merge``   fakeram7_64x256   same slots, flush or memory    snoop data, memory   merge
+                                     data
+``u_rbuf_mem``     fakeram7_64x256   32 DMA read slots, memory data memory               TX
+``u_rbuf_cache``   fakeram7_64x256   same slots, dirty probe or     snoop data,          TX
+                                     victim data                    ``u_vbuf``
+``u_vbuf``         fakeram7_64x256   32 victim line slots           ``fab_req``          merge, memory,
+                                                                                         ``u_rbuf_cache``,
+                                                                                         fills
+``u_piobuf``       fakeram_256x128   64 PIO write line slots        ``fab_req``          TX
+``u_maskbuf``      fakeram7_128x64   byte masks, rows 0 to 31 DMA   link RX,             merge, TX
+                                     write slots, 64 to 127 PIO     ``fab_req``
+                                     write slots
+``u_maptable``     fakeram7_256x34   256 map entries                configuration        cache fill
+                                                                    writes
+================== ================= ============================== ==================== ======================
+
+The 64x256 and 128x64 macros come without a simulation model, so the wrapper's
+model file holds one for each.
+
+Pipeline
+~~~~~~~~
+
+Every port is registered. Data from memory (256+32) and from the fabric
+(128+16) is registered at the port, and check and correct of each 72-bit word
+takes exactly the next cycle. Buffers hold corrected data with the poison
+flags. On the way out, the buffer read is registered, and merge plus
+check-bit generation take exactly the next cycle. Stage names are:
+
+* P, port register
+* E, ECC check and correct of every 72-bit word, one cycle
+* W, SRAM write (address, data and enable registered into the macro)
+* A and R, SRAM read address, then read data registered
+* M, merge and check-bit generation, one cycle
+* O, output port register
+
+=============================== ================================================
+Path                            Stages (core cycles unless marked)
+=============================== ================================================
+link lane to 128-bit stream     capture into the elastic buffer row
+                                (``rx_clkN``), pointer synchronizer 2 or 3,
+                                strobe read into the deskew store, deskew
+                                output register
+DMA write data                  header decode, translate (cache lookup, then
+                                PA), two words assembled into a row, W into
+                                ``u_wbuf_data`` and the mask row into
+                                ``u_maskbuf``
+flush or memory data for merge  P, E, two beats assembled (fabric), W into
+                                ``u_wbuf_merge``
+DMA write to memory             A, R (data, merge and mask rows), M, O on
+                                ``mem_wr``
+DMA read data                   P, E, W into ``u_rbuf_mem``; dirty probe data
+                                P, E, W into ``u_rbuf_cache``
+dirty probe write back          P, E, two beats assembled, M, O on ``mem_wr``
+                                (fed from the checked beats, no buffer read)
+DMA read completion             A, R, header and word select, TX FIFO write
+victim                          P, E, two beats assembled, W into ``u_vbuf``;
+                                to memory A, R, M, O
+fill                            P, E on ``mem_rd``, M (check bits of each
+                                128-bit beat), O on ``fab_rsp``
+PIO write                       P, E, W into ``u_piobuf``; to the link A, R,
+                                header, TX FIFO write. A line passes straight
+                                to ``tx_packet`` when the PIO queue is empty
+TX FIFO to lanes                write (``core_clk``), pointer synchronizer,
+                                read and output register (``tx_clk``)
+=============================== ================================================
+
+Each direction's core pipeline moves one 128-bit word a cycle, one line per 4
+core cycles. The memory port moves a line in two 256-bit beats.
+
+Clocks and modes
+----------------
+
+=============== ================================ ============ ==============================
+Clock           Source                           Period       Drives
+=============== ================================ ============ ==============================
+``core_clk``    fabric, west edge                0.941 ns     all but the lane front ends
+``rx_clk0`` to  PHY recovered clock, lane pin    1.000 ns     lane capture, elastic buffer
+``rx_clk3``                                      +/-300 ppm   write side
+``tx_clk``      PHY transmit PLL, north edge     1.000 ns     TX FIFO read side, TX output
+                beside the keep-out                           registers
+=============== ================================ ============ ==============================
+
+``core_clk`` is exactly 17/16 of the link word rate, so the elastic buffers are
+read on a strobe that is high in 16 of every 17 core cycles. The six clocks are
+asynchronous to each other in functional mode (``func``). In scan shift
+(``shift``) the tester drives the six clock pins from one 100 MHz test clock,
+and the constraints create one 10 ns clock on the six ports. There is no clock
+mux in the design and no capture mode in the specification. ``func`` holds
+``scan_mode`` and ``scan_en`` at 0, and ``shift`` holds both at 1.
+
+Each clock has its own tree from its pin, with 80 ps of skew and 350 ps of
+insertion at most. The SRAM clock pins hang on the register tree. The lane and
+TX trees must be shorter than that limit to meet the pin budgets (see Port
+budgets).
+
+Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold`` on the same paths, with no clock groups. There are ten
+Gray pointer buses: the write and read pointers of the four elastic buffers,
+and the write and read pointers of the TX FIFO. Each bit is bounded at 0.6 ns,
+except the elastic buffer write pointers at 0.25 ns for the latency budget.
+Data words and reset flags get bounds derived from their pointers'
+synchronizer latency. A project script reports every bus's arrival spread
+(target 100 ps) and worst delay (target 600 ps).
+
+Pointers count modulo 2 x ``EB_DEPTH`` and are coded as
+gray(p + (2^k - M)/2), where M is the modulus and 2^k the next power of two.
+This changes one bit at the wrap for any even modulus (at depth 12, p = 23
+wraps to 0 as gray(27) to gray(4), 10110 to 00110). An assertion at each
+source checks that every update changes one bit.
+
+Resets
+------
+
+Each domain has one ``hds_reset_sync`` (asynchronous assert, two-stage
+synchronous release). Every functional flop has a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset. In ``shift``,
+``scan_mode`` holds every synchronized reset inactive. A clock gate's enable
+is the functional enable OR the domain's synchronized reset, so a gated bank
+sees the synchronous reset.
+
+A reset of one domain alone clears that domain and, through a synchronized
+flag, the far side of every FIFO that it shares. No FIFO is left with one
+pointer reset and the other running.
+
+* A lane reset clears the lane's capture and the write side of its elastic
+  buffer, and the flag clears the read side and that lane's deskew store. The
+  link goes down.
+* A TX reset clears the read side of the TX FIFO and the output registers,
+  which send IDLE, and the flag clears the write side. The link goes down.
+* A core reset clears the core domain and the core sides of all five FIFOs,
+  and the flags clear their far sides. The fabric's and memory controller's
+  ends of the ports are reset by the same pin. The map table keeps its
+  contents.
+
+The port behaviour, the first cycle after a release and the effects of a
+link-down are specified in "Host data slice interface", section "Resets".
+
+Floorplan
+---------
+
+The block is a rectangle of width to height 1.1:1. The outline is fixed at RTL
+freeze, which has not been declared yet. Until then the floorplan script
+computes it from the synthesized netlist by the utilization rule below.
+
+Edges
+~~~~~
+
+* North: the link. Lanes 0 to 3 from west to east, lanes 0 and 1 west of a
+  12 x 16 um keep-out at the middle of the edge (the SerDes quad's reference
+  PLL and its clamp), lanes 2 and 3 east of it. ``tx_clk`` and ``tx_rst_n``
+  enter beside the keep-out.
+* West: the fabric port, ``core_clk`` and ``core_rst_n``.
+* South: the memory port.
+* East: the scan ports.
+
+Signals route on M1 to M7. Pins are on M4 (west and east) and M5 (north and
+south).
+
+Placement from the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's capture and elastic buffer sit under its own pins, and each TX
+FIFO slice under its lane's TX pins. ``rx_deskew`` sits directly south of the
+keep-out, so the inner lanes' pointer buses detour around only 16 um, and each
+pointer bus is placed as a group to hold its spread.
+
+The fabric logic and its four ECC slices form a band along the west edge, and
+the memory port, its four ECC slices and ``merge_ecc`` a band along the south
+edge. Everything that the merge reads sits in one macro row just north of the
+south band. The read buffers, which are read toward TX, sit in a second row
+north of it, with ``tx_packet`` between them and the north edge.
+``u_maptable`` sits beside ``translate`` and ``rx_packet`` in the east part,
+southeast of the deskew.
+
+The fakeram pins are on M4 along one vertical edge (west in R0, east in MY).
+Macros keep R0 or MY, and each pair faces one shared channel that carries
+its 256-bit buses and the hold buffers on its inputs (about five an input).
+
+=================== ====== ========================== =========================
+Macro               Orient Position (x, y in um)      Faces
+=================== ====== ========================== =========================
+``u_vbuf``          MY     16, 16                     east, 10 um channel
+``u_wbuf_data``     MY     59.25, 16                  east, shared 16 um
+                                                      channel
+``u_wbuf_merge``    R0     108.5, 16                  west, shared channel
+``u_maskbuf``       MY     143.75, 16                 east, toward
+                                                      ``rx_packet``
+``u_piobuf``        MY     16, 66                     east, 10 um channel
+``u_rbuf_mem``      MY     42.72, 66                  east, shared 16 um
+                                                      channel
+``u_rbuf_cache``    R0     91.97, 66                  west, shared channel
+``u_maptable``      R0     150, 108                   west, toward
+                                                      ``translate``
+=================== ====== ========================== =========================
+
+These positions are for the estimated 197 x 179 um core. The floorplan script
+places the macros by query, in the same order and relation, from the outline
+that it computes.
+
+Outline
+~~~~~~~
+
+Starting utilization is 48%, defined as the area of the standard cells of the
+synthesized netlist (with scan flops and tap cells) plus the macros, over the
+core area. The macro areas come from their LEF sizes:
+
+=================== ===== ================= ==========
+Macro               Count Size (um)         Area (um2)
+=================== ===== ================= ==========
+fakeram7_64x256     5     33.25 x 46.80     7,780.5
+fakeram_256x128     1     16.72 x 84.00     1,404.5
+fakeram7_128x64     1     16.72 x 21.60     361.2
+fakeram7_256x34     1     8.93 x 42.00      375.1
+total               8                       9,921.2
+=================== ===== ================= ==========
+
+With about 7,000 um2 of standard cells (an estimate until the first
+synthesis), the core area is (9,921 + 7,000) / 0.48 = 35,250 um2, and a ratio
+of 1.1:1 gives H = sqrt(35,250 / 1.1) = 179 um and W = 197 um.
+
+The outline is checked against the widest macro row with its channels and
+halos. The south row holds the west band (14 um), a 2 um halo, ``u_vbuf``
+(33.25), its channel (10), the write pair with its channel (33.25 + 16 +
+33.25), a 2 um gap and ``u_maskbuf`` (16.72), then a 2 um halo: 162.5 um of
+197, leaving 34.5 um for ``rx_packet`` and ``dma_engine``. The tallest column
+is the west one: the south band (14), ``u_vbuf`` (46.8), a 3.2 um channel and
+``u_piobuf`` (84) reach 150 um, which leaves 29 um under the north edge for
+lanes 0 and 1. Both checks rest on the estimated cell area and are repeated by
+the floorplan script and the CI floorplan check.
+
+Pin counts per edge, from the port list:
+
+====== ===== ========================== ===============
+Edge   Pins  Usable length (um)         Tracks a pin
+====== ===== ========================== ===============
+north  302   185 (keep-out removed)     12.8 on M5
+west   577   179                        6.5 on M4
+south  639   197                        6.4 on M5
+east   34    179                        110 on M4
+====== ===== ========================== ===============
+
+Tracks are counted at the 48 nm pitch of M4 and M5.
+
+Power grid
+~~~~~~~~~~
+
+* M1 and M2 carry the standard cell rails.
+* M5 and M6 carry sparse straps, which also cross the macros' M4 supply pins.
+* M8 and M9 carry the main straps.
+* Supply enters at bump sites on a 50 um pitch, 4 x 4 sites over the
+  estimated core, VDD and VSS alternating, so each rail has 8 sites. Each site
+  feeds the M9 straps under its pad, not every strap.
+
+The static drop limit is 3% per rail (18.9 mV at 0.63 V). Analysis counts
+3 mW for each 64x256 or 256x128 macro and 1.5 mW for the others, 21 mW in
+all, and the logic's power from the workload run. The block is flat, so the
+limit is its own. The die grid above the bump sites belongs to chip
+integration and adds to it.
+
+Sizes and margins
+-----------------
+
+RX latency
+~~~~~~~~~~
+
+The architecture fixes 8 core cycles from the lane pin to the deskewed word,
+beyond the lane's own skew. The worst case is:
+
+=========================================================== ==============
+Step                                                        Core cycles
+=========================================================== ==============
+capture into the row (one ``rx_clk`` period, 1.0 / 0.941)   1.06
+write-pointer flight, bounded at 0.25 ns                    0.27
+pointer synchronizer                                        3 (2 at best)
+wait for the read strobe                                    1
+latest lane's row straight to the deskew output register    1
+elastic reserve (one word at the link rate)                 1.06
+total                                                       7.39
+=========================================================== ==============
+
+That leaves 0.61 core cycles (574 ps). The RX unit bench measures it at every
+skew from 0 to ``EB_DEPTH - 4`` words, at +/-300 ppm and at every strobe phase.
+
+Elastic buffer and deskew store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The elastic buffer absorbs only the crossing and the frequency offset. A skip
+set comes at least every 1024 words, which covers up to 977 ppm against a
+worst relative offset of 600 ppm (both clocks 300 ppm off), so one drop or add per skip set is enough.
+
+The skew between lanes waits in ``rx_deskew``, not in the elastic buffer,
+because a word of the latest lane spends up to 5 words in its elastic buffer
+before it can be read. The store of each lane is ``EB_DEPTH - 1`` words deep:
+
+* up to ``EB_DEPTH - 4`` words of skew,
+* one word because lanes can drop or add different numbers of SKIP words
+  between two align sets,
+* one word for the synchronizer, which takes 2 or 3 cycles per lane,
+* one word for the strobe phase, which can differ by one between lanes.
+
+A store of ``EB_DEPTH - 4`` words overflowed on the earliest lane when these
+three added up. At depth 16 the stores hold 4 x 15 words of 36 bits, about
+2,200 flops. The deskew range, and so the requirement, is unchanged.
+
+Single-port buffers
+~~~~~~~~~~~~~~~~~~~
+
+One line is two rows of a 64x256 macro, four rows of the 256x128 macro and one
+row of the 128x64 macro. Accesses per line, against 4 core cycles:
+
+=================== ======================== ====== ==========================
+Buffer              Accesses per line        Total  Note
+=================== ======================== ====== ==========================
+``u_wbuf_data``     write 2, merge read 2    4      draining at 4 cycles a
+                                                    line while RX writes at
+                                                    4.25 uses 0.97 of the port
+``u_wbuf_merge``    write 2, merge read 2    4      none for a full line
+``u_rbuf_mem``      write 2, TX read 2       4
+``u_rbuf_cache``    write 2, TX read 2       4      the write back is fed from
+                                                    the checked snoop beats
+``u_vbuf``          write 2, read 2 to       4 (+2) the extra read serves a
+                    memory                          DMA access or fill of a
+                                                    held line
+``u_piobuf``        write 4, TX read 4       8      queued lines capped at 8
+                                                    cycles, cut through when
+                                                    the queue is empty
+``u_maskbuf``       write 1, read 1 (DMA)    2 + 2  0.85 of the port with both
+                    and 1 + 1 (PIO)                 streams at the link rate
+``u_maptable``      4 reads per cache fill   4      per miss only
+=================== ======================== ====== ==========================
+
+``u_piobuf`` writes take priority over TX reads, because ``fab_req`` never
+back-pressures a PIO write. TX then waits for free cycles, and the fabric's 64
+PIO write credits hold the queue. A victim stream at the full rate of
+``fab_req`` fills ``u_vbuf``'s port, so the extra reads for held lines slow the
+victims' memory writes until ``fab_req_ready`` drops. The link itself brings a
+line every 4.25 core cycles before headers, so the throughput of 4 core cycles
+a line is measured at the memory port, where lines queue.
+
+Port budgets
+~~~~~~~~~~~~
+
+The fabric and memory budgets count from the mean clock arrival at the port
+registers, with 28 ps of setup uncertainty, 5% OCV on the 350 ps clock
+insertion (17.5 ps) and about 20 ps of setup. The lane and TX budgets count
+from the clock pin, so there the tree's own insertion L enters.
+
+=================== ============ ============================================
+Path                External      Left inside the block
+=================== ============ ============================================
+fabric input        425 ps       941 - 425 - 28 - 17.5 - 20 = 450 ps
+fabric output       425 ps       941 - 425 - 28 - 17.5 = 470 ps, including the
+                                 5 fF load
+memory input        375 ps       500 ps
+memory output       375 ps       520 ps
+RX input, setup     450 ps max   1000 + 0.95 L - 450 - 30 - 20 = 500 + 0.95 L
+RX input, hold      350 ps min   needs 1.05 L + 18 - 350 ps of delay, none for
+                                 L up to 316 ps
+TX output           400 ps max   1.05 L plus clock-to-output and the output
+                                 wire (about 110 ps) within 370 ps, so L at
+                                 most 248 ps
+TX output, hold     50 ps min    met for any L above 60 ps
+=================== ============ ============================================
+
+So the lane trees are kept under about 300 ps of insertion and the TX tree
+under about 240 ps, well inside the limit of 350 ps. The 110 ps of output path
+is an estimate.
+
+Core stages
+~~~~~~~~~~~
+
+A core cycle leaves 913 ps after uncertainty. The estimates below rest on the
+typical-only SRAM model derated by 10%:
+
+* SRAM read stage (R): 240 ps access, about 60 ps of wire and a 60 ps select
+  into the register, about 400 ps with setup.
+* ECC stage (E): register clock-to-output, syndrome tree, decode and the
+  correcting XOR, about 400 ps.
+* Merge stage (M): bytewise select and check-bit trees, about 300 ps.
+
+Test and scan
+-------------
+
+Scan has 16 chains, none crossing a clock domain, so no lockup latches: four
+for the lanes, one for ``tx_clk`` and eleven for ``core_clk``. No chain ends on
+a synchronizer's first stage. The chains are stitched in the layout flow, and
+the RTL ties ``scan_out`` low until then. Flops and clock buffers are LVT.
+SLVT is used only where repair needs it, at most 35% of instances.
+
+Protocol models
+---------------
+
+The ordering of accesses to one line is the main protocol job of the block,
+so it is model-checked in Murphi before the ``dma_engine`` RTL is written,
+while the other units go ahead. There are two models, at the smallest size at
+which requests collide:
+
+* A message model of one line (two lines for the write-visibility and
+  completion-order cases) with DMA write, DMA read, FILL, VICTIM, FLUSH and
+  PROBE answers, and the fabric's ordering rules as stated in the interface.
+  A message that a state does not expect is an error.
+* A pipeline model of ``dma_engine``, cycle by cycle, with its in-flight line
+  table and slots, and only the stalls and bypasses stated here.
+
+Both check ownership (at most one dirty copy), data (every read returns the
+value that the order rules give), order and deadlock. ``make model`` runs
+them outside CI. A model that runs past five minutes is cut down, and what it
+leaves out is written here. None has been run yet, so no result or
+counterexample is recorded. Each counterexample becomes a run of the top-level
+testbench.
+
+Test plan
+---------
+
+The top-level testbench is self-checking and is written from "Host data slice
+interface" by someone other than the RTL's author. Its fabric and memory
+models keep the obligations stated there, and a reference model in Python
+gives expected data.
+
+====================== =======================================================
+Run                    Checks
+====================== =======================================================
+``+test=workload``     sustained traffic in both directions; prints
+                       ``FIGURE line_cycles``, ``link_line_cycles`` and
+                       ``pio_line_cycles``, and gives the activity for power
+``+test=resets``       each domain's reset alone in mid-traffic, and an access
+                       in the first cycle after each release
+``+test=ppm_skew``     +/-300 ppm and lane skew up to ``EB_DEPTH - 4``
+``+test=tx_phase``     idle-to-busy starts at random ``tx_clk`` phases, every
+                       TX word checked across lanes
+``+test=ecc``          single and double errors on memory, snoop and victim
+                       data, poison through the buffers
+``+test=credits_full`` credits, slots and queues exhausted
+``+test=translate``    windows, map writes against DMA, locked entries
+``+test=dirty_pio``    all-dirty DMA reads, PIO completions after DMA writes
+``+test=races``        Murphi counterexamples and victim races on one line
+``+test=link_down``    link-down effects and the initial credits after it
+====================== =======================================================
+
+The RX unit bench runs at ``EB_DEPTH`` 12, 16, 20 and 24, and measures the
+latency above. A four-state simulation checks that no control output is
+unknown after reset, and a scan shift simulation runs through every chain.
