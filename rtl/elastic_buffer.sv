@@ -1,0 +1,135 @@
+// Elastic buffer of one lane, written on its rx_clk and read on core_clk at the link-rate strobe.
+module elastic_buffer
+  import hds_link_pkg::*;
+#(
+  parameter int EB_DEPTH = 16,
+  localparam int POINTER_BITS = $clog2(2 * EB_DEPTH)
+) (
+  // WRITE SIDE (rx_clk)
+  input  logic                    rx_clk,
+  input  logic [EB_DEPTH-1:0]     row_write,
+  input  logic [ENTRY_BITS-1:0]   row_entry,
+  input  logic [POINTER_BITS-1:0] write_gray,
+  output logic [POINTER_BITS-1:0] read_gray_sync,
+  input  logic                    lane_flag,
+  input  logic                    lane_ack,
+  output logic                    core_flag,
+  output logic                    core_ack,
+
+  // READ SIDE (core_clk)
+  input  logic                    core_clk,
+  input  logic                    core_reset_n,     // synchronized core reset
+  input  logic                    scan_en,
+  input  logic                    strobe,
+  output logic                    read_valid,       // entry taken this cycle
+  output logic [ENTRY_BITS-1:0]   read_entry,
+  output logic                    stopped           // lane or core side clearing
+);
+
+  localparam int MODULUS = 2 * EB_DEPTH;
+  localparam int OFFSET = ((1 << POINTER_BITS) - MODULUS) / 2;
+  localparam logic [POINTER_BITS-1:0] FIRST_CODE = POINTER_BITS'(OFFSET);
+  localparam logic [POINTER_BITS-1:0] LAST_CODE = POINTER_BITS'(OFFSET + MODULUS - 1);
+
+  // ROWS
+  logic [EB_DEPTH-1:0]   read_row;
+  logic [ENTRY_BITS-1:0] row_selected [EB_DEPTH];
+
+  for (genvar row = 0; row < EB_DEPTH; row++) begin : g_row
+    logic                  row_clk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    hds_clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      (row_write[row]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      entry <= row_entry;
+    end
+
+    assign row_selected[row] = read_row[row] ? entry : '0;
+  end
+
+  // READ MUX
+  always_comb begin
+    read_entry = '0;
+    for (int row = 0; row < EB_DEPTH; row++) begin
+      read_entry = read_entry | row_selected[row];
+    end
+  end
+
+  // POINTER CROSSINGS
+  logic [POINTER_BITS-1:0] write_gray_sync;
+  logic [POINTER_BITS-1:0] read_gray;
+
+  hds_sync #(
+    .WIDTH (POINTER_BITS)
+  ) u_write_sync (
+    .clk      (core_clk),
+    .data_in  (write_gray),
+    .data_out (write_gray_sync)
+  );
+
+  hds_sync #(
+    .WIDTH (POINTER_BITS)
+  ) u_read_sync (
+    .clk      (rx_clk),
+    .data_in  (read_gray),
+    .data_out (read_gray_sync)
+  );
+
+  // CLEAR SEQUENCE
+  logic clear;
+
+  hds_fifo_clear u_clear (
+    .clk        (core_clk),
+    .reset_n    (core_reset_n),
+    .far_flag   (lane_flag),
+    .far_ack    (lane_ack),
+    .local_flag (core_flag),
+    .local_ack  (core_ack),
+    .far_down   (),
+    .stop_next  (),
+    .stop       (stopped),
+    .clear      (clear)
+  );
+
+  // READ POINTER
+  // An empty buffer at a strobe simply reads nothing, which adds a skip.
+  logic [POINTER_BITS-1:0] read_code;
+  logic [POINTER_BITS-1:0] read_code_next;
+  logic [POINTER_BITS-1:0] read_gray_next;
+  logic                    empty;
+
+  assign empty = read_gray == write_gray_sync;
+  assign read_valid = strobe && !stopped && !empty;
+  assign read_code_next = read_code == LAST_CODE ? FIRST_CODE : read_code + 1'b1;
+  assign read_gray_next = read_code_next ^ (read_code_next >> 1);
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      read_code <= FIRST_CODE;
+      read_gray <= FIRST_CODE ^ (FIRST_CODE >> 1);
+      read_row <= EB_DEPTH'(1);
+    end else if (read_valid) begin
+      read_code <= read_code_next;
+      read_gray <= read_gray_next;
+      read_row <= {read_row[EB_DEPTH-2:0], read_row[EB_DEPTH-1]};
+    end
+  end
+
+  // GRAY STEP CHECK
+  logic [POINTER_BITS-1:0] gray_step;
+
+  assign gray_step = read_gray ^ read_gray_next;
+
+  always_ff @(posedge core_clk) begin
+    if (read_valid && !clear) begin
+      assert (gray_step != '0 && (gray_step & (gray_step - 1'b1)) == '0);
+    end
+  end
+
+endmodule

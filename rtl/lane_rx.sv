@@ -1,0 +1,133 @@
+// Lane capture into the elastic buffer rows, with skip drop and the Gray write pointer.
+module lane_rx
+  import hds_link_pkg::*;
+#(
+  parameter int EB_DEPTH = 16,
+  localparam int POINTER_BITS = $clog2(2 * EB_DEPTH)
+) (
+  // LANE CLOCK AND RESET
+  input  logic                    rx_clk,
+  input  logic                    rx_reset_n,        // synchronized lane reset
+
+  // PINS
+  input  logic                    rx_valid,
+  input  logic [31:0]             rx_data,
+  input  logic [3:0]              rx_datak,
+
+  // ELASTIC BUFFER WRITE
+  output logic [EB_DEPTH-1:0]     row_write,         // one-hot, straight from the pins
+  output logic [ENTRY_BITS-1:0]   row_entry,
+  output logic [POINTER_BITS-1:0] write_gray,
+  input  logic [POINTER_BITS-1:0] read_gray_sync,    // read pointer on rx_clk
+
+  // CLEAR HANDSHAKE
+  output logic                    lane_flag,         // to the core side
+  output logic                    lane_ack,
+  input  logic                    core_flag,         // from the core side
+  input  logic                    core_ack
+);
+
+  localparam int MODULUS = 2 * EB_DEPTH;
+  localparam int OFFSET = ((1 << POINTER_BITS) - MODULUS) / 2;
+  localparam logic [POINTER_BITS-1:0] FIRST_CODE = POINTER_BITS'(OFFSET);
+  localparam logic [POINTER_BITS-1:0] LAST_CODE = POINTER_BITS'(OFFSET + MODULUS - 1);
+
+  // A skip word is dropped when at least this many words sit in the buffer
+  // by the write side's count, which trails the reader by about five rx_clk
+  // cycles of pointer synchronization and pipelining.
+  localparam int FILL_HIGH = 7;
+
+  // CLEAR SEQUENCE
+  logic stop;
+  logic clear;
+
+  hds_fifo_clear u_clear (
+    .clk        (rx_clk),
+    .reset_n    (rx_reset_n),
+    .far_flag   (core_flag),
+    .far_ack    (core_ack),
+    .local_flag (lane_flag),
+    .local_ack  (lane_ack),
+    .far_down   (),
+    .stop_next  (),
+    .stop       (stop),
+    .clear      (clear)
+  );
+
+  // WORD DETECTION
+  logic word_data;
+  logic word_skip;
+  logic word_align;
+
+  assign word_data = rx_datak == 4'b0000;
+  assign word_skip = rx_datak == 4'b1111 && rx_data == SKIP_WORD;
+  assign word_align = rx_datak == 4'b1111 && rx_data == ALIGN_WORD;
+
+  assign row_entry = {word_align, word_skip, word_data, rx_data};
+
+  // ROW WRITE
+  // Every valid word is written into the row under the pointer. A dropped
+  // skip word does not advance the pointer, so the next word overwrites it.
+  logic [EB_DEPTH-1:0] write_row;
+  logic                take;
+  logic                fill_high;
+  logic                advance;
+
+  assign take = rx_valid && !stop;
+  assign row_write = take ? write_row : '0;
+  assign advance = take && !(word_skip && fill_high);
+
+  // WRITE POINTER
+  logic [POINTER_BITS-1:0] write_code;
+  logic [POINTER_BITS-1:0] write_code_next;
+  logic [POINTER_BITS-1:0] write_gray_next;
+
+  assign write_code_next = write_code == LAST_CODE ? FIRST_CODE : write_code + 1'b1;
+  assign write_gray_next = write_code_next ^ (write_code_next >> 1);
+
+  always_ff @(posedge rx_clk) begin
+    if (clear) begin
+      write_code <= FIRST_CODE;
+      write_gray <= FIRST_CODE ^ (FIRST_CODE >> 1);
+      write_row <= EB_DEPTH'(1);
+    end else if (advance) begin
+      write_code <= write_code_next;
+      write_gray <= write_gray_next;
+      write_row <= {write_row[EB_DEPTH-2:0], write_row[EB_DEPTH-1]};
+    end
+  end
+
+  // GRAY STEP CHECK
+  logic [POINTER_BITS-1:0] gray_step;
+
+  assign gray_step = write_gray ^ write_gray_next;
+
+  always_ff @(posedge rx_clk) begin
+    if (advance && !clear) begin
+      assert (gray_step != '0 && (gray_step & (gray_step - 1'b1)) == '0);
+    end
+  end
+
+  // FILL LEVEL
+  logic [POINTER_BITS-1:0] read_code;
+  logic [POINTER_BITS:0]   difference;
+  logic [POINTER_BITS:0]   fill;
+
+  always_ff @(posedge rx_clk) begin
+    for (int i = 0; i < POINTER_BITS; i++) begin
+      read_code[i] <= ^(read_gray_sync >> i);
+    end
+  end
+
+  assign difference = {1'b0, write_code} - {1'b0, read_code};
+  assign fill = difference[POINTER_BITS] ? difference + (POINTER_BITS + 1)'(MODULUS) : difference;
+
+  always_ff @(posedge rx_clk) begin
+    if (clear) begin
+      fill_high <= 1'b0;
+    end else begin
+      fill_high <= fill >= (POINTER_BITS + 1)'(FILL_HIGH);
+    end
+  end
+
+endmodule

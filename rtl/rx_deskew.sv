@@ -1,0 +1,196 @@
+// Lane deskew on the alignment marker into one 128-bit stream on core_clk.
+module rx_deskew
+  import hds_link_pkg::*;
+#(
+  parameter int EB_DEPTH = 16
+) (
+  // CORE CLOCK AND RESET
+  input  logic                    core_clk,
+  input  logic                    core_reset_n,      // synchronized core reset
+  input  logic                    scan_en,
+
+  // ELASTIC BUFFER READ
+  output logic                    strobe,            // 16 of every 17 cycles
+  input  logic [3:0]              lane_valid,
+  input  logic [4*ENTRY_BITS-1:0] lane_entry,        // lane N in [35N+34:35N]
+  input  logic [3:0]              lane_stopped,
+
+  // CORE STREAM
+  output logic                    rx_word_valid,
+  output logic [127:0]            rx_word,           // lane N in [32N+31:32N]
+  output logic                    rx_aligned,
+  output logic [3:0]              rx_align_seen,     // lanes with ALIGN in the last alignment
+  output logic [3:0]              rx_lane_down
+);
+
+  localparam int STORE_DEPTH = EB_DEPTH - 1;
+  localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
+
+  // LINK-RATE STROBE
+  logic [4:0] strobe_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      strobe_count <= '0;
+      strobe <= 1'b0;
+    end else begin
+      strobe_count <= strobe_count == 5'd16 ? 5'd0 : strobe_count + 1'b1;
+      strobe <= strobe_count != 5'd16;
+    end
+  end
+
+  // CURRENT WORD OF EACH LANE
+  // A lane's current word is the head of its store, or the word arriving from
+  // its elastic buffer when the store is empty. The latest lane's store stays
+  // empty, so its words go straight to the output register.
+  logic [3:0]  arriving;
+  logic [3:0]  nonempty;
+  logic [3:0]  full;
+  logic [3:0]  current;
+  logic [3:0]  current_align;
+  logic [3:0]  current_data;
+  logic [31:0] current_word [4];
+  logic [STORE_BITS-1:0] head [4];
+  logic [3:0]  consume;
+  logic [3:0]  push;
+  logic [3:0]  pop;
+  logic        overflow;
+  logic        flush;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_current
+    logic [ENTRY_BITS-1:0] entry;
+
+    assign entry = lane_entry[lane*ENTRY_BITS +: ENTRY_BITS];
+    assign arriving[lane] = lane_valid[lane] && !entry[ENTRY_SKIP];
+    assign current[lane] = nonempty[lane] || arriving[lane];
+    assign current_align[lane] = nonempty[lane] ? head[lane][STORE_ALIGN] : entry[ENTRY_ALIGN];
+    assign current_data[lane] = nonempty[lane] ? head[lane][STORE_DATA_WORD] : entry[ENTRY_DATA_WORD];
+    assign current_word[lane] = nonempty[lane] ? head[lane][31:0] : entry[31:0];
+  end
+
+  // SLOT DECISION
+  // Before alignment each lane discards words until an ALIGN word is current,
+  // and the slot in which every lane holds one aligns the link. A slot with
+  // ALIGN on some lanes only means that they have slipped, and the link waits
+  // for the next align set. A slot of data and IDLE words is dropped.
+  logic aligned;
+  logic fire;
+  logic [3:0] discard;
+  logic mixed;
+  logic data_slot;
+
+  assign fire = &current && (aligned || &current_align);
+  assign discard = aligned ? 4'b0000 : current & ~current_align;
+  assign consume = discard | {4{fire}};
+  assign pop = nonempty & consume;
+  assign push = arriving & ~(consume & ~nonempty);
+  assign mixed = |current_align && !(&current_align);
+  assign data_slot = fire && aligned && &current_data;
+  assign overflow = |(push & ~pop & full);
+  assign flush = |lane_stopped || overflow;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || flush) begin
+      aligned <= 1'b0;
+    end else if (fire) begin
+      aligned <= !mixed;
+    end
+  end
+
+  // ALIGN STATUS
+  // Lanes holding ALIGN when a slot with ALIGN is taken, or when an
+  // overflowing store ends an alignment attempt.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rx_align_seen <= 4'b0000;
+    end else if ((fire && |current_align) || (overflow && !aligned)) begin
+      rx_align_seen <= current_align & current;
+    end
+  end
+
+  // LANE STORES
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [STORE_DEPTH-1:0] write_slot;    // one-hot
+    logic [STORE_DEPTH-1:0] read_slot;     // one-hot
+    logic [COUNT_BITS-1:0]  count;
+    logic [COUNT_BITS-1:0]  count_next;
+    logic [STORE_BITS-1:0]  slot_selected [STORE_DEPTH];
+    logic [ENTRY_BITS-1:0]  entry;
+
+    assign entry = lane_entry[lane*ENTRY_BITS +: ENTRY_BITS];
+
+    for (genvar slot = 0; slot < STORE_DEPTH; slot++) begin : g_slot
+      logic                  slot_clk;
+      logic [STORE_BITS-1:0] word;
+
+      hds_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (push[lane] && write_slot[slot]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        word <= {entry[ENTRY_ALIGN], entry[ENTRY_DATA_WORD], entry[31:0]};
+      end
+
+      assign slot_selected[slot] = read_slot[slot] ? word : '0;
+    end
+
+    always_comb begin
+      head[lane] = '0;
+      for (int slot = 0; slot < STORE_DEPTH; slot++) begin
+        head[lane] = head[lane] | slot_selected[slot];
+      end
+    end
+
+    assign count_next = count + COUNT_BITS'(push[lane]) - COUNT_BITS'(pop[lane]);
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n || flush) begin
+        write_slot <= STORE_DEPTH'(1);
+        read_slot <= STORE_DEPTH'(1);
+        count <= '0;
+        nonempty[lane] <= 1'b0;
+        full[lane] <= 1'b0;
+      end else begin
+        if (push[lane]) begin
+          write_slot <= {write_slot[STORE_DEPTH-2:0], write_slot[STORE_DEPTH-1]};
+        end
+        if (pop[lane]) begin
+          read_slot <= {read_slot[STORE_DEPTH-2:0], read_slot[STORE_DEPTH-1]};
+        end
+        count <= count_next;
+        nonempty[lane] <= count_next != '0;
+        full[lane] <= count_next == COUNT_BITS'(STORE_DEPTH);
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  logic word_clk;
+
+  hds_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (data_slot),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    rx_word <= {current_word[3], current_word[2], current_word[1], current_word[0]};
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      rx_word_valid <= 1'b0;
+      rx_aligned <= 1'b0;
+      rx_lane_down <= 4'b1111;
+    end else begin
+      rx_word_valid <= data_slot && !flush;
+      rx_aligned <= aligned && !flush;
+      rx_lane_down <= lane_stopped;
+    end
+  end
+
+endmodule
