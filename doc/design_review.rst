@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, clocks, power and the design's
+own hazards. Only faults that could be shown with a failing case were kept.
+The first review gave R1 to R14. A second review of the revised plan gave S1
+to S6. Every fix is now part of the specification.
+
+Each finding is covered by a test or run. None of them has run yet, so every
+row's status is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 13 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Deskew held in a 16-row elastic buffer. With lane 0 twelve words
+       ahead of lane 3, lane 3's word k waits up to 5 words before it can
+       be read, but lane 0 overwrites row k with word k+16 after 4.0 ns. The
+       margin of 4 words is always 4.0 ns, at any depth.
+     - serious
+     - The elastic buffer absorbs only the offset and the crossing. The skew
+       waits in a per-lane store in ``rx_deskew``.
+     - RX unit bench at 12, 16, 20, 24; ``+test=ppm_skew``
+     - planned
+   * - R2
+     - The latency budget summed to 8.12 core cycles (8.76 with the
+       pointer's flight), over the fixed 8.
+     - serious
+     - Write-pointer flight bounded at 0.25 ns, and the latest lane goes
+       from its row straight to the output register: 7.39 cycles.
+     - RX unit bench at 12, 16, 20, 24
+     - planned
+   * - R3
+     - A Gray pointer modulo 24 (depth 12) wraps from gray(23) = 11100 to
+       00000. Three bits change, a sample can read gray(8), and the reader
+       takes 8 stale rows. Depths 20 and 24 fail alike.
+     - serious
+     - Pointers coded as gray(p + (2^k - M)/2), one bit at the wrap for any
+       even modulus, with an assertion at each source.
+     - RX unit bench at 12, 16, 20, 24
+     - planned
+   * - R4
+     - Four TX FIFOs with their own pointers. After idle, lanes 0 to 2 see
+       the first word one ``tx_clk`` edge before lane 3, and the partner
+       assembles every word wrongly until the next marker.
+     - serious
+     - One pointer pair and one read controller for the four lane slices,
+       popping them together.
+     - ``+test=tx_phase``
+     - planned
+   * - R5
+     - A victim in flight during a DMA read. The probe misses because the
+       line has left the cache, memory returns the stale copy, and the
+       newest data sits in ``u_vbuf``. A partial DMA write's merge fails
+       the same way.
+     - serious
+     - A victim searches the in-flight line table on accept. A MISS answer
+       then counts as HIT_DIRTY with the victim's data, and the victim's
+       memory write goes first or is dropped.
+     - ``make model``; ``+test=races``
+     - planned
+   * - R6
+     - The device writes line A, then answers a CPU PIO read with "buffer
+       ready". The completion reaches the CPU before A's flush, and the CPU
+       reads its stale copy.
+     - serious
+     - A completion from the link goes to ``fab_rsp`` only after every
+       earlier DMA write line has had its flush answered.
+     - ``make model``; ``+test=dirty_pio``
+     - planned
+   * - R7
+     - A dirty DMA-read line costs ``u_rbuf_cache`` 6 accesses against 4.25
+       cycles a line, and a PIO line costs ``u_piobuf`` 8.
+     - serious
+     - The write back is fed from the checked snoop beats. PIO lines cut
+       through when the queue is empty, and a queued stream is capped at 8
+       cycles a line, reported as ``pio_line_cycles``.
+     - ``+test=workload``; ``+test=dirty_pio``
+     - planned
+   * - R8
+     - A core reset alone in mid-burst. Beat 1 of write A is never sent, the
+       controller takes beat 0 of write B as A's last, and memory is
+       shifted. A read issued before the reset returns into a reallocated
+       slot, and lost credits stall the partner.
+     - serious
+     - A core reset takes the link down, so credits start afresh, and
+       ``core_rst_n`` also resets the fabric's and memory controller's ends.
+     - ``+test=resets``
+     - planned
+   * - R9
+     - A double-bit error in memory data for a partial DMA write's merge is
+       stored as plain data and written back with good check bits.
+     - serious
+     - Poison flag per 64-bit word beside each buffer. A poisoned word is
+       written with two inverted check bits unless fully overwritten, and
+       TX marks poisoned data.
+     - ``+test=ecc``
+     - planned
+   * - R10
+     - Clock-gated register banks never see the synchronous reset, because
+       their enable is low during reset. Windows are unknown at power-up and
+       old after a core reset.
+     - serious
+     - A clock gate's enable is the functional enable OR the domain's
+       synchronized reset.
+     - ``+test=resets``
+     - planned
+   * - R11
+     - The macros did not fit the first outline. The south row was 149.7 um
+       of a 160 um die, leaving 10 um for two channels of over 1,000 pins,
+       and the west column was 177.6 um tall in a 145 um die.
+     - serious
+     - Utilization counts the macros (48% of the core), giving about
+       197 x 179 um. The outline is checked against the widest macro row
+       with its channels and halos.
+     - floorplan check script
+     - planned
+   * - R12
+     - ``set_max_delay -datapath_only`` is not an OpenSTA option, so the SDC
+       would not load, and only the pointer buses were bounded.
+     - moderate
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
+       on every crossing (pointers, data words, reset flags), no clock
+       groups.
+     - ``signoff run --early``; Gray-bus report
+     - planned
+   * - R13
+     - Flush beats on ``fab_snpr`` and victim beats on ``fab_req`` in the
+       same cycle need four fabric ECC slices, and the plan had two.
+     - moderate
+     - Two slices on each inbound fabric channel.
+     - ``+test=ecc``; ``+test=workload``
+     - planned
+   * - R14
+     - At +300 ppm lane 0 drops a skip word and lane 1 keeps it. A lockstep
+       read leaves lane 0 one word ahead until the next marker.
+     - moderate
+     - Skip words are removed per lane at the head of each lane's store,
+       which aligns data words.
+     - ``+test=ppm_skew``; RX unit bench at 12, 16, 20, 24
+     - planned
+   * - S1
+     - Deadlock through ``fab_req``. DMA write slots wait for flushes, a
+       flush waits until an earlier victim of its line is accepted, the
+       victim waits behind a PIO write that ``u_piobuf`` cannot take, and
+       the PIO buffer waits for the partner's credits, which wait for the
+       slice's posted credits, which wait for the write slots.
+     - serious
+     - ``fab_req_ready`` is low only in reset or with every victim slot
+       busy. FILL, PIO_RD and PIO_WR go against credits that the fabric
+       keeps (8, 8 and 64 lines), returned by ``fab_rsp``. A victim slot is
+       freed by its memory write, which waits only for the memory port.
+     - ``make model``; ``+test=credits_full``
+     - planned
+   * - S2
+     - The device writes data line A, then flag line B. B's flush is
+       answered first and B's memory write issues. The CPU fills B, sees the
+       flag and reads A from its own cache, which A's flush has not reached.
+     - serious
+     - A DMA write line's data becomes visible to fills only after the
+       flushes of all earlier DMA write lines have been answered. Flushes
+       stay pipelined.
+     - ``make model``; ``+test=races``
+     - planned
+   * - S3
+     - A fill response for line A is accepted on ``fab_rsp`` but not yet
+       installed when the FLUSH of a DMA write to A reaches the cache, which
+       answers MISS. The fill then installs the old line and the CPU keeps a
+       stale copy.
+     - serious
+     - The fabric answers a snoop of a line only after earlier victims of it
+       are accepted and earlier fill responses for it are installed.
+     - ``make model``; ``+test=races``
+     - planned
+   * - S4
+     - After a lane reset the slice granted 32 posted credits while complete
+       lines from before the link-down still held write slots, so the
+       partner overran them. PIO reads outstanding at the link-down were
+       never answered, and the fabric's PIO read credits leaked.
+     - serious
+     - The initial credits after a link-up are the free slots and entries.
+       Outstanding PIO reads are answered with an error, incomplete DMA
+       write lines are discarded, unsent completions dropped, and complete
+       lines drain to memory.
+     - ``+test=link_down``; ``+test=resets``
+     - planned
+   * - S5
+     - A map write changes entry 9 while locked cache entry 1 holds its
+       group. The completion is sent, the driver reuses the old page, and a
+       DMA still translates through the old entry. A fill of the group that
+       was reading the table at the time returns the old row too.
+     - serious
+     - A map write invalidates the matching cache entry, locked or not, and
+       cancels and repeats a fill of that group. It takes effect before any
+       later packet is translated and before its completion is sent.
+     - ``+test=translate``
+     - planned
+   * - S6
+     - At depth 16 with 12 words of skew, the earliest lane kept a skip word
+       that the latest lane dropped, and the latest lane's pointer took 3 synchronizer
+       cycles and a late strobe. The earliest lane needed 15 words of store
+       and had 12.
+     - serious
+     - The store of each lane is ``EB_DEPTH - 1`` words. The deskew range
+       stays ``EB_DEPTH - 4``.
+     - RX unit bench at 12, 16, 20, 24; ``+test=ppm_skew``
+     - planned
+
+The reviews also checked these and found them within budget: pin counts per
+edge (302 north, 577 west, 639 south, over six tracks a pin), the port
+budgets at the slow corner with OCV and uncertainty, the SRAM read stage and
+both one-cycle ECC stages, and the instance ceiling. IR drop and the SLVT share
+could not be judged from the plan. They are left to the sign-off run.
