@@ -478,8 +478,9 @@ after every line of every earlier packet has been translated, and before any
 line of a later packet is translated and before its own completion is sent. A
 map write invalidates the cache entry that holds its group, locked or not,
 and a fill of that group in progress is cancelled and repeated. Packets are
-translated in arrival order, and posted packets pass nothing, so a DMA_WR
-behind a CFG_WR waits for it.
+translated in arrival order, and posted packets pass nothing. A DMA_WR
+received after a CFG_WR is therefore translated only once the CFG_WR has taken
+effect, and its data waits in its write slots until then.
 
 Requests that meet
 ------------------

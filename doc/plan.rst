@@ -519,5 +519,9 @@ Run                    Checks
 ====================== =======================================================
 
 The RX unit bench runs at ``EB_DEPTH`` 12, 16, 20 and 24, and measures the
-latency above. A four-state simulation checks that no control output is
-unknown after reset, and a scan shift simulation runs through every chain.
+latency above. ``make model`` runs the two Murphi models. A four-state
+simulation checks that no control output is unknown after reset, and a scan
+shift simulation runs through every chain. In CI, a floorplan check script
+holds the placed design to the floorplan and scan targets, ``signoff run
+--early`` checks the constraints and the placed database, and the Gray-bus
+report lists every pointer bus's spread and worst delay.
