@@ -29,7 +29,7 @@ row's status is planned.
      - serious
      - The elastic buffer absorbs only the offset and the crossing. The skew
        waits in a per-lane store in ``rx_deskew``.
-     - RX unit bench at 12, 16, 20, 24; ``+test=ppm_skew``
+     - RX unit bench at 12, 16, 20, 24, ``+test=ppm_skew``
      - planned
    * - R2
      - The latency budget summed to 8.12 core cycles (8.76 with the
@@ -66,7 +66,7 @@ row's status is planned.
      - A victim searches the in-flight line table on accept. A MISS answer
        then counts as HIT_DIRTY with the victim's data, and the victim's
        memory write goes first or is dropped.
-     - ``make model``; ``+test=races``
+     - ``make model``, ``+test=races``
      - planned
    * - R6
      - The device writes line A, then answers a CPU PIO read with "buffer
@@ -75,7 +75,7 @@ row's status is planned.
      - serious
      - A completion from the link goes to ``fab_rsp`` only after every
        earlier DMA write line has had its flush answered.
-     - ``make model``; ``+test=dirty_pio``
+     - ``make model``, ``+test=dirty_pio``
      - planned
    * - R7
      - A dirty DMA-read line costs ``u_rbuf_cache`` 6 accesses against 4.25
@@ -84,7 +84,7 @@ row's status is planned.
      - The write back is fed from the checked snoop beats. PIO lines cut
        through when the queue is empty, and a queued stream is capped at 8
        cycles a line, reported as ``pio_line_cycles``.
-     - ``+test=workload``; ``+test=dirty_pio``
+     - ``+test=workload``, ``+test=dirty_pio``
      - planned
    * - R8
      - A core reset alone in mid-burst. Beat 1 of write A is never sent, the
@@ -131,14 +131,14 @@ row's status is planned.
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
        on every crossing (pointers, data words, reset flags), no clock
        groups.
-     - ``signoff run --early``; Gray-bus report
+     - ``signoff run --early``, Gray-bus report
      - planned
    * - R13
      - Flush beats on ``fab_snpr`` and victim beats on ``fab_req`` in the
        same cycle need four fabric ECC slices, and the plan had two.
      - moderate
      - Two slices on each inbound fabric channel.
-     - ``+test=ecc``; ``+test=workload``
+     - ``+test=ecc``, ``+test=workload``
      - planned
    * - R14
      - At +300 ppm lane 0 drops a skip word and lane 1 keeps it. A lockstep
@@ -146,7 +146,7 @@ row's status is planned.
      - moderate
      - Skip words are removed per lane at the head of each lane's store,
        which aligns data words.
-     - ``+test=ppm_skew``; RX unit bench at 12, 16, 20, 24
+     - ``+test=ppm_skew``, RX unit bench at 12, 16, 20, 24
      - planned
    * - S1
      - Deadlock through ``fab_req``. DMA write slots wait for flushes, a
@@ -159,7 +159,7 @@ row's status is planned.
        busy. FILL, PIO_RD and PIO_WR go against credits that the fabric
        keeps (8, 8 and 64 lines), returned by ``fab_rsp``. A victim slot is
        freed by its memory write, which waits only for the memory port.
-     - ``make model``; ``+test=credits_full``
+     - ``make model``, ``+test=credits_full``
      - planned
    * - S2
      - The device writes data line A, then flag line B. B's flush is
@@ -169,7 +169,7 @@ row's status is planned.
      - A DMA write line's data becomes visible to fills only after the
        flushes of all earlier DMA write lines have been answered. Flushes
        stay pipelined.
-     - ``make model``; ``+test=races``
+     - ``make model``, ``+test=races``
      - planned
    * - S3
      - A fill response for line A is accepted on ``fab_rsp`` but not yet
@@ -179,7 +179,7 @@ row's status is planned.
      - serious
      - The fabric answers a snoop of a line only after earlier victims of it
        are accepted and earlier fill responses for it are installed.
-     - ``make model``; ``+test=races``
+     - ``make model``, ``+test=races``
      - planned
    * - S4
      - After a lane reset the slice granted 32 posted credits while complete
@@ -191,7 +191,7 @@ row's status is planned.
        Outstanding PIO reads are answered with an error, incomplete DMA
        write lines are discarded, unsent completions dropped, and complete
        lines drain to memory.
-     - ``+test=link_down``; ``+test=resets``
+     - ``+test=link_down``, ``+test=resets``
      - planned
    * - S5
      - A map write changes entry 9 while locked cache entry 1 holds its
@@ -212,7 +212,7 @@ row's status is planned.
      - serious
      - The store of each lane is ``EB_DEPTH - 1`` words. The deskew range
        stays ``EB_DEPTH - 4``.
-     - RX unit bench at 12, 16, 20, 24; ``+test=ppm_skew``
+     - RX unit bench at 12, 16, 20, 24, ``+test=ppm_skew``
      - planned
 
 The reviews also checked these and found them within budget: pin counts per

@@ -207,9 +207,10 @@ Type   Name     Sent by  Length   Payload Use
 4'h9   CREDIT   both     0        none    credit grant or return
 ====== ======== ======== ======== ======= ====================================
 
-For DMA_RD and PIO_RD the length field counts the words asked for. A packet of an unknown type, a length outside its range, a
-completion whose tag matches no outstanding request, or a request beyond the
-credits granted is a protocol error. The slice drops it, skips the payload
+For DMA_RD and PIO_RD the length field counts the words asked for. A packet of
+an unknown type, a length outside its range, a completion whose tag matches no
+outstanding request, or a request beyond the credits granted is a protocol
+error. The slice drops it, skips the payload
 words that its length field gives, and counts it in register 0x0128.
 
 Completions sent by the slice:
@@ -303,7 +304,8 @@ req     PIO_RD     1       read of ``data[1:0] + 1`` words from ``addr``,
                            first word byte enables in ``be``, other words
                            all enabled
 req     PIO_WR     1 to 4  write of consecutive words from ``addr``, one beat
-                           a word, byte enables per beat
+                           a word, byte enables per beat, all bytes enabled
+                           in the middle beats
 rsp     status 0   1 to 4  data of a FILL (4 beats) or a PIO_RD (its length)
 rsp     status 1   1       PIO_RD ended with an error, data zero
 rsp     status 2   1       PIO_WR done, data zero
@@ -452,10 +454,11 @@ must write the map entries that it uses before it enables window 1.
 Address            Access   Content
 ================== ======== ==================================================
 0x0000 + 0x20*w    RW       window w control: [0] enable
-0x0008 + 0x20*w    RW       window w base: [63:13]; window 2 uses [63:46]
-0x0010 + 0x20*w    RW       window w size mask: [12:0] read as ones; window 0
-                            and 3 write [63:13]; window 1 writes [20:13] and
-                            [63:21] read zero; window 2 reads
+0x0008 + 0x20*w    RW       window w base [63:13] (window 2 uses only
+                            [63:46])
+0x0010 + 0x20*w    RW       window w size mask, with [12:0] read as ones.
+                            Windows 0 and 3 write [63:13]. Window 1 writes
+                            [20:13], and [63:21] read zero. Window 2 reads
                             46'h3FFF_FFFF_FFFF
 0x0018 + 0x20*w    RW       translated base ``tbase`` [45:13] for windows 0
                             and 3, zero for windows 1 and 2

@@ -129,17 +129,17 @@ flush or memory data for merge  P, E, two beats assembled (fabric), W into
                                 ``u_wbuf_merge``
 DMA write to memory             A, R (data, merge and mask rows), M, O on
                                 ``mem_wr``
-DMA read data                   P, E, W into ``u_rbuf_mem``; dirty probe data
-                                P, E, W into ``u_rbuf_cache``
+DMA read data                   P, E, W into ``u_rbuf_mem``, and dirty probe
+                                data P, E, W into ``u_rbuf_cache``
 dirty probe write back          P, E, two beats assembled, M, O on ``mem_wr``
                                 (fed from the checked beats, no buffer read)
 DMA read completion             A, R, header and word select, TX FIFO write
-victim                          P, E, two beats assembled, W into ``u_vbuf``;
-                                to memory A, R, M, O
+victim                          P, E, two beats assembled, W into ``u_vbuf``,
+                                then to memory A, R, M, O
 fill                            P, E on ``mem_rd``, M (check bits of each
                                 128-bit beat), O on ``fab_rsp``
-PIO write                       P, E, W into ``u_piobuf``; to the link A, R,
-                                header, TX FIFO write. A line passes straight
+PIO write                       P, E, W into ``u_piobuf``, then to the link
+                                A, R, header, TX FIFO write. A line passes straight
                                 to ``tx_packet`` when the PIO queue is empty
 TX FIFO to lanes                write (``core_clk``), pointer synchronizer,
                                 read and output register (``tx_clk``)
@@ -501,7 +501,7 @@ gives expected data.
 ====================== =======================================================
 Run                    Checks
 ====================== =======================================================
-``+test=workload``     sustained traffic in both directions; prints
+``+test=workload``     sustained traffic in both directions, printing
                        ``FIGURE line_cycles``, ``link_line_cycles`` and
                        ``pio_line_cycles``, and gives the activity for power
 ``+test=resets``       each domain's reset alone in mid-traffic, and an access
