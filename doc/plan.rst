@@ -27,11 +27,12 @@ Unit                Domain               Function
                                          elastic buffer row, skip and marker
                                          detection, skip drop when the fill is
                                          high, Gray write pointer
-``elastic_buffer``  ``rx_clkN`` write,   ``EB_DEPTH`` x 36 flops, read on the
+``elastic_buffer``  ``rx_clkN`` write,   ``EB_DEPTH`` entries of 35 flops
+                                         (data and word kind), read on the
 x4                  ``core_clk`` read    link-rate strobe, skip add when empty
 ``rx_deskew``       ``core_clk``         per-lane store of ``EB_DEPTH - 1``
-                                         words, skip removal at each store's
-                                         head, alignment on ALIGN, 128-bit
+                                         words, SKIP words dropped before the
+                                         store, alignment on ALIGN, 128-bit
                                          stream
 ``rx_packet``       ``core_clk``         header decode, credits, dispatch of
                                          DMA writes, DMA reads, configuration
@@ -380,8 +381,8 @@ before it can be read. The store of each lane is ``EB_DEPTH - 1`` words deep:
 * one word for the strobe phase, which can differ by one between lanes.
 
 A store of ``EB_DEPTH - 4`` words overflowed on the earliest lane when these
-three added up. At depth 16 the stores hold 4 x 15 words of 36 bits, about
-2,200 flops. The deskew range, and so the requirement, is unchanged.
+three added up. At depth 16 the stores hold 4 x 15 entries of 34 bits (data and
+word kind), about 2,000 flops. The deskew range, and so the requirement, is unchanged.
 
 Single-port buffers
 ~~~~~~~~~~~~~~~~~~~
