@@ -144,7 +144,7 @@ row's status is planned.
      - At +300 ppm lane 0 drops a skip word and lane 1 keeps it. A lockstep
        read leaves lane 0 one word ahead until the next marker.
      - moderate
-     - Skip words are removed per lane at the head of each lane's store,
+     - Skip words are removed per lane before each lane's deskew store,
        which aligns data words.
      - ``+test=ppm_skew``, RX unit bench at 12, 16, 20, 24
      - planned
