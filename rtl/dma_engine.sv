@@ -2,87 +2,162 @@
 module dma_engine
   import hds_dma_pkg::*;
 (
-  input  logic                clk,
-  input  logic                rst_n,                  // synchronized core reset
-  input  logic                link_up,
+  input  logic          clk,
+  input  logic          rst_n,                  // synchronized core reset
+  input  logic          link_up,
 
-  // WRITE SLOTS AND DATA ROWS
-  output logic                write_slot_valid,       // a free slot is offered
-  output slot_t               write_slot,
-  input  logic                write_slot_take,
-  output logic [5:0]          write_slots_free,
-  output logic                write_slot_freed,       // one posted credit returns
-  input  logic                write_row_valid,        // never refused
-  input  write_row_t          write_row,
+  // TRANSLATED LINES, IN ARRIVAL ORDER
+  input  logic          line_valid,
+  output logic          line_ready,
+  input  logic          line_write,
+  input  line_t         line_address,
+  input  slot_t         line_slot,              // write lines
+  input  logic          line_full,              // write lines
+  input  logic          line_unmapped,          // read lines
+  input  logic [7:0]    line_tag,               // read lines
+  input  logic [63:6]   line_bus_address,       // read lines
+  input  logic          line_last,              // read lines
 
-  // DMA WRITE LINES
-  input  logic                write_line_valid,
-  output logic                write_line_ready,
-  input  write_line_t         write_line,
-  output order_t              write_lines_answered,   // lines handed over whose flushes are all answered
+  // WRITE SLOT EVENTS
+  output logic          slot_release_valid,     // memory write issued, slot free
+  output slot_t         slot_release,
+  output logic          flush_done_valid,
+  output slot_t         flush_done_slot,
 
-  // DMA READ LINES
-  input  logic                read_line_valid,
-  output logic                read_line_ready,
-  input  read_line_t          read_line,
+  // DMA WRITE DATA FROM THE RECEIVE SIDE
+  input  logic          wbuf_write_valid,       // never refused
+  input  logic [5:0]    wbuf_write_row,
+  input  logic [255:0]  wbuf_write_data,
+  input  logic          mask_write_valid,       // never refused
+  input  slot_t         mask_write_slot,
+  input  logic [63:0]   mask_write_data,
 
-  // COMPLETIONS
-  output logic                completion_valid,
-  output completion_t         completion,
-  input  logic                completion_take,
-  input  logic                completion_read_valid,
-  input  logic                completion_read_half,
-  output logic                completion_read_ready,
-  output logic                completion_data_valid,
-  output logic [255:0]        completion_data,
-  input  order_t              pio_writes,             // PIO writes accepted so far
+  // DMA READ COMPLETIONS, IN REQUEST ORDER
+  output logic          completion_valid,
+  input  logic          completion_ready,
+  output logic [7:0]    completion_tag,
+  output logic [63:6]   completion_address,
+  output logic          completion_last,
+  output logic          completion_unmapped,
+  output slot_t         completion_slot,
+  output logic          completion_cache,
+  output logic [7:0]    completion_poison,
+  output logic [6:0]    completion_pio_mark,
+  input  logic          read_slot_free_valid,
+  input  slot_t         read_slot_free,
+  input  logic [6:0]    pio_write_count,
 
-  // PIO MASKS
-  input  logic                pio_mask_write_valid,   // never refused
-  input  logic [5:0]          pio_mask_write_line,
-  input  logic [63:0]         pio_mask_write_data,
-  input  logic                pio_mask_read_valid,
-  input  logic [5:0]          pio_mask_read_line,
-  output logic                pio_mask_read_ready,    // data on the mask buffer output next cycle
+  // READ BUFFER ROWS FOR THE TRANSMITTER
+  input  logic          rbuf_read_valid,
+  output logic          rbuf_read_ready,
+  input  logic          rbuf_read_cache,
+  input  logic [5:0]    rbuf_read_row,
+  output logic          rbuf_data_valid,
+  output logic [255:0]  rbuf_data,
 
-  // FABRIC
-  input  logic                request_valid,          // FILL and VICTIM beats, never refused
-  input  fabric_request_t     request,
-  output logic                victim_space,           // a whole victim can be taken
-  output logic                fill_response_valid,
-  input  logic                fill_response_ready,
-  output fabric_response_t    fill_response,
-  output logic                snoop_valid,
-  input  logic                snoop_ready,
-  output snoop_t              snoop,
-  input  logic                snoop_answer_valid,
-  output logic                snoop_answer_ready,
-  input  snoop_answer_t       snoop_answer,
+  // PIO MASK ROWS FOR THE TRANSMITTER
+  input  logic          pio_mask_valid,
+  output logic          pio_mask_ready,
+  input  logic          pio_mask_write,
+  input  logic [5:0]    pio_mask_slot,
+  input  logic [63:0]   pio_mask_wdata,
+  output logic          pio_mask_rdata_valid,
+
+  // FABRIC REQUESTS
+  input  logic          req_valid,
+  output logic          req_ready,
+  input  logic [1:0]    req_cmd,
+  input  logic [5:0]    req_tag,
+  input  logic [45:0]   req_addr,
+  input  logic [127:0]  req_data,
+  input  logic [1:0]    req_corrected,
+  input  logic [1:0]    req_poisoned,
+  input  logic          req_last,
+  output logic          pio_req_valid,
+  input  logic          pio_req_ready,
+  output logic          victim_free,
+
+  // FILL DATA
+  output logic          fill_valid,
+  input  logic          fill_ready,
+  output logic [5:0]    fill_tag,
+  output logic [255:0]  fill_data,
+  output logic [3:0]    fill_poison,
+  output logic          fill_last,
+
+  // SNOOPS
+  output logic          snp_valid,
+  input  logic          snp_ready,
+  output logic          snp_cmd,
+  output logic [5:0]    snp_tag,
+  output line_t         snp_addr,
+  input  logic          snpr_valid,
+  output logic          snpr_ready,
+  input  logic          snpr_status,
+  input  logic [5:0]    snpr_tag,
+  input  logic [127:0]  snpr_data,
+  input  logic [1:0]    snpr_corrected,
+  input  logic [1:0]    snpr_poisoned,
+  input  logic          snpr_last,
 
   // MEMORY
-  output logic                memory_command_valid,
-  input  logic                memory_command_ready,
-  output memory_command_t     memory_command,
-  input  logic                memory_write_credit,    // one write beat left the port
-  input  logic                memory_read_valid,
-  output logic                memory_read_ready,
-  input  memory_read_t        memory_read,
+  output logic          cmd_valid,
+  input  logic          cmd_ready,
+  output logic          cmd_write,
+  output logic [6:0]    cmd_tag,
+  output line_t         cmd_addr,
+  input  logic          wr_credit,
+  input  logic          rd_valid,
+  output logic          rd_ready,
+  input  logic [6:0]    rd_tag,
+  input  logic [255:0]  rd_data,
+  input  logic [3:0]    rd_corrected,
+  input  logic [3:0]    rd_poisoned,
+  input  logic          rd_last,
 
   // MERGE
-  output logic                merge_valid,
-  output merge_command_t      merge_command,
-  output logic [255:0]        snoop_row,              // sampled in cycle 1 of a MERGE_SNOOP beat
+  output logic          merge_valid,
+  input  logic          merge_ready,
+  output logic [1:0]    merge_source,
+  output logic          merge_upper,
+  output logic [3:0]    merge_poison,
+  output logic [3:0]    merge_merge_poison,
+  output logic [63:0]   merge_mask,             // mask row for the beat in its read cycle
+  output logic [255:0]  merge_snoop_data,       // snoop row for the beat in its read cycle
+
+  // ECC EVENTS
+  output logic [3:0]    corrected_count,
+  output logic [3:0]    uncorrectable_count,
 
   // LINE BUFFERS
-  output line_buffer_port_t   wbuf_data_port,
-  output line_buffer_port_t   wbuf_merge_port,
-  output line_buffer_port_t   rbuf_mem_port,
-  output line_buffer_port_t   rbuf_cache_port,
-  output line_buffer_port_t   vbuf_port,
-  output mask_buffer_port_t   maskbuf_port,
-  input  logic [255:0]        rbuf_mem_rdata,
-  input  logic [255:0]        rbuf_cache_rdata,
-  input  logic [255:0]        vbuf_rdata
+  output logic          wbuf_data_ce,
+  output logic          wbuf_data_we,
+  output logic [5:0]    wbuf_data_addr,
+  output logic [255:0]  wbuf_data_wdata,
+  output logic          wbuf_merge_ce,
+  output logic          wbuf_merge_we,
+  output logic [5:0]    wbuf_merge_addr,
+  output logic [255:0]  wbuf_merge_wdata,
+  output logic          rbuf_mem_ce,
+  output logic          rbuf_mem_we,
+  output logic [5:0]    rbuf_mem_addr,
+  output logic [255:0]  rbuf_mem_wdata,
+  input  logic [255:0]  rbuf_mem_rdata,
+  output logic          rbuf_cache_ce,
+  output logic          rbuf_cache_we,
+  output logic [5:0]    rbuf_cache_addr,
+  output logic [255:0]  rbuf_cache_wdata,
+  input  logic [255:0]  rbuf_cache_rdata,
+  output logic          vbuf_ce,
+  output logic          vbuf_we,
+  output logic [5:0]    vbuf_addr,
+  output logic [255:0]  vbuf_wdata,
+  input  logic [255:0]  vbuf_rdata,
+  output logic          maskbuf_ce,
+  output logic          maskbuf_we,
+  output logic [6:0]    maskbuf_addr,
+  output logic [63:0]   maskbuf_wdata,
+  input  logic [63:0]   maskbuf_rdata
 );
 
   // LINE ORDER
