@@ -6,6 +6,7 @@ module tx_packet
   input  logic          rst_n,                  // synchronized core reset
   input  logic          scan_en,
   input  logic          link_up,
+  input  logic          tx_up,                  // transmit side running, align set sent
 
   // CREDITS GRANTED TO THE PARTNER
   input  logic          credit_valid,
@@ -57,7 +58,7 @@ module tx_packet
   output logic          pio_req_ready,
   input  logic [1:0]    pio_req_cmd,
   input  logic [5:0]    pio_req_tag,
-  input  logic [45:0]   pio_req_addr,
+  input  logic [45:4]   pio_req_addr,
   input  logic [15:0]   pio_req_be,
   input  logic [127:0]  pio_req_data,
   input  logic [1:0]    pio_req_poisoned,
@@ -81,7 +82,7 @@ module tx_packet
   // U_PIOBUF
   output logic          piobuf_ce,
   output logic          piobuf_we,
-  output logic [7:0]    piobuf_addr,            // 4 * slot + word
+  output logic [7:0]    piobuf_addr,            // 4 * slot + beat
   output logic [127:0]  piobuf_wdata,
   input  logic [127:0]  piobuf_rdata,
 
@@ -92,12 +93,900 @@ module tx_packet
   output logic [5:0]    maskbuf_slot,
   output logic [63:0]   maskbuf_wdata,
   input  logic          maskbuf_rdata_valid,
-  input  logic [63:0]   maskbuf_rdata,
+  input  logic [41:0]   maskbuf_rdata,          // the row's used bits
 
   // STREAM TO THE TX FIFO
   output logic          tx_word_valid,
   input  logic          tx_word_ready,
   output logic [127:0]  tx_word
 );
+
+  localparam int HOLD_BEATS = 4;
+  localparam int PAYLOAD_WORDS = 8;
+  localparam int PIO_SLOTS = 64;
+  localparam int READ_QUEUE = 8;
+
+  localparam logic [1:0] CMD_PIO_WR = 2'd3;
+
+  function automatic header_t make_header(
+    input logic [3:0]  kind,
+    input logic [7:0]  tag,
+    input logic [5:0]  length,
+    input logic [15:0] first_be,
+    input logic [15:0] last_be,
+    input logic [3:0]  status,
+    input logic [7:0]  poison_half,
+    input logic        last,
+    input logic [63:0] address
+  );
+    header_t header;
+    header.kind = kind;
+    header.tag = tag;
+    header.length = length;
+    header.first_be = first_be;
+    header.last_be = last_be;
+    header.status = status;
+    header.poison = poison_half != 8'd0;
+    header.poison_half = poison_half;
+    header.last = last;
+    header.address = address;
+    return header;
+  endfunction
+
+  logic link_ok;
+
+  assign link_ok = link_up && tx_up;
+
+  // PARTNER CREDITS
+  logic [7:0] posted_credits;
+  logic [7:0] nonposted_credits;
+  logic       take_posted;
+  logic       take_nonposted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      partner_initialized <= 1'b0;
+      posted_credits <= 8'd0;
+      nonposted_credits <= 8'd0;
+    end else begin
+      if (partner_credit_valid && partner_credit_init) begin
+        partner_initialized <= 1'b1;
+        posted_credits <= partner_credit_posted - 8'(take_posted);
+        nonposted_credits <= partner_credit_nonposted - 8'(take_nonposted);
+      end else begin
+        posted_credits <= posted_credits + (partner_credit_valid ? partner_credit_posted : 8'd0) - 8'(take_posted);
+        nonposted_credits <= nonposted_credits + (partner_credit_valid ? partner_credit_nonposted : 8'd0)
+                             - 8'(take_nonposted);
+      end
+    end
+  end
+
+  // HOLDING QUEUE FOR FABRIC BEATS
+  // Every PIO beat enters here. The queue drains by at least one beat a
+  // cycle once it holds two, so it never fills.
+  typedef struct packed {
+    logic         write;
+    logic         first;
+    logic         discard;
+    logic [5:0]   tag;
+    logic [45:4]  address;
+    logic [15:0]  be;
+    logic [1:0]   poison;
+    logic         last;
+    logic [127:0] data;
+  } beat_t;
+
+  beat_t        hold [HOLD_BEATS];
+  logic [2:0]   hold_head;
+  logic [2:0]   hold_tail;
+  logic [2:0]   hold_count;
+  logic         hold_push;
+  logic         hold_pop;
+  logic         hold_in_line;
+  beat_t        hold_in;
+  beat_t        hold_beat;
+  logic         hold_valid;
+  logic         link_fall;
+  logic         link_seen;
+
+  assign hold_push = pio_req_valid && pio_req_ready;
+  assign hold_count = hold_tail - hold_head;
+  assign hold_valid = hold_count != 3'd0;
+  assign hold_beat = hold[hold_head[1:0]];
+  assign pio_req_ready = rst_n && hold_count != 3'(HOLD_BEATS);
+  assign link_fall = link_seen && !link_up;
+
+  always_comb begin
+    hold_in.write = pio_req_cmd == CMD_PIO_WR;
+    hold_in.first = !hold_in_line;
+    hold_in.discard = !link_up;
+    hold_in.tag = pio_req_tag;
+    hold_in.address = pio_req_addr;
+    hold_in.be = pio_req_be;
+    hold_in.poison = pio_req_poisoned;
+    hold_in.last = pio_req_last;
+    hold_in.data = pio_req_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_head <= 3'd0;
+      hold_tail <= 3'd0;
+      hold_in_line <= 1'b0;
+      link_seen <= 1'b0;
+      pio_write_count <= 7'd0;
+    end else begin
+      link_seen <= link_up;
+      if (hold_push) begin
+        hold_tail <= hold_tail + 3'd1;
+        hold_in_line <= !pio_req_last;
+        if (hold_in.write && hold_in.first) begin
+          pio_write_count <= pio_write_count + 7'd1;
+        end
+      end
+      if (hold_pop) begin
+        hold_head <= hold_head + 3'd1;
+      end
+    end
+  end
+
+  // A link-down marks every beat that waits here, so lines queued before it
+  // are discarded even if the link comes back before they reach the head.
+  always_ff @(posedge clk) begin
+    for (int beat = 0; beat < HOLD_BEATS; beat++) begin
+      if (hold_push && hold_tail[1:0] == 2'(beat)) begin
+        hold[beat] <= hold_in;
+      end else if (link_fall) begin
+        hold[beat].discard <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pio_read_issue_valid <= 1'b0;
+    end else begin
+      pio_read_issue_valid <= hold_push && !hold_in.write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_push) begin
+      pio_read_issue_tag <= pio_req_tag;
+      pio_read_issue_length <= pio_req_data[1:0];
+      pio_read_issue_dropped <= !link_up;
+    end
+  end
+
+  // PIO WRITE RING
+  // Slots are taken in arrival order and freed in the same order when the
+  // fabric has accepted their done response. A slot is sent (or skipped when
+  // discarded) at the send pointer once it is ready.
+  logic [6:0]   ring_alloc;
+  logic [6:0]   ring_send;
+  logic [6:0]   ring_done;
+  logic [63:0]  slot_ready;
+  logic [63:0]  slot_discard;
+  logic [45:4]  slot_address [PIO_SLOTS];
+  logic [5:0]   slot_tag [PIO_SLOTS];
+  logic         ring_take;
+  logic         ring_pending;
+  logic         ring_send_step;
+  logic         line_mark;              // discarded or direct line complete
+  logic         line_mark_discard;
+  logic [5:0]   line_mark_slot;
+  logic         mask_mark;              // spilled line's mask row written
+
+  assign ring_pending = ring_send != ring_alloc;
+
+  for (genvar slot = 0; slot < PIO_SLOTS; slot++) begin : g_slot
+    logic        slot_clk;
+    logic [45:4] address;
+    logic [5:0]  tag;
+
+    hds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ring_take && ring_alloc[5:0] == 6'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      address <= hold_beat.address;
+      tag <= hold_beat.tag;
+    end
+
+    assign slot_address[slot] = address;
+    assign slot_tag[slot] = tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_alloc <= 7'd0;
+      ring_send <= 7'd0;
+      ring_done <= 7'd0;
+      slot_ready <= 64'd0;
+      slot_discard <= 64'd0;
+    end else begin
+      if (ring_take) begin
+        ring_alloc <= ring_alloc + 7'd1;
+        slot_ready[ring_alloc[5:0]] <= 1'b0;
+        slot_discard[ring_alloc[5:0]] <= 1'b0;
+      end
+      if (line_mark) begin
+        slot_ready[line_mark_slot] <= 1'b1;
+        slot_discard[line_mark_slot] <= line_mark_discard;
+      end
+      if (mask_mark) begin
+        slot_ready[mask_write_slot] <= 1'b1;
+      end
+      if (ring_send_step) begin
+        ring_send <= ring_send + 7'd1;
+      end
+      if (pio_done_valid && pio_done_ready) begin
+        ring_done <= ring_done + 7'd1;
+      end
+    end
+  end
+
+  // PIO WRITE DONE
+  assign pio_done_valid = ring_done != ring_send;
+  assign pio_done_tag = slot_tag[ring_done[5:0]];
+
+  // PIO READ QUEUE
+  // A read waits here with the ring position at its arrival, and leaves once
+  // every earlier write has been sent.
+  logic [3:0]   read_head;
+  logic [3:0]   read_tail;
+  logic         read_push;
+  logic         read_pop;
+  logic         read_queued;
+  logic [5:0]   read_tag [READ_QUEUE];
+  logic [45:4]  read_address [READ_QUEUE];
+  logic [15:0]  read_be [READ_QUEUE];
+  logic [1:0]   read_length [READ_QUEUE];
+  logic [6:0]   read_mark [READ_QUEUE];
+  logic         read_turn;
+
+  assign read_queued = read_head != read_tail;
+  assign read_turn = read_queued && read_mark[read_head[2:0]] == ring_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_fall) begin
+      read_head <= 4'd0;
+      read_tail <= 4'd0;
+    end else begin
+      if (read_push) begin
+        read_tail <= read_tail + 4'd1;
+      end
+      if (read_pop) begin
+        read_head <= read_head + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_push) begin
+      read_tag[read_tail[2:0]] <= hold_beat.tag;
+      read_address[read_tail[2:0]] <= hold_beat.address;
+      read_be[read_tail[2:0]] <= hold_beat.be;
+      read_length[read_tail[2:0]] <= hold_beat.data[1:0];
+      read_mark[read_tail[2:0]] <= ring_alloc;
+    end
+  end
+
+  // PAYLOAD AND HEADER QUEUES
+  // Payload words are reserved when a packet is chosen and written in packet
+  // order, so the send stage only pairs each header with the next words.
+  logic [127:0] payload [PAYLOAD_WORDS];
+  logic [3:0]   payload_head;
+  logic [3:0]   payload_tail;
+  logic [3:0]   payload_free;
+  logic [3:0]   payload_reserve;
+  logic [3:0]   payload_unused;
+  logic         payload_pop;
+  logic [1:0]   payload_push;
+  logic [255:0] payload_in;
+
+  header_t      header_queue [2];
+  logic [2:0]   header_words [2];
+  logic [1:0]   header_head;
+  logic [1:0]   header_tail;
+  logic         header_push;
+  logic         header_pop;
+  header_t      header_in;
+  logic [2:0]   header_in_words;
+  logic         header_room;
+
+  assign header_room = header_tail - header_head != 2'd2;
+
+  for (genvar word = 0; word < PAYLOAD_WORDS; word++) begin : g_payload
+    logic         word_clk;
+    logic         write_low;
+    logic         write_high;
+    logic [127:0] value;
+
+    assign write_low = payload_push != 2'd0 && payload_tail[2:0] == 3'(word);
+    assign write_high = payload_push == 2'd2 && 3'(payload_tail[2:0] + 3'd1) == 3'(word);
+
+    hds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_low || write_high),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= write_high ? payload_in[255:128] : payload_in[127:0];
+    end
+
+    assign payload[word] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      payload_head <= 4'd0;
+      payload_tail <= 4'd0;
+      payload_free <= 4'(PAYLOAD_WORDS);
+      header_head <= 2'd0;
+      header_tail <= 2'd0;
+    end else begin
+      payload_tail <= payload_tail + 4'(payload_push);
+      if (payload_pop) begin
+        payload_head <= payload_head + 4'd1;
+      end
+      payload_free <= payload_free - payload_reserve + payload_unused + 4'(payload_pop);
+      if (header_push) begin
+        header_tail <= header_tail + 2'd1;
+      end
+      if (header_pop) begin
+        header_head <= header_head + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_push) begin
+      header_queue[header_tail[0]] <= header_in;
+      header_words[header_tail[0]] <= header_in_words;
+    end
+  end
+
+  // FETCH STAGE
+  // One packet at a time is chosen, its header queued and its payload words
+  // brought in. Choice order: a due credit packet, a configuration
+  // completion, then the PIO queue and DMA read completions in turn.
+  typedef enum logic [2:0] {
+    FETCH_IDLE,
+    FETCH_READ,
+    FETCH_MASK,
+    FETCH_ROWS,
+    FETCH_DIRECT
+  } fetch_t;
+
+  fetch_t       fetch;
+  logic         pio_first;
+  logic [6:0]   pio_passed;
+  logic         choose_credit;
+  logic         choose_cpl;
+  logic         choose_read_line;
+  logic         choose_pio_read;
+  logic         choose_pio_write;
+  logic         choose_direct;
+  logic         choose_skip;
+  logic         drop_cpl;
+  logic         drop_read_line;
+  logic         drop_pio_read;
+  logic         pio_read_ready;
+  logic         pio_write_ready;
+  logic         direct_ready;
+  logic         read_line_ordered;
+  logic         read_line_go;
+  logic         pio_go;
+  logic         idle;
+  logic [1:0]   rows_left;
+  logic [1:0]   rows_issued;
+  logic [1:0]   rows_wanted;
+  logic         rows_all_issued;
+  logic [1:0]   line_beat;
+  logic [15:0]  line_first_be;
+  logic [7:0]   line_poison;
+  logic [7:0]   line_poison_next;
+  logic [5:0]   fetch_slot;
+  logic         direct_move;
+  logic         direct_last;
+
+  assign idle = fetch == FETCH_IDLE && header_room;
+
+  // Read lines leave after every PIO write accepted before their probe was
+  // answered has gone out.
+  assign read_line_ordered = $signed(pio_passed - read_line_pio_mark) >= 0;
+
+  assign pio_read_ready = read_turn && nonposted_credits != 8'd0 && partner_initialized
+                          && pio_read_space >= 4'(read_length[read_head[2:0]]) + 4'd1;
+  assign pio_write_ready = !read_turn && ring_pending && slot_ready[ring_send[5:0]] && !slot_discard[ring_send[5:0]]
+                           && posted_credits != 8'd0 && partner_initialized && payload_free >= 4'd4;
+  assign direct_ready = !read_queued && !ring_pending && hold_valid && hold_beat.write && hold_beat.first
+                        && !hold_beat.discard && posted_credits != 8'd0 && partner_initialized
+                        && payload_free >= 4'd4 && !line_active;
+  assign read_line_go = read_line_valid && read_line_ordered && (read_line_unmapped || payload_free >= 4'd4);
+  assign pio_go = pio_read_ready || pio_write_ready || direct_ready;
+
+  always_comb begin
+    choose_credit = 1'b0;
+    choose_cpl = 1'b0;
+    choose_read_line = 1'b0;
+    choose_pio_read = 1'b0;
+    choose_pio_write = 1'b0;
+    choose_direct = 1'b0;
+    choose_skip = 1'b0;
+    drop_cpl = 1'b0;
+    drop_read_line = 1'b0;
+    drop_pio_read = 1'b0;
+    if (idle) begin
+      if (!link_ok) begin
+        drop_cpl = cpl_valid;
+        drop_read_line = read_line_valid;
+        drop_pio_read = read_queued;
+        choose_skip = ring_pending && slot_ready[ring_send[5:0]];
+      end else if (credit_valid) begin
+        choose_credit = 1'b1;
+      end else if (!credit_init_sent) begin
+        choose_credit = 1'b0;
+      end else if (ring_pending && slot_ready[ring_send[5:0]] && slot_discard[ring_send[5:0]] && !read_turn) begin
+        choose_skip = 1'b1;
+      end else if (cpl_valid && payload_free >= 4'd1) begin
+        choose_cpl = 1'b1;
+      end else if (pio_go && (pio_first || !read_line_go)) begin
+        choose_pio_read = pio_read_ready;
+        choose_pio_write = pio_write_ready;
+        choose_direct = direct_ready;
+      end else if (read_line_go) begin
+        choose_read_line = 1'b1;
+      end
+    end
+  end
+
+  // The first packet after a link-up must be the credit packet with init.
+  logic credit_init_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      credit_init_sent <= 1'b0;
+    end else if (choose_credit && credit_init) begin
+      credit_init_sent <= 1'b1;
+    end
+  end
+
+  assign credit_ready = choose_credit;
+  assign cpl_ready = choose_cpl || drop_cpl;
+  assign read_line_ready = choose_read_line || drop_read_line;
+  assign read_pop = choose_pio_read || drop_pio_read;
+  assign take_posted = choose_pio_write || choose_direct;
+  assign take_nonposted = choose_pio_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      pio_first <= 1'b1;
+    end else if (choose_pio_read || choose_pio_write || choose_direct) begin
+      pio_first <= 1'b0;
+    end else if (choose_read_line) begin
+      pio_first <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pio_passed <= 7'd0;
+    end else if (ring_send_step) begin
+      pio_passed <= pio_passed + 7'd1;
+    end
+  end
+
+  // Fetch sequence
+  logic rbuf_beats_done;
+  logic piobuf_word;
+  logic mask_read_done;
+  logic [1:0] rbuf_beats;
+
+  assign rbuf_beats_done = rbuf_data_valid && rbuf_beats == 2'd1;
+  assign mask_read_done = fetch == FETCH_MASK && maskbuf_rdata_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch <= FETCH_IDLE;
+    end else begin
+      case (fetch)
+        FETCH_IDLE: begin
+          if (choose_read_line && !read_line_unmapped) begin
+            fetch <= FETCH_READ;
+          end else if (choose_pio_write) begin
+            fetch <= FETCH_MASK;
+          end else if (choose_direct) begin
+            fetch <= FETCH_DIRECT;
+          end
+        end
+        FETCH_READ:   fetch <= rbuf_beats_done ? FETCH_IDLE : FETCH_READ;
+        FETCH_MASK:   fetch <= maskbuf_rdata_valid ? FETCH_ROWS : FETCH_MASK;
+        FETCH_ROWS:   fetch <= (piobuf_word && rows_left == 2'd0) ? FETCH_IDLE : FETCH_ROWS;
+        FETCH_DIRECT: fetch <= (direct_move && direct_last) ? FETCH_IDLE : FETCH_DIRECT;
+        default:      fetch <= FETCH_IDLE;
+      endcase
+    end
+  end
+
+  // DMA read line rows
+  logic [4:0] read_slot;
+  logic [1:0] rbuf_requests;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rbuf_read_valid <= 1'b0;
+      rbuf_requests <= 2'd0;
+      rbuf_beats <= 2'd0;
+      read_slot_free_valid <= 1'b0;
+    end else begin
+      if (choose_read_line && !read_line_unmapped) begin
+        rbuf_read_valid <= 1'b1;
+        rbuf_requests <= 2'd0;
+        rbuf_beats <= 2'd0;
+      end else if (rbuf_read_valid && rbuf_read_ready) begin
+        rbuf_read_valid <= rbuf_requests == 2'd0;
+        rbuf_requests <= rbuf_requests + 2'd1;
+      end
+      if (rbuf_data_valid) begin
+        rbuf_beats <= rbuf_beats + 2'd1;
+      end
+      read_slot_free_valid <= rbuf_beats_done || drop_read_line || (choose_read_line && read_line_unmapped);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose_read_line || drop_read_line) begin
+      read_slot <= read_line_slot;
+      rbuf_read_cache <= read_line_cache;
+    end
+  end
+
+  assign rbuf_read_row = {read_slot, rbuf_requests[0]};
+  assign read_slot_free = read_slot;
+
+  // PIO line assembly
+  // Beats leave the holding queue toward u_piobuf (spill), straight into the
+  // payload queue (direct, only with the ring empty), or nowhere (discard).
+  logic         spill_active;
+  logic         discard_active;
+  logic         spill_start;
+  logic         discard_start;
+  logic         discard_move;
+  logic         spill_write;
+  logic         spill_last;
+  logic         mask_write_pending;
+  logic [63:0]  mask_write_data;
+  logic [5:0]   mask_write_slot;
+  logic         piobuf_read;
+  logic         write_pressure;
+  logic         line_active;
+
+  assign line_active = spill_active || discard_active || fetch == FETCH_DIRECT;
+  assign write_pressure = hold_count >= 3'd2;
+  assign discard_start = hold_valid && hold_beat.first && hold_beat.write && !line_active && !choose_direct
+                         && (hold_beat.discard || !link_up);
+  assign spill_start = hold_valid && hold_beat.first && hold_beat.write && !line_active && !choose_direct
+                       && !discard_start && (write_pressure || read_queued || ring_pending || !link_ok);
+  assign read_push = hold_valid && !hold_beat.write && !line_active && !hold_beat.discard && link_up;
+  assign spill_last = hold_beat.last;
+  assign spill_write = (spill_start || spill_active) && hold_valid && (!piobuf_read || write_pressure)
+                       && !(spill_last && mask_write_pending);
+  assign direct_move = fetch == FETCH_DIRECT && hold_valid;
+  assign direct_last = hold_beat.last;
+  assign discard_move = hold_valid && (discard_start || discard_active);
+  assign ring_take = spill_start || discard_start || choose_direct;
+  assign hold_pop = spill_write || direct_move || discard_move || read_push
+                    || (hold_valid && !hold_beat.write && !line_active && (hold_beat.discard || !link_up));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_active <= 1'b0;
+      discard_active <= 1'b0;
+    end else begin
+      if (spill_write) begin
+        spill_active <= !spill_last;
+      end else if (spill_start) begin
+        spill_active <= 1'b1;
+      end
+      if (discard_move) begin
+        discard_active <= !hold_beat.last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_take) begin
+      fetch_slot <= ring_alloc[5:0];
+      line_beat <= 2'd0;
+    end else if (spill_write || direct_move) begin
+      line_beat <= line_beat + 2'd1;
+    end
+    if ((spill_write || direct_move) && line_beat == 2'd0) begin
+      line_first_be <= hold_beat.be;
+    end
+    if (spill_write || direct_move) begin
+      line_poison <= line_poison_next;
+    end
+  end
+
+  always_comb begin
+    line_poison_next = line_beat == 2'd0 ? 8'd0 : line_poison;
+    line_poison_next[2 * line_beat +: 2] = hold_beat.poison;
+  end
+
+  // Ring slots turn ready when their mask row is written, at once when
+  // discarded, and when their header is queued on the direct path.
+  logic [5:0] spill_slot;
+  logic [5:0] active_slot;
+
+  assign spill_slot = spill_start ? ring_alloc[5:0] : fetch_slot;
+  assign active_slot = ring_take ? ring_alloc[5:0] : fetch_slot;
+
+  assign line_mark = (discard_move || direct_move) && hold_beat.last;
+  assign line_mark_discard = discard_move;
+  assign line_mark_slot = active_slot;
+  assign mask_mark = maskbuf_valid && maskbuf_ready && maskbuf_write;
+
+  // Mask row of a spilled line
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_write_pending <= 1'b0;
+    end else if (spill_write && spill_last) begin
+      mask_write_pending <= 1'b1;
+    end else if (maskbuf_valid && maskbuf_ready && maskbuf_write) begin
+      mask_write_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_write && spill_last) begin
+      mask_write_slot <= spill_slot;
+      mask_write_data <= {22'd0, line_beat, line_poison_next, line_beat == 2'd0 ? hold_beat.be : line_first_be,
+                          hold_beat.be};
+    end
+  end
+
+  // Mask port: the pending write goes first, then the read of the line to send.
+  logic mask_read_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_read_pending <= 1'b0;
+    end else if (choose_pio_write) begin
+      mask_read_pending <= 1'b1;
+    end else if (maskbuf_valid && maskbuf_ready && !maskbuf_write) begin
+      mask_read_pending <= 1'b0;
+    end
+  end
+
+  assign maskbuf_valid = mask_write_pending || mask_read_pending;
+  assign maskbuf_write = mask_write_pending;
+  assign maskbuf_slot = mask_write_pending ? mask_write_slot : ring_send[5:0];
+  assign maskbuf_wdata = mask_write_data;
+
+  // Rows of a spilled line
+  logic [1:0] piobuf_pipe;
+  logic [1:0] spill_length;
+
+  assign spill_length = maskbuf_rdata[41:40];
+  assign piobuf_read = fetch == FETCH_ROWS && !rows_all_issued;
+  assign piobuf_word = piobuf_pipe[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      piobuf_pipe <= 2'b00;
+      rows_issued <= 2'd0;
+      rows_all_issued <= 1'b0;
+      rows_left <= 2'd0;
+    end else begin
+      piobuf_pipe <= {piobuf_pipe[0], piobuf_read && !(spill_write && write_pressure)};
+      if (mask_read_done) begin
+        rows_issued <= 2'd0;
+        rows_all_issued <= 1'b0;
+        rows_left <= spill_length;
+      end else begin
+        if (piobuf_read && !(spill_write && write_pressure)) begin
+          rows_issued <= rows_issued + 2'd1;
+          rows_all_issued <= rows_issued == rows_wanted;
+        end
+        if (piobuf_word) begin
+          rows_left <= rows_left - 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mask_read_done) begin
+      rows_wanted <= spill_length;
+    end
+  end
+
+  // u_piobuf port: reads of the line being sent win unless the holding
+  // queue is filling.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      piobuf_ce <= 1'b0;
+      piobuf_we <= 1'b0;
+    end else begin
+      piobuf_ce <= spill_write || piobuf_read;
+      piobuf_we <= spill_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_write) begin
+      piobuf_addr <= {spill_slot, line_beat};
+      piobuf_wdata <= hold_beat.data;
+    end else if (piobuf_read) begin
+      piobuf_addr <= {ring_send[5:0], rows_issued};
+    end
+  end
+
+  // Header and payload of the chosen packet
+  header_t mask_header;
+  logic [5:0] ring_head_slot;
+
+  assign ring_head_slot = ring_send[5:0];
+
+  always_comb begin
+    mask_header = make_header(PKT_PIO_WR, {2'b00, slot_tag[ring_head_slot]}, 6'(spill_length) + 6'd1,
+                              maskbuf_rdata[31:16], maskbuf_rdata[15:0], CPL_OK, maskbuf_rdata[39:32], 1'b0,
+                              {18'd0, slot_address[ring_head_slot], 4'd0});
+  end
+
+  always_comb begin
+    header_push = 1'b0;
+    header_in = '0;
+    header_in_words = 3'd0;
+    payload_push = 2'd0;
+    payload_in = {rbuf_data[255:128], rbuf_data[127:0]};
+    payload_reserve = 4'd0;
+    if (choose_credit) begin
+      header_push = 1'b1;
+      header_in = make_header(PKT_CREDIT, 8'd0, 6'd0, 16'd0, 16'd0, CPL_OK, 8'd0, 1'b0,
+                              {47'd0, credit_init, credit_nonposted, credit_posted});
+    end
+    if (choose_cpl) begin
+      header_push = 1'b1;
+      header_in = make_header(cpl_with_data ? PKT_CPL_D : PKT_CPL, cpl_tag, cpl_with_data ? 6'd1 : 6'd0,
+                              cpl_with_data ? 16'hFFFF : 16'd0, cpl_with_data ? 16'hFFFF : 16'd0, cpl_status,
+                              8'd0, 1'b1, {48'd0, cpl_address});
+      header_in_words = cpl_with_data ? 3'd1 : 3'd0;
+      payload_push = cpl_with_data ? 2'd1 : 2'd0;
+      payload_in[127:0] = {64'd0, cpl_data};
+      payload_reserve = cpl_with_data ? 4'd1 : 4'd0;
+    end
+    if (choose_read_line) begin
+      header_push = 1'b1;
+      if (read_line_unmapped) begin
+        header_in = make_header(PKT_CPL, read_line_tag, 6'd0, 16'd0, 16'd0, CPL_UNMAPPED, 8'd0,
+                                read_line_last, {read_line_address, 6'd0});
+      end else begin
+        header_in = make_header(PKT_CPL_D, read_line_tag, 6'd4, 16'hFFFF, 16'hFFFF,
+                                read_line_poison != 8'd0 ? CPL_POISONED : CPL_OK, read_line_poison,
+                                read_line_last, {read_line_address, 6'd0});
+        header_in_words = 3'd4;
+        payload_reserve = 4'd4;
+      end
+    end
+    if (choose_pio_read) begin
+      header_push = 1'b1;
+      header_in = make_header(PKT_PIO_RD, {2'b00, read_tag[read_head[2:0]]}, 6'(read_length[read_head[2:0]]) + 6'd1,
+                              read_be[read_head[2:0]],
+                              read_length[read_head[2:0]] == 2'd0 ? read_be[read_head[2:0]] : 16'hFFFF,
+                              CPL_OK, 8'd0, 1'b0, {18'd0, read_address[read_head[2:0]], 4'd0});
+    end
+    if (choose_pio_write || choose_direct) begin
+      payload_reserve = 4'd4;
+    end
+    if (mask_read_done) begin
+      header_push = 1'b1;
+      header_in = mask_header;
+      header_in_words = 3'(spill_length) + 3'd1;
+    end
+    if (rbuf_data_valid) begin
+      payload_push = 2'd2;
+    end
+    if (piobuf_word) begin
+      payload_push = 2'd1;
+      payload_in[127:0] = piobuf_rdata;
+    end
+    if (direct_move) begin
+      payload_push = 2'd1;
+      payload_in[127:0] = hold_beat.data;
+      if (direct_last) begin
+        header_push = 1'b1;
+        header_in = make_header(PKT_PIO_WR, {2'b00, slot_tag[fetch_slot]}, 6'(line_beat) + 6'd1,
+                                line_beat == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be, CPL_OK,
+                                line_poison_next, 1'b0, {18'd0, slot_address[fetch_slot], 4'd0});
+        header_in_words = 3'(line_beat) + 3'd1;
+      end
+    end
+  end
+
+  // Words reserved for a PIO write but not carried by it are handed back.
+  assign payload_unused = (mask_read_done ? 4'(2'd3 - spill_length) : 4'd0)
+                          + ((direct_move && direct_last) ? 4'(2'd3 - line_beat) : 4'd0);
+
+  assign ring_send_step = choose_skip || mask_read_done || (direct_move && direct_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pio_read_sent_valid <= 1'b0;
+    end else begin
+      pio_read_sent_valid <= choose_pio_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose_pio_read) begin
+      pio_read_sent_tag <= read_tag[read_head[2:0]];
+    end
+  end
+
+  // SEND STAGE
+  // A packet that has begun is finished while the transmit side runs. A
+  // packet not yet begun at a link-down is read out of the queues and
+  // dropped, and a transmit reset drops the rest of the current one.
+  logic         out_free;
+  logic         sending;
+  logic         send_drop;
+  logic [2:0]   send_left;
+  logic         start_packet;
+  logic         send_word;
+  logic         payload_ready;
+
+  assign out_free = !tx_word_valid || tx_word_ready || !tx_up;
+  assign payload_ready = payload_head != payload_tail;
+  assign start_packet = !sending && header_head != header_tail && out_free;
+  assign send_word = sending && payload_ready && (out_free || send_drop);
+  assign header_pop = start_packet;
+  assign payload_pop = send_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      send_drop <= 1'b0;
+      send_left <= 3'd0;
+    end else begin
+      if (start_packet) begin
+        sending <= header_words[header_head[0]] != 3'd0;
+        send_left <= header_words[header_head[0]];
+        send_drop <= !link_ok;
+      end else begin
+        if (send_word) begin
+          send_left <= send_left - 3'd1;
+          sending <= send_left != 3'd1;
+        end
+        if (!tx_up) begin
+          send_drop <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tx_up) begin
+      tx_word_valid <= 1'b0;
+    end else if (out_free) begin
+      tx_word_valid <= (start_packet && link_ok) || (send_word && !send_drop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free && start_packet) begin
+      tx_word <= header_queue[header_head[0]];
+    end else if (out_free && send_word) begin
+      tx_word <= payload[payload_head[2:0]];
+    end
+  end
 
 endmodule
