@@ -32,10 +32,12 @@ module lane_rx
   localparam logic [POINTER_BITS-1:0] FIRST_CODE = POINTER_BITS'(OFFSET);
   localparam logic [POINTER_BITS-1:0] LAST_CODE = POINTER_BITS'(OFFSET + MODULUS - 1);
 
-  // A skip word is dropped when at least this many words sit in the buffer
-  // by the write side's count, which trails the reader by about five rx_clk
-  // cycles of pointer synchronization and pipelining.
-  localparam int FILL_HIGH = 7;
+  // A skip word is dropped when the write side counts at least this many
+  // words in the buffer. The count trails the reader by the pointer's trip
+  // through the synchronizer and two pipeline stages, so a buffer that holds
+  // only the words in flight reads about four. Dropping too early costs
+  // nothing, because the reader then adds the skip back at its next strobe.
+  localparam int FILL_HIGH = 5;
 
   // CLEAR SEQUENCE
   logic stop;

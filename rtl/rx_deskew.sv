@@ -44,6 +44,7 @@ module rx_deskew
   // its elastic buffer when the store is empty. The latest lane's store stays
   // empty, so its words go straight to the output register.
   logic [3:0]  arriving;
+  logic [3:0]  arriving_align;
   logic [3:0]  nonempty;
   logic [3:0]  full;
   logic [3:0]  current;
@@ -55,13 +56,14 @@ module rx_deskew
   logic [3:0]  push;
   logic [3:0]  pop;
   logic        overflow;
-  logic        flush;
+  logic [3:0]  flush;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_current
     logic [ENTRY_BITS-1:0] entry;
 
     assign entry = lane_entry[lane*ENTRY_BITS +: ENTRY_BITS];
     assign arriving[lane] = lane_valid[lane] && !entry[ENTRY_SKIP];
+    assign arriving_align[lane] = entry[ENTRY_ALIGN];
     assign current[lane] = nonempty[lane] || arriving[lane];
     assign current_align[lane] = nonempty[lane] ? head[lane][STORE_ALIGN] : entry[ENTRY_ALIGN];
     assign current_data[lane] = nonempty[lane] ? head[lane][STORE_DATA_WORD] : entry[ENTRY_DATA_WORD];
@@ -69,28 +71,31 @@ module rx_deskew
   end
 
   // SLOT DECISION
-  // Before alignment each lane discards words until an ALIGN word is current,
-  // and the slot in which every lane holds one aligns the link. A slot with
-  // ALIGN on some lanes only means that they have slipped, and the link waits
-  // for the next align set. A slot of data and IDLE words is dropped.
-  logic aligned;
-  logic fire;
-  logic [3:0] discard;
-  logic mixed;
-  logic data_slot;
+  // Before alignment an empty store takes only an ALIGN word, so every store
+  // holds an ALIGN at its head, and the slot in which all four lanes have one
+  // aligns the link. A slot with ALIGN on some lanes only means that they
+  // have slipped, and the link waits for the next align set. A slot of data
+  // and IDLE words is dropped.
+  logic       aligned;
+  logic       fire;
+  logic [3:0] accept;
+  logic       mixed;
+  logic       data_slot;
+  logic       drop_all;
 
   assign fire = &current && (aligned || &current_align);
-  assign discard = aligned ? 4'b0000 : current & ~current_align;
-  assign consume = discard | {4{fire}};
+  assign consume = {4{fire}};
   assign pop = nonempty & consume;
-  assign push = arriving & ~(consume & ~nonempty);
+  assign accept = aligned ? 4'b1111 : nonempty | arriving_align;
+  assign push = arriving & accept & ~(consume & ~nonempty);
   assign mixed = |current_align && !(&current_align);
   assign data_slot = fire && aligned && &current_data;
   assign overflow = |(push & ~pop & full);
-  assign flush = |lane_stopped || overflow;
+  assign drop_all = overflow || (aligned && (|lane_stopped || (fire && mixed)));
+  assign flush = lane_stopped | {4{drop_all}};
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || flush) begin
+    if (!core_reset_n || |flush) begin
       aligned <= 1'b0;
     end else if (fire) begin
       aligned <= !mixed;
@@ -113,7 +118,6 @@ module rx_deskew
     logic [STORE_DEPTH-1:0] write_slot;    // one-hot
     logic [STORE_DEPTH-1:0] read_slot;     // one-hot
     logic [COUNT_BITS-1:0]  count;
-    logic [COUNT_BITS-1:0]  count_next;
     logic [STORE_BITS-1:0]  slot_selected [STORE_DEPTH];
     logic [ENTRY_BITS-1:0]  entry;
 
@@ -144,10 +148,16 @@ module rx_deskew
       end
     end
 
-    assign count_next = count + COUNT_BITS'(push[lane]) - COUNT_BITS'(pop[lane]);
+    // Push and pop settle late in the cycle, so they only select among
+    // counts and flags formed from the registered count.
+    logic grow;
+    logic shrink;
+
+    assign grow = push[lane] && !pop[lane];
+    assign shrink = pop[lane] && !push[lane];
 
     always_ff @(posedge core_clk) begin
-      if (!core_reset_n || flush) begin
+      if (!core_reset_n || flush[lane]) begin
         write_slot <= STORE_DEPTH'(1);
         read_slot <= STORE_DEPTH'(1);
         count <= '0;
@@ -160,9 +170,15 @@ module rx_deskew
         if (pop[lane]) begin
           read_slot <= {read_slot[STORE_DEPTH-2:0], read_slot[STORE_DEPTH-1]};
         end
-        count <= count_next;
-        nonempty[lane] <= count_next != '0;
-        full[lane] <= count_next == COUNT_BITS'(STORE_DEPTH);
+        if (grow) begin
+          count <= count + 1'b1;
+          nonempty[lane] <= 1'b1;
+          full[lane] <= count == COUNT_BITS'(STORE_DEPTH - 1);
+        end else if (shrink) begin
+          count <= count - 1'b1;
+          nonempty[lane] <= count != COUNT_BITS'(1);
+          full[lane] <= 1'b0;
+        end
       end
     end
   end
@@ -187,8 +203,8 @@ module rx_deskew
       rx_aligned <= 1'b0;
       rx_lane_down <= 4'b1111;
     end else begin
-      rx_word_valid <= data_slot && !flush;
-      rx_aligned <= aligned && !flush;
+      rx_word_valid <= data_slot && !(|flush);
+      rx_aligned <= aligned && !(|flush);
       rx_lane_down <= lane_stopped;
     end
   end

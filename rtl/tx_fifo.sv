@@ -2,7 +2,7 @@
 module tx_fifo
   import hds_link_pkg::*;
 #(
-  parameter int TX_DEPTH = 16,
+  parameter int TX_DEPTH = 12,
   localparam int POINTER_BITS = $clog2(2 * TX_DEPTH)
 ) (
   // CORE SIDE
