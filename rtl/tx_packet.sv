@@ -58,7 +58,7 @@ module tx_packet
   output logic          pio_req_ready,
   input  logic [1:0]    pio_req_cmd,
   input  logic [5:0]    pio_req_tag,
-  input  logic [45:4]   pio_req_addr,
+  input  logic [45:0]   pio_req_addr,           // [3:0] are not carried on the link
   input  logic [15:0]   pio_req_be,
   input  logic [127:0]  pio_req_data,
   input  logic [1:0]    pio_req_poisoned,
@@ -93,7 +93,7 @@ module tx_packet
   output logic [5:0]    maskbuf_slot,
   output logic [63:0]   maskbuf_wdata,
   input  logic          maskbuf_rdata_valid,
-  input  logic [41:0]   maskbuf_rdata,          // the row's used bits
+  input  logic [63:0]   maskbuf_rdata,
 
   // STREAM TO THE TX FIFO
   output logic          tx_word_valid,
@@ -201,7 +201,7 @@ module tx_packet
     hold_in.first = !hold_in_line;
     hold_in.discard = !link_up;
     hold_in.tag = pio_req_tag;
-    hold_in.address = pio_req_addr;
+    hold_in.address = pio_req_addr[45:4];
     hold_in.be = pio_req_be;
     hold_in.poison = pio_req_poisoned;
     hold_in.last = pio_req_last;
@@ -267,7 +267,7 @@ module tx_packet
   logic [6:0]   ring_done;
   logic [63:0]  slot_ready;
   logic [63:0]  slot_discard;
-  logic [45:4]  slot_address [PIO_SLOTS];
+  logic [23:4]  slot_address [PIO_SLOTS];  // [45:24] are kept in the mask row
   logic [5:0]   slot_tag [PIO_SLOTS];
   logic         ring_take;
   logic         ring_pending;
@@ -281,7 +281,7 @@ module tx_packet
 
   for (genvar slot = 0; slot < PIO_SLOTS; slot++) begin : g_slot
     logic        slot_clk;
-    logic [45:4] address;
+    logic [23:4] address;
     logic [5:0]  tag;
 
     hds_clock_gate u_gate (
@@ -292,7 +292,7 @@ module tx_packet
     );
 
     always_ff @(posedge slot_clk) begin
-      address <= hold_beat.address;
+      address <= hold_beat.address[23:4];
       tag <= hold_beat.tag;
     end
 
@@ -489,7 +489,10 @@ module tx_packet
   logic [1:0]   rows_wanted;
   logic         rows_all_issued;
   logic [1:0]   line_beat;
+  logic [1:0]   beat_index;             // beat of the head, also in the cycle its line starts
+  logic [45:4]  beat_address;
   logic [15:0]  line_first_be;
+  logic [45:4]  line_address;
   logic [7:0]   line_poison;
   logic [7:0]   line_poison_next;
   logic [5:0]   fetch_slot;
@@ -508,7 +511,7 @@ module tx_packet
                            && posted_credits != 8'd0 && partner_initialized && payload_free >= 4'd4;
   assign direct_ready = !read_queued && !ring_pending && hold_valid && hold_beat.write && hold_beat.first
                         && !hold_beat.discard && posted_credits != 8'd0 && partner_initialized
-                        && payload_free >= 4'd4 && !line_active;
+                        && payload_free >= 4'd4 && !line_active && !write_pressure;
   assign read_line_go = read_line_valid && read_line_ordered && (read_line_unmapped || payload_free >= 4'd4);
   assign pio_go = pio_read_ready || pio_write_ready || direct_ready;
 
@@ -704,11 +707,14 @@ module tx_packet
   always_ff @(posedge clk) begin
     if (ring_take) begin
       fetch_slot <= ring_alloc[5:0];
-      line_beat <= 2'd0;
-    end else if (spill_write || direct_move) begin
-      line_beat <= line_beat + 2'd1;
+      line_address <= hold_beat.address;
     end
-    if ((spill_write || direct_move) && line_beat == 2'd0) begin
+    if (spill_write || direct_move) begin
+      line_beat <= beat_index + 2'd1;
+    end else if (ring_take) begin
+      line_beat <= 2'd0;
+    end
+    if ((spill_write || direct_move) && beat_index == 2'd0) begin
       line_first_be <= hold_beat.be;
     end
     if (spill_write || direct_move) begin
@@ -717,8 +723,8 @@ module tx_packet
   end
 
   always_comb begin
-    line_poison_next = line_beat == 2'd0 ? 8'd0 : line_poison;
-    line_poison_next[2 * line_beat +: 2] = hold_beat.poison;
+    line_poison_next = beat_index == 2'd0 ? 8'd0 : line_poison;
+    line_poison_next[2 * beat_index +: 2] = hold_beat.poison;
   end
 
   // Ring slots turn ready when their mask row is written, at once when
@@ -727,6 +733,8 @@ module tx_packet
   logic [5:0] active_slot;
 
   assign spill_slot = spill_start ? ring_alloc[5:0] : fetch_slot;
+  assign beat_index = ring_take ? 2'd0 : line_beat;
+  assign beat_address = ring_take ? hold_beat.address : line_address;
   assign active_slot = ring_take ? ring_alloc[5:0] : fetch_slot;
 
   assign line_mark = (discard_move || direct_move) && hold_beat.last;
@@ -735,6 +743,8 @@ module tx_packet
   assign mask_mark = maskbuf_valid && maskbuf_ready && maskbuf_write;
 
   // Mask row of a spilled line
+  // From bit 63 down the row holds address bits [45:24], the beat count less
+  // one, the poison of each half word and the first and last byte enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_write_pending <= 1'b0;
@@ -748,8 +758,8 @@ module tx_packet
   always_ff @(posedge clk) begin
     if (spill_write && spill_last) begin
       mask_write_slot <= spill_slot;
-      mask_write_data <= {22'd0, line_beat, line_poison_next, line_beat == 2'd0 ? hold_beat.be : line_first_be,
-                          hold_beat.be};
+      mask_write_data <= {beat_address[45:24], beat_index, line_poison_next,
+                          beat_index == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be};
     end
   end
 
@@ -803,9 +813,14 @@ module tx_packet
     end
   end
 
+  // The send pointer moves on when the header is queued, so the rows are
+  // read from the slot noted here.
+  logic [5:0] row_slot;
+
   always_ff @(posedge clk) begin
     if (mask_read_done) begin
       rows_wanted <= spill_length;
+      row_slot <= ring_send[5:0];
     end
   end
 
@@ -823,10 +838,10 @@ module tx_packet
 
   always_ff @(posedge clk) begin
     if (spill_write) begin
-      piobuf_addr <= {spill_slot, line_beat};
+      piobuf_addr <= {spill_slot, beat_index};
       piobuf_wdata <= hold_beat.data;
     end else if (piobuf_read) begin
-      piobuf_addr <= {ring_send[5:0], rows_issued};
+      piobuf_addr <= {row_slot, rows_issued};
     end
   end
 
@@ -839,7 +854,7 @@ module tx_packet
   always_comb begin
     mask_header = make_header(PKT_PIO_WR, {2'b00, slot_tag[ring_head_slot]}, 6'(spill_length) + 6'd1,
                               maskbuf_rdata[31:16], maskbuf_rdata[15:0], CPL_OK, maskbuf_rdata[39:32], 1'b0,
-                              {18'd0, slot_address[ring_head_slot], 4'd0});
+                              {18'd0, maskbuf_rdata[63:42], slot_address[ring_head_slot], 4'd0});
   end
 
   always_comb begin
@@ -904,17 +919,17 @@ module tx_packet
       payload_in[127:0] = hold_beat.data;
       if (direct_last) begin
         header_push = 1'b1;
-        header_in = make_header(PKT_PIO_WR, {2'b00, slot_tag[fetch_slot]}, 6'(line_beat) + 6'd1,
-                                line_beat == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be, CPL_OK,
-                                line_poison_next, 1'b0, {18'd0, slot_address[fetch_slot], 4'd0});
-        header_in_words = 3'(line_beat) + 3'd1;
+        header_in = make_header(PKT_PIO_WR, {2'b00, slot_tag[fetch_slot]}, 6'(beat_index) + 6'd1,
+                                beat_index == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be, CPL_OK,
+                                line_poison_next, 1'b0, {18'd0, line_address, 4'd0});
+        header_in_words = 3'(beat_index) + 3'd1;
       end
     end
   end
 
   // Words reserved for a PIO write but not carried by it are handed back.
   assign payload_unused = (mask_read_done ? 4'(2'd3 - spill_length) : 4'd0)
-                          + ((direct_move && direct_last) ? 4'(2'd3 - line_beat) : 4'd0);
+                          + ((direct_move && direct_last) ? 4'(2'd3 - beat_index) : 4'd0);
 
   assign ring_send_step = choose_skip || mask_read_done || (direct_move && direct_last);
 
