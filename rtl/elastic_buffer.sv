@@ -26,11 +26,6 @@ module elastic_buffer
   output logic                    stopped           // lane or core side clearing
 );
 
-  localparam int MODULUS = 2 * EB_DEPTH;
-  localparam int OFFSET = ((1 << POINTER_BITS) - MODULUS) / 2;
-  localparam logic [POINTER_BITS-1:0] FIRST_CODE = POINTER_BITS'(OFFSET);
-  localparam logic [POINTER_BITS-1:0] LAST_CODE = POINTER_BITS'(OFFSET + MODULUS - 1);
-
   // ROWS
   logic [EB_DEPTH-1:0]   read_row;
   logic [ENTRY_BITS-1:0] row_selected [EB_DEPTH];
@@ -98,38 +93,22 @@ module elastic_buffer
   );
 
   // READ POINTER
-  // An empty buffer at a strobe simply reads nothing, which adds a skip.
-  logic [POINTER_BITS-1:0] read_code;
-  logic [POINTER_BITS-1:0] read_code_next;
-  logic [POINTER_BITS-1:0] read_gray_next;
-  logic                    empty;
+  // An empty buffer at a strobe reads nothing, which adds a skip.
+  logic empty;
 
   assign empty = read_gray == write_gray_sync;
   assign read_valid = strobe && !stopped && !empty;
-  assign read_code_next = read_code == LAST_CODE ? FIRST_CODE : read_code + 1'b1;
-  assign read_gray_next = read_code_next ^ (read_code_next >> 1);
 
-  always_ff @(posedge core_clk) begin
-    if (clear) begin
-      read_code <= FIRST_CODE;
-      read_gray <= FIRST_CODE ^ (FIRST_CODE >> 1);
-      read_row <= EB_DEPTH'(1);
-    end else if (read_valid) begin
-      read_code <= read_code_next;
-      read_gray <= read_gray_next;
-      read_row <= {read_row[EB_DEPTH-2:0], read_row[EB_DEPTH-1]};
-    end
-  end
-
-  // GRAY STEP CHECK
-  logic [POINTER_BITS-1:0] gray_step;
-
-  assign gray_step = read_gray ^ read_gray_next;
-
-  always_ff @(posedge core_clk) begin
-    if (read_valid && !clear) begin
-      assert (gray_step != '0 && (gray_step & (gray_step - 1'b1)) == '0);
-    end
-  end
+  hds_gray_pointer #(
+    .DEPTH (EB_DEPTH)
+  ) u_read_pointer (
+    .clk       (core_clk),
+    .clear     (clear),
+    .advance   (read_valid),
+    .code      (),
+    .code_next (),
+    .gray      (read_gray),
+    .row       (read_row)
+  );
 
 endmodule

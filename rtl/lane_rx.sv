@@ -28,15 +28,13 @@ module lane_rx
 );
 
   localparam int MODULUS = 2 * EB_DEPTH;
-  localparam int OFFSET = ((1 << POINTER_BITS) - MODULUS) / 2;
-  localparam logic [POINTER_BITS-1:0] FIRST_CODE = POINTER_BITS'(OFFSET);
-  localparam logic [POINTER_BITS-1:0] LAST_CODE = POINTER_BITS'(OFFSET + MODULUS - 1);
 
   // A skip word is dropped when the write side counts at least this many
   // words in the buffer. The count trails the reader by the pointer's trip
   // through the synchronizer and two pipeline stages, so a buffer that holds
-  // only the words in flight reads about four. Dropping too early costs
-  // nothing, because the reader then adds the skip back at its next strobe.
+  // only the words in flight reads five or six. The threshold sits at the low
+  // end, because an early drop costs nothing and the reader adds the skip back
+  // at its next strobe.
   localparam int FILL_HIGH = 5;
 
   // CLEAR SEQUENCE
@@ -81,34 +79,18 @@ module lane_rx
 
   // WRITE POINTER
   logic [POINTER_BITS-1:0] write_code;
-  logic [POINTER_BITS-1:0] write_code_next;
-  logic [POINTER_BITS-1:0] write_gray_next;
 
-  assign write_code_next = write_code == LAST_CODE ? FIRST_CODE : write_code + 1'b1;
-  assign write_gray_next = write_code_next ^ (write_code_next >> 1);
-
-  always_ff @(posedge rx_clk) begin
-    if (clear) begin
-      write_code <= FIRST_CODE;
-      write_gray <= FIRST_CODE ^ (FIRST_CODE >> 1);
-      write_row <= EB_DEPTH'(1);
-    end else if (advance) begin
-      write_code <= write_code_next;
-      write_gray <= write_gray_next;
-      write_row <= {write_row[EB_DEPTH-2:0], write_row[EB_DEPTH-1]};
-    end
-  end
-
-  // GRAY STEP CHECK
-  logic [POINTER_BITS-1:0] gray_step;
-
-  assign gray_step = write_gray ^ write_gray_next;
-
-  always_ff @(posedge rx_clk) begin
-    if (advance && !clear) begin
-      assert (gray_step != '0 && (gray_step & (gray_step - 1'b1)) == '0);
-    end
-  end
+  hds_gray_pointer #(
+    .DEPTH (EB_DEPTH)
+  ) u_write_pointer (
+    .clk       (rx_clk),
+    .clear     (clear),
+    .advance   (advance),
+    .code      (write_code),
+    .code_next (),
+    .gray      (write_gray),
+    .row       (write_row)
+  );
 
   // FILL LEVEL
   logic [POINTER_BITS-1:0] read_code;

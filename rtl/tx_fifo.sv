@@ -33,9 +33,6 @@ module tx_fifo
 );
 
   localparam int MODULUS = 2 * TX_DEPTH;
-  localparam int OFFSET = ((1 << POINTER_BITS) - MODULUS) / 2;
-  localparam logic [POINTER_BITS-1:0] FIRST_CODE = POINTER_BITS'(OFFSET);
-  localparam logic [POINTER_BITS-1:0] LAST_CODE = POINTER_BITS'(OFFSET + MODULUS - 1);
 
   // TRANSMIT RESET
   logic tx_reset_n;
@@ -110,33 +107,20 @@ module tx_fifo
   logic [TX_DEPTH-1:0]     write_row;
   logic [POINTER_BITS-1:0] write_code;
   logic [POINTER_BITS-1:0] write_code_next;
-  logic [POINTER_BITS-1:0] write_gray_next;
 
   assign accept = tx_word_valid && tx_word_ready;
-  assign write_code_next = write_code == LAST_CODE ? FIRST_CODE : write_code + 1'b1;
-  assign write_gray_next = write_code_next ^ (write_code_next >> 1);
 
-  always_ff @(posedge core_clk) begin
-    if (core_clear) begin
-      write_code <= FIRST_CODE;
-      write_gray <= FIRST_CODE ^ (FIRST_CODE >> 1);
-      write_row <= TX_DEPTH'(1);
-    end else if (accept) begin
-      write_code <= write_code_next;
-      write_gray <= write_gray_next;
-      write_row <= {write_row[TX_DEPTH-2:0], write_row[TX_DEPTH-1]};
-    end
-  end
-
-  logic [POINTER_BITS-1:0] write_step;
-
-  assign write_step = write_gray ^ write_gray_next;
-
-  always_ff @(posedge core_clk) begin
-    if (accept && !core_clear) begin
-      assert (write_step != '0 && (write_step & (write_step - 1'b1)) == '0);
-    end
-  end
+  hds_gray_pointer #(
+    .DEPTH (TX_DEPTH)
+  ) u_write_pointer (
+    .clk       (core_clk),
+    .clear     (core_clear),
+    .advance   (accept),
+    .code      (write_code),
+    .code_next (write_code_next),
+    .gray      (write_gray),
+    .row       (write_row)
+  );
 
   // SPACE
   // Both fills are formed ahead of the accept, which arrives late in the cycle.
@@ -251,38 +235,23 @@ module tx_fifo
   );
 
   // READ POINTER
-  logic                    empty;
-  logic                    pop;
-  logic [POINTER_BITS-1:0] read_code;
-  logic [POINTER_BITS-1:0] read_code_next;
-  logic [POINTER_BITS-1:0] read_gray_next;
+  logic empty;
+  logic pop;
 
   assign empty = read_gray == write_gray_sync;
   assign pop = !tx_stop && schedule_run && !slot_align && !slot_skip && !empty;
-  assign read_code_next = read_code == LAST_CODE ? FIRST_CODE : read_code + 1'b1;
-  assign read_gray_next = read_code_next ^ (read_code_next >> 1);
 
-  always_ff @(posedge tx_clk) begin
-    if (tx_clear) begin
-      read_code <= FIRST_CODE;
-      read_gray <= FIRST_CODE ^ (FIRST_CODE >> 1);
-      read_row <= TX_DEPTH'(1);
-    end else if (pop) begin
-      read_code <= read_code_next;
-      read_gray <= read_gray_next;
-      read_row <= {read_row[TX_DEPTH-2:0], read_row[TX_DEPTH-1]};
-    end
-  end
-
-  logic [POINTER_BITS-1:0] read_step;
-
-  assign read_step = read_gray ^ read_gray_next;
-
-  always_ff @(posedge tx_clk) begin
-    if (pop && !tx_clear) begin
-      assert (read_step != '0 && (read_step & (read_step - 1'b1)) == '0);
-    end
-  end
+  hds_gray_pointer #(
+    .DEPTH (TX_DEPTH)
+  ) u_read_pointer (
+    .clk       (tx_clk),
+    .clear     (tx_clear),
+    .advance   (pop),
+    .code      (),
+    .code_next (),
+    .gray      (read_gray),
+    .row       (read_row)
+  );
 
   // OUTPUT REGISTERS
   logic [31:0] control_word;
