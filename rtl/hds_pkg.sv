@@ -78,4 +78,23 @@ package hds_pkg;
   localparam int WINDOW_LEGACY = 3;
   localparam int PAGE_BITS = 13;
 
+  // LOWEST SET BIT
+  // A tree of two-way choices, so the depth grows with the log of the width.
+  // Narrower vectors are zero-extended by the caller.
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    logic [63:0] found;
+    logic [5:0]  index [64];
+    found = bits;
+    for (int position = 0; position < 64; position++) begin
+      index[position] = 6'd0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int pair = 0; pair < (32 >> level); pair++) begin
+        index[pair] = found[2 * pair] ? index[2 * pair] : index[2 * pair + 1] | 6'(1 << level);
+        found[pair] = found[2 * pair] || found[2 * pair + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
 endpackage

@@ -381,12 +381,7 @@ module rx_packet
     end else begin
       slot_free <= slot_free_next;
       slot_free_count <= slot_count_next;
-      slot_next <= 5'd0;
-      for (int slot = WRITE_SLOTS - 1; slot >= 0; slot--) begin
-        if (slot_free_next[slot]) begin
-          slot_next <= 5'(slot);
-        end
-      end
+      slot_next <= 5'(lowest_set(64'(slot_free_next)));
     end
   end
 
@@ -562,19 +557,29 @@ module rx_packet
     end
   end
 
-  // Entries are freed when dispatched, and at a link-down every queued
-  // entry is dropped.
+  // A DMA read's entry is freed when its last line has gone, a
+  // configuration request's when it is done. At a link-down every queued
+  // entry is dropped, but a configuration request already presented keeps
+  // its entry until it is done.
+  logic [2:0]   cfg_entry;
+  logic         read_done;
   logic [7:0]   entry_free_next;
   logic [3:0]   entry_count_next;
 
   always_comb begin
     entry_freed = 8'd0;
-    if (entry_done) begin
+    if (read_done) begin
       entry_freed[head_entry] = 1'b1;
+    end
+    if (cfg_done) begin
+      entry_freed[cfg_entry] = 1'b1;
     end
     entry_free_next = entry_free | entry_freed;
     if (link_fall) begin
       entry_free_next = 8'hFF;
+      if (cfg_valid && !cfg_done) begin
+        entry_free_next[cfg_entry] = 1'b0;
+      end
     end else if (header_request) begin
       entry_free_next[entry_next] = 1'b0;
     end
@@ -592,12 +597,7 @@ module rx_packet
     end else begin
       entry_free <= entry_free_next;
       entry_free_count <= entry_count_next;
-      entry_next <= 3'd0;
-      for (int entry = REQUEST_ENTRIES - 1; entry >= 0; entry--) begin
-        if (entry_free_next[entry]) begin
-          entry_next <= 3'(entry);
-        end
-      end
+      entry_next <= 3'(lowest_set(64'(entry_free_next)));
     end
   end
 
@@ -628,7 +628,8 @@ module rx_packet
   assign posted_pop = line_free && !request_turn && !posted_empty && !cfg_valid;
   assign line_load = posted_pop || (line_free && read_turn);
   assign cfg_done = cfg_valid && cfg_ready;
-  assign entry_done = (line_free && read_turn && read_line_count == read_lines - 4'd1) || cfg_turn;
+  assign read_done = line_free && read_turn && read_line_count == read_lines - 4'd1;
+  assign entry_done = read_done || cfg_turn;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_fall) begin
@@ -655,7 +656,7 @@ module rx_packet
       line_last <= 1'b0;
     end else if (line_free && read_turn) begin
       line_write <= 1'b0;
-      line_address <= head_address[63:6] + 58'(read_line_count);
+      line_address <= read_line_count == 4'd0 ? head_address[63:6] : line_address + 58'd1;
       line_tag <= entry_tag[head_entry];
       line_last <= read_line_count == read_lines - 4'd1;
     end
@@ -674,6 +675,7 @@ module rx_packet
 
   always_ff @(posedge clk) begin
     if (cfg_turn) begin
+      cfg_entry <= head_entry;
       cfg_write <= head_kind == ENTRY_CFG_WR;
       cfg_tag <= entry_tag[head_entry];
       cfg_address <= head_address[15:0];
@@ -696,7 +698,7 @@ module rx_packet
   logic [7:0]   nonposted_return_next;
 
   assign posted_freed = 2'(slot_release_valid) + 2'(slot_drop_valid);
-  assign nonposted_freed = entry_done && link_up;
+  assign nonposted_freed = (read_done || cfg_done) && link_up;
   assign credit_sent = credit_valid && credit_ready;
   assign return_due = (posted_return_next >= 8'(CREDIT_BATCH) || nonposted_return_next != 8'd0
                        || (return_wait == 6'(CREDIT_WAIT_CYCLES - 1) && posted_return_next != 8'd0));
@@ -802,14 +804,15 @@ module rx_packet
     end
   end
 
-  always_comb begin
-    abort_tag = 6'd0;
-    for (int tag = 63; tag >= 0; tag--) begin
-      if (pio_abort[tag]) begin
-        abort_tag = 6'(tag);
-      end
-    end
+  // The next aborted read is picked a cycle ahead, and a pick is used only
+  // while its abort is still pending.
+  logic [5:0]   abort_next;
+
+  always_ff @(posedge clk) begin
+    abort_next <= lowest_set(pio_abort & ~pio_cleared);
   end
+
+  assign abort_tag = abort_next;
 
   always_comb begin
     pio_cleared = 64'd0;
@@ -963,7 +966,7 @@ module rx_packet
 
   assign out_free = !pio_read_valid || pio_read_ready;
   assign out_pop = out_free && cpl_head_ready;
-  assign abort_pick = out_free && !cpl_head_ready && pio_abort != 64'd0;
+  assign abort_pick = out_free && !cpl_head_ready && pio_abort[abort_tag];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -138,13 +138,12 @@ module translate
   logic [ENTRIES-1:0] group_hit;
   logic [2:0]         hit_entry;
 
+  // At most one valid entry holds a group, so the hit vector is one-hot.
   always_comb begin
     hit_entry = 3'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       group_hit[entry] = entry_valid[entry] && entry_group[entry] == page[7:2];
-      if (group_hit[entry]) begin
-        hit_entry = 3'(entry);
-      end
+      hit_entry = hit_entry | (group_hit[entry] ? 3'(entry) : 3'd0);
     end
   end
 
@@ -325,6 +324,7 @@ module translate
   // FILL
   logic [ENTRIES-1:0] replace_candidate;
   logic [2:0]         replace_entry;
+  logic [ENTRIES-1:0] replace_rotated;
   logic               fill_start;
 
   assign fill_start = s2_miss && !fill_busy;
@@ -334,12 +334,8 @@ module translate
     for (int entry = 0; entry < ENTRIES; entry++) begin
       replace_candidate[entry] = !entry_valid[entry] || entry >= 4 || !cache_lock[entry];
     end
-    replace_entry = replace_pointer;
-    for (int step = ENTRIES - 1; step >= 0; step--) begin
-      if (replace_candidate[3'(replace_pointer + 3'(step))]) begin
-        replace_entry = replace_pointer + 3'(step);
-      end
-    end
+    replace_rotated = ENTRIES'({replace_candidate, replace_candidate} >> replace_pointer);
+    replace_entry = replace_pointer + 3'(lowest_set(64'(replace_rotated)));
   end
 
   always_ff @(posedge clk) begin

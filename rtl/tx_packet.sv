@@ -133,7 +133,12 @@ module tx_packet
     return header;
   endfunction
 
-  logic link_ok;
+  // SHARED STATE
+  logic         link_ok;
+  logic         credit_init_sent;
+  logic         write_pressure;         // holding queue at two beats or more
+  logic         line_active;            // a PIO write line is leaving the holding queue
+  logic [5:0]   mask_write_slot;
 
   assign link_ok = link_up && tx_up;
 
@@ -490,7 +495,7 @@ module tx_packet
   logic         rows_all_issued;
   logic [1:0]   line_beat;
   logic [1:0]   beat_index;             // beat of the head, also in the cycle its line starts
-  logic [45:4]  beat_address;
+  logic [45:24] beat_address;           // the part kept in the mask row
   logic [15:0]  line_first_be;
   logic [45:4]  line_address;
   logic [7:0]   line_poison;
@@ -503,7 +508,21 @@ module tx_packet
 
   // Read lines leave after every PIO write accepted before their probe was
   // answered has gone out.
-  assign read_line_ordered = $signed(pio_passed - read_line_pio_mark) >= 0;
+  // The order check is registered and used only on a line that was already
+  // offered in the cycle before, so a new line waits one cycle.
+  logic read_line_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_line_seen <= 1'b0;
+    end else begin
+      read_line_seen <= read_line_valid && !read_line_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_line_ordered <= $signed(pio_passed - read_line_pio_mark) >= 0 && !ring_send_step;
+  end
 
   assign pio_read_ready = read_turn && nonposted_credits != 8'd0 && partner_initialized
                           && pio_read_space >= 4'(read_length[read_head[2:0]]) + 4'd1;
@@ -512,7 +531,8 @@ module tx_packet
   assign direct_ready = !read_queued && !ring_pending && hold_valid && hold_beat.write && hold_beat.first
                         && !hold_beat.discard && posted_credits != 8'd0 && partner_initialized
                         && payload_free >= 4'd4 && !line_active && !write_pressure;
-  assign read_line_go = read_line_valid && read_line_ordered && (read_line_unmapped || payload_free >= 4'd4);
+  assign read_line_go = read_line_valid && read_line_seen && read_line_ordered
+                        && (read_line_unmapped || payload_free >= 4'd4);
   assign pio_go = pio_read_ready || pio_write_ready || direct_ready;
 
   always_comb begin
@@ -551,8 +571,6 @@ module tx_packet
   end
 
   // The first packet after a link-up must be the credit packet with init.
-  logic credit_init_sent;
-
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       credit_init_sent <= 1'b0;
@@ -666,10 +684,7 @@ module tx_packet
   logic         spill_last;
   logic         mask_write_pending;
   logic [63:0]  mask_write_data;
-  logic [5:0]   mask_write_slot;
   logic         piobuf_read;
-  logic         write_pressure;
-  logic         line_active;
 
   assign line_active = spill_active || discard_active || fetch == FETCH_DIRECT;
   assign write_pressure = hold_count >= 3'd2;
@@ -734,7 +749,7 @@ module tx_packet
 
   assign spill_slot = spill_start ? ring_alloc[5:0] : fetch_slot;
   assign beat_index = ring_take ? 2'd0 : line_beat;
-  assign beat_address = ring_take ? hold_beat.address : line_address;
+  assign beat_address = ring_take ? hold_beat.address[45:24] : line_address[45:24];
   assign active_slot = ring_take ? ring_alloc[5:0] : fetch_slot;
 
   assign line_mark = (discard_move || direct_move) && hold_beat.last;
@@ -758,7 +773,7 @@ module tx_packet
   always_ff @(posedge clk) begin
     if (spill_write && spill_last) begin
       mask_write_slot <= spill_slot;
-      mask_write_data <= {beat_address[45:24], beat_index, line_poison_next,
+      mask_write_data <= {beat_address, beat_index, line_poison_next,
                           beat_index == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be};
     end
   end
