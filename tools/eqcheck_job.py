@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+"""Job file of the equivalence check between the RTL and the flow's netlist."""
+
+import argparse
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--wall", type=int, default=3600)
+    args = parser.parse_args()
+
+    def words(values):
+        return "[" + ", ".join(f"'{v}'" for v in values) + "]"
+
+    # Several asynchronous clocks: the pulse rule is off, so glitches and
+    # crossings are left to the crossing check of sign-off.
+    print(f"input_paths: [['in/reference.v', 'in/reference.v.boxes'], ['in/netlist.v', 'in/reference.v.boxes']]")
+    print(f"verilog_design1_top: {args.top}")
+    print(f"verilog_design2_top: {args.top}")
+    print(f"liberty_files: {words(args.libs)}")
+    print("mode: replace")
+    print("golden_x: free")
+    print("coarse_cells: true")
+    print(f"clock: {words(args.clocks)}")
+    print("control_rule: off")
+    print("constants: {scan_en: 0}")
+    print("hints: ['in/stages']")
+    print("ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']")
+    print(f"threads: {args.threads}")
+    print(f"budget_wall_s: {args.wall}")
+    print("report_json: report.json")
+
+
+if __name__ == "__main__":
+    main()
