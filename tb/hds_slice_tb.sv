@@ -1,0 +1,557 @@
+`timescale 1ns/1fs
+module hds_slice_tb;
+  import hds_tb_pkg::*;
+
+  localparam int EB_DEPTH = 16;            // the design's default; the bench never overrides it
+  localparam int MAX_RECORDS = 16384;
+  localparam longint HANG_CYCLES = 20000;
+
+  // CLOCKS
+  real  core_period = 0.941;
+  real  rx_period[4] = '{1.0, 1.0, 1.0, 1.0};
+  real  rx_phase[4] = '{0.0, 0.0, 0.0, 0.0};
+  real  tx_period = 1.0;
+  real  tx_phase = 0.0;
+
+  logic core_clk = 1'b0;
+  logic rx_clk0 = 1'b0;
+  logic rx_clk1 = 1'b0;
+  logic rx_clk2 = 1'b0;
+  logic rx_clk3 = 1'b0;
+  logic tx_clk = 1'b0;
+
+  initial begin
+    #(core_period);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+  initial begin
+    #(1.0 + rx_phase[0]);
+    forever #(rx_period[0] / 2.0) rx_clk0 = ~rx_clk0;
+  end
+  initial begin
+    #(1.0 + rx_phase[1]);
+    forever #(rx_period[1] / 2.0) rx_clk1 = ~rx_clk1;
+  end
+  initial begin
+    #(1.0 + rx_phase[2]);
+    forever #(rx_period[2] / 2.0) rx_clk2 = ~rx_clk2;
+  end
+  initial begin
+    #(1.0 + rx_phase[3]);
+    forever #(rx_period[3] / 2.0) rx_clk3 = ~rx_clk3;
+  end
+  initial begin
+    #(1.0 + tx_phase);
+    forever #(tx_period / 2.0) tx_clk = ~tx_clk;
+  end
+
+  // RESETS
+  logic       core_rst_n = 1'b0;
+  logic [3:0] rx_rst_n = 4'b0000;
+  logic       tx_rst_n = 1'b0;
+
+  // DUT
+  logic         rx_valid0, rx_valid1, rx_valid2, rx_valid3;
+  logic [31:0]  rx_data0, rx_data1, rx_data2, rx_data3;
+  logic [3:0]   rx_datak0, rx_datak1, rx_datak2, rx_datak3;
+  logic [31:0]  tx_data0, tx_data1, tx_data2, tx_data3;
+  logic [3:0]   tx_datak0, tx_datak1, tx_datak2, tx_datak3;
+
+  logic         fab_req_valid, fab_req_ready, fab_req_last;
+  logic [1:0]   fab_req_cmd;
+  logic [5:0]   fab_req_tag;
+  logic [45:0]  fab_req_addr;
+  logic [15:0]  fab_req_be, fab_req_ecc;
+  logic [127:0] fab_req_data;
+  logic         fab_rsp_valid, fab_rsp_ready, fab_rsp_last;
+  logic [1:0]   fab_rsp_status;
+  logic [5:0]   fab_rsp_tag;
+  logic [127:0] fab_rsp_data;
+  logic [15:0]  fab_rsp_ecc;
+  logic         fab_snp_valid, fab_snp_ready, fab_snp_cmd;
+  logic [5:0]   fab_snp_tag;
+  logic [39:0]  fab_snp_addr;
+  logic         fab_snpr_valid, fab_snpr_ready, fab_snpr_status, fab_snpr_last;
+  logic [5:0]   fab_snpr_tag;
+  logic [127:0] fab_snpr_data;
+  logic [15:0]  fab_snpr_ecc;
+  logic         mem_cmd_valid, mem_cmd_ready, mem_cmd_write;
+  logic [6:0]   mem_cmd_tag;
+  logic [39:0]  mem_cmd_addr;
+  logic         mem_wr_valid, mem_wr_ready, mem_wr_last;
+  logic [255:0] mem_wr_data;
+  logic [31:0]  mem_wr_ecc;
+  logic         mem_rd_valid, mem_rd_ready, mem_rd_last;
+  logic [6:0]   mem_rd_tag;
+  logic [255:0] mem_rd_data;
+  logic [31:0]  mem_rd_ecc;
+  logic [15:0]  scan_out;
+
+  hds_slice dut (
+    .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .rx_clk0(rx_clk0), .rx_rst_n0(rx_rst_n[0]), .rx_valid0(rx_valid0), .rx_data0(rx_data0), .rx_datak0(rx_datak0),
+    .rx_clk1(rx_clk1), .rx_rst_n1(rx_rst_n[1]), .rx_valid1(rx_valid1), .rx_data1(rx_data1), .rx_datak1(rx_datak1),
+    .rx_clk2(rx_clk2), .rx_rst_n2(rx_rst_n[2]), .rx_valid2(rx_valid2), .rx_data2(rx_data2), .rx_datak2(rx_datak2),
+    .rx_clk3(rx_clk3), .rx_rst_n3(rx_rst_n[3]), .rx_valid3(rx_valid3), .rx_data3(rx_data3), .rx_datak3(rx_datak3),
+    .tx_clk(tx_clk), .tx_rst_n(tx_rst_n),
+    .tx_data0(tx_data0), .tx_datak0(tx_datak0), .tx_data1(tx_data1), .tx_datak1(tx_datak1),
+    .tx_data2(tx_data2), .tx_datak2(tx_datak2), .tx_data3(tx_data3), .tx_datak3(tx_datak3),
+    .fab_req_valid(fab_req_valid), .fab_req_ready(fab_req_ready), .fab_req_cmd(fab_req_cmd),
+    .fab_req_tag(fab_req_tag), .fab_req_addr(fab_req_addr), .fab_req_be(fab_req_be),
+    .fab_req_data(fab_req_data), .fab_req_ecc(fab_req_ecc), .fab_req_last(fab_req_last),
+    .fab_rsp_valid(fab_rsp_valid), .fab_rsp_ready(fab_rsp_ready), .fab_rsp_status(fab_rsp_status),
+    .fab_rsp_tag(fab_rsp_tag), .fab_rsp_data(fab_rsp_data), .fab_rsp_ecc(fab_rsp_ecc), .fab_rsp_last(fab_rsp_last),
+    .fab_snp_valid(fab_snp_valid), .fab_snp_ready(fab_snp_ready), .fab_snp_cmd(fab_snp_cmd),
+    .fab_snp_tag(fab_snp_tag), .fab_snp_addr(fab_snp_addr),
+    .fab_snpr_valid(fab_snpr_valid), .fab_snpr_ready(fab_snpr_ready), .fab_snpr_status(fab_snpr_status),
+    .fab_snpr_tag(fab_snpr_tag), .fab_snpr_data(fab_snpr_data), .fab_snpr_ecc(fab_snpr_ecc),
+    .fab_snpr_last(fab_snpr_last),
+    .mem_cmd_valid(mem_cmd_valid), .mem_cmd_ready(mem_cmd_ready), .mem_cmd_write(mem_cmd_write),
+    .mem_cmd_tag(mem_cmd_tag), .mem_cmd_addr(mem_cmd_addr),
+    .mem_wr_valid(mem_wr_valid), .mem_wr_ready(mem_wr_ready), .mem_wr_data(mem_wr_data),
+    .mem_wr_ecc(mem_wr_ecc), .mem_wr_last(mem_wr_last),
+    .mem_rd_valid(mem_rd_valid), .mem_rd_ready(mem_rd_ready), .mem_rd_tag(mem_rd_tag),
+    .mem_rd_data(mem_rd_data), .mem_rd_ecc(mem_rd_ecc), .mem_rd_last(mem_rd_last),
+    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(16'h0000), .scan_out(scan_out)
+  );
+
+  // DOMAIN STATE
+  // A domain's ready and valid outputs are low as sampled from the second edge after its reset is
+  // asserted (registered outputs clear at the first) through the third edge after the release, so
+  // nothing transfers there. By the fifth edge the ports work.
+  int  core_edges_in_reset = 0;
+  int  core_edges_released = 0;
+  bit  core_active = 1'b0;
+  bit  core_low_required = 1'b0;
+  bit  tx_was_reset = 1'b1;
+  int  tx_edges_in_reset = 0;
+  int  tx_edges_released = 0;
+  bit  tx_active = 1'b0;
+  bit  tx_idle_only = 1'b0;
+  int  rx_edges_released[4] = '{0, 0, 0, 0};
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n) begin
+      core_edges_in_reset++;
+      core_edges_released = 0;
+    end else begin
+      core_edges_released++;
+      core_edges_in_reset = 0;
+    end
+    core_low_required = (!core_rst_n && core_edges_in_reset >= 2) || (core_rst_n && core_edges_released <= 3);
+    core_active = core_rst_n && core_edges_released >= 5;
+    if (core_low_required)
+      check(!fab_req_ready && !fab_rsp_valid && !fab_snp_valid && !fab_snpr_ready && !mem_cmd_valid &&
+            !mem_wr_valid && !mem_rd_ready,
+            $sformatf("core port not idle at edge %0d in reset or %0d after it: req_ready %b rsp_valid %b snp_valid %b snpr_ready %b cmd_valid %b wr_valid %b rd_ready %b",
+                      core_edges_in_reset, core_edges_released, fab_req_ready, fab_rsp_valid, fab_snp_valid, fab_snpr_ready, mem_cmd_valid, mem_wr_valid, mem_rd_ready));
+    if (core_rst_n && core_edges_released == 5)
+      check(fab_req_ready, "fab_req_ready low at the fifth edge after the core reset");
+    if (core_active)
+      check(!$isunknown({fab_req_ready, fab_rsp_valid, fab_snp_valid, fab_snpr_ready, mem_cmd_valid, mem_wr_valid, mem_rd_ready}),
+            "core port handshake unknown");
+    if (errors > 0 && !keep_going)
+      finish_fail("");
+  end
+
+  always @(posedge tx_clk) begin
+    if (!tx_rst_n) begin
+      tx_edges_in_reset++;
+      tx_edges_released = 0;
+    end else begin
+      tx_edges_released++;
+      tx_edges_in_reset = 0;
+    end
+  end
+
+  // the monitor samples at the falling edge, after the outputs of the rising edge
+  always @(negedge tx_clk) begin
+    tx_idle_only = (!tx_rst_n && tx_edges_in_reset >= 1) || (tx_rst_n && tx_edges_released <= 2 && tx_was_reset);
+    tx_active = tx_rst_n && tx_edges_released >= 4;
+  end
+
+  always @(posedge rx_clk0) rx_edges_released[0] = rx_rst_n[0] ? rx_edges_released[0] + 1 : 0;
+  always @(posedge rx_clk1) rx_edges_released[1] = rx_rst_n[1] ? rx_edges_released[1] + 1 : 0;
+  always @(posedge rx_clk2) rx_edges_released[2] = rx_rst_n[2] ? rx_edges_released[2] + 1 : 0;
+  always @(posedge rx_clk3) rx_edges_released[3] = rx_rst_n[3] ? rx_edges_released[3] + 1 : 0;
+
+  // MODELS
+  hds_link_partner u_partner (
+    .core_clk(core_clk),
+    .rx_clk0(rx_clk0), .rx_clk1(rx_clk1), .rx_clk2(rx_clk2), .rx_clk3(rx_clk3),
+    .rx_valid0(rx_valid0), .rx_data0(rx_data0), .rx_datak0(rx_datak0),
+    .rx_valid1(rx_valid1), .rx_data1(rx_data1), .rx_datak1(rx_datak1),
+    .rx_valid2(rx_valid2), .rx_data2(rx_data2), .rx_datak2(rx_datak2),
+    .rx_valid3(rx_valid3), .rx_data3(rx_data3), .rx_datak3(rx_datak3),
+    .tx_clk(tx_clk), .tx_active(tx_active), .tx_idle_only(tx_idle_only),
+    .tx_data0(tx_data0), .tx_datak0(tx_datak0), .tx_data1(tx_data1), .tx_datak1(tx_datak1),
+    .tx_data2(tx_data2), .tx_datak2(tx_datak2), .tx_data3(tx_data3), .tx_datak3(tx_datak3)
+  );
+
+  hds_fabric_model u_fabric (
+    .clk(core_clk), .rst_n(core_rst_n), .active(core_active),
+    .req_valid(fab_req_valid), .req_ready(fab_req_ready), .req_cmd(fab_req_cmd), .req_tag(fab_req_tag),
+    .req_addr(fab_req_addr), .req_be(fab_req_be), .req_data(fab_req_data), .req_ecc(fab_req_ecc),
+    .req_last(fab_req_last),
+    .rsp_valid(fab_rsp_valid), .rsp_ready(fab_rsp_ready), .rsp_status(fab_rsp_status), .rsp_tag(fab_rsp_tag),
+    .rsp_data(fab_rsp_data), .rsp_ecc(fab_rsp_ecc), .rsp_last(fab_rsp_last),
+    .snp_valid(fab_snp_valid), .snp_ready(fab_snp_ready), .snp_cmd(fab_snp_cmd), .snp_tag(fab_snp_tag),
+    .snp_addr(fab_snp_addr),
+    .snpr_valid(fab_snpr_valid), .snpr_ready(fab_snpr_ready), .snpr_status(fab_snpr_status),
+    .snpr_tag(fab_snpr_tag), .snpr_data(fab_snpr_data), .snpr_ecc(fab_snpr_ecc), .snpr_last(fab_snpr_last)
+  );
+
+  hds_memory_model u_memory (
+    .clk(core_clk), .rst_n(core_rst_n), .active(core_active),
+    .cmd_valid(mem_cmd_valid), .cmd_ready(mem_cmd_ready), .cmd_write(mem_cmd_write), .cmd_tag(mem_cmd_tag),
+    .cmd_addr(mem_cmd_addr),
+    .wr_valid(mem_wr_valid), .wr_ready(mem_wr_ready), .wr_data(mem_wr_data), .wr_ecc(mem_wr_ecc),
+    .wr_last(mem_wr_last),
+    .rd_valid(mem_rd_valid), .rd_ready(mem_rd_ready), .rd_tag(mem_rd_tag), .rd_data(mem_rd_data),
+    .rd_ecc(mem_rd_ecc), .rd_last(mem_rd_last)
+  );
+
+  // CHANNEL RULES
+  // A valid output holds with its fields until accepted.
+  hds_channel_check #(.WIDTH(2 + 6 + 128 + 16 + 1), .NAME("fab_rsp")) u_check_rsp (
+    .clk(core_clk), .active(core_active), .valid(fab_rsp_valid), .ready(fab_rsp_ready),
+    .payload({fab_rsp_status, fab_rsp_tag, fab_rsp_data, fab_rsp_ecc, fab_rsp_last}));
+  hds_channel_check #(.WIDTH(1 + 6 + 40), .NAME("fab_snp")) u_check_snp (
+    .clk(core_clk), .active(core_active), .valid(fab_snp_valid), .ready(fab_snp_ready),
+    .payload({fab_snp_cmd, fab_snp_tag, fab_snp_addr}));
+  hds_channel_check #(.WIDTH(1 + 7 + 40), .NAME("mem_cmd")) u_check_cmd (
+    .clk(core_clk), .active(core_active), .valid(mem_cmd_valid), .ready(mem_cmd_ready),
+    .payload({mem_cmd_write, mem_cmd_tag, mem_cmd_addr}));
+  hds_channel_check #(.WIDTH(256 + 32 + 1), .NAME("mem_wr")) u_check_wr (
+    .clk(core_clk), .active(core_active), .valid(mem_wr_valid), .ready(mem_wr_ready),
+    .payload({mem_wr_data, mem_wr_ecc, mem_wr_last}));
+
+  // Victim slots free as victim writes leave; the fabric checks fab_req_ready against them.
+  always @(posedge core_clk)
+    if (mem_wr_valid && mem_wr_ready && mem_wr_last && core_rst_n && u_memory.pending_writes.size() > 0 &&
+        u_memory.pending_writes[0].tag[6:5] == 2'd3)
+      u_fabric.victim_writes++;
+
+  always @(posedge core_clk)
+    if (core_active)
+      check(scan_out == 16'h0000, $sformatf("scan_out %h in functional mode", scan_out));
+
+  // RESULT
+  string test_name = "workload";
+  bit    keep_going = 1'b0;            // report every error of the run, then fail at its end
+  int    seed = 1;
+
+  bit finished = 1'b0;
+
+  function automatic void finish_fail(string text);
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (text != "")
+      $display("%0.3f ns: ERROR %s", $realtime, text);
+    $display("BENCH FAIL %s: %0d error(s) at core cycle %0d", test_name, errors + (text != ""), core_cycle);
+    $finish;
+  endfunction
+
+  // watchdogs: simulated time, and progress while work is outstanding
+  initial begin
+    #(400us);
+    finish_fail("watchdog: simulated time limit");
+  end
+
+  // RESET SEQUENCES
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    rx_rst_n = 4'b0000;
+    tx_rst_n = 1'b0;
+    repeat (12) @(posedge core_clk);
+    #($urandom_range(900) * 1ps);
+    tx_rst_n = 1'b1;
+    #($urandom_range(2000) * 1ps);
+    rx_rst_n = 4'b1111;
+    #($urandom_range(2000) * 1ps);
+    core_rst_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+    u_partner.link_start();
+  endtask
+
+  // Assert one domain's reset at a random phase, hold it, and retrain the link.
+  task automatic reset_domain(int which, int hold_cycles);
+    #($urandom_range(940) * 1ps);
+    loosen_pending();
+    case (which)
+      0: core_rst_n = 1'b0;
+      5: tx_rst_n = 1'b0;
+      default: rx_rst_n[which - 1] = 1'b0;
+    endcase
+    u_partner.link_down();
+    u_fabric.note_link_down();
+    repeat (hold_cycles) @(posedge core_clk);
+    #($urandom_range(940) * 1ps);
+    case (which)
+      0: core_rst_n = 1'b1;
+      5: tx_rst_n = 1'b1;
+      default: rx_rst_n[which - 1] = 1'b1;
+    endcase
+    reset_count++;
+    case (which)
+      0: @(posedge core_clk);
+      5: @(posedge tx_clk);
+      1: @(posedge rx_clk0);
+      2: @(posedge rx_clk1);
+      3: @(posedge rx_clk2);
+      default: @(posedge rx_clk3);
+    endcase
+    u_partner.link_start();
+  endtask
+
+  // Everything pending may now be cut short by the reset.
+  function automatic void loosen_pending();
+    line_expect entry;
+    foreach (line_expects[line]) begin
+      entry = line_expects[line];
+      foreach (entry.writes[i])
+        entry.writes[i].optional = 1'b1;
+      foreach (entry.snoop_optional[i])
+        entry.snoop_optional[i] = 1'b1;
+    end
+  endfunction
+
+  int reset_count = 0;
+
+  // QUIET AND BARRIERS
+  function automatic bit line_work_left();
+    line_expect entry;
+    foreach (line_expects[line]) begin
+      entry = line_expects[line];
+      foreach (entry.writes[i])
+        if (!entry.writes[i].optional)
+          return 1'b1;
+      foreach (entry.snoop_optional[i])
+        if (!entry.snoop_optional[i])
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit quiet();
+    return u_partner.send_queue.size() == 0 && u_partner.current == null && u_partner.control_queue.size() == 0 &&
+           u_partner.pio_reads.size() == 0 && !u_partner.tags_outstanding() &&
+           u_fabric.send_queue.size() == 0 && u_fabric.outstanding.size() == 0 && u_fabric.snoops.size() == 0 &&
+           !u_fabric.answering && u_memory.pending_writes.size() == 0 && u_memory.reads.size() == 0 &&
+           !u_memory.sending && tx_packets.size() == 0 &&
+           pending_required(expect_dma) == 0 && pending_required(expect_config) == 0 &&
+           pending_required(expect_pio) == 0 && !line_work_left();
+  endfunction
+
+  function automatic string pending_text();
+    string text;
+    text = $sformatf("partner queue %0d, partner reads %0d, tags %0d, fabric queue %0d, fabric outstanding %0d, snoops %0d, memory writes %0d, memory reads %0d, DMA %0d, config %0d, PIO %0d, lines %0d",
+                     u_partner.send_queue.size(), u_partner.pio_reads.size(), u_partner.tags_outstanding(),
+                     u_fabric.send_queue.size(), u_fabric.outstanding.size(), u_fabric.snoops.size(),
+                     u_memory.pending_writes.size(), u_memory.reads.size(),
+                     pending_required(expect_dma), pending_required(expect_config), pending_required(expect_pio),
+                     line_work_left());
+    foreach (line_expects[line])
+      if (line_expects[line].writes.size() > 0 || line_expects[line].snoops.size() > 0)
+        text = {text, $sformatf("\n    line %h: %0d writes, %0d snoops left", line,
+                                line_expects[line].writes.size(), line_expects[line].snoops.size())};
+    return text;
+  endfunction
+
+  function automatic void drop_optional();
+    completion_expect kept[$];
+    foreach (line_expects[line]) begin
+      line_expects[line].writes.delete();
+      line_expects[line].snoops.delete();
+      line_expects[line].snoop_optional.delete();
+    end
+    expect_dma.delete();
+    expect_config.delete();
+    expect_pio.delete();
+  endfunction
+
+  // Wait until nothing is outstanding, then for the slice to return every credit.
+  task automatic settle(string where);
+    longint start;
+    start = core_cycle;
+    while (!quiet()) begin
+      @(posedge core_clk);
+      if (core_cycle - progress_cycle > 4000)
+        finish_fail($sformatf("no progress for 4000 cycles at %s: %s", where, pending_text()));
+    end
+    start = core_cycle;
+    while (u_partner.is_up() &&
+           (u_partner.slice_posted != WRITE_SLOTS || u_partner.slice_nonposted != REQUEST_QUEUE)) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 200)
+        finish_fail($sformatf("credits not returned at %s: posted %0d non-posted %0d", where,
+                              u_partner.slice_posted, u_partner.slice_nonposted));
+    end
+  endtask
+
+  task automatic wait_link_up(string where);
+    longint start;
+    start = core_cycle;
+    while (!u_partner.is_up() || !u_partner.init_sent) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 6000)
+        finish_fail($sformatf("link not up %0d cycles after %s", core_cycle - start, where));
+    end
+  endtask
+
+  // Pass the barriers of the programs, and run the resets that the link program asks for.
+  task automatic run_programs();
+    while (link_program.size() > 0 || fabric_program.size() > 0) begin
+      @(posedge core_clk);
+      if (reset_request >= 0) begin
+        automatic int which = reset_request;
+        reset_request = -1;
+        repeat ($urandom_range(reset_delay_max, 1)) @(posedge core_clk);
+        reset_domain(which, $urandom_range(12, 3));
+        wait_link_up("a reset");
+      end
+      if (barrier_link == barrier_passed + 1 && barrier_fabric == barrier_passed + 1) begin
+        settle($sformatf("barrier %0d", barrier_passed + 1));
+        drop_optional();
+        u_memory.eager = 1'b0;
+        u_fabric.eager = 1'b0;
+        u_partner.idle_percent = idle_percent;
+        barrier_passed++;
+      end
+      if (core_cycle - progress_cycle > HANG_CYCLES)
+        finish_fail($sformatf("no progress for %0d cycles: %s", HANG_CYCLES, pending_text()));
+    end
+    settle("the end");
+  endtask
+
+  int reset_request = -1;
+  int idle_percent = 10;
+  int reset_delay_max = 200;
+
+  // LOADING
+  record_t records[MAX_RECORDS];
+
+  task automatic load_case(string name);
+    string path;
+    bit to_fabric;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < MAX_RECORDS; i++)
+      records[i] = '0;
+    $readmemh(path, records);
+    to_fabric = 1'b0;
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      case (record_op(records[i]))
+        OP_END: break;
+        OP_MEMORY: u_memory.set_line(record_line(records[i]), record_data(records[i]), record_check(records[i]));
+        OP_CPU: u_fabric.cpu[record_line(records[i])] = '{state: cpu_state_e'(record_arg(records[i])[1:0]),
+                                                          data: record_data(records[i]), check: record_check(records[i])};
+        OP_RESET: begin
+          link_program.push_back(records[i]);
+          fabric_program.push_back(records[i]);
+        end
+        OP_FILL, OP_VICTIM, OP_STORE, OP_PIO_WR, OP_PIO_RD, OP_MEASURE_PIO: begin
+          fabric_program.push_back(records[i]);
+          to_fabric = 1'b1;
+        end
+        OP_EXPECT_PIO: fabric_program.push_back(records[i]);
+        OP_EXPECT_WRITE, OP_EXPECT_SNOOP:
+          if (to_fabric)
+            fabric_program.push_back(records[i]);
+          else
+            link_program.push_back(records[i]);
+        OP_BARRIER: begin
+          link_program.push_back(records[i]);
+          fabric_program.push_back(records[i]);
+        end
+        default: begin
+          link_program.push_back(records[i]);
+          to_fabric = 1'b0;
+        end
+      endcase
+    end
+    if (link_program.size() == 0 && fabric_program.size() == 0)
+      finish_fail($sformatf("no records in %s", path));
+  endtask
+
+  task automatic load_ecc();
+    logic [63:0] masks[9];
+    $readmemh("tests/cases/ecc_masks.hex", masks);
+    for (int row = 0; row < 8; row++)
+      ecc_mask[row] = masks[row];
+    if (masks[0] == '0)
+      finish_fail("no ECC table in tests/cases/ecc_masks.hex");
+  endtask
+
+  // TESTS
+  initial begin
+    real period;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    void'($urandom(seed));
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_phase[lane] = real'($urandom_range(999)) / 1000.0;
+      lane_skew[lane] = $urandom_range(3);
+    end
+    tx_phase = real'($urandom_range(999)) / 1000.0;
+    load_ecc();
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+
+    case (test_name)
+      "ppm_skew": setup_ppm_skew();
+      "credits_full": setup_credits_full();
+      default: ;
+    endcase
+
+    load_case(test_name);
+    power_up();
+    wait_link_up("power-up");
+    run_programs();
+    finish_pass();
+  end
+
+  task automatic setup_ppm_skew();
+    for (int lane = 0; lane < 4; lane++)
+      rx_period[lane] = 1.0003;
+    lane_skew[0] = 0;
+    lane_skew[1] = EB_DEPTH - 4;
+    lane_skew[2] = 5;
+    lane_skew[3] = 9;
+    u_partner.skip_interval_min = 1024;
+    u_partner.align_interval = 4096;
+    u_partner.gap_percent = 1;
+  endtask
+
+  task automatic setup_credits_full();
+    u_memory.stall_percent = 40;
+    u_memory.latency_max = 80;
+  endtask
+
+  function automatic void finish_pass();
+    if (errors > 0 || finished) begin
+      finish_fail("");
+      return;
+    end
+    finished = 1'b1;
+    if (test_name == "workload") begin
+      $display("FIGURE line_cycles %0.2f", figure_inbound > figure_outbound ? figure_inbound : figure_outbound);
+      $display("FIGURE line_cycles_inbound %0.2f", figure_inbound);
+      $display("FIGURE line_cycles_outbound %0.2f", figure_outbound);
+      $display("FIGURE link_line_cycles %0.2f", figure_link);
+      $display("FIGURE pio_line_cycles %0.2f", figure_pio);
+    end
+    $display("%s: %0d core cycles, %0d packets sent, %0d TX packets, %0d memory writes, %0d memory reads, %0d fabric requests, %0d snoops (%0d dirty), %0d resets",
+             test_name, core_cycle, u_partner.packets_sent, u_partner.u_monitor.packets_seen, u_memory.writes_done,
+             u_memory.reads_accepted, u_fabric.requests_done, u_fabric.snoops_seen, u_fabric.hits_dirty, reset_count);
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+endmodule
