@@ -562,6 +562,7 @@ module rx_packet
   // entry is dropped, but a configuration request already presented keeps
   // its entry until it is done.
   logic [2:0]   cfg_entry;
+  logic         cfg_done;
   logic         read_done;
   logic [7:0]   entry_free_next;
   logic [3:0]   entry_count_next;
@@ -616,7 +617,6 @@ module rx_packet
   logic [63:0]  head_address;
   logic         read_turn;
   logic         cfg_turn;
-  logic         cfg_done;
 
   assign head_kind = entry_kind[head_entry];
   assign head_address = entry_address[head_entry];

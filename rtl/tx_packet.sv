@@ -695,7 +695,7 @@ module tx_packet
   assign read_push = hold_valid && !hold_beat.write && !line_active && !hold_beat.discard && link_up;
   assign spill_last = hold_beat.last;
   assign spill_write = (spill_start || spill_active) && hold_valid && (!piobuf_read || write_pressure)
-                       && !(spill_last && mask_write_pending);
+                       && !(spill_last && mask_count == 2'd2);
   assign direct_move = fetch == FETCH_DIRECT && hold_valid;
   assign direct_last = hold_beat.last;
   assign discard_move = hold_valid && (discard_start || discard_active);
@@ -755,45 +755,81 @@ module tx_packet
   assign line_mark = (discard_move || direct_move) && hold_beat.last;
   assign line_mark_discard = discard_move;
   assign line_mark_slot = active_slot;
-  assign mask_mark = maskbuf_valid && maskbuf_ready && maskbuf_write;
+  assign mask_mark = mask_write_done;
 
   // Mask row of a spilled line
   // From bit 63 down the row holds address bits [45:24], the beat count less
   // one, the poison of each half word and the first and last byte enables.
+  // Two rows can wait for the port, so a line's last beat rarely waits.
+  logic [1:0]   mask_count;
+  logic         mask_head;
+  logic         mask_tail;
+  logic [5:0]   mask_queue_slot [2];
+  logic [63:0]  mask_queue_data [2];
+  logic         mask_push;
+  logic         mask_write_done;
+  logic         mask_read_pending;
+  logic         mask_read_taken;
+  logic         mask_port_busy;
+  logic         mask_port_read;
+
+  assign mask_push = spill_write && spill_last;
+  assign mask_write_pending = mask_count != 2'd0;
+  assign mask_write_slot = mask_queue_slot[mask_head];
+  assign mask_write_data = mask_queue_data[mask_head];
+  assign mask_write_done = maskbuf_valid && maskbuf_ready && maskbuf_write;
+  assign mask_read_taken = maskbuf_valid && maskbuf_ready && !maskbuf_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mask_write_pending <= 1'b0;
-    end else if (spill_write && spill_last) begin
-      mask_write_pending <= 1'b1;
-    end else if (maskbuf_valid && maskbuf_ready && maskbuf_write) begin
-      mask_write_pending <= 1'b0;
+      mask_count <= 2'd0;
+      mask_head <= 1'b0;
+      mask_tail <= 1'b0;
+    end else begin
+      mask_count <= mask_count + 2'(mask_push) - 2'(mask_write_done);
+      if (mask_push) begin
+        mask_tail <= !mask_tail;
+      end
+      if (mask_write_done) begin
+        mask_head <= !mask_head;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (spill_write && spill_last) begin
-      mask_write_slot <= spill_slot;
-      mask_write_data <= {beat_address, beat_index, line_poison_next,
-                          beat_index == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be};
+    if (mask_push) begin
+      mask_queue_slot[mask_tail] <= spill_slot;
+      mask_queue_data[mask_tail] <= {beat_address, beat_index, line_poison_next,
+                                     beat_index == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be};
     end
   end
 
-  // Mask port: the pending write goes first, then the read of the line to send.
-  logic mask_read_pending;
-
+  // Mask port
+  // A waiting row write goes before the read of the line to send. Once
+  // offered, a request stays offered until the port takes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_read_pending <= 1'b0;
     end else if (choose_pio_write) begin
       mask_read_pending <= 1'b1;
-    end else if (maskbuf_valid && maskbuf_ready && !maskbuf_write) begin
+    end else if (mask_read_taken) begin
       mask_read_pending <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mask_port_busy <= 1'b0;
+      mask_port_read <= 1'b0;
+    end else if (!mask_port_busy || maskbuf_ready) begin
+      mask_port_busy <= maskbuf_valid && !maskbuf_ready;
+      mask_port_read <= !maskbuf_write;
+    end
+  end
+
   assign maskbuf_valid = mask_write_pending || mask_read_pending;
-  assign maskbuf_write = mask_write_pending;
-  assign maskbuf_slot = mask_write_pending ? mask_write_slot : ring_send[5:0];
+  assign maskbuf_write = mask_port_busy ? !mask_port_read : mask_write_pending;
+  assign maskbuf_slot = maskbuf_write ? mask_write_slot : ring_send[5:0];
   assign maskbuf_wdata = mask_write_data;
 
   // Rows of a spilled line
