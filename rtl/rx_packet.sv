@@ -150,6 +150,9 @@ module rx_packet
   logic [1:0]   pio_length [64];
 
   // HEADER DECODE
+  // A packet is malformed when its type is not one the partner sends, its
+  // length is outside the type's range, it is a request beyond the credits
+  // granted, or it is a completion that matches no PIO read on the link.
   logic [3:0]   lines_touched;
   logic         kind_known;
   logic         length_good;
@@ -385,6 +388,13 @@ module rx_packet
     end
   end
 
+  // Credits keep the partner within the free slots.
+  always_ff @(posedge clk) begin
+    if (rst_n && slot_take) begin
+      assert (slot_free[slot_next]);
+    end
+  end
+
   // LINES WAITING FOR THEIR FLUSH
   logic [31:0]  unflushed;
   logic [31:0]  flushed_now;
@@ -599,6 +609,12 @@ module rx_packet
       entry_free <= entry_free_next;
       entry_free_count <= entry_count_next;
       entry_next <= 3'(lowest_set(64'(entry_free_next)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && header_request) begin
+      assert (entry_free[entry_next]);
     end
   end
 
@@ -956,6 +972,13 @@ module rx_packet
       if (out_pop) begin
         cpl_head <= cpl_head + 4'd1;
       end
+    end
+  end
+
+  // Reserved space keeps the completion words within the buffer.
+  always_ff @(posedge clk) begin
+    if (rst_n && cpl_write) begin
+      assert (4'(cpl_tail - cpl_head) < 4'(CPL_WORDS));
     end
   end
 

@@ -147,6 +147,12 @@ module translate
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst_n && s1_valid) begin
+      assert ((group_hit & (group_hit - 8'd1)) == 8'd0);
+    end
+  end
+
   // STAGE 2 REGISTER
   logic out_free;
 

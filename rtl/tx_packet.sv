@@ -334,6 +334,13 @@ module tx_packet
     end
   end
 
+  // The fabric's 64 line credits bound the ring.
+  always_ff @(posedge clk) begin
+    if (rst_n && ring_take) begin
+      assert (ring_alloc - ring_done != 7'd64);
+    end
+  end
+
   // PIO WRITE DONE
   assign pio_done_valid = ring_done != ring_send;
   assign pio_done_tag = slot_tag[ring_done[5:0]];
@@ -447,6 +454,12 @@ module tx_packet
       if (header_pop) begin
         header_head <= header_head + 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (payload_tail - payload_head <= 4'(PAYLOAD_WORDS));
     end
   end
 
