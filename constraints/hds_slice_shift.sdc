@@ -1,0 +1,58 @@
+# UNITS
+# Times in ps and loads in fF, as in the ASAP7 standard cell libraries.
+
+# TEST CLOCK
+# In shift the tester drives all six clock pins from one 100 MHz clock, so
+# one clock stands on the six ports and the domains are timed together.
+create_clock -name test_clk -period 10000 [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}]
+set_clock_uncertainty -setup 30 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only, so their delays and checks are
+# derated by 10% in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram*}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+
+# MODE
+# Shift holds both scan controls high: the flops take their scan inputs and
+# scan_mode keeps every synchronized reset released.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS
+# Every port is timed to the test clock at 40% of its period.
+set test_outside [at_mean_arrival test_clk]
+set clock_ports [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}]
+set reset_ports [get_ports {core_rst_n rx_rst_n* tx_rst_n}]
+set held_ports [get_ports {scan_mode scan_en}]
+set timed_inputs {}
+foreach port [all_inputs] {
+  if {$port ni [concat $clock_ports $reset_ports $held_ports]} {
+    lappend timed_inputs $port
+  }
+}
+set_input_delay {*}$test_outside -max 4000 $timed_inputs
+set_input_delay {*}$test_outside -min 0 $timed_inputs
+set_output_delay {*}$test_outside -max 4000 [all_outputs]
+set_output_delay {*}$test_outside -min 0 [all_outputs]
+
+# RESETS
+# Each reset asserts asynchronously and is released through its domain's
+# synchronizer, which scan_mode holds released in shift, so the port is
+# bounded rather than timed to the clock, and its removal is left out.
+set_max_delay -ignore_clock_latency 4000 -from $reset_ports
+set_false_path -hold -from $reset_ports

@@ -1,0 +1,73 @@
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+MACROS = fakeram7_64x256 fakeram_256x128 fakeram7_128x64 fakeram7_256x34
+MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# LVT comes first, so flops and clock buffers are LVT; SLVT is there for
+# the paths that need it and is held under 35% of the instances.
+LIB_GROUPS = AO INVBUF OA SEQ SIMPLE
+slow_libs = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+fast_libs = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_2*.lib*)))
+SLOW_LIBS = $(call slow_libs,LVT SLVT)
+FAST_LIBS = $(call fast_libs,LVT SLVT)
+
+# SYNTHESIS
+# DFFHQx4 and the other cells without a scan twin are barred, so every
+# functional flop can be swapped for an SDFH later. SLVT flops, latches and
+# clock gates are barred too, to keep the clock pins on LVT.
+SYNTH_LIBS = $(SLOW_LIBS)
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx* \
+                 DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+
+# FLOORPLAN
+# Bands are the depths kept free of macros along the edges for the port
+# logic; channels are the gaps that SRAM pins face.
+PLACE_SITE = asap7sc7p5t
+CORE_UTILIZATION = 48
+CORE_ASPECT = 1.1
+CORE_MARGIN = 2.16
+KEEPOUT_SIZE = 12 16
+MACRO_HALO = 2
+SRAM_CHANNEL = 16
+SIDE_CHANNEL = 10
+PAIR_GAP = 2
+ROW_GAP = 3.2
+SOUTH_BAND = 14
+WEST_BAND = 14
+NORTH_BAND = 20
+MAPTABLE_EAST = 47
+PIN_LAYERS = M4 M5
+TAP_CELL = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE = 25
+
+# POWER GRID
+# Bumps on a 50 um pitch; the main straps run in VDD and VSS pairs at half
+# that pitch, placed so that a pair passes under every bump site.
+BUMP_PITCH = 50
+MAIN_STRAP_PITCH = 25
+MAIN_STRAP_OFFSET = 22.4
+MAIN_STRAP_WIDTH = 1.6
+MAIN_STRAP_SPACING = 2
+SIGNAL_LAYERS = M2-M7
+CLOCK_LAYERS = M4-M7
+
+# SCAN
+# Chains 0 to 3 hold the lanes, chain 4 tx_clk and chains 5 to 15 core_clk.
+SCAN_CHAINS = 16
+SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# PLACEMENT
+PLACE_DENSITY = 0.55
+MAX_FANOUT = 24
+HOLD_BUFFER = BUFx2_ASAP7_75t_L
+PORT_BUFFER = BUFx2_ASAP7_75t_L

@@ -1,0 +1,94 @@
+include flow/config.mk
+
+DESIGN_JSON ?= design.json
+FUNC_SDC ?= constraints/hds_slice_func.sdc
+SHIFT_SDC ?= constraints/hds_slice_shift.sdc
+SIGNOFF_CONFIG ?= signoff/hds_slice.toml
+OPENROAD ?= openroad
+CLOCK_PORTS = core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk
+
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
+FLOORPLAN_DEF = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def
+PLACE_DIR = $(FLOW_DIR)/place
+PLACE_NETLIST = $(PLACE_DIR)/$(DESIGN_TOP).v
+FLOW_SCRIPTS = flow/load.tcl flow/checks.tcl
+
+FLOW_ENV = FLOW_SCRIPTS=flow DESIGN_TOP=$(DESIGN_TOP) TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' \
+  MACRO_LEFS='$(MACRO_LEFS)' SLOW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' \
+  FUNC_SDC=$(FUNC_SDC) TRACKS=$(TRACKS) RC_SETTINGS=$(RC_SETTINGS) PLACE_SITE=$(PLACE_SITE) \
+  TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) MAIN_STRAP_PITCH=$(MAIN_STRAP_PITCH) \
+  MAIN_STRAP_OFFSET=$(MAIN_STRAP_OFFSET) MAIN_STRAP_WIDTH=$(MAIN_STRAP_WIDTH) MAIN_STRAP_SPACING=$(MAIN_STRAP_SPACING) \
+  SCAN_FLOP_MAP='$(SCAN_FLOP_MAP)' SCAN_CHAINS=$(SCAN_CHAINS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+  CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) PORT_BUFFER=$(PORT_BUFFER) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: floorplan early check-floorplan check-floorplan-bad picture FORCE
+FORCE:
+
+# INPUT STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content and not on new dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+$(SYN_DIR)/inputs.sha256: $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/config.mk FORCE
+	$(call stamp,$(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(SYN_NETLIST) $(FUNC_SDC) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
+    flow/scan_swap.tcl $(FLOW_SCRIPTS) flow/config.mk FORCE
+	$(call stamp,$(FLOOR_OPTIONS))
+
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DEF) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) \
+    flow/config.mk FORCE
+	$(call stamp,$(SLOW_LIBS))
+
+$(EQUIV_DIR)/inputs.sha256: $(PLACE_NETLIST) $(RTL_FILES) tools/eqcheck_job.py FORCE
+	$(call stamp,$(SLOW_LIBS) $(MACRO_LIBS))
+
+# FLOORPLAN
+FLOOR_OPTIONS = --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) \
+  --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --channel $(SRAM_CHANNEL) --side-channel $(SIDE_CHANNEL) \
+  --pair-gap $(PAIR_GAP) --row-gap $(ROW_GAP) --maptable-east $(MAPTABLE_EAST) \
+  --south-band $(SOUTH_BAND) --west-band $(WEST_BAND) --north-band $(NORTH_BAND) \
+  --bump-pitch $(BUMP_PITCH) --strap-pitch $(MAIN_STRAP_PITCH) --strap-offset $(MAIN_STRAP_OFFSET) \
+  --strap-width $(MAIN_STRAP_WIDTH) --strap-spacing $(MAIN_STRAP_SPACING) \
+  --tap-cell $(TAP_CELL) --tap-distance $(TAP_DISTANCE) --pin-layers $(PIN_LAYERS) --scan-map $(SCAN_FLOP_MAP)
+
+floorplan: $(FLOORPLAN_DEF)
+
+$(FLOORPLAN_DEF): $(FLOORPLAN_DIR)/inputs.sha256
+	$(PYTHON) flow/floorplan.py --netlist $(SYN_NETLIST) --top $(DESIGN_TOP) --lef $(SC_LEFS) $(MACRO_LEFS) \
+	  --macros $(MACROS) $(FLOOR_OPTIONS) --out $(FLOORPLAN_DIR)
+	$(FLOW_ENV) NETLIST=$(SYN_NETLIST) PLAN_TCL=$(FLOORPLAN_DIR)/plan.tcl OUT_DIR=$(FLOORPLAN_DIR) \
+	$(PNR) -log $(FLOORPLAN_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
+	  || { tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	@grep -E '^(floorplan|scan):' $(FLOORPLAN_DIR)/floorplan.log
+
+# PICTURE
+picture: $(PLACE_DIR)/$(DESIGN_TOP).png
+
+$(PLACE_DIR)/$(DESIGN_TOP).png: $(PLACE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
+	DEF=$(PLACE_DEF) IMAGE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+# EARLY SIGN-OFF
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(SC_LEFS) $(MACRO_LEFS)
+BAD_FLOORPLAN = tests/cases/floorplan_bad
+
+check-floorplan: $(PLACE_DEF)
+	$(CHECK_FLOORPLAN) --def $(PLACE_DEF) --plan $(FLOORPLAN_DIR)/plan.json \
+	  --report $(FLOORPLAN_DIR)/floorplan.rpt --config flow/config.mk --limits signoff/hds_slice.limits.toml
+
+# The check must reject a floorplan that breaks every rule.
+check-floorplan-bad:
+	@if $(CHECK_FLOORPLAN) --def $(BAD_FLOORPLAN)/hds_slice.def --plan $(BAD_FLOORPLAN)/plan.json \
+	  --report $(BAD_FLOORPLAN)/floorplan.rpt --config $(BAD_FLOORPLAN)/config.mk; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
