@@ -22,7 +22,7 @@ module merge_ecc
   input  logic [255:0]  vbuf_rdata,
   input  logic [255:0]  snoop_data,
 
-  // MEMORY WRITE DATA
+  // MEMORY WRITE DATA, TO THE WRITE QUEUE REGISTER
   output logic          wr_valid,
   output logic [255:0]  wr_data,
   output logic [31:0]   wr_ecc,
@@ -141,21 +141,10 @@ module merge_ecc
     assign merged_ecc[8*word +: 8] = ecc_encode(merged[64*word +: 64]) ^ (poison ? ECC_POISON : 8'h00);
   end
 
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_valid <= 1'b0;
-    end else begin
-      wr_valid <= hold_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (hold_valid) begin
-      wr_data <= merged;
-      wr_ecc <= merged_ecc;
-      wr_last <= hold_last;
-    end
-  end
+  // The memory port registers the merged beat in its write queue.
+  assign wr_valid = hold_valid;
+  assign wr_data = merged;
+  assign wr_ecc = merged_ecc;
+  assign wr_last = hold_last;
 
 endmodule
