@@ -916,7 +916,7 @@ module tx_packet
   assign ring_head_slot = ring_send[5:0];
 
   always_comb begin
-    mask_header = make_header(PKT_PIO_WR, {2'b00, slot_tag[ring_head_slot]}, 6'(spill_length) + 6'd1,
+    mask_header = make_header(PKT_PIO_WR, 8'd0, 6'(spill_length) + 6'd1,
                               maskbuf_rdata[31:16], maskbuf_rdata[15:0], CPL_OK, maskbuf_rdata[39:32], 1'b0,
                               {18'd0, maskbuf_rdata[63:42], slot_address[ring_head_slot], 4'd0});
   end
@@ -983,7 +983,7 @@ module tx_packet
       payload_in[127:0] = hold_beat.data;
       if (direct_last) begin
         header_push = 1'b1;
-        header_in = make_header(PKT_PIO_WR, {2'b00, slot_tag[fetch_slot]}, 6'(beat_index) + 6'd1,
+        header_in = make_header(PKT_PIO_WR, 8'd0, 6'(beat_index) + 6'd1,
                                 beat_index == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be, CPL_OK,
                                 line_poison_next, 1'b0, {18'd0, line_address, 4'd0});
         header_in_words = 3'(beat_index) + 3'd1;
@@ -1024,8 +1024,14 @@ module tx_packet
   logic         payload_ready;
 
   assign out_free = !tx_word_valid || tx_word_ready || !tx_up;
-  assign payload_ready = payload_head != payload_tail;
-  assign start_packet = !sending && header_head != header_tail && out_free;
+  // A packet starts only when all its payload words are queued, because the
+  // link allows no IDLE inside a packet.
+  logic [3:0]   payload_count;
+
+  assign payload_count = payload_tail - payload_head;
+  assign payload_ready = payload_count != 4'd0;
+  assign start_packet = !sending && header_head != header_tail && out_free
+                        && payload_count >= 4'(header_words[header_head[0]]);
   assign send_word = sending && payload_ready && (out_free || send_drop);
   assign header_pop = start_packet;
   assign payload_pop = send_word;
