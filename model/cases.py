@@ -21,8 +21,16 @@ OP = {
     "FILL": 0x30, "VICTIM": 0x31, "STORE": 0x32, "PIO_WR": 0x33, "PIO_RD": 0x34, "EXPECT_PIO": 0x35,
     "BARRIER": 0x40, "HOLD_WRITES": 0x41, "RELEASE_WRITES": 0x42, "MEASURE_READS": 0x43,
     "MEASURE_LINK": 0x44, "MEASURE_PIO": 0x45, "WAIT": 0x46, "PARTNER_CREDITS": 0x47,
-    "RESET": 0x48, "WAIT_PIO_READ": 0x49,
+    "RESET": 0x48, "WAIT_PIO_READ": 0x49, "AWAIT": 0x4A, "SNOOP_DELAY": 0x4B, "HOLD_MEMORY": 0x4C,
+    "EXPECT_INIT": 0x4D, "GRANT": 0x4E, "AWAIT_SNOOP": 0x4F,
 }
+
+# RESET CODES OF THE BENCH
+RESET_CORE = 0
+RESET_TX = 5
+BROKEN_ALIGN = 6
+RETIME_LANES = 7
+STRICT = 16          # the expectations pending at the reset stay required
 OPTIONAL = 0x80
 
 # ADDRESS MAP OF THE CASES
@@ -50,6 +58,8 @@ class Case:
         self.next_tag = 0
         self.cpu_lines = set()
         self.last_lines = []
+        self.flush_count = 0
+        self.flush_need = {}
 
     # RECORDS
     def record(self, op, line=0, arg=0, data=0, check=0, optional=False):
@@ -95,6 +105,9 @@ class Case:
         flushes = len(self.model.snoops)
         self.model.dma_write(address, payload, first_be, last_be)
         flushes = len(self.model.snoops) - flushes
+        self.flush_count += flushes
+        for line, _ in self.model.snoops[len(self.model.snoops) - flushes:]:
+            self.flush_need[line] = self.flush_count
         header = ref.pack_header(ref.DMA_WR, length=len(payload), first_be=first_be, last_be=last_be,
                                  address=address)
         self.send(header, payload, flushes=flushes)
@@ -138,9 +151,10 @@ class Case:
         self.expectations(before)
 
     # FABRIC REQUESTS
-    def fill(self, line):
+    def fill(self, line, any_data=False):
         data, check = self.model.fill(line)
-        self.record("FILL", line=line, data=data, check=check)
+        arg = self.flush_need.get(line, 0) | int(any_data) << 32
+        self.record("FILL", line=line, arg=arg, data=data, check=check)
 
     def store(self, line, data=None, check=None):
         if data is None:
@@ -148,12 +162,17 @@ class Case:
         self.model.store(line, data, check)
         self.record("STORE", line=line, data=data, check=self.model.cpu[line][2])
 
-    def victim(self, line):
+    def victim(self, line, race=False, write_optional=False):
+        """A racing victim may find its line already taken by a snoop; against a flush its own
+        memory write may also be dropped."""
         before = self.mark()
         self.model.victim(line)
-        self.record("VICTIM", line=line)
+        self.record("VICTIM", line=line, arg=int(race))
         self.last_lines = []
+        loose = self.loose
+        self.loose = loose or write_optional
         self.expectations(before)
+        self.loose = loose
 
     def pio_write(self, address, words, enables=None, checks=None):
         enables = enables or [0xFFFF] * len(words)
@@ -166,19 +185,34 @@ class Case:
                     check=sum(check << (16 * index) for index, check in enumerate(checks)))
         self.record("EXPECT_PIO", arg=header, data=words_to_line(payload), optional=self.loose)
 
-    def pio_read(self, address, length, first_be=0xFFFF, poison=0):
+    def pio_read(self, address, length, first_be=0xFFFF):
+        """Reads of device address bit 14 end in an error, and bit 15 poisons each word's low half."""
         header, words = self.model.pio_read(address, length, first_be, 0)
-        data = words_to_line(words)
-        check = ecc.encode_wide(data, 2 * length, poison)
-        self.record("PIO_RD", line=length - 1, arg=address | first_be << 48, data=data, check=check)
+        error = address >> 14 & 1
+        poison = sum(1 << (2 * word) for word in range(length)) if address >> 15 & 1 else 0
+        data = 0 if error else words_to_line(words)
+        check = 0 if error else ecc.encode_wide(data, 2 * length, poison)
+        self.record("PIO_RD", line=length - 1, arg=address | first_be << 48 | error << 64, data=data, check=check)
         self.record("EXPECT_PIO", arg=header, optional=self.loose)
 
     # MARKERS
     def barrier(self):
         self.record("BARRIER")
 
-    def marker(self, op, arg=0):
-        self.record(op, arg=arg)
+    def marker(self, op, arg=0, line=0):
+        self.record(op, arg=arg, line=line)
+
+    def raw(self, header, payload, unchecked=True):
+        """A packet outside the protocol, which the slice drops and counts."""
+        self.send(header, payload, unchecked=unchecked)
+        self.model.counters.add("protocol")
+
+    def core_reset(self):
+        """The bench asserts core_rst_n in mid-traffic; registers clear, the map table stays."""
+        self.marker("RESET", RESET_CORE)
+        self.model.windows = ref.Windows.after_reset(self.model.windows)
+        self.model.cache.reset()
+        self.model.counters = ref.Counters()
 
     # SETUP
     def windows(self, map_entries=64):
@@ -206,6 +240,7 @@ class Case:
             self.record("CPU", line=line, arg=state, data=entry[1], check=entry[2])
 
     def memory_init(self, line, data, check):
+        assert not any(value >> 744 & 0x7F not in (OP["MEMORY"], OP["CPU"]) for value in self.records)
         self.model.set_memory(line, data, check)
         self.record("MEMORY", line=line, data=data, check=check)
 
@@ -353,7 +388,490 @@ def workload(seed=11):
     return case
 
 
-CASES = [workload]
+def flip(value, bits):
+    for bit in bits:
+        value ^= 1 << bit
+    return value
+
+
+def ecc_case(seed=21):
+    case = Case("ecc", seed)
+    rng = case.rng
+    base = 4096
+
+    # memory lines with stored errors: word w of line k
+    single_lines = [physical_line_direct(base + index) for index in range(4)]
+    double_lines = [physical_line_direct(base + 8 + index) for index in range(4)]
+    for index, line in enumerate(single_lines):
+        data = ref.memory_pattern(line)
+        check = ref.line_ecc(data)
+        if index % 2:
+            check = flip(check, [8 * index + 3])                    # a check bit
+        else:
+            data = flip(data, [64 * (2 * index) + 17])              # a data bit
+        case.memory_init(line, data, check)
+    for index, line in enumerate(double_lines):
+        data = ref.memory_pattern(line)
+        word = 2 * index + 1
+        case.memory_init(line, flip(data, [64 * word + 5, 64 * word + 40]), ref.line_ecc(data))
+
+    fill_lines = [CPU_REGION + 32 + index for index in range(4)]
+    for index, line in enumerate(fill_lines):
+        data = ref.memory_pattern(line)
+        bits = [64 * index + 9] if index < 2 else [64 * index + 9, 64 * index + 60]
+        case.memory_init(line, flip(data, bits), ref.line_ecc(data))
+
+    case.windows()
+    case.barrier()
+
+    # DMA reads of the lines with errors
+    for index in range(4):
+        case.dma_read(DIRECT_BASE + 64 * (base + index), 4)
+        case.dma_read(DIRECT_BASE + 64 * (base + 8 + index), 4)
+    case.barrier()
+
+    # partial writes over poisoned words, one covering the poisoned word whole
+    case.dma_write(DIRECT_BASE + 64 * (base + 8) + 16 * 0, random_words(rng, 1), 0x00FF)
+    case.dma_write(DIRECT_BASE + 64 * (base + 9) + 16 * 1, random_words(rng, 1), 0xFF00)
+    case.dma_write(DIRECT_BASE + 64 * (base + 10) + 16 * 2, random_words(rng, 1), 0x0F0F)
+    case.dma_write(DIRECT_BASE + 64 * (base + 11), random_words(rng, 4))
+    case.barrier()
+
+    # fills of lines with errors
+    for line in fill_lines:
+        case.fill(line)
+    case.barrier()
+
+    # CPU data with errors: flushed, probed and evicted
+    dirty = [CPU_REGION + 64 + index for index in range(8)]
+    dma_dirty = [physical_line_direct(base + 32 + index) for index in range(8)]
+    for index, line in enumerate(dirty + dma_dirty):
+        data = rng.getrandbits(512)
+        check = ref.line_ecc(data)
+        word = index % 8
+        if index % 3 == 1:
+            data = flip(data, [64 * word + 33])
+        elif index % 3 == 2:
+            data = flip(data, [64 * word + 2, 64 * word + 3])
+        case.store(line, data, check)
+    case.barrier()
+    case.record("SNOOP_DELAY", arg=0)
+    for index in range(8):
+        case.victim(dirty[index])
+        bus = DIRECT_BASE + 64 * (base + 32 + index)
+        if index < 4:
+            case.dma_write(bus + 16, random_words(rng, 2), 0xF0F0, 0x0FF0)
+        elif index < 6:
+            case.dma_read(bus, 4)
+        else:
+            case.dma_write(bus, random_words(rng, 4))
+    case.barrier()
+    case.record("SNOOP_DELAY", arg=12)
+
+    # PIO data with errors in both directions
+    for index in range(4):
+        words = random_words(rng, 2)
+        checks = [ecc.encode_wide(word, 2) for word in words]
+        checks[index % 2] ^= (0x01 << (8 * (index // 2))) if index < 2 else (0x0C << (8 * (index % 2)))
+        case.pio_write(PIO_BASE + 0x2000 + 64 * index, words, checks=checks)
+    case.pio_read(PIO_BASE + 0x8000, 2)
+    case.pio_read(PIO_BASE + 0x8040, 4)
+    case.pio_read(PIO_BASE + 0x4000, 1)
+    case.barrier()
+
+    # counters, then clear them
+    for register in (ref.REG_CORRECTED, ref.REG_UNCORRECTABLE):
+        case.config_read(register)
+    case.config_write(ref.REG_CORRECTED, 0)
+    case.config_write(ref.REG_UNCORRECTABLE, 5)
+    case.config_read(ref.REG_CORRECTED)
+    case.config_read(ref.REG_UNCORRECTABLE)
+    case.barrier()
+    return case
+
+
+def physical_line_direct(index):
+    return (DIRECT_TBASE >> 6) + index
+
+
+def translate_case(seed=31):
+    case = Case("translate", seed)
+    rng = case.rng
+
+    # lock entries 0 to 3 while they are invalid, then touch four groups in order
+    case.windows(map_entries=256)
+    case.config_write(ref.REG_LOCK, 0xF)
+    locked_groups = [0, 5, 9, 13]
+    for group in locked_groups:
+        case.dma_read(MAPPED_BASE + 4 * 8192 * group, 1)
+    case.barrier()
+
+    # thrash the unlocked entries with many groups, reading and writing
+    for _ in range(24):
+        group = rng.randrange(64)
+        page = 4 * group + rng.randrange(4)
+        bus = MAPPED_BASE + 8192 * page + 64 * rng.randrange(128)
+        if rng.random() < 0.5:
+            case.dma_write(bus, random_words(rng, 4))
+        else:
+            case.dma_read(bus, 4)
+    case.barrier()
+
+    # map writes between DMAs to the same pages, also in locked groups
+    for page in (1, 21, 37, 53, 100):
+        bus = MAPPED_BASE + 8192 * page
+        case.dma_write(bus, random_words(rng, 4))
+        case.dma_read(bus, 4)
+        case.config_write(ref.REG_MAP + 8 * page, 1 << 33 | (0x0500_0000 + page))
+        case.dma_write(bus + 64, random_words(rng, 4))
+        case.dma_read(bus, 8)
+    case.barrier()
+
+    # an entry made invalid, an edge inside a packet, a disabled window, overlapping windows
+    case.config_write(ref.REG_MAP + 8 * 7, 0)
+    case.dma_write(MAPPED_BASE + 8192 * 7, random_words(rng, 4))
+    case.dma_read(MAPPED_BASE + 8192 * 7 - 64, 8)
+    case.dma_write(DIRECT_BASE + DIRECT_MASK + 1 - 128, random_words(rng, 16))
+    case.dma_read(DIRECT_BASE + DIRECT_MASK + 1 - 128, 16)
+    case.config_write(0x60, 0)
+    case.dma_write(LEGACY_BASE + 64, random_words(rng, 4))
+    case.dma_read(LEGACY_BASE, 8)
+    case.config_write(0x68, DIRECT_BASE)
+    case.config_write(0x70, 0x3_FFFF)
+    case.config_write(0x60, 1)
+    case.dma_write(DIRECT_BASE + 0x100, random_words(rng, 4))
+    case.dma_read(DIRECT_BASE + 0x100, 4)
+    case.config_write(0x00, 0)
+    case.dma_write(DIRECT_BASE + 0x140, random_words(rng, 4))
+    case.dma_read(DIRECT_BASE + 0x100, 8)
+    case.barrier()
+
+    # registers read back, undefined and read-only addresses
+    for register in (0x00, 0x08, 0x10, 0x18, 0x20, 0x28, 0x30, 0x38, 0x48, 0x50, 0x58, 0x68, 0x70, 0x78,
+                     ref.REG_LOCK, ref.REG_STATUS, ref.REG_UNMAPPED, ref.REG_MAP + 8 * 21, ref.REG_MAP + 8 * 7):
+        case.config_read(register)
+    case.config_write(0x0200, 1)
+    case.config_read(0x0200)
+    case.config_write(ref.REG_STATUS, 0)
+    case.config_write(0x10, 0xFFFF_FFFF_FFFF_FFFF)
+    case.config_read(0x10)
+    case.config_write(ref.REG_UNMAPPED, 1)
+    case.config_read(ref.REG_UNMAPPED)
+    case.barrier()
+    return case
+
+
+def credits_case(seed=41):
+    case = Case("credits_full", seed)
+    rng = case.rng
+    case.windows()
+    case.barrier()
+
+    # every write slot busy: memory held, the partner runs out of posted credits
+    case.marker("HOLD_MEMORY", 1)
+    for packet in range(8):
+        case.dma_write(dma_bus_address(0, 64 + 4 * packet), random_words(rng, 16))
+    case.marker("WAIT", 300)
+    case.raw(ref.pack_header(ref.DMA_WR, length=4, first_be=0xFFFF, last_be=0xFFFF,
+                             address=dma_bus_address(0, 200)), random_words(rng, 4))
+    case.raw(ref.pack_header(0xB, length=2), random_words(rng, 2), unchecked=False)
+    case.marker("WAIT", 200)
+    case.marker("HOLD_MEMORY", 0)
+    case.barrier()
+
+    # every read slot busy and the request queue full, with slow memory
+    for request in range(10):
+        case.dma_read(dma_bus_address(0, 512 + 8 * request), 32)
+    case.barrier()
+
+    # every victim slot busy: the memory holds the victims' writes
+    cpu_lines = [CPU_REGION + index for index in range(40)]
+    for line in cpu_lines:
+        case.store(line)
+    case.barrier()
+    case.marker("HOLD_MEMORY", 1)
+    for line in cpu_lines:
+        case.victim(line)
+    case.marker("WAIT", 400)
+    case.marker("HOLD_MEMORY", 0)
+    case.barrier()
+
+    # the partner's one posted and one non-posted credit hold back a PIO stream
+    for line in range(70):
+        case.pio_write(PIO_BASE + 64 * (line % 48), random_words(rng, 4))
+        if line % 10 == 0:
+            case.pio_read(PIO_BASE + 64 * (line % 48), 4)
+    for line in range(8):
+        case.fill(CPU_REGION + 128 + line)
+    case.barrier()
+
+    # an answer to no request, then the counter
+    case.raw(ref.pack_header(ref.CPL, tag=0x3F, status=0, last=1), [], unchecked=False)
+    case.marker("WAIT", 100)
+    case.config_read(ref.REG_PROTOCOL)
+    case.barrier()
+    return case
+
+
+def dirty_pio_case(seed=51):
+    case = Case("dirty_pio", seed)
+    rng = case.rng
+    case.windows()
+    case.barrier()
+
+    # all-dirty DMA reads while a posted I/O stream runs
+    lines = [dma_bus_address(0, 256 + index) for index in range(32)]
+    for bus in lines:
+        case.store(physical_line(case, bus))
+    case.barrier()
+    for request in range(4):
+        case.dma_read(lines[8 * request], 32)
+    for line in range(32):
+        case.pio_write(PIO_BASE + 0x3000 + 64 * line, random_words(rng, 4))
+        if line % 4 == 0:
+            case.pio_read(PIO_BASE + 0x3000 + 64 * line, 4)
+    case.barrier()
+
+    # a device writes data, then answers the CPU's status read; the CPU then reads the data
+    for round_number in range(3):
+        data_lines = [dma_bus_address(1, 16 * round_number + index) for index in range(4)]
+        for bus in data_lines:
+            case.fill(physical_line(case, bus))
+        case.barrier()
+        case.record("SNOOP_DELAY", arg=300)
+        case.marker("WAIT_PIO_READ", 0)
+        case.pio_read(PIO_BASE + 0x100, 1)
+        case.marker("AWAIT")
+        for bus in data_lines:
+            case.dma_write(bus, random_words(rng, 4))
+        case.marker("WAIT_PIO_READ", 1)
+        for bus in data_lines:
+            case.fill(physical_line(case, bus))
+        case.barrier()
+        case.record("SNOOP_DELAY", arg=12)
+    return case
+
+
+def races_case(seed=61):
+    case = Case("races", seed)
+    rng = case.rng
+    case.windows()
+    case.barrier()
+
+    # victim against probe, and victim against flush, on one line each
+    for index in range(6):
+        line_bus = dma_bus_address(0, 3000 + index)
+        line = physical_line(case, line_bus)
+        case.store(line)
+        case.barrier()
+        case.victim(line, race=True, write_optional=index % 2 == 0)
+        if index % 2:
+            case.dma_read(line_bus, 4)
+        else:
+            case.dma_write(line_bus + 16, random_words(rng, 1), 0x3C3C)
+        case.barrier()
+
+    # flag after data: the data line's flush is answered late, the flag line's at once
+    for index in range(3):
+        data_bus = dma_bus_address(0, 3100 + 2 * index)
+        flag_bus = dma_bus_address(0, 3101 + 2 * index)
+        case.fill(physical_line(case, data_bus))
+        case.barrier()
+        case.record("SNOOP_DELAY", line=physical_line(case, data_bus), arg=250)
+        case.record("SNOOP_DELAY", line=physical_line(case, flag_bus), arg=0)
+        case.dma_write(data_bus, random_words(rng, 4))
+        case.dma_write(flag_bus, random_words(rng, 1), 0x00FF)
+        case.record("AWAIT_SNOOP", line=physical_line(case, flag_bus))
+        case.fill(physical_line(case, flag_bus))
+        case.marker("AWAIT")
+        case.fill(physical_line(case, data_bus))
+        case.barrier()
+
+    # a flush against a fill of the same line, in either order
+    for index in range(6):
+        bus = dma_bus_address(0, 3200 + index)
+        line = physical_line(case, bus)
+        case.fill(line, any_data=True)
+        case.dma_write(bus + 32, random_words(rng, 1), 0xFFF0)
+        case.model.cpu.pop(line, None)
+        case.barrier()
+
+    # a PIO read stalled on the partner's credits, ahead of a victim whose line a flush waits on
+    vline_bus = dma_bus_address(0, 3300)
+    vline = physical_line(case, vline_bus)
+    case.store(vline)
+    case.barrier()
+    for index in range(PIO_STALL_READS):
+        case.pio_read(PIO_BASE + 0x200 + 16 * index, 1)
+    case.victim(vline, race=True, write_optional=True)
+    case.dma_write(vline_bus, random_words(rng, 2), 0xFFFF, 0x00FF)
+    case.marker("WAIT", 600)
+    case.marker("GRANT", PIO_STALL_READS << 8)
+    case.barrier()
+
+    # a device status read behind the device's DMA writes
+    data_bus = dma_bus_address(2, 200)
+    case.fill(physical_line(case, data_bus))
+    case.barrier()
+    case.record("SNOOP_DELAY", line=physical_line(case, data_bus), arg=200)
+    case.marker("WAIT_PIO_READ", 0)
+    case.pio_read(PIO_BASE + 0x180, 1)
+    case.marker("AWAIT")
+    case.dma_write(data_bus, random_words(rng, 4))
+    case.marker("WAIT_PIO_READ", 1)
+    case.fill(physical_line(case, data_bus))
+    case.barrier()
+    return case
+
+
+PIO_STALL_READS = 2
+
+
+def link_down_case(seed=71):
+    case = Case("link_down", seed)
+    rng = case.rng
+    case.windows()
+    case.barrier()
+
+    # complete lines held in their slots across a lane reset; outstanding PIO reads fail
+    case.marker("HOLD_MEMORY", 1)
+    for packet in range(4):
+        case.dma_write(dma_bus_address(0, 900 + 4 * packet), random_words(rng, 16))
+    case.marker("WAIT_PIO_READ", 0)
+    case.loose = True
+    case.pio_read(PIO_BASE + 0x40, 1)
+    case.pio_read(PIO_BASE + 0x50, 2)
+    case.marker("WAIT", 300)
+    case.marker("EXPECT_INIT", 31 | 8 << 8)
+    case.marker("RESET", 3 | STRICT)
+    case.pio_write(PIO_BASE + 0x400, random_words(rng, 2))
+    case.pio_read(PIO_BASE + 0x400, 1)
+    case.marker("HOLD_MEMORY", 0)
+    case.loose = False
+    case.barrier()
+    case.config_read(ref.REG_STATUS)
+    case.barrier()
+
+    # DMA reads cut by a TX reset: completions not yet sent are dropped
+    case.loose = True
+    for request in range(4):
+        case.dma_read(dma_bus_address(0, 1100 + 8 * request), 32)
+    case.marker("RESET", RESET_TX)
+    case.loose = False
+    case.barrier()
+    case.dma_read(dma_bus_address(0, 1100), 32)
+    case.barrier()
+
+    # an alignment marker on one lane alone takes the link down
+    case.marker("WAIT", 50)
+    case.marker("RESET", BROKEN_ALIGN)
+    case.barrier()
+    case.config_read(ref.REG_STATUS)
+    case.dma_write(dma_bus_address(0, 1200), random_words(rng, 4))
+    case.dma_read(dma_bus_address(0, 1200), 4)
+    case.barrier()
+    return case
+
+
+def resets_case(seed=81):
+    case = Case("resets", seed)
+    rng = case.rng
+    case.windows()
+    case.barrier()
+    next_line = [4000]
+    cpu_next = [CPU_REGION + 512]
+
+    def fresh_lines(count):
+        start = next_line[0]
+        next_line[0] += count + 8
+        return [dma_bus_address(0, start + index) for index in range(count)]
+
+    def traffic():
+        lines = fresh_lines(12)
+        for bus in lines[:6]:
+            case.dma_write(bus, random_words(rng, 4))
+        for bus in lines[6:]:
+            case.dma_read(bus, 4)
+        for _ in range(3):
+            case.pio_write(PIO_BASE + 0x800 + 64 * rng.randrange(8), random_words(rng, 2))
+
+    def check_phase():
+        lines = fresh_lines(4)
+        for bus in lines:
+            case.dma_write(bus + 16, random_words(rng, 2), 0xFF0F)
+            case.dma_read(bus, 4)
+        case.config_read(ref.REG_STATUS)
+        case.pio_write(PIO_BASE + 0xC00, random_words(rng, 1))
+        case.pio_read(PIO_BASE + 0xC00, 1)
+        case.barrier()
+
+    for which in (RESET_CORE, 1, 2, 3, 4, RESET_TX):
+        case.loose = True
+        traffic()
+        if which == RESET_CORE:
+            case.core_reset()
+        else:
+            case.marker("RESET", which)
+        # the request held from the first cycle after the release
+        case.fill(cpu_next[0])
+        cpu_next[0] += 1
+        traffic()
+        case.loose = False
+        case.barrier()
+        if which == RESET_CORE:
+            case.config_read(0x00)
+            case.config_read(ref.REG_MAP + 8 * 3)
+            case.windows(map_entries=0)
+            case.barrier()
+        check_phase()
+    return case
+
+
+def ppm_skew_case(seed=91):
+    case = Case("ppm_skew", seed)
+    rng = case.rng
+    case.windows()
+    case.config_read(ref.REG_STATUS)
+    case.barrier()
+    lines = [dma_bus_address(0, 5000 + index) for index in range(48)]
+    cpu_lines = [CPU_REGION + 700 + index for index in range(6)]
+    for _ in range(2):
+        random_round(case, lines, cpu_lines, 60)
+        case.barrier()
+    case.marker("RESET", RETIME_LANES)
+    case.barrier()
+    case.config_read(ref.REG_STATUS)
+    for _ in range(2):
+        random_round(case, lines, cpu_lines, 60)
+        case.barrier()
+    return case
+
+
+def tx_phase_case(seed=101):
+    case = Case("tx_phase", seed)
+    rng = case.rng
+    case.windows()
+    case.barrier()
+    for burst in range(24):
+        case.marker("WAIT", rng.randrange(20, 300))
+        kind = burst % 4
+        if kind == 0:
+            case.dma_read(dma_bus_address(0, 6000 + 8 * burst), rng.choice([1, 4, 8, 32]))
+        elif kind == 1:
+            case.config_read(ref.REG_STATUS)
+        elif kind == 2:
+            case.pio_write(PIO_BASE + 64 * burst, random_words(rng, rng.choice([1, 2, 4])))
+        else:
+            case.pio_read(PIO_BASE + 64 * burst, rng.choice([1, 2, 4]))
+        case.barrier()
+        if burst in (7, 15):
+            case.marker("RESET", RESET_TX)
+            case.barrier()
+    return case
+
+
+CASES = [workload, ecc_case, translate_case, credits_case, dirty_pio_case, races_case, link_down_case,
+         resets_case, ppm_skew_case, tx_phase_case]
 
 
 def write_masks(folder):

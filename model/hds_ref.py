@@ -193,6 +193,13 @@ class Windows:
         self.lock = 0
         self.map = {}
 
+    @classmethod
+    def after_reset(cls, old):
+        """Registers after a core reset, which keeps the map table."""
+        fresh = cls()
+        fresh.map = old.map
+        return fresh
+
     def write(self, address, value):
         """Apply a register write; return False for an undefined address."""
         if REG_MAP <= address < REG_MAP + 8 * 256 and address % 8 == 0:

@@ -72,6 +72,9 @@ module hds_fabric_model (
     logic [511:0] data;
     logic [63:0]  check;
     bit           error_allowed;
+    bit           error_required;
+    bit           any_data;        // a race leaves the fill's data open; the coherence check judges it
+    int           flush_need;      // flushes that must be answered before the data
   } outstanding_t;
 
   request_t     send_queue[$];
@@ -85,6 +88,8 @@ module hds_fabric_model (
   bit           at_barrier = 1'b0;
   logic [5:0]   last_tag = '0;
   int           resets_seen = 0;
+  int           line_delay[logic [39:0]];      // snoop answer delay of one line, for races
+  bit           answered_lines[logic [39:0]];  // lines with a snoop answered since the last barrier
 
   // response in progress
   bit           receiving = 1'b0;
@@ -138,6 +143,13 @@ module hds_fabric_model (
     link_went_down = 1'b0;
   endfunction
 
+  function automatic bit fill_pending(logic [39:0] line);
+    foreach (outstanding[tag])
+      if (outstanding[tag].kind == WAIT_FILL && outstanding[tag].line == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit victim_queued(logic [39:0] line);
     foreach (send_queue[i])
       if (send_queue[i].command == FAB_VICTIM && send_queue[i].line == line)
@@ -174,6 +186,9 @@ module hds_fabric_model (
 
     line = record_line(op);
     request.line = line;
+    // the CPU touches a line again only after its fill has arrived
+    if (record_op(op) inside {OP_FILL, OP_VICTIM, OP_STORE} && fill_pending(line))
+      return 1'b0;
     request.data = '0;
     request.check = '0;
     request.enables = '0;
@@ -187,11 +202,15 @@ module hds_fabric_model (
         request.address = {line, 6'b0};
         request.beats = 1;
         waiting = '{kind: WAIT_FILL, line: line, beats: 4, data: record_data(op), check: record_check(op),
-                    error_allowed: 1'b0};
+                    error_allowed: 1'b0, error_required: 1'b0, any_data: record_arg(op)[32],
+                    flush_need: int'(record_arg(op)[31:0])};
         outstanding[request.tag] = waiting;
         send_queue.push_back(request);
       end
       OP_VICTIM: begin
+        // in a race the snoop may already have taken the dirty line
+        if (state_of(line) != LINE_DIRTY && record_arg(op)[0])
+          return 1'b1;
         if (state_of(line) != LINE_DIRTY)
           fail($sformatf("bench: victim of line %h, which the CPU does not hold dirty", line));
         request.command = FAB_VICTIM;
@@ -218,7 +237,8 @@ module hds_fabric_model (
         request.data = record_data(op);
         request.check = record_check(op);
         request.enables = record_arg(op)[127:64];
-        waiting = '{kind: WAIT_PIO_WRITE, line: '0, beats: 1, data: '0, check: '0, error_allowed: 1'b0};
+        waiting = '{kind: WAIT_PIO_WRITE, line: '0, beats: 1, data: '0, check: '0, error_allowed: 1'b0,
+                    error_required: 1'b0, any_data: 1'b0, flush_need: 0};
         outstanding[request.tag] = waiting;
         send_queue.push_back(request);
       end
@@ -235,13 +255,28 @@ module hds_fabric_model (
         request.check = {48'b0, ecc_of_128({126'b0, line[1:0]})};
         request.enables = {48'b0, record_arg(op)[63:48]};
         waiting = '{kind: WAIT_PIO_READ, line: '0, beats: int'(line[1:0]) + 1, data: record_data(op),
-                    check: record_check(op), error_allowed: link_went_down};
+                    check: record_check(op), error_allowed: link_went_down || record_arg(op)[64],
+                    error_required: record_arg(op)[64], any_data: 1'b0, flush_need: 0};
         outstanding[request.tag] = waiting;
         send_queue.push_back(request);
       end
       OP_MEASURE_PIO: begin
         measure_pio_lines = int'(record_arg(op)[15:0]);
         eager = 1'b1;
+      end
+      OP_AWAIT: begin
+        if (outstanding.size() > 0 || send_queue.size() > 0)
+          return 1'b0;
+      end
+      OP_SNOOP_DELAY: begin
+        if (record_line(op) == '0)
+          snoop_delay_max = int'(record_arg(op)[31:0]);
+        else
+          line_delay[record_line(op)] = int'(record_arg(op)[31:0]);
+      end
+      OP_AWAIT_SNOOP: begin
+        if (!answered_lines.exists(line))
+          return 1'b0;
       end
       default: fail($sformatf("bench: fabric program op %h", record_op(op)));
     endcase
@@ -268,6 +303,7 @@ module hds_fabric_model (
 
   function automatic void take_snoop(bit command, logic [5:0] tag, logic [39:0] line);
     line_expect entry;
+    longint delay;
     note($sformatf("fab_snp %s tag %0d line %h", command ? "PROBE" : "FLUSH", tag, line));
     snoops_seen++;
     if (command == SNOOP_FLUSH)
@@ -294,8 +330,10 @@ module hds_fabric_model (
     end
     snoop_open[tag] = 1'b1;
     snoop_line[tag] = line;
-    snoops.push_back('{tag: tag, command: command, line: line,
-                       due: core_cycle + (eager ? 0 : longint'($urandom_range(snoop_delay_max)))});
+    delay = eager ? 0 : longint'($urandom_range(snoop_delay_max));
+    if (line_delay.exists(line))
+      delay = longint'(line_delay[line]);
+    snoops.push_back('{tag: tag, command: command, line: line, due: core_cycle + delay});
   endfunction
 
   function automatic void take_response_beat();
@@ -321,8 +359,15 @@ module hds_fabric_model (
     case (waiting.kind)
       WAIT_FILL: begin
         check(rsp_status == RSP_OK, $sformatf("FILL tag %0d answered with status %0d", receive_tag, rsp_status));
-        want_data = waiting.data[128*receive_beat +: 128];
-        want_check = waiting.check[16*receive_beat +: 16];
+        if (receive_beat == 0 && link_downs == 0)
+          check(flushes_answered >= waiting.flush_need,
+                $sformatf("FILL of line %h answered with DMA write data before %0d flushes were answered (%0d)",
+                          waiting.line, waiting.flush_need, flushes_answered));
+        want_data = waiting.any_data ? rsp_data : waiting.data[128*receive_beat +: 128];
+        want_check = waiting.any_data ? rsp_ecc : waiting.check[16*receive_beat +: 16];
+        if (waiting.any_data)
+          check(ecc_marked(rsp_data, rsp_ecc), $sformatf("FILL of line %h beat %0d: check bits %h fit neither data nor poison",
+                                                          waiting.line, receive_beat, rsp_ecc));
         check(rsp_data == want_data && rsp_ecc == want_check,
               $sformatf("FILL of line %h beat %0d: %h/%h, expected %h/%h", waiting.line, receive_beat,
                         rsp_data, rsp_ecc, want_data, want_check));
@@ -331,6 +376,9 @@ module hds_fabric_model (
         receive_check[16*receive_beat +: 16] = rsp_ecc;
       end
       WAIT_PIO_READ: begin
+        if (waiting.error_required)
+          check(rsp_status == RSP_ERROR, $sformatf("PIO read tag %0d answered by the device with an error got status %0d",
+                                                   receive_tag, rsp_status));
         if (rsp_status == RSP_ERROR && receive_beat == 0) begin
           check(waiting.error_allowed, $sformatf("PIO read tag %0d ended with an error", receive_tag));
           check(rsp_data == '0 && rsp_ecc == '0 && rsp_last, $sformatf("PIO read error of tag %0d not one zero beat", receive_tag));
@@ -485,6 +533,7 @@ module hds_fabric_model (
           answering = 1'b0;
           snoop_open.delete(answer.tag);
           snoop_line.delete(answer.tag);
+          answered_lines[answer.line] = 1'b1;
           if (answer.command == SNOOP_FLUSH)
             flushes_answered++;
           else

@@ -94,10 +94,11 @@ module hds_link_partner (
 
   // PIO READS HELD BY THE DEVICE
   typedef struct {
-    logic [7:0] tag;
-    int         length;
-    logic [63:0] address;
-    longint     due;
+    logic [7:0]   tag;
+    int           length;
+    logic [63:0]  address;
+    longint       due;
+    logic [127:0] words[4];     // the device's data when the read arrived
   } pio_read_t;
   pio_read_t pio_reads[$];
   bit     hold_pio_reads = 1'b0;
@@ -109,6 +110,8 @@ module hds_link_partner (
   longint wait_until = 0;
   bit     waiting = 1'b0;
   int     flushes_sent = 0;
+  bit     reset_asked = 1'b0;
+  int     resets_before = 0;
 
   // statistics
   longint pio_writes_seen = 0;
@@ -178,13 +181,6 @@ module hds_link_partner (
     foreach (expect_pio[i])
       expect_pio[i].optional = 1'b1;
     u_monitor.abandon();
-    skip_to_barrier();
-  endfunction
-
-  // Packets of the cut phase will not be sent; their expectations are optional.
-  function automatic void skip_to_barrier();
-    while (link_program.size() > 0 && record_op(link_program[0]) != OP_BARRIER)
-      void'(link_program.pop_front());
   endfunction
 
   function automatic void link_start();
@@ -223,6 +219,8 @@ module hds_link_partner (
     candidate = send_queue[0];
     header = candidate.header;
     unchecked = send_unchecked[0];
+    if (unchecked)
+      note($sformatf("partner sends beyond its credits: posted %0d non-posted %0d", slice_posted, slice_nonposted));
     case (header.ptype)
       PKT_DMA_WR: begin
         lines = lines_touched(header.address, int'(header.length));
@@ -423,6 +421,8 @@ module hds_link_partner (
       read.length = int'(got.header.length);
       read.address = got.header.address;
       read.due = core_cycle + longint'($urandom_range(answer_delay_max, 4));
+      for (int word = 0; word < 4; word++)
+        read.words[word] = device_word(got.header.address + 64'(16 * word));
       pio_reads.push_back(read);
     end
 
@@ -448,6 +448,9 @@ module hds_link_partner (
     return 1'b1;
   endfunction
 
+  int     expect_init_posted = -1;         // counts the next CREDIT with init must carry
+  int     expect_init_nonposted = -1;
+
   function automatic void take_credit(packet got);
     int posted;
     int nonposted;
@@ -457,6 +460,13 @@ module hds_link_partner (
           $sformatf("CREDIT with stray fields: %s", got.describe()));
     if (got.header.address[16]) begin
       check(!slice_init_seen, "second CREDIT with init before a link-down");
+      // lines from before the link-down still hold slots; any credit beyond the free slots
+      // shows later as a grant above 32
+      if (expect_init_posted >= 0)
+        check(posted <= expect_init_posted && nonposted <= expect_init_nonposted,
+              $sformatf("CREDIT with init grants %0d posted and %0d non-posted, at most %0d and %0d are free",
+                        posted, nonposted, expect_init_posted, expect_init_nonposted));
+      expect_init_posted = -1;
       slice_posted = posted;
       slice_nonposted = nonposted;
       slice_init_seen = 1'b1;
@@ -482,7 +492,7 @@ module hds_link_partner (
     note($sformatf("TX %s", got.describe()));
     if (state != LINK_UP && !(got.header.ptype == PKT_CREDIT && got.header.address[16])) begin
       // a packet begun before the link went down may still finish
-      if (state == LINK_TRAINING || core_cycle - down_cycle > 40)
+      if (got.start_cycle - down_cycle > 40)
         fail($sformatf("packet while the link is not up: %s", got.describe()));
       return;
     end
@@ -499,19 +509,32 @@ module hds_link_partner (
   endfunction
 
   // DEVICE ANSWERS AND CREDIT RETURNS
+  // The device answers reads of address bit 14 with an error, and poisons the low half of every
+  // word read at address bit 15.
   function automatic void answer_pio_read(pio_read_t read);
     packet answer;
     answer = new();
     answer.header = '0;
-    answer.header.ptype = PKT_CPL_D;
     answer.header.tag = read.tag;
-    answer.header.length = 6'(read.length);
-    answer.header.first_be = 16'hFFFF;
-    answer.header.last_be = 16'hFFFF;
     answer.header.last = 1'b1;
     answer.header.address = read.address;
-    for (int word = 0; word < read.length; word++)
-      answer.payload.push_back(device_word(read.address + 64'(16 * word)));
+    if (read.address[14]) begin
+      answer.header.ptype = PKT_CPL;
+      answer.header.status = CPL_UNMAPPED;
+    end else begin
+      answer.header.ptype = PKT_CPL_D;
+      answer.header.length = 6'(read.length);
+      answer.header.first_be = 16'hFFFF;
+      answer.header.last_be = 16'hFFFF;
+      for (int word = 0; word < read.length; word++)
+        answer.payload.push_back(read.words[word]);
+      if (read.address[15]) begin
+        answer.header.status = CPL_POISONED;
+        answer.header.poison = 1'b1;
+        for (int word = 0; word < read.length; word++)
+          answer.header.poison_half[2 * word] = 1'b1;
+      end
+    end
     send_queue.push_back(answer);
     send_need.push_back(0);
     send_unchecked.push_back(1'b0);
@@ -546,7 +569,7 @@ module hds_link_partner (
     bit unchecked;
     int records;
 
-    if (link_program.size() == 0 || state == LINK_DOWN)
+    if (link_program.size() == 0 || state != LINK_UP)
       return;
     head = link_program[0];
     case (record_op(head))
@@ -589,6 +612,22 @@ module hds_link_partner (
         hds_slice_tb.u_memory.hold_writes = 1'b1;
         void'(link_program.pop_front());
       end
+      OP_HOLD_MEMORY: begin
+        hds_slice_tb.u_memory.hold_writes = record_arg(head)[0];
+        hds_slice_tb.u_memory.hold_commands = record_arg(head)[0];
+        void'(link_program.pop_front());
+      end
+      OP_EXPECT_INIT: begin
+        expect_init_posted = int'(record_arg(head)[7:0]);
+        expect_init_nonposted = int'(record_arg(head)[15:8]);
+        void'(link_program.pop_front());
+      end
+      OP_GRANT: begin
+        control_queue.push_back(credit_packet(int'(record_arg(head)[7:0]), int'(record_arg(head)[15:8]), 1'b0));
+        partner_posted += int'(record_arg(head)[7:0]);
+        partner_nonposted += int'(record_arg(head)[15:8]);
+        void'(link_program.pop_front());
+      end
       OP_RELEASE_WRITES: begin
         hds_slice_tb.u_memory.eager = 1'b1;
         hds_slice_tb.u_memory.start_measure(int'(record_arg(head)[15:0]), 1'b1, 1'b1);
@@ -623,9 +662,14 @@ module hds_link_partner (
           void'(link_program.pop_front());
         end
       end
+      // the packets after a reset go once it is over
       OP_RESET: begin
-        if (send_queue.size() == 0 && current == null) begin
+        if (!reset_asked) begin
           hds_slice_tb.reset_request = int'(record_arg(head)[3:0]);
+          resets_before = hds_slice_tb.reset_count;
+          reset_asked = 1'b1;
+        end else if (hds_slice_tb.reset_count > resets_before) begin
+          reset_asked = 1'b0;
           void'(link_program.pop_front());
         end
       end

@@ -27,6 +27,7 @@ module hds_memory_model (
 
   // CONTROLS
   bit     hold_writes = 1'b0;
+  bit     hold_commands = 1'b0;
   bit     eager = 1'b0;               // no stalls and the shortest read latency
   int     stall_percent = 10;
   int     latency_min = 3;
@@ -35,14 +36,8 @@ module hds_memory_model (
   // LINE VERSIONS
   // Every accepted write command opens a version of its line; a read returns the version that
   // was newest when its command was accepted, once that version's data has arrived.
-  typedef struct packed {
-    logic [511:0] data;
-    logic [63:0]  check;
-    bit           present;
-  } version_t;
-
   class line_history;
-    version_t versions[$];
+    line_version_t versions[$];
   endclass
 
   line_history history[logic [39:0]];
@@ -91,7 +86,7 @@ module hds_memory_model (
   endfunction
 
   function automatic line_history history_of(logic [39:0] line);
-    version_t initial_version;
+    line_version_t initial_version;
     if (!history.exists(line)) begin
       history[line] = new();
       for (int word = 0; word < 8; word++)
@@ -109,7 +104,7 @@ module hds_memory_model (
     entry.versions[0] = '{data: data, check: check, present: 1'b1};
   endfunction
 
-  function automatic version_t newest(logic [39:0] line);
+  function automatic line_version_t newest(logic [39:0] line);
     line_history entry;
     entry = history_of(line);
     for (int index = entry.versions.size() - 1; index >= 0; index--)
@@ -161,6 +156,8 @@ module hds_memory_model (
     return text;
   endfunction
 
+  // An optional write may match anywhere, because the two programs register the expectations of
+  // one line in either order; otherwise the write is the first required one.
   function automatic void check_write(logic [39:0] line, logic [511:0] data, logic [63:0] check);
     line_expect entry;
     line_write_t expected;
@@ -169,6 +166,11 @@ module hds_memory_model (
       return;
     end
     entry = line_expects[line];
+    foreach (entry.writes[i])
+      if (entry.writes[i].optional && entry.writes[i].data == data && entry.writes[i].check == check) begin
+        entry.writes.delete(i);
+        return;
+      end
     while (entry.writes.size() > 0) begin
       expected = entry.writes.pop_front();
       if (expected.data == data && expected.check == check)
@@ -207,7 +209,7 @@ module hds_memory_model (
 
   always @(posedge clk or negedge rst_n) begin
     pending_read_t request;
-    version_t version;
+    line_version_t version;
     line_history entry;
     logic [6:0] candidates[$];
     logic [1:0] kind;
@@ -316,7 +318,7 @@ module hds_memory_model (
       end
 
       // READY
-      cmd_ready <= eager || $urandom_range(99) >= stall_percent;
+      cmd_ready <= !hold_commands && (eager || $urandom_range(99) >= stall_percent);
       wr_ready <= !hold_writes && (eager || $urandom_range(99) >= stall_percent);
     end
   end

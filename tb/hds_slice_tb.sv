@@ -279,7 +279,9 @@ module hds_slice_tb;
   // Assert one domain's reset at a random phase, hold it, and retrain the link.
   task automatic reset_domain(int which, int hold_cycles);
     #($urandom_range(940) * 1ps);
-    loosen_pending();
+    if (!strict_reset)
+      loosen_pending();
+    which = which % 16;
     case (which)
       0: core_rst_n = 1'b0;
       5: tx_rst_n = 1'b0;
@@ -304,6 +306,29 @@ module hds_slice_tb;
       default: @(posedge rx_clk3);
     endcase
     u_partner.link_start();
+  endtask
+
+  // An ALIGN word on lane 0 alone takes the link down; the partner then trains again.
+  task automatic break_alignment();
+    u_partner.broken_align = 1'b1;
+    repeat (60) @(posedge core_clk);
+    loosen_pending();
+    u_partner.link_down();
+    u_fabric.note_link_down();
+    reset_count++;
+    repeat (20) @(posedge core_clk);
+    u_partner.link_start();
+  endtask
+
+  // Retrain through a reset of lane 1 with the other ppm offset and new skews.
+  task automatic retime_lanes();
+    for (int lane = 0; lane < 4; lane++)
+      rx_period[lane] = 0.9997;
+    lane_skew[0] = EB_DEPTH - 4;
+    lane_skew[1] = 0;
+    lane_skew[2] = 7;
+    lane_skew[3] = 3;
+    reset_domain(2, 6);
   endtask
 
   // Everything pending may now be cut short by the reset.
@@ -372,6 +397,24 @@ module hds_slice_tb;
     expect_pio.delete();
   endfunction
 
+  // With nothing in flight, a clean line in the CPU holds what memory holds.
+  function automatic void check_coherence();
+    logic [39:0] line;
+    cpu_line_t entry;
+    line_version_t newest;
+    foreach (u_fabric.cpu[line_index]) begin
+      line = line_index;
+      entry = u_fabric.cpu[line];
+      if (entry.state != LINE_CLEAN || uncertain.exists(line))
+        continue;
+      newest = u_memory.newest(line);
+      check(corrected_line(newest.data, newest.check) == corrected_line(entry.data, entry.check),
+            $sformatf("CPU holds a stale clean copy of line %h", line));
+    end
+  endfunction
+
+  bit uncertain[logic [39:0]];
+
   // Wait until nothing is outstanding, then for the slice to return every credit.
   task automatic settle(string where);
     longint start;
@@ -408,13 +451,20 @@ module hds_slice_tb;
       if (reset_request >= 0) begin
         automatic int which = reset_request;
         reset_request = -1;
+        strict_reset = which >= 16;
         repeat ($urandom_range(reset_delay_max, 1)) @(posedge core_clk);
-        reset_domain(which, $urandom_range(12, 3));
+        case (which % 16)
+          6: break_alignment();
+          7: retime_lanes();
+          default: reset_domain(which, $urandom_range(12, 3));
+        endcase
         wait_link_up("a reset");
       end
       if (barrier_link == barrier_passed + 1 && barrier_fabric == barrier_passed + 1) begin
         settle($sformatf("barrier %0d", barrier_passed + 1));
+        check_coherence();
         drop_optional();
+        u_fabric.answered_lines.delete();
         u_memory.eager = 1'b0;
         u_fabric.eager = 1'b0;
         u_partner.idle_percent = idle_percent;
@@ -427,8 +477,9 @@ module hds_slice_tb;
   endtask
 
   int reset_request = -1;
+  bit strict_reset = 1'b0;             // the case knows which lines were complete
   int idle_percent = 10;
-  int reset_delay_max = 200;
+  int reset_delay_max = 40;
 
   // LOADING
   record_t records[MAX_RECORDS];
@@ -451,7 +502,8 @@ module hds_slice_tb;
           link_program.push_back(records[i]);
           fabric_program.push_back(records[i]);
         end
-        OP_FILL, OP_VICTIM, OP_STORE, OP_PIO_WR, OP_PIO_RD, OP_MEASURE_PIO: begin
+        OP_FILL, OP_VICTIM, OP_STORE, OP_PIO_WR, OP_PIO_RD, OP_MEASURE_PIO, OP_AWAIT, OP_SNOOP_DELAY,
+        OP_AWAIT_SNOOP: begin
           fabric_program.push_back(records[i]);
           to_fabric = 1'b1;
         end
@@ -507,6 +559,7 @@ module hds_slice_tb;
     case (test_name)
       "ppm_skew": setup_ppm_skew();
       "credits_full": setup_credits_full();
+      "races": u_partner.grant_nonposted = 0;
       default: ;
     endcase
 
@@ -532,6 +585,8 @@ module hds_slice_tb;
   task automatic setup_credits_full();
     u_memory.stall_percent = 40;
     u_memory.latency_max = 80;
+    u_partner.grant_posted = 1;
+    u_partner.grant_nonposted = 1;
   endtask
 
   function automatic void finish_pass();

@@ -108,6 +108,7 @@ package hds_tb_pkg;
     header_t      header;
     logic [127:0] payload[$];
     longint       cycle;
+    longint       start_cycle;   // core cycle of the header on the lanes
 
     function string describe();
       return $sformatf("%s tag %02h len %0d addr %h status %0d last %0d poison %b/%02h",
@@ -180,6 +181,34 @@ package hds_tb_pkg;
 
   function automatic logic [31:0] ecc_of_256(logic [255:0] data);
     return {ecc_of(data[255:192]), ecc_of(data[191:128]), ecc_of(data[127:64]), ecc_of(data[63:0])};
+  endfunction
+
+  // Check bits that are right for the data, or right XOR the poison mark, in each slice.
+  function automatic bit ecc_marked(logic [127:0] data, logic [15:0] check_bits);
+    logic [15:0] difference;
+    difference = check_bits ^ ecc_of_128(data);
+    return (difference[7:0] == 8'h00 || difference[7:0] == POISON_PATTERN) &&
+           (difference[15:8] == 8'h00 || difference[15:8] == POISON_PATTERN);
+  endfunction
+
+  // Data as the slice passes it on: single errors corrected, other words as received.
+  function automatic logic [63:0] corrected_word(logic [63:0] data, logic [7:0] check_bits);
+    logic [7:0] syndrome;
+    logic [7:0] column;
+    syndrome = ecc_of(data) ^ check_bits;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      for (int row = 0; row < 8; row++)
+        column[row] = ecc_mask[row][bit_index];
+      if (syndrome != 8'h00 && column == syndrome)
+        data[bit_index] = ~data[bit_index];
+    end
+    return data;
+  endfunction
+
+  function automatic logic [511:0] corrected_line(logic [511:0] data, logic [63:0] check_bits);
+    for (int word = 0; word < 8; word++)
+      data[64*word +: 64] = corrected_word(data[64*word +: 64], check_bits[8*word +: 8]);
+    return data;
   endfunction
 
   function automatic logic [63:0] ecc_of_line(logic [511:0] data);
@@ -262,7 +291,12 @@ package hds_tb_pkg;
   localparam logic [7:0] OP_PARTNER_CREDITS = 8'h47;
   localparam logic [7:0] OP_RESET         = 8'h48;
   localparam logic [7:0] OP_WAIT_PIO_READ = 8'h49;
-  localparam logic [7:0] OP_LOOSE         = 8'h4A;
+  localparam logic [7:0] OP_AWAIT         = 8'h4A;
+  localparam logic [7:0] OP_SNOOP_DELAY   = 8'h4B;
+  localparam logic [7:0] OP_HOLD_MEMORY   = 8'h4C;
+  localparam logic [7:0] OP_EXPECT_INIT   = 8'h4D;
+  localparam logic [7:0] OP_GRANT         = 8'h4E;
+  localparam logic [7:0] OP_AWAIT_SNOOP   = 8'h4F;
 
   // Bit 7 of op marks an expectation that a reset in its phase may cancel.
   function automatic logic [7:0]   record_op(record_t r);    return {1'b0, r[750:744]}; endfunction
@@ -271,6 +305,13 @@ package hds_tb_pkg;
   function automatic logic [127:0] record_arg(record_t r);   return r[703:576]; endfunction
   function automatic logic [511:0] record_data(record_t r);  return r[575:64];  endfunction
   function automatic logic [63:0]  record_check(record_t r); return r[63:0];    endfunction
+
+  // MEMORY LINES
+  typedef struct packed {
+    logic [511:0] data;
+    logic [63:0]  check;
+    bit           present;
+  } line_version_t;
 
   // EXPECTED MEMORY WRITES AND SNOOPS, PER LINE
   typedef struct packed {

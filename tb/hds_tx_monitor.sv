@@ -79,6 +79,7 @@ module hds_tx_monitor #(
       header = header_t'(word);
       building = new();
       building.header = header;
+      building.start_cycle = core_cycle;
       idle_reported = 1'b0;
       words_left = payload_words(header);
       if (!(header.ptype inside {PKT_CPL, PKT_CPL_D, PKT_PIO_WR, PKT_PIO_RD, PKT_CREDIT}))
