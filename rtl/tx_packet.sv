@@ -139,6 +139,9 @@ module tx_packet
   logic         write_pressure;         // holding queue at two beats or more
   logic         line_active;            // a PIO write line is leaving the holding queue
   logic [5:0]   mask_write_slot;
+  logic [1:0]   mask_count;             // mask rows waiting for the port
+  logic         mask_write_done;
+  logic         choose_skip;
 
   assign link_ok = link_up && tx_up;
 
@@ -341,6 +344,20 @@ module tx_packet
     end
   end
 
+  // Every line in the ring at a link-down is discarded, also one that becomes
+  // ready only after the link is back.
+  logic [6:0] skip_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_count <= 7'd0;
+    end else if (link_fall) begin
+      skip_count <= ring_alloc - ring_send - 7'(ring_send_step);
+    end else if (choose_skip && skip_count != 7'd0) begin
+      skip_count <= skip_count - 7'd1;
+    end
+  end
+
   // PIO WRITE DONE
   assign pio_done_valid = ring_done != ring_send;
   assign pio_done_tag = slot_tag[ring_done[5:0]];
@@ -491,7 +508,6 @@ module tx_packet
   logic         choose_pio_read;
   logic         choose_pio_write;
   logic         choose_direct;
-  logic         choose_skip;
   logic         drop_cpl;
   logic         drop_read_line;
   logic         drop_pio_read;
@@ -569,7 +585,8 @@ module tx_packet
         choose_credit = 1'b1;
       end else if (!credit_init_sent) begin
         choose_credit = 1'b0;
-      end else if (ring_pending && slot_ready[ring_send[5:0]] && slot_discard[ring_send[5:0]] && !read_turn) begin
+      end else if (ring_pending && slot_ready[ring_send[5:0]] && (slot_discard[ring_send[5:0]] || skip_count != 7'd0)
+                   && !read_turn) begin
         choose_skip = 1'b1;
       end else if (cpl_valid && payload_free >= 4'd1) begin
         choose_cpl = 1'b1;
@@ -774,13 +791,11 @@ module tx_packet
   // From bit 63 down the row holds address bits [45:24], the beat count less
   // one, the poison of each half word and the first and last byte enables.
   // Two rows can wait for the port, so a line's last beat rarely waits.
-  logic [1:0]   mask_count;
   logic         mask_head;
   logic         mask_tail;
   logic [5:0]   mask_queue_slot [2];
   logic [63:0]  mask_queue_data [2];
   logic         mask_push;
-  logic         mask_write_done;
   logic         mask_read_pending;
   logic         mask_read_taken;
   logic         mask_port_busy;
