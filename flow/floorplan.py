@@ -268,18 +268,15 @@ def place_bumps(args, core, width, height):
     pitch = args.bump_pitch
     pair = 2 * args.strap_width + args.strap_spacing
     bumps = []
-    for j in range(int(height // pitch)):
-        for i in range(int(width // pitch)):
+    for j in range(round(height / pitch)):
+        for i in range(round(width / pitch)):
             x = pitch / 2 + i * pitch
             y = pitch / 2 + j * pitch
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
-            first = args.strap_offset + math.floor((x - args.strap_offset) / args.strap_pitch) * args.strap_pitch
-            if x - first > pair:
-                first += args.strap_pitch
-            # Ground comes first in each pair.
-            centre = first + args.strap_width / 2
-            if net == "VDD":
-                centre += args.strap_width + args.strap_spacing
+            # The offset places the centre of the ground strap; power follows
+            # one width and one spacing east of it.
+            ground = args.strap_offset + math.floor((x - args.strap_offset) / args.strap_pitch) * args.strap_pitch
+            centre = ground if net == "VSS" else ground + args.strap_width + args.strap_spacing
             bumps.append({"net": net, "x": round(core[0] + x, 3), "y": round(core[1] + y, 3),
                           "source": ["M9", round(core[0] + centre, 3), round(core[1] + y, 3)]})
     return bumps

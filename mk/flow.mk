@@ -85,7 +85,8 @@ BAD_FLOORPLAN = tests/cases/floorplan_bad
 
 check-floorplan: $(PLACE_DEF)
 	$(CHECK_FLOORPLAN) --def $(PLACE_DEF) --plan $(FLOORPLAN_DIR)/plan.json \
-	  --report $(FLOORPLAN_DIR)/floorplan.rpt --config flow/config.mk --limits signoff/hds_slice.limits.toml
+	  --report $(FLOORPLAN_DIR)/floorplan.rpt --config flow/config.mk --limits signoff/hds_slice.limits.toml \
+	  --signoff $(SIGNOFF_CONFIG)
 
 # The check must reject a floorplan that breaks every rule.
 check-floorplan-bad:

@@ -107,6 +107,8 @@ def read_def(path):
         elif line.startswith("SPECIALNETS"):
             for statement in statements(lines[index:]):
                 design["special_layers"] |= set(re.findall(r"(?:NEW|ROUTED|FIXED|SHIELD)\s+(M\d+)", statement))
+                straps = re.findall(r"(?:NEW|ROUTED|FIXED)\s+M9\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(\d+)\s+\d+\s*\)\s+\(\s*(?:\*|\2)\s", statement)
+                design.setdefault("top_straps", {})[statement.split()[1]] = [(int(x), int(w)) for w, x in straps]
         elif line.startswith("NETS"):
             for statement in statements(lines[index:]):
                 name = statement.split()[1]
@@ -271,6 +273,26 @@ def check_layers(design):
         fault("the supply grid has no straps on M8 and M9")
 
 
+def check_bumps(design, plan, config):
+    """Every bump site feeds an M9 strap of its own net, and the sign-off
+    configuration names the same feed points."""
+    dbu = design["dbu"]
+    straps = design.get("top_straps", {})
+    for bump in plan.get("bumps", []):
+        layer, x, y = bump["source"]
+        if not any(abs(round(x * dbu) - centre) <= width // 2 for centre, width in straps.get(bump["net"], [])):
+            fault(f"bump {bump['net']} at ({bump['x']}, {bump['y']}) has no M9 strap of its net under its feed point")
+    if config:
+        import tomllib
+        sources = tomllib.loads(Path(config).read_text()).get("power", {}).get("sources", {})
+        for net in ("VDD", "VSS"):
+            planned = sorted(tuple(bump["source"]) for bump in plan.get("bumps", []) if bump["net"] == net)
+            configured = sorted(tuple(point) for point in sources.get(net, []))
+            if planned != configured:
+                fault(f"the sign-off configuration feeds {net} at {len(configured)} points, not at the plan's {len(planned)} bump sites")
+    print(f"bumps: {len(plan.get('bumps', []))} sites")
+
+
 def check_chains(design, outputs, chain_count):
     """Trace every chain from scan_in to scan_out through the scan pins, and
     the clock port of each flop through buffers and clock gates."""
@@ -382,6 +404,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits")
+    parser.add_argument("--signoff")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -398,6 +421,7 @@ def main():
     check_pins(design, plan)
     check_macros(design, sizes, blocks)
     check_layers(design)
+    check_bumps(design, plan, args.signoff)
     check_chains(design, outputs, int(settings.get("SCAN_CHAINS", 16)))
 
     if FAULTS:
