@@ -58,7 +58,9 @@ module tx_packet
   output logic          pio_req_ready,
   input  logic [1:0]    pio_req_cmd,
   input  logic [5:0]    pio_req_tag,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [45:0]   pio_req_addr,           // [3:0] are not carried on the link
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [15:0]   pio_req_be,
   input  logic [127:0]  pio_req_data,
   input  logic [1:0]    pio_req_poisoned,
