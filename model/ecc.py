@@ -1,34 +1,13 @@
 #!/usr/bin/env python3
-"""SEC-DED code of the 72/64 check slices, shared by the reference model and the RTL.
-
-The code is of the Hsiao kind: every column of the parity-check matrix has odd
-weight, so an odd syndrome marks a single error and a nonzero even one marks a
-double error. The columns are built in a fixed order:
-
-* data bits 0 to 55 take the 56 columns of weight 3, in the lexicographic order
-  of their row triples (rows 0,1,2 first, rows 5,6,7 last);
-* data bits 56 to 63 take the weight-5 columns of rows k to k+4 (modulo 8), for
-  k = 0 to 7;
-* check bit k has the unit column of row k.
-
-Every row then covers exactly 26 data bits, so the eight parity trees are of
-equal depth. Check bit k is the XOR of the data bits whose column has row k set.
-
-A wide bus is sliced into 64-bit words: word i is data[64i+63:64i] and its
-check byte is check[8i+7:8i].
-
-A poisoned word carries its correct check bits XOR POISON. The syndrome is then
-POISON itself, of weight 2, so every decoder reports the word as uncorrectable.
-
-Usage:
-    ecc.py sv           print the SystemVerilog package of the code tables
-"""
 
 import itertools
 import sys
 
 DATA_BITS = 64
 CHECK_BITS = 8
+
+# A poisoned word carries its correct check bits XOR POISON. Its syndrome is
+# then POISON itself, of even weight, so every decoder finds it uncorrectable.
 POISON = 0b0000_0011
 
 OK = "ok"
@@ -37,6 +16,14 @@ UNCORRECTABLE = "uncorrectable"
 
 
 def build_columns():
+    """Columns of the Hsiao code, one for each data bit.
+
+    Data bits 0 to 55 take the 56 columns of weight 3, in the lexicographic
+    order of their row triples (rows 0, 1, 2 first and rows 5, 6, 7 last).
+    Data bits 56 to 63 take the weight-5 column of rows k to k+4 (modulo 8)
+    for k = 0 to 7. Check bit k has the unit column of row k. Every row then
+    covers exactly 26 data bits, so the eight parity trees are equally deep.
+    """
     columns = []
     for rows in itertools.combinations(range(CHECK_BITS), 3):
         columns.append(sum(1 << row for row in rows))
@@ -83,7 +70,11 @@ class SecDed:
         return data, check ^ (1 << (bit - DATA_BITS)), CORRECTED
 
     def encode_wide(self, data, words, poison=0):
-        """Check bits of a bus of `words` 64-bit words; bit i of `poison` poisons word i."""
+        """Check bits of a bus of 64-bit words.
+
+        Word i is data[64i+63:64i] and its check byte is check[8i+7:8i]. Bit i
+        of `poison` marks word i as poisoned.
+        """
         check = 0
         for word in range(words):
             value = data >> (DATA_BITS * word) & ((1 << DATA_BITS) - 1)
@@ -160,7 +151,7 @@ def main(argv):
     if len(argv) == 2 and argv[1] == "sv":
         sys.stdout.write(package_text())
         return 0
-    sys.stderr.write(__doc__)
+    sys.stderr.write("usage: ecc.py sv   (prints the SystemVerilog package of the code tables)\n")
     return 2
 
 
