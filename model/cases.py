@@ -68,13 +68,14 @@ class Case:
         value |= (data & ref.LINE_MASK) << 64 | (check & ref.MASK64)
         self.records.append(value)
 
-    def expectations(self, before):
+    def expectations(self, before, link_side=False):
         """Records for what the model added since `before` (lengths of its lists)."""
         writes, snoops, completions, configs = before
+        side = int(link_side) << 127
         for line, command in self.model.snoops[snoops:]:
-            self.record("EXPECT_SNOOP", line=line, arg=command, optional=self.loose)
+            self.record("EXPECT_SNOOP", line=line, arg=command | side, optional=self.loose)
         for line, data, check in self.model.memory_writes[writes:]:
-            self.record("EXPECT_WRITE", line=line, data=data, check=check, optional=self.loose)
+            self.record("EXPECT_WRITE", line=line, arg=side, data=data, check=check, optional=self.loose)
         for header, payload in self.model.completions[completions:]:
             self.record("EXPECT_CPL", line=self.last_lines.pop(0) if self.last_lines else 0, arg=header,
                         data=words_to_line(payload), optional=self.loose)
@@ -167,11 +168,15 @@ class Case:
         memory write may also be dropped."""
         before = self.mark()
         self.model.victim(line)
-        self.record("VICTIM", line=line, arg=int(race))
         self.last_lines = []
         loose = self.loose
         self.loose = loose or write_optional
-        self.expectations(before)
+        if race:
+            self.expectations(before, link_side=True)
+            self.record("VICTIM", line=line, arg=1)
+        else:
+            self.record("VICTIM", line=line)
+            self.expectations(before)
         self.loose = loose
 
     def pio_write(self, address, words, enables=None, checks=None):
@@ -377,8 +382,8 @@ def workload(seed=11):
     for bus in lines[1::7]:
         case.fill(physical_line(case, bus))
     case.barrier()
-    for _ in range(3):
-        random_round(case, lines, cpu_lines, 40)
+    for _ in range(6):
+        random_round(case, lines, cpu_lines, 60)
         case.barrier()
         cpu_takes_dma_lines(case, lines, 10)
         case.barrier()
@@ -658,12 +663,14 @@ def races_case(seed=61):
     case.windows()
     case.barrier()
 
-    # victim against probe, and victim against flush, on one line each
-    for index in range(6):
+    # victim against probe, and victim against flush, on one line each, the victim sent at
+    # different delays so that either may reach the line first
+    for index in range(12):
         line_bus = dma_bus_address(0, 3000 + index)
         line = physical_line(case, line_bus)
         case.store(line)
         case.barrier()
+        case.marker("AWAIT", 1 + 12 * (index // 2))
         case.victim(line, race=True, write_optional=index % 2 == 0)
         if index % 2:
             case.dma_read(line_bus, 4)
@@ -835,14 +842,18 @@ def ppm_skew_case(seed=91):
     case.barrier()
     lines = [dma_bus_address(0, 5000 + index) for index in range(48)]
     cpu_lines = [CPU_REGION + 700 + index for index in range(6)]
-    for _ in range(2):
-        random_round(case, lines, cpu_lines, 60)
+    for _ in range(3):
+        random_round(case, lines, cpu_lines, 80)
+        case.barrier()
+        cpu_takes_dma_lines(case, lines, 6)
         case.barrier()
     case.marker("RESET", RETIME_LANES)
     case.barrier()
     case.config_read(ref.REG_STATUS)
-    for _ in range(2):
-        random_round(case, lines, cpu_lines, 60)
+    for _ in range(3):
+        random_round(case, lines, cpu_lines, 80)
+        case.barrier()
+        cpu_takes_dma_lines(case, lines, 6)
         case.barrier()
     return case
 

@@ -88,6 +88,8 @@ module hds_fabric_model (
   bit           at_barrier = 1'b0;
   logic [5:0]   last_tag = '0;
   int           resets_seen = 0;
+  int           delay_wait = 0;
+  logic [39:0]  slot_line[logic [5:0]];        // line of the latest snoop of each slot
   int           line_delay[logic [39:0]];      // snoop answer delay of one line, for races
   bit           answered_lines[logic [39:0]];  // lines with a snoop answered since the last barrier
 
@@ -265,8 +267,11 @@ module hds_fabric_model (
         eager = 1'b1;
       end
       OP_AWAIT: begin
-        if (outstanding.size() > 0 || send_queue.size() > 0)
+        if (record_arg(op)[31:0] != 0) begin
+          delay_wait = int'(record_arg(op)[31:0]);
+        end else if (outstanding.size() > 0 || send_queue.size() > 0) begin
           return 1'b0;
+        end
       end
       OP_SNOOP_DELAY: begin
         if (record_line(op) == '0)
@@ -330,6 +335,7 @@ module hds_fabric_model (
     end
     snoop_open[tag] = 1'b1;
     snoop_line[tag] = line;
+    slot_line[tag] = line;
     delay = eager ? 0 : longint'($urandom_range(snoop_delay_max));
     if (line_delay.exists(line))
       delay = longint'(line_delay[line]);
@@ -584,6 +590,10 @@ module hds_fabric_model (
           while (fabric_program.size() > 0 && is_expectation(fabric_program[0]))
             register_expectation(fabric_program.pop_front(), last_tag);
           issue_wait = eager ? 0 : $urandom_range(issue_gap_max);
+          if (delay_wait > 0) begin
+            issue_wait = delay_wait;
+            delay_wait = 0;
+          end
         end
       end
 

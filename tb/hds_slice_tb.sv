@@ -124,6 +124,7 @@ module hds_slice_tb;
   bit  core_active = 1'b0;
   bit  core_low_required = 1'b0;
   bit  tx_was_reset = 1'b1;
+  bit  powered_up = 1'b0;              // the first reset has acted
   int  tx_edges_in_reset = 0;
   int  tx_edges_released = 0;
   bit  tx_active = 1'b0;
@@ -139,7 +140,9 @@ module hds_slice_tb;
       core_edges_released++;
       core_edges_in_reset = 0;
     end
-    core_low_required = (!core_rst_n && core_edges_in_reset >= 2) || (core_rst_n && core_edges_released <= 3);
+    // from a random power-up state the reset synchronizer itself needs the first edges
+    core_low_required = (!core_rst_n && core_edges_in_reset >= (powered_up ? 2 : 4)) ||
+                        (core_rst_n && core_edges_released <= 3);
     core_active = core_rst_n && core_edges_released >= 5;
     if (core_low_required)
       check(!fab_req_ready && !fab_rsp_valid && !fab_snp_valid && !fab_snpr_ready && !mem_cmd_valid &&
@@ -167,7 +170,7 @@ module hds_slice_tb;
 
   // the monitor samples at the falling edge, after the outputs of the rising edge
   always @(negedge tx_clk) begin
-    tx_idle_only = (!tx_rst_n && tx_edges_in_reset >= 1) || (tx_rst_n && tx_edges_released <= 2 && tx_was_reset);
+    tx_idle_only = (!tx_rst_n && tx_edges_in_reset >= (powered_up ? 1 : 3)) || (tx_rst_n && tx_edges_released <= 2 && tx_was_reset);
     tx_active = tx_rst_n && tx_edges_released >= 4;
   end
 
@@ -273,6 +276,7 @@ module hds_slice_tb;
     #($urandom_range(2000) * 1ps);
     core_rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
+    powered_up = 1'b1;
     u_partner.link_start();
   endtask
 
@@ -508,8 +512,9 @@ module hds_slice_tb;
           to_fabric = 1'b1;
         end
         OP_EXPECT_PIO: fabric_program.push_back(records[i]);
+        // a racing victim's write is expected from the start of its phase
         OP_EXPECT_WRITE, OP_EXPECT_SNOOP:
-          if (to_fabric)
+          if (to_fabric && !record_arg(records[i])[127])
             fabric_program.push_back(records[i]);
           else
             link_program.push_back(records[i]);
@@ -560,6 +565,7 @@ module hds_slice_tb;
       "ppm_skew": setup_ppm_skew();
       "credits_full": setup_credits_full();
       "races": u_partner.grant_nonposted = 0;
+      "workload": u_partner.grant_posted = 64;
       default: ;
     endcase
 
