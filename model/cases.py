@@ -22,7 +22,8 @@ OP = {
     "BARRIER": 0x40, "HOLD_WRITES": 0x41, "RELEASE_WRITES": 0x42, "MEASURE_READS": 0x43,
     "MEASURE_LINK": 0x44, "MEASURE_PIO": 0x45, "WAIT": 0x46, "PARTNER_CREDITS": 0x47,
     "RESET": 0x48, "WAIT_PIO_READ": 0x49, "AWAIT": 0x4A, "SNOOP_DELAY": 0x4B, "HOLD_MEMORY": 0x4C,
-    "EXPECT_INIT": 0x4D, "GRANT": 0x4E, "AWAIT_SNOOP": 0x4F,
+    "EXPECT_INIT": 0x4D, "GRANT": 0x4E, "AWAIT_SNOOP": 0x4F, "FILL_FIRST": 0x50, "MEMORY_LATENCY": 0x51,
+    "ANSWER_GAP": 0x52,
 }
 
 # RESET CODES OF THE BENCH
@@ -68,13 +69,18 @@ class Case:
         value |= (data & ref.LINE_MASK) << 64 | (check & ref.MASK64)
         self.records.append(value)
 
-    def expectations(self, before, link_side=False):
+    def expectations(self, before, link_side=False, only=None, optional=False, skip_writes=False):
         """Records for what the model added since `before` (lengths of its lists)."""
         writes, snoops, completions, configs = before
         side = int(link_side) << 127
+        loose = self.loose or optional
+        if only == "writes":
+            for line, data, check in self.model.memory_writes[writes:]:
+                self.record("EXPECT_WRITE", line=line, arg=side, data=data, check=check, optional=loose)
+            return
         for line, command in self.model.snoops[snoops:]:
             self.record("EXPECT_SNOOP", line=line, arg=command | side, optional=self.loose)
-        for line, data, check in self.model.memory_writes[writes:]:
+        for line, data, check in ([] if skip_writes else self.model.memory_writes[writes:]):
             self.record("EXPECT_WRITE", line=line, arg=side, data=data, check=check, optional=self.loose)
         for header, payload in self.model.completions[completions:]:
             self.record("EXPECT_CPL", line=self.last_lines.pop(0) if self.last_lines else 0, arg=header,
@@ -115,7 +121,8 @@ class Case:
         self.last_lines = []
         self.expectations(before)
 
-    def dma_read(self, address, length, first_be=0xFFFF, last_be=None):
+    def dma_read(self, address, length, first_be=0xFFFF, last_be=None, writeback_optional=False):
+        """A dirty line's write-back may be dropped for a victim that came in during the probe."""
         if last_be is None:
             last_be = first_be if length == 1 else 0xFFFF
         tag = self.take_tag()
@@ -130,7 +137,14 @@ class Case:
         header = ref.pack_header(ref.DMA_RD, tag=tag, length=length, first_be=first_be, last_be=last_be,
                                  address=address)
         self.send(header, [])
-        self.expectations(before)
+        loose = self.loose
+        if writeback_optional:
+            writes = before[0]
+            self.expectations((writes, before[1], before[2], before[3]), only="writes", optional=True)
+            self.expectations((len(self.model.memory_writes), before[1], before[2], before[3]), skip_writes=True)
+        else:
+            self.expectations(before)
+        self.loose = loose
 
     def config_write(self, register, value):
         tag = self.take_tag()
@@ -662,72 +676,185 @@ def races_case(seed=61):
     rng = case.rng
     case.windows()
     case.barrier()
+    lines = iter(range(3000, 4000))
 
-    # victim against probe, and victim against flush, on one line each, the victim sent at
-    # different delays so that either may reach the line first
+    def fresh():
+        bus = dma_bus_address(0, next(lines))
+        return bus, physical_line(case, bus)
+
+    def read_back(bus, line):
+        case.barrier()
+        if case.model.cpu_state(line) == ref.INVALID:
+            case.fill(line)
+        case.dma_read(bus, 4)
+        case.barrier()
+
+    # 1: a PIO read held by the partner ahead of a victim whose line a flush waits on
+    bus, line = fresh()
+    case.store(line)
+    case.barrier()
+    case.record("SNOOP_DELAY", line=line, arg=300)
+    case.marker("WAIT_PIO_READ", 0)
+    for index in range(8):
+        case.pio_read(PIO_BASE + 0x200 + 16 * index, 1)
+    case.marker("AWAIT", 40)
+    case.victim(line, race=True, write_optional=True)
+    case.dma_write(bus, random_words(rng, 4))
+    case.marker("WAIT", 500)
+    case.marker("WAIT_PIO_READ", 1)
+    read_back(bus, line)
+
+    # 2: a victim just ahead of a flush
+    bus, line = fresh()
+    case.store(line)
+    case.barrier()
+    case.victim(line, race=True, write_optional=True)
+    case.dma_write(bus + 16, random_words(rng, 1), 0x0FF0)
+    read_back(bus, line)
+
+    # 3 and 4: a flush overtaking a fill, the second with slow memory
+    for latency in (0, 50):
+        bus, line = fresh()
+        case.record("FILL_FIRST", arg=1)
+        if latency:
+            case.marker("MEMORY_LATENCY", latency | (latency + 10) << 16)
+        case.fill(line)
+        case.marker("WAIT", 10)
+        case.dma_write(bus + 32, random_words(rng, 1), 0xFF00)
+        case.barrier()
+        case.record("FILL_FIRST", arg=0)
+        case.marker("MEMORY_LATENCY", 3 | 30 << 16)
+        read_back(bus, line)
+
+    # 5: a victim while a probe is open
+    bus, line = fresh()
+    case.store(line)
+    case.barrier()
+    case.record("SNOOP_DELAY", line=line, arg=200)
+    case.marker("AWAIT", 60)
+    case.victim(line, race=True)
+    case.dma_read(bus, 4)
+    read_back(bus, line)
+
+    # 6: a victim after a dirty probe answer, accepted before the answer ends, before the
+    # write-back's command, and after it
+    for delay in (1, 6, 60):
+        bus, line = fresh()
+        case.store(line)
+        case.barrier()
+        if delay == 1:
+            case.record("ANSWER_GAP", arg=12)
+        case.dma_read(bus, 4, writeback_optional=True)
+        case.record("AWAIT_SNOOP", line=line, arg=1)
+        case.marker("AWAIT", delay)
+        case.store(line)
+        case.victim(line)
+        read_back(bus, line)
+
+    # 7: a fill of a line held in the victim buffer
+    bus, line = fresh()
+    case.store(line)
+    case.barrier()
+    case.marker("HOLD_MEMORY", 1)
+    case.victim(line)
+    case.marker("AWAIT")
+    case.fill(line)
+    case.marker("WAIT", 300)
+    case.marker("HOLD_MEMORY", 0)
+    read_back(bus, line)
+
+    # 8: a victim under a DMA write, its memory write held back
+    bus, line = fresh()
+    case.store(line)
+    case.barrier()
+    case.marker("HOLD_MEMORY", 1)
+    case.record("SNOOP_DELAY", line=line, arg=100)
+    case.victim(line, race=True, write_optional=True)
+    case.dma_write(bus + 16, random_words(rng, 2), 0xF00F, 0x0FF0)
+    case.marker("WAIT", 400)
+    case.marker("HOLD_MEMORY", 0)
+    read_back(bus, line)
+
+    # 9: flag after data; the data line's flush is answered late while the CPU polls the flag
+    data_bus, data_line = fresh()
+    flag_bus, flag_line = fresh()
+    case.fill(data_line)
+    case.barrier()
+    case.record("SNOOP_DELAY", line=data_line, arg=200)
+    case.record("SNOOP_DELAY", line=flag_line, arg=0)
+    case.dma_write(data_bus, random_words(rng, 4))
+    case.dma_write(flag_bus, random_words(rng, 1), 0x00FF)
+    for _ in range(3):
+        case.marker("AWAIT", 30)
+        case.fill(flag_line, any_data=True)
+        case.model.cpu.pop(flag_line, None)
+    case.record("AWAIT_SNOOP", line=flag_line)
+    case.marker("AWAIT")
+    case.fill(flag_line)
+    case.marker("AWAIT")
+    case.fill(data_line)
+    read_back(data_bus, data_line)
+
+    # 10: a status read's completion behind the device's DMA write
+    bus, line = fresh()
+    case.fill(line)
+    case.barrier()
+    case.record("SNOOP_DELAY", line=line, arg=200)
+    case.marker("WAIT_PIO_READ", 0)
+    case.pio_read(PIO_BASE + 0x180, 1)
+    case.marker("AWAIT")
+    case.dma_write(bus, random_words(rng, 4))
+    case.marker("WAIT_PIO_READ", 1)
+    case.fill(line)
+    read_back(bus, line)
+
+    # 11: a read behind a write whose flush answer is held
+    bus, line = fresh()
+    case.record("SNOOP_DELAY", line=line, arg=200)
+    case.barrier()
+    case.dma_write(bus + 16, random_words(rng, 1), 0x3FFC)
+    case.dma_read(bus, 4)
+    read_back(bus, line)
+
+    # 12 and 13: two victims of one line with the memory port closed, and a fill between
+    for fill_between in (False, True):
+        bus, line = fresh()
+        case.store(line)
+        case.barrier()
+        case.marker("HOLD_MEMORY", 1)
+        case.victim(line, write_optional=True)
+        case.marker("AWAIT")
+        case.fill(line)
+        case.marker("AWAIT")
+        case.store(line)
+        case.victim(line)
+        if fill_between:
+            case.marker("AWAIT")
+            case.fill(line)
+        case.marker("WAIT", 400)
+        case.marker("HOLD_MEMORY", 0)
+        read_back(bus, line)
+
+    # victims against probes and flushes at a spread of delays
     for index in range(12):
-        line_bus = dma_bus_address(0, 3000 + index)
-        line = physical_line(case, line_bus)
+        bus, line = fresh()
         case.store(line)
         case.barrier()
         case.marker("AWAIT", 1 + 12 * (index // 2))
         case.victim(line, race=True, write_optional=index % 2 == 0)
         if index % 2:
-            case.dma_read(line_bus, 4)
+            case.dma_read(bus, 4)
         else:
-            case.dma_write(line_bus + 16, random_words(rng, 1), 0x3C3C)
+            case.dma_write(bus + 16, random_words(rng, 1), 0x3C3C)
         case.barrier()
 
-    # flag after data: the data line's flush is answered late, the flag line's at once
-    for index in range(3):
-        data_bus = dma_bus_address(0, 3100 + 2 * index)
-        flag_bus = dma_bus_address(0, 3101 + 2 * index)
-        case.fill(physical_line(case, data_bus))
-        case.barrier()
-        case.record("SNOOP_DELAY", line=physical_line(case, data_bus), arg=250)
-        case.record("SNOOP_DELAY", line=physical_line(case, flag_bus), arg=0)
-        case.dma_write(data_bus, random_words(rng, 4))
-        case.dma_write(flag_bus, random_words(rng, 1), 0x00FF)
-        case.record("AWAIT_SNOOP", line=physical_line(case, flag_bus))
-        case.fill(physical_line(case, flag_bus))
-        case.marker("AWAIT")
-        case.fill(physical_line(case, data_bus))
-        case.barrier()
-
-    # a flush against a fill of the same line, in either order
+    # fills against flushes in either order
     for index in range(6):
-        bus = dma_bus_address(0, 3200 + index)
-        line = physical_line(case, bus)
+        bus, line = fresh()
         case.fill(line, any_data=True)
         case.dma_write(bus + 32, random_words(rng, 1), 0xFFF0)
         case.model.cpu.pop(line, None)
         case.barrier()
-
-    # a PIO read stalled on the partner's credits, ahead of a victim whose line a flush waits on
-    vline_bus = dma_bus_address(0, 3300)
-    vline = physical_line(case, vline_bus)
-    case.store(vline)
-    case.barrier()
-    for index in range(PIO_STALL_READS):
-        case.pio_read(PIO_BASE + 0x200 + 16 * index, 1)
-    case.victim(vline, race=True, write_optional=True)
-    case.dma_write(vline_bus, random_words(rng, 2), 0xFFFF, 0x00FF)
-    case.marker("WAIT", 600)
-    case.marker("GRANT", PIO_STALL_READS << 8)
-    case.barrier()
-
-    # a device status read behind the device's DMA writes
-    data_bus = dma_bus_address(2, 200)
-    case.fill(physical_line(case, data_bus))
-    case.barrier()
-    case.record("SNOOP_DELAY", line=physical_line(case, data_bus), arg=200)
-    case.marker("WAIT_PIO_READ", 0)
-    case.pio_read(PIO_BASE + 0x180, 1)
-    case.marker("AWAIT")
-    case.dma_write(data_bus, random_words(rng, 4))
-    case.marker("WAIT_PIO_READ", 1)
-    case.fill(physical_line(case, data_bus))
-    case.barrier()
     return case
 
 

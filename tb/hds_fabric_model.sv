@@ -92,6 +92,10 @@ module hds_fabric_model (
   logic [39:0]  slot_line[logic [5:0]];        // line of the latest snoop of each slot
   int           line_delay[logic [39:0]];      // snoop answer delay of one line, for races
   bit           answered_lines[logic [39:0]];  // lines with a snoop answered since the last barrier
+  bit           started_lines[logic [39:0]];   // lines with a snoop answer begun since the last barrier
+  bit           fill_first = 1'b0;             // a snoop of a line must wait for its earlier fill's data
+  int           answer_gap = 0;                // idle cycles between the beats of a snoop answer
+  int           gap_left = 0;
 
   // response in progress
   bit           receiving = 1'b0;
@@ -280,8 +284,14 @@ module hds_fabric_model (
           line_delay[record_line(op)] = int'(record_arg(op)[31:0]);
       end
       OP_AWAIT_SNOOP: begin
-        if (!answered_lines.exists(line))
+        if (record_arg(op)[0] ? !started_lines.exists(line) : !answered_lines.exists(line))
           return 1'b0;
+      end
+      OP_FILL_FIRST: begin
+        fill_first = record_arg(op)[0];
+      end
+      OP_ANSWER_GAP: begin
+        answer_gap = int'(record_arg(op)[15:0]);
       end
       default: fail($sformatf("bench: fabric program op %h", record_op(op)));
     endcase
@@ -291,6 +301,7 @@ module hds_fabric_model (
   function automatic void answer_snoop(snoop_t snoop);
     cpu_state_e state;
     state = state_of(snoop.line);
+    started_lines[snoop.line] = 1'b1;
     answer = snoop;
     answer_dirty = (state == LINE_DIRTY);
     answer_beat = 0;
@@ -333,6 +344,8 @@ module hds_fabric_model (
         void'(entry.snoop_optional.pop_front());
       end
     end
+    if (fill_first)
+      check(!fill_pending(line), $sformatf("%s of line %h before the data of its earlier FILL", command ? "PROBE" : "FLUSH", line));
     snoop_open[tag] = 1'b1;
     snoop_line[tag] = line;
     slot_line[tag] = line;
@@ -365,7 +378,7 @@ module hds_fabric_model (
     case (waiting.kind)
       WAIT_FILL: begin
         check(rsp_status == RSP_OK, $sformatf("FILL tag %0d answered with status %0d", receive_tag, rsp_status));
-        if (receive_beat == 0 && link_downs == 0)
+        if (receive_beat == 0 && link_downs == 0 && (!waiting.any_data || rsp_data == waiting.data[127:0]))
           check(flushes_answered >= waiting.flush_need,
                 $sformatf("FILL of line %h answered with DMA write data before %0d flushes were answered (%0d)",
                           waiting.line, waiting.flush_need, flushes_answered));
@@ -531,9 +544,12 @@ module hds_fabric_model (
       end
 
       // SNOOP ANSWERS
+      if (gap_left > 0)
+        gap_left--;
       if (snpr_valid && snpr_ready && answering) begin
         progress();
         answer_beat++;
+        gap_left = answer_gap;
         if (!answer_dirty || answer_beat == 4) begin
           note($sformatf("fab_snpr tag %0d %s done", answer.tag, answer_dirty ? "HIT_DIRTY" : "MISS"));
           answering = 1'b0;
@@ -601,7 +617,7 @@ module hds_fabric_model (
       drive_request();
       rsp_ready <= 1'b1;
       snp_ready <= eager || $urandom_range(99) >= snoop_stall_percent;
-      if (answering) begin
+      if (answering && gap_left == 0) begin
         snpr_valid <= 1'b1;
         snpr_status <= answer_dirty;
         snpr_tag <= answer.tag;

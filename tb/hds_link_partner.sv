@@ -617,6 +617,11 @@ module hds_link_partner (
         hds_slice_tb.u_memory.hold_commands = record_arg(head)[0];
         void'(link_program.pop_front());
       end
+      OP_MEMORY_LATENCY: begin
+        hds_slice_tb.u_memory.latency_min = int'(record_arg(head)[15:0]);
+        hds_slice_tb.u_memory.latency_max = int'(record_arg(head)[31:16]);
+        void'(link_program.pop_front());
+      end
       OP_EXPECT_INIT: begin
         expect_init_posted = int'(record_arg(head)[7:0]);
         expect_init_nonposted = int'(record_arg(head)[15:8]);

@@ -469,6 +469,8 @@ module hds_slice_tb;
         check_coherence();
         drop_optional();
         u_fabric.answered_lines.delete();
+        u_fabric.started_lines.delete();
+        u_fabric.answer_gap = 0;
         u_memory.eager = 1'b0;
         u_fabric.eager = 1'b0;
         u_partner.idle_percent = idle_percent;
@@ -507,7 +509,7 @@ module hds_slice_tb;
           fabric_program.push_back(records[i]);
         end
         OP_FILL, OP_VICTIM, OP_STORE, OP_PIO_WR, OP_PIO_RD, OP_MEASURE_PIO, OP_AWAIT, OP_SNOOP_DELAY,
-        OP_AWAIT_SNOOP: begin
+        OP_AWAIT_SNOOP, OP_FILL_FIRST, OP_ANSWER_GAP: begin
           fabric_program.push_back(records[i]);
           to_fabric = 1'b1;
         end
@@ -564,7 +566,6 @@ module hds_slice_tb;
     case (test_name)
       "ppm_skew": setup_ppm_skew();
       "credits_full": setup_credits_full();
-      "races": u_partner.grant_nonposted = 0;
       "workload": u_partner.grant_posted = 64;
       default: ;
     endcase

@@ -297,6 +297,9 @@ package hds_tb_pkg;
   localparam logic [7:0] OP_EXPECT_INIT   = 8'h4D;
   localparam logic [7:0] OP_GRANT         = 8'h4E;
   localparam logic [7:0] OP_AWAIT_SNOOP   = 8'h4F;
+  localparam logic [7:0] OP_FILL_FIRST    = 8'h50;
+  localparam logic [7:0] OP_MEMORY_LATENCY = 8'h51;
+  localparam logic [7:0] OP_ANSWER_GAP    = 8'h52;
 
   // Bit 7 of op marks an expectation that a reset in its phase may cancel.
   function automatic logic [7:0]   record_op(record_t r);    return {1'b0, r[750:744]}; endfunction
