@@ -49,11 +49,10 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.findings \
 	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	sed -e '/^module $(DESIGN_TOP)(/,/);/s/, *scan_out//' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-	  $(PLACE_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(PYTHON) tools/eqcheck_job.py --top $(DESIGN_TOP) --libs $(SLOW_LIBS) $(MACRO_LIBS) \
-	  --clocks $(CLOCK_PORTS) --threads $(THREADS) > $(EQUIV_DIR)/job.yaml
+	  --clocks $(CLOCK_PORTS) --threads $(THREADS) --netlist $(PLACE_NETLIST) --copy $(EQUIV_DIR)/in/netlist.v \
+	  > $(EQUIV_DIR)/job.yaml
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -30 eqcheck.log; exit 1; }
 	@tail -5 $(EQUIV_DIR)/eqcheck.log
