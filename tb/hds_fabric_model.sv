@@ -47,8 +47,11 @@ module hds_fabric_model (
   // CPU CACHE
   cpu_line_t cpu[logic [39:0]];
 
+  // Reading a missing key would insert a default entry, so test first.
   function automatic cpu_state_e state_of(logic [39:0] line);
-    return cpu.exists(line) ? cpu[line].state : LINE_INVALID;
+    if (!cpu.exists(line))
+      return LINE_INVALID;
+    return cpu[line].state;
   endfunction
 
   // REQUESTS

@@ -372,7 +372,9 @@ module hds_link_partner (
       return;
 
     // PIO writes accepted before the probe answer must already have gone out
-    if (probe_answer_cycle.exists(want.line) && probe_answer_cycle[want.line].size() > 0) begin
+    if (!probe_answer_cycle.exists(want.line))
+      return;
+    if (probe_answer_cycle[want.line].size() > 0) begin
       required = 0;
       foreach (pio_write_accept_cycle[i])
         if (pio_write_accept_cycle[i] < probe_answer_cycle[want.line][0])

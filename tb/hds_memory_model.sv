@@ -213,6 +213,7 @@ module hds_memory_model (
     line_history entry;
     logic [6:0] candidates[$];
     logic [1:0] kind;
+    bit slot_match;
 
     if (!rst_n) begin
       clear_on_reset();
@@ -227,10 +228,13 @@ module hds_memory_model (
         if (cmd_write) begin
           check(kind != 2'd2, $sformatf("memory write with fill tag %0d", cmd_tag));
           // a DMA slot writes the line that it snooped
-          if (kind == 2'd0 || kind == 2'd1)
-            check(hds_slice_tb.u_fabric.slot_line.exists({kind[0], cmd_tag[4:0]}) &&
-                  hds_slice_tb.u_fabric.slot_line[{kind[0], cmd_tag[4:0]}] == cmd_addr,
-                  $sformatf("memory write of line %h by slot tag %0d, which snooped another line", cmd_addr, cmd_tag));
+          if (kind == 2'd0 || kind == 2'd1) begin
+            slot_match = 1'b0;
+            if (hds_slice_tb.u_fabric.slot_line.exists({kind[0], cmd_tag[4:0]}))
+              slot_match = hds_slice_tb.u_fabric.slot_line[{kind[0], cmd_tag[4:0]}] == cmd_addr;
+            check(slot_match, $sformatf("memory write of line %h by slot tag %0d, which snooped another line",
+                                        cmd_addr, cmd_tag));
+          end
           entry = history_of(cmd_addr);
           entry.versions.push_back('{data: '0, check: '0, present: 1'b0});
           pending_writes.push_back('{line: cmd_addr, version: entry.versions.size() - 1, tag: cmd_tag});

@@ -115,6 +115,8 @@ module hds_slice_tb;
     .scan_en(1'b0), .scan_mode(1'b0), .scan_in(16'h0000), .scan_out(scan_out)
   );
 
+  bit    keep_going = 1'b0;            // report every error of the run, then fail at its end
+
   // DOMAIN STATE
   // A domain's ready and valid outputs are low as sampled from the second edge after its reset is
   // asserted (registered outputs clear at the first) through the third edge after the release, so
@@ -242,7 +244,6 @@ module hds_slice_tb;
 
   // RESULT
   string test_name = "workload";
-  bit    keep_going = 1'b0;            // report every error of the run, then fail at its end
   int    seed = 1;
 
   bit finished = 1'b0;
