@@ -183,8 +183,16 @@ module hds_fabric_model (
         return take_tag;
       end
     end
-    fail("fabric model out of tags");
+    fail("bench: fabric model out of tags");
     return '0;
+  endfunction
+
+  // 64 tags serve the 80 credits, so a request may also wait for a tag.
+  function automatic bit any_tag_free();
+    for (int tag = 0; tag < 64; tag++)
+      if (tag_free(6'(tag)))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Issue the head of the program if its credit is there; false while it must wait.
@@ -197,6 +205,8 @@ module hds_fabric_model (
     request.line = line;
     // the CPU touches a line again only after its fill has arrived
     if (record_op(op) inside {OP_FILL, OP_VICTIM, OP_STORE} && fill_pending(line))
+      return 1'b0;
+    if (record_op(op) inside {OP_FILL, OP_PIO_WR, OP_PIO_RD} && !any_tag_free())
       return 1'b0;
     request.data = '0;
     request.check = '0;
