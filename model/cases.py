@@ -396,8 +396,8 @@ def workload(seed=11):
     for bus in lines[1::7]:
         case.fill(physical_line(case, bus))
     case.barrier()
-    for _ in range(6):
-        random_round(case, lines, cpu_lines, 60)
+    for _ in range(8):
+        random_round(case, lines, cpu_lines, 70)
         case.barrier()
         cpu_takes_dma_lines(case, lines, 10)
         case.barrier()
@@ -526,7 +526,7 @@ def translate_case(seed=31):
     case.barrier()
 
     # thrash the unlocked entries with many groups, reading and writing
-    for _ in range(24):
+    for _ in range(60):
         group = rng.randrange(64)
         page = 4 * group + rng.randrange(4)
         bus = MAPPED_BASE + 8192 * page + 64 * rng.randrange(128)

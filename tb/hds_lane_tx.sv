@@ -55,6 +55,10 @@ module hds_lane_tx #(
         data  <= (LANE == 0) ? SYMBOL_ALIGN : SYMBOL_IDLE;
         datak <= 4'hF;
       end
+      SLOT_JUNK: begin
+        data  <= (LANE % 2 == 0) ? 32'hBC5A_3CFE : 32'h7C7C_7C7C;
+        datak <= (LANE % 2 == 0) ? 4'hF : 4'h3;
+      end
       SLOT_GAP: begin
         data  <= 32'h0;
         datak <= 4'h0;

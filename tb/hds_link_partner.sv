@@ -52,6 +52,7 @@ module hds_link_partner (
   int     skip_interval_max = 1024;
   int     align_interval = 2048;
   int     gap_percent = 0;                // rx_valid low on every lane in this share of slots
+  int     junk_percent = 0;               // framing errors between packets, in this share of idle slots
   int     idle_percent = 10;              // IDLE between packets though one is ready
   int     grant_posted = 16;              // partner credits for the next link-up
   int     grant_nonposted = 4;
@@ -295,6 +296,10 @@ module hds_link_partner (
         packets_sent++;
         note($sformatf("RX %s", current.describe()));
       end
+    end
+    if (current == null && junk_percent > 0 && $urandom_range(99) < junk_percent) begin
+      symbol.kind = SLOT_JUNK;
+      return symbol;
     end
     if (current != null) begin
       symbol.kind = SLOT_DATA;

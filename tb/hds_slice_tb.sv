@@ -433,7 +433,8 @@ module hds_slice_tb;
     while (u_partner.is_up() &&
            (u_partner.slice_posted != WRITE_SLOTS || u_partner.slice_nonposted != REQUEST_QUEUE)) begin
       @(posedge core_clk);
-      if (core_cycle - start > 200)
+      // a credit waits at most 32 cycles, then crosses to the lanes
+      if (core_cycle - start > 80)
         finish_fail($sformatf("credits not returned at %s: posted %0d non-posted %0d", where,
                               u_partner.slice_posted, u_partner.slice_nonposted));
     end
@@ -567,7 +568,6 @@ module hds_slice_tb;
     case (test_name)
       "ppm_skew": setup_ppm_skew();
       "credits_full": setup_credits_full();
-      "workload": u_partner.grant_posted = 64;
       default: ;
     endcase
 
@@ -588,6 +588,7 @@ module hds_slice_tb;
     u_partner.skip_interval_min = 1024;
     u_partner.align_interval = 4096;
     u_partner.gap_percent = 1;
+    u_partner.junk_percent = 2;
   endtask
 
   task automatic setup_credits_full();

@@ -12,7 +12,8 @@ package hds_tb_pkg;
     SLOT_ALIGN,
     SLOT_DATA,
     SLOT_GAP,           // rx_valid low on every lane
-    SLOT_BROKEN_ALIGN   // ALIGN on lane 0 alone
+    SLOT_BROKEN_ALIGN,  // ALIGN on lane 0 alone
+    SLOT_JUNK           // a control word of no known pattern on every lane, taken as IDLE
   } slot_kind_e;
 
   typedef struct packed {
