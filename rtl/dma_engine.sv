@@ -499,6 +499,8 @@ module dma_engine
   assign new_victim = 5'(lowest({96'b0, victim_pending_match}));
 
   // VICTIM ARRIVAL AGAINST STARTED ACCESSES
+  logic               answer_open;              // first beats of a HIT_DIRTY taken
+  logic [5:0]         answer_open_tag;
   logic [ENTRIES-1:0] active_match;
   logic               active_found;
   entry_t             active;
@@ -542,8 +544,6 @@ module dma_engine
   logic         answer_end;
   logic [7:0]   answer_poison;
   logic [7:0]   answer_poison_full;
-  logic         answer_open;                    // first beats of a HIT_DIRTY taken
-  logic [5:0]   answer_open_tag;
   logic         answer_low_clk;
   logic [127:0] answer_low;
   logic [255:0] answer_row_data;
