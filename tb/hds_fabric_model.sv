@@ -468,6 +468,7 @@ module hds_fabric_model (
     answering = 1'b0;
     pio_flush_need.delete();
     ready_low_cycles = 0;
+    issue_wait = 0;
   endfunction
 
   function automatic void drive_request();

@@ -28,6 +28,7 @@ module hds_memory_model (
   // CONTROLS
   bit     hold_writes = 1'b0;
   bit     hold_commands = 1'b0;
+  bit     freeze = 1'b0;                // stop between the beats of a write, and return no reads
   bit     eager = 1'b0;               // no stalls and the shortest read latency
   int     stall_percent = 10;
   int     latency_min = 3;
@@ -299,7 +300,7 @@ module hds_memory_model (
         ready_low_cycles = 0;
       end
 
-      if (!sending) begin
+      if (!sending && !freeze) begin
         candidates.delete();
         foreach (reads[tag]) begin
           entry = history_of(reads[tag].line);
@@ -328,7 +329,7 @@ module hds_memory_model (
 
       // READY
       cmd_ready <= !hold_commands && (eager || $urandom_range(99) >= stall_percent);
-      wr_ready <= !hold_writes && (eager || $urandom_range(99) >= stall_percent);
+      wr_ready <= !hold_writes && !(freeze && write_beat == 1) && (eager || $urandom_range(99) >= stall_percent);
     end
   end
 

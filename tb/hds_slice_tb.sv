@@ -313,6 +313,19 @@ module hds_slice_tb;
     u_partner.link_start();
   endtask
 
+  // Assert the core reset between the two beats of a memory write with a read outstanding, so
+  // that no half-sent line or stale tag may survive it.
+  task automatic reset_core_mid_burst(int which);
+    longint start;
+    start = core_cycle;
+    u_memory.freeze = 1'b1;
+    while (!(u_memory.write_beat == 1 && u_memory.reads.size() > 0) && core_cycle - start < 2000)
+      @(posedge core_clk);
+    note($sformatf("core reset with write beat %0d and %0d reads outstanding", u_memory.write_beat, u_memory.reads.size()));
+    reset_domain(which, $urandom_range(12, 3));
+    u_memory.freeze = 1'b0;
+  endtask
+
   // An ALIGN word on lane 0 alone takes the link down; the partner then trains again.
   task automatic break_alignment();
     u_partner.broken_align = 1'b1;
@@ -460,6 +473,7 @@ module hds_slice_tb;
         strict_reset = which >= 16;
         repeat ($urandom_range(reset_delay_max, 1)) @(posedge core_clk);
         case (which % 16)
+          0: reset_core_mid_burst(which);
           6: break_alignment();
           7: retime_lanes();
           default: reset_domain(which, $urandom_range(12, 3));
