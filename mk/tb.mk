@@ -38,7 +38,7 @@ cases:
 check-cases:
 	@rm -rf $(TB_DIR)/cases && mkdir -p $(TB_DIR)/cases
 	$(PYTHON) model/cases.py $(TB_DIR)/cases
-	diff -r -q tests/cases $(TB_DIR)/cases
+	cd $(TB_DIR)/cases && for file in *; do cmp $$file $(CURDIR)/tests/cases/$$file || exit 1; done
 
 bench-build: $(TB_BINARY)
 
