@@ -1,10 +1,3 @@
-"""Reference model of the host data slice, at the level of its ports and registers.
-
-The model serializes every access to a line in the order in which it reaches the
-slice, as the interface specification states, and from that order gives the memory
-writes, snoops, link completions and fabric responses that the testbench expects.
-"""
-
 import os
 import sys
 

@@ -577,7 +577,8 @@ module hds_slice_tb;
     end
     tx_phase = real'($urandom_range(999)) / 1000.0;
     load_ecc();
-    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    $display("test %s seed %0d core period %0.3f ns, lane phases %0.3f %0.3f %0.3f %0.3f ns, TX phase %0.3f ns",
+             test_name, seed, core_period, rx_phase[0], rx_phase[1], rx_phase[2], rx_phase[3], tx_phase);
 
     case (test_name)
       "ppm_skew": setup_ppm_skew();
