@@ -72,8 +72,9 @@ picture: $(PLACE_DIR)/$(DESIGN_TOP).png
 
 $(PLACE_DIR)/$(DESIGN_TOP).png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' \
-	DEF=$(PLACE_DEF) IMAGE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	DEF=$(PLACE_DEF) IMAGE=$(PLACE_DIR)/full.png $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	convert $(PLACE_DIR)/full.png -resize 600x -colors 64 $@
 
 # EARLY SIGN-OFF
 early: $(PLACE_DEF)
