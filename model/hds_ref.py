@@ -47,7 +47,7 @@ REG_PROTOCOL = 0x0128
 REG_MAP = 0x1000
 COUNTER_MAX = (1 << 32) - 1
 
-EB_DEPTH = 16
+EB_DEPTH = 12
 
 
 def pack_header(ptype, tag=0, length=0, first_be=0, last_be=0, status=0, poison=0,

@@ -1,6 +1,6 @@
 // Host data slice: one x4 link joined to one memory channel and the coherent fabric.
 module hds_slice #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 12
 ) (
   // CORE CLOCK AND RESET
   input  logic         core_clk,

@@ -2,7 +2,7 @@
 module hds_slice_tb;
   import hds_tb_pkg::*;
 
-  localparam int EB_DEPTH = 16;            // the design's default; the bench never overrides it
+  localparam int EB_DEPTH = 12;            // the design's default; the bench never overrides it
   localparam int MAX_RECORDS = 16384;
   localparam longint HANG_CYCLES = 20000;
 
