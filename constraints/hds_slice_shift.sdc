@@ -13,12 +13,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM macros have a typical view only, so their delays and checks are
-# derated by 10% in place of 5%.
+# The SRAM macros have a typical view only, so their delays are derated by
+# 10% in place of 5%, and their setup and hold checks grow by 10%.
 set sram_cells [get_lib_cells {*/fakeram*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # MODE
