@@ -4,8 +4,9 @@ Host data slice specification
 The host data slice (``hds_slice``) joins one x4 serial link to one memory
 channel and to the coherent fabric. Our I/O die carries eight of them. It is
 built flat in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C), with
-about 50,000 placed instances and eight single-port SRAM macros. What is seen
-at its ports and registers is specified in "Host data slice interface", and
+about 135,000 placed instances (the requirements estimated 50,000, see
+Outline) and eight single-port SRAM macros. What is seen at its ports and
+registers is specified in "Host data slice interface", and
 this document refers to that by section.
 
 The organization follows the predecessor's data slice and control chip, as
@@ -299,6 +300,19 @@ total               8                       9,921.2
 With about 7,000 um2 of standard cells (an estimate until the first
 synthesis), the core area is (9,921 + 7,000) / 0.48 = 35,250 um2, and a ratio
 of 1.1:1 gives H = sqrt(35,250 / 1.1) = 179 um and W = 197 um.
+
+The first synthesis of the full RTL (run ``place_first`` in runs/) gave
+115,586 cells, 36,171 of them registers, and 18,712 um2 of standard cells at
+``EB_DEPTH`` 16. Most registers hold the line tables, queues and metadata
+that the units need at full size (``dma_engine`` 11,761, ``rx_packet``
+6,277, ``rx_front`` 5,077, ``tx_packet`` 5,007). We set ``EB_DEPTH`` to 12,
+the allowed depth nearest the planned count, which removes about 1,100
+registers in the elastic buffers and deskew stores. The design is still
+more than twice the planned 50,000 instances, so we take the planned size
+as about 115,000 synthesized cells and about 135,000 placed instances with
+taps, scan and repair buffers. The floorplan script sizes the core from the
+netlist by the rule above, which gave 269.7 x 245.2 um in ``place_first``.
+The outline is fixed at RTL freeze, which is not yet declared.
 
 The outline is checked against the widest macro row with its channels and
 halos. The south row holds the west band (14 um), a 2 um halo, ``u_vbuf``
