@@ -555,7 +555,9 @@ module tx_packet
     read_line_ordered <= $signed(pio_passed - read_line_pio_mark) >= 0 && !ring_send_step;
   end
 
-  assign pio_read_ready = read_turn && nonposted_credits != 8'd0 && partner_initialized
+  // The receive side takes a PIO_RD's words off pio_read_space two cycles
+  // after it is chosen, so a PIO_RD never follows another in the next cycle.
+  assign pio_read_ready = read_turn && nonposted_credits != 8'd0 && partner_initialized && !pio_read_sent_valid
                           && pio_read_space >= 4'(read_length[read_head[2:0]]) + 4'd1;
   assign pio_write_ready = !read_turn && ring_pending && slot_ready[ring_send[5:0]] && !slot_discard[ring_send[5:0]]
                            && posted_credits != 8'd0 && partner_initialized && payload_free >= 4'd4;
