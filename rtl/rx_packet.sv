@@ -100,6 +100,20 @@ module rx_packet
     end
   end
 
+  // RESET SEEN
+  // The initial value holds the checks off until the first reset, because
+  // from a random power-up state the synchronized reset can read high before
+  // the pin has acted. Only the checks use this flop.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // INPUT REGISTER
   logic         word_valid;
   header_t      word;
@@ -390,7 +404,7 @@ module rx_packet
 
   // Credits keep the partner within the free slots.
   always_ff @(posedge clk) begin
-    if (rst_n && slot_take) begin
+    if (rst_n && reset_seen && slot_take) begin
       assert (slot_free[slot_next]);
     end
   end
@@ -613,7 +627,7 @@ module rx_packet
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && header_request) begin
+    if (rst_n && reset_seen && header_request) begin
       assert (entry_free[entry_next]);
     end
   end
@@ -977,7 +991,7 @@ module rx_packet
 
   // Reserved space keeps the completion words within the buffer.
   always_ff @(posedge clk) begin
-    if (rst_n && cpl_write) begin
+    if (rst_n && reset_seen && cpl_write) begin
       assert (4'(cpl_tail - cpl_head) < 4'(CPL_WORDS));
     end
   end

@@ -138,6 +138,20 @@ module translate
   logic [ENTRIES-1:0] group_hit;
   logic [2:0]         hit_entry;
 
+  // RESET SEEN
+  // The initial value holds the check off until the first reset, because
+  // from a random power-up state the synchronized reset can read high before
+  // the pin has acted. Only the check uses this flop.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // At most one valid entry holds a group, so the hit vector is one-hot.
   always_comb begin
     hit_entry = 3'd0;
@@ -148,7 +162,7 @@ module translate
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && s1_valid) begin
+    if (rst_n && reset_seen && s1_valid) begin
       assert ((group_hit & (group_hit - 8'd1)) == 8'd0);
     end
   end

@@ -147,6 +147,20 @@ module tx_packet
 
   assign link_ok = link_up && tx_up;
 
+  // RESET SEEN
+  // The initial value holds the checks off until the first reset, because
+  // from a random power-up state the synchronized reset can read high before
+  // the pin has acted. Only the checks use this flop.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // PARTNER CREDITS
   logic [7:0] posted_credits;
   logic [7:0] nonposted_credits;
@@ -341,7 +355,7 @@ module tx_packet
 
   // The fabric's 64 line credits bound the ring.
   always_ff @(posedge clk) begin
-    if (rst_n && ring_take) begin
+    if (rst_n && reset_seen && ring_take) begin
       assert (ring_alloc - ring_done != 7'd64);
     end
   end
@@ -477,7 +491,7 @@ module tx_packet
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (payload_tail - payload_head <= 4'(PAYLOAD_WORDS));
     end
   end
