@@ -50,7 +50,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	cp -r $(SYN_DIR)/stages $(EQUIV_DIR)/in/stages
-	$(PYTHON) tools/eqcheck_job.py --top $(DESIGN_TOP) --libs $(SLOW_LIBS) $(MACRO_LIBS) \
+	$(PYTHON) tools/equivalence_job.py --top $(DESIGN_TOP) --libs $(SLOW_LIBS) $(MACRO_LIBS) \
 	  --clocks $(CLOCK_PORTS) --threads $(THREADS) --netlist $(PLACE_NETLIST) --copy $(EQUIV_DIR)/in/netlist.v \
 	  > $(EQUIV_DIR)/job.yaml
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 \
