@@ -45,7 +45,7 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DEF) $(FUNC_SDC) flow/place.tcl flow/sca
     flow/config.mk FORCE
 	$(call stamp,$(SLOW_LIBS))
 
-$(EQUIV_DIR)/inputs.sha256: $(PLACE_DEF) $(PLACE_NETLIST) $(RTL_FILES) tools/eqcheck_job.py FORCE
+$(EQUIV_DIR)/inputs.sha256: $(PLACE_DEF) $(PLACE_NETLIST) $(RTL_FILES) tools/equivalence_job.py FORCE
 	$(call stamp,$(SLOW_LIBS) $(MACRO_LIBS))
 
 # FLOORPLAN
