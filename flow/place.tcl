@@ -16,7 +16,7 @@ insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_mode -buffer_name scan_
 
 # FIRST PLACEMENT
 # Wire length only, to give the scan chains their order.
-global_placement -density $::env(PLACE_DENSITY) -skip_routability
+global_placement -density $::env(PLACE_DENSITY)
 
 # SCAN CHAINS
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
