@@ -563,9 +563,16 @@ module dma_engine
   // answers wait while a fabric request beat is held.
   assign snpr_ready = !answer_copy_wait && !request_stall && answer_port_free;
 
+  // Poison slices are written at constant offsets. A write at a variable
+  // offset is read by synthesis as a shift by a negative amount, which
+  // simulation of the synthesized form turns into zeros.
   always_comb begin
     answer_poison_full = answer_poison;
-    answer_poison_full[2*answer_beat +: 2] = snpr_poisoned;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (answer_beat == 2'(beat)) begin
+        answer_poison_full[2*beat +: 2] = snpr_poisoned;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1380,8 +1387,11 @@ module dma_engine
         write_merge_poison[answer_slot] <= answer_poison_full;
       end
     end
-    if (memory_fire && memory_kind == TAG_WRITE) begin
-      write_merge_poison[memory_slot][4*rd_last +: 4] <= rd_poisoned;
+    if (memory_fire && memory_kind == TAG_WRITE && !rd_last) begin
+      write_merge_poison[memory_slot][3:0] <= rd_poisoned;
+    end
+    if (memory_fire && memory_kind == TAG_WRITE && rd_last) begin
+      write_merge_poison[memory_slot][7:4] <= rd_poisoned;
     end
     if (victim_arrive && victim_copy_now && active_write) begin
       write_copy_victim[active[4:0]] <= victim_new;
@@ -1486,8 +1496,11 @@ module dma_engine
         read_cache_poison[answer_slot] <= answer_poison_full;
       end
     end
-    if (memory_fire && memory_kind == TAG_READ) begin
-      read_memory_poison[memory_slot][4*rd_last +: 4] <= rd_poisoned;
+    if (memory_fire && memory_kind == TAG_READ && !rd_last) begin
+      read_memory_poison[memory_slot][3:0] <= rd_poisoned;
+    end
+    if (memory_fire && memory_kind == TAG_READ && rd_last) begin
+      read_memory_poison[memory_slot][7:4] <= rd_poisoned;
     end
     if (victim_arrive && victim_copy_now && !active_write) begin
       read_copy_victim[active[4:0]] <= victim_new;
@@ -1577,8 +1590,10 @@ module dma_engine
       victim_copy_to_read[victim_new] <= !active_write;
       victim_copy_slot[victim_new] <= active[4:0];
     end
-    if (victim_beat) begin
-      victim_poison[victim_slot][2*victim_beat_index +: 2] <= req_poisoned;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (victim_beat && victim_beat_index == 2'(beat)) begin
+        victim_poison[victim_slot][2*beat +: 2] <= req_poisoned;
+      end
     end
   end
 
