@@ -307,9 +307,16 @@ module rx_packet
   assign word_be = (packet_first ? packet_first_be : 16'hFFFF) & (payload_last ? packet_last_be : 16'hFFFF);
   assign word_slot = line_open ? write_slot : slot_next;
 
+  // The word's enables go in at a constant offset. A write at a variable
+  // offset is read by synthesis as a shift by a negative amount, which
+  // simulation of the synthesized form turns into zeros.
   always_comb begin
     line_mask_next = line_open ? line_mask : 64'd0;
-    line_mask_next[16 * word_offset +: 16] = word_be;
+    for (int offset = 0; offset < 4; offset++) begin
+      if (word_offset == 2'(offset)) begin
+        line_mask_next[16 * offset +: 16] = word_be;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

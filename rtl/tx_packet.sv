@@ -785,9 +785,16 @@ module tx_packet
     end
   end
 
+  // The beat's poison goes in at a constant offset. A write at a variable
+  // offset is read by synthesis as a shift by a negative amount, which
+  // simulation of the synthesized form turns into zeros.
   always_comb begin
     line_poison_next = beat_index == 2'd0 ? 8'd0 : line_poison;
-    line_poison_next[2 * beat_index +: 2] = hold_beat.poison;
+    for (int beat = 0; beat < 4; beat++) begin
+      if (beat_index == 2'(beat)) begin
+        line_poison_next[2 * beat +: 2] = hold_beat.poison;
+      end
+    end
   end
 
   // Ring slots turn ready when their mask row is written, at once when
