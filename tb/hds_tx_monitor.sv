@@ -62,6 +62,8 @@ module hds_tx_monitor #(
     aligned = 1'b0;
     words_left = 0;
     building = null;
+    abandoned = 1'b0;
+    idle_reported = 1'b0;
     since_skip = 0;
     since_align = 0;
   endfunction
