@@ -159,7 +159,13 @@ IDLE until the link is up. The transmit lanes always move together: word k of
 the 128-bit stream is sent on all four lanes in the same ``tx_clk`` cycle.
 While ``tx_rst_n`` is asserted every lane sends IDLE only. While
 ``core_rst_n`` is asserted the lanes send IDLE with skip and align sets as
-usual.
+usual, but words already in the TX FIFO can still leave up to the fifth
+rising edge of ``tx_clk`` after the assertion. The core reset reaches the
+``tx_clk`` side only through a synchronizer. Up to one edge passes before the
+core side raises its clear flag, the synchronizer takes two or three more,
+and the read stops at the next. From the sixth edge on, the lanes send only IDLE,
+SKIP and ALIGN words until the link is up again. A packet cut short in this
+way is a link-down for the partner, which discards it.
 
 Packets
 ~~~~~~~
