@@ -1,0 +1,66 @@
+# RX front-end unit bench: lanes, elastic buffers and deskew at every planned depth.
+
+RX_FRONT_BUILD := $(BUILD)/rx_front
+RX_FRONT_DEPTHS := 12 16 20 24
+RX_FRONT_SEED := 1
+RX_FRONT_WORDS := 2500
+RX_FRONT_RTL := rtl/hds_link_pkg.sv rtl/hds_sync.sv rtl/hds_reset_sync.sv rtl/hds_clock_gate.sv \
+  rtl/hds_gray_pointer.sv rtl/hds_fifo_clear.sv rtl/lane_rx.sv rtl/elastic_buffer.sv \
+  rtl/rx_deskew.sv rtl/rx_front.sv
+RX_FRONT_BENCH := tb/rx_front/rx_front_tb.sv
+RX_FRONT_CELLS := $(RX_FRONT_BUILD)/clock_gate_cell.v
+RX_FRONT_SIMULATE ?= tools/simulate
+
+.PHONY: rx-front rx-front-build
+
+# The clock gate's library cell has no model that the simulators read, so a
+# behavioral one is written here (latch open while the clock is low).
+$(RX_FRONT_CELLS):
+	mkdir -p $(@D)
+	printf '%s\n' 'module ICGx2_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);' \
+	  '  reg open_enable;' \
+	  '  always @(CLK or ENA or SE) if (!CLK) open_enable = ENA | SE;' \
+	  '  assign GCLK = CLK & open_enable;' 'endmodule' > $@
+
+$(RX_FRONT_BUILD)/depth_%/Vrx_front_tb: $(RX_FRONT_RTL) $(RX_FRONT_BENCH) $(RX_FRONT_CELLS)
+	mkdir -p $(@D)
+	verilator --binary --timing --assert --timescale 1ps/1fs --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module rx_front_tb -GEB_DEPTH=$* -Mdir $(@D) -o Vrx_front_tb \
+	  $(RX_FRONT_RTL) $(RX_FRONT_CELLS) $(RX_FRONT_BENCH) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+rx-front-build: $(foreach depth,$(RX_FRONT_DEPTHS),$(RX_FRONT_BUILD)/depth_$(depth)/Vrx_front_tb)
+
+# Every depth must pass, the run with a forced bad pointer must stop on the
+# Gray step check, and the four-state simulator runs the middle depth once.
+rx-front: rx-front-build
+	@failed=0; \
+	for depth in $(RX_FRONT_DEPTHS); do \
+	  log=$(RX_FRONT_BUILD)/depth_$$depth/run.log; \
+	  $(RX_FRONT_BUILD)/depth_$$depth/Vrx_front_tb +seed=$(RX_FRONT_SEED) +words=$(RX_FRONT_WORDS) > $$log 2>&1; \
+	  if grep -q "^RX_FRONT PASS" $$log && ! grep -q -e '^ERROR' -e '%Error' $$log; then \
+	    printf 'PASS depth %2s  latency %s cycles  words %s  drop splits %s  add splits %s\n' $$depth \
+	      "$$(awk '/^FIGURE latency_max/ {print $$3}' $$log)" "$$(awk '/^FIGURE words/ {print $$3}' $$log)" \
+	      "$$(awk '/^FIGURE drop_sets_split/ {print $$3}' $$log)" "$$(awk '/^FIGURE add_intervals_split/ {print $$3}' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf 'FAIL depth %2s  %s\n' $$depth "$$(grep -m1 -e '^ERROR' -e '%Error' -e 'RX_FRONT FAIL' $$log)"; \
+	  fi; \
+	done; \
+	log=$(RX_FRONT_BUILD)/depth_16/bad_pointer.log; \
+	$(RX_FRONT_BUILD)/depth_16/Vrx_front_tb +seed=$(RX_FRONT_SEED) +words=500 +bad_pointer > $$log 2>&1; \
+	if grep -q 'hds_gray_pointer.sv.*Assertion failed\|Assertion failed.*hds_gray_pointer' $$log; then \
+	  echo "PASS bad pointer stops on the Gray step check"; \
+	else \
+	  failed=$$((failed + 1)); echo "FAIL bad pointer: the Gray step check did not fire"; \
+	fi; \
+	log=$(RX_FRONT_BUILD)/four_state.log; \
+	if $(RX_FRONT_SIMULATE) rx_front_tb $(RX_FRONT_RTL) $(RX_FRONT_CELLS) $(RX_FRONT_BENCH) \
+	     -G EB_DEPTH=16 +seed=$(RX_FRONT_SEED) +words=$(RX_FRONT_WORDS) > $$log 2>&1 \
+	   && grep -q "^RX_FRONT PASS" $$log; then \
+	  echo "PASS four-state simulation, depth 16"; \
+	else \
+	  failed=$$((failed + 1)); printf 'FAIL four-state simulation, depth 16  %s\n' "$$(grep -m1 -e ERROR -e rror $$log)"; \
+	fi; \
+	echo "rx-front: $$failed failed"; \
+	test $$failed -eq 0

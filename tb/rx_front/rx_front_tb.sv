@@ -1,0 +1,563 @@
+module rx_front_tb #(
+  parameter int EB_DEPTH = 16
+);
+  timeunit 1ps;
+  timeprecision 1fs;
+
+  import hds_link_pkg::*;
+
+  localparam int POINTER_BITS = $clog2(2 * EB_DEPTH);
+  localparam int POINTER_OFFSET = ((1 << POINTER_BITS) - 2 * EB_DEPTH) / 2;
+  localparam logic [POINTER_BITS-1:0] RESET_GRAY = POINTER_BITS'(POINTER_OFFSET ^ (POINTER_OFFSET >> 1));
+  localparam int SKEW_RANGE = EB_DEPTH - 4;
+  localparam int SETTLE_SLOTS = 128;
+  localparam int TAIL_SLOTS = 96;
+  localparam real LATENCY_LIMIT = 8.0;     // core cycles beyond the lane's own skew
+  localparam real DATA_DELAY = 400.0;      // pin data after the lane clock, inside 350 to 450 ps
+
+  typedef enum logic [1:0] { SLOT_IDLE, SLOT_DATA, SLOT_SKIP, SLOT_ALIGN } slot_kind_t;
+
+  // CLOCKS AND PINS
+  logic         core_clk = 1'b0;
+  logic         core_reset_n = 1'b0;
+  logic [3:0]   rx_clk = '0;
+  logic [3:0]   rx_rst_n = '0;
+  logic [3:0]   rx_valid = '0;
+  logic [31:0]  rx_data [4];
+  logic [3:0]   rx_datak [4];
+  logic         rx_word_valid;
+  logic [127:0] rx_word;
+  logic         rx_aligned;
+  logic [3:0]   rx_align_seen;
+  logic [3:0]   rx_lane_down;
+
+  rx_front #(
+    .EB_DEPTH (EB_DEPTH)
+  ) dut (
+    .core_clk      (core_clk),
+    .core_reset_n  (core_reset_n),
+    .rx_clk0       (rx_clk[0]),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_valid0     (rx_valid[0]),
+    .rx_data0      (rx_data[0]),
+    .rx_datak0     (rx_datak[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_valid1     (rx_valid[1]),
+    .rx_data1      (rx_data[1]),
+    .rx_datak1     (rx_datak[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_valid2     (rx_valid[2]),
+    .rx_data2      (rx_data[2]),
+    .rx_datak2     (rx_datak[2]),
+    .rx_clk3       (rx_clk[3]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .rx_valid3     (rx_valid[3]),
+    .rx_data3      (rx_data[3]),
+    .rx_datak3     (rx_datak[3]),
+    .rx_word_valid (rx_word_valid),
+    .rx_word       (rx_word),
+    .rx_aligned    (rx_aligned),
+    .rx_align_seen (rx_align_seen),
+    .rx_lane_down  (rx_lane_down),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0)
+  );
+
+  // SESSION SETTINGS
+  real        core_period = 941.176;      // 17/16 of the link word rate
+  real        lane_period = 1000.0;
+  real        lane_offset [4];
+  bit         lanes_running = 1'b0;
+  bit         checking = 1'b0;
+  int         session = 0;
+  int         session_ppm;
+  int         session_skew;
+  int         session_phase;
+  int         traffic_words = 2500;
+
+  // SLOT SCHEDULE
+  // Every lane sends the same slot sequence, each on its own clock, so a
+  // lane's skew is only the start offset of its clock.
+  slot_kind_t  slot_kind [$];
+  logic [127:0] slot_data [$];
+  int          slot_skip_index [$];
+  real         slot_launch [$][4];
+  int          expected [$];              // slots of data words, in order
+  int          skip_slots [$];
+
+  // RESULTS
+  int  errors = 0;
+  int  words_checked = 0;
+  int  words_total = 0;
+  real latency_max = 0.0;
+  real latency_session_max;
+  int  latency_misses = 0;
+  int  gray_errors = 0;
+  int  drop_sets_split = 0;
+  int  add_intervals_split = 0;
+  int  drops_total [4] = '{0, 0, 0, 0};
+  int  adds_total [4] = '{0, 0, 0, 0};
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR session %0d (ppm %0d skew %0d phase %0d) at %0t: %s",
+               session, session_ppm, session_skew, session_phase, $realtime, message);
+    end
+  endfunction
+
+  // CORE CLOCK
+  initial begin
+    forever begin
+      #(core_period / 2.0) core_clk = 1'b1;
+      #(core_period / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  // LANE SOURCES
+  int skips_written [4];
+  int earliest_lane = 0;
+  int interval_now = 0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_source
+    initial begin
+      rx_data[lane] = IDLE_WORD;
+      rx_datak[lane] = 4'hF;
+      forever begin
+        wait (lanes_running);
+        #(lane_offset[lane]);
+        for (int slot = 0; lanes_running; slot++) begin
+          rx_clk[lane] = 1'b1;
+          if (slot < slot_kind.size()) begin
+            slot_launch[slot][lane] = $realtime;
+          end
+          #(DATA_DELAY);
+          rx_valid[lane] = 1'b1;
+          if (slot < slot_kind.size()) begin
+            rx_data[lane] = slot_data[slot][32*lane +: 32];
+            rx_datak[lane] = slot_kind[slot] == SLOT_DATA ? 4'h0 : 4'hF;
+          end else begin
+            rx_data[lane] = IDLE_WORD;
+            rx_datak[lane] = 4'hF;
+          end
+          if (lane == earliest_lane && slot < slot_kind.size()) begin
+            if (slot_kind[slot] == SLOT_SKIP) begin
+              interval_now = slot_skip_index[slot] + 1;
+            end
+          end
+          if (slot >= 4 && slot - 4 < slot_kind.size()) begin
+            if (slot_kind[slot - 4] == SLOT_SKIP) begin
+              record_drop(lane, slot_skip_index[slot - 4]);
+            end
+          end
+          #(lane_period / 2.0 - DATA_DELAY);
+          rx_clk[lane] = 1'b0;
+          #(lane_period / 2.0);
+        end
+        rx_valid[lane] = 1'b0;
+      end
+    end
+
+    // Skip words that stay in the elastic buffer. A dropped skip word is
+    // written too, but the write pointer does not move past it.
+    always @(posedge rx_clk[lane]) begin
+      logic                    skip_taken;
+      logic [POINTER_BITS-1:0] gray_before;
+      skip_taken = dut.g_lane[lane].row_write != '0 && dut.g_lane[lane].row_entry[ENTRY_SKIP];
+      gray_before = dut.g_lane[lane].write_gray;
+      #1;
+      if (skip_taken && dut.g_lane[lane].write_gray != gray_before) begin
+        skips_written[lane]++;
+      end
+    end
+
+    // Gray pointers move one bit at a time, except when a clear returns them
+    // to the reset code.
+    logic [POINTER_BITS-1:0] write_gray_last;
+    always @(posedge rx_clk[lane]) begin
+      if (rx_rst_n[lane] && dut.g_lane[lane].write_gray != RESET_GRAY
+          && $countones(dut.g_lane[lane].write_gray ^ write_gray_last) > 1) begin
+        gray_errors++;
+        fail($sformatf("lane %0d write pointer moved %b to %b", lane, write_gray_last,
+                       dut.g_lane[lane].write_gray));
+      end
+      write_gray_last = dut.g_lane[lane].write_gray;
+    end
+
+    logic [POINTER_BITS-1:0] read_gray_last;
+    always @(posedge core_clk) begin
+      if (core_reset_n && dut.g_lane[lane].u_elastic_buffer.u_read_sync.data_in != RESET_GRAY
+          && $countones(dut.g_lane[lane].u_elastic_buffer.u_read_sync.data_in ^ read_gray_last) > 1) begin
+        gray_errors++;
+        fail($sformatf("lane %0d read pointer moved %b to %b", lane, read_gray_last,
+                       dut.g_lane[lane].u_elastic_buffer.u_read_sync.data_in));
+      end
+      read_gray_last = dut.g_lane[lane].u_elastic_buffer.u_read_sync.data_in;
+    end
+  end
+
+  // SKIP DROPS AND ADDS PER LANE
+  // A lane has dropped the skip word of set j when fewer than j + 1 skip
+  // words reached its buffer four slots later. An add is a strobe on which
+  // the lane's buffer had nothing, counted in the interval between skip sets.
+  int drops_before [4];
+  bit dropped_in_set [$][4];
+  bit added_in_interval [$][4];
+
+  function automatic void record_drop(int lane, int set);
+    int drops;
+    drops = set + 1 - skips_written[lane];
+    while (dropped_in_set.size() <= set) begin
+      dropped_in_set.push_back('{0, 0, 0, 0});
+    end
+    dropped_in_set[set][lane] = drops > drops_before[lane];
+    if (drops > drops_before[lane]) begin
+      drops_total[lane]++;
+    end
+    drops_before[lane] = drops;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (checking && rx_aligned && dut.strobe) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!dut.read_valid[lane]) begin
+          while (added_in_interval.size() <= interval_now) begin
+            added_in_interval.push_back('{0, 0, 0, 0});
+          end
+          if (!added_in_interval[interval_now][lane]) begin
+            adds_total[lane]++;
+          end
+          added_in_interval[interval_now][lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // STROBE PHASE
+  // The phase is the number of core cycles, modulo 17, from the earliest
+  // lane's first align word to the next cycle without a strobe.
+  bit      strobe_phase_seen [2][17];
+  bit      align_launched = 1'b0;
+  int      cycles_after_align;
+  bit      phase_taken;
+
+  always @(posedge core_clk) begin
+    if (!checking) begin
+      align_launched = 1'b0;
+      phase_taken = 1'b0;
+    end else if (!align_launched && slot_launch[SETTLE_SLOTS][earliest_lane] != 0.0) begin
+      align_launched = 1'b1;
+      cycles_after_align = 0;
+    end else if (align_launched && !phase_taken) begin
+      if (!dut.strobe) begin
+        strobe_phase_seen[session_ppm > 0][cycles_after_align % 17] = 1'b1;
+        phase_taken = 1'b1;
+      end
+      cycles_after_align++;
+    end
+  end
+
+  // STREAM CHECK
+  // Outputs are registered, so they are read just after the edge that loads
+  // them, and the latency runs from the latest lane's launching clock edge.
+  always @(posedge core_clk) begin
+    realtime edge_time;
+    int      slot;
+    real     latest;
+    real     latency;
+    edge_time = $realtime;
+    #1;
+    if (checking && $isunknown({rx_word_valid, rx_aligned, rx_lane_down})) begin
+      fail("unknown control output");
+    end
+    if (checking && rx_word_valid) begin
+      if (expected.size() == 0) begin
+        fail($sformatf("word %h with none expected", rx_word));
+      end else begin
+        slot = expected.pop_front();
+        if (rx_word !== slot_data[slot]) begin
+          fail($sformatf("slot %0d: got %h, expected %h", slot, rx_word, slot_data[slot]));
+        end
+        latest = 0.0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (slot_launch[slot][lane] > latest) begin
+            latest = slot_launch[slot][lane];
+          end
+        end
+        latency = (edge_time - latest) / core_period;
+        if (latency > latency_session_max) begin
+          latency_session_max = latency;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          latency_misses++;
+          fail($sformatf("slot %0d: latency %.2f core cycles", slot, latency));
+        end
+        words_checked++;
+      end
+    end
+    if (checking && rx_aligned && (rx_lane_down != '0 || rx_align_seen != 4'hF)) begin
+      fail($sformatf("lane down %b, align seen %b while aligned", rx_lane_down, rx_align_seen));
+    end
+  end
+
+  // SCHEDULE
+  function automatic logic [31:0] random_data();
+    case ($urandom_range(31))
+      0: return IDLE_WORD;
+      1: return SKIP_WORD;
+      2: return ALIGN_WORD;
+      default: return $urandom();
+    endcase
+  endfunction
+
+  function automatic void add_slot(slot_kind_t kind);
+    logic [127:0] data;
+    for (int lane = 0; lane < 4; lane++) begin
+      case (kind)
+        SLOT_IDLE: data[32*lane +: 32] = IDLE_WORD;
+        SLOT_SKIP: data[32*lane +: 32] = SKIP_WORD;
+        SLOT_ALIGN: data[32*lane +: 32] = ALIGN_WORD;
+        default: data[32*lane +: 32] = random_data();
+      endcase
+    end
+    slot_kind.push_back(kind);
+    slot_data.push_back(data);
+    slot_skip_index.push_back(kind == SLOT_SKIP ? skip_slots.size() : -1);
+    slot_launch.push_back('{0.0, 0.0, 0.0, 0.0});
+    if (kind == SLOT_DATA) begin
+      expected.push_back(slot_kind.size() - 1);
+    end
+    if (kind == SLOT_SKIP) begin
+      skip_slots.push_back(slot_kind.size() - 1);
+    end
+  endfunction
+
+  // Packets of 1 to 20 words with short idle gaps, a skip set every 200 to
+  // 1000 words and a second align set halfway.
+  function automatic void build_schedule();
+    int skip_due;
+    int words;
+    slot_kind.delete();
+    slot_data.delete();
+    slot_skip_index.delete();
+    slot_launch.delete();
+    expected.delete();
+    skip_slots.delete();
+    repeat (SETTLE_SLOTS) add_slot(SLOT_IDLE);
+    add_slot(SLOT_ALIGN);
+    skip_due = $urandom_range(1000, 200);
+    words = 0;
+    while (words < traffic_words) begin
+      int length;
+      length = $urandom_range(20, 1);
+      for (int word = 0; word < length; word++) begin
+        add_slot(SLOT_DATA);
+        words++;
+        skip_due--;
+        if (skip_due == 0) begin
+          add_slot(SLOT_SKIP);
+          skip_due = $urandom_range(1000, 200);
+        end
+        if (words == traffic_words / 2) begin
+          add_slot(SLOT_ALIGN);
+        end
+      end
+      repeat ($urandom_range(4)) add_slot(SLOT_IDLE);
+    end
+    repeat (TAIL_SLOTS) add_slot(SLOT_IDLE);
+  endfunction
+
+  // SESSION
+  task automatic run_session(int ppm, int skew, int phase, real core_ps);
+    int  order [4];
+    real base;
+    int  settle_cycles;
+
+    session_ppm = ppm;
+    session_skew = skew;
+    session_phase = phase;
+    latency_session_max = 0.0;
+
+    // all domains held in reset, lane clocks stopped
+    lanes_running = 1'b0;
+    checking = 1'b0;
+    core_reset_n = 1'b0;
+    rx_rst_n = '0;
+    repeat (4) @(posedge core_clk);
+    core_period = core_ps;
+    lane_period = 1.0e6 / (1.0e3 + ppm * 1.0e-3);
+    build_schedule();
+
+    // lane offsets: the earliest lane starts at the strobe phase, the latest
+    // one skew words later, and the other two anywhere between
+    order = '{0, 1, 2, 3};
+    for (int index = 3; index > 0; index--) begin
+      int other;
+      int held;
+      other = $urandom_range(index);
+      held = order[index];
+      order[index] = order[other];
+      order[other] = held;
+    end
+    earliest_lane = order[0];
+    base = (phase + 0.37) * core_period;
+    lane_offset[order[0]] = base;
+    lane_offset[order[1]] = base + skew * lane_period;
+    lane_offset[order[2]] = base + $urandom_range(1000) / 1000.0 * skew * lane_period;
+    lane_offset[order[3]] = base + $urandom_range(1000) / 1000.0 * skew * lane_period;
+    for (int lane = 0; lane < 4; lane++) begin
+      skips_written[lane] = 0;
+      drops_before[lane] = 0;
+    end
+    dropped_in_set.delete();
+    added_in_interval.delete();
+    interval_now = 0;
+
+    // The strobe count starts at the core reset release, and every lane
+    // clock starts at its offset from that edge.
+    repeat (8) @(posedge core_clk);
+    core_reset_n = 1'b1;
+    lanes_running = 1'b1;
+    settle_cycles = SKEW_RANGE + 24;
+    repeat (settle_cycles) @(posedge core_clk);
+    rx_rst_n = '1;
+    checking = 1'b1;
+
+    // wait for the latest lane to launch the last slot, then drain
+    while (slot_launch[slot_kind.size() - 1][order[1]] == 0.0) begin
+      @(posedge core_clk);
+    end
+    repeat (40) @(posedge core_clk);
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d of %0d data words never arrived", expected.size(),
+                     words_in_schedule()));
+    end
+    if (!rx_aligned) begin
+      fail("lanes never aligned");
+    end
+    checking = 1'b0;
+
+    // lanes that split on one skip set
+    for (int set = 0; set < dropped_in_set.size(); set++) begin
+      int lanes;
+      lanes = 0;
+      for (int lane = 0; lane < 4; lane++) lanes += dropped_in_set[set][lane];
+      if (lanes != 0 && lanes != 4) drop_sets_split++;
+    end
+    for (int interval = 0; interval < added_in_interval.size(); interval++) begin
+      int lanes;
+      lanes = 0;
+      for (int lane = 0; lane < 4; lane++) lanes += added_in_interval[interval][lane];
+      if (lanes != 0 && lanes != 4) add_intervals_split++;
+    end
+
+    if (latency_session_max > latency_max) begin
+      latency_max = latency_session_max;
+    end
+    words_total += words_in_schedule();
+    $display("session %0d: ppm %0d skew %0d phase %0d core %.3f ps: %0d words, latency %.2f",
+             session, ppm, skew, phase, core_ps, words_in_schedule(), latency_session_max);
+    session++;
+  endtask
+
+  function automatic int words_in_schedule();
+    int count;
+    count = 0;
+    foreach (slot_kind[slot]) count += slot_kind[slot] == SLOT_DATA;
+    return count;
+  endfunction
+
+  // BAD POINTER
+  // With +bad_pointer, lane 0's write pointer is forced two codes ahead for
+  // one lane clock in the first session, so its Gray code jumps and the step
+  // check must fire.
+  logic [POINTER_BITS-1:0] bad_code;
+
+  initial begin
+    if ($test$plusargs("bad_pointer")) begin
+      wait (checking);
+      repeat (SETTLE_SLOTS + 20) @(posedge rx_clk[0]);
+      #1;
+      bad_code = dut.g_lane[0].u_lane_rx.u_write_pointer.code + 2'd2;
+      force dut.g_lane[0].u_lane_rx.u_write_pointer.code = bad_code;
+      @(posedge rx_clk[0]);
+      #1;
+      release dut.g_lane[0].u_lane_rx.u_write_pointer.code;
+    end
+  end
+
+  // WATCHDOG
+  realtime time_limit = 0;
+
+  initial begin
+    wait (time_limit != 0);
+    #(time_limit);
+    $display("ERROR watchdog: no end by %0t", $realtime);
+    $fatal(1, "RX_FRONT FAIL depth %0d", EB_DEPTH);
+  end
+
+  // RUN
+  // Each ppm value takes every skew from 0 to EB_DEPTH - 4 and every one of
+  // the 17 strobe phases. The last two sessions run the core clock at the
+  // rounded 941 ps, which puts the slow lanes 488 ppm behind the strobe.
+  initial begin
+    int sessions;
+    int seed;
+    static int ppm_values [2] = '{300, -300};
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("words=%d", traffic_words));
+    sessions = SKEW_RANGE + 1 > 17 ? SKEW_RANGE + 1 : 17;
+    void'($value$plusargs("sessions=%d", sessions));
+    if ($test$plusargs("bad_pointer")) begin
+      sessions = 1;
+    end
+    time_limit = (2 * sessions + 2) * (traffic_words + 2000) * 1.2 * 1000.0;
+
+    foreach (ppm_values[index]) begin
+      for (int step = 0; step < sessions; step++) begin
+        run_session(ppm_values[index], step % (SKEW_RANGE + 1), step % 17, 941.176);
+      end
+    end
+    if (!$test$plusargs("bad_pointer")) begin
+      run_session(-300, SKEW_RANGE, 5, 941.0);
+      run_session(300, SKEW_RANGE, 11, 941.0);
+    end
+
+    $display("FIGURE latency_max %.2f", latency_max);
+    $display("FIGURE latency_misses %0d", latency_misses);
+    $display("FIGURE gray_errors %0d", gray_errors);
+    $display("FIGURE words %0d", words_checked);
+    $display("FIGURE skip_drops %0d %0d %0d %0d", drops_total[0], drops_total[1], drops_total[2],
+             drops_total[3]);
+    $display("FIGURE skip_adds %0d %0d %0d %0d", adds_total[0], adds_total[1], adds_total[2],
+             adds_total[3]);
+    $display("FIGURE drop_sets_split %0d", drop_sets_split);
+    for (int fast = 0; fast < 2; fast++) begin
+      int phases;
+      phases = 0;
+      foreach (strobe_phase_seen[fast][phase]) phases += strobe_phase_seen[fast][phase];
+      $display("FIGURE strobe_phases %s %0d", fast ? "+300" : "-300", phases);
+      if (phases != 17 && sessions >= 17) begin
+        fail($sformatf("%0d of 17 strobe phases reached", phases));
+      end
+    end
+    $display("FIGURE add_intervals_split %0d", add_intervals_split);
+    if (words_checked != words_total) begin
+      fail($sformatf("%0d of %0d words checked", words_checked, words_total));
+    end
+    if (drop_sets_split == 0 || add_intervals_split == 0) begin
+      fail("no skip set on which lanes dropped or added differently");
+    end
+    if (errors != 0) begin
+      $fatal(1, "RX_FRONT FAIL depth %0d: %0d errors", EB_DEPTH, errors);
+    end
+    $display("RX_FRONT PASS depth %0d", EB_DEPTH);
+    $finish;
+  end
+
+endmodule
