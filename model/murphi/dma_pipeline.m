@@ -151,7 +151,7 @@ var
   copy_serial : array [victim_t] of boolean;
   cache_row : array [boolean] of row_source_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function started(e : entry_t) : boolean;
 begin

@@ -118,7 +118,7 @@ var
   completion_marked : boolean;
   completion_seen : boolean;
 
--- TABLE HELPERS
+-- TABLE FUNCTIONS
 
 procedure append(entry : entry_t);
 begin
@@ -286,7 +286,7 @@ begin
   endif;
 end;
 
--- REFERENCE HELPERS
+-- REFERENCE FUNCTIONS
 
 -- A DMA read may return any value that the line held between its arrival
 -- and its completion, once the link's earlier writes to the line are in.
@@ -310,7 +310,7 @@ begin
   allow_read_values(line);
 end;
 
--- FABRIC HELPERS
+-- FABRIC FUNCTIONS
 
 function victim_queued(line : line_t) : boolean;
 begin

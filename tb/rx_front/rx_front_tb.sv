@@ -65,16 +65,16 @@ module rx_front_tb #(
     .scan_mode     (1'b0)
   );
 
-  // SESSION SETTINGS
+  // ROUND SETTINGS
   real        core_period = 941.176;      // 17/16 of the link word rate
   real        lane_period = 1000.0;
   real        lane_offset [4];
   bit         lanes_running = 1'b0;
   bit         checking = 1'b0;
-  int         session = 0;
-  int         session_ppm;
-  int         session_skew;
-  int         session_phase;
+  int         round = 0;
+  int         round_ppm;
+  int         round_skew;
+  int         round_phase;
   int         traffic_words = 2500;
 
   // SLOT SCHEDULE
@@ -92,7 +92,7 @@ module rx_front_tb #(
   int  words_checked = 0;
   int  words_total = 0;
   real latency_max = 0.0;
-  real latency_session_max;
+  real latency_round_max;
   int  latency_misses = 0;
   int  gray_errors = 0;
   int  drop_sets_split = 0;
@@ -103,8 +103,8 @@ module rx_front_tb #(
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) begin
-      $display("ERROR session %0d (ppm %0d skew %0d phase %0d) at %0t: %s",
-               session, session_ppm, session_skew, session_phase, $realtime, message);
+      $display("ERROR round %0d (ppm %0d skew %0d phase %0d) at %0t: %s",
+               round, round_ppm, round_skew, round_phase, $realtime, message);
     end
   endfunction
 
@@ -252,7 +252,7 @@ module rx_front_tb #(
       cycles_after_align = 0;
     end else if (align_launched && !phase_taken) begin
       if (!dut.strobe) begin
-        strobe_phase_seen[session_ppm > 0][cycles_after_align % 17] = 1'b1;
+        strobe_phase_seen[round_ppm > 0][cycles_after_align % 17] = 1'b1;
         phase_taken = 1'b1;
       end
       cycles_after_align++;
@@ -287,8 +287,8 @@ module rx_front_tb #(
           end
         end
         latency = (edge_time - latest) / core_period;
-        if (latency > latency_session_max) begin
-          latency_session_max = latency;
+        if (latency > latency_round_max) begin
+          latency_round_max = latency;
         end
         if (latency > LATENCY_LIMIT) begin
           latency_misses++;
@@ -369,16 +369,16 @@ module rx_front_tb #(
     repeat (TAIL_SLOTS) add_slot(SLOT_IDLE);
   endfunction
 
-  // SESSION
-  task automatic run_session(int ppm, int skew, int phase, real core_ps);
+  // ROUND
+  task automatic run_round(int ppm, int skew, int phase, real core_ps);
     int  order [4];
     real base;
     int  settle_cycles;
 
-    session_ppm = ppm;
-    session_skew = skew;
-    session_phase = phase;
-    latency_session_max = 0.0;
+    round_ppm = ppm;
+    round_skew = skew;
+    round_phase = phase;
+    latency_round_max = 0.0;
 
     // all domains held in reset, lane clocks stopped
     lanes_running = 1'b0;
@@ -453,13 +453,13 @@ module rx_front_tb #(
       if (lanes != 0 && lanes != 4) add_intervals_split++;
     end
 
-    if (latency_session_max > latency_max) begin
-      latency_max = latency_session_max;
+    if (latency_round_max > latency_max) begin
+      latency_max = latency_round_max;
     end
     words_total += words_in_schedule();
-    $display("session %0d: ppm %0d skew %0d phase %0d core %.3f ps: %0d words, latency %.2f",
-             session, ppm, skew, phase, core_ps, words_in_schedule(), latency_session_max);
-    session++;
+    $display("round %0d: ppm %0d skew %0d phase %0d core %.3f ps: %0d words, latency %.2f",
+             round, ppm, skew, phase, core_ps, words_in_schedule(), latency_round_max);
+    round++;
   endtask
 
   function automatic int words_in_schedule();
@@ -471,7 +471,7 @@ module rx_front_tb #(
 
   // BAD POINTER
   // With +bad_pointer, lane 0's write pointer is forced two codes ahead for
-  // one lane clock in the first session, so its Gray code jumps and the step
+  // one lane clock in the first round, so its Gray code jumps and the step
   // check must fire.
   logic [POINTER_BITS-1:0] bad_code;
 
@@ -500,10 +500,10 @@ module rx_front_tb #(
 
   // RUN
   // Each ppm value takes every skew from 0 to EB_DEPTH - 4 and every one of
-  // the 17 strobe phases. The last two sessions run the core clock at the
+  // the 17 strobe phases. The last two rounds run the core clock at the
   // rounded 941 ps, which puts the slow lanes 488 ppm behind the strobe.
   initial begin
-    int sessions;
+    int rounds;
     int seed;
     static int ppm_values [2] = '{300, -300};
 
@@ -511,21 +511,21 @@ module rx_front_tb #(
       void'($urandom(seed));
     end
     void'($value$plusargs("words=%d", traffic_words));
-    sessions = SKEW_RANGE + 1 > 17 ? SKEW_RANGE + 1 : 17;
-    void'($value$plusargs("sessions=%d", sessions));
+    rounds = SKEW_RANGE + 1 > 17 ? SKEW_RANGE + 1 : 17;
+    void'($value$plusargs("rounds=%d", rounds));
     if ($test$plusargs("bad_pointer")) begin
-      sessions = 1;
+      rounds = 1;
     end
-    time_limit = (2 * sessions + 2) * (traffic_words + 2000) * 1.2 * 1000.0;
+    time_limit = (2 * rounds + 2) * (traffic_words + 2000) * 1.2 * 1000.0;
 
     foreach (ppm_values[index]) begin
-      for (int step = 0; step < sessions; step++) begin
-        run_session(ppm_values[index], step % (SKEW_RANGE + 1), step % 17, 941.176);
+      for (int step = 0; step < rounds; step++) begin
+        run_round(ppm_values[index], step % (SKEW_RANGE + 1), step % 17, 941.176);
       end
     end
     if (!$test$plusargs("bad_pointer")) begin
-      run_session(-300, SKEW_RANGE, 5, 941.0);
-      run_session(300, SKEW_RANGE, 11, 941.0);
+      run_round(-300, SKEW_RANGE, 5, 941.0);
+      run_round(300, SKEW_RANGE, 11, 941.0);
     end
 
     $display("FIGURE latency_max %.2f", latency_max);
@@ -542,7 +542,7 @@ module rx_front_tb #(
       phases = 0;
       foreach (strobe_phase_seen[fast][phase]) phases += strobe_phase_seen[fast][phase];
       $display("FIGURE strobe_phases %s %0d", fast ? "+300" : "-300", phases);
-      if (phases != 17 && sessions >= 17) begin
+      if (phases != 17 && rounds >= 17) begin
         fail($sformatf("%0d of 17 strobe phases reached", phases));
       end
     end
