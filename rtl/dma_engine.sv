@@ -1127,7 +1127,7 @@ module dma_engine
   // COMPLETIONS
   always_comb begin
     for (int slot = 0; slot < READ_SLOTS; slot++) begin
-      read_ready_view[slot] = read_busy[slot] && !read_presented[slot] && (read_unmapped[slot] || (read_answered[slot] && read_memory_done[slot] && !read_writeback[slot] && !read_writeback_port[slot] && entry_released[READ_BASE + slot]));
+      read_ready_view[slot] = read_busy[slot] && !read_presented[slot] && (read_unmapped[slot] || (read_answered[slot] && read_memory_done[slot] && !read_writeback[slot] && !read_writeback_port[slot] && entry_released[READ_BASE + slot] && !read_copy_wait[slot]));
     end
   end
 
