@@ -540,6 +540,13 @@ A DMA read line that its probe finds dirty returns the probe data and also
 writes it to memory. The data of a DMA read is taken, in priority order, from
 a HIT_DIRTY probe answer, a victim of the line held by the slice, and memory.
 
+A victim that is accepted after a HIT_DIRTY probe answer is newer than that
+answer. If the probe's write-back has not been issued, it is dropped, and
+memory ends with the victim's data. The read still returns the probe data
+whole. A victim accepted while the HIT_DIRTY beats are still arriving is
+not copied into the read's slot, so a read never returns a mix of probe and
+victim data.
+
 Other meetings
 ~~~~~~~~~~~~~~
 

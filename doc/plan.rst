@@ -501,9 +501,30 @@ which requests collide:
 Both check ownership (at most one dirty copy), data (every read returns the
 value that the order rules give), order and deadlock. ``make model`` runs
 them outside CI. A model that runs past five minutes is cut down, and what it
-leaves out is written here. None has been run yet, so no result or
-counterexample is recorded. Each counterexample becomes a run of the top-level
-testbench.
+leaves out is written here. Each counterexample becomes a case of the
+top-level testbench's ``+test=races`` run.
+
+================ ========== ============ =====================================
+Model            States     Time         Result
+================ ========== ============ =====================================
+message model    2,053,739  89 to 100 s  every ownership, data, order,
+                                         deadlock and liveness check holds
+pipeline model   909,911    105 to 126 s every order, victim and liveness check
+                                         holds
+================ ========== ============ =====================================
+
+Each of the 13 rules of the message model, taken out alone, gives a
+counterexample, among them the second review's cases S1 to S3 and R6. In the
+pipeline model, taking out rules 1, 2, 3, 4 or 6 gives a counterexample. The
+pipeline model found three faults in the first ``dma_engine`` draft, all
+fixed in the RTL: a victim arriving after a HIT_DIRTY probe answer must drop
+that probe's pending write-back, a victim arriving while HIT_DIRTY rows still
+come in must not be copied into the read slot, and a read must not complete
+while a victim copy into its slot is under way. The message model leaves out
+PIO writes, resets, link-down and poison. The pipeline model bounds its
+traffic to three lines, one fill and two victims, and does not model the
+memory write credits. model/murphi/README.rst has the details and the
+scenarios taken into the testbench.
 
 Test plan
 ---------
