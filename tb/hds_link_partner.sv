@@ -181,7 +181,6 @@ module hds_link_partner (
       expect_config[i].optional = 1'b1;
     foreach (expect_pio[i])
       expect_pio[i].optional = 1'b1;
-    u_monitor.abandon();
   endfunction
 
   function automatic void link_start();

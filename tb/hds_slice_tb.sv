@@ -294,6 +294,11 @@ module hds_slice_tb;
     endcase
     u_partner.link_down();
     u_fabric.note_link_down();
+    case (which)
+      0: u_partner.u_monitor.core_reset();
+      5: u_partner.u_monitor.abandon();
+      default: ;
+    endcase
     repeat (hold_cycles) @(posedge core_clk);
     #($urandom_range(940) * 1ps);
     case (which)

@@ -18,6 +18,7 @@ module hds_tx_monitor #(
 
   localparam int SKIP_SPACING  = 1024;
   localparam int ALIGN_SPACING = 4096;
+  localparam int CORE_RESET_DRAIN = 5;   // tx_clk edges in which the TX FIFO may still send
 
   typedef struct packed {
     slot_kind_e  kind;
@@ -27,7 +28,8 @@ module hds_tx_monitor #(
   lane_symbol_t lanes[4][$];
   bit           aligned = 1'b0;
   bit           abandoned = 1'b0;
-  bit           idle_reported = 1'b0;    // a core reset may cut the packet on the lanes
+  bit           idle_reported = 1'b0;
+  int           core_reset_edges = -1;   // tx_clk edges since core_rst_n was asserted, until the CREDIT with init
   int           since_skip = 0;
   int           since_align = 0;
   int           words_left = 0;
@@ -68,10 +70,21 @@ module hds_tx_monitor #(
     since_align = 0;
   endfunction
 
-  // A core reset clears the core side of the FIFO, so the packet on the lanes may stop short.
+  // A reset of either side of the FIFO may stop the packet on the lanes short.
   function automatic void abandon();
     if (building != null)
       abandoned = 1'b1;
+  endfunction
+
+  function automatic void core_reset();
+    abandon();
+    core_reset_edges = 0;
+  endfunction
+
+  function automatic bit credit_init(logic [127:0] word);
+    header_t header;
+    header = header_t'(word);
+    return header.ptype == PKT_CREDIT && header.address[16];
   endfunction
 
   function automatic void take_data(logic [127:0] word);
@@ -83,6 +96,8 @@ module hds_tx_monitor #(
       building.header = header;
       building.start_cycle = core_cycle;
       idle_reported = 1'b0;
+      if (core_reset_edges >= 0 && core_reset_edges <= CORE_RESET_DRAIN)
+        abandoned = 1'b1;
       words_left = payload_words(header);
       if (!(header.ptype inside {PKT_CPL, PKT_CPL_D, PKT_PIO_WR, PKT_PIO_RD, PKT_CREDIT}))
         fail($sformatf("TX: header of unknown or inbound type: %h", word));
@@ -103,6 +118,20 @@ module hds_tx_monitor #(
 
   function automatic void take_slot(slot_kind_e kind, logic [127:0] word);
     slots_seen++;
+
+    // after a core reset only control words follow the drain, until the CREDIT with init
+    if (core_reset_edges > CORE_RESET_DRAIN) begin
+      if (building != null && abandoned) begin
+        building = null;
+        abandoned = 1'b0;
+      end
+      if (kind == SLOT_DATA && building == null && credit_init(word)) begin
+        core_reset_edges = -1;
+      end else if (kind == SLOT_DATA) begin
+        fail($sformatf("TX: data word %0d tx_clk edges after the core reset: %h", core_reset_edges, word));
+        return;
+      end
+    end
     since_skip++;
     since_align++;
     case (kind)
@@ -123,6 +152,10 @@ module hds_tx_monitor #(
     if (since_align > ALIGN_SPACING)
       fail($sformatf("TX: no alignment marker for %0d words", since_align));
   endfunction
+
+  always @(posedge clk)
+    if (core_reset_edges >= 0)
+      core_reset_edges++;
 
   // Sample between edges, so the registered outputs are settled in RTL and in netlists.
   always @(negedge clk) begin
