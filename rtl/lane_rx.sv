@@ -67,15 +67,33 @@ module lane_rx
 
   // ROW WRITE
   // Every valid word is written into the row under the pointer. A dropped
-  // skip word does not advance the pointer, so the next word overwrites it.
-  logic [EB_DEPTH-1:0] write_row;
+  // skip word does not advance the Gray pointer, so the next word overwrites
+  // it. The skip compare settles too late for the row enables, so the row
+  // register moves on with every word and the next word goes back one row
+  // after a drop.
   logic                take;
   logic                fill_high;
   logic                advance;
+  logic [EB_DEPTH-1:0] next_row;
+  logic [EB_DEPTH-1:0] last_row;
+  logic                dropped;                // last word was a dropped skip
+  logic [EB_DEPTH-1:0] write_row;
 
   assign take = rx_valid && !stop;
-  assign row_write = take ? write_row : '0;
   assign advance = take && !(word_skip && fill_high);
+  assign write_row = dropped ? last_row : next_row;
+  assign row_write = take ? write_row : '0;
+
+  always_ff @(posedge rx_clk) begin
+    if (clear) begin
+      next_row <= EB_DEPTH'(1);
+      dropped <= 1'b0;
+    end else if (take) begin
+      next_row <= {write_row[EB_DEPTH-2:0], write_row[EB_DEPTH-1]};
+      last_row <= write_row;
+      dropped <= word_skip && fill_high;
+    end
+  end
 
   // WRITE POINTER
   logic [POINTER_BITS-1:0] write_code;
@@ -89,7 +107,7 @@ module lane_rx
     .code      (write_code),
     .code_next (),
     .gray      (write_gray),
-    .row       (write_row)
+    .row       ()
   );
 
   // FILL LEVEL
