@@ -70,6 +70,9 @@ module dma_engine
   input  logic [1:0]    req_cmd,
   input  logic [5:0]    req_tag,
   input  line_t         req_line,
+  input  logic          req_next_valid,         // request beat shown in the next cycle
+  input  logic [1:0]    req_next_cmd,
+  input  line_t         req_next_line,
   input  logic [127:0]  req_data,
   input  logic [1:0]    req_corrected,
   input  logic [1:0]    req_poisoned,
@@ -187,6 +190,7 @@ module dma_engine
   // free, else later from the read cache buffer.
 
   localparam int ENTRIES = TABLE_ENTRIES;
+  localparam int RUN_BITS = $clog2(READ_RUNS);
 
   // LOWEST SET BIT
   // Callers pass narrower vectors zero-extended, and the unused part folds
@@ -207,21 +211,24 @@ module dma_engine
     return index;
   endfunction
 
-  // HIGHEST SET BIT
-  function automatic logic [6:0] highest(input logic [127:0] vector);
+  // LOWEST SET BIT, ONE-HOT
+  function automatic logic [127:0] lowest_bit(input logic [127:0] vector);
+    logic [127:0] below;
+    below[0] = 1'b0;
+    for (int bit_index = 1; bit_index < 128; bit_index++) begin
+      below[bit_index] = below[bit_index-1] | vector[bit_index-1];
+    end
+    return vector & ~below;
+  endfunction
+
+  // HIGHEST SET BIT, ONE-HOT
+  function automatic logic [127:0] highest_bit(input logic [127:0] vector);
     logic [127:0] above;
-    logic [6:0]   index;
     above[127] = 1'b0;
     for (int bit_index = 126; bit_index >= 0; bit_index--) begin
       above[bit_index] = above[bit_index+1] | vector[bit_index+1];
     end
-    index = '0;
-    for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      if (vector[bit_index] && !above[bit_index]) begin
-        index = index | 7'(bit_index);
-      end
-    end
-    return index;
+    return vector & ~above;
   endfunction
 
   // ROUND ROBIN FROM A START INDEX
@@ -279,11 +286,14 @@ module dma_engine
   logic [7:0]             read_memory_poison [READ_SLOTS];
   logic [7:0]             read_cache_poison [READ_SLOTS];
   logic [6:0]             read_pio_mark [READ_SLOTS];
-  logic [7:0]             read_tag [READ_SLOTS];
-  logic [63:6]            read_bus_address [READ_SLOTS];
+  logic [READ_SLOTS-1:0]  read_continued;      // same request run as the line before
   logic [READ_SLOTS-1:0]  read_last;
+  logic [7:0]             run_tag [READ_RUNS];
+  logic [63:6]            run_bus_address [READ_RUNS];
+  logic                   run_full;
   slot_t                  read_head;
   slot_t                  read_tail;
+  logic [READ_SLOTS-1:0]  read_tail_select;    // read_tail, one-hot
 
   // FILL ENTRIES
   logic [FILL_ENTRIES-1:0] fill_read_issued;
@@ -384,43 +394,122 @@ module dma_engine
   end
 
   // TRANSLATED LINES
-  logic  line_take;
-  logic  line_table;
-  logic  read_tail_free;
+  // A translated line waits one cycle in the stage, so that its line search
+  // can compare in the cycle before it is taken.
+  logic        stage_valid;
+  logic        stage_write;
+  line_t       stage_address;
+  slot_t       stage_slot;
+  logic        stage_full;
+  logic        stage_unmapped;
+  logic [7:0]  stage_tag;
+  logic [63:6] stage_bus_address;
+  logic        stage_last;
+  logic        line_load;
+  logic        line_take;
+  logic        line_table;
+  logic        read_tail_free;
 
-  assign read_tail_free = !read_busy[read_tail];
-  assign line_ready = !(req_valid && request_first && !request_pio) && (line_write || read_tail_free);
-  assign line_take = line_valid && line_ready;
-  assign line_table = line_take && (line_write || !line_unmapped);
+  assign read_tail_free = (read_busy & read_tail_select) == '0;
+  assign line_take = stage_valid && !(req_valid && request_first && !request_pio) && (stage_write || (read_tail_free && !run_full));
+  assign line_table = line_take && (stage_write || !stage_unmapped);
+  assign line_ready = !stage_valid || line_take;
+  assign line_load = line_valid && line_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (line_ready) begin
+      stage_valid <= line_valid;
+    end
+  end
+
+  logic stage_clk;
+
+  hds_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_write <= line_write;
+    stage_address <= line_address;
+    stage_slot <= line_slot;
+    stage_full <= line_full;
+    stage_unmapped <= line_unmapped;
+    stage_tag <= line_tag;
+    stage_bus_address <= line_bus_address;
+    stage_last <= line_last;
+  end
 
   // LINE SEARCH
   // One search a cycle. FILL and VICTIM beats win it, and a translated line
   // waits, because fabric requests are never held.
-  logic                 search_entry;
-  entry_t               search_index;
-  line_t                search_line;
-  logic [ENTRIES-1:0]   match_entry;
+  logic                    search_entry;
+  entry_t                  search_index;
+  line_t                   search_line;
+  logic [ENTRIES-1:0]      entry_write;
+  logic [VICTIM_SLOTS-1:0] victim_write;
+  logic [ENTRIES-1:0]      entry_equal;
+  logic [VICTIM_SLOTS-1:0] victim_equal;
+  logic [ENTRIES-1:0]      match_entry;
   logic [VICTIM_SLOTS-1:0] match_victim;
 
   assign search_entry = line_table || fill_arrive;
-  assign search_line = (fill_arrive || victim_arrive) ? req_line : line_address;
+  assign search_line = (fill_arrive || victim_arrive) ? req_line : stage_address;
 
   always_comb begin
     search_index = FILL_BASE[6:0] + 7'(fill_new);
-    if (line_table && line_write) begin
-      search_index = 7'(line_slot);
+    if (line_table && stage_write) begin
+      search_index = 7'(stage_slot);
     end
-    if (line_table && !line_write) begin
+    if (line_table && !stage_write) begin
       search_index = READ_BASE[6:0] + 7'(read_tail);
     end
   end
 
+  // The lines are compared a cycle ahead, with the line that will be
+  // searched next: the fabric beat in the port register when it is the first
+  // beat of a FILL or VICTIM and moves up now, else the line in the stage
+  // then. A line written into the table in that cycle is compared with the
+  // written value instead.
+  logic  request_load;
+  logic  next_first;
+  logic  next_fabric;
+  line_t next_line;
+  logic  next_same;
+
+  assign request_load = !req_valid || req_ready;
+  assign next_first = req_valid ? req_last : request_first;
+  assign next_fabric = request_load && req_next_valid && next_first && (req_next_cmd == REQ_FILL || req_next_cmd == REQ_VICTIM);
+  assign next_line = next_fabric ? req_next_line : (line_load ? line_address : stage_address);
+  assign next_same = search_line == next_line;
+
+  // The written entry is decoded per kind, in parallel with the index select.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match_entry
-    assign match_entry[entry] = entry_valid[entry] && entry_line[entry] == search_line;
+    if (entry < READ_BASE) begin : g_write
+      assign entry_write[entry] = line_table && stage_write && stage_slot == slot_t'(entry);
+    end else if (entry < FILL_BASE) begin : g_read
+      assign entry_write[entry] = line_table && !stage_write && read_tail_select[entry - READ_BASE];
+    end else begin : g_fill
+      assign entry_write[entry] = fill_arrive && fill_new == 3'(entry - FILL_BASE);
+    end
+    assign match_entry[entry] = entry_valid[entry] && entry_equal[entry];
+
+    always_ff @(posedge clk) begin
+      entry_equal[entry] <= entry_write[entry] ? next_same : entry_line[entry] == next_line;
+    end
   end
 
   for (genvar slot = 0; slot < VICTIM_SLOTS; slot++) begin : g_match_victim
-    assign match_victim[slot] = victim_busy[slot] && victim_line[slot] == search_line;
+    assign victim_write[slot] = victim_arrive && victim_new == 5'(slot);
+    assign match_victim[slot] = victim_busy[slot] && victim_equal[slot];
+
+    always_ff @(posedge clk) begin
+      victim_equal[slot] <= victim_write[slot] ? next_same : victim_line[slot] == next_line;
+    end
   end
 
   // RELEASE AND WAKE
@@ -428,10 +517,8 @@ module dma_engine
   // Each wakes the entry chained behind it.
   logic [ENTRIES-1:0] release_condition;
   logic [ENTRIES-1:0] release_pending;
-  logic               release_low_valid;
-  logic               release_high_valid;
-  entry_t             release_low;
-  entry_t             release_high;
+  logic [ENTRIES-1:0] release_low_bit;
+  logic [ENTRIES-1:0] release_high_bit;
   logic [ENTRIES-1:0] wake;
 
   always_comb begin
@@ -442,18 +529,40 @@ module dma_engine
   end
 
   assign release_pending = entry_valid & release_condition & ~entry_released;
-  assign release_low_valid = release_pending != '0;
-  assign release_low = lowest({56'b0, release_pending});
-  assign release_high = highest({56'b0, release_pending});
-  assign release_high_valid = release_low_valid && release_high != release_low;
+  assign release_low_bit = ENTRIES'(lowest_bit({56'b0, release_pending}));
+  assign release_high_bit = ENTRIES'(highest_bit({56'b0, release_pending}));
+
+  // The successors are selected by the one-hot releases, which settle
+  // sooner than an encoded index.
+  logic   wake_low_valid;
+  logic   wake_high_valid;
+  entry_t wake_low;
+  entry_t wake_high;
+
+  always_comb begin
+    wake_low_valid = 1'b0;
+    wake_high_valid = 1'b0;
+    wake_low = '0;
+    wake_high = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (release_low_bit[entry]) begin
+        wake_low_valid = wake_low_valid | entry_successor_valid[entry];
+        wake_low = wake_low | entry_successor[entry];
+      end
+      if (release_high_bit[entry]) begin
+        wake_high_valid = wake_high_valid | entry_successor_valid[entry];
+        wake_high = wake_high | entry_successor[entry];
+      end
+    end
+  end
 
   always_comb begin
     wake = '0;
-    if (release_low_valid && entry_successor_valid[release_low]) begin
-      wake[entry_successor[release_low]] = 1'b1;
+    if (wake_low_valid) begin
+      wake[wake_low] = 1'b1;
     end
-    if (release_high_valid && entry_successor_valid[release_high]) begin
-      wake[entry_successor[release_high]] = 1'b1;
+    if (wake_high_valid) begin
+      wake[wake_high] = 1'b1;
     end
   end
 
@@ -467,7 +576,7 @@ module dma_engine
   assign predecessor_match = match_entry & entry_tail & ~entry_released;
   assign predecessor_found = predecessor_match != '0;
   assign predecessor = lowest({56'b0, predecessor_match});
-  assign predecessor_leaving = (release_low_valid && release_low == predecessor) || (release_high_valid && release_high == predecessor);
+  assign predecessor_leaving = (ENTRIES'(lowest_bit({56'b0, predecessor_match})) & (release_low_bit | release_high_bit)) != '0;
   assign new_blocked = predecessor_found && !predecessor_leaving;
 
   // VICTIM WRITES IN ACCEPTANCE ORDER
@@ -480,8 +589,47 @@ module dma_engine
   logic   victim_skip;                          // dropped head leaves the queue
 
   assign victim_order_empty = victim_order_head == victim_order_tail;
-  assign victim_head = victim_order[victim_order_head[4:0]];
-  assign victim_skip = !victim_order_empty && victim_dropped[victim_head];
+  assign victim_skip = !victim_order_empty && head_dropped;
+
+  // The head slot is kept in registers beside the queue, also one-hot, so
+  // that its flags, line and poison are selected without a decode.
+  logic                    victim_advance;
+  logic [5:0]              victim_order_second;
+  logic                    victim_head_new;
+  logic [VICTIM_SLOTS-1:0] victim_head_select;
+  logic                    head_filled;
+  logic                    head_dropped;
+  line_t                   head_line;
+  logic [7:0]              head_poison;
+
+  assign victim_advance = victim_issue || victim_skip;
+  assign victim_order_second = victim_order_head + 6'd1;
+  assign victim_head_new = victim_arrive && (victim_advance ? victim_order_tail == victim_order_second : victim_order_empty);
+
+  always_ff @(posedge clk) begin
+    if (victim_head_new) begin
+      victim_head <= victim_new;
+      victim_head_select <= VICTIM_SLOTS'(lowest_bit({96'b0, ~victim_busy}));
+    end else if (victim_advance) begin
+      victim_head <= victim_order[victim_order_second[4:0]];
+      victim_head_select <= VICTIM_SLOTS'(1) << victim_order[victim_order_second[4:0]];
+    end
+  end
+
+  always_comb begin
+    head_filled = 1'b0;
+    head_dropped = 1'b0;
+    head_line = '0;
+    head_poison = 8'd0;
+    for (int slot = 0; slot < VICTIM_SLOTS; slot++) begin
+      if (victim_head_select[slot]) begin
+        head_filled = head_filled | victim_filled[slot];
+        head_dropped = head_dropped | victim_dropped[slot];
+        head_line = head_line | victim_line[slot];
+        head_poison = head_poison | victim_poison[slot];
+      end
+    end
+  end
 
   // VICTIM THAT A NEW ENTRY WAITS FOR
   logic [VICTIM_SLOTS-1:0] victim_pending_match;
@@ -491,7 +639,7 @@ module dma_engine
   always_comb begin
     victim_pending_match = match_victim & victim_newest & ~victim_issued & ~victim_dropped;
     if (victim_issue) begin
-      victim_pending_match[victim_head] = 1'b0;
+      victim_pending_match = victim_pending_match & ~victim_head_select;
     end
   end
 
@@ -731,6 +879,7 @@ module dma_engine
   logic       second_deferred;
   logic       merge_fire;
   logic       write_buffers_free;
+  logic       answer_merge_write;               // a flush row is written now
   logic       write_merge_read;
   logic       mask_read;
 
@@ -743,12 +892,41 @@ module dma_engine
   assign deferred_candidates = read_busy & read_writeback;
   assign write_candidate = write_candidates != '0;
   assign deferred_candidate = deferred_candidates != '0;
-  assign victim_candidate = !victim_order_empty && victim_filled[victim_head] && !victim_dropped[victim_head];
+  assign victim_candidate = !victim_order_empty && head_filled && !head_dropped;
   assign write_pick = 5'(lowest({96'b0, write_candidates}));
   assign deferred_pick = 5'(lowest({96'b0, deferred_candidates}));
 
-  // Buffer ports for a write line's beat: the receive side and copies go first.
+  // The data of each pick is selected one-hot, beside the encoded index.
+  logic [WRITE_SLOTS-1:0] write_pick_bit;
+  logic [READ_SLOTS-1:0]  deferred_pick_bit;
+  line_t                  write_line;
+  logic [7:0]             write_pick_poison;
+  logic [7:0]             deferred_poison;
+
+  assign write_pick_bit = WRITE_SLOTS'(lowest_bit({96'b0, write_candidates}));
+  assign deferred_pick_bit = READ_SLOTS'(lowest_bit({96'b0, deferred_candidates}));
+
+  always_comb begin
+    write_line = '0;
+    write_pick_poison = 8'd0;
+    deferred_poison = 8'd0;
+    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+      if (write_pick_bit[slot]) begin
+        write_line = write_line | entry_line[slot];
+        write_pick_poison = write_pick_poison | write_merge_poison[slot];
+      end
+    end
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      if (deferred_pick_bit[slot]) begin
+        deferred_poison = deferred_poison | read_cache_poison[slot];
+      end
+    end
+  end
+
+  // Buffer ports for a write line's beat: the receive side, copies and
+  // flush rows go first.
   assign write_buffers_free = !wbuf_write_valid && !copy_write_merge;
+  assign answer_merge_write = answer_write_row && answer_fire;
 
   // A dirty probe is written back from its beats only with the whole write
   // path free, so its two beats can never wait for a credit.
@@ -765,9 +943,9 @@ module dma_engine
     if (!sequence_busy && !stream_start && merge_ready) begin
       if (deferred_candidate && !copy_write_cache && !answer_read_row) begin
         start_deferred = 1'b1;
-      end else if (write_candidate && write_buffers_free && !mask_write_valid && (!victim_candidate || !prefer_victim)) begin
+      end else if (write_candidate && write_buffers_free && !answer_merge_write && !mask_write_valid && (!victim_candidate || !prefer_victim)) begin
         start_write = 1'b1;
-      end else if (victim_candidate && !victim_row_write && (!write_candidate || prefer_victim || !write_buffers_free || mask_write_valid)) begin
+      end else if (victim_candidate && !victim_row_write && (!write_candidate || prefer_victim || !write_buffers_free || answer_merge_write || mask_write_valid)) begin
         start_victim = 1'b1;
       end
     end
@@ -795,7 +973,7 @@ module dma_engine
   assign sequence_start = (start_deferred || start_write || start_victim) && cmd_ready;
   assign victim_issue = start_victim && cmd_ready;
 
-  assign second_write = sequence_busy && sequence_kind == SEQUENCE_WRITE && merge_ready && write_buffers_free;
+  assign second_write = sequence_busy && sequence_kind == SEQUENCE_WRITE && merge_ready && write_buffers_free && !answer_merge_write;
   assign second_victim = sequence_busy && sequence_kind == SEQUENCE_VICTIM && merge_ready && !victim_row_write;
   assign second_deferred = sequence_busy && sequence_kind == SEQUENCE_DEFERRED && merge_ready && !copy_write_cache && !answer_read_row;
 
@@ -822,15 +1000,15 @@ module dma_engine
     if (sequence_start) begin
       merge_valid = 1'b1;
       if (start_victim) begin
-        merge_poison = victim_poison[start_slot][3:0];
+        merge_poison = head_poison[3:0];
       end
       if (start_write) begin
         merge_source = MERGE_WRITE;
-        merge_merge_poison = write_merge_poison[start_slot][3:0];
+        merge_merge_poison = write_pick_poison[3:0];
       end
       if (start_deferred) begin
         merge_source = MERGE_SNOOP;
-        merge_poison = read_cache_poison[start_slot][3:0];
+        merge_poison = deferred_poison[3:0];
       end
     end
     if (second_write || second_victim || second_deferred) begin
@@ -995,35 +1173,64 @@ module dma_engine
   assign merge_snoop_data = stage_deferred ? rbuf_cache_rdata : {snoop_upper, answer_low};
 
   // SNOOP ISSUE
+  // The pick is registered and its snoop is shown from the register. A
+  // started entry stays a candidate until its snoop is taken, so a held pick
+  // never goes stale.
   logic [63:0] snoop_candidates;
+  logic [63:0] snoop_open;
+  logic        snoop_held;
   logic [5:0]  snoop_pick;
+  logic [5:0]  snoop_next;
   logic [5:0]  snoop_start;
+  logic        snoop_load;
   logic        snoop_fire;
 
   always_comb begin
     snoop_candidates[WRITE_SLOTS-1:0] = entry_started[WRITE_SLOTS-1:0] & ~write_snooped;
     snoop_candidates[63:32] = entry_started[READ_BASE +: READ_SLOTS] & ~read_snooped;
+    snoop_open = snoop_candidates;
+    if (snoop_held) begin
+      snoop_open[snoop_pick] = 1'b0;
+    end
   end
 
-  assign snoop_pick = 6'(rotate_pick({64'b0, snoop_candidates}, {1'b0, snoop_start}));
-  assign snp_valid = snoop_candidates != '0;
+  assign snoop_next = 6'(rotate_pick({64'b0, snoop_open}, {1'b0, snoop_start}));
+  assign snoop_load = !snoop_held || snp_ready;
+  assign snp_valid = snoop_held;
   assign snp_cmd = snoop_pick[5] ? SNOOP_PROBE : SNOOP_FLUSH;
   assign snp_tag = snoop_pick;
   assign snp_addr = entry_line[7'(snoop_pick)];
-  assign snoop_fire = snp_valid && snp_ready;
+  assign snoop_fire = snoop_held && snp_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      snoop_held <= 1'b0;
       snoop_start <= '0;
-    end else if (snoop_fire) begin
-      snoop_start <= snoop_pick + 6'd1;
+    end else if (snoop_load) begin
+      snoop_held <= snoop_open != '0;
+      if (snoop_open != '0) begin
+        snoop_start <= snoop_next + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop_load) begin
+      snoop_pick <= snoop_next;
     end
   end
 
   // MEMORY READ ISSUE
+  // The pick is registered and its read is shown from the register. An
+  // entry stays a candidate until its read is issued, so a held pick never
+  // goes stale.
   logic [ENTRIES-1:0] read_candidates;
-  logic [6:0]         read_pick;
+  logic [ENTRIES-1:0] read_open;
+  logic               read_held;
+  entry_t             read_pick;
+  entry_t             read_next;
   logic [6:0]         read_start;
+  logic               read_load;
   logic               read_issue;
   logic               sequence_command;
 
@@ -1033,30 +1240,60 @@ module dma_engine
     end
     read_candidates[READ_BASE +: READ_SLOTS] = entry_started[READ_BASE +: READ_SLOTS] & ~read_memory_issued;
     read_candidates[FILL_BASE +: FILL_ENTRIES] = entry_started[FILL_BASE +: FILL_ENTRIES] & ~fill_read_issued;
+    read_open = read_candidates;
+    if (read_held) begin
+      read_open[read_pick] = 1'b0;
+    end
   end
 
-  assign read_pick = rotate_pick({56'b0, read_candidates}, read_start);
+  assign read_next = rotate_pick({56'b0, read_open}, read_start);
   assign sequence_command = stream_start || start_deferred || start_write || start_victim;
-  assign read_issue = !sequence_command && read_candidates != '0 && cmd_ready;
+  assign read_issue = !sequence_command && read_held && cmd_ready;
+  assign read_load = !read_held || read_issue;
 
-  // One line select serves every command.
-  entry_t command_entry;
-
-  always_comb begin
-    command_entry = read_pick;
-    if (start_write) begin
-      command_entry = 7'(write_pick);
-    end
-    if (start_deferred || stream_start) begin
-      command_entry = READ_BASE[6:0] + 7'(start_slot);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held <= 1'b0;
+      read_start <= '0;
+    end else if (read_load) begin
+      read_held <= read_open != '0;
+      if (read_open != '0) begin
+        read_start <= (read_next == entry_t'(ENTRIES - 1)) ? 7'd0 : read_next + 7'd1;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      read_pick <= read_next;
+    end
+  end
+
+  // Each kind of command selects its line from its own pick, and the
+  // decision between them comes last.
+  line_t deferred_line;
+  line_t answer_line;
+
+  assign deferred_line = entry_line[READ_BASE[6:0] + 7'(deferred_pick)];
+  assign answer_line = entry_line[READ_BASE[6:0] + 7'(answer_slot)];
+
   always_comb begin
-    cmd_valid = sequence_command || read_candidates != '0;
+    cmd_valid = sequence_command || read_held;
     cmd_write = sequence_command;
     cmd_tag = start_tag;
-    cmd_addr = start_victim ? victim_line[victim_head] : entry_line[command_entry];
+    cmd_addr = entry_line[read_pick];
+    if (start_victim) begin
+      cmd_addr = head_line;
+    end
+    if (start_write) begin
+      cmd_addr = write_line;
+    end
+    if (start_deferred) begin
+      cmd_addr = deferred_line;
+    end
+    if (stream_start) begin
+      cmd_addr = answer_line;
+    end
     if (!sequence_command) begin
       cmd_tag = {TAG_WRITE, read_pick[4:0]};
       if (read_pick >= entry_t'(READ_BASE)) begin
@@ -1065,14 +1302,6 @@ module dma_engine
       if (read_pick >= entry_t'(FILL_BASE)) begin
         cmd_tag = {TAG_FILL, 2'b00, read_pick[2:0]};
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_start <= '0;
-    end else if (read_issue) begin
-      read_start <= (read_pick == entry_t'(ENTRIES - 1)) ? 7'd0 : read_pick + 7'd1;
     end
   end
 
@@ -1094,15 +1323,15 @@ module dma_engine
       if (order_pop) begin
         order_head <= order_head + 6'd1;
       end
-      if (line_table && line_write) begin
+      if (line_table && stage_write) begin
         order_tail <= order_tail + 6'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (line_table && line_write) begin
-      order[order_tail[4:0]] <= line_slot;
+    if (line_table && stage_write) begin
+      order[order_tail[4:0]] <= stage_slot;
     end
   end
 
@@ -1134,8 +1363,6 @@ module dma_engine
   assign completion_valid = read_ready_view[read_head] && !read_discard[read_head];
   assign read_drop = read_ready_view[read_head] && read_discard[read_head];
   assign completion_fire = completion_valid && completion_ready;
-  assign completion_tag = read_tag[read_head];
-  assign completion_address = read_bus_address[read_head];
   assign completion_last = read_last[read_head];
   assign completion_unmapped = read_unmapped[read_head];
   assign completion_slot = read_head;
@@ -1147,40 +1374,98 @@ module dma_engine
     if (!rst_n) begin
       read_head <= '0;
       read_tail <= '0;
+      read_tail_select <= READ_SLOTS'(1);
     end else begin
       if (completion_fire || read_drop) begin
         read_head <= read_head + 5'd1;
       end
-      if (line_take && !line_write) begin
+      if (line_take && !stage_write) begin
         read_tail <= read_tail + 5'd1;
+        read_tail_select <= {read_tail_select[READ_SLOTS-2:0], read_tail_select[READ_SLOTS-1]};
       end
     end
   end
 
   // READ METADATA
-  for (genvar slot = 0; slot < READ_SLOTS; slot++) begin : g_read_meta
-    logic meta_clk;
+  // Completions leave in slot order, and the lines of a request follow each
+  // other with one tag and consecutive addresses. A line that continues the
+  // line taken before it keeps no tag or address, and the head rebuilds them
+  // from the line that left before it. Only the first line of a run takes a
+  // run entry, and read lines wait while all run entries are taken.
+  logic [7:0]        expected_tag;
+  logic [63:6]       expected_address;
+  logic              stage_continued;
+  logic              run_push;
+  logic              run_pop;
+  logic [RUN_BITS:0] run_head;
+  logic [RUN_BITS:0] run_tail;
+  logic [7:0]        running_tag;
+  logic [63:6]       running_address;
+  logic              head_continued;
+  logic              read_leave;
+
+  assign stage_continued = stage_tag == expected_tag && stage_bus_address == expected_address;
+  assign run_full = run_tail - run_head == (RUN_BITS + 1)'(READ_RUNS);
+  assign run_push = line_take && !stage_write && !stage_continued;
+  assign head_continued = read_continued[read_head];
+  assign completion_tag = head_continued ? running_tag : run_tag[run_head[RUN_BITS-1:0]];
+  assign completion_address = head_continued ? running_address : run_bus_address[run_head[RUN_BITS-1:0]];
+  assign read_leave = completion_fire || read_drop;
+  assign run_pop = read_leave && !head_continued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected_tag <= 8'd0;
+      expected_address <= '0;
+      running_tag <= 8'd0;
+      running_address <= '0;
+      run_head <= '0;
+      run_tail <= '0;
+    end else begin
+      if (line_take && !stage_write) begin
+        expected_tag <= stage_tag;
+        expected_address <= stage_bus_address + 58'd1;
+      end
+      if (read_leave) begin
+        running_tag <= completion_tag;
+        running_address <= completion_address + 58'd1;
+      end
+      if (run_push) begin
+        run_tail <= run_tail + 1'b1;
+      end
+      if (run_pop) begin
+        run_head <= run_head + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_take && !stage_write) begin
+      read_continued[read_tail] <= stage_continued;
+      read_last[read_tail] <= stage_last;
+    end
+  end
+
+  for (genvar run = 0; run < READ_RUNS; run++) begin : g_read_run
+    logic run_clk;
 
     hds_clock_gate u_gate (
       .clk         (clk),
-      .enable      (line_take && !line_write && read_tail == 5'(slot)),
+      .enable      (run_push && run_tail[RUN_BITS-1:0] == RUN_BITS'(run)),
       .test_enable (scan_en),
-      .gated_clk   (meta_clk)
+      .gated_clk   (run_clk)
     );
 
     logic [7:0]  tag;
     logic [63:6] bus_address;
-    logic        last;
 
-    always_ff @(posedge meta_clk) begin
-      tag <= line_tag;
-      bus_address <= line_bus_address;
-      last <= line_last;
+    always_ff @(posedge run_clk) begin
+      tag <= stage_tag;
+      bus_address <= stage_bus_address;
     end
 
-    assign read_tag[slot] = tag;
-    assign read_bus_address[slot] = bus_address;
-    assign read_last[slot] = last;
+    assign run_tag[run] = tag;
+    assign run_bus_address[run] = bus_address;
   end
 
   // ENTRY LINES
@@ -1189,7 +1474,7 @@ module dma_engine
 
     hds_clock_gate u_gate (
       .clk         (clk),
-      .enable      (search_entry && search_index == entry_t'(entry)),
+      .enable      (entry_write[entry]),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
@@ -1208,7 +1493,7 @@ module dma_engine
 
     hds_clock_gate u_gate (
       .clk         (clk),
-      .enable      (victim_arrive && victim_new == 5'(slot)),
+      .enable      (victim_write[slot]),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
@@ -1233,12 +1518,7 @@ module dma_engine
       entry_victim_wait <= '0;
     end else begin
       entry_blocked <= entry_blocked & ~wake;
-      if (release_low_valid) begin
-        entry_released[release_low] <= 1'b1;
-      end
-      if (release_high_valid) begin
-        entry_released[release_high] <= 1'b1;
-      end
+      entry_released <= entry_released | release_low_bit | release_high_bit;
 
       // victim commands clear the waits on them
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -1329,16 +1609,16 @@ module dma_engine
       write_victim_data <= '0;
       write_copy_wait <= '0;
     end else begin
-      if (line_table && line_write) begin
-        write_snooped[line_slot] <= 1'b0;
-        write_answered[line_slot] <= 1'b0;
-        write_ordered[line_slot] <= 1'b0;
-        write_issued[line_slot] <= 1'b0;
-        write_done[line_slot] <= 1'b0;
-        write_read_issued[line_slot] <= 1'b0;
-        write_merge_ready[line_slot] <= 1'b0;
-        write_victim_data[line_slot] <= 1'b0;
-        write_copy_wait[line_slot] <= 1'b0;
+      if (line_table && stage_write) begin
+        write_snooped[stage_slot] <= 1'b0;
+        write_answered[stage_slot] <= 1'b0;
+        write_ordered[stage_slot] <= 1'b0;
+        write_issued[stage_slot] <= 1'b0;
+        write_done[stage_slot] <= 1'b0;
+        write_read_issued[stage_slot] <= 1'b0;
+        write_merge_ready[stage_slot] <= 1'b0;
+        write_victim_data[stage_slot] <= 1'b0;
+        write_copy_wait[stage_slot] <= 1'b0;
       end
       if (snoop_fire && !snoop_pick[5]) begin
         write_snooped[snoop_pick[4:0]] <= 1'b1;
@@ -1359,7 +1639,7 @@ module dma_engine
         write_merge_ready[memory_slot] <= 1'b1;
       end
       if (sequence_start && start_write) begin
-        write_issued[start_slot] <= 1'b1;
+        write_issued[write_pick] <= 1'b1;
       end
       if (port_pop && port_pop_kind == SEQUENCE_WRITE) begin
         write_done[port_pop_slot] <= 1'b1;
@@ -1378,8 +1658,8 @@ module dma_engine
   end
 
   always_ff @(posedge clk) begin
-    if (line_table && line_write) begin
-      write_full[line_slot] <= line_full;
+    if (line_table && stage_write) begin
+      write_full[stage_slot] <= stage_full;
     end
     if (answer_write_end) begin
       write_hit[answer_slot] <= answer_hit;
@@ -1420,7 +1700,7 @@ module dma_engine
       if (!link_up) begin
         read_discard <= read_discard | (read_busy & ~read_presented);
       end
-      if (line_take && !line_write) begin
+      if (line_take && !stage_write) begin
         read_busy[read_tail] <= 1'b1;
         read_presented[read_tail] <= 1'b0;
         read_discard[read_tail] <= !link_up;
@@ -1463,8 +1743,8 @@ module dma_engine
         end
       end
       if (sequence_start && start_deferred) begin
-        read_writeback[start_slot] <= 1'b0;
-        read_writeback_port[start_slot] <= 1'b1;
+        read_writeback[deferred_pick] <= 1'b0;
+        read_writeback_port[deferred_pick] <= 1'b1;
       end
       if (stream_start) begin
         read_writeback_port[answer_slot] <= 1'b1;
@@ -1485,8 +1765,8 @@ module dma_engine
   end
 
   always_ff @(posedge clk) begin
-    if (line_take && !line_write) begin
-      read_unmapped[read_tail] <= line_unmapped;
+    if (line_take && !stage_write) begin
+      read_unmapped[read_tail] <= stage_unmapped;
       read_pio_mark[read_tail] <= pio_write_count;
     end
     if (answer_read_end) begin
@@ -1567,9 +1847,9 @@ module dma_engine
       if (victim_issue) begin
         victim_issued[victim_head] <= 1'b1;
       end
-      if (victim_issue || victim_skip) begin
+      if (victim_advance) begin
         victim_queued[victim_head] <= 1'b0;
-        victim_order_head <= victim_order_head + 6'd1;
+        victim_order_head <= victim_order_second;
       end
       if (port_pop && port_pop_kind == SEQUENCE_VICTIM) begin
         victim_done[port_pop_slot] <= 1'b1;
@@ -1638,7 +1918,7 @@ module dma_engine
   // BUFFER PORTS
   // Priority on each port, highest first:
   //   u_wbuf_data   receive rows, merge reads
-  //   u_wbuf_merge  copies, merge reads, flush rows, memory rows
+  //   u_wbuf_merge  copies, flush rows, merge reads, memory rows
   //   u_rbuf_mem    memory rows, transmitter reads
   //   u_rbuf_cache  copies, probe rows, write-back reads, transmitter reads
   //   u_vbuf        victim rows, memory write reads, copy reads
@@ -1650,7 +1930,7 @@ module dma_engine
   always_comb begin
     wbuf_data_ce = wbuf_write_valid || (start_write && cmd_ready) || second_write;
     wbuf_data_we = wbuf_write_valid;
-    wbuf_data_addr = wbuf_write_valid ? wbuf_write_row : {(second_write ? sequence_slot : start_slot), second_write};
+    wbuf_data_addr = wbuf_write_valid ? wbuf_write_row : {(second_write ? sequence_slot : write_pick), second_write};
     wbuf_data_wdata = wbuf_write_data;
   end
 
@@ -1659,7 +1939,7 @@ module dma_engine
   always_comb begin
     answer_port_free = 1'b1;
     if (answer_write_row) begin
-      answer_port_free = !copy_write_merge && !write_merge_read;
+      answer_port_free = !copy_write_merge;
     end
     if (answer_read_row) begin
       answer_port_free = !copy_write_cache;
@@ -1675,16 +1955,18 @@ module dma_engine
       wbuf_merge_ce = 1'b1;
       wbuf_merge_we = 1'b1;
     end
-    if (answer_write_row && answer_fire) begin
-      wbuf_merge_ce = 1'b1;
-      wbuf_merge_we = 1'b1;
-      wbuf_merge_addr = {answer_slot, answer_beat[1]};
-      wbuf_merge_wdata = answer_row_data;
-    end
     if (write_merge_read) begin
       wbuf_merge_ce = 1'b1;
       wbuf_merge_we = 1'b0;
-      wbuf_merge_addr = {(second_write ? sequence_slot : start_slot), second_write};
+      wbuf_merge_addr = {(second_write ? sequence_slot : write_pick), second_write};
+    end
+    if (answer_write_row) begin
+      wbuf_merge_wdata = answer_row_data;
+    end
+    if (answer_merge_write) begin
+      wbuf_merge_ce = 1'b1;
+      wbuf_merge_we = 1'b1;
+      wbuf_merge_addr = {answer_slot, answer_beat[1]};
     end
     if (copy_write_merge) begin
       wbuf_merge_ce = 1'b1;
@@ -1717,7 +1999,7 @@ module dma_engine
     end
     if ((sequence_start && start_deferred) || second_deferred) begin
       rbuf_cache_ce = 1'b1;
-      rbuf_cache_addr = {(second_deferred ? sequence_slot : start_slot), second_deferred};
+      rbuf_cache_addr = {(second_deferred ? sequence_slot : deferred_pick), second_deferred};
     end
     if (answer_read_row && answer_fire) begin
       rbuf_cache_ce = 1'b1;
@@ -1790,8 +2072,8 @@ module dma_engine
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && line_table && line_write) begin
-      assert (!entry_valid[7'(line_slot)]);
+    if (rst_n && line_table && stage_write) begin
+      assert (!entry_valid[7'(stage_slot)]);
     end
     if (rst_n && fill_arrive) begin
       assert (!entry_valid[FILL_BASE + 32'(fill_new)]);
@@ -1801,6 +2083,9 @@ module dma_engine
     end
     if (rst_n && merge_valid) begin
       assert (merge_ready);
+    end
+    if (rst_n && answer_merge_write) begin
+      assert (!write_merge_read);
     end
   end
 

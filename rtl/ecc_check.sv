@@ -6,6 +6,7 @@ module ecc_check
   parameter int SIDE_WIDTH = 8
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
   input  logic                    enable,          // load the output register
   input  logic [64*SLICES-1:0]    in_data,         // from the caller's port register
   input  logic [8*SLICES-1:0]     in_check,
@@ -44,13 +45,20 @@ module ecc_check
   end
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      out_data <= data_fixed;
-      out_corrected <= corrected;
-      out_poisoned <= poisoned;
-      out_side <= in_side;
-    end
+  logic out_clk;
+
+  hds_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= data_fixed;
+    out_corrected <= corrected;
+    out_poisoned <= poisoned;
+    out_side <= in_side;
   end
 
 endmodule

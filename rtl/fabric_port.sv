@@ -6,6 +6,7 @@ module fabric_port
 ) (
   input  logic          clk,
   input  logic          rst_n,                // synchronized core reset
+  input  logic          scan_en,
 
   // FABRIC REQUEST
   input  logic          fab_req_valid,
@@ -54,6 +55,9 @@ module fabric_port
   output logic [1:0]    req_corrected,        // VICTIM and PIO_WR beats only
   output logic [1:0]    req_poisoned,
   output logic          req_last,
+  output logic          req_next_valid,       // beat that the request stream shows next
+  output logic [1:0]    req_next_cmd,
+  output logic [45:0]   req_next_addr,
   input  logic          victim_free,          // one victim slot was freed
 
   // CORE SNOOP STREAM
@@ -134,6 +138,7 @@ module fabric_port
   logic       req_has_data;
   logic [1:0] req_corrected_raw;
   logic [1:0] req_poisoned_raw;
+  logic [70:0] req_next_side;
 
   port_in_check #(
     .SLICES     (2),
@@ -141,6 +146,7 @@ module fabric_port
   ) u_req (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (fab_req_valid),
     .in_ready      (fab_req_ready),
     .in_data       (fab_req_data),
@@ -152,8 +158,13 @@ module fabric_port
     .out_data      (req_data),
     .out_corrected (req_corrected_raw),
     .out_poisoned  (req_poisoned_raw),
-    .out_side      ({req_last, req_be, req_addr, req_tag, req_cmd})
+    .out_side      ({req_last, req_be, req_addr, req_tag, req_cmd}),
+    .next_valid    (req_next_valid),
+    .next_side     (req_next_side)
   );
+
+  assign req_next_cmd = req_next_side[1:0];
+  assign req_next_addr = req_next_side[53:8];
 
   assign req_has_data = req_cmd == CMD_VICTIM || req_cmd == CMD_PIO_WR;
   assign req_corrected = req_has_data ? req_corrected_raw : 2'b00;
@@ -169,6 +180,7 @@ module fabric_port
   ) u_snpr (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (fab_snpr_valid),
     .in_ready      (fab_snpr_ready),
     .in_data       (fab_snpr_data),
@@ -180,7 +192,9 @@ module fabric_port
     .out_data      (snpr_data),
     .out_corrected (snpr_corrected_raw),
     .out_poisoned  (snpr_poisoned_raw),
-    .out_side      ({snpr_last, snpr_tag, snpr_status})
+    .out_side      ({snpr_last, snpr_tag, snpr_status}),
+    .next_valid    (),
+    .next_side     ()
   );
 
   assign snpr_corrected = snpr_status ? snpr_corrected_raw : 2'b00;
@@ -192,6 +206,7 @@ module fabric_port
   ) u_snp (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (snp_valid),
     .in_ready  (snp_ready),
     .in_beat   ({snp_cmd, snp_tag, snp_addr}),
@@ -222,7 +237,6 @@ module fabric_port
   logic [1:0]   beat_status;
   logic [5:0]   beat_tag;
   logic [127:0] beat_data;
-  logic [1:0]   beat_poison;
   logic         beat_last;
   logic [15:0]  beat_ecc;
 
@@ -232,33 +246,45 @@ module fabric_port
   assign pick = (later_valid != 3'b000) ? later_valid & -later_valid : source_valid & -source_valid;
   assign grant = locked ? owner : pick;
 
+  // CHECK BITS
+  // Each data source is encoded before the grant selects it, because the
+  // grant settles late. A done beat carries zero data, whose check bits are
+  // zero.
+  logic [127:0] fill_beat;
+  logic [1:0]   fill_beat_poison;
+  logic [15:0]  fill_ecc;
+  logic [15:0]  read_ecc;
+
+  assign fill_beat = fill_upper ? fill_data[255:128] : fill_data[127:0];
+  assign fill_beat_poison = fill_upper ? fill_poison[3:2] : fill_poison[1:0];
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_encode
+    assign fill_ecc[8*slice +: 8] = ecc_encode(fill_beat[64*slice +: 64]) ^ (fill_beat_poison[slice] ? ECC_POISON : 8'h00);
+    assign read_ecc[8*slice +: 8] = ecc_encode(pio_read_data[64*slice +: 64]) ^ (pio_read_poison[slice] ? ECC_POISON : 8'h00);
+  end
+
   // BEAT SELECT
   always_comb begin
     beat_valid = |(grant & source_valid);
     beat_status = STATUS_DATA;
     beat_tag = fill_tag;
-    beat_data = fill_upper ? fill_data[255:128] : fill_data[127:0];
-    beat_poison = fill_upper ? fill_poison[3:2] : fill_poison[1:0];
+    beat_data = fill_beat;
+    beat_ecc = fill_ecc;
     beat_last = fill_last && fill_upper;
     if (grant[SOURCE_READ]) begin
       beat_status = pio_read_error ? STATUS_ERROR : STATUS_DATA;
       beat_tag = pio_read_tag;
       beat_data = pio_read_data;
-      beat_poison = pio_read_poison;
+      beat_ecc = read_ecc;
       beat_last = pio_read_last;
     end
     if (grant[SOURCE_DONE]) begin
       beat_status = STATUS_DONE;
       beat_tag = pio_done_tag;
       beat_data = 128'd0;
-      beat_poison = 2'b00;
+      beat_ecc = 16'd0;
       beat_last = 1'b1;
     end
-  end
-
-  // CHECK BITS
-  for (genvar slice = 0; slice < 2; slice++) begin : g_encode
-    assign beat_ecc[8*slice +: 8] = ecc_encode(beat_data[64*slice +: 64]) ^ (beat_poison[slice] ? ECC_POISON : 8'h00);
   end
 
   // SOURCE HANDSHAKES
@@ -289,6 +315,7 @@ module fabric_port
   ) u_rsp (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (beat_valid),
     .in_ready  (rsp_in_ready),
     .in_beat   ({beat_status, beat_tag, beat_data, beat_ecc, beat_last}),

@@ -6,6 +6,7 @@ package hds_dma_pkg;
   localparam int READ_SLOTS = 32;
   localparam int VICTIM_SLOTS = 32;
   localparam int FILL_ENTRIES = 8;           // the fabric's fill credits
+  localparam int READ_RUNS = 16;             // read requests with lines in slots
   localparam int MEM_WRITE_DEPTH = 4;        // write beats that the memory port holds
   localparam int LINE_BITS = 40;             // PA[45:6]
 

@@ -423,6 +423,9 @@ module hds_slice #(
   logic [1:0]   req_corrected;
   logic [1:0]   req_poisoned;
   logic         req_last;
+  logic         req_next_valid;
+  logic [1:0]   req_next_cmd;
+  logic [45:0]  req_next_addr;
   logic         victim_free;
   logic         snp_valid;
   logic         snp_ready;
@@ -450,6 +453,7 @@ module hds_slice #(
   fabric_port u_fabric_port (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .fab_req_valid   (fab_req_valid),
     .fab_req_ready   (fab_req_ready),
     .fab_req_cmd     (fab_req_cmd),
@@ -488,6 +492,9 @@ module hds_slice #(
     .req_corrected   (req_corrected),
     .req_poisoned    (req_poisoned),
     .req_last        (req_last),
+    .req_next_valid  (req_next_valid),
+    .req_next_cmd    (req_next_cmd),
+    .req_next_addr   (req_next_addr),
     .victim_free     (victim_free),
     .snp_valid       (snp_valid),
     .snp_ready       (snp_ready),
@@ -550,6 +557,7 @@ module hds_slice #(
   memory_port u_memory_port (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .mem_cmd_valid (mem_cmd_valid),
     .mem_cmd_ready (mem_cmd_ready),
     .mem_cmd_write (mem_cmd_write),
@@ -592,6 +600,7 @@ module hds_slice #(
   merge_ecc u_merge_ecc (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .req_valid        (merge_valid),
     .req_ready        (merge_ready),
     .req_source       (merge_source),
@@ -721,6 +730,9 @@ module hds_slice #(
     .req_cmd              (req_cmd),
     .req_tag              (req_tag),
     .req_line             (req_addr[45:6]),
+    .req_next_valid       (req_next_valid),
+    .req_next_cmd         (req_next_cmd),
+    .req_next_line        (req_next_addr[45:6]),
     .req_data             (req_data),
     .req_corrected        (req_corrected),
     .req_poisoned         (req_poisoned),

@@ -4,6 +4,7 @@ module memory_port #(
 ) (
   input  logic          clk,
   input  logic          rst_n,               // synchronized core reset
+  input  logic          scan_en,
 
   // MEMORY COMMAND
   output logic          mem_cmd_valid,
@@ -60,6 +61,7 @@ module memory_port #(
   ) u_cmd (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (cmd_valid),
     .in_ready  (cmd_ready),
     .in_beat   ({cmd_write, cmd_tag, cmd_addr}),
@@ -143,6 +145,7 @@ module memory_port #(
   ) u_rd (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (mem_rd_valid),
     .in_ready      (mem_rd_ready),
     .in_data       (mem_rd_data),
@@ -154,7 +157,9 @@ module memory_port #(
     .out_data      (rd_data),
     .out_corrected (rd_corrected),
     .out_poisoned  (rd_poisoned),
-    .out_side      ({rd_last, rd_tag})
+    .out_side      ({rd_last, rd_tag}),
+    .next_valid    (),
+    .next_side     ()
   );
 
 endmodule

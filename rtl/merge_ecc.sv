@@ -6,6 +6,7 @@ module merge_ecc
 ) (
   input  logic          clk,
   input  logic          rst_n,               // synchronized core reset
+  input  logic          scan_en,
 
   // REQUEST, ISSUED WITH THE BUFFER READS
   input  logic          req_valid,
@@ -112,15 +113,22 @@ module merge_ecc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      hold_data <= source_data;
-      hold_merge <= wbuf_merge_rdata;
-      hold_mask <= source_mask;
-      hold_poison <= read_poison;
-      hold_merge_poison <= read_merge_poison;
-      hold_last <= read_upper;
-    end
+  logic hold_clk;
+
+  hds_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= source_data;
+    hold_merge <= wbuf_merge_rdata;
+    hold_mask <= source_mask;
+    hold_poison <= read_poison;
+    hold_merge_poison <= read_merge_poison;
+    hold_last <= read_upper;
   end
 
   // MERGE AND CHECK BITS

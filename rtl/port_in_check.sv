@@ -5,6 +5,7 @@ module port_in_check #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,          // synchronized core reset
+  input  logic                   scan_en,
 
   // PORT SIDE
   input  logic                   in_valid,
@@ -20,7 +21,9 @@ module port_in_check #(
   output logic [64*SLICES-1:0]   out_data,
   output logic [SLICES-1:0]      out_corrected,
   output logic [SLICES-1:0]      out_poisoned,
-  output logic [SIDE_WIDTH-1:0]  out_side
+  output logic [SIDE_WIDTH-1:0]  out_side,
+  output logic                   next_valid,     // port register, the next beat out
+  output logic [SIDE_WIDTH-1:0]  next_side
 );
 
   localparam int WIDTH = 72 * SLICES + SIDE_WIDTH;
@@ -73,14 +76,33 @@ module port_in_check #(
   end
 
   // PORT AND SKID REGISTERS
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_beat <= {in_side, in_check, in_data};
-    end
-    if (port_free) begin
-      port_beat <= skid_valid ? skid_beat : {in_side, in_check, in_data};
-    end
+  logic skid_clk;
+  logic port_clk;
+
+  hds_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  hds_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_free),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= {in_side, in_check, in_data};
   end
+
+  always_ff @(posedge port_clk) begin
+    port_beat <= skid_valid ? skid_beat : {in_side, in_check, in_data};
+  end
+
+  assign next_valid = port_valid;
+  assign next_side = port_beat[WIDTH-1:72*SLICES];
 
   // CHECK AND CORRECT
   ecc_check #(
@@ -88,6 +110,7 @@ module port_in_check #(
     .SIDE_WIDTH (SIDE_WIDTH)
   ) u_check (
     .clk           (clk),
+    .scan_en       (scan_en),
     .enable        (check_load),
     .in_data       (port_beat[64*SLICES-1:0]),
     .in_check      (port_beat[72*SLICES-1:64*SLICES]),

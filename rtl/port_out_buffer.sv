@@ -4,6 +4,7 @@ module port_out_buffer #(
 ) (
   input  logic              clk,
   input  logic              rst_n,          // synchronized core reset
+  input  logic              scan_en,
 
   // CORE SIDE
   input  logic              in_valid,
@@ -51,13 +52,29 @@ module port_out_buffer #(
   end
 
   // HEAD AND SKID REGISTERS
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_beat <= in_beat;
-    end
-    if (head_free) begin
-      out_beat <= skid_valid ? skid_beat : in_beat;
-    end
+  logic skid_clk;
+  logic head_clk;
+
+  hds_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  hds_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= in_beat;
+  end
+
+  always_ff @(posedge head_clk) begin
+    out_beat <= skid_valid ? skid_beat : in_beat;
   end
 
 endmodule
