@@ -808,7 +808,18 @@ def races_case(seed=61):
     case.fill(line)
     read_back(bus, line)
 
-    # 11: a read behind a write whose flush answer is held
+    # 11: a victim while a probe is open, with a DMA write waiting behind the read
+    bus, line = fresh()
+    case.store(line)
+    case.barrier()
+    case.record("SNOOP_DELAY", line=line, arg=200)
+    case.marker("AWAIT", 60)
+    case.victim(line, race=True, write_optional=True)
+    case.dma_read(bus, 4)
+    case.dma_write(bus + 16, random_words(rng, 2), 0x0FF0, 0xF00F)
+    read_back(bus, line)
+
+    # 12: a read behind a write whose flush answer is held
     bus, line = fresh()
     case.record("SNOOP_DELAY", line=line, arg=200)
     case.barrier()
@@ -816,7 +827,7 @@ def races_case(seed=61):
     case.dma_read(bus, 4)
     read_back(bus, line)
 
-    # 12 and 13: two victims of one line with the memory port closed, and a fill between
+    # 13 and 14: two victims of one line with the memory port closed, and a fill between
     for fill_between in (False, True):
         bus, line = fresh()
         case.store(line)
@@ -894,6 +905,36 @@ def link_down_case(seed=71):
     case.loose = False
     case.barrier()
     case.dma_read(dma_bus_address(0, 1100), 32)
+    case.barrier()
+
+    # lane resets in the middle of DMA write lines, behind a backlog of map reads
+    for lane in range(2):
+        # the second link-up gives the slice no posted credits
+        if lane == 1:
+            case.marker("PARTNER_CREDITS", 4 << 8)
+        case.loose = True
+        for packet in range(4):
+            case.dma_write(dma_bus_address(0, 1300 + 64 * lane + 4 * packet), random_words(rng, 16))
+            if packet < 2:
+                for index in range(4):
+                    case.config_read(ref.REG_MAP + 8 * (4 * packet + index))
+        case.marker("RESET", 1 + lane)
+        case.loose = False
+        case.barrier()
+
+    # PIO writes queued for want of credits are discarded at the next link-down
+    case.loose = True
+    for line in range(6):
+        case.pio_write(PIO_BASE + 0x600 + 64 * line, random_words(rng, 2))
+    case.marker("WAIT", 100)
+    case.marker("PARTNER_CREDITS", 16 | 4 << 8)
+    case.marker("RESET", 4)
+    case.loose = False
+    case.barrier()
+    case.pio_write(PIO_BASE + 0x800, random_words(rng, 2))
+    case.pio_read(PIO_BASE + 0x800, 2)
+    # the partner has held PIO reads since the first phase, so answer this one
+    case.marker("WAIT_PIO_READ", 1)
     case.barrier()
 
     # an alignment marker on one lane alone takes the link down
