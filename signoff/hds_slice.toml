@@ -122,3 +122,10 @@ sources.VSS = [
   ["M9", 74.56, 227.16],
   ["M9", 174.56, 227.16],
 ]
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "tx_packet"
+text = ["default: fetch <= FETCH_IDLE;"]
+reason = "fetch is reset to FETCH_IDLE and is only ever given its five named codes, so no input reaches the three unused codes of its three bits"
