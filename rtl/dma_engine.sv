@@ -99,6 +99,7 @@ module dma_engine
   output logic          snpr_ready,
   input  logic          snpr_status,
   input  logic [5:0]    snpr_tag,
+  input  logic [5:0]    snpr_next_tag,          // answer beat shown in the next cycle
   input  logic [127:0]  snpr_data,
   input  logic [1:0]    snpr_corrected,
   input  logic [1:0]    snpr_poisoned,
@@ -890,37 +891,68 @@ module dma_engine
   end
 
   assign deferred_candidates = read_busy & read_writeback;
-  assign write_candidate = write_candidates != '0;
-  assign deferred_candidate = deferred_candidates != '0;
   assign victim_candidate = !victim_order_empty && head_filled && !head_dropped;
-  assign write_pick = 5'(lowest({96'b0, write_candidates}));
-  assign deferred_pick = 5'(lowest({96'b0, deferred_candidates}));
 
-  // The data of each pick is selected one-hot, beside the encoded index.
-  logic [WRITE_SLOTS-1:0] write_pick_bit;
-  logic [READ_SLOTS-1:0]  deferred_pick_bit;
+  // PICKS FOR THE SEQUENCER
+  // The write pick and its line are registered. A write line stays a
+  // candidate until its command is issued, so a held pick never goes stale.
+  // A deferred write-back can be cancelled by a victim, so its pick is
+  // taken afresh every cycle and checked again when it is used.
+  logic [WRITE_SLOTS-1:0] write_open;
+  logic                   write_held;
+  slot_t                  write_next;
+  logic                   write_load;
+  logic                   write_line_clk;
   line_t                  write_line;
-  logic [7:0]             write_pick_poison;
-  logic [7:0]             deferred_poison;
-
-  assign write_pick_bit = WRITE_SLOTS'(lowest_bit({96'b0, write_candidates}));
-  assign deferred_pick_bit = READ_SLOTS'(lowest_bit({96'b0, deferred_candidates}));
+  logic                   deferred_valid;
+  slot_t                  deferred_next;
+  line_t                  deferred_line;
 
   always_comb begin
-    write_line = '0;
-    write_pick_poison = 8'd0;
-    deferred_poison = 8'd0;
-    for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
-      if (write_pick_bit[slot]) begin
-        write_line = write_line | entry_line[slot];
-        write_pick_poison = write_pick_poison | write_merge_poison[slot];
-      end
+    write_open = write_candidates;
+    if (write_held) begin
+      write_open[write_pick] = 1'b0;
     end
-    for (int slot = 0; slot < READ_SLOTS; slot++) begin
-      if (deferred_pick_bit[slot]) begin
-        deferred_poison = deferred_poison | read_cache_poison[slot];
-      end
+  end
+
+  assign write_next = 5'(lowest({96'b0, write_open}));
+  assign write_load = !write_held || (sequence_start && start_write);
+  assign write_candidate = write_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+    end else if (write_load) begin
+      write_held <= write_open != '0;
     end
+  end
+
+  hds_clock_gate u_write_line_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_line_clk)
+  );
+
+  always_ff @(posedge write_line_clk) begin
+    write_pick <= write_next;
+    write_line <= entry_line[7'(write_next)];
+  end
+
+  assign deferred_next = 5'(lowest({96'b0, deferred_candidates}));
+  assign deferred_candidate = deferred_valid && read_busy[deferred_pick] && read_writeback[deferred_pick];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+    end else begin
+      deferred_valid <= deferred_candidates != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    deferred_pick <= deferred_next;
+    deferred_line <= entry_line[READ_BASE[6:0] + 7'(deferred_next)];
   end
 
   // Buffer ports for a write line's beat: the receive side, copies and
@@ -1004,11 +1036,11 @@ module dma_engine
       end
       if (start_write) begin
         merge_source = MERGE_WRITE;
-        merge_merge_poison = write_pick_poison[3:0];
+        merge_merge_poison = write_merge_poison[write_pick][3:0];
       end
       if (start_deferred) begin
         merge_source = MERGE_SNOOP;
-        merge_poison = deferred_poison[3:0];
+        merge_poison = read_cache_poison[deferred_pick][3:0];
       end
     end
     if (second_write || second_victim || second_deferred) begin
@@ -1263,25 +1295,47 @@ module dma_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load) begin
-      read_pick <= read_next;
-    end
+  logic  read_line_clk;
+  line_t read_line;
+
+  hds_clock_gate u_read_line_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_line_clk)
+  );
+
+  always_ff @(posedge read_line_clk) begin
+    read_pick <= read_next;
+    read_line <= entry_line[read_next];
   end
 
   // Each kind of command selects its line from its own pick, and the
-  // decision between them comes last.
-  line_t deferred_line;
+  // decision between them comes last. The line of a read slot's answer is
+  // looked up as the answer moves into the port's check stage, which holds
+  // it as long as the answer waits.
+  logic  answer_load;
+  logic  answer_line_clk;
   line_t answer_line;
 
-  assign deferred_line = entry_line[READ_BASE[6:0] + 7'(deferred_pick)];
-  assign answer_line = entry_line[READ_BASE[6:0] + 7'(answer_slot)];
+  assign answer_load = !snpr_valid || snpr_ready;
+
+  hds_clock_gate u_answer_line_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gated_clk   (answer_line_clk)
+  );
+
+  always_ff @(posedge answer_line_clk) begin
+    answer_line <= entry_line[READ_BASE[6:0] + 7'(snpr_next_tag[4:0])];
+  end
 
   always_comb begin
     cmd_valid = sequence_command || read_held;
     cmd_write = sequence_command;
     cmd_tag = start_tag;
-    cmd_addr = entry_line[read_pick];
+    cmd_addr = read_line;
     if (start_victim) begin
       cmd_addr = head_line;
     end

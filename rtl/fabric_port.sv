@@ -72,6 +72,7 @@ module fabric_port
   input  logic          snpr_ready,
   output logic          snpr_status,
   output logic [5:0]    snpr_tag,
+  output logic [5:0]    snpr_next_tag,        // beat that the answer stream shows next
   output logic [127:0]  snpr_data,
   output logic [1:0]    snpr_corrected,       // HIT_DIRTY beats only
   output logic [1:0]    snpr_poisoned,
@@ -173,6 +174,7 @@ module fabric_port
   // SNOOP RESPONSE CHANNEL
   logic [1:0] snpr_corrected_raw;
   logic [1:0] snpr_poisoned_raw;
+  logic [7:0] snpr_next_side;
 
   port_in_check #(
     .SLICES     (2),
@@ -194,8 +196,10 @@ module fabric_port
     .out_poisoned  (snpr_poisoned_raw),
     .out_side      ({snpr_last, snpr_tag, snpr_status}),
     .next_valid    (),
-    .next_side     ()
+    .next_side     (snpr_next_side)
   );
+
+  assign snpr_next_tag = snpr_next_side[6:1];
 
   assign snpr_corrected = snpr_status ? snpr_corrected_raw : 2'b00;
   assign snpr_poisoned = snpr_status ? snpr_poisoned_raw : 2'b00;

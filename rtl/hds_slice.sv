@@ -436,6 +436,7 @@ module hds_slice #(
   logic         snpr_ready;
   logic         snpr_status;
   logic [5:0]   snpr_tag;
+  logic [5:0]   snpr_next_tag;
   logic [127:0] snpr_data;
   logic [1:0]   snpr_corrected;
   logic [1:0]   snpr_poisoned;
@@ -505,6 +506,7 @@ module hds_slice #(
     .snpr_ready      (snpr_ready),
     .snpr_status     (snpr_status),
     .snpr_tag        (snpr_tag),
+    .snpr_next_tag   (snpr_next_tag),
     .snpr_data       (snpr_data),
     .snpr_corrected  (snpr_corrected),
     .snpr_poisoned   (snpr_poisoned),
@@ -755,6 +757,7 @@ module hds_slice #(
     .snpr_ready           (snpr_ready),
     .snpr_status          (snpr_status),
     .snpr_tag             (snpr_tag),
+    .snpr_next_tag        (snpr_next_tag),
     .snpr_data            (snpr_data),
     .snpr_corrected       (snpr_corrected),
     .snpr_poisoned        (snpr_poisoned),
