@@ -6,7 +6,8 @@ working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, clocks, power and the design's
 own hazards. Only faults that could be shown with a failing case were kept.
 The first review gave R1 to R14. A second review of the revised plan gave S1
-to S6. Every fix is now part of the specification.
+to S6. S7 was found later by a seed sweep of the top-level testbench, and its
+fix changes the transmit order. Every fix is now part of the specification.
 
 Each finding is covered by a test or run. None of them has run yet, so every
 row's status is planned.
@@ -213,6 +214,22 @@ row's status is planned.
      - The store of each lane is ``EB_DEPTH - 1`` words. The deskew range
        stays ``EB_DEPTH - 4``.
      - RX unit bench at 12, 16, 20, 24, ``+test=ppm_skew``
+     - planned
+   * - S7
+     - Deadlock in the transmit order. A PIO_RD at the head of the PIO queue
+       waits for completion space, held by PIO read completions that wait
+       for the flushes of earlier DMA writes. The writes are queued behind a
+       DMA read line that waits for a read slot. The slots are held by DMA
+       read completions that may not pass a PIO_WR accepted before their
+       probe answer, and that PIO_WR waits behind the PIO_RD.
+     - serious
+     - As in PCIe, a PIO_WR may pass a PIO_RD that waits for completion
+       space. A PIO_RD never passes an earlier PIO_WR, and writes and reads
+       each keep their own order. Waiting reads sit in a queue of 8 in
+       ``tx_packet``, one for each PIO read credit of the fabric.
+     - ``+test=ppm_skew`` seeds 74, 81, 101 and 168, and a sweep of seeds 1
+       to 200 of ``ppm_skew``, ``dirty_pio``, ``workload``, ``races`` and
+       ``credits_full``
      - planned
 
 The reviews also checked these and found them within budget: pin counts per

@@ -281,9 +281,26 @@ ready:
 
 #. A CREDIT that is due.
 #. The oldest configuration completion.
-#. The head of the PIO queue (PIO_WR and PIO_RD in the order accepted on
-   ``fab_req``), or the next DMA read completion, alternating when both are
-   ready. After a link-up the PIO queue goes first.
+#. The next PIO packet, or the next DMA read completion, alternating when
+   both are ready. After a link-up the PIO packet goes first.
+
+PIO packets leave in the order accepted on ``fab_req``, except that a PIO_WR
+may pass an earlier PIO_RD that waits for completion space. The slice keeps 8
+words of space for PIO read completions. A PIO_RD is sent only when the words
+that it asks for are free, and it holds them until its response has left on
+``fab_rsp``. The rules are:
+
+* PIO_WRs keep their order among themselves, and so do PIO_RDs.
+* A PIO_RD is never sent ahead of a PIO_WR accepted before it.
+* A PIO_WR is sent ahead of an earlier PIO_RD only while that read waits for
+  completion space.
+
+This is the PCIe rule that a posted request can pass a non-posted one, and
+the link can deadlock without it. The space can be held by PIO read
+completions that wait for the flushes of earlier DMA writes. Those writes can
+be queued behind a DMA read line that waits for a read slot, and the slots can
+be held by DMA read completions that wait for a PIO_WR queued behind the
+PIO_RD.
 
 DMA read completions are sent in the arrival order of their requests and are
 never interleaved between requests. A DMA read completion is never sent ahead
@@ -557,8 +574,12 @@ PIO read completion and earlier DMA writes
    the device's DMA never finds a stale copy in its cache.
 
 PIO reads and writes
-   They leave on the link in the order accepted on ``fab_req``. Responses on
-   ``fab_rsp`` for different tags come in any order.
+   A PIO_WR followed by a PIO_RD of the same bytes always leaves first, so the
+   read returns the written data. A PIO_RD followed by a PIO_WR to the same
+   bytes can be passed by the write while it waits for completion space (see
+   Transmit order), so the read returns the data from before or after the
+   write, and the order is free. Responses on ``fab_rsp`` for different tags
+   come in any order.
 
 Map write and a DMA using the entry
    See Registers. Lines of packets before the CFG_WR use the old entry, lines

@@ -380,7 +380,8 @@ module tx_packet
 
   // PIO READ QUEUE
   // A read waits here with the ring position at its arrival, and leaves once
-  // every earlier write has been sent.
+  // every earlier write has been sent. Later writes may pass it while it waits
+  // for completion space, so the send pointer can move beyond its mark.
   logic [3:0]   read_head;
   logic [3:0]   read_tail;
   logic         read_push;
@@ -391,10 +392,27 @@ module tx_packet
   logic [15:0]  read_be [READ_QUEUE];
   logic [1:0]   read_length [READ_QUEUE];
   logic [6:0]   read_mark [READ_QUEUE];
+  logic [READ_QUEUE-1:0] read_reached;  // send pointer has been at the mark
   logic         read_turn;
+  logic         read_space_short;
+  logic         write_turn;
 
   assign read_queued = read_head != read_tail;
-  assign read_turn = read_queued && read_mark[read_head[2:0]] == ring_send;
+  assign read_turn = read_queued && (read_reached[read_head[2:0]] || read_mark[read_head[2:0]] == ring_send);
+  assign read_space_short = pio_read_space < 4'(read_length[read_head[2:0]]) + 4'd1;
+  assign write_turn = !read_turn || read_space_short;
+
+  // The send pointer moves by one at a time, so every mark it reaches is
+  // caught here however far the writes run past it.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < READ_QUEUE; entry++) begin
+      if (!rst_n || (read_push && read_tail[2:0] == 3'(entry))) begin
+        read_reached[entry] <= 1'b0;
+      end else if (read_mark[entry] == ring_send) begin
+        read_reached[entry] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_fall) begin
@@ -571,9 +589,9 @@ module tx_packet
 
   // The receive side takes a PIO_RD's words off pio_read_space two cycles
   // after it is chosen, so a PIO_RD never follows another in the next cycle.
-  assign pio_read_ready = read_turn && nonposted_credits != 8'd0 && partner_initialized && !pio_read_sent_valid
-                          && pio_read_space >= 4'(read_length[read_head[2:0]]) + 4'd1;
-  assign pio_write_ready = !read_turn && ring_pending && slot_ready[ring_send[5:0]] && !slot_discard[ring_send[5:0]]
+  assign pio_read_ready = read_turn && !read_space_short && nonposted_credits != 8'd0 && partner_initialized
+                          && !pio_read_sent_valid;
+  assign pio_write_ready = write_turn && ring_pending && slot_ready[ring_send[5:0]] && !slot_discard[ring_send[5:0]]
                            && posted_credits != 8'd0 && partner_initialized && payload_free >= 4'd4;
   assign direct_ready = !read_queued && !ring_pending && hold_valid && hold_beat.write && hold_beat.first
                         && !hold_beat.discard && posted_credits != 8'd0 && partner_initialized
@@ -604,7 +622,7 @@ module tx_packet
       end else if (!credit_init_sent) begin
         choose_credit = 1'b0;
       end else if (ring_pending && slot_ready[ring_send[5:0]] && (slot_discard[ring_send[5:0]] || skip_count != 7'd0)
-                   && !read_turn) begin
+                   && write_turn) begin
         choose_skip = 1'b1;
       end else if (cpl_valid && payload_free >= 4'd1) begin
         choose_cpl = 1'b1;
