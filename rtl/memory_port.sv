@@ -99,9 +99,13 @@ module memory_port #(
     end
   end
 
+  // Only the last flags are reset, so that mem_wr_last is known from reset.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < WR_DEPTH; entry++) begin
       wr_entry[entry] <= wr_entry_next[entry];
+      if (!rst_n) begin
+        wr_entry[entry][WR_WIDTH-1] <= 1'b0;
+      end
     end
   end
 
@@ -131,9 +135,23 @@ module memory_port #(
     end
   end
 
+  // RESET SEEN
+  // The initial value holds the check off until the first reset, because
+  // from a random power-up state the synchronized reset can read high before
+  // the pin has acted. Only the check uses this flop.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A beat without room means that the producer overran its credits.
   always_ff @(posedge clk) begin
-    if (rst_n && wr_valid) begin
+    if (rst_n && reset_seen && wr_valid) begin
       assert (wr_slot < COUNT_WIDTH'(WR_DEPTH));
     end
   end
