@@ -2124,21 +2124,35 @@ module dma_engine
 
   assign rbuf_data = rbuf_read_select ? rbuf_cache_rdata : rbuf_mem_rdata;
 
+  // RESET SEEN
+  // The initial value holds the checks off until the first reset, because
+  // from a random power-up state the synchronized reset can read high before
+  // the pin has acted. Only the checks use this flop.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && line_table && stage_write) begin
+    if (rst_n && reset_seen && line_table && stage_write) begin
       assert (!entry_valid[7'(stage_slot)]);
     end
-    if (rst_n && fill_arrive) begin
+    if (rst_n && reset_seen && fill_arrive) begin
       assert (!entry_valid[FILL_BASE + 32'(fill_new)]);
     end
-    if (rst_n && victim_arrive) begin
+    if (rst_n && reset_seen && victim_arrive) begin
       assert (!victim_busy[victim_new]);
     end
-    if (rst_n && merge_valid) begin
+    if (rst_n && reset_seen && merge_valid) begin
       assert (merge_ready);
     end
-    if (rst_n && answer_merge_write) begin
+    if (rst_n && reset_seen && answer_merge_write) begin
       assert (!write_merge_read);
     end
   end

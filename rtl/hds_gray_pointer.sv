@@ -39,13 +39,27 @@ module hds_gray_pointer #(
     end
   end
 
+  // CLEAR SEEN
+  // The initial value holds the check off until the first clear, because
+  // from a random power-up state the code and the Gray value need not match.
+  // Only the check uses this flop.
+  logic clear_seen;
+
+  initial clear_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      clear_seen <= 1'b1;
+    end
+  end
+
   // GRAY STEP CHECK
   logic [POINTER_BITS-1:0] gray_step;
 
   assign gray_step = gray ^ gray_next;
 
   always_ff @(posedge clk) begin
-    if (advance && !clear) begin
+    if (advance && !clear && clear_seen) begin
       assert (gray_step != '0 && (gray_step & (gray_step - 1'b1)) == '0);
     end
   end
