@@ -1,0 +1,89 @@
+# PROJECT CHECKS
+
+CHECKS_DIR = $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_CASES = tests/cases/checks
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# Each check takes the latest layout that carries what it measures.
+ROUTE_DIR ?= $(FLOW_DIR)/route
+CTS_DIR ?= $(FLOW_DIR)/cts
+ROUTE_DEF ?= $(ROUTE_DIR)/$(DESIGN_TOP).def
+CTS_DEF ?= $(CTS_DIR)/$(DESIGN_TOP).def
+GRAY_BUS_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(PLACE_DEF))
+SLVT_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(PLACE_DEF))
+CLOCK_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(CTS_DEF))
+
+CHECK_ENV = CHECK_TOP=$(DESIGN_TOP) CHECK_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' CHECK_SDC='$(FUNC_SDC)' \
+  CHECK_RC_SCRIPT=$(RC_SETTINGS) CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+SLOW_CORNER = CHECK_CORNER=slow CHECK_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)'
+FAST_CORNER = CHECK_CORNER=fast CHECK_LIBS='$(FAST_LIBS) $(MACRO_LIBS)'
+
+# The logs keep the router's messages, and only the check's own lines are shown.
+SHOW_LOG = grep -v -e '^\[' -e '^OpenROAD ' -e '^Features included' -e 'license'
+
+.PHONY: gray-bus clock-report slvt-share checks-selftest
+
+# GRAY POINTER BUSES
+gray-bus:
+	@mkdir -p $(CHECKS_DIR)/gray_bus
+	@echo "gray-bus: $(GRAY_BUS_DEF)"
+	@$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(GRAY_BUS_DEF) CHECK_OUT=$(CHECKS_DIR)/gray_bus \
+	  $(CHECK_OPENROAD) scripts/gray_bus.tcl > $(CHECKS_DIR)/gray_bus/gray_bus.log 2>&1 \
+	  || { $(SHOW_LOG) $(CHECKS_DIR)/gray_bus/gray_bus.log; exit 1; }
+	@$(SHOW_LOG) $(CHECKS_DIR)/gray_bus/gray_bus.log
+
+# CLOCK TREES
+# Both corners run before the verdict, so one report shows every miss.
+clock-report:
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@echo "clock-report: $(CLOCK_DEF)"
+	@status=0; \
+	$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(CLOCK_DEF) CHECK_OUT=$(CHECKS_DIR)/clock_report \
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/slow.log 2>&1 || status=1; \
+	$(SHOW_LOG) $(CHECKS_DIR)/clock_report/slow.log; \
+	$(CHECK_ENV) $(FAST_CORNER) CHECK_DEF=$(CLOCK_DEF) CHECK_OUT=$(CHECKS_DIR)/clock_report \
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/fast.log 2>&1 || status=1; \
+	$(SHOW_LOG) $(CHECKS_DIR)/clock_report/fast.log; \
+	exit $$status
+
+# THRESHOLD FLAVOURS
+slvt-share:
+	@mkdir -p $(CHECKS_DIR)/slvt_share
+	@echo "slvt-share: $(SLVT_DEF)"
+	@CHECK_TOP=$(DESIGN_TOP) CHECK_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' CHECK_DEF=$(SLVT_DEF) \
+	  CHECK_OUT=$(CHECKS_DIR)/slvt_share $(CHECK_OPENROAD) scripts/slvt_share.tcl \
+	  > $(CHECKS_DIR)/slvt_share/slvt_share.log 2>&1 \
+	  || { $(SHOW_LOG) $(CHECKS_DIR)/slvt_share/slvt_share.log; exit 1; }
+	@$(SHOW_LOG) $(CHECKS_DIR)/slvt_share/slvt_share.log
+
+# SELF-TEST
+# Every check runs on an input of its own that it must reject: a measured
+# miss exits 1 and a missing input exits 2, and any other outcome fails here.
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+CASE_ENV = $(CHECK_ENV) $(SLOW_CORNER) CHECK_SDC=$(CHECK_CASES)/crossings.sdc CHECK_NETLIST=$(CHECK_CASES)/crossings.v
+
+define expect_exit
+	@mkdir -p $(SELFTEST_DIR); \
+	$(2) > $(SELFTEST_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne $(3) ]; then \
+	  echo "checks-selftest: $(1) exited $$status, not $(3)"; tail -20 $(SELFTEST_DIR)/$(1).log; exit 1; \
+	fi; \
+	echo "checks-selftest: $(1) rejected, exit $$status"
+endef
+
+checks-selftest:
+	$(call expect_exit,gray-bus-spread,$(CASE_ENV) CHECK_OUT=$(SELFTEST_DIR)/gray_bus \
+	  $(CHECK_OPENROAD) scripts/gray_bus.tcl,1)
+	$(call expect_exit,gray-bus-no-layout,$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(CHECK_CASES)/absent.def \
+	  CHECK_OUT=$(SELFTEST_DIR)/gray_bus $(CHECK_OPENROAD) scripts/gray_bus.tcl,2)
+	$(call expect_exit,clock-report-skew,$(CASE_ENV) CHECK_OUT=$(SELFTEST_DIR)/clock_report \
+	  $(CHECK_OPENROAD) scripts/clock_report.tcl,1)
+	$(call expect_exit,clock-report-no-constraints,$(CASE_ENV) CHECK_SDC=$(CHECK_CASES)/absent.sdc \
+	  CHECK_OUT=$(SELFTEST_DIR)/clock_report $(CHECK_OPENROAD) scripts/clock_report.tcl,2)
+	$(call expect_exit,slvt-share-heavy,CHECK_TOP=$(DESIGN_TOP) CHECK_LEFS='$(TECH_LEF) $(SC_LEFS)' \
+	  CHECK_DEF=$(CHECK_CASES)/slvt_heavy.def CHECK_OUT=$(SELFTEST_DIR)/slvt_share \
+	  $(CHECK_OPENROAD) scripts/slvt_share.tcl,1)
+	$(call expect_exit,slvt-share-no-layout,CHECK_TOP=$(DESIGN_TOP) CHECK_LEFS='$(TECH_LEF) $(SC_LEFS)' \
+	  CHECK_DEF=$(CHECK_CASES)/absent.def CHECK_OUT=$(SELFTEST_DIR)/slvt_share \
+	  $(CHECK_OPENROAD) scripts/slvt_share.tcl,2)
