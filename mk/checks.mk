@@ -4,25 +4,33 @@ CHECKS_DIR = $(BUILD)/checks
 CHECK_THREADS ?= 4
 CHECK_CASES = tests/cases/checks
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+SIMULATE ?= tools/simulate
 
 # Each check takes the latest layout that carries what it measures.
 ROUTE_DIR ?= $(FLOW_DIR)/route
 CTS_DIR ?= $(FLOW_DIR)/cts
 ROUTE_DEF ?= $(ROUTE_DIR)/$(DESIGN_TOP).def
+ROUTE_NETLIST ?= $(ROUTE_DIR)/$(DESIGN_TOP).v
 CTS_DEF ?= $(CTS_DIR)/$(DESIGN_TOP).def
 GRAY_BUS_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(PLACE_DEF))
 SLVT_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(PLACE_DEF))
 CLOCK_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(CTS_DEF))
+SCAN_NETLIST ?= $(firstword $(wildcard $(ROUTE_NETLIST)) $(PLACE_NETLIST))
+SCAN_CHAIN_FILE ?= $(PLACE_DIR)/scan_chains.json
+RESET_X_NETLIST ?= $(firstword $(wildcard $(ROUTE_NETLIST) $(PLACE_NETLIST)) $(SYN_NETLIST))
 
 CHECK_ENV = CHECK_TOP=$(DESIGN_TOP) CHECK_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' CHECK_SDC='$(FUNC_SDC)' \
   CHECK_RC_SCRIPT=$(RC_SETTINGS) CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 SLOW_CORNER = CHECK_CORNER=slow CHECK_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)'
 FAST_CORNER = CHECK_CORNER=fast CHECK_LIBS='$(FAST_LIBS) $(MACRO_LIBS)'
 
+CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
+MACRO_MODELS = $(sort $(wildcard rtl/models/*.sv))
+
 # The logs keep the router's messages, and only the check's own lines are shown.
 SHOW_LOG = grep -v -e '^\[' -e '^OpenROAD ' -e '^Features included' -e 'license'
 
-.PHONY: gray-bus clock-report slvt-share checks-selftest
+.PHONY: gray-bus clock-report slvt-share scan-shift reset-x checks-selftest
 
 # GRAY POINTER BUSES
 gray-bus:
@@ -57,6 +65,23 @@ slvt-share:
 	  || { $(SHOW_LOG) $(CHECKS_DIR)/slvt_share/slvt_share.log; exit 1; }
 	@$(SHOW_LOG) $(CHECKS_DIR)/slvt_share/slvt_share.log
 
+# SIMULATIONS
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@ --lef $(SC_LEFS)
+
+scan-shift: $(CELL_MODELS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_FILE) --top $(DESIGN_TOP) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --simulator '$(SIMULATE)' --out $(CHECKS_DIR)/scan_shift
+
+# The RTL and a netlist both run, so one report shows every unknown output.
+reset-x: $(CELL_MODELS)
+	@status=0; \
+	$(PYTHON) scripts/reset_x.py --label rtl --design $(RTL_FILES) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --simulator '$(SIMULATE)' --out $(CHECKS_DIR)/reset_x || status=1; \
+	$(PYTHON) scripts/reset_x.py --label netlist --design $(RESET_X_NETLIST) --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --simulator '$(SIMULATE)' --out $(CHECKS_DIR)/reset_x || status=1; \
+	exit $$status
+
 # SELF-TEST
 # Every check runs on an input of its own that it must reject: a measured
 # miss exits 1 and a missing input exits 2, and any other outcome fails here.
@@ -72,7 +97,7 @@ define expect_exit
 	echo "checks-selftest: $(1) rejected, exit $$status"
 endef
 
-checks-selftest:
+checks-selftest: $(CELL_MODELS)
 	$(call expect_exit,gray-bus-spread,$(CASE_ENV) CHECK_OUT=$(SELFTEST_DIR)/gray_bus \
 	  $(CHECK_OPENROAD) scripts/gray_bus.tcl,1)
 	$(call expect_exit,gray-bus-no-layout,$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(CHECK_CASES)/absent.def \
@@ -87,3 +112,15 @@ checks-selftest:
 	$(call expect_exit,slvt-share-no-layout,CHECK_TOP=$(DESIGN_TOP) CHECK_LEFS='$(TECH_LEF) $(SC_LEFS)' \
 	  CHECK_DEF=$(CHECK_CASES)/absent.def CHECK_OUT=$(SELFTEST_DIR)/slvt_share \
 	  $(CHECK_OPENROAD) scripts/slvt_share.tcl,2)
+	$(call expect_exit,scan-shift-broken-chain,$(PYTHON) scripts/scan_shift.py \
+	  --netlist $(CHECK_CASES)/scan_broken.v --chains $(CHECK_CASES)/scan_broken.json \
+	  --models $(CELL_MODELS) --simulator '$(SIMULATE)' --out $(SELFTEST_DIR)/scan_shift,1)
+	$(call expect_exit,scan-shift-no-chains,$(PYTHON) scripts/scan_shift.py \
+	  --netlist $(CHECK_CASES)/scan_broken.v --chains $(CHECK_CASES)/absent.json \
+	  --models $(CELL_MODELS) --simulator '$(SIMULATE)' --out $(SELFTEST_DIR)/scan_shift,2)
+	$(call expect_exit,reset-x-unreset-ready,$(PYTHON) scripts/reset_x.py --label case \
+	  --design $(CHECK_CASES)/reset_x_unreset.sv --models $(CELL_MODELS) \
+	  --simulator '$(SIMULATE)' --out $(SELFTEST_DIR)/reset_x,1)
+	$(call expect_exit,reset-x-no-simulator,$(PYTHON) scripts/reset_x.py --label case \
+	  --design $(CHECK_CASES)/reset_x_unreset.sv --models $(CELL_MODELS) \
+	  --simulator absent-simulator --out $(SELFTEST_DIR)/reset_x,2)
