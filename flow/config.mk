@@ -67,7 +67,32 @@ SCAN_CHAINS = 16
 SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 
 # PLACEMENT
+# Each lane's RX logic and TX slice take a band of this depth under their
+# pins. Each pointer bus gets a box of 150 sites by 16 rows, about six times
+# the area of its fifteen flops.
 PLACE_DENSITY = 0.55
+LINK_BAND_DEPTH = 14
+BUS_BOX = 8.1 4.32
+PLACE_SETUP_MARGIN = 0
 MAX_FANOUT = 24
-HOLD_BUFFER = BUFx2_ASAP7_75t_L
 PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# CLOCK TREES
+# The core tree runs from the west pin across 270 um in eight to ten
+# levels, which in LVT took 320 to 350 ps against the 350 ps insertion
+# limit; its buffers are SLVT, about a thousand cells. Skew is held under
+# the 80 ps limit with room for routing, and hold is repaired at both
+# corners with a small margin.
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_MAX_SKEW = 50
+CTS_CLUSTER_SIZE = 24
+CTS_SETUP_MARGIN = 0
+HOLD_MARGIN = 5
+
+# ROUTING
+# Signals and clocks stay on M2 to M7; M8 and M9 carry the main straps.
+ROUTE_ADJUSTMENT = 0.25
+FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+             DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

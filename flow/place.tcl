@@ -6,6 +6,9 @@ read_constraints $::env(FUNC_SDC)
 source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
 
 # PORT BUFFERS
 # Every port that switches gets a buffer. Port buffering passes over the
@@ -14,13 +17,66 @@ set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# LINK BANDS
+# Each lane's capture and elastic buffer are held in a band under the
+# lane's RX pins, and its TX FIFO slice and output registers under its TX
+# pins. Left free, the placer pulls the TX slices toward tx_packet in the
+# middle of the die, which stretches the tx_clk tree and the output paths
+# timed from the tx_clk pin, and it draws the lanes toward the deskew, so
+# that lane 2 ended up west of the keep-out.
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set band_depth [expr {round($::env(LINK_BAND_DEPTH) * $dbu / $row_height) * $row_height}]
+
+proc link_band {name port_pattern members} {
+  global block core_box band_depth site_width dbu
+  set xs {}
+  foreach port [$block getBTerms] {
+    if {[regexp $port_pattern [$port getName]]} {
+      set box [$port getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+  }
+  set x0 [expr {[$core_box xMin] + ([tcl::mathfunc::min {*}$xs] - [$core_box xMin]) / $site_width * $site_width}]
+  set x1 [expr {[$core_box xMin] + ([tcl::mathfunc::max {*}$xs] - [$core_box xMin]) / $site_width * $site_width}]
+  set x0 [expr {max($x0, [$core_box xMin])}]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [expr {[$core_box yMax] - $band_depth}] $x1 [$core_box yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "place: %-8s %4d cells in x %.2f to %.2f um" $name [llength $members] \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+}
+
+set band_members {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_rx_front\.g_lane\[([0-3])\]} $name -> lane]} {
+    dict lappend band_members rx_lane$lane $inst
+  } elseif {[regexp {^u_tx_fifo\.(?:g_lane|lane_out_k|lane_out)\[([0-3])\]} $name -> lane]} {
+    dict lappend band_members tx_lane$lane $inst
+  }
+}
+foreach lane {0 1 2 3} {
+  link_band rx_lane$lane "^rx_(data|datak|valid|clk|rst_n)$lane\\M" [dict get $band_members rx_lane$lane]
+  link_band tx_lane$lane "^tx_datak?$lane\\\[" [dict get $band_members tx_lane$lane]
+}
+
 # FIRST PLACEMENT
-# Wire length only, to give the scan chains their order.
+# Wire length only, to give the scan chains their order and the pointer
+# buses their places.
 global_placement -density $::env(PLACE_DENSITY)
 
 # SCAN CHAINS
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 check_constrained
+
+# GRAY POINTER BUSES
+source $::env(FLOW_SCRIPTS)/gray_groups.tcl
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -incremental
@@ -33,6 +89,11 @@ unset_case_analysis [get_ports scan_en]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# TIMING REPAIR
+# Setup at the slow corner with ideal clocks; hold waits for the trees.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -67,5 +128,6 @@ close $report
 report_checks -path_delay max -group_path_count 3 > $::env(OUT_DIR)/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OUT_DIR)/limits.rpt
 
+write_db $::env(OUT_DIR)/$::env(DESIGN_TOP).odb
 write_def $::env(OUT_DIR)/$::env(DESIGN_TOP).def
 write_verilog $::env(OUT_DIR)/$::env(DESIGN_TOP).v

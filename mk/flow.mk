@@ -20,7 +20,8 @@ FLOW_ENV = FLOW_SCRIPTS=flow DESIGN_TOP=$(DESIGN_TOP) TECH_LEF=$(TECH_LEF) SC_LE
   TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) MAIN_STRAP_PITCH=$(MAIN_STRAP_PITCH) \
   MAIN_STRAP_OFFSET=$(MAIN_STRAP_OFFSET) MAIN_STRAP_WIDTH=$(MAIN_STRAP_WIDTH) MAIN_STRAP_SPACING=$(MAIN_STRAP_SPACING) \
   SCAN_FLOP_MAP='$(SCAN_FLOP_MAP)' SCAN_CHAINS=$(SCAN_CHAINS) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
-  CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) PORT_BUFFER=$(PORT_BUFFER) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) PORT_BUFFER=$(PORT_BUFFER) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  LINK_BAND_DEPTH=$(LINK_BAND_DEPTH) BUS_BOX='$(BUS_BOX)' MACRO_HALO=$(MACRO_HALO) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
 .PHONY: floorplan early check-floorplan check-floorplan-bad picture FORCE
 FORCE:
@@ -34,14 +35,14 @@ define stamp
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-$(SYN_DIR)/inputs.sha256: $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/config.mk FORCE
+$(SYN_DIR)/inputs.sha256: $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(SYNTH_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS))
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYN_NETLIST) $(FUNC_SDC) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl \
     flow/scan_swap.tcl $(FLOW_SCRIPTS) flow/config.mk FORCE
 	$(call stamp,$(FLOOR_OPTIONS))
 
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DEF) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) \
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DEF) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/gray_groups.tcl $(FLOW_SCRIPTS) \
     flow/config.mk FORCE
 	$(call stamp,$(SLOW_LIBS))
 
@@ -94,3 +95,70 @@ check-floorplan-bad:
 	@if $(CHECK_FLOORPLAN) --def $(BAD_FLOORPLAN)/hds_slice.def --plan $(BAD_FLOORPLAN)/plan.json \
 	  --report $(BAD_FLOORPLAN)/floorplan.rpt --config $(BAD_FLOORPLAN)/config.mk; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# Each stage starts from the database of the stage before. The later
+# stages time both corners.
+CTS_DIR ?= $(FLOW_DIR)/cts
+GRT_DIR ?= $(FLOW_DIR)/grt
+ROUTE_DIR ?= $(FLOW_DIR)/route
+FINAL_DIR ?= $(FLOW_DIR)/final
+PLACE_DB = $(PLACE_DIR)/$(DESIGN_TOP).odb
+CTS_DB = $(CTS_DIR)/$(DESIGN_TOP).odb
+GRT_DB = $(GRT_DIR)/$(DESIGN_TOP).odb
+ROUTE_DB = $(ROUTE_DIR)/$(DESIGN_TOP).odb
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
+LATE_SCRIPTS = $(FLOW_SCRIPTS) flow/report.tcl
+
+LATE_ENV = $(FLOW_ENV) FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=$(HOLD_MARGIN) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+  CTS_BUFFERS='$(CTS_BUFFERS)' CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+  CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) FILL_CELLS='$(FILL_CELLS)' \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: cts grt route final
+
+$(PLACE_DB): $(PLACE_DEF)
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl $(LATE_SCRIPTS) FORCE
+	$(call stamp,$(LATE_ENV))
+
+$(GRT_DIR)/inputs.sha256: $(CTS_DB) $(FUNC_SDC) flow/grt.tcl $(LATE_SCRIPTS) FORCE
+	$(call stamp,$(LATE_ENV))
+
+$(ROUTE_DIR)/inputs.sha256: $(GRT_DB) $(FUNC_SDC) flow/route.tcl $(LATE_SCRIPTS) FORCE
+	$(call stamp,$(LATE_ENV))
+
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DB) $(FUNC_SDC) flow/final.tcl flow/stream.py $(LATE_SCRIPTS) FORCE
+	$(call stamp,$(LATE_ENV))
+
+# One rule runs a stage script on the database of the stage before.
+define stage
+$(1): $$($(2)_DIR)/$$(DESIGN_TOP).odb
+$$($(2)_DIR)/$$(DESIGN_TOP).odb: $$($(2)_DIR)/inputs.sha256
+	$$(LATE_ENV) START_DB=$(3) OUT_DIR=$$($(2)_DIR) \
+	$$(PNR) -log $$($(2)_DIR)/$(1).log flow/$(1).tcl > /dev/null \
+	  || { tail -40 $$($(2)_DIR)/$(1).log; exit 1; }
+	@cat $$($(2)_DIR)/timing.rpt
+endef
+$(eval $(call stage,cts,CTS,$(PLACE_DB)))
+$(eval $(call stage,grt,GRT,$(CTS_DB)))
+$(eval $(call stage,route,ROUTE,$(GRT_DB)))
+
+# FINAL VIEWS
+# The router's database is extracted and timed at both corners, and the
+# GDS is the DEF merged with the cells' layouts. The macros have no
+# layout and stay as their abstracts.
+final: $(FINAL_GDS)
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
+	$(LATE_ENV) START_DB=$(ROUTE_DB) OUT_DIR=$(FINAL_DIR) \
+	$(PNR) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null \
+	  || { tail -40 $(FINAL_DIR)/final.log; exit 1; }
+	@cat $(FINAL_DIR)/timing.rpt
+
+$(FINAL_GDS): $(FINAL_DEF)
+	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd empty='fakeram.*' \
+	  -rd def_file=$(FINAL_DEF) -rd top=$(DESIGN_TOP) -rd out=$@ > $(FINAL_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
