@@ -6,18 +6,21 @@ CHECK_CASES = tests/cases/checks
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 SIMULATE ?= tools/simulate
 
-# Each check takes the latest layout that carries what it measures.
-ROUTE_DIR ?= $(FLOW_DIR)/route
-CTS_DIR ?= $(FLOW_DIR)/cts
+# Each check takes the latest layout that carries what it measures, and the
+# final layout comes with the parasitics that the flow extracted from it.
 ROUTE_DEF ?= $(ROUTE_DIR)/$(DESIGN_TOP).def
 ROUTE_NETLIST ?= $(ROUTE_DIR)/$(DESIGN_TOP).v
 CTS_DEF ?= $(CTS_DIR)/$(DESIGN_TOP).def
-GRAY_BUS_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(PLACE_DEF))
-SLVT_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(PLACE_DEF))
-CLOCK_DEF ?= $(firstword $(wildcard $(ROUTE_DEF)) $(CTS_DEF))
-SCAN_NETLIST ?= $(firstword $(wildcard $(ROUTE_NETLIST)) $(PLACE_NETLIST))
+CTS_NETLIST ?= $(CTS_DIR)/$(DESIGN_TOP).v
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
+FINAL_SPEF ?= $(FINAL_DIR)/$(DESIGN_TOP).spef
+GRAY_BUS_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(PLACE_DEF))
+SLVT_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(PLACE_DEF))
+CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(CTS_DEF))
+SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(ROUTE_NETLIST) $(CTS_NETLIST)) $(PLACE_NETLIST))
 SCAN_CHAIN_FILE ?= $(PLACE_DIR)/scan_chains.json
-RESET_X_NETLIST ?= $(firstword $(wildcard $(ROUTE_NETLIST) $(PLACE_NETLIST)) $(SYN_NETLIST))
+RESET_X_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(ROUTE_NETLIST) $(PLACE_NETLIST)) $(SYN_NETLIST))
+spef_of = $(if $(filter $(FINAL_DEF),$(1)),$(FINAL_SPEF))
 
 CHECK_ENV = CHECK_TOP=$(DESIGN_TOP) CHECK_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' CHECK_SDC='$(FUNC_SDC)' \
   CHECK_RC_SCRIPT=$(RC_SETTINGS) CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
@@ -36,7 +39,8 @@ SHOW_LOG = grep -v -e '^\[' -e '^OpenROAD ' -e '^Features included' -e 'license'
 gray-bus:
 	@mkdir -p $(CHECKS_DIR)/gray_bus
 	@echo "gray-bus: $(GRAY_BUS_DEF)"
-	@$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(GRAY_BUS_DEF) CHECK_OUT=$(CHECKS_DIR)/gray_bus \
+	@$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(GRAY_BUS_DEF) CHECK_SPEF=$(call spef_of,$(GRAY_BUS_DEF)) \
+	  CHECK_OUT=$(CHECKS_DIR)/gray_bus \
 	  $(CHECK_OPENROAD) scripts/gray_bus.tcl > $(CHECKS_DIR)/gray_bus/gray_bus.log 2>&1 \
 	  || { $(SHOW_LOG) $(CHECKS_DIR)/gray_bus/gray_bus.log; exit 1; }
 	@$(SHOW_LOG) $(CHECKS_DIR)/gray_bus/gray_bus.log
@@ -47,10 +51,12 @@ clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	@echo "clock-report: $(CLOCK_DEF)"
 	@status=0; \
-	$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(CLOCK_DEF) CHECK_OUT=$(CHECKS_DIR)/clock_report \
+	$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(call spef_of,$(CLOCK_DEF)) \
+	  CHECK_OUT=$(CHECKS_DIR)/clock_report \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/slow.log 2>&1 || status=1; \
 	$(SHOW_LOG) $(CHECKS_DIR)/clock_report/slow.log; \
-	$(CHECK_ENV) $(FAST_CORNER) CHECK_DEF=$(CLOCK_DEF) CHECK_OUT=$(CHECKS_DIR)/clock_report \
+	$(CHECK_ENV) $(FAST_CORNER) CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(call spef_of,$(CLOCK_DEF)) \
+	  CHECK_OUT=$(CHECKS_DIR)/clock_report \
 	  $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECKS_DIR)/clock_report/fast.log 2>&1 || status=1; \
 	$(SHOW_LOG) $(CHECKS_DIR)/clock_report/fast.log; \
 	exit $$status

@@ -17,7 +17,10 @@ if {[catch {
   # clocks stay ideal.
   set missing_trees {}
   foreach name $expected_clocks {
-    set direct [registers_on_port [get_clocks $name]]
+    set direct 0
+    foreach source [get_property [get_clocks $name] sources] {
+      incr direct [registers_on_port [get_full_name $source]]
+    }
     if {$direct > 0} {
       lappend missing_trees "$name has no built tree: $direct registers hang on its port net"
     }

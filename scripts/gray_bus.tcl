@@ -145,7 +145,7 @@ if {[catch {
     puts $channel "Gray pointer buses of $top at the $corner_name corner"
     puts $channel "Layout: $layout_source"
     puts $channel "Parasitics: $parasitics"
-    puts $channel "Clocks: [expr {$clock_tree_built ? {propagated} : {ideal}}]"
+    puts $channel "Clocks: [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
     puts $channel "Limits: $delay_limit ps flop to flop for each bit, $spread_limit ps spread for each bus"
     puts $channel "Delay: from the launch clock pin to the capture D pin, late path, launch latency left out"
     puts $channel "Spread: latest less earliest arrival at the capture D pins, from the launch clock port"

@@ -41,6 +41,36 @@ if {$block eq "NULL" || [$block getName] ne $top} {
   error "$layout_source does not hold $top"
 }
 
+# CLOCK TREES
+# The trees are built when no register hangs on an input port's net. The
+# constraints are then read as the layout flow reads them after its tree,
+# with port delays counted from the registers' mean clock arrival.
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+
+proc registers_on_port {port_name} {
+  set port [[ord::get_db_block] findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no net on the port $port_name"
+  }
+  set count 0
+  foreach pin [get_pins -quiet -of_objects [get_nets [[$port getNet] getName]] -filter "direction == input"] {
+    if {[dict exists $::register_clock_pins [get_full_name $pin]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set ::clock_tree_built 1
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "INPUT" && [$port getNet] ne "NULL" && [registers_on_port [$port getName]] > 0} {
+    set ::clock_tree_built 0
+  }
+}
+
 # CONSTRAINTS
 foreach sdc [require_env CHECK_SDC] {
   read_sdc [require_file $sdc]
@@ -48,6 +78,10 @@ foreach sdc [require_env CHECK_SDC] {
 if {[llength [all_clocks]] == 0} {
   error "the constraints define no clock"
 }
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set corner_name [require_env CHECK_CORNER]
 
 # PARASITICS
 # A routed database is extracted, a placed one is estimated from its
@@ -73,6 +107,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [require_file [require_env CHECK_RCX_RULES]]
+  file mkdir [require_env CHECK_OUT]
   set spef [file join [require_env CHECK_OUT] extracted.spef]
   write_spef $spef
   read_spef $spef
@@ -84,39 +119,3 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 } else {
   set parasitics "none (netlist without placement)"
 }
-
-# CLOCKS
-# A clock has a built tree when no register hangs on its port net, and
-# clocks are propagated only when every one has its tree. A clock gate on
-# the port net is no tree.
-set register_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set register_clock_pins [get_full_name $pin] 1
-}
-
-proc registers_on_port {clock} {
-  set count 0
-  foreach source [get_property $clock sources] {
-    set port [[ord::get_db_block] findBTerm [get_full_name $source]]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-      error "clock [get_name $clock] has no port net at [get_full_name $source]"
-    }
-    foreach pin [get_pins -of_objects [get_nets [[$port getNet] getName]] -filter "direction == input"] {
-      if {[dict exists $::register_clock_pins [get_full_name $pin]]} {
-        incr count
-      }
-    }
-  }
-  return $count
-}
-
-set clock_tree_built 1
-foreach clock [all_clocks] {
-  if {[registers_on_port $clock] > 0} {
-    set clock_tree_built 0
-  }
-}
-if {$clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
-set corner_name [require_env CHECK_CORNER]
