@@ -454,6 +454,8 @@ class Slice:
         return header, payload
 
     def pio_read(self, address, length, first_be, tag):
+        """The words as of the fabric order. A later PIO_WR may pass the read on the link while
+        it waits for completion space, and the testbench then adds that write's bytes."""
         words = []
         for index in range(length):
             word_address = (address & ~0xF) + WORD_BYTES * index

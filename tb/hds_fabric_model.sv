@@ -152,6 +152,43 @@ module hds_fabric_model (
     link_went_down = 1'b0;
   endfunction
 
+  // PIO ORDER ON THE LINK
+  function automatic void note_pio_accepted();
+    foreach (expect_pio[i])
+      if (expect_pio[i].accept_cycle < 0) begin
+        expect_pio[i].accept_cycle = core_cycle;
+        return;
+      end
+  endfunction
+
+  // A PIO read's completion space is free once its response has left. A read still expected
+  // on the link was dropped there at a link-down, so its expectation goes too.
+  function automatic void note_pio_read_done(logic [5:0] tag);
+    foreach (pio_read_space[i])
+      if (pio_read_space[i].tag == {2'b00, tag} && pio_read_space[i].freed < 0)
+        pio_read_space[i].freed = core_cycle;
+    for (int i = expect_pio.size() - 1; i >= 0; i--)
+      if (expect_pio[i].header.ptype == PKT_PIO_RD && expect_pio[i].header.tag == {2'b00, tag} &&
+          expect_pio[i].accept_cycle >= 0)
+        expect_pio.delete(i);
+  endfunction
+
+  // A PIO write that passed this read on the link is in the data that the device returns.
+  function automatic void pass_pio_write(logic [5:0] tag, int word, logic [127:0] data, logic [15:0] enables);
+    logic [127:0] old_word;
+    logic [127:0] new_word;
+    if (!outstanding.exists(tag) || outstanding[tag].kind != WAIT_PIO_READ || outstanding[tag].error_required)
+      return;
+    old_word = outstanding[tag].data[128*word +: 128];
+    new_word = old_word;
+    for (int byte_index = 0; byte_index < 16; byte_index++)
+      if (enables[byte_index])
+        new_word[8*byte_index +: 8] = data[8*byte_index +: 8];
+    note($sformatf("PIO read tag %0d word %0d takes bytes %h of a PIO write that passed it", tag, word, enables));
+    outstanding[tag].data[128*word +: 128] = new_word;
+    outstanding[tag].check[16*word +: 16] = outstanding[tag].check[16*word +: 16] ^ ecc_of_128(old_word) ^ ecc_of_128(new_word);
+  endfunction
+
   function automatic bit fill_pending(logic [39:0] line);
     foreach (outstanding[tag])
       if (outstanding[tag].kind == WAIT_FILL && outstanding[tag].line == line)
@@ -446,7 +483,10 @@ module hds_fabric_model (
           fill_credits++;
           cpu[waiting.line] = '{state: LINE_CLEAN, data: receive_data, check: receive_check};
         end
-        WAIT_PIO_READ: pio_read_credits++;
+        WAIT_PIO_READ: begin
+          pio_read_credits++;
+          note_pio_read_done(receive_tag);
+        end
         default: pio_write_credits++;
       endcase
       outstanding.delete(receive_tag);
@@ -469,6 +509,12 @@ module hds_fabric_model (
     pio_flush_need.delete();
     ready_low_cycles = 0;
     issue_wait = 0;
+
+    // requests still queued never reach the slice
+    pio_read_space.delete();
+    for (int i = expect_pio.size() - 1; i >= 0; i--)
+      if (expect_pio[i].accept_cycle < 0)
+        expect_pio.delete(i);
   endfunction
 
   function automatic void drive_request();
@@ -534,6 +580,8 @@ module hds_fabric_model (
             victims_accepted++;
           if (head.command == FAB_PIO_WR)
             pio_write_accept_cycle.push_back(core_cycle);
+          if (head.command inside {FAB_PIO_WR, FAB_PIO_RD})
+            note_pio_accepted();
         end
       end
       if (active && !req_ready && victims_accepted - victim_writes < VICTIM_SLOTS) begin

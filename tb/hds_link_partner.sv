@@ -116,6 +116,7 @@ module hds_link_partner (
 
   // statistics
   longint pio_writes_seen = 0;
+  longint pio_writes_passing = 0;       // sent ahead of an earlier PIO read
   longint dma_completions = 0;
   longint packets_sent = 0;
   longint data_words_sent = 0;
@@ -390,8 +391,99 @@ module hds_link_partner (
     end
   endfunction
 
-  function automatic void take_pio(packet got);
+  // PIO ORDER
+  // Writes keep their order among themselves, and so do reads. A read never passes an earlier
+  // write, and a write passes an earlier read only while that read waits for completion space.
+
+  // Completion words held by reads sent so far whose response had not left by cycle `since`.
+  function automatic int space_held(longint since);
+    int words = 0;
+    foreach (pio_read_space[i])
+      if (pio_read_space[i].freed < 0 || pio_read_space[i].freed >= since)
+        words += pio_read_space[i].words;
+    return words;
+  endfunction
+
+  // The write was picked after its acceptance on fab_req. Reads whose response left before that
+  // no longer held space then, so the space counted here is the most the slice can have seen.
+  function automatic void judge_pass(packet write, completion_expect want, completion_expect passed[$]);
+    int held;
+    bit waited = 1'b0;
+    completion_expect read;
+    completion_expect oldest;
+    held = space_held(want.accept_cycle);
+
+    // the device returns the passing write's bytes to the read
+    foreach (passed[i]) begin
+      read = passed[i];
+      for (int word = 0; word < int'(read.header.length); word++)
+        for (int index = 0; index < int'(write.header.length); index++)
+          if (read.header.address + 64'(16 * word) == write.header.address + 64'(16 * index))
+            hds_slice_tb.u_fabric.pass_pio_write(read.header.tag[5:0], word, write.payload[index],
+                                                 index == 0 ? write.header.first_be :
+                                                 index == int'(write.header.length) - 1 ? write.header.last_be : 16'hFFFF);
+    end
+
+    // A read cut by a link-down may never leave, so the oldest read that must leave decides.
+    foreach (passed[i])
+      if (oldest == null) begin
+        waited |= held + int'(passed[i].header.length) > PIO_READ_SPACE;
+        if (!passed[i].optional)
+          oldest = passed[i];
+      end
+    if (oldest != null) begin
+      pio_writes_passing++;
+      check(waited, $sformatf("PIO_WR passed %s, which had completion space (at most %0d of %0d words held): %s",
+                              completion_text(oldest), held, PIO_READ_SPACE, write.describe()));
+    end
+
+    for (int i = pio_read_space.size() - 1; i >= 0; i--)
+      if (pio_read_space[i].freed >= 0 && pio_read_space[i].freed < want.accept_cycle)
+        pio_read_space.delete(i);
+  endfunction
+
+  function automatic void match_pio_write(packet got);
     completion_expect want;
+    completion_expect passed[$];
+    int index = 0;
+    while (index < expect_pio.size()) begin
+      want = expect_pio[index];
+      if (want.header.ptype == PKT_PIO_RD) begin
+        passed.push_back(want);
+        index++;
+      end else if (got.header == want.header && same_payload(want, got)) begin
+        expect_pio.delete(index);
+        if (passed.size() > 0)
+          judge_pass(got, want, passed);
+        return;
+      end else if (want.optional) begin
+        expect_pio.delete(index);
+      end else begin
+        fail($sformatf("PIO packet differs: got %s, expected %s", got.describe(), completion_text(want)));
+        return;
+      end
+    end
+    fail($sformatf("PIO packet beyond those the fabric sent: %s", got.describe()));
+  endfunction
+
+  function automatic void match_pio_read(packet got);
+    completion_expect want;
+    while (expect_pio.size() > 0) begin
+      want = expect_pio.pop_front();
+      if (want.header.ptype == PKT_PIO_RD && got.header == want.header && same_payload(want, got))
+        return;
+      if (!want.optional) begin
+        if (want.header.ptype == PKT_PIO_WR)
+          fail($sformatf("PIO_RD ahead of an earlier PIO_WR: got %s, expected %s", got.describe(), completion_text(want)));
+        else
+          fail($sformatf("PIO packet differs: got %s, expected %s", got.describe(), completion_text(want)));
+        return;
+      end
+    end
+    fail($sformatf("PIO packet beyond those the fabric sent: %s", got.describe()));
+  endfunction
+
+  function automatic void take_pio(packet got);
     pio_read_t read;
 
     if (got.header.ptype == PKT_PIO_WR) begin
@@ -420,9 +512,14 @@ module hds_link_partner (
             value[8*byte_index +: 8] = got.payload[word][8*byte_index +: 8];
             device[(got.header.address[63:4] + 60'(word))] = value;
           end
+      match_pio_write(got);
     end else begin
       check(partner_nonposted > 0, "PIO_RD beyond the partner's non-posted credits");
       partner_nonposted--;
+      // reads sent before this one whose response has not left still hold their words
+      check(space_held(core_cycle + 1) + int'(got.header.length) <= PIO_READ_SPACE,
+            $sformatf("PIO_RD sent with %0d of %0d completion words held: %s", space_held(core_cycle + 1),
+                      PIO_READ_SPACE, got.describe()));
       read.tag = got.header.tag;
       read.length = int'(got.header.length);
       read.address = got.header.address;
@@ -430,19 +527,9 @@ module hds_link_partner (
       for (int word = 0; word < 4; word++)
         read.words[word] = device_word(got.header.address + 64'(16 * word));
       pio_reads.push_back(read);
+      pio_read_space.push_back('{tag: got.header.tag, words: int'(got.header.length), freed: -1});
+      match_pio_read(got);
     end
-
-    // order and content against the fabric's requests
-    while (expect_pio.size() > 0) begin
-      want = expect_pio.pop_front();
-      if (got.header == want.header && same_payload(want, got))
-        return;
-      if (!want.optional) begin
-        fail($sformatf("PIO packet differs: got %s, expected %s", got.describe(), completion_text(want)));
-        return;
-      end
-    end
-    fail($sformatf("PIO packet beyond those the fabric sent: %s", got.describe()));
   endfunction
 
   function automatic bit same_payload(completion_expect want, packet got);

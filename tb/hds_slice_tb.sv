@@ -489,6 +489,7 @@ module hds_slice_tb;
         settle($sformatf("barrier %0d", barrier_passed + 1));
         check_coherence();
         drop_optional();
+        pio_read_space.delete();
         u_fabric.answered_lines.delete();
         u_fabric.started_lines.delete();
         u_fabric.answer_gap = 0;
@@ -631,9 +632,10 @@ module hds_slice_tb;
       $display("FIGURE link_line_cycles %0.2f", figure_link);
       $display("FIGURE pio_line_cycles %0.2f", figure_pio);
     end
-    $display("%s: %0d core cycles, %0d packets sent, %0d TX packets, %0d memory writes, %0d memory reads, %0d fabric requests, %0d snoops (%0d dirty), %0d resets",
+    $display("%s: %0d core cycles, %0d packets sent, %0d TX packets, %0d memory writes, %0d memory reads, %0d fabric requests, %0d snoops (%0d dirty), %0d PIO writes ahead of a read, %0d resets",
              test_name, core_cycle, u_partner.packets_sent, u_partner.u_monitor.packets_seen, u_memory.writes_done,
-             u_memory.reads_accepted, u_fabric.requests_done, u_fabric.snoops_seen, u_fabric.hits_dirty, reset_count);
+             u_memory.reads_accepted, u_fabric.requests_done, u_fabric.snoops_seen, u_fabric.hits_dirty,
+             u_partner.pio_writes_passing, reset_count);
     $display("BENCH PASS");
     $finish;
   endfunction

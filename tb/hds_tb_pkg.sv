@@ -82,6 +82,7 @@ package hds_tb_pkg;
   localparam int FILL_CREDITS   = 8;
   localparam int PIO_RD_CREDITS = 8;
   localparam int PIO_WR_CREDITS = 64;
+  localparam int PIO_READ_SPACE = 8;     // words the slice keeps for PIO read completions
 
   function automatic int payload_words(header_t header);
     case (header.ptype)
@@ -344,6 +345,7 @@ package hds_tb_pkg;
     logic [127:0] payload[$];
     logic [39:0]  line;          // physical line of a DMA read completion
     bit           optional;
+    longint       accept_cycle = -1;   // core cycle in which fab_req took the PIO request
   endclass
 
   completion_expect expect_dma[$];
@@ -422,5 +424,13 @@ package hds_tb_pkg;
   int      measure_pio_lines = 0;
   bit      loose = 1'b0;                // expectations after this point may be cut by a reset
   int      link_downs = 0;
+
+  // PIO reads sent on the link, with the core cycle in which their response left fab_rsp
+  typedef struct {
+    logic [7:0] tag;
+    int         words;
+    longint     freed;                  // -1 while the response has not left
+  } read_space_t;
+  read_space_t pio_read_space[$];
 
 endpackage
