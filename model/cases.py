@@ -668,6 +668,28 @@ def dirty_pio_case(seed=51):
             case.fill(physical_line(case, bus))
         case.barrier()
         case.record("SNOOP_DELAY", arg=12)
+
+    # a write may pass a read that waits for completion space, here with bytes that it reads
+    case.marker("WAIT_PIO_READ", 0)
+    case.pio_read(PIO_BASE + 0x500, 4)
+    case.pio_read(PIO_BASE + 0x540, 4)
+    case.pio_read(PIO_BASE + 0x580, 2)
+    case.pio_write(PIO_BASE + 0x580, random_words(rng, 2), [0x00FF, 0xF000])
+    case.pio_read(PIO_BASE + 0x580, 2)
+    case.pio_write(PIO_BASE + 0x5C0, random_words(rng, 1))
+    case.marker("WAIT", 300)
+    case.marker("WAIT_PIO_READ", 1)
+    case.barrier()
+
+    # but not one that waits for a non-posted credit, with four reads held by the partner
+    case.marker("WAIT_PIO_READ", 0)
+    for index in range(4):
+        case.pio_read(PIO_BASE + 0x600 + 16 * index, 1)
+    case.pio_read(PIO_BASE + 0x640, 1)
+    case.pio_write(PIO_BASE + 0x640, random_words(rng, 1))
+    case.marker("WAIT", 300)
+    case.marker("WAIT_PIO_READ", 1)
+    case.barrier()
     return case
 
 
