@@ -81,18 +81,21 @@ PORT_BUFFER = BUFx2_ASAP7_75t_L
 # The core tree runs from the west pin across 270 um in eight to ten
 # levels, which in LVT took 320 to 350 ps against the 350 ps insertion
 # limit; its buffers are SLVT, about a thousand cells. Skew is held under
-# the 80 ps limit with room for routing, and hold is repaired at both
-# corners with a small margin.
+# the 80 ps limit with room for routing. Hold is repaired at both corners
+# with 10 ps in hand, because the estimate on global routes read SRAM input
+# hold 6 ps better than extraction did.
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CTS_MAX_SKEW = 50
 CTS_CLUSTER_SIZE = 24
 CTS_SETUP_MARGIN = 0
-HOLD_MARGIN = 5
+HOLD_MARGIN = 10
 
 # ROUTING
 # Signals and clocks stay on M2 to M7; M8 and M9 carry the main straps.
 ROUTE_ADJUSTMENT = 0.25
-FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-             DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Fill comes in both thresholds, because a gap between SLVT cells takes an
+# SLVT filler.
+FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+             DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

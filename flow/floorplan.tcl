@@ -14,14 +14,17 @@ set dbu [$block getDbUnitsPerMicron]
 
 # MACROS
 # Each macro is found by its instance name and master; its place and
-# orientation come from the floorplan plan.
+# orientation come from the floorplan plan. Each macro moves by less than
+# a track so that its M4 pins lie on the M4 tracks. Placed exactly on the
+# rows, seven of the eight were off by 6 nm, and the router found no way
+# into 3,010 of their pins.
 foreach entry $plan_macros {
   lassign $entry name master x y orient
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
     error "no $master instance named $name"
   }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
 # KEEP-OUT

@@ -23,7 +23,7 @@ FLOW_ENV = FLOW_SCRIPTS=flow DESIGN_TOP=$(DESIGN_TOP) TECH_LEF=$(TECH_LEF) SC_LE
   CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) PORT_BUFFER=$(PORT_BUFFER) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   LINK_BAND_DEPTH=$(LINK_BAND_DEPTH) BUS_BOX='$(BUS_BOX)' MACRO_HALO=$(MACRO_HALO) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
-.PHONY: floorplan early check-floorplan check-floorplan-bad picture FORCE
+.PHONY: floorplan early check-floorplan check-floorplan-bad picture picture-route FORCE
 FORCE:
 
 # INPUT STAMPS
@@ -162,3 +162,12 @@ $(FINAL_GDS): $(FINAL_DEF)
 	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd empty='fakeram.*' \
 	  -rd def_file=$(FINAL_DEF) -rd top=$(DESIGN_TOP) -rd out=$@ > $(FINAL_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
+
+# ROUTED PICTURE
+picture-route: $(FINAL_DIR)/$(DESIGN_TOP).png
+
+$(FINAL_DIR)/$(DESIGN_TOP).png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' WIRES=1 \
+	DEF=$(FINAL_DEF) IMAGE=$(FINAL_DIR)/full.png $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	convert $(FINAL_DIR)/full.png -resize 600x -colors 64 $@

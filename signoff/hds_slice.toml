@@ -2,10 +2,14 @@ include = "signoff/hds_slice.limits.toml"
 design = "design.json"
 patience = 3
 
+# The build folder is the make file's BUILD; pass -D build=DIR for another.
+[vars]
+build = "build"
+
 [files]
-synth = "build/syn/hds_slice.v"
-def = "build/flow/final/hds_slice.def"
-gds = "build/flow/final/hds_slice.gds"
+synth = "$build/syn/hds_slice.v"
+def = "$build/flow/final/hds_slice.def"
+gds = "$build/flow/final/hds_slice.gds"
 
 # MODES
 
