@@ -317,7 +317,7 @@ def check_chains(design, outputs, chain_count):
 
     def passes(component, pin):
         master = design["components"][component][0]
-        return pin == "A" and ("BUF" in master or master.startswith("INV"))
+        return pin == "A" and ("BUF" in master or master.startswith(("INV", "CKINV")))
 
     def clock_port(component):
         net = net_of.get((component, "CLK"))
