@@ -12,7 +12,7 @@ ci: ci-function ci-selftest place eqcheck early check-floorplan check-floorplan-
 	@echo "ci: every step passed"
 
 ci-function:
-	signoff run signoff/hds_slice.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_DIR)/function
+	signoff run signoff/hds_slice.toml --only $(CI_SIGNOFF_CHECKS) -j 6 --out $(CI_DIR)/function
 
 ci-selftest:
 	$(PYTHON) model/test_ecc.py
