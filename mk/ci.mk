@@ -8,7 +8,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-selftest
 
-ci: ci-function ci-selftest place eqcheck early check-floorplan check-floorplan-bad
+ci: ci-function ci-selftest checks-selftest place eqcheck early check-floorplan check-floorplan-bad
 	@echo "ci: every step passed"
 
 ci-function:
