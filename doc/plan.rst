@@ -223,7 +223,9 @@ Floorplan
 
 The block is a rectangle of width to height 1.1:1. The outline is fixed at RTL
 freeze, which has not been declared yet. Until then the floorplan script
-computes it from the synthesized netlist by the utilization rule below.
+computes it from the synthesized netlist by the utilization rule below. In run
+``route_first`` it gave a core of 266.3 x 241.9 um inside a 2.16 um margin,
+so the die is 270.6 x 246.2 um.
 
 Edges
 ~~~~~
@@ -260,25 +262,26 @@ Macros keep R0 or MY, and each pair faces one shared channel that carries
 its 256-bit buses and the hold buffers on its inputs (about five an input).
 
 =================== ====== ========================== =========================
-Macro               Orient Position (x, y in um)      Faces
+Macro               Orient Lower left (x, y in um)    Faces
 =================== ====== ========================== =========================
-``u_vbuf``          MY     16, 16                     east, 10 um channel
-``u_wbuf_data``     MY     59.25, 16                  east, shared 16 um
+``u_vbuf``          MY     18.14, 18.09               east, 10 um channel
+``u_wbuf_data``     MY     61.40, 18.09               east, shared 16 um
                                                       channel
-``u_wbuf_merge``    R0     108.5, 16                  west, shared channel
-``u_maskbuf``       MY     143.75, 16                 east, toward
+``u_wbuf_merge``    R0     110.65, 18.09              west, shared channel
+``u_maskbuf``       MY     145.91, 18.09              east, toward
                                                       ``rx_packet``
-``u_piobuf``        MY     16, 66                     east, 10 um channel
-``u_rbuf_mem``      MY     42.72, 66                  east, shared 16 um
+``u_piobuf``        MY     18.14, 68.04               east, 10 um channel
+``u_rbuf_mem``      MY     44.87, 68.04               east, shared 16 um
                                                       channel
-``u_rbuf_cache``    R0     91.97, 66                  west, shared channel
-``u_maptable``      R0     150, 108                   west, toward
+``u_rbuf_cache``    R0     94.12, 68.04               west, shared channel
+``u_maptable``      R0     221.51, 110.16             west, toward
                                                       ``translate``
 =================== ====== ========================== =========================
 
-These positions are for the estimated 197 x 179 um core. The floorplan script
-places the macros by query, in the same order and relation, from the outline
-that it computes.
+These are the places in ``route_first``, in die coordinates. The floorplan
+script finds each macro by query and places it in this order and relation
+from the south-west corner of the core, so only ``u_maptable``, which keeps
+47 um from the east edge, moves with the outline.
 
 Outline
 ~~~~~~~
@@ -297,43 +300,52 @@ fakeram7_256x34     1     8.93 x 42.00      375.1
 total               8                       9,921.2
 =================== ===== ================= ==========
 
-With about 7,000 um2 of standard cells (an estimate until the first
-synthesis), the core area is (9,921 + 7,000) / 0.48 = 35,250 um2, and a ratio
-of 1.1:1 gives H = sqrt(35,250 / 1.1) = 179 um and W = 197 um.
+The plan's first estimate, about 7,000 um2 of standard cells, gave a core of
+197 x 179 um. The first synthesis of the full RTL (run ``place_first`` in
+runs/) came out 2.7 times larger, mostly in registers that the units need at
+full size (``dma_engine`` 11,761, ``rx_packet`` 6,277, ``rx_front`` 5,077,
+``tx_packet`` 5,007 at ``EB_DEPTH`` 16). We set ``EB_DEPTH`` to 12, the
+allowed depth nearest the planned count, which removes about 1,100 registers
+in the elastic buffers and deskew stores, and take the planned size as about
+115,000 synthesized cells and about 135,000 placed instances with taps, scan
+and repair buffers.
 
-The first synthesis of the full RTL (run ``place_first`` in runs/) gave
-115,586 cells, 36,171 of them registers, and 18,712 um2 of standard cells at
-``EB_DEPTH`` 16. Most registers hold the line tables, queues and metadata
-that the units need at full size (``dma_engine`` 11,761, ``rx_packet``
-6,277, ``rx_front`` 5,077, ``tx_packet`` 5,007). We set ``EB_DEPTH`` to 12,
-the allowed depth nearest the planned count, which removes about 1,100
-registers in the elastic buffers and deskew stores. The design is still
-more than twice the planned 50,000 instances, so we take the planned size
-as about 115,000 synthesized cells and about 135,000 placed instances with
-taps, scan and repair buffers. The floorplan script sizes the core from the
-netlist by the rule above, which gave 269.7 x 245.2 um in ``place_first``.
-The outline is fixed at RTL freeze, which is not yet declared.
+In ``route_first`` synthesis gave 112,027 cells, 34,657 of them registers.
+The floorplan script sizes the core from that netlist:
+
+=============================================== ==========
+Item                                            Area (um2)
+=============================================== ==========
+standard cells, with the scan flops swapped in  20,801
+7,674 tap cells                                 224
+macros                                          9,921
+core at 48% ((20,801 + 224 + 9,921) / 0.48)     64,471
+=============================================== ==========
+
+A ratio of 1.1:1 gives H = sqrt(64,471 / 1.1) = 242.1 um and W = 266.3 um,
+which the script rounds to the rows and sites: 266.3 x 241.9 um, at 48.05%.
 
 The outline is checked against the widest macro row with its channels and
 halos. The south row holds the west band (14 um), a 2 um halo, ``u_vbuf``
 (33.25), its channel (10), the write pair with its channel (33.25 + 16 +
 33.25), a 2 um gap and ``u_maskbuf`` (16.72), then a 2 um halo: 162.5 um of
-197, leaving 34.5 um for ``rx_packet`` and ``dma_engine``. The tallest column
-is the west one: the south band (14), ``u_vbuf`` (46.8), a 3.2 um channel and
-``u_piobuf`` (84) reach 150 um, which leaves 29 um under the north edge for
-lanes 0 and 1. Both checks rest on the estimated cell area and are repeated by
-the floorplan script and the CI floorplan check.
+266.3, leaving 103.9 um east of it for ``rx_packet`` and ``dma_engine``. The
+tallest column is the west one: the south band (14), a 2 um halo, ``u_vbuf``
+(46.8), a 3.2 um channel, ``u_piobuf`` (84) and a 2 um halo reach 152.0 um,
+which leaves 89.9 um under the north edge for lanes 0 and 1. The floorplan
+script and the CI floorplan check repeat both checks on every run.
 
-Pin counts per edge, from the port list:
+Pin counts per edge, from the port list, with the length over which the
+floorplan script spreads them:
 
-====== ===== ========================== ===============
-Edge   Pins  Usable length (um)         Tracks a pin
-====== ===== ========================== ===============
-north  302   185 (keep-out removed)     12.8 on M5
-west   577   179                        6.5 on M4
-south  639   197                        6.4 on M5
-east   34    179                        110 on M4
-====== ===== ========================== ===============
+====== ===== ============================== ===============
+Edge   Pins  Length (um)                    Tracks a pin
+====== ===== ============================== ===============
+north  302   251.5 (keep-out removed)       17.3 on M5
+west   577   207.6 (between the bands)      7.5 on M4
+south  639   251.9 (east of the west band)  8.2 on M5
+east   34    34 (middle of the edge)        20.8 on M4
+====== ===== ============================== ===============
 
 Tracks are counted at the 48 nm pitch of M4 and M5.
 
@@ -341,11 +353,15 @@ Power grid
 ~~~~~~~~~~
 
 * M1 and M2 carry the standard cell rails.
-* M5 and M6 carry sparse straps, which also cross the macros' M4 supply pins.
-* M8 and M9 carry the main straps.
-* Supply enters at bump sites on a 50 um pitch, 4 x 4 sites over the
-  estimated core, VDD and VSS alternating, so each rail has 8 sites. Each site
-  feeds the M9 straps under its pad, not every strap.
+* M5 and M6 carry sparse straps at a 10.8 um pitch, which also cross the
+  macros' M4 supply pins.
+* M8 and M9 carry the main straps, 1.6 um wide, in VDD and VSS pairs at a
+  25 um pitch, and M7 straps under them join them to M6.
+* Supply enters at bump sites on a 50 um pitch, 5 x 5 sites over the
+  266.3 x 241.9 um core of ``route_first``, the first 25 um in from its
+  south-west corner. VDD and VSS alternate, so VDD has 13 sites and VSS 12.
+  Each site feeds the M9 strap of its net under its pad, not every strap, and
+  the sign-off configuration lists the 25 sites as the supply sources.
 
 The static drop limit is 3% per rail (18.9 mV at 0.63 V). Analysis counts
 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the others, 21 mW in
