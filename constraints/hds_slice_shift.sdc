@@ -56,3 +56,35 @@ set_output_delay {*}$test_outside -min 0 [all_outputs]
 # bounded rather than timed to the clock, and its removal is left out.
 set_max_delay -ignore_clock_latency 4000 -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# FUNCTIONAL CROSSINGS
+# In shift every flop takes its scan input, so nothing that crosses between
+# the functional domains is captured. Each of the six trees is balanced on
+# its own, and the lane and TX trees are 100 to 130 ps shorter than the core
+# tree, so the hold checks at the functional inputs of the crossings, the
+# same paths that the functional constraints bound, are dropped here. The
+# scan inputs of the same flops keep their checks.
+foreach lane {0 1 2 3} {
+  set buffer "u_rx_front.g_lane\[$lane\].u_elastic_buffer"
+  set lane_clear "u_rx_front.g_lane\[$lane\].u_lane_rx.u_clear"
+  set_false_path -hold -to [get_pins $buffer.u_write_sync.sync_meta*/D]
+  set_false_path -hold -to [get_pins $buffer.u_read_sync.sync_meta*/D]
+  set_false_path -hold -to [get_pins $buffer.u_clear.u_far_sync.sync_meta*/D]
+  set_false_path -hold -to [get_pins $lane_clear.u_far_sync.sync_meta*/D]
+  set_false_path -hold -from [get_cells $buffer.g_row*] -to [get_pins u_rx_front.u_rx_deskew.*/D]
+}
+set_false_path -hold -to [get_pins u_tx_fifo.u_write_sync.sync_meta*/D]
+set_false_path -hold -to [get_pins u_tx_fifo.u_read_sync.sync_meta*/D]
+set_false_path -hold -to [get_pins u_tx_fifo.u_core_clear.u_far_sync.sync_meta*/D]
+set_false_path -hold -to [get_pins u_tx_fifo.u_tx_clear.u_far_sync.sync_meta*/D]
+set_false_path -hold -to [get_pins u_tx_fifo.u_status_sync.sync_meta*/D]
+set_false_path -hold -from [get_cells u_tx_fifo.g_lane*] -to [get_pins u_tx_fifo.lane_out*/D]
+
+# TX LANE OUTPUTS
+# In shift the TX lane pins follow the output registers as they shift, and
+# the tester strobes only scan_out. Their hold against the mean arrival of
+# all six trees, which the core tree sets 170 ps after the TX tree's, is
+# dropped, because padding the paths for it took all of their functional
+# setup slack against tx_clk.
+set_false_path -hold -to [get_ports {tx_data* tx_datak*}]
+
