@@ -1,7 +1,8 @@
 # A constraint that names nothing, or an endpoint that no clock or bound
 # reaches, stops the flow.
-proc read_constraints {sdc} {
-  sta::with_output_to_variable messages { read_sdc $sdc }
+proc read_constraints {sdc {mode ""}} {
+  set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+  sta::with_output_to_variable messages { read_sdc {*}$options $sdc }
   puts -nonewline $messages
   foreach line [split $messages "\n"] {
     if {[regexp {not found|does nothing|no matches|matched no} $line]} {

@@ -1,6 +1,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
+source $::env(FLOW_SCRIPTS)/modes.tcl
 
 read_constraints $::env(FUNC_SDC)
 source $::env(RC_SETTINGS)
@@ -101,22 +102,17 @@ detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, so the
-# constraints are read again now that the trees stand.
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+# constraints are read again now that the trees stand, and the shift mode
+# joins the functional one.
+read_modes
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(OUT_DIR)/tree.rpt
 report_clock_latency -digits 1 > $::env(OUT_DIR)/latency.rpt
 
 # REPAIR
-# Setup first, then hold at both corners. scan_en is freed for the hold
-# repair, so the scan paths between neighbouring flops are padded too, as
-# the shift mode needs.
+# Setup first, then hold in both modes at both corners.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 global_connect

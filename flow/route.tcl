@@ -1,12 +1,13 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
+source $::env(FLOW_SCRIPTS)/modes.tcl
 
-set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+read_modes
 source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # FILL
 # Every row is filled before routing, so the fill needs no wire moved.
@@ -17,8 +18,77 @@ check_supplies
 
 # DETAILED ROUTE
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc $::env(OUT_DIR)/violations.rpt -verbose 1
+set violations $::env(OUT_DIR)/violations.rpt
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $violations -verbose 1
+
+# KNOTS
+# The router can leave a few violations where cell pins and fixed shapes
+# leave it no room, and a new start with another seed left the same five.
+# The cells within 0.6 um of each are moved two sites, the fill is laid
+# again around them, their nets are routed afresh, and the route repeats.
+proc violation_boxes {file} {
+  set boxes {}
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $report
+  return $boxes
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set boxes [violation_boxes $violations]
+  if {![llength $boxes]} break
+  remove_fillers
+  set near [expr {round(0.6 * $dbu)}]
+  set areas [lmap box $boxes {lmap value $box {expr {round($value * $dbu)}}}]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set cell [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$cell xMax] >= $x0 - $near && [$cell xMin] <= $x1 + $near &&
+          [$cell yMax] >= $y0 - $near && [$cell yMin] <= $y1 + $near} {
+        lappend moved $inst
+        break
+      }
+    }
+  }
+  set step [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set side 1
+  foreach inst $moved {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $side * $step}] $y
+    set side [expr {-$side}]
+  }
+  detailed_placement
+  check_placement
+  set nets {}
+  foreach inst $moved {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "route: round $round moved [llength $moved] cells at [llength $boxes] violations"
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $violations -verbose 1
+}
+check_placement
+check_supplies
 
 # RESULTS
 # The database is written before extraction, which drops the router's
