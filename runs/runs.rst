@@ -1,17 +1,30 @@
 Runs
 ====
 
-================ ============== ========== =========== ======== ========== ======= =========== ===========
-Run              Stage reached  WNS (ps)   TNS (ns)    Hold     Overflow   DRC     Core (um2)  Record
-================ ============== ========== =========== ======== ========== ======= =========== ===========
-place_first      detailed       -144.3     -139.5      +4.1     not routed not run 66,127      place_first
+================ ============== ========== =========== ======== ========== ======== =========== ============
+Run              Stage reached  WNS (ps)   TNS (ns)    Hold     Overflow   DRC      Core (um2)  Record
+================ ============== ========== =========== ======== ========== ======== =========== ============
+place_first      detailed       -144.3     -139.5      +4.1     not routed not run  66,127      place_first
                  placement      (core_clk)             (ideal)
-place_eb12       detailed       -168.0     -164.2      +14.8    not routed not run 64,954      none
+place_eb12       detailed       -168.0     -164.2      +14.8    not routed not run  64,954      none
                  placement      (core_clk)             (ideal)
-================ ============== ========== =========== ======== ========== ======= =========== ===========
+place_repair     detailed       +34.2      0           +12.9    not routed not run  64,430      place_repair
+                 placement      (core_clk)             (ideal)
+route_first      detailed       +29.8      0           +0.8     0          0        64,430      route_first
+                 route,         (core_clk)             (fast)              (router)
+                 extracted
+route_modes      GDS,           +57.9      0           +3.8     0          0        64,430      route_modes
+                 extracted      (core_clk)             (fast)              (router)
+================ ============== ========== =========== ======== ========== ======== =========== ============
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
 synthesis. Its core is 267.3 x 243.0 um at 48.03%. The equivalence and
 floorplan checks pass, and the early sign-off run on its placed DEF passes
 lock, placement, sdc, constrained and exceptions (SIGNOFF PARTIAL, the best
 verdict of an early run).
+
+From ``place_repair`` on, timing after placement is at the slow corner with
+ideal clocks, and timing after routing is on extracted parasitics with
+propagated clocks, hold at the fast corner. The routed runs pass every
+clock in both modes; their records give each clock. The DRC column counts
+the router's own violations, since the sign-off deck was not run.
