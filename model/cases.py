@@ -31,7 +31,9 @@ RESET_CORE = 0
 RESET_TX = 5
 BROKEN_ALIGN = 6
 RETIME_LANES = 7
+LANE0_AT_WORD = 8    # lane 0 reset with the last word of the latest DMA_WR on the pins
 STRICT = 16          # the expectations pending at the reset stay required
+LONG = 32            # held long, and every PIO request answered before the release
 OPTIONAL = 0x80
 
 # ADDRESS MAP OF THE CASES
@@ -61,6 +63,9 @@ class Case:
         self.last_lines = []
         self.flush_count = 0
         self.flush_need = {}
+        self.fabric_requests = 0     # tags that the fabric model has handed out in turn
+        self.read_lines = 0          # read slots taken in turn, while no link-down drops a line
+        self.pad_line = CPU_REGION + 0x4000
 
     # RECORDS
     def record(self, op, line=0, arg=0, data=0, check=0, optional=False):
@@ -130,6 +135,7 @@ class Case:
         first = address & ~0x3F
         last = (address + 16 * length - 1) & ~0x3F
         self.last_lines = []
+        self.read_lines += (last - first) // 64 + 1
         for bus_line in range(first, last + 1, 64):
             physical, _ = self.model.windows.translate(bus_line)
             self.last_lines.append(0 if physical is None else physical >> 6)
@@ -145,6 +151,15 @@ class Case:
         else:
             self.expectations(before)
         self.loose = loose
+
+    def cut_write(self, address, payload):
+        """A DMA_WR of whole lines that a reset cuts before its last word, so no line of it is
+        complete and the model leaves memory as it is."""
+        header = ref.pack_header(ref.DMA_WR, length=len(payload), first_be=0xFFFF, last_be=0xFFFF,
+                                 address=address)
+        self.send(header, payload)
+        for bus_line in range(address, address + 16 * len(payload), 64):
+            self.record("EXPECT_SNOOP", line=physical_line(self, bus_line), arg=ref.FLUSH, optional=True)
 
     def config_write(self, register, value):
         tag = self.take_tag()
@@ -167,6 +182,7 @@ class Case:
 
     # FABRIC REQUESTS
     def fill(self, line, any_data=False):
+        self.fabric_requests += 1
         data, check = self.model.fill(line)
         arg = self.flush_need.get(line, 0) | int(any_data) << 32
         self.record("FILL", line=line, arg=arg, data=data, check=check)
@@ -194,6 +210,7 @@ class Case:
         self.loose = loose
 
     def pio_write(self, address, words, enables=None, checks=None):
+        self.fabric_requests += 1
         enables = enables or [0xFFFF] * len(words)
         checks = checks or [ecc.encode_wide(word, 2) for word in words]
         header, payload = self.model.pio_write(address, list(zip(words, enables, checks)))
@@ -206,6 +223,7 @@ class Case:
 
     def pio_read(self, address, length, first_be=0xFFFF):
         """Reads of device address bit 14 end in an error, and bit 15 poisons each word's low half."""
+        self.fabric_requests += 1
         header, words = self.model.pio_read(address, length, first_be, 0)
         error = address >> 14 & 1
         poison = sum(1 << (2 * word) for word in range(length)) if address >> 15 & 1 else 0
@@ -213,6 +231,12 @@ class Case:
         check = 0 if error else ecc.encode_wide(data, 2 * length, poison)
         self.record("PIO_RD", line=length - 1, arg=address | first_be << 48 | error << 64, data=data, check=check)
         self.record("EXPECT_PIO", arg=header, optional=self.loose)
+
+    def pad_fabric_tags(self, tag):
+        """Fills of CPU lines until the fabric's next tag is `tag`."""
+        while self.fabric_requests % 64 != tag:
+            self.fill(self.pad_line)
+            self.pad_line += 1
 
     # MARKERS
     def barrier(self):
@@ -440,6 +464,10 @@ def ecc_case(seed=21):
         bits = [64 * index + 9] if index < 2 else [64 * index + 9, 64 * index + 60]
         case.memory_init(line, flip(data, bits), ref.line_ecc(data))
 
+    merge_line = physical_line_direct(base + 112)
+    data = ref.memory_pattern(merge_line)
+    case.memory_init(merge_line, flip(data, [64 * 3 + 6, 64 * 3 + 44]), ref.line_ecc(data))
+
     case.windows()
     case.barrier()
 
@@ -505,6 +533,32 @@ def ecc_case(seed=21):
     case.config_write(ref.REG_UNCORRECTABLE, 5)
     case.config_read(ref.REG_CORRECTED)
     case.config_read(ref.REG_UNCORRECTABLE)
+    case.barrier()
+
+    # poisoned probe data waits in every read slot for memory while a clean victim is copied
+    # into write slot 0
+    read_base = base + 128
+    for index in range(32):
+        data = rng.getrandbits(512)
+        word = index % 8
+        case.store(physical_line_direct(read_base + index), flip(data, [64 * word + 11, 64 * word + 50]),
+                   ref.line_ecc(data))
+    race_line = physical_line_direct(base + 120)
+    case.store(race_line)
+    case.marker("HOLD_MEMORY", 1)
+    case.barrier()
+    case.record("SNOOP_DELAY", line=race_line, arg=600)
+    for request in range(4):
+        case.dma_read(DIRECT_BASE + 64 * (read_base + 8 * request), 32)
+    case.marker("AWAIT", 400)
+    case.victim(race_line, race=True, write_optional=True)
+    case.dma_write(DIRECT_BASE + 64 * (base + 120) + 16, random_words(rng, 1), 0x0FF0)
+    case.marker("WAIT", 700)
+    case.marker("HOLD_MEMORY", 0)
+    case.barrier()
+
+    # then a partial write in write slot 0 keeps the poison of the memory word that it merges
+    case.dma_write(DIRECT_BASE + 64 * (base + 112), random_words(rng, 1), 0x00FF)
     case.barrier()
     return case
 
@@ -868,6 +922,28 @@ def races_case(seed=61):
         case.marker("HOLD_MEMORY", 0)
         read_back(bus, line)
 
+    # 15: fills and a DMA read of lines held in the victim buffer behind other victims, whose
+    # memory writes wait for the write data port. Reads of other lines first bring the next read
+    # slot to 22, so the DMA read takes slots 22 to 29.
+    held = [fresh() for _ in range(12)]
+    for _, line in held:
+        case.store(line)
+    while case.read_lines % 32 != 22:
+        bus, _ = fresh()
+        case.dma_read(bus, 4)
+    case.marker("HOLD_WRITES")
+    case.barrier()
+    for _, line in held:
+        case.victim(line)
+    case.marker("AWAIT")
+    for _, line in held[2:4]:
+        case.fill(line)
+    case.marker("WAIT", 150)
+    case.dma_read(held[4][0], 32)
+    case.marker("WAIT", 300)
+    case.marker("HOLD_MEMORY", 0)
+    case.barrier()
+
     # victims against probes and flushes at a spread of delays
     for index in range(12):
         bus, line = fresh()
@@ -888,6 +964,14 @@ def races_case(seed=61):
         case.dma_write(bus + 32, random_words(rng, 1), 0xFFF0)
         case.model.cpu.pop(line, None)
         case.barrier()
+
+    # every read slot taken twice more by lines that no victim holds
+    for request in range(8):
+        bus, _ = fresh()
+        for _ in range(7):
+            fresh()
+        case.dma_read(bus, 32)
+    case.barrier()
     return case
 
 
@@ -950,7 +1034,7 @@ def link_down_case(seed=71):
         case.pio_write(PIO_BASE + 0x600 + 64 * line, random_words(rng, 2))
     case.marker("WAIT", 100)
     case.marker("PARTNER_CREDITS", 16 | 4 << 8)
-    case.marker("RESET", 4)
+    case.marker("RESET", 4 | LONG)
     case.loose = False
     case.barrier()
     case.pio_write(PIO_BASE + 0x800, random_words(rng, 2))
@@ -966,6 +1050,29 @@ def link_down_case(seed=71):
     case.config_read(ref.REG_STATUS)
     case.dma_write(dma_bus_address(0, 1200), random_words(rng, 4))
     case.dma_read(dma_bus_address(0, 1200), 4)
+    case.barrier()
+
+    # a lane reset whose first edge carries the last word of a line, which is then dropped
+    bus = dma_bus_address(0, 1400)
+    case.cut_write(bus, random_words(rng, 4))
+    case.marker("RESET", LANE0_AT_WORD | STRICT)
+    case.barrier()
+    case.dma_read(bus, 4)
+    case.barrier()
+
+    # PIO reads outstanding at a long link-down, all with tags of 16 and above
+    case.pad_fabric_tags(16)
+    case.barrier()
+    case.marker("WAIT_PIO_READ", 0)
+    case.loose = True
+    for index in range(4):
+        case.pio_read(PIO_BASE + 0x900 + 16 * index, 1)
+    case.marker("WAIT", 200)
+    case.marker("RESET", 2 | STRICT | LONG)
+    case.loose = False
+    case.barrier()
+    case.pio_read(PIO_BASE + 0x940, 1)
+    case.marker("WAIT_PIO_READ", 1)
     case.barrier()
     return case
 

@@ -148,6 +148,14 @@ module hds_fabric_model (
         outstanding[tag].error_allowed = 1'b1;
   endfunction
 
+  function automatic int pio_outstanding();
+    int count = 0;
+    foreach (outstanding[tag])
+      if (outstanding[tag].kind != WAIT_FILL)
+        count++;
+    return count;
+  endfunction
+
   function automatic void note_link_up();
     link_went_down = 1'b0;
   endfunction

@@ -72,6 +72,7 @@ module hds_link_partner (
   bit     align_first = 1'b0;
   packet  current;
   int     word_index = 0;
+  longint last_write_slot = -1;           // slot of the last word of the latest DMA_WR
 
   // QUEUES
   packet  control_queue[$];               // CREDIT packets of the partner
@@ -307,8 +308,11 @@ module hds_link_partner (
       if (word_index >= 0)
         data_words_sent++;
       word_index++;
-      if (word_index == current.payload.size())
+      if (word_index == current.payload.size()) begin
+        if (current.header.ptype == PKT_DMA_WR)
+          last_write_slot = ring_produced;
         current = null;
+      end
     end
     return symbol;
   endfunction
@@ -763,7 +767,7 @@ module hds_link_partner (
       // the packets after a reset go once it is over
       OP_RESET: begin
         if (!reset_asked) begin
-          hds_slice_tb.reset_request = int'(record_arg(head)[3:0]);
+          hds_slice_tb.reset_request = int'(record_arg(head)[7:0]);
           resets_before = hds_slice_tb.reset_count;
           reset_asked = 1'b1;
         end else if (hds_slice_tb.reset_count > resets_before) begin

@@ -282,7 +282,7 @@ module hds_slice_tb;
   endtask
 
   // Assert one domain's reset at a random phase, hold it, and retrain the link.
-  task automatic reset_domain(int which, int hold_cycles);
+  task automatic reset_domain(int which, int hold_cycles, bit answers_while_down = 1'b0);
     #($urandom_range(940) * 1ps);
     if (!strict_reset)
       loosen_pending();
@@ -300,6 +300,9 @@ module hds_slice_tb;
       default: ;
     endcase
     repeat (hold_cycles) @(posedge core_clk);
+    if (answers_while_down)
+      check(u_fabric.pio_outstanding() == 0,
+            $sformatf("%0d PIO requests not answered %0d cycles into a link-down", u_fabric.pio_outstanding(), hold_cycles));
     #($urandom_range(940) * 1ps);
     case (which)
       0: core_rst_n = 1'b1;
@@ -329,6 +332,34 @@ module hds_slice_tb;
     note($sformatf("core reset with write beat %0d and %0d reads outstanding", u_memory.write_beat, u_memory.reads.size()));
     reset_domain(which, $urandom_range(12, 3));
     u_memory.freeze = 1'b0;
+  endtask
+
+  // Assert the lane 0 reset while the last word of the latest DMA_WR is on the pins, so that it
+  // comes at the first edge of the reset and its line is never complete. The partner stops the
+  // stream only after that edge, as a partner that has not yet seen the link go down would.
+  task automatic reset_lane_at_word();
+    longint target;
+    while (u_partner.send_queue.size() > 0 || u_partner.current != null)
+      @(posedge core_clk);
+    target = u_partner.last_write_slot;
+    check(lane_slot[0] < target, $sformatf("bench: lane 0 at slot %0d, past slot %0d of the timed reset",
+                                          lane_slot[0], target));
+    do begin
+      @(posedge rx_clk0);
+      #0.1ns;
+    end while (lane_slot[0] < target);
+    #0.4ns;
+    rx_rst_n[0] = 1'b0;
+    @(posedge rx_clk0);
+    #0.5ns;
+    u_partner.link_down();
+    u_fabric.note_link_down();
+    repeat ($urandom_range(12, 3)) @(posedge core_clk);
+    #($urandom_range(940) * 1ps);
+    rx_rst_n[0] = 1'b1;
+    reset_count++;
+    @(posedge rx_clk0);
+    u_partner.link_start();
   endtask
 
   // An ALIGN word on lane 0 alone takes the link down; the partner then trains again.
@@ -475,13 +506,15 @@ module hds_slice_tb;
       if (reset_request >= 0) begin
         automatic int which = reset_request;
         reset_request = -1;
-        strict_reset = which >= 16;
-        repeat ($urandom_range(reset_delay_max, 1)) @(posedge core_clk);
+        strict_reset = which[4];
+        if (which % 16 != 8)
+          repeat ($urandom_range(reset_delay_max, 1)) @(posedge core_clk);
         case (which % 16)
-          0: reset_core_mid_burst(which);
+          0: reset_core_mid_burst(which % 16);
           6: break_alignment();
           7: retime_lanes();
-          default: reset_domain(which, $urandom_range(12, 3));
+          8: reset_lane_at_word();
+          default: reset_domain(which % 16, which[5] ? LONG_RESET_CYCLES : $urandom_range(12, 3), which[5]);
         endcase
         wait_link_up("a reset");
       end
@@ -504,8 +537,11 @@ module hds_slice_tb;
     settle("the end");
   endtask
 
+  // Reset codes: [3:0] the domain or event, [4] strict, [5] held long with every PIO request
+  // answered before the release.
   int reset_request = -1;
   bit strict_reset = 1'b0;             // the case knows which lines were complete
+  localparam int LONG_RESET_CYCLES = 400;
   int idle_percent = 10;
   int reset_delay_max = 40;
 
@@ -589,6 +625,7 @@ module hds_slice_tb;
     case (test_name)
       "ppm_skew": setup_ppm_skew();
       "credits_full": setup_credits_full();
+      "link_down": setup_link_down();
       default: ;
     endcase
 
@@ -610,6 +647,13 @@ module hds_slice_tb;
     u_partner.align_interval = 4096;
     u_partner.gap_percent = 1;
     u_partner.junk_percent = 2;
+  endtask
+
+  // Lane 0 arrives last, so the timed lane reset cuts the last piece of a word.
+  task automatic setup_link_down();
+    lane_skew[0] = 3;
+    for (int lane = 1; lane < 4; lane++)
+      lane_skew[lane] = $urandom_range(1);
   endtask
 
   task automatic setup_credits_full();
