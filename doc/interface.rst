@@ -100,6 +100,10 @@ Port                Dir   Width Clock       Meaning
 ``scan_out``        out   16    test clock  chain outputs
 =================== ===== ===== =========== ==========================================
 
+In functional mode each ``scan_out`` bit follows the last flop of its chain,
+so its value there is not specified. The chains are judged by the scan shift
+simulation of the final netlist, not by the top-level testbench.
+
 N is 0 to 3, and lane 0 is the westernmost. In functional mode ``scan_en``
 and ``scan_mode`` are held at 0. In scan shift both are 1 and the six clock
 pins are driven from one 100 MHz test clock.

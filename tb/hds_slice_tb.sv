@@ -238,10 +238,6 @@ module hds_slice_tb;
         u_memory.pending_writes[0].tag[6:5] == 2'd3)
       u_fabric.victim_writes++;
 
-  always @(posedge core_clk)
-    if (core_active)
-      check(scan_out == 16'h0000, $sformatf("scan_out %h in functional mode", scan_out));
-
   // RESULT
   string test_name = "workload";
   int    seed = 1;
