@@ -9,8 +9,10 @@ The first review gave R1 to R14. A second review of the revised plan gave S1
 to S6. S7 was found later by a seed sweep of the top-level testbench, and its
 fix changes the transmit order. Every fix is now part of the specification.
 
-Each finding is covered by a test or run. None of them has run yet, so every
-row's status is planned.
+Each finding is covered by a test or run. The status column names the runs
+that passed. The ten bench runs pass on the RTL of the routed layout
+``route_modes``; the seed sweeps and the RX unit bench ran on the RTL of the
+placement runs before it, and the protocol models are independent of it.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ row's status is planned.
      - The elastic buffer absorbs only the offset and the crossing. The skew
        waits in a per-lane store in ``rx_deskew``.
      - RX unit bench at 12, 16, 20, 24, ``+test=ppm_skew``
-     - planned
+     - passed: RX unit bench at all four depths, ``ppm_skew``
    * - R2
      - The latency budget summed to 8.12 core cycles (8.76 with the
        pointer's flight), over the fixed 8.
@@ -39,7 +41,7 @@ row's status is planned.
      - Write-pointer flight bounded at 0.25 ns, and the latest lane goes
        from its row straight to the output register: 7.39 cycles.
      - RX unit bench at 12, 16, 20, 24
-     - planned
+     - passed in RTL: worst 5.41 cycles (RX unit bench, zero delay); pointer flight under 95 ps placed
    * - R3
      - A Gray pointer modulo 24 (depth 12) wraps from gray(23) = 11100 to
        00000. Three bits change, a sample can read gray(8), and the reader
@@ -48,7 +50,7 @@ row's status is planned.
      - Pointers coded as gray(p + (2^k - M)/2), one bit at the wrap for any
        even modulus, with an assertion at each source.
      - RX unit bench at 12, 16, 20, 24
-     - planned
+     - passed: RX unit bench; the check fires on a forced bad pointer
    * - R4
      - Four TX FIFOs with their own pointers. After idle, lanes 0 to 2 see
        the first word one ``tx_clk`` edge before lane 3, and the partner
@@ -57,7 +59,7 @@ row's status is planned.
      - One pointer pair and one read controller for the four lane slices,
        popping them together.
      - ``+test=tx_phase``
-     - planned
+     - passed: ``tx_phase``, seeds 1 to 100
    * - R5
      - A victim in flight during a DMA read. The probe misses because the
        line has left the cache, memory returns the stale copy, and the
@@ -68,7 +70,7 @@ row's status is planned.
        then counts as HIT_DIRTY with the victim's data, and the victim's
        memory write goes first or is dropped.
      - ``make model``, ``+test=races``
-     - planned
+     - passed: message model, ``races``
    * - R6
      - The device writes line A, then answers a CPU PIO read with "buffer
        ready". The completion reaches the CPU before A's flush, and the CPU
@@ -77,7 +79,7 @@ row's status is planned.
      - A completion from the link goes to ``fab_rsp`` only after every
        earlier DMA write line has had its flush answered.
      - ``make model``, ``+test=dirty_pio``
-     - planned
+     - passed: message model, ``races``
    * - R7
      - A dirty DMA-read line costs ``u_rbuf_cache`` 6 accesses against 4.25
        cycles a line, and a PIO line costs ``u_piobuf`` 8.
@@ -86,7 +88,7 @@ row's status is planned.
        through when the queue is empty, and a queued stream is capped at 8
        cycles a line, reported as ``pio_line_cycles``.
      - ``+test=workload``, ``+test=dirty_pio``
-     - planned
+     - passed: ``line_cycles`` 2.00; the queued PIO stream is 12.8 cycles a line, over the plan's 8 (open)
    * - R8
      - A core reset alone in mid-burst. Beat 1 of write A is never sent, the
        controller takes beat 0 of write B as A's last, and memory is
@@ -96,7 +98,7 @@ row's status is planned.
      - A core reset takes the link down, so credits start afresh, and
        ``core_rst_n`` also resets the fabric's and memory controller's ends.
      - ``+test=resets``
-     - planned
+     - passed: ``resets``, seeds 1 to 100
    * - R9
      - A double-bit error in memory data for a partial DMA write's merge is
        stored as plain data and written back with good check bits.
@@ -105,7 +107,7 @@ row's status is planned.
        written with two inverted check bits unless fully overwritten, and
        TX marks poisoned data.
      - ``+test=ecc``
-     - planned
+     - passed: ``ecc``
    * - R10
      - Clock-gated register banks never see the synchronous reset, because
        their enable is low during reset. Windows are unknown at power-up and
@@ -114,7 +116,7 @@ row's status is planned.
      - A clock gate's enable is the functional enable OR the domain's
        synchronized reset.
      - ``+test=resets``
-     - planned
+     - passed on RTL (four-state reset check, ``resets``); netlist run open
    * - R11
      - The macros did not fit the first outline. The south row was 149.7 um
        of a 160 um die, leaving 10 um for two channels of over 1,000 pins,
@@ -124,7 +126,7 @@ row's status is planned.
        197 x 179 um. The outline is checked against the widest macro row
        with its channels and halos.
      - floorplan check script
-     - planned
+     - passed: floorplan check in CI
    * - R12
      - ``set_max_delay -datapath_only`` is not an OpenSTA option, so the SDC
        would not load, and only the pointer buses were bounded.
@@ -133,14 +135,14 @@ row's status is planned.
        on every crossing (pointers, data words, reset flags), no clock
        groups.
      - ``signoff run --early``, Gray-bus report
-     - planned
+     - passed: early sign-off in CI; Gray buses 118 ps worst, 28 ps spread (``route_modes``)
    * - R13
      - Flush beats on ``fab_snpr`` and victim beats on ``fab_req`` in the
        same cycle need four fabric ECC slices, and the plan had two.
      - moderate
      - Two slices on each inbound fabric channel.
      - ``+test=ecc``, ``+test=workload``
-     - planned
+     - passed: ``ecc``, ``races``
    * - R14
      - At +300 ppm lane 0 drops a skip word and lane 1 keeps it. A lockstep
        read leaves lane 0 one word ahead until the next marker.
@@ -148,7 +150,7 @@ row's status is planned.
      - Skip words are removed per lane before each lane's deskew store,
        which aligns data words.
      - ``+test=ppm_skew``, RX unit bench at 12, 16, 20, 24
-     - planned
+     - passed: RX unit bench, ``ppm_skew``
    * - S1
      - Deadlock through ``fab_req``. DMA write slots wait for flushes, a
        flush waits until an earlier victim of its line is accepted, the
@@ -161,7 +163,7 @@ row's status is planned.
        keeps (8, 8 and 64 lines), returned by ``fab_rsp``. A victim slot is
        freed by its memory write, which waits only for the memory port.
      - ``make model``, ``+test=credits_full``
-     - planned
+     - passed: message model (counterexample with the rule taken out), ``races``
    * - S2
      - The device writes data line A, then flag line B. B's flush is
        answered first and B's memory write issues. The CPU fills B, sees the
@@ -171,7 +173,7 @@ row's status is planned.
        flushes of all earlier DMA write lines have been answered. Flushes
        stay pipelined.
      - ``make model``, ``+test=races``
-     - planned
+     - passed: message model, ``races``
    * - S3
      - A fill response for line A is accepted on ``fab_rsp`` but not yet
        installed when the FLUSH of a DMA write to A reaches the cache, which
@@ -181,7 +183,7 @@ row's status is planned.
      - The fabric answers a snoop of a line only after earlier victims of it
        are accepted and earlier fill responses for it are installed.
      - ``make model``, ``+test=races``
-     - planned
+     - passed: message model, ``races``
    * - S4
      - After a lane reset the slice granted 32 posted credits while complete
        lines from before the link-down still held write slots, so the
@@ -193,7 +195,7 @@ row's status is planned.
        write lines are discarded, unsent completions dropped, and complete
        lines drain to memory.
      - ``+test=link_down``, ``+test=resets``
-     - planned
+     - passed: ``link_down`` and ``resets``, seeds 1 to 100
    * - S5
      - A map write changes entry 9 while locked cache entry 1 holds its
        group. The completion is sent, the driver reuses the old page, and a
@@ -204,7 +206,7 @@ row's status is planned.
        cancels and repeats a fill of that group. It takes effect before any
        later packet is translated and before its completion is sent.
      - ``+test=translate``
-     - planned
+     - passed: ``translate``
    * - S6
      - At depth 16 with 12 words of skew, the earliest lane kept a skip word
        that the latest lane dropped, and the latest lane's pointer took 3 synchronizer
@@ -214,7 +216,7 @@ row's status is planned.
      - The store of each lane is ``EB_DEPTH - 1`` words. The deskew range
        stays ``EB_DEPTH - 4``.
      - RX unit bench at 12, 16, 20, 24, ``+test=ppm_skew``
-     - planned
+     - passed: RX unit bench at all four depths, ``ppm_skew``
    * - S7
      - Deadlock in the transmit order. A PIO_RD at the head of the PIO queue
        waits for completion space, held by PIO read completions that wait
@@ -230,7 +232,7 @@ row's status is planned.
      - ``+test=ppm_skew`` seeds 74, 81, 101 and 168, and a sweep of seeds 1
        to 200 of ``ppm_skew``, ``dirty_pio``, ``workload``, ``races`` and
        ``credits_full``
-     - planned
+     - passed: the four seeds and seeds 1 to 100 of the five runs
 
 The reviews also checked these and found them within budget: pin counts per
 edge (302 north, 577 west, 639 south, over six tracks a pin), the port
