@@ -13,7 +13,7 @@ SYN_NETLIST = $(SYN_DIR)/$(DESIGN_TOP).v
 PLACE_DEF = $(FLOW_DIR)/place/$(DESIGN_TOP).def
 EQUIV_DIR = $(FLOW_DIR)/eqcheck
 
-.PHONY: synth place eqcheck
+.PHONY: synth place eqcheck equivalence
 
 # SYNTHESIS
 synth: $(SYN_NETLIST)
@@ -41,7 +41,7 @@ $(PLACE_DEF): $(FLOW_DIR)/place/inputs.sha256
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the resolved build folder with its inputs one level below.
 # The scan outputs are taken off both designs and scan_en is held low.
-eqcheck: $(EQUIV_DIR)/pass
+equivalence eqcheck: $(EQUIV_DIR)/pass
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/pass; mkdir -p $(EQUIV_DIR)/in
