@@ -85,7 +85,7 @@ floorplan, which must fail).
 Other targets: `make bench` (the top-level testbench in Verilator),
 `make model` (the Murphi protocol models, outside CI), `make rx-front` (the RX
 front-end unit bench at depths 12, 16, 20 and 24), `make synth`,
-`make place`, `make eqcheck`, `make early`, `make check-floorplan`, and the
+`make place`, `make equivalence`, `make early`, `make check-floorplan`, and the
 project's own checks in mk/checks.mk.
 
 Tools that the project needs: the sign-off command `signoff`, the
