@@ -69,8 +69,63 @@ router violations        0              5, then 0
 ======================== ============== ==============
 
 Latencies are at the slow corner with the 5% derate, over every register
-and SRAM clock pin. Global routing leaves 520 gcell edges over the
-capacity less the 25% reserve, at the SRAM pin edges, and none over the
-real track count.
+and SRAM clock pin.
+
+The project's clock and Gray-bus reports, on the final DEF and its
+extracted parasitics, pass:
+
+========== ================ ================ ==============
+Clock      Slow, latency    Fast, latency    Skew, slow and
+           (ps)             (ps)             fast (ps)
+========== ================ ================ ==============
+core_clk   262.9 to 295.5   176.0 to 198.8   32.6, 22.9
+rx_clk0    126.9 to 132.9   81.5 to 86.9     6.0, 5.4
+rx_clk1    127.3 to 132.4   81.7 to 86.7     5.2, 5.0
+rx_clk2    128.3 to 133.2   82.0 to 87.1     4.9, 5.1
+rx_clk3    126.8 to 133.3   81.8 to 86.8     6.6, 4.9
+tx_clk     109.7 to 117.1   73.3 to 79.5     7.4, 6.2
+========== ================ ================ ==============
+
+::
+
+  u_rx_front.g_lane[0].u_lane_rx.u_write_pointer.gray  rx_clk0   core_clk  5  115.9  26.8  pass
+  u_tx_fifo.u_read_pointer.gray                        tx_clk    core_clk  5  117.9  28.6  pass
+  gray-bus: all 10 buses within limits
+
+Global routing leaves 520 gcell edges over the capacity less the 25%
+reserve, at the SRAM pin edges, and none over the real track count.
 
 The routed picture is ``hds_slice_routed.png``.
+
+Sign-off
+--------
+
+The sign-off command was run on the final DEF and GDS of this run in
+three parts, of which the timing part's constraint checks had not ended
+when this record was written:
+
+=============================== ========= ======================================
+Check                           Verdict   Note
+=============================== ========= ======================================
+slack (both modes, SS TT FF)    pass      42 of 42 items; worst func setup
+                                          +68 ps at SS, hold +2.9 ps at FF,
+                                          shift hold +1.8 ps at FF
+electrical                      pass      13 of 13
+placement, grid, macros         pass      4, 7 and 19 items
+routing                         pass      6 of 6, no marker, open or short
+antenna                         N/A       the kit has no antenna rules
+lvs                             pass      7 of 7, SRAMs as black boxes
+drc                             pass      3 of 3 on 140 of 700 windows;
+                                          58,778 markers in 16 rules that
+                                          stock blocks break are not judged
+clocks, sdc, constrained,       not ended still running after an hour
+exceptions
+=============================== ========= ======================================
+
+Not checked
+-----------
+
+* Power, IR drop, equivalence of the routed netlist and the gate-level
+  simulations were not run on this layout.
+* The DRC deck ran on a fifth of the die, as the sign-off command draws
+  it; other windows were not checked.

@@ -14,7 +14,7 @@ route_first      detailed       +29.8      0           +0.8     0          0    
                  route,         (core_clk)             (fast)              (router)
                  extracted
 route_modes      GDS,           +57.9      0           +3.8     0          0        64,430      route_modes
-                 extracted      (core_clk)             (fast)              (router)
+                 extracted      (core_clk)             (fast)              (deck)
 ================ ============== ========== =========== ======== ========== ======== =========== ============
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
@@ -26,5 +26,6 @@ verdict of an early run).
 From ``place_repair`` on, timing after placement is at the slow corner with
 ideal clocks, and timing after routing is on extracted parasitics with
 propagated clocks, hold at the fast corner. The routed runs pass every
-clock in both modes; their records give each clock. The DRC column counts
-the router's own violations, since the sign-off deck was not run.
+clock in both modes; their records give each clock. The DRC column of
+``route_first`` counts the router's own violations; that of ``route_modes``
+is the sign-off deck's, on a fifth of the die.
