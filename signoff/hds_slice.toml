@@ -49,6 +49,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into sixteen chains after synthesis; the RTL ties scan_out low"
 
+# UNREAD INPUTS
+
+[[allow]]
+what = "unread_input"
+names = ["fab_req_addr[0]", "fab_req_addr[1]", "fab_req_addr[2]", "fab_req_addr[3]"]
+reason = "every fabric command addresses whole 16-byte words, with byte enables for the bytes, so the slice forwards fab_req_addr[45:4] only"
+
 # CROSSINGS
 
 [[crossing]]
