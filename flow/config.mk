@@ -80,10 +80,10 @@ PORT_BUFFER = BUFx2_ASAP7_75t_L
 # CLOCK TREES
 # The core tree runs from the west pin across 270 um in eight to ten
 # levels, which in LVT took 320 to 350 ps against the 350 ps insertion
-# limit; its buffers are SLVT, about a thousand cells. Skew is held under
-# the 80 ps limit with room for routing. Hold is repaired at both corners
-# with 10 ps in hand, because the estimate on global routes read SRAM input
-# hold 6 ps better than extraction did.
+# limit, so the tree buffers are SLVT, about 2,400 cells in all. Skew is
+# held under the 80 ps limit with room for routing. Hold is repaired at
+# both corners with 10 ps in hand, because the estimate on global routes
+# read SRAM input hold 6 ps better than extraction did.
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CTS_MAX_SKEW = 50
@@ -92,7 +92,7 @@ CTS_SETUP_MARGIN = 0
 HOLD_MARGIN = 10
 
 # ROUTING
-# Signals and clocks stay on M2 to M7; M8 and M9 carry the main straps.
+# Signals and clocks stay on M2 to M7, and M8 and M9 carry the main straps.
 ROUTE_ADJUSTMENT = 0.25
 # Fill comes in both thresholds, because a gap between SLVT cells takes an
 # SLVT filler.
