@@ -63,7 +63,9 @@ set_false_path -hold -from $reset_ports
 # its own, and the lane and TX trees are 100 to 130 ps shorter than the core
 # tree, so the hold checks at the functional inputs of the crossings, the
 # same paths that the functional constraints bound, are dropped here. The
-# scan inputs of the same flops keep their checks.
+# scan inputs of the same flops keep their checks. With scan_en high the scan
+# flops take SI and never D, which the scan shift simulation of the final
+# netlist shows on every chain (make scan-shift).
 foreach lane {0 1 2 3} {
   set buffer "u_rx_front.g_lane\[$lane\].u_elastic_buffer"
   set lane_clear "u_rx_front.g_lane\[$lane\].u_lane_rx.u_clear"
@@ -79,12 +81,3 @@ set_false_path -hold -to [get_pins u_tx_fifo.u_core_clear.u_far_sync.sync_meta*/
 set_false_path -hold -to [get_pins u_tx_fifo.u_tx_clear.u_far_sync.sync_meta*/D]
 set_false_path -hold -to [get_pins u_tx_fifo.u_status_sync.sync_meta*/D]
 set_false_path -hold -from [get_cells u_tx_fifo.g_lane*] -to [get_pins u_tx_fifo.lane_out*/D]
-
-# TX LANE OUTPUTS
-# In shift the TX lane pins follow the output registers as they shift, and
-# the tester strobes only scan_out. Their hold against the mean arrival of
-# all six trees, which the core tree sets 170 ps after the TX tree's, is
-# dropped, because padding the paths for it took all of their functional
-# setup slack against tx_clk.
-set_false_path -hold -to [get_ports {tx_data* tx_datak*}]
-
