@@ -20,7 +20,8 @@ or run that covers each).
 
 Figures below come from the commits and runs named in each row; runs/
 holds the run table and records. The design is **not signed off**: a whole
-`signoff run` has not yet been made on the routed layout.
+`signoff run` has not yet been made on the routed layout, only the parts
+named below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,6 +42,8 @@ holds the run table and records. The design is **not signed off**: a whole
 | SLVT share | at most 35% | 2.9% | `route_modes` |
 | Starting utilization | 48% | 48.03% (core 267.3 x 243.0 um) | `place_eb12` and later |
 | Instances | about 50,000 planned | 156,165 placed without fill | `route_modes` |
+| Sign-off slack, both modes, SS TT FF | 0 | pass, 42 of 42 items (setup +68 ps, hold +2.9 ps func and +1.8 ps shift) | sign-off parts on `route_modes` |
+| Sign-off electrical, placement, grid, macros, routing, LVS, DRC | pass | pass (DRC on 140 of 700 windows, as the command draws them) | sign-off parts on `route_modes` |
 
 Closed:
 
@@ -56,8 +59,15 @@ Closed:
 
 Open:
 
-* A whole `signoff run` on the routed layout, the pending list, IR drop,
-  DRC and LVS by the sign-off decks, and `make signoff`.
+* A whole `signoff run` on the routed layout and the pending list. Power,
+  IR drop, equivalence of the routed netlist, gate-level simulation,
+  crossings, structure and the clock and constraint checks have not been run
+  on it, and `make signoff` is not written.
+* The routed layout `route_modes` was made with the shift mode's hold check
+  on the TX lane pins dropped. The sign-off command requires every clocked
+  port to keep its hold check, so the constraints now keep it, and the next
+  layout must pad those paths in shift without losing the functional setup
+  slack of `tx_clk` (the first attempt took it from +264 to +0.4 ps).
 * The design is about three times the planned instance count. Synthesis
   gives 111,716 cells, 20,000 of them inverters, most after flops, because
   ASAP7's scan flops have only an inverted output and synthesis keeps
