@@ -101,8 +101,8 @@ Sign-off
 --------
 
 The sign-off command was run on the final DEF and GDS of this run in
-three parts, of which the timing part's constraint checks had not ended
-when this record was written:
+parts. The constraint checks of the timing part had not ended when this
+record was written:
 
 =============================== ========= ======================================
 Check                           Verdict   Note
@@ -118,14 +118,22 @@ lvs                             pass      7 of 7, SRAMs as black boxes
 drc                             pass      3 of 3 on 140 of 700 windows;
                                           58,778 markers in 16 rules that
                                           stock blocks break are not judged
-clocks, sdc, constrained,       not ended still running after an hour
-exceptions
+size, equiv, crossings          pass      2, 6 and 9 items; equivalence of
+                                          the routed netlist with scan_en at 0
+structure                       pass      7 of 7, once the four unread
+                                          fab_req_addr[3:0] inputs were
+                                          listed with their reason
+sdc, constrained, exceptions    pass      25, 19 and 3 items, with both
+                                          constraint files, in the early run
+                                          on the placed DEF (13 minutes)
+clocks, and the same three on   not ended still running after two hours
+the routed layout
 =============================== ========= ======================================
 
 Not checked
 -----------
 
-* Power, IR drop, equivalence of the routed netlist and the gate-level
-  simulations were not run on this layout.
+* Power, IR drop, the RTL check and the gate-level simulations were not
+  run on this layout.
 * The DRC deck ran on a fifth of the die, as the sign-off command draws
   it; other windows were not checked.
