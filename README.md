@@ -19,20 +19,22 @@ or run that covers each).
 ## Status
 
 Figures below come from the commits and runs named in each row; runs/
-holds the run table and records. The design is **not signed off**: a whole
+holds the run table and records. The RTL of every row is that of commit
+87285c4 except the sweeps and unit-bench figures named in
+doc/design_review.rst. The design is **not signed off**: a whole
 `signoff run` has not yet been made on the routed layout, only the parts
 named below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, ten runs | pass | 10 of 10 pass (18 of 18 items) | `make ci`, function checks, at 1e1ddb4 |
+| Bench on RTL, ten runs | pass | 10 of 10 pass (18 of 18 items) | `make ci` at 87285c4 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | mutants check at b3be5c0 |
 | Coverage, lines and branches | 90% | 100% and 99.7% | `--only bench,coverage` at b3be5c0 |
 | `FIGURE line_cycles` | at most 4.0 | 2.00 | workload run |
 | `link_line_cycles`, `pio_line_cycles` | not judged | 4.51 and 12.78 | workload run |
-| Equivalence, placed netlist against RTL | proved | equivalent | `make ci` layout chain at 1e1ddb4 |
-| Early sign-off on the placed DEF | pass | lock, placement, sdc, constrained, exceptions pass | `make ci` layout chain at 1e1ddb4 |
-| Floorplan and scan targets | pass | pass; the bad floorplan fails with 18 faults | `make ci` layout chain at 1e1ddb4 |
+| Equivalence, placed netlist against RTL | proved | equivalent | `make ci` at 87285c4 |
+| Early sign-off on the placed DEF | pass | lock, placement, sdc, constrained, exceptions pass | `make ci` at 87285c4 |
+| Floorplan and scan targets | pass | pass; the bad floorplan fails with 18 faults | `make ci` at 87285c4 |
 | Placed setup WNS, core_clk / lanes / tx_clk | about -47 / -50 ps or better | +34.2 / +200.2 / +263.1 ps | `route_first`, placement stage |
 | Routed setup WNS (extracted, slow), core_clk | 0 | +57.9 ps, TNS 0, both modes | `route_modes` |
 | Routed hold (extracted, fast) | 0 | +3.8 ps | `route_modes` |
@@ -44,6 +46,7 @@ named below.
 | Instances | about 50,000 planned | 156,165 placed without fill | `route_modes` |
 | Sign-off slack, both modes, SS TT FF | 0 | pass, 42 of 42 items (setup +68 ps, hold +2.9 ps func and +1.8 ps shift) | sign-off parts on `route_modes` |
 | Sign-off electrical, placement, grid, macros, routing, LVS, DRC | pass | pass (DRC on 140 of 700 windows, as the command draws them) | sign-off parts on `route_modes` |
+| Sign-off size, equivalence, crossings, structure | pass | pass | sign-off parts on `route_modes` |
 
 Closed:
 
@@ -60,9 +63,8 @@ Closed:
 Open:
 
 * A whole `signoff run` on the routed layout and the pending list. Power,
-  IR drop, equivalence of the routed netlist, gate-level simulation,
-  crossings, structure and the clock and constraint checks have not been run
-  on it, and `make signoff` is not written.
+  IR drop, the RTL check, gate-level simulation and the clock and constraint
+  checks have not ended on it, and `make signoff` is not written.
 * The routed layout `route_modes` was made with the shift mode's hold check
   on the TX lane pins dropped. The sign-off command requires every clocked
   port to keep its hold check, so the constraints now keep it, and the next
