@@ -83,13 +83,17 @@ PORT_BUFFER = BUFx2_ASAP7_75t_L
 # limit, so the tree buffers are SLVT, about 2,400 cells in all. Skew is
 # held under the 80 ps limit with room for routing. Hold is repaired at
 # both corners with 10 ps in hand, because the estimate on global routes
-# read SRAM input hold 6 ps better than extraction did.
+# read SRAM input hold 6 ps better than extraction did. At the SRAM clock
+# pins the repair takes 20 ps of hold uncertainty in place of the 8 ps of
+# the constraints, since that gap reached 11 ps.
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CTS_MAX_SKEW = 50
 CTS_CLUSTER_SIZE = 24
+TX_ROOT_BUFFER = BUFx4_ASAP7_75t_SL
 CTS_SETUP_MARGIN = 0
 HOLD_MARGIN = 10
+SRAM_HOLD_UNCERTAINTY = 20
 
 # ROUTING
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry the main straps.

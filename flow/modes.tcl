@@ -14,3 +14,17 @@ proc read_modes {} {
   set_propagated_clock [all_clocks]
   set_mode func
 }
+
+# Extraction read hold at the SRAM data inputs up to 11 ps worse than the
+# estimates on which it is repaired, because of the short clock nets from
+# the SRAM clock buffers. While hold is repaired, the SRAM clock pins carry
+# that much more hold uncertainty in both modes.
+proc widen_sram_hold {} {
+  set pins [get_pins *u_macro/clk]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $pins
+  }
+  set_mode func
+}
+
