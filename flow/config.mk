@@ -54,6 +54,7 @@ TAP_DISTANCE = 25
 # Bumps on a 50 um pitch; the main straps run in VDD and VSS pairs at half
 # that pitch, placed so that a pair passes under every bump site.
 BUMP_PITCH = 50
+BUMP_PAD = 16
 MAIN_STRAP_PITCH = 25
 MAIN_STRAP_OFFSET = 22.4
 MAIN_STRAP_WIDTH = 1.6

@@ -264,9 +264,11 @@ def place_bumps(args, core, width, height):
     """Bump sites on a square pitch over the core, VDD and VSS alternating.
     Each site feeds the M9 strap of its net that runs under its pad; the
     strap pairs lie at half the bump pitch, so a pair passes under every
-    site."""
+    site. The pad feeds that strap along its whole width, which the feed
+    points model one strap width apart."""
     pitch = args.bump_pitch
-    pair = 2 * args.strap_width + args.strap_spacing
+    reach = args.bump_pad / 2 - args.strap_width / 2
+    steps = int(round(2 * reach / args.strap_width))
     bumps = []
     for j in range(round(height / pitch)):
         for i in range(round(width / pitch)):
@@ -277,8 +279,9 @@ def place_bumps(args, core, width, height):
             # one width and one spacing east of it.
             ground = args.strap_offset + math.floor((x - args.strap_offset) / args.strap_pitch) * args.strap_pitch
             centre = ground if net == "VSS" else ground + args.strap_width + args.strap_spacing
-            bumps.append({"net": net, "x": round(core[0] + x, 3), "y": round(core[1] + y, 3),
-                          "source": ["M9", round(core[0] + centre, 3), round(core[1] + y, 3)]})
+            sources = [["M9", round(core[0] + centre, 3), round(core[1] + y - reach + k * args.strap_width, 3)]
+                       for k in range(steps + 1)]
+            bumps.append({"net": net, "x": round(core[0] + x, 3), "y": round(core[1] + y, 3), "sources": sources})
     return bumps
 
 
@@ -313,6 +316,7 @@ def main():
     parser.add_argument("--north-band", type=float, default=20.0)
     parser.add_argument("--min-band", type=float, default=14.0)
     parser.add_argument("--bump-pitch", type=float, default=50.0)
+    parser.add_argument("--bump-pad", type=float, default=16.0)
     parser.add_argument("--strap-pitch", type=float, default=25.0)
     parser.add_argument("--strap-offset", type=float, default=22.4)
     parser.add_argument("--strap-width", type=float, default=1.6)

@@ -54,7 +54,7 @@ FLOOR_OPTIONS = --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --marg
   --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --channel $(SRAM_CHANNEL) --side-channel $(SIDE_CHANNEL) \
   --pair-gap $(PAIR_GAP) --row-gap $(ROW_GAP) --maptable-east $(MAPTABLE_EAST) \
   --south-band $(SOUTH_BAND) --west-band $(WEST_BAND) --north-band $(NORTH_BAND) \
-  --bump-pitch $(BUMP_PITCH) --strap-pitch $(MAIN_STRAP_PITCH) --strap-offset $(MAIN_STRAP_OFFSET) \
+  --bump-pitch $(BUMP_PITCH) --bump-pad $(BUMP_PAD) --strap-pitch $(MAIN_STRAP_PITCH) --strap-offset $(MAIN_STRAP_OFFSET) \
   --strap-width $(MAIN_STRAP_WIDTH) --strap-spacing $(MAIN_STRAP_SPACING) \
   --tap-cell $(TAP_CELL) --tap-distance $(TAP_DISTANCE) --pin-layers $(PIN_LAYERS) --scan-map $(SCAN_FLOP_MAP)
 

@@ -278,18 +278,21 @@ def check_bumps(design, plan, config):
     configuration names the same feed points."""
     dbu = design["dbu"]
     straps = design.get("top_straps", {})
+    def feeds(bump):
+        return bump.get("sources", [bump.get("source")])
+
     for bump in plan.get("bumps", []):
-        layer, x, y = bump["source"]
-        if not any(abs(round(x * dbu) - centre) <= width // 2 for centre, width in straps.get(bump["net"], [])):
-            fault(f"bump {bump['net']} at ({bump['x']}, {bump['y']}) has no M9 strap of its net under its feed point")
+        for layer, x, y in feeds(bump):
+            if not any(abs(round(x * dbu) - centre) <= width // 2 for centre, width in straps.get(bump["net"], [])):
+                fault(f"bump {bump['net']} at ({bump['x']}, {bump['y']}) has no M9 strap of its net under its feed point")
     if config:
         import tomllib
         sources = tomllib.loads(Path(config).read_text()).get("power", {}).get("sources", {})
         for net in ("VDD", "VSS"):
-            planned = sorted(tuple(bump["source"]) for bump in plan.get("bumps", []) if bump["net"] == net)
+            planned = sorted(tuple(point) for bump in plan.get("bumps", []) if bump["net"] == net for point in feeds(bump))
             configured = sorted(tuple(point) for point in sources.get(net, []))
             if planned != configured:
-                fault(f"the sign-off configuration feeds {net} at {len(configured)} points, not at the plan's {len(planned)} bump sites")
+                fault(f"the sign-off configuration feeds {net} at {len(configured)} points, not at the plan's {len(planned)} feed points")
     print(f"bumps: {len(plan.get('bumps', []))} sites")
 
 

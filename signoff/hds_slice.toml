@@ -101,37 +101,38 @@ reason = "TX FIFO rows, read only at rows that the synchronized write pointer ha
 
 # POWER
 # Bump sites on a 50 um pitch, VDD and VSS alternating; each site feeds the
-# M9 strap of its net under its pad.
+# M9 strap of its net under its 16 um pad, one line a site, with a feed
+# point every strap width along the pad.
 
 [power]
 sources.VDD = [
-  ["M9", 28.16, 27.16],
-  ["M9", 128.16, 27.16],
-  ["M9", 228.16, 27.16],
-  ["M9", 78.16, 77.16],
-  ["M9", 178.16, 77.16],
-  ["M9", 28.16, 127.16],
-  ["M9", 128.16, 127.16],
-  ["M9", 228.16, 127.16],
-  ["M9", 78.16, 177.16],
-  ["M9", 178.16, 177.16],
-  ["M9", 28.16, 227.16],
-  ["M9", 128.16, 227.16],
-  ["M9", 228.16, 227.16],
+  ["M9", 28.16, 19.96], ["M9", 28.16, 21.56], ["M9", 28.16, 23.16], ["M9", 28.16, 24.76], ["M9", 28.16, 26.36], ["M9", 28.16, 27.96], ["M9", 28.16, 29.56], ["M9", 28.16, 31.16], ["M9", 28.16, 32.76], ["M9", 28.16, 34.36],
+  ["M9", 128.16, 19.96], ["M9", 128.16, 21.56], ["M9", 128.16, 23.16], ["M9", 128.16, 24.76], ["M9", 128.16, 26.36], ["M9", 128.16, 27.96], ["M9", 128.16, 29.56], ["M9", 128.16, 31.16], ["M9", 128.16, 32.76], ["M9", 128.16, 34.36],
+  ["M9", 228.16, 19.96], ["M9", 228.16, 21.56], ["M9", 228.16, 23.16], ["M9", 228.16, 24.76], ["M9", 228.16, 26.36], ["M9", 228.16, 27.96], ["M9", 228.16, 29.56], ["M9", 228.16, 31.16], ["M9", 228.16, 32.76], ["M9", 228.16, 34.36],
+  ["M9", 78.16, 69.96], ["M9", 78.16, 71.56], ["M9", 78.16, 73.16], ["M9", 78.16, 74.76], ["M9", 78.16, 76.36], ["M9", 78.16, 77.96], ["M9", 78.16, 79.56], ["M9", 78.16, 81.16], ["M9", 78.16, 82.76], ["M9", 78.16, 84.36],
+  ["M9", 178.16, 69.96], ["M9", 178.16, 71.56], ["M9", 178.16, 73.16], ["M9", 178.16, 74.76], ["M9", 178.16, 76.36], ["M9", 178.16, 77.96], ["M9", 178.16, 79.56], ["M9", 178.16, 81.16], ["M9", 178.16, 82.76], ["M9", 178.16, 84.36],
+  ["M9", 28.16, 119.96], ["M9", 28.16, 121.56], ["M9", 28.16, 123.16], ["M9", 28.16, 124.76], ["M9", 28.16, 126.36], ["M9", 28.16, 127.96], ["M9", 28.16, 129.56], ["M9", 28.16, 131.16], ["M9", 28.16, 132.76], ["M9", 28.16, 134.36],
+  ["M9", 128.16, 119.96], ["M9", 128.16, 121.56], ["M9", 128.16, 123.16], ["M9", 128.16, 124.76], ["M9", 128.16, 126.36], ["M9", 128.16, 127.96], ["M9", 128.16, 129.56], ["M9", 128.16, 131.16], ["M9", 128.16, 132.76], ["M9", 128.16, 134.36],
+  ["M9", 228.16, 119.96], ["M9", 228.16, 121.56], ["M9", 228.16, 123.16], ["M9", 228.16, 124.76], ["M9", 228.16, 126.36], ["M9", 228.16, 127.96], ["M9", 228.16, 129.56], ["M9", 228.16, 131.16], ["M9", 228.16, 132.76], ["M9", 228.16, 134.36],
+  ["M9", 78.16, 169.96], ["M9", 78.16, 171.56], ["M9", 78.16, 173.16], ["M9", 78.16, 174.76], ["M9", 78.16, 176.36], ["M9", 78.16, 177.96], ["M9", 78.16, 179.56], ["M9", 78.16, 181.16], ["M9", 78.16, 182.76], ["M9", 78.16, 184.36],
+  ["M9", 178.16, 169.96], ["M9", 178.16, 171.56], ["M9", 178.16, 173.16], ["M9", 178.16, 174.76], ["M9", 178.16, 176.36], ["M9", 178.16, 177.96], ["M9", 178.16, 179.56], ["M9", 178.16, 181.16], ["M9", 178.16, 182.76], ["M9", 178.16, 184.36],
+  ["M9", 28.16, 219.96], ["M9", 28.16, 221.56], ["M9", 28.16, 223.16], ["M9", 28.16, 224.76], ["M9", 28.16, 226.36], ["M9", 28.16, 227.96], ["M9", 28.16, 229.56], ["M9", 28.16, 231.16], ["M9", 28.16, 232.76], ["M9", 28.16, 234.36],
+  ["M9", 128.16, 219.96], ["M9", 128.16, 221.56], ["M9", 128.16, 223.16], ["M9", 128.16, 224.76], ["M9", 128.16, 226.36], ["M9", 128.16, 227.96], ["M9", 128.16, 229.56], ["M9", 128.16, 231.16], ["M9", 128.16, 232.76], ["M9", 128.16, 234.36],
+  ["M9", 228.16, 219.96], ["M9", 228.16, 221.56], ["M9", 228.16, 223.16], ["M9", 228.16, 224.76], ["M9", 228.16, 226.36], ["M9", 228.16, 227.96], ["M9", 228.16, 229.56], ["M9", 228.16, 231.16], ["M9", 228.16, 232.76], ["M9", 228.16, 234.36],
 ]
 sources.VSS = [
-  ["M9", 74.56, 27.16],
-  ["M9", 174.56, 27.16],
-  ["M9", 24.56, 77.16],
-  ["M9", 124.56, 77.16],
-  ["M9", 224.56, 77.16],
-  ["M9", 74.56, 127.16],
-  ["M9", 174.56, 127.16],
-  ["M9", 24.56, 177.16],
-  ["M9", 124.56, 177.16],
-  ["M9", 224.56, 177.16],
-  ["M9", 74.56, 227.16],
-  ["M9", 174.56, 227.16],
+  ["M9", 74.56, 19.96], ["M9", 74.56, 21.56], ["M9", 74.56, 23.16], ["M9", 74.56, 24.76], ["M9", 74.56, 26.36], ["M9", 74.56, 27.96], ["M9", 74.56, 29.56], ["M9", 74.56, 31.16], ["M9", 74.56, 32.76], ["M9", 74.56, 34.36],
+  ["M9", 174.56, 19.96], ["M9", 174.56, 21.56], ["M9", 174.56, 23.16], ["M9", 174.56, 24.76], ["M9", 174.56, 26.36], ["M9", 174.56, 27.96], ["M9", 174.56, 29.56], ["M9", 174.56, 31.16], ["M9", 174.56, 32.76], ["M9", 174.56, 34.36],
+  ["M9", 24.56, 69.96], ["M9", 24.56, 71.56], ["M9", 24.56, 73.16], ["M9", 24.56, 74.76], ["M9", 24.56, 76.36], ["M9", 24.56, 77.96], ["M9", 24.56, 79.56], ["M9", 24.56, 81.16], ["M9", 24.56, 82.76], ["M9", 24.56, 84.36],
+  ["M9", 124.56, 69.96], ["M9", 124.56, 71.56], ["M9", 124.56, 73.16], ["M9", 124.56, 74.76], ["M9", 124.56, 76.36], ["M9", 124.56, 77.96], ["M9", 124.56, 79.56], ["M9", 124.56, 81.16], ["M9", 124.56, 82.76], ["M9", 124.56, 84.36],
+  ["M9", 224.56, 69.96], ["M9", 224.56, 71.56], ["M9", 224.56, 73.16], ["M9", 224.56, 74.76], ["M9", 224.56, 76.36], ["M9", 224.56, 77.96], ["M9", 224.56, 79.56], ["M9", 224.56, 81.16], ["M9", 224.56, 82.76], ["M9", 224.56, 84.36],
+  ["M9", 74.56, 119.96], ["M9", 74.56, 121.56], ["M9", 74.56, 123.16], ["M9", 74.56, 124.76], ["M9", 74.56, 126.36], ["M9", 74.56, 127.96], ["M9", 74.56, 129.56], ["M9", 74.56, 131.16], ["M9", 74.56, 132.76], ["M9", 74.56, 134.36],
+  ["M9", 174.56, 119.96], ["M9", 174.56, 121.56], ["M9", 174.56, 123.16], ["M9", 174.56, 124.76], ["M9", 174.56, 126.36], ["M9", 174.56, 127.96], ["M9", 174.56, 129.56], ["M9", 174.56, 131.16], ["M9", 174.56, 132.76], ["M9", 174.56, 134.36],
+  ["M9", 24.56, 169.96], ["M9", 24.56, 171.56], ["M9", 24.56, 173.16], ["M9", 24.56, 174.76], ["M9", 24.56, 176.36], ["M9", 24.56, 177.96], ["M9", 24.56, 179.56], ["M9", 24.56, 181.16], ["M9", 24.56, 182.76], ["M9", 24.56, 184.36],
+  ["M9", 124.56, 169.96], ["M9", 124.56, 171.56], ["M9", 124.56, 173.16], ["M9", 124.56, 174.76], ["M9", 124.56, 176.36], ["M9", 124.56, 177.96], ["M9", 124.56, 179.56], ["M9", 124.56, 181.16], ["M9", 124.56, 182.76], ["M9", 124.56, 184.36],
+  ["M9", 224.56, 169.96], ["M9", 224.56, 171.56], ["M9", 224.56, 173.16], ["M9", 224.56, 174.76], ["M9", 224.56, 176.36], ["M9", 224.56, 177.96], ["M9", 224.56, 179.56], ["M9", 224.56, 181.16], ["M9", 224.56, 182.76], ["M9", 224.56, 184.36],
+  ["M9", 74.56, 219.96], ["M9", 74.56, 221.56], ["M9", 74.56, 223.16], ["M9", 74.56, 224.76], ["M9", 74.56, 226.36], ["M9", 74.56, 227.96], ["M9", 74.56, 229.56], ["M9", 74.56, 231.16], ["M9", 74.56, 232.76], ["M9", 74.56, 234.36],
+  ["M9", 174.56, 219.96], ["M9", 174.56, 221.56], ["M9", 174.56, 223.16], ["M9", 174.56, 224.76], ["M9", 174.56, 226.36], ["M9", 174.56, 227.96], ["M9", 174.56, 229.56], ["M9", 174.56, 231.16], ["M9", 174.56, 232.76], ["M9", 174.56, 234.36],
 ]
 
 # COVERAGE
