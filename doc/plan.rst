@@ -360,8 +360,9 @@ Power grid
 * Supply enters at bump sites on a 50 um pitch, 5 x 5 sites over the
   266.3 x 241.9 um core of ``route_first``, the first 25 um in from its
   south-west corner. VDD and VSS alternate, so VDD has 13 sites and VSS 12.
-  Each site feeds the M9 strap of its net under its pad, not every strap, and
-  the sign-off configuration lists the 25 sites as the supply sources.
+  Each site feeds the M9 strap of its net along its 16 um pad, not every
+  strap, and the sign-off configuration gives ten feed points a site, one
+  strap width apart.
 
 The static drop limit is 3% per rail (18.9 mV at 0.63 V). Analysis counts
 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the others, 21 mW in
