@@ -95,7 +95,6 @@ tx_clk     109.7 to 117.1   73.3 to 79.5     7.4, 6.2
 Global routing leaves 520 gcell edges over the capacity less the 25%
 reserve, at the SRAM pin edges, and none over the real track count.
 
-The routed picture is ``hds_slice_routed.png``.
 
 Sign-off
 --------

@@ -15,6 +15,8 @@ route_first      detailed       +29.8      0           +0.8     0          0    
                  extracted
 route_modes      GDS,           +57.9      0           +3.8     0          0        64,430      route_modes
                  extracted      (core_clk)             (fast)              (deck)
+route_tx         GDS,           +37.1      0           +4.5     0          0        64,430      route_tx
+                 extracted      (core_clk)             (fast)              (router)
 ================ ============== ========== =========== ======== ========== ======== =========== ============
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
