@@ -69,3 +69,37 @@ stays under the 350 ps limit, and the TX output budget, which counts from
 the pin, keeps 96 ps.
 
 The routed picture, ``hds_slice_routed.png``, is of this run.
+
+Sign-off
+--------
+
+=============================== ========= ======================================
+Check                           Verdict   Note
+=============================== ========= ======================================
+slack (both modes, SS TT FF)    fail      41 of 42 items; shift hold at FF
+                                          -1.7 ps at two memory read data
+                                          inputs, where this flow's own
+                                          extraction had +6.4 ps left
+electrical, placement, grid,    pass      13, 4, 7 and 19 items
+macros
+size, structure, equiv          pass      2, 7 and 6 items
+drc, lvs                        pass      3 and 7 items, DRC on 140 of 700
+                                          windows
+power                           pass      88.0 mW with the workload's
+                                          activity
+ir                              fail      VDD 5.5%, VSS 5.9%, limit 3%
+=============================== ========= ======================================
+
+Static drop was 5.9% on VDD and 18.3% on VSS for ``route_modes``, with one
+feed point a bump at the bump's centre. That point lies on a VDD crossing
+of M8 and M9 but 2.6 um from the nearest VSS one, so each VSS bump pushed
+up to 16 mA along the thin M9 strap::
+
+  fail drop/VSS: 18.271 % (at most 3), 128 mV at u_maskbuf.u_macro (154.268, 28.512)
+
+With ten feed points a bump, one strap width apart along its 16 um pad,
+both rails read about the same, 39 and 42 mV, and the drop is spread over
+the south half of the die, where the SRAMs draw 40 of the 88 mW::
+
+  fail drop/VDD: 5.5491 % (at most 3), 38.8 mV at u_maskbuf.u_macro (154.268, 28.896)
+  fail drop/VSS: 5.9409 % (at most 3), 41.6 mV at u_maskbuf.u_macro (154.268, 28.512)

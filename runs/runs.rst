@@ -16,7 +16,7 @@ route_first      detailed       +29.8      0           +0.8     0          0    
 route_modes      GDS,           +57.9      0           +3.8     0          0        64,430      route_modes
                  extracted      (core_clk)             (fast)              (deck)
 route_tx         GDS,           +37.1      0           +4.5     0          0        64,430      route_tx
-                 extracted      (core_clk)             (fast)              (router)
+                 extracted      (core_clk)             (fast)              (deck)
 ================ ============== ========== =========== ======== ========== ======== =========== ============
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
@@ -29,5 +29,7 @@ From ``place_repair`` on, timing after placement is at the slow corner with
 ideal clocks, and timing after routing is on extracted parasitics with
 propagated clocks, hold at the fast corner. The routed runs pass every
 clock in both modes; their records give each clock. The DRC column of
-``route_first`` counts the router's own violations; that of ``route_modes``
-is the sign-off deck's, on a fifth of the die.
+``route_first`` counts the router's own violations; the later ones give
+the sign-off deck's, on a fifth of the die. Sign-off found a shift hold of
+-1.7 ps and a static drop over 3% in ``route_tx``, which its record
+gives.
