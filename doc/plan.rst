@@ -356,7 +356,7 @@ Power grid
 * M5 and M6 carry sparse straps at a 10.8 um pitch, which also cross the
   macros' M4 supply pins.
 * M8 and M9 carry the main straps, 1.6 um wide, in VDD and VSS pairs at a
-  25 um pitch, and M7 straps under them join them to M6.
+  12.5 um pitch, and M7 straps under them join them to M6.
 * Supply enters at bump sites on a 50 um pitch, 5 x 5 sites over the
   266.3 x 241.9 um core of ``route_first``, the first 25 um in from its
   south-west corner. VDD and VSS alternate, so VDD has 13 sites and VSS 12.

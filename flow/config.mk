@@ -51,12 +51,13 @@ TAP_CELL = TAPCELL_ASAP7_75t_L
 TAP_DISTANCE = 25
 
 # POWER GRID
-# Bumps on a 50 um pitch; the main straps run in VDD and VSS pairs at half
-# that pitch, placed so that a pair passes under every bump site.
+# Bumps on a 50 um pitch. The main straps run in VDD and VSS pairs at a
+# quarter of that pitch, placed so that a pair passes under every bump
+# site; at half the pitch the static drop read 5.9%, at a quarter 4.3%.
 BUMP_PITCH = 50
 BUMP_PAD = 16
-MAIN_STRAP_PITCH = 25
-MAIN_STRAP_OFFSET = 22.4
+MAIN_STRAP_PITCH = 12.5
+MAIN_STRAP_OFFSET = 9.9
 MAIN_STRAP_WIDTH = 1.6
 MAIN_STRAP_SPACING = 2
 SIGNAL_LAYERS = M2-M7
@@ -84,9 +85,10 @@ PORT_BUFFER = BUFx2_ASAP7_75t_L
 # limit, so the tree buffers are SLVT, about 2,400 cells in all. Skew is
 # held under the 80 ps limit with room for routing. Hold is repaired at
 # both corners with 10 ps in hand, because the estimate on global routes
-# read SRAM input hold 6 ps better than extraction did. At the SRAM clock
-# pins the repair takes 20 ps of hold uncertainty in place of the 8 ps of
-# the constraints, since that gap reached 11 ps.
+# read SRAM input hold 6 ps better than extraction did. The repair takes
+# 20 ps of hold uncertainty, in place of the 8 ps of the constraints, at
+# the SRAM clock pins, where that gap reached 11 ps, and 18 ps at the
+# registers behind the data inputs, where sign-off read 8 ps worse.
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CTS_MAX_SKEW = 50
@@ -95,6 +97,7 @@ TX_ROOT_BUFFER = BUFx4_ASAP7_75t_SL
 CTS_SETUP_MARGIN = 0
 HOLD_MARGIN = 10
 SRAM_HOLD_UNCERTAINTY = 20
+PORT_HOLD_UNCERTAINTY = 18
 
 # ROUTING
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry the main straps.

@@ -263,8 +263,8 @@ def place_pins(args, ports, die_width, die_height):
 def place_bumps(args, core, width, height):
     """Bump sites on a square pitch over the core, VDD and VSS alternating.
     Each site feeds the M9 strap of its net that runs under its pad; the
-    strap pairs lie at half the bump pitch, so a pair passes under every
-    site. The pad feeds that strap along its whole width, which the feed
+    strap pairs lie at a fraction of the bump pitch, so a pair passes under
+    every site. The pad feeds that strap along its whole width, which the feed
     points model one strap width apart."""
     pitch = args.bump_pitch
     reach = args.bump_pad / 2 - args.strap_width / 2

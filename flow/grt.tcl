@@ -20,7 +20,7 @@ global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-widen_sram_hold
+widen_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt

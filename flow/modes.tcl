@@ -15,16 +15,21 @@ proc read_modes {} {
   set_mode func
 }
 
-# Extraction read hold at the SRAM data inputs up to 11 ps worse than the
-# estimates on which it is repaired, because of the short clock nets from
-# the SRAM clock buffers. While hold is repaired, the SRAM clock pins carry
-# that much more hold uncertainty in both modes.
-proc widen_sram_hold {} {
-  set pins [get_pins *u_macro/clk]
+# Extraction and sign-off read hold worse than the estimates on which it is
+# repaired: up to 11 ps at the SRAM data inputs, through the short clock
+# nets from the SRAM clock buffers, and 8 ps at the registers behind the
+# data inputs, whose reference register sign-off picks at each corner on
+# its own. While hold is repaired, the clock pins of both carry more hold
+# uncertainty, in both modes.
+proc widen_hold {} {
+  set sram_pins [get_pins *u_macro/clk]
+  set inputs [get_ports {fab_* mem_* rx_data* rx_datak* rx_valid* scan_in*} -filter "direction == input"]
+  set ends [get_cells -of_objects [get_fanout -from $inputs -endpoints_only]]
+  set port_pins [get_pins -of_objects $ends -filter "direction == input && is_clock"]
   foreach mode {func shift} {
     set_mode $mode
-    set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $pins
+    set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) $sram_pins
+    set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_pins
   }
   set_mode func
 }
-
