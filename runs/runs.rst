@@ -17,6 +17,8 @@ route_modes      GDS,           +57.9      0           +3.8     0          0    
                  extracted      (core_clk)             (fast)              (deck)
 route_tx         GDS,           +37.1      0           +4.5     0          0        64,430      route_tx
                  extracted      (core_clk)             (fast)              (deck)
+route_grid       GDS,           +56.7      0           +5.6     0          0        64,430      route_grid
+                 extracted      (core_clk)             (fast)              (deck)
 ================ ============== ========== =========== ======== ========== ======== =========== ============
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
@@ -31,5 +33,5 @@ propagated clocks, hold at the fast corner. The routed runs pass every
 clock in both modes; their records give each clock. The DRC column of
 ``route_first`` counts the router's own violations; the later ones give
 the sign-off deck's, on a fifth of the die. Sign-off found a shift hold of
--1.7 ps and a static drop over 3% in ``route_tx``, which its record
-gives.
+-1.7 ps and a static drop over 3% in ``route_tx``; ``route_grid`` passes
+slack and keeps a drop of 4.3%, which their records give.
