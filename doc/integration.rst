@@ -1,0 +1,256 @@
+Host data slice integration notes
+=================================
+
+The host data slice (``hds_slice``) is a flat ASAP7 block with eight SRAM
+macros. The I/O die places eight of them, each joining one x4 link to one
+memory channel and to the coherent fabric. We hand it off as a hard macro
+with pins on all four edges, timing models for the slow and fast corners, and
+supply taken from bumps straight onto its M9 straps. What is seen at the ports
+is specified in "Host data slice interface", and the floorplan and clocking
+in "Host data slice specification".
+
+The outline is fixed at RTL freeze, which has not been declared. Until then
+the floorplan script sizes it from the synthesized netlist, so the figures
+below can still move with the netlist. Figures from a layout name their run
+in runs/. Coordinates are in um from the south-west corner of the die.
+
+Outline
+-------
+
+The block is a rectangle of width to height 1.1:1, sized for 48% starting
+utilization ("Host data slice specification", section "Outline"). The
+outline of the runs ``route_first`` to ``route_grid`` is:
+
+============ ======================================================
+Item         Size or place (um)
+============ ======================================================
+die          270.648 x 246.24
+core         266.328 x 241.92, 2.16 inside each die edge
+keep-out     x 129.33 to 141.32, y 230.24 to 246.24 (12 x 16 at the
+             middle of the north edge)
+============ ======================================================
+
+The keep-out is left for the SerDes quad's reference PLL and its clamp. No
+cell is placed there and no signal is routed there on M1 to M7, but our M8
+and M9 supply straps pass over it, so the PLL must accept them above it.
+
+The eight macros are wholly inside the core. Seven stand in two rows in the
+south-west part, north of the memory band along the south edge and east of
+the fabric band along the west edge. ``u_maptable`` stands alone in the east
+part, 47 um in from the east edge of the core. Their positions are given in "Host
+data slice specification", section "Placement from the data flow".
+
+Pins
+----
+
+Every pin lies on the die edge, on M5 along the north and south edges and on
+M4 along the west and east edges.
+
+* North: the link. Lanes 0 to 3 run from west to east, lanes 0 and 1 west of
+  the keep-out and lanes 2 and 3 east of it. Each lane has its receive pins
+  with ``rx_clkN`` in the middle of its data pins, then its transmit pins.
+  ``tx_clk`` and ``tx_rst_n`` sit just west of the keep-out.
+* West: the fabric port. From south to north come the snoop response,
+  response, ``core_clk`` with ``core_rst_n``, request and snoop channels.
+* South: the memory port, with write data in the west under the write
+  buffers, then the command channel, then read data.
+* East: the scan ports only, 34 pins in the middle of the edge
+  (``scan_mode``, ``scan_en``, then ``scan_in`` and ``scan_out`` of each
+  chain in turn).
+
+On the data buses of both ports, the data and check bits of each SEC-DED
+slice are side by side. The groups, with the first and last pin along the
+edge (x on the north and south edges, y on the west and east edges) in the
+current floorplan:
+
+.. include:: pin_groups.rst
+
+The pin order file of the hand-off set gives each pin bit as one line of a
+CSV with the columns pin, direction, edge, layer, x and y, taken from the
+routed layout. Lines go edge by edge, and along each
+edge in order of position. The facing pins of the SerDes quad, the fabric
+and the memory controller should follow the same order, so that the buses
+cross to us without turns.
+
+Clocks
+------
+
+================ ================== ============= ================= ===========================
+Clock            Pin                Period        Source            Tree insertion, slow (ps)
+================ ================== ============= ================= ===========================
+``core_clk``     west               941 ps        fabric            252 to 308 (``route_grid``)
+``rx_clkN``      north, in lane N's 1.0 ns        PHY, recovered    127 to 133 (``route_modes``)
+                 receive pins       +/-300 ppm
+``tx_clk``       north, west of     1.0 ns        PHY transmit PLL  274 to 286 (``route_grid``)
+                 the keep-out
+================ ================== ============= ================= ===========================
+
+Each clock has its own tree from its pin, with at most 80 ps of skew and
+350 ps of insertion. The six clocks are asynchronous to each other in
+functional mode and all crossings are inside the block, so the chip owes no
+phase relation between them.
+
+* ``core_clk``. The fabric and memory budgets count from the mean arrival of
+  ``core_clk`` at our port registers, not from the pin. The chip clock tree
+  must therefore clock the fabric's and the memory controller's registers in
+  balance with our port registers, taking our insertion from the Liberty
+  models, which carry it.
+* ``rx_clkN``. The PHY's data window is defined at our pin. Lane N's data is
+  valid from 350 to 450 ps after ``rx_clkN`` there, and our tree insertion is
+  inside the block's share of that budget. The lane trees can grow to about
+  316 ps before the RX inputs need hold delay ("Host data slice
+  specification", section "Port budgets"). Any skew between a lane's clock
+  and data wires on the die moves the window at our pins, so the chip must
+  route each lane's clock and data matched from the SerDes quad to us.
+* ``tx_clk``. The TX outputs change from 50 to 400 ps after ``tx_clk`` at our
+  pin, with our tree and clock-to-output inside that. The wires of
+  ``tx_clk`` to us and of the TX lanes back both count on the PHY's side. The
+  TX tree is held long on purpose, with its root delayed until the TX pins
+  meet hold in scan shift (run ``route_tx``).
+
+Scan shift
+~~~~~~~~~~
+
+In scan shift the tester drives all six clock pins from one 100 MHz test
+clock, and the shift constraints put one 10 ns clock on the six ports. The
+chip must fan the test clock out to the six pins and count the skew between
+them at chip level. ``scan_en`` and ``scan_mode`` are held at 1 in shift and at 0
+in functional mode. ``scan_mode`` also holds the synchronized resets
+released, and the reset pins must stay inactive during shift.
+
+There are 16 chains, none crossing a clock domain. Chains 0 to 3 belong to
+the lanes, chain 4 to ``tx_clk`` and chains 5 to 15 to ``core_clk``.
+
+Resets
+~~~~~~
+
+Each clock domain has its own reset pin (``core_rst_n``, ``rx_rst_n0`` to
+``rx_rst_n3`` and ``tx_rst_n``). Each is asserted asynchronously and
+released through two flops of its domain's clock, so the chip needs no timing
+relation between a reset pin and its clock. The path from each reset pin to
+its synchronizer is held to 376 ps inside the block. ``core_rst_n`` must also
+reset the fabric's and the memory controller's ends of this slice's ports,
+because no burst, tag or credit may survive it on either side. What a reset
+of each domain does is given in "Host data slice interface", section
+"Resets".
+
+Port budgets
+------------
+
+The functional constraints give the outside of each port the following
+share. Input and output delays are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Interface
+     - Reference
+     - Input, max / min
+     - Output, max / min
+   * - fabric (``fab_*``)
+     - ``core_clk``, mean arrival at the port registers
+     - 425 / 0
+     - 425 / 0
+   * - memory (``mem_*``)
+     - ``core_clk``, mean arrival at the port registers
+     - 375 / 0
+     - 375 / 0
+   * - link receive (``rx_validN``, ``rx_dataN``, ``rx_datakN``)
+     - ``rx_clkN`` at the pin
+     - 450 / 350
+     -
+   * - link transmit (``tx_dataN``, ``tx_datakN``)
+     - ``tx_clk`` at the pin
+     -
+     - 400 / 50
+   * - scan (``scan_in``, ``scan_out``)
+     - the chain's clock, mean arrival at the port registers
+     - 40% of the period / 0
+     - 40% of the period / 0
+
+In scan shift every port but the clocks, resets, ``scan_en`` and
+``scan_mode`` is timed at 4,000 ps against the test clock. In both modes the
+inputs are driven by a ``BUFx4_ASAP7_75t_L`` and the outputs drive 5 fF.
+
+A minimum delay of 0 ps on the fabric and memory ports means that our hold
+checks assume nothing launched by the fabric or the controller arrives before
+the mean ``core_clk`` arrival at our port registers. Their clock-to-output
+and the wires between must cover any skew by which the chip clock tree
+clocks them earlier.
+
+For chip-level timing, the block's timing views are the Liberty models of the
+hand-off set, one for the slow corner (SS) and one for the fast (FF). They
+are written from the routed layout with its extracted parasitics and the
+functional constraints, and without our assumed input driver, so that the
+drivers on the chip count once. The SRAM macros have typical timing only,
+derated by 10%, so the paths through them in the models are estimates.
+
+Power
+-----
+
+The supply pins of the block are its VDD and VSS straps on M9, 1.6 um wide, in
+pairs at a 12.5 um pitch, running north to south over the whole core with
+M8 straps under them. Signals use M1 to M7 and M8 and M9 carry power only,
+so chip signals should go around the block, not over it.
+
+The drop analysis assumes bump sites on a 50 um pitch, 5 x 5 sites starting
+25 um in from the core's south-west corner, with VDD and VSS alternating
+(13 VDD and 12 VSS). Each site feeds the M9 strap of its net under its
+16 um pad, at ten points 1.6 um apart along the strap. The site centres and
+their nets:
+
+============ ========= ========= ========= ========= =========
+y \\ x (um)  27.16     77.16     127.16    177.16    227.16
+============ ========= ========= ========= ========= =========
+227.16       VDD       VSS       VDD       VSS       VDD
+177.16       VSS       VDD       VSS       VDD       VSS
+127.16       VDD       VSS       VDD       VSS       VDD
+77.16        VSS       VDD       VSS       VDD       VSS
+27.16        VDD       VSS       VDD       VSS       VDD
+============ ========= ========= ========= ========= =========
+
+A VDD site feeds the VDD strap 1.0 um east of its centre, and a VSS site the
+VSS strap 2.6 um west of it. Each of the eight slices must be placed so that
+the bumps of the I/O die fall on these sites with these nets. A slice at another
+offset to the bump grid, or mirrored, has other feed points, and its drop must
+be analysed again with them. Note that the pad of the VDD site at
+(127.16, 227.16) reaches about 5 um over the south-west corner of the
+keep-out.
+
+The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
+128x64 and 256x34 macros, 21 mW in all, and the logic's power from the
+activity of the testbench's workload run. The whole block came to 88.0 mW in
+the sign-off power check of ``route_tx``.
+
+The static drop limit of 3% per rail is the share of the block alone. The
+die grid above the bump sites belongs to the chip, and its drop adds to ours.
+The block does not meet its share yet, with 4.16% on VDD and 4.33% on VSS in
+``route_grid``.
+
+Hand-off set
+------------
+
+``make handoff`` builds the set from the routed database and its extracted
+parasitics, and puts it in ``build/flow/handoff``:
+
+================= =============================================================
+View              Contents
+================= =============================================================
+GDS               routed layout merged with the standard cells' layouts. The
+                  SRAM macros have no layout in the kit, so they are empty
+                  cells here and must be filled at chip level
+LEF               abstract of the block, with the signal pins and the M9
+                  supply straps
+Liberty           timing models at the slow (SS) and fast (FF) corners
+netlist           routed Verilog, with the SRAM macros as instances
+SPEF              parasitics extracted from the routed layout
+SDC               constraints of the functional and scan shift modes
+pin order         the CSV described under Pins
+Gray-bus report   spread and worst delay of every Gray pointer bus, written
+                  by ``make gray-bus`` from the final layout
+================= =============================================================
+
+The design is not yet signed off. Until it is, the set comes from the latest
+routed layout, and the status table of the README says which run that is
+and what is still open.
