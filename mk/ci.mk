@@ -6,7 +6,7 @@
 # function checks.
 
 CI_DIR = $(BUILD)/ci
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-selftest
 
