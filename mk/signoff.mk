@@ -1,0 +1,49 @@
+# SIGN-OFF
+# The layout is brought up to date through the GDS and the hand-off views,
+# then the sign-off command and the project's own checks run on it. Every
+# step runs even when one before it failed, and each writes a log of its
+# own. The summary gives one line a step and the command's verdict.
+
+SIGNOFF_RUN_DIR = $(BUILD)/signoff/$(DESIGN_TOP)
+SIGNOFF_LOGS = $(BUILD)/signoff/steps
+SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_CHECKS = gray-bus clock-report slvt-share scan-shift reset-x check-floorplan
+
+# The steps call make through a variable of their own, so that
+# `make -n signoff` lists them rather than running them.
+STEP_MAKE = $(MAKE)
+
+.PHONY: signoff
+
+define signoff_step
+	@echo "signoff: $(1), log in $(SIGNOFF_LOGS)/$(1).log"
+	@if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+	printf 'signoff: %-16s %s\n' $(1) $$result >> $(SIGNOFF_SUMMARY)
+
+endef
+
+# An open verdict exits 0 like a pass, so the command's result is taken
+# from its verdict line. Only SIGNOFF PASS passes.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,layout,$(STEP_MAKE) final handoff)
+
+	@echo "signoff: signoff-run, log in $(SIGNOFF_LOGS)/signoff-run.log"
+	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 --out $(SIGNOFF_RUN_DIR) > $(SIGNOFF_LOGS)/signoff-run.log 2>&1; \
+	status=$$?; \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-run.log | tail -n 1); \
+	case "$$status $$verdict" in \
+	  "0 SIGNOFF PASS"*) result=pass ;; \
+	  "0 SIGNOFF OPEN"*) result=open ;; \
+	  *) result=fail ;; \
+	esac; \
+	printf 'signoff: %-16s %s\n' signoff-run $$result >> $(SIGNOFF_SUMMARY); \
+	tail -n 4 $(SIGNOFF_LOGS)/signoff-run.log | sed 's/^/    /' >> $(SIGNOFF_SUMMARY)
+
+	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(STEP_MAKE) $(check)))
+	@cat $(SIGNOFF_SUMMARY)
+	@if grep -q -E '^signoff: .* (fail|open)$$' $(SIGNOFF_SUMMARY); then \
+	  echo "signoff: not signed off"; exit 1; \
+	fi
+	@echo "signoff: every step passed"
