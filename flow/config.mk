@@ -35,6 +35,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx* \
 PLACE_SITE = asap7sc7p5t
 CORE_UTILIZATION = 48
 CORE_ASPECT = 1.1
+# The outline is fixed from RTL freeze on. It is the 48% outline of the
+# frozen netlist at 1.1:1, on the site and row grid.
+CORE_SIZE = 266.328 241.92
 CORE_MARGIN = 2.16
 KEEPOUT_SIZE = 12 16
 MACRO_HALO = 2

@@ -74,7 +74,12 @@ def outline(args, instances, sizes, scan_map, macro_masters):
     cut_heights = [sizes[master][1] + 2 * args.halo for master, _ in instances if master in macro_masters]
     cut_heights.append(args.keepout[1])
     taps = 0
-    for _ in range(10):
+    if args.core:
+        core_width, core_height = args.core
+        if snap(core_width, SITE_WIDTH) != core_width or snap(core_height, 2 * ROW_HEIGHT) != core_height:
+            sys.exit(f"floorplan: the fixed core {core_width} x {core_height} um is off the site and row grid")
+        taps = count_taps(core_width, core_height, args.tap_distance, cut_heights)
+    for _ in range(0 if args.core else 10):
         core_area = (cell_area + macro_area + taps * tap_width * tap_height) / (args.utilization / 100)
         core_height = math.sqrt(core_area / args.aspect)
         core_width = core_height * args.aspect
@@ -298,6 +303,7 @@ def main():
     parser.add_argument("--scan-map", nargs="+", default=[])
     parser.add_argument("--utilization", type=float, default=48.0)
     parser.add_argument("--aspect", type=float, default=1.1)
+    parser.add_argument("--core", type=float, nargs=2, help="fixed core width and height in um")
     parser.add_argument("--margin", type=float, default=2.16)
     parser.add_argument("--keepout", type=float, nargs=2, default=(12.0, 16.0))
     parser.add_argument("--halo", type=float, default=2.16)

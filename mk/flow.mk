@@ -50,7 +50,7 @@ $(EQUIV_DIR)/inputs.sha256: $(PLACE_DEF) $(PLACE_NETLIST) $(RTL_FILES) tools/equ
 	$(call stamp,$(SLOW_LIBS) $(MACRO_LIBS))
 
 # FLOORPLAN
-FLOOR_OPTIONS = --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --margin $(CORE_MARGIN) \
+FLOOR_OPTIONS = --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --core $(CORE_SIZE) --margin $(CORE_MARGIN) \
   --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --channel $(SRAM_CHANNEL) --side-channel $(SIDE_CHANNEL) \
   --pair-gap $(PAIR_GAP) --row-gap $(ROW_GAP) --maptable-east $(MAPTABLE_EAST) \
   --south-band $(SOUTH_BAND) --west-band $(WEST_BAND) --north-band $(NORTH_BAND) \

@@ -141,12 +141,23 @@ def check_settings(settings, limits):
         fault("the limits do not keep signals to M7")
 
 
-def check_outline(design, plan, report):
+def check_outline(design, plan, report, settings):
     die = design["die"]
     dbu = design["dbu"]
     width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
     if abs(width / height - 1.1) > 0.01:
         fault(f"die is {width:.2f} x {height:.2f} um, {width / height:.3f}:1 and not 1.1:1")
+
+    # FIXED OUTLINE
+    try:
+        core = [float(value) for value in settings["CORE_SIZE"].split()]
+        margin = float(settings["CORE_MARGIN"])
+    except (KeyError, ValueError):
+        core = None
+        fault("the settings do not fix the outline (CORE_SIZE and CORE_MARGIN)")
+    if core and (abs(width - core[0] - 2 * margin) > 0.001 or abs(height - core[1] - 2 * margin) > 0.001):
+        fault(f"die is {width:.3f} x {height:.3f} um, not the fixed core {core[0]} x {core[1]} um "
+              f"with a {margin} um margin")
     measured = {}
     for line in Path(report).read_text().splitlines():
         words = line.split()
@@ -419,7 +430,7 @@ def main():
     design["core"] = [round(value * dbu) for value in plan["core"]]
 
     check_settings(settings, args.limits)
-    check_outline(design, plan, args.report)
+    check_outline(design, plan, args.report, settings)
     check_keepout(design, plan, sizes)
     check_pins(design, plan)
     check_macros(design, sizes, blocks)
