@@ -9,10 +9,8 @@ supply taken from bumps straight onto its M9 straps. What is seen at the ports
 is specified in "Host data slice interface", and the floorplan and clocking
 in "Host data slice specification".
 
-The outline is fixed at RTL freeze, which has not been declared. Until then
-the floorplan script sizes it from the synthesized netlist, so the figures
-below can still move with the netlist. Figures from a layout name their run
-in runs/. Coordinates are in um from the south-west corner of the die.
+The outline is fixed, since the RTL is frozen. Figures from a layout name
+their run in runs/. Coordinates are in um from the south-west corner of the die.
 
 Outline
 -------

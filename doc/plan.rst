@@ -221,11 +221,11 @@ link-down are specified in "Host data slice interface", section "Resets".
 Floorplan
 ---------
 
-The block is a rectangle of width to height 1.1:1. The outline is fixed at RTL
-freeze, which has not been declared yet. Until then the floorplan script
-computes it from the synthesized netlist by the utilization rule below. In run
-``route_first`` it gave a core of 266.3 x 241.9 um inside a 2.16 um margin,
-so the die is 270.6 x 246.2 um.
+The block is a rectangle of width to height 1.1:1. The RTL is frozen at
+commit 25321f7, and the outline with it: a core of 266.328 x 241.92 um inside
+a 2.16 um margin, so the die is 270.648 x 246.24 um. The floorplan script
+first computed this outline from the synthesized netlist by the utilization
+rule below (run ``route_first``), and now takes it as fixed (``CORE_SIZE``).
 
 Edges
 ~~~~~
