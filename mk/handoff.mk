@@ -13,6 +13,7 @@ HANDOFF_LIBS = $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP
 HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
 HANDOFF_PINS = $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.csv
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .v .spef .sdc)
+HANDOFF_GRAY = $(HANDOFF_DIR)/$(DESIGN_TOP)_gray_bus.txt
 
 VIEWS_ENV = FLOW_SCRIPTS=flow DESIGN_TOP=$(DESIGN_TOP) START_DB=$(ROUTE_DB) OUT_DIR=$(HANDOFF_DIR)
 CORNER_LIBS_slow = $(SLOW_LIBS)
@@ -20,7 +21,7 @@ CORNER_LIBS_fast = $(FAST_LIBS)
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_SDC) $(HANDOFF_PINS) $(HANDOFF_COPIES)
+handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_SDC) $(HANDOFF_PINS) $(HANDOFF_COPIES) $(HANDOFF_GRAY)
 	@ls -l $^
 
 # The final stage writes these beside its DEF.
@@ -81,3 +82,9 @@ $(HANDOFF_PINS): $(VIEWS_DIR)/pins.sha256
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# GRAY-BUS REPORT
+$(HANDOFF_GRAY): $(FINAL_DEF) $(FINAL_SPEF) scripts/gray_bus.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(MAKE) gray-bus
+	cp $(CHECKS_DIR)/gray_bus/gray_bus.txt $@
