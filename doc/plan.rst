@@ -353,8 +353,11 @@ Power grid
 ~~~~~~~~~~
 
 * M1 and M2 carry the standard cell rails.
-* M5 and M6 carry sparse straps at a 10.8 um pitch, which also cross the
-  macros' M4 supply pins.
+* M5 and M6 carry straps in VDD and VSS pairs at a 5.4 um pitch, 0.12
+  and 0.288 um wide, which also cross the macros' M4 supply pins. They take
+  about 7% of the M5 tracks and 14% of the M6 tracks, twice the share of
+  the kit's stock grid, whose pitch of 10.8 um gave a drop of 4.3% beside
+  the south SRAM row (run ``route_grid``).
 * M8 and M9 carry the main straps, 1.6 um wide, in VDD and VSS pairs at a
   12.5 um pitch, and M7 straps under them join them to M6.
 * Supply enters at bump sites on a 50 um pitch, 5 x 5 sites over the

@@ -88,7 +88,8 @@ PORT_BUFFER = BUFx2_ASAP7_75t_L
 # limit, so the tree buffers are SLVT, about 2,400 cells in all. Skew is
 # held under the 80 ps limit with room for routing. Hold is repaired at
 # both corners with 10 ps in hand, because the estimate on global routes
-# read SRAM input hold 6 ps better than extraction did. The repair takes
+# read SRAM input hold 6 ps better than extraction did. More in hand put
+# hold buffers at the port pins that the router could not reach. The repair takes
 # 20 ps of hold uncertainty, in place of the 8 ps of the constraints, at
 # the SRAM clock pins, where that gap reached 11 ps, and 18 ps at the
 # registers behind the data inputs, where sign-off read 8 ps worse.
