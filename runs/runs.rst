@@ -19,6 +19,14 @@ route_tx         GDS,           +37.1      0           +4.5     0          0    
                  extracted      (core_clk)             (fast)              (deck)
 route_grid       GDS,           +56.7      0           +5.6     0          0        64,430      route_grid
                  extracted      (core_clk)             (fast)              (deck)
+strap_wide       GDS,           +47.2      0           +0.8     0          4        64,430      route_strap
+                 extracted      (core_clk)             (fast)              (router)
+strap_hold14     detailed       +24.0      0           +8.0     0          14       64,430      route_strap
+                 route          (core_clk)             (est.)              (router)
+strap_hold12     detailed       +13.7      0           +9.7     0          3        64,430      route_strap
+                 route          (core_clk)             (est.)              (router)
+route_strap      GDS,           +24.8      0           +8.3     0          0        64,430      route_strap
+                 extracted      (core_clk)             (fast)              (deck)
 ================ ============== ========== =========== ======== ========== ======== =========== ============
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
@@ -34,4 +42,8 @@ clock in both modes; their records give each clock. The DRC column of
 ``route_first`` counts the router's own violations; the later ones give
 the sign-off deck's, on a fifth of the die. Sign-off found a shift hold of
 -1.7 ps and a static drop over 3% in ``route_tx``; ``route_grid`` passes
-slack and keeps a drop of 4.3%, which their records give.
+slack and keeps a drop of 4.3%, which their records give. The three
+``strap_`` runs tried wider M5 straps and larger hold margins on the way
+to ``route_strap``, and each left the router with violations. Their hold
+after detailed routing is the flow's estimate on the routed wires. The
+whole sign-off run on ``route_strap`` is in its record.
