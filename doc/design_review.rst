@@ -10,9 +10,10 @@ to S6. S7 was found later by a seed sweep of the top-level testbench, and its
 fix changes the transmit order. Every fix is now part of the specification.
 
 Each finding is covered by a test or run. The status column names the runs
-that passed. The ten bench runs pass on the RTL of the routed layout
-``route_modes``; the seed sweeps and the RX unit bench ran on the RTL of the
-placement runs before it, and the protocol models are independent of it.
+that passed. The ten bench runs pass on the frozen RTL and on the netlists
+of the routed layout ``route_strap``; the seed sweeps and the RX unit bench
+ran on the RTL of the placement runs before it, and the protocol models are
+independent of it.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +117,7 @@ placement runs before it, and the protocol models are independent of it.
      - A clock gate's enable is the functional enable OR the domain's
        synchronized reset.
      - ``+test=resets``
-     - passed on RTL (four-state reset check, ``resets``); netlist run open
+     - passed on RTL and on the final netlist of ``route_strap`` (four-state reset check, ``resets``)
    * - R11
      - The macros did not fit the first outline. The south row was 149.7 um
        of a 160 um die, leaving 10 um for two channels of over 1,000 pins,
@@ -135,7 +136,7 @@ placement runs before it, and the protocol models are independent of it.
        on every crossing (pointers, data words, reset flags), no clock
        groups.
      - ``signoff run --early``, Gray-bus report
-     - passed: early sign-off in CI; Gray buses 118 ps worst, 28 ps spread (``route_modes``)
+     - passed: early sign-off in CI; Gray buses 118.9 ps worst, 33.3 ps spread (``route_strap``)
    * - R13
      - Flush beats on ``fab_snpr`` and victim beats on ``fab_req`` in the
        same cycle need four fabric ECC slices, and the plan had two.
@@ -238,4 +239,5 @@ The reviews also checked these and found them within budget: pin counts per
 edge (302 north, 577 west, 639 south, over six tracks a pin), the port
 budgets at the slow corner with OCV and uncertainty, the SRAM read stage and
 both one-cycle ECC stages, and the instance ceiling. IR drop and the SLVT share
-could not be judged from the plan. They are left to the sign-off run.
+could not be judged from the plan. They were left to the sign-off run, where
+``route_strap`` meets both (2.36% drop, 2.8% SLVT).

@@ -17,7 +17,7 @@ Outline
 
 The block is a rectangle of width to height 1.1:1, sized for 48% starting
 utilization ("Host data slice specification", section "Outline"). The
-outline of the runs ``route_first`` to ``route_grid`` is:
+outline, fixed with the RTL, is:
 
 ============ ======================================================
 Item         Size or place (um)
@@ -76,10 +76,10 @@ Clocks
 ================ ================== ============= ================= ===========================
 Clock            Pin                Period        Source            Tree insertion, slow (ps)
 ================ ================== ============= ================= ===========================
-``core_clk``     west               941 ps        fabric            252 to 308 (``route_grid``)
-``rx_clkN``      north, in lane N's 1.0 ns        PHY, recovered    127 to 133 (``route_modes``)
+``core_clk``     west               941 ps        fabric            252 to 289 (``route_strap``)
+``rx_clkN``      north, in lane N's 1.0 ns        PHY, recovered    125 to 133 (``route_strap``)
                  receive pins       +/-300 ppm
-``tx_clk``       north, west of     1.0 ns        PHY transmit PLL  274 to 286 (``route_grid``)
+``tx_clk``       north, west of     1.0 ns        PHY transmit PLL  277 to 285 (``route_strap``)
                  the keep-out
 ================ ================== ============= ================= ===========================
 
@@ -218,13 +218,13 @@ keep-out.
 
 The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
 128x64 and 256x34 macros, 21 mW in all, and the logic's power from the
-activity of the testbench's workload run. The whole block came to 88.0 mW in
-the sign-off power check of ``route_tx``.
+activity of the testbench's workload run. The whole block came to 87.9 mW in
+the sign-off power check of ``route_strap``, 45.0 mW of it in the SRAMs.
 
 The static drop limit of 3% per rail is the share of the block alone. The
 die grid above the bump sites belongs to the chip, and its drop adds to ours.
-The block does not meet its share yet, with 4.16% on VDD and 4.33% on VSS in
-``route_grid``.
+The block meets its share with 2.36% on VDD and 2.21% on VSS in
+``route_strap``.
 
 Hand-off set
 ------------
