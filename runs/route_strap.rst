@@ -87,3 +87,72 @@ cells without fill and taps   155,384        154,727
 core_clk insertion, slow (ps) 252 to 308     252 to 289
 SLVT share                    2.8%           2.8%
 ============================= ============== ==============
+
+Sign-off
+--------
+
+A whole ``signoff run`` on this layout (``-j 3``) passed every check that
+reported before this record was written, two hours and twenty minutes in:
+
+============ ======= ==================================================
+Check        Items   Figures
+============ ======= ==================================================
+lock         2       (the project's copies equal the locked files)
+design       14
+bench        18      ``line_cycles`` 2.00 (limit 4.0)
+coverage     4       lines 100%, branches 99.7%
+mutants      2       29 of 30 and 20 of 20, survivor 21
+gatesim      20      all ten runs on both netlists, four starts each
+size         2       111,724 synthesized cells
+equiv        6
+rtl          7
+structure    7
+crossings    9
+placement    4
+macros       19
+grid         7
+routing      6       0 router markers, no opens or shorts
+power        8       87.9 mW at TT, 45.0 mW of it in the SRAMs
+ir           2       2.36% VDD, 2.21% VSS
+drc          3       140 of 700 windows
+lvs          7
+corners      11
+parasitics   3
+slack        42      both modes, SS TT FF
+electrical   13
+============ ======= ==================================================
+
+``frozen``, ``rebuilt`` and ``antenna`` had nothing to judge. The audit of
+the functional constraints at SS, which the ``clocks``, ``sdc``,
+``constrained`` and ``exceptions`` checks wait for, had passed about 600 of
+the 1,534 ports after 85 minutes, and the shift mode's audit had not begun,
+so those four checks, ``goals`` and ``record`` had not reported. The early
+run in CI passes ``sdc``, ``constrained`` and ``exceptions`` on the placed
+layout.
+
+Worst reported path in each mode and corner (ps):
+
+===== ====== ======= ======== ===================================================
+Mode  Corner Check   Slack    Path
+===== ====== ======= ======== ===================================================
+func  SS     setup   +31.1    ``u_fabric_port.u_snpr.port_beat[120]`` to
+                              ``u_fabric_port.u_snpr.u_check.out_poisoned[1]``
+func  SS     hold    +23.3    ``u_dma_engine.entry_equal[43]`` to
+                              ``u_dma_engine.g_entry_line[35].value[0]``
+func  TT     setup   +152.4   lane 0 write pointer bit 4 to its synchronizer
+                              (250 ps maximum delay)
+func  TT     hold    +14.2    ``u_rx_packet.g_completion[5].value[130]`` to
+                              ``u_rx_packet.g_completion[3].value[130]``
+func  FF     setup   +178.4   lane 0 write pointer bit 4 to its synchronizer
+func  FF     hold    +7.8     ``u_tx_packet.header_queue[0][65]`` to
+                              ``u_tx_packet.g_payload[1].value[71]``
+shift SS     setup   +3900.0  ``core_rst_n`` to ``u_core_reset_sync.sync_out``
+                              (maximum delay)
+shift SS     hold    +23.3    as in func
+shift TT     hold    +14.2    as in func
+shift FF     hold    +7.8     as in func
+===== ====== ======= ======== ===================================================
+
+The drop check's worst point on both rails is ``u_maskbuf`` in the south
+SRAM row, at 16.5 mV (VDD) and 15.5 mV (VSS), read from the check's
+voltage files.

@@ -9,78 +9,98 @@ through four windows with a translation cache, and every 64-bit word carries
 72/64 SEC-DED with poison. It is built flat in ASAP7 for 1.0625 GHz
 (941 ps) at SS, with eight SRAM macros.
 
-![placed layout](runs/hds_slice_placed.png)
+![routed layout](runs/hds_slice_routed.png)
 
-The specification is in doc/: `plan.rst` (units, pipeline, clocks, resets,
-floorplan, derived budgets), `interface.rst` (ports, packets, registers and
-every collision outcome) and `design_review.rst` (review findings and the test
-or run that covers each).
+The specification is in doc/: "Host data slice specification" (units,
+pipeline, clocks, resets, floorplan, derived budgets), "Host data slice
+interface" (ports, packets, registers and every collision outcome), "Design
+review" (review findings and the test or run that covers each) and "Host
+data slice integration notes" (outline, pins, clocks at the pins, port
+budgets, power feed and the hand-off set).
 
 ## Status
 
-Figures below come from the commits and runs named in each row; runs/
-holds the run table and records. The RTL of every row is that of commit
-87285c4 except the sweeps and unit-bench figures named in
-doc/design_review.rst. The design is **not signed off**: a whole
-`signoff run` has not yet been made on the routed layout, only the parts
-named below.
+The RTL is frozen at commit 25321f7, and the outline with it (core
+266.328 x 241.92 um, die 270.648 x 246.24 um). The figures below come from
+run `route_strap` (commit 4f75708), whose layout `make` rebuilds to the
+byte, and from a whole `signoff run` on it; runs/ holds the run table and
+the records. The design is **not signed off**. The whole run passed every
+check that reported, 23 of them, with no miss (three more had nothing to
+judge). The `clocks`, `sdc`,
+`constrained` and `exceptions` checks wait for an audit of each mode's
+constraints on the routed layout, which had not ended when these figures
+were written, so they and `goals` and `record` are open, and
+signoff/pending holds no row.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on RTL, ten runs | pass | 10 of 10 pass (18 of 18 items) | `make ci` at 87285c4 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | mutants check at b3be5c0 |
-| Coverage, lines and branches | 90% | 100% and 99.7% | `--only bench,coverage` at b3be5c0 |
+| Bench on RTL, ten runs | pass | 10 of 10 (18 of 18 items) | sign-off bench |
+| Bench on the synthesized and final netlists | pass | pass (20 of 20 items) | sign-off gatesim |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 20 of 20 (survivor 21, see Open) | sign-off mutants |
+| Coverage, lines and branches | 90% | 100% and 99.7% | sign-off coverage |
 | `FIGURE line_cycles` | at most 4.0 | 2.00 | workload run |
 | `link_line_cycles`, `pio_line_cycles` | not judged | 4.51 and 12.78 | workload run |
-| Equivalence, placed netlist against RTL | proved | equivalent | `make ci` at 87285c4 |
-| Early sign-off on the placed DEF | pass | lock, placement, sdc, constrained, exceptions pass | `make ci` at 87285c4 |
-| Floorplan and scan targets | pass | pass; the bad floorplan fails with 18 faults | `make ci` at 87285c4 |
-| Placed setup WNS, core_clk / lanes / tx_clk | about -47 / -50 ps or better | +34.2 / +200.2 / +263.1 ps | `route_first`, placement stage |
-| Routed setup WNS (extracted, slow), core_clk | 0 | +57.9 ps, TNS 0, both modes | `route_modes` |
-| Routed hold (extracted, fast) | 0 | +3.8 ps | `route_modes` |
-| Global-route overflow, router violations | 0 | 0 and 0 | `route_modes` |
-| Clock insertion, core_clk / lanes and TX | 350 ps | 263 to 296 / 110 to 133 ps | `route_modes` |
-| Gray buses: worst bit / widest spread | 600 / 100 ps | 118 / 28 ps | `route_modes` |
-| SLVT share | at most 35% | 2.9% | `route_modes` |
-| Starting utilization | 48% | 48.03% (core 267.3 x 243.0 um) | `place_eb12` and later |
-| Instances | about 50,000 planned | 156,165 placed without fill | `route_modes` |
-| Sign-off slack, both modes, SS TT FF | 0 | pass, 42 of 42 items (setup +68 ps, hold +2.9 ps func and +1.8 ps shift) | sign-off parts on `route_modes` |
-| Sign-off electrical, placement, grid, macros, routing, LVS, DRC | pass | pass (DRC on 140 of 700 windows, as the command draws them) | sign-off parts on `route_modes` |
-| Sign-off size, equivalence, crossings, structure | pass | pass | sign-off parts on `route_modes` |
+| Equivalence, final netlist | proved | pass; the RTL check passes by proof and random cycles | sign-off equiv, rtl |
+| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +31.1 ps (core_clk, SS), hold +7.8 ps (FF) | sign-off slack |
+| Static IR drop per rail | 3% | pass: 2.36% VDD, 2.21% VSS (16.5 and 15.5 mV at 0.7 V, TT) | sign-off ir |
+| Power on the workload | not judged | 87.9 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
+| Clock skew / insertion, core_clk | 80 / 350 ps | 37.2 / 289.4 ps (SS) | `make clock-report` |
+| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 3.2 to 8.0 / 131.0 to 285.3 ps (SS) | `make clock-report` |
+| Gray buses: worst bit / widest spread | 600 / 100 ps | 118.9 / 33.3 ps, 10 of 10 buses pass | `make gray-bus` |
+| SLVT share | at most 35% | 2.8% of 154,727 cells | `make slvt-share` |
+| Starting utilization | 48% | 48.06% | `make check-floorplan` |
+| Floorplan and scan targets | pass | pass; the bad floorplan fails with 19 faults | `make check-floorplan` |
+| Scan shift through 16 chains | pass | 34,645 flops shift in every chain | `make scan-shift` |
+| Control outputs after reset, four-state | no X | none unknown, RTL and final netlist | `make reset-x` |
+| Global-route overflow, router violations | 0 | 0 and 0 | `route_strap` |
+| DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows (no rule class beyond a stock block's); LVS pass (metal traced to the pins, the kit has no LVS deck); router check 0; no antenna rules in the kit | sign-off drc, lvs, routing |
+| Synthesized cells | at most 1.5 x 100,000 | 111,724 | sign-off size |
+| Instances, planned about 50,000 | estimate | 154,727 placed without fill and taps | `route_strap` |
+
+The design is flat, so no timing script across levels is needed; the
+sign-off slack check times the whole block.
 
 Closed:
 
 * The specification, the review table, the protocol models (both pass) and
   the reference model.
 * The full RTL at `EB_DEPTH` 12, chosen as the allowed depth nearest the
-  planned instance count (doc/plan.rst, Outline).
+  planned instance count ("Host data slice specification", Outline), frozen
+  with its outline.
 * The top-level testbench with ten runs, the RX front-end unit bench at four
-  depths, mutants and coverage.
-* Constraints for both modes, the flow through placement in CI, and a first
-  routed layout with a GDS in which every clock meets setup and hold in both
-  modes after extraction.
+  depths, mutants and coverage, all in CI.
+* Constraints for both modes, scan insertion, clock trees, routing, the
+  routed layout with its GDS, the hand-off views (`make handoff`) and
+  `make signoff`.
+* The project's own checks, each of which fails on its bad input in CI.
 
 Open:
 
-* A whole `signoff run` on the routed layout and the pending list. Power,
-  IR drop, the RTL check, gate-level simulation and the clock and constraint
-  checks have not ended on it, and `make signoff` is not written.
-* The routed layout `route_modes` was made with the shift mode's hold check
-  on the TX lane pins dropped. The sign-off command requires every clocked
-  port to keep its hold check, so the constraints now keep it, and the next
-  layout must pad those paths in shift without losing the functional setup
-  slack of `tx_clk` (the first attempt took it from +264 to +0.4 ps).
-* The design is about three times the planned instance count. Synthesis
-  gives 111,716 cells, 20,000 of them inverters, most after flops, because
-  ASAP7's scan flops have only an inverted output and synthesis keeps
-  register polarity for the equivalence checks. Hold repair added about
-  23,000 buffers.
+* A whole sign-off run that ends. On `route_strap` the constraint audit of
+  the functional mode at SS alone had covered 600 of 1,534 ports after 85
+  minutes, and the shift mode's had not begun (runs/route_strap.rst).
+* The design is about three times the planned instance count: 154,727
+  placed cells without fill and taps, against about 50,000 planned.
+  Synthesis gives 111,724 cells, under the sign-off bar of 1.5 times
+  100,000, of which about 20,000 are inverters after flops, because ASAP7's
+  scan flops have only an inverted output and synthesis keeps register
+  polarity for the equivalence checks. Hold repair adds 29,525 buffers,
+  most of them on the scan chains.
 * Mutant survivor 21 (the output flop of lane 0's reset synchronizer left
   without its reset) moves the cut-off of a lane reset by one word, which no
   rule of the interface constrains, so no test catches it.
 * The PIO stream through `u_piobuf` runs at 12.8 core cycles a line, against
   the plan's 8.
-* RTL freeze is not declared, and the outline is not yet fixed.
+* A poisoned word with one further flipped bit is miscorrected in 52 of 72
+  bit positions with the poison pattern 8'h03 ("Host data slice interface",
+  ECC).
+* The translation fill cancel and repeat exists in `translate` but cannot
+  trigger, since configuration requests wait for translate to be empty.
+* The SRAMs have only typical timing (derated by 10%) and no layout, and
+  their power is the Liberty figure plus the specification's per-macro
+  figure, so the SRAM paths, the power and the IR drop are estimates. The
+  workload's activity comes from a run without cell delays, so glitch power
+  is left out.
 
 ## Building and testing
 
@@ -88,17 +108,31 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-layout flow through placement (synthesis, floorplan, scan, placement), the
-equivalence check of the placed netlist against the RTL, the early sign-off
-run on the placed DEF, and the floorplan and scan check (also on a bad
-floorplan, which must fail).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the layout flow through placement (synthesis, floorplan, scan,
+placement), the equivalence check of the placed netlist against the RTL,
+the early sign-off run on the placed DEF, the floorplan and scan check (also
+on a bad floorplan, which must fail), and the self-tests of the ECC
+generator and of the project's own checks.
+
+`make signoff` rebuilds every stage to the GDS and the hand-off set, runs
+the whole `signoff run` and the project's own checks (Gray buses, clock
+trees, SLVT share, scan shift, four-state reset, floorplan and scan), and
+prints one line a step. It passes only on SIGNOFF PASS with every check
+passing. A whole sign-off run takes about three hours on this design.
+
+`make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
+Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
+of both modes, the pin order and the Gray-bus report.
 
 Other targets: `make bench` (the top-level testbench in Verilator),
 `make model` (the Murphi protocol models, outside CI), `make rx-front` (the RX
-front-end unit bench at depths 12, 16, 20 and 24), `make synth`,
-`make place`, `make equivalence`, `make early`, `make check-floorplan`, and the
-project's own checks in mk/checks.mk.
+front-end unit bench at depths 12, 16, 20 and 24), the layout stages
+`make synth`, `make place`, `make cts`, `make grt`, `make route` and
+`make final`, `make equivalence`, `make early`, `make picture-route`, and
+the project's own checks in mk/checks.mk. The pin group table of the
+integration notes is written by
+`python3 scripts/pin_groups.py build/flow/floorplan/plan.json -o doc/pin_groups.rst`.
 
 Tools that the project needs: the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence tools named in tools/ (see
@@ -119,7 +153,7 @@ content of its inputs changes.
 | model/ | the Python reference model, the ECC generator, the Murphi models |
 | tests/cases/ | test inputs written by the reference model (with their generator) |
 | constraints/ | SDC for the functional and shift modes |
-| flow/ | floorplan, power grid, scan and placement scripts |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, final and hand-off view scripts |
 | tools/ | tool bindings, the synthesis script and log excerpts |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, the locked limits, pending items |
