@@ -20,16 +20,15 @@ budgets, power feed and the hand-off set).
 
 ## Status
 
-The RTL is frozen at commit 25321f7, and the outline with it (core
-266.328 x 241.92 um, die 270.648 x 246.24 um). The figures below come from
-run `route_strap` (commit 4f75708), whose layout `make` rebuilds to the
-byte, and from a whole `signoff run` on it; runs/ holds the run table and
-the records. The design is **not signed off**. The whole run passed every
-check that reported, 23 of them, with no miss (three more had nothing to
-judge). The `clocks`, `sdc`,
-`constrained` and `exceptions` checks wait for an audit of each mode's
-constraints on the routed layout, which had not ended when these figures
-were written, so they and `goals` and `record` are open, and
+The RTL is frozen at commit 25321f7, and the outline with it (core 266.328 x
+241.92 um, die 270.648 x 246.24 um). The figures below come from run
+`route_strap` (commit 4f75708), whose layout `make` rebuilds to the byte, and
+from a whole `signoff run` on it; runs/ holds the run table and the records.
+The design is **not signed off**. The whole run passed every check that
+reported, 23 of them, with no miss (three more had nothing to judge). The
+`clocks`, `sdc`, `constrained` and `exceptions` checks wait for an audit of
+each mode's constraints on the routed layout, which had not ended when these
+figures were written, so they and `goals` and `record` are open, and
 signoff/pending holds no row.
 
 | Target (specification) | Limit | Measured | Source |
