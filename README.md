@@ -39,7 +39,7 @@ signoff/pending holds no row.
 | Coverage, lines and branches | 90% | 100% and 99.7% | sign-off coverage |
 | `FIGURE line_cycles` | at most 4.0 | 2.00 | workload run |
 | `link_line_cycles`, `pio_line_cycles` | not judged | 4.51 and 12.78 | workload run |
-| Equivalence, final netlist | proved | pass; the RTL check passes by proof and random cycles | sign-off equiv, rtl |
+| Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass (6 and 7 items) | sign-off equiv, rtl |
 | Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +31.1 ps (core_clk, SS), hold +7.8 ps (FF) | sign-off slack |
 | Static IR drop per rail | 3% | pass: 2.36% VDD, 2.21% VSS (16.5 and 15.5 mV at 0.7 V, TT) | sign-off ir |
 | Power on the workload | not judged | 87.9 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
