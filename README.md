@@ -118,7 +118,8 @@ generator and of the project's own checks.
 the whole `signoff run` and the project's own checks (Gray buses, clock
 trees, SLVT share, scan shift, four-state reset, floorplan and scan), and
 prints one line a step. It passes only on SIGNOFF PASS with every check
-passing. A whole sign-off run takes about three hours on this design.
+passing. A whole sign-off run takes more than two and a half hours on this
+design, most of it in the audit of the constraints.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
