@@ -66,8 +66,8 @@ Closed:
 * The full RTL at `EB_DEPTH` 12, chosen as the allowed depth nearest the
   planned instance count ("Host data slice specification", Outline), frozen
   with its outline.
-* The top-level testbench with ten runs, the RX front-end unit bench at four
-  depths, mutants and coverage, all in CI.
+* The top-level testbench with ten runs, run in CI with its mutants and
+  coverage, and the RX front-end unit bench at four depths.
 * Constraints for both modes, scan insertion, clock trees, routing, the
   routed layout with its GDS, the hand-off views (`make handoff`) and
   `make signoff`.
@@ -83,8 +83,7 @@ Open:
   Synthesis gives 111,724 cells, under the sign-off bar of 1.5 times
   100,000, of which about 20,000 are inverters after flops, because ASAP7's
   scan flops have only an inverted output and synthesis keeps register
-  polarity for the equivalence checks. Hold repair adds 29,525 buffers,
-  most of them on the scan chains.
+  polarity for the equivalence checks. Hold repair adds 29,525 buffers.
 * Mutant survivor 21 (the output flop of lane 0's reset synchronizer left
   without its reset) moves the cut-off of a lane reset by one word, which no
   rule of the interface constrains, so no test catches it.
