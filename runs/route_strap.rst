@@ -92,7 +92,8 @@ Sign-off
 --------
 
 A whole ``signoff run`` on this layout (``-j 3``) passed every check that
-reported before this record was written, two hours and twenty minutes in:
+reported before this record was written, three hours and fifteen minutes
+in:
 
 ============ ======= ==================================================
 Check        Items   Figures
@@ -122,13 +123,13 @@ slack        42      both modes, SS TT FF
 electrical   13
 ============ ======= ==================================================
 
-``frozen``, ``rebuilt`` and ``antenna`` had nothing to judge. The audit of
-the functional constraints at SS, which the ``clocks``, ``sdc``,
-``constrained`` and ``exceptions`` checks wait for, had passed about 600 of
-the 1,534 ports after 85 minutes, and the shift mode's audit had not begun,
-so those four checks, ``goals`` and ``record`` had not reported. The early
-run in CI passes ``sdc``, ``constrained`` and ``exceptions`` on the placed
-layout.
+``frozen``, ``rebuilt`` and ``antenna`` had nothing to judge. The
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks wait for an
+audit of each mode's constraints at SS. The functional mode's took two
+hours, and the shift mode's had passed 624 of the 1,534 ports in its first
+pass after 20 minutes, so those four checks, ``goals`` and ``record`` had
+not reported. The early run in CI passes ``sdc``, ``constrained`` and
+``exceptions`` on the placed layout.
 
 Worst reported path in each mode and corner (ps):
 

@@ -76,8 +76,9 @@ Closed:
 Open:
 
 * A whole sign-off run that ends. On `route_strap` the constraint audit of
-  the functional mode at SS alone had covered 600 of 1,534 ports after 85
-  minutes, and the shift mode's had not begun (runs/route_strap.rst).
+  the functional mode at SS took two hours, and the shift mode's had passed
+  624 of 1,534 ports in its first pass after 20 minutes, when this commit
+  was made (runs/route_strap.rst).
 * The design is about three times the planned instance count: 154,727
   placed cells without fill and taps, against about 50,000 planned.
   Synthesis gives 111,724 cells, under the sign-off bar of 1.5 times
