@@ -218,7 +218,7 @@ keep-out.
 
 The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
 128x64 and 256x34 macros, 21 mW in all, and the logic's power from the
-activity of the testbench's workload run. The whole block came to 87.9 mW in
+activity of the testbench's workload run. The whole block came to 88.4 mW in
 the sign-off power check of ``route_strap``, 45.0 mW of it in the SRAMs.
 
 The static drop limit of 3% per rail is the share of the block alone. The

@@ -91,9 +91,8 @@ SLVT share                    2.8%           2.8%
 Sign-off
 --------
 
-A whole ``signoff run`` on this layout (``-j 3``) passed every check that
-reported before this record was written, three hours and fifteen minutes
-in:
+A whole ``signoff run`` on this layout at commit b181cc6 (``-j 8``, 2 h 19
+min, 19:10 to 21:29) gave SIGNOFF PASS:
 
 ============ ======= ==================================================
 Check        Items   Figures
@@ -104,16 +103,16 @@ bench        18      ``line_cycles`` 2.00 (limit 4.0)
 coverage     4       lines 100%, branches 99.7%
 mutants      2       29 of 30 and 20 of 20, survivor 21
 gatesim      20      all ten runs on both netlists, four starts each
-size         2       111,724 synthesized cells
+size         2       111,716 synthesized cells
 equiv        6
-rtl          7
+rtl          7       424 of 106,242 compare points on 20,000 random cycles
 structure    7
 crossings    9
 placement    4
 macros       19
 grid         7
 routing      6       0 router markers, no opens or shorts
-power        8       87.9 mW at TT, 45.0 mW of it in the SRAMs
+power        8       88.4 mW at TT, 45.0 mW of it in the SRAMs
 ir           2       2.36% VDD, 2.21% VSS
 drc          3       140 of 700 windows
 lvs          7
@@ -121,15 +120,35 @@ corners      11
 parasitics   3
 slack        42      both modes, SS TT FF
 electrical   13
+clocks       25      port skew 15.1 ps (core_clk, limit 47.1 ps)
+sdc          25
+constrained  19
+exceptions   3       41 exceptions, all with a reason
+goals        1       ``line_cycles`` 2.00 (limit 4.0)
 ============ ======= ==================================================
 
-``frozen``, ``rebuilt`` and ``antenna`` had nothing to judge. The
-``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks wait for an
-audit of each mode's constraints at SS. The functional mode's took two
-hours, and the shift mode's had passed 624 of the 1,534 ports in its first
-pass after 20 minutes, so those four checks, ``goals`` and ``record`` had
-not reported. The early run in CI passes ``sdc``, ``constrained`` and
-``exceptions`` on the placed layout.
+``frozen``, ``rebuilt``, ``antenna``, ``levels``, ``faults`` and
+``record`` had nothing to judge; ``record`` wrote its figures to
+runs/signoff.csv. The audit of each mode's constraints at SS, which the
+``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks wait for,
+took most of the run (about 2 h 10 min for the functional mode, with the
+shift mode's alongside).
+
+The report's last lines::
+
+    PASS  sdc          25 of 25 items passed, 8324 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hds_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``exceptions`` check lists the shift mode's hold false paths to the
+synchronizer inputs as exceptions inside one clock (``test_clk``), which
+need the project's own proof. Their reason stands above them in the shift
+constraints: with ``scan_en`` high every scan flop takes SI and never D,
+and the scan shift simulation of the final netlist shows it on all 16
+chains.
 
 Worst reported path in each mode and corner (ps):
 

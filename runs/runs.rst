@@ -46,4 +46,5 @@ slack and keeps a drop of 4.3%, which their records give. The three
 ``strap_`` runs tried wider M5 straps and larger hold margins on the way
 to ``route_strap``, and each left the router with violations. Their hold
 after detailed routing is the flow's estimate on the routed wires. The
-whole sign-off run on ``route_strap`` is in its record.
+whole sign-off run on ``route_strap`` gave SIGNOFF PASS, and is in its
+record.

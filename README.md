@@ -23,13 +23,10 @@ budgets, power feed and the hand-off set).
 The RTL is frozen at commit 25321f7, and the outline with it (core 266.328 x
 241.92 um, die 270.648 x 246.24 um). The figures below come from run
 `route_strap` (commit 4f75708), whose layout `make` rebuilds to the byte, and
-from a whole `signoff run` on it; runs/ holds the run table and the records.
-The design is **not signed off**. The whole run passed every check that
-reported, 23 of them, with no miss (three more had nothing to judge). The
-`clocks`, `sdc`, `constrained` and `exceptions` checks wait for an audit of
-each mode's constraints on the routed layout, which had not ended when these
-figures were written, so they and `goals` and `record` are open, and
-signoff/pending holds no row.
+from a whole `signoff run` on it at commit b181cc6, which gave **SIGNOFF
+PASS**: 28 checks passed and six had nothing to judge (runs/route_strap.rst,
+figures in runs/signoff.csv). signoff/pending holds no row. The project's own
+checks below pass on the same layout.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,7 +39,7 @@ signoff/pending holds no row.
 | Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass (6 and 7 items) | sign-off equiv, rtl |
 | Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +31.1 ps (core_clk, SS), hold +7.8 ps (FF) | sign-off slack |
 | Static IR drop per rail | 3% | pass: 2.36% VDD, 2.21% VSS (16.5 and 15.5 mV at 0.7 V, TT) | sign-off ir |
-| Power on the workload | not judged | 87.9 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
+| Power on the workload | not judged | 88.4 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
 | Clock skew / insertion, core_clk | 80 / 350 ps | 37.2 / 289.4 ps (SS) | `make clock-report` |
 | Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 3.2 to 8.0 / 131.0 to 285.3 ps (SS) | `make clock-report` |
 | Gray buses: worst bit / widest spread | 600 / 100 ps | 118.9 / 33.3 ps, 10 of 10 buses pass | `make gray-bus` |
@@ -53,7 +50,7 @@ signoff/pending holds no row.
 | Control outputs after reset, four-state | no X | none unknown, RTL and final netlist | `make reset-x` |
 | Global-route overflow, router violations | 0 | 0 and 0 | `route_strap` |
 | DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows (no rule class beyond a stock block's); LVS pass (metal traced to the pins, the kit has no LVS deck); router check 0; no antenna rules in the kit | sign-off drc, lvs, routing |
-| Synthesized cells | at most 1.5 x 100,000 | 111,724 | sign-off size |
+| Synthesized cells | at most 1.5 x 100,000 | 111,716 | sign-off size |
 | Instances, planned about 50,000 | estimate | 154,727 placed without fill and taps | `route_strap` |
 
 The design is flat, so no timing script across levels is needed; the
@@ -75,13 +72,9 @@ Closed:
 
 Open:
 
-* A whole sign-off run that ends. On `route_strap` the constraint audit of
-  the functional mode at SS took two hours, and the shift mode's had passed
-  624 of 1,534 ports in its first pass after 20 minutes, when this commit
-  was made (runs/route_strap.rst).
 * The design is about three times the planned instance count: 154,727
   placed cells without fill and taps, against about 50,000 planned.
-  Synthesis gives 111,724 cells, under the sign-off bar of 1.5 times
+  Synthesis gives 111,716 cells, under the sign-off bar of 1.5 times
   100,000, of which about 20,000 are inverters after flops, because ASAP7's
   scan flops have only an inverted output and synthesis keeps register
   polarity for the equivalence checks. Hold repair adds 29,525 buffers.
@@ -118,8 +111,8 @@ generator and of the project's own checks.
 the whole `signoff run` and the project's own checks (Gray buses, clock
 trees, SLVT share, scan shift, four-state reset, floorplan and scan), and
 prints one line a step. It passes only on SIGNOFF PASS with every check
-passing. A whole sign-off run takes more than two and a half hours on this
-design, most of it in the audit of the constraints.
+passing. The whole sign-off run at commit b181cc6 took 2 h 19 min with
+eight cores, most of it in the audit of the constraints.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
