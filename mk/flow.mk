@@ -42,7 +42,7 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(SYN_NETLIST) $(FUNC_SDC) flow/floorplan.py flo
     flow/scan_swap.tcl $(FLOW_SCRIPTS) flow/config.mk FORCE
 	$(call stamp,$(FLOOR_OPTIONS))
 
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DEF) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/gray_groups.tcl $(FLOW_SCRIPTS) \
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DEF) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/gray_groups.tcl $(FLOW_SCRIPTS) \
     flow/config.mk FORCE
 	$(call stamp,$(SLOW_LIBS))
 
