@@ -70,6 +70,10 @@ CLOCK_LAYERS = M4-M7
 # Chains 0 to 3 hold the lanes, chain 4 tx_clk and chains 5 to 15 core_clk.
 SCAN_CHAINS = 16
 SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+# After the clock trees the chains are ordered by clock leaf, latest
+# first, and a step between leaves may capture at most this much later
+# than it launches (ps).
+SCAN_ORDER_SKEW = 5
 
 # PLACEMENT
 # Each lane's RX logic and TX slice take a band of this depth under their

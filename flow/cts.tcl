@@ -100,6 +100,9 @@ dict for {inst root} $sram_clocks {
 }
 detailed_placement
 
+# SCAN ORDER
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the trees stand, and the shift mode

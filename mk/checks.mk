@@ -18,7 +18,8 @@ GRAY_BUS_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(PLACE_DEF))
 SLVT_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(PLACE_DEF))
 CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(CTS_DEF))
 SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(ROUTE_NETLIST) $(CTS_NETLIST)) $(PLACE_NETLIST))
-SCAN_CHAIN_FILE ?= $(PLACE_DIR)/scan_chains.json
+# The clock tree stage orders the chains again and writes its own chain file.
+SCAN_CHAIN_FILE ?= $(if $(filter $(PLACE_NETLIST),$(SCAN_NETLIST)),$(PLACE_DIR),$(CTS_DIR))/scan_chains.json
 RESET_X_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(ROUTE_NETLIST) $(PLACE_NETLIST)) $(SYN_NETLIST))
 spef_of = $(if $(filter $(FINAL_DEF),$(1)),$(FINAL_SPEF))
 
