@@ -27,6 +27,8 @@ strap_hold12     detailed       +13.7      0           +9.7     0          3    
                  route          (core_clk)             (est.)              (router)
 route_strap      GDS,           +24.8      0           +8.3     0          0        64,430      route_strap
                  extracted      (core_clk)             (fast)              (deck)
+route_scan_order GDS,           +45.7      0           +9.9     0          0        64,430      route_scan_order
+                 extracted      (core_clk)             (fast)              (router)
 ================ ============== ========== =========== ======== ========== ======== =========== ============
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
@@ -47,3 +49,7 @@ slack and keeps a drop of 4.3%, which their records give. The three
 to ``route_strap``, and each left the router with violations. Their hold
 after detailed routing is the flow's estimate on the routed wires. The
 whole sign-off run on ``route_strap`` is in its record.
+
+``route_scan_order`` orders the scan chains by clock leaf once the clock
+trees are built, which halves the hold buffers (29,525 to 14,628). No
+sign-off run was made on it, so its DRC figure is the router's.
