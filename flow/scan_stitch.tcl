@@ -3,6 +3,7 @@
 # so no chain crosses a clock domain and none needs a lockup latch. The
 # stages of a synchronizer stay together in one chain, in order, so no
 # chain ends on a first stage and a first stage feeds only its second.
+# The clock tree stage orders each chain again by clock leaf.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_domains {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}
