@@ -571,7 +571,9 @@ Run                    Checks
 ``+test=translate``    windows, map writes against DMA, locked entries
 ``+test=dirty_pio``    all-dirty DMA reads, PIO completions after DMA writes
 ``+test=races``        Murphi counterexamples and victim races on one line
-``+test=link_down``    link-down effects and the initial credits after it
+``+test=link_down``    link-down effects and the initial credits after it,
+                       and nine lane 0 resets whose first edge carries the
+                       last word of a line
 ====================== =======================================================
 
 The RX unit bench runs at ``EB_DEPTH`` 12, 16, 20 and 24, and measures the

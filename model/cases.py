@@ -1074,6 +1074,15 @@ def link_down_case(seed=71):
     case.pio_read(PIO_BASE + 0x940, 1)
     case.marker("WAIT_PIO_READ", 1)
     case.barrier()
+
+    # the same cut again at other phases of lane 0's clock against the core clock
+    for repeat in range(8):
+        bus = dma_bus_address(0, 1500 + 4 * repeat)
+        case.cut_write(bus, random_words(rng, 4))
+        case.marker("RESET", LANE0_AT_WORD | STRICT)
+        case.barrier()
+        case.dma_read(bus, 4)
+        case.barrier()
     return case
 
 
