@@ -11,7 +11,7 @@ fix changes the transmit order. Every fix is now part of the specification.
 
 Each finding is covered by a test or run. The status column names the runs
 that passed. The ten bench runs pass on the frozen RTL and on the netlists
-of the routed layout ``route_strap``; the seed sweeps and the RX unit bench
+of the routed layout ``route_scan_order``; the seed sweeps and the RX unit bench
 ran on the RTL of the placement runs before it, and the protocol models are
 independent of it.
 
@@ -117,7 +117,7 @@ independent of it.
      - A clock gate's enable is the functional enable OR the domain's
        synchronized reset.
      - ``+test=resets``
-     - passed on RTL and on the final netlist of ``route_strap`` (four-state reset check, ``resets``)
+     - passed on RTL and on the final netlist of ``route_scan_order`` (four-state reset check, ``resets``)
    * - R11
      - The macros did not fit the first outline. The south row was 149.7 um
        of a 160 um die, leaving 10 um for two channels of over 1,000 pins,
@@ -136,7 +136,7 @@ independent of it.
        on every crossing (pointers, data words, reset flags), no clock
        groups.
      - ``signoff run --early``, Gray-bus report
-     - passed: early sign-off in CI; Gray buses 118.9 ps worst, 33.3 ps spread (``route_strap``)
+     - passed: early sign-off in CI; Gray buses 135.1 ps worst, 37.4 ps spread (``route_scan_order``)
    * - R13
      - Flush beats on ``fab_snpr`` and victim beats on ``fab_req`` in the
        same cycle need four fabric ECC slices, and the plan had two.
@@ -240,4 +240,4 @@ edge (302 north, 577 west, 639 south, over six tracks a pin), the port
 budgets at the slow corner with OCV and uncertainty, the SRAM read stage and
 both one-cycle ECC stages, and the instance ceiling. IR drop and the SLVT share
 could not be judged from the plan. They were left to the sign-off run, where
-``route_strap`` meets both (2.36% drop, 2.8% SLVT).
+``route_scan_order`` meets both (2.36% drop, 5.0% SLVT).

@@ -73,15 +73,15 @@ cross to us without turns.
 Clocks
 ------
 
-================ ================== ============= ================= ===========================
+================ ================== ============= ================= ===================================
 Clock            Pin                Period        Source            Tree insertion, slow (ps)
-================ ================== ============= ================= ===========================
-``core_clk``     west               941 ps        fabric            252 to 289 (``route_strap``)
-``rx_clkN``      north, in lane N's 1.0 ns        PHY, recovered    125 to 133 (``route_strap``)
+================ ================== ============= ================= ===================================
+``core_clk``     west               941 ps        fabric            253 to 295 (``route_scan_order``)
+``rx_clkN``      north, in lane N's 1.0 ns        PHY, recovered    125 to 135 (``route_scan_order``)
                  receive pins       +/-300 ppm
-``tx_clk``       north, west of     1.0 ns        PHY transmit PLL  277 to 285 (``route_strap``)
+``tx_clk``       north, west of     1.0 ns        PHY transmit PLL  278 to 288 (``route_scan_order``)
                  the keep-out
-================ ================== ============= ================= ===========================
+================ ================== ============= ================= ===================================
 
 Each clock has its own tree from its pin, with at most 80 ps of skew and
 350 ps of insertion. The six clocks are asynchronous to each other in
@@ -218,13 +218,13 @@ keep-out.
 
 The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
 128x64 and 256x34 macros, 21 mW in all, and the logic's power from the
-activity of the testbench's workload run. The whole block came to 88.4 mW in
-the sign-off power check of ``route_strap``, 45.0 mW of it in the SRAMs.
+activity of the testbench's workload run. The whole block came to 88.3 mW in
+the sign-off power check of ``route_scan_order``, 45.0 mW of it in the SRAMs.
 
 The static drop limit of 3% per rail is the share of the block alone. The
 die grid above the bump sites belongs to the chip, and its drop adds to ours.
 The block meets its share with 2.36% on VDD and 2.21% on VSS in
-``route_strap``.
+``route_scan_order``.
 
 Hand-off set
 ------------

@@ -42,7 +42,7 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(SYN_NETLIST) $(FUNC_SDC) flow/floorplan.py flo
     flow/scan_swap.tcl $(FLOW_SCRIPTS) flow/config.mk FORCE
 	$(call stamp,$(FLOOR_OPTIONS))
 
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DEF) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/gray_groups.tcl $(FLOW_SCRIPTS) \
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DEF) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/gray_groups.tcl $(FLOW_SCRIPTS) \
     flow/config.mk FORCE
 	$(call stamp,$(SLOW_LIBS))
 
@@ -113,14 +113,14 @@ LATE_SCRIPTS = $(FLOW_SCRIPTS) flow/report.tcl flow/modes.tcl $(SHIFT_SDC)
 
 LATE_ENV = $(FLOW_ENV) SHIFT_SDC=$(SHIFT_SDC) FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) PORT_HOLD_UNCERTAINTY=$(PORT_HOLD_UNCERTAINTY) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) TX_ROOT_BUFFER=$(TX_ROOT_BUFFER) \
-  CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) FILL_CELLS='$(FILL_CELLS)' \
+  CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) SCAN_ORDER_SKEW=$(SCAN_ORDER_SKEW) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) FILL_CELLS='$(FILL_CELLS)' \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
 .PHONY: cts grt route final
 
 $(PLACE_DB): $(PLACE_DEF)
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl $(LATE_SCRIPTS) FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl $(LATE_SCRIPTS) FORCE
 	$(call stamp,$(LATE_ENV))
 
 $(GRT_DIR)/inputs.sha256: $(CTS_DB) $(FUNC_SDC) flow/grt.tcl $(LATE_SCRIPTS) FORCE
