@@ -93,6 +93,9 @@ Open:
   ECC).
 * The translation fill cancel and repeat exists in `translate` but cannot
   trigger, since configuration requests wait for translate to be empty.
+* `scripts/check_floorplan.py` stops with a parse error on a routed DEF.
+  It is run on the placed layout, where it passes; the chain order of the
+  final netlist was traced by hand for `route_scan_order`.
 * The SRAMs have only typical timing (derated by 10%) and no layout, and
   their power is the Liberty figure plus the specification's per-macro
   figure, so the SRAM paths, the power and the IR drop are estimates. The
