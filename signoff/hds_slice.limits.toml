@@ -86,3 +86,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_line_cycles"    # FIGURE line_cycles of the workload run
 max = 4.0
+
+[[goal]]
+figure = "die_area_um2"         # outline fixed at RTL freeze: 270.648 x 246.24 um
+min = 66640
+max = 66650
