@@ -413,8 +413,8 @@ Every 64 data bits travel with 8 check bits of a 72/64 SEC-DED code. On a bus,
 slice k is ``data[64k+63:64k]`` with ``ecc[8k+7:8k]``: two slices on each
 fabric data bus and four on each memory data bus. The H matrix is given by the
 generated table whose generator is ``model/ecc.py``, and the RTL and the
-reference model both use that table. No column of H equals 8'h03, which holds
-for any code whose columns all have odd weight.
+reference model both use that table. Data bits 0 to 55 have columns of weight
+3, data bits 56 to 63 columns of weight 5, and the check bits unit columns.
 
 * The check bits are the parity of the data bits that each row of H selects.
   The syndrome is the received check bits XOR those computed from the received
@@ -428,10 +428,28 @@ for any code whose columns all have odd weight.
   Counters add every word flagged in a cycle.
 
 A poisoned word is sent with check bits equal to the correct check bits of
-the data sent XOR 8'h03 (two inverted check bits). This pattern is used on
+the data sent XOR 8'hff (every check bit inverted). This pattern is used on
 ``mem_wr`` and ``fab_rsp``. On ``mem_wr`` it is dropped only when a DMA write
 enables all eight bytes of the word. On the link, poison is marked in the
 header (``poison`` and ``poison_half``) of CPL_D and PIO_WR.
+
+A poisoned word that takes one further bit error should still read as
+uncorrectable, but no even-weight pattern achieves that at every position. The
+generator tries every non-zero even-weight syndrome and keeps the one that is
+miscorrected at the fewest of the 72 positions (the lowest value on a tie).
+8'hff is miscorrected at 16 positions and the next best patterns at 30. A
+further error at one of these 16 positions gives the syndrome of another single
+error, so the word is "corrected" and passed on as good data. An error at any
+other position, check bits included, leaves it uncorrectable.
+
+=========================================  ======================================
+Further error at                           Syndrome seen (complement of its column)
+=========================================  ======================================
+data bits 0, 5, 20, 21, 36, 46, 52 and 55  a weight-5 column (data bits 56 to 63)
+data bits 56 to 63                         a weight-3 column (data bits above)
+=========================================  ======================================
+
+``python3 model/ecc.py poison`` prints the pattern and these positions.
 
 Address translation
 -------------------

@@ -2,7 +2,8 @@
 package hds_ecc_pkg;
 
   // POISON MARK
-  localparam logic [7:0] ECC_POISON = 8'b00000011;
+  // One further flipped bit is miscorrected at 16 of 72 positions.
+  localparam logic [7:0] ECC_POISON = 8'b11111111;
 
   // DATA BITS OF EACH CHECK BIT
   localparam logic [7:0][63:0] ECC_MASK = {
