@@ -203,9 +203,10 @@ independent of it.
        DMA still translates through the old entry. A fill of the group that
        was reading the table at the time returns the old row too.
      - serious
-     - A map write invalidates the matching cache entry, locked or not, and
-       cancels and repeats a fill of that group. It takes effect before any
-       later packet is translated and before its completion is sent.
+     - A map write invalidates the matching cache entry, locked or not. It
+       is issued only when translation is empty, so no fill is in progress.
+       It takes effect before any later packet is translated and before its
+       completion is sent.
      - ``+test=translate``
      - passed: ``translate``
    * - S6

@@ -524,11 +524,17 @@ A write to the status register is ignored and completed with status 0.
 A CFG_WR to a window register, the lock register or a map entry takes effect
 after every line of every earlier packet has been translated, and before any
 line of a later packet is translated and before its own completion is sent. A
-map write invalidates the cache entry that holds its group, locked or not,
-and a fill of that group in progress is cancelled and repeated. Packets are
-translated in arrival order, and posted packets pass nothing. A DMA_WR
-received after a CFG_WR is therefore translated only once the CFG_WR has taken
-effect, and its data waits in its write slots until then.
+map write invalidates the cache entry that holds its group, locked or not.
+Packets are translated in arrival order, and posted packets pass nothing. A
+DMA_WR received after a CFG_WR is therefore translated only once the CFG_WR
+has taken effect, and its data waits in its write slots until then.
+
+A map write never meets a cache fill. A CFG_WR or CFG_RD is issued to the
+registers only when translation is empty (no line in either stage and no fill
+in progress), and no line enters translation until it is done. Every fill that
+an earlier line started has therefore finished, and a later line misses only
+after the write, so its fill reads the new entry. Register accesses and fills
+never share the map table port for the same reason.
 
 Requests that meet
 ------------------

@@ -264,8 +264,9 @@ module translate
 
   // MAP TABLE PORT
   // The port registers address, data and enables, so read data comes back
-  // two cycles after the access is chosen. Register accesses go first, and a
-  // map write to the group being filled restarts the fill.
+  // two cycles after the access is chosen. A configuration request waits in
+  // the receive side until translation is empty, so register accesses and
+  // fills never meet on the port.
   logic         map_take;
   logic         map_write_take;
   logic         fill_issue;
@@ -273,7 +274,6 @@ module translate
   logic         fill_issued_all;
   logic [1:0]   fill_received;
   logic [5:0]   fill_group;
-  logic         fill_restart;
   logic [1:0]   read_fill;              // per stage of the read pipeline
   logic [1:0]   read_register;
   logic [1:0]   read_word [2];
@@ -281,15 +281,20 @@ module translate
 
   assign map_take = map_valid && map_ready;
   assign map_write_take = map_take && map_write;
-  assign fill_restart = map_write_take && fill_busy && map_index[7:2] == fill_group;
-  assign fill_issue = fill_busy && !map_take && !fill_issued_all;
-  assign fill_word = read_fill[1] && !fill_restart;
+  assign fill_issue = fill_busy && !fill_issued_all;
+  assign fill_word = read_fill[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_ready <= 1'b0;
     end else begin
       map_ready <= !map_ready && map_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && map_take) begin
+      assert (translate_idle);
     end
   end
 
@@ -317,7 +322,7 @@ module translate
       read_fill <= 2'b00;
       read_register <= 2'b00;
     end else begin
-      read_fill <= {read_fill[0] && !fill_restart, fill_issue && !fill_restart};
+      read_fill <= {read_fill[0], fill_issue};
       read_register <= {read_register[0], map_take && !map_write};
     end
   end
@@ -372,7 +377,7 @@ module translate
       end else if (fill_done) begin
         fill_busy <= 1'b0;
       end
-      if (fill_start || fill_restart || fill_done) begin
+      if (fill_start || fill_done) begin
         fill_issued <= 2'd0;
         fill_issued_all <= 1'b0;
         fill_received <= 2'd0;
