@@ -347,7 +347,8 @@ snpr    HIT_DIRTY  4       the dirty line, which is now clean or invalid
   tag ``{2'b00, fab_req_tag}``.
 * A FILL response holds the line with every DMA write that arrived before the
   FILL applied. A PIO_WR is done, and its credit returned, when the packet has
-  been passed to the transmitter or discarded at a link-down.
+  been passed to the transmitter (its header queued and, for a line held in
+  the PIO queue, its data read back) or discarded at a link-down.
 * ``fab_snp_tag`` is the slot that asked: 0 to 31 are DMA write slots, which
   send FLUSH, and 32 to 63 are DMA read slots, which send PROBE. The slice has
   at most one snoop outstanding per tag, and issues a snoop of a line only

@@ -437,9 +437,10 @@ Buffer              Accesses per line        Total  Note
 ``u_vbuf``          write 2, read 2 to       4 (+2) the extra read serves a
                     memory                          DMA access or fill of a
                                                     held line
-``u_piobuf``        write 4, TX read 4       8      queued lines capped at 8
-                                                    cycles, cut through when
-                                                    the queue is empty
+``u_piobuf``        write 4, TX read 4       8      queued lines at 8 cycles
+                                                    while writes leave room,
+                                                    cut through when the
+                                                    queue is empty
 ``u_maskbuf``       write 1, read 1 (DMA)    2 + 2  0.85 of the port with both
                     and 1 + 1 (PIO)                 streams at the link rate
 ``u_maptable``      4 reads per cache fill   4      per miss only
@@ -447,11 +448,27 @@ Buffer              Accesses per line        Total  Note
 
 ``u_piobuf`` writes take priority over TX reads, because ``fab_req`` never
 back-pressures a PIO write. TX then waits for free cycles, and the fabric's 64
-PIO write credits hold the queue. A victim stream at the full rate of
-``fab_req`` fills ``u_vbuf``'s port, so the extra reads for held lines slow the
-victims' memory writes until ``fab_req_ready`` drops. The link itself brings a
-line every 4.25 core cycles before headers, so the throughput of 4 core cycles
-a line is measured at the memory port, where lines queue.
+PIO write credits hold the queue. TX reads the rows of queued lines back to
+back. The mask row of the next line is read while the rows of the current one
+are read, and a line's payload words are reserved with its first row read, so
+that the 8-word payload queue covers the read latency. Once the fabric pauses,
+queued lines leave at the link rate, which is 5.31 core cycles for a PIO_WR of
+a header and four words.
+
+A line cuts through when the ring is empty and fewer than two beats wait in
+the holding queue. Its first beat moves in the cycle that it is chosen, so a
+stream at the link rate stays on the direct path. A faster stream fills the
+payload queue and spills. A burst of N lines at the full rate of ``fab_req``,
+of which the first k cut through, is therefore written first and sent after,
+and ``pio_line_cycles`` is about (4N + 5.31(N - k)) / (N - 1). The workload's
+burst has N = 24 and k = 2, which gives 9.25. The 8 cycles of the table hold
+only while the fabric leaves the port a free cycle for every write.
+
+A victim stream at the full rate of ``fab_req`` fills ``u_vbuf``'s port, so
+the extra reads for held lines slow the victims' memory writes until
+``fab_req_ready`` drops. The link itself brings a line every 4.25 core cycles
+before headers, so the throughput of 4 core cycles a line is measured at the
+memory port, where lines queue.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -144,6 +144,7 @@ module tx_packet
   logic [1:0]   mask_count;             // mask rows waiting for the port
   logic         mask_write_done;
   logic         choose_skip;
+  logic         done_rows_waiting;      // the next done line still has rows to read
 
   assign link_ok = link_up && tx_up;
 
@@ -375,7 +376,9 @@ module tx_packet
   end
 
   // PIO WRITE DONE
-  assign pio_done_valid = ring_done != ring_send;
+  // A spilled line is done only once its rows are read, because the fabric
+  // may reuse its credit at once and the new line can take the same slot.
+  assign pio_done_valid = ring_done != ring_send && !done_rows_waiting;
   assign pio_done_tag = slot_tag[ring_done[5:0]];
 
   // PIO READ QUEUE
@@ -525,11 +528,13 @@ module tx_packet
   // One packet at a time is chosen, its header queued and its payload words
   // brought in. Choice order: a due credit packet, a configuration
   // completion, then the PIO queue and DMA read completions in turn.
+  // The rows of a spilled PIO line are read after its header is queued, so
+  // another packet with payload waits until those rows are in the payload
+  // queue, which keeps the payload in header order.
   typedef enum logic [2:0] {
     FETCH_IDLE,
     FETCH_READ,
     FETCH_MASK,
-    FETCH_ROWS,
     FETCH_DIRECT
   } fetch_t;
 
@@ -552,13 +557,11 @@ module tx_packet
   logic         read_line_go;
   logic         pio_go;
   logic         idle;
-  logic [1:0]   rows_left;
-  logic [1:0]   rows_issued;
-  logic [1:0]   rows_wanted;
-  logic         rows_all_issued;
+  logic [1:0]   row_count;              // spilled lines whose rows are not all read
+  logic         rows_busy;              // rows not yet in the payload queue
   logic [1:0]   line_beat;
   logic [1:0]   beat_index;             // beat of the head, also in the cycle its line starts
-  logic [45:24] beat_address;           // the part kept in the mask row
+  logic [45:4]  beat_address;
   logic [15:0]  line_first_be;
   logic [45:4]  line_address;
   logic [7:0]   line_poison;
@@ -592,10 +595,10 @@ module tx_packet
   assign pio_read_ready = read_turn && !read_space_short && nonposted_credits != 8'd0 && partner_initialized
                           && !pio_read_sent_valid;
   assign pio_write_ready = write_turn && ring_pending && slot_ready[ring_send[5:0]] && !slot_discard[ring_send[5:0]]
-                           && posted_credits != 8'd0 && partner_initialized && payload_free >= 4'd4;
+                           && posted_credits != 8'd0 && partner_initialized && row_count != 2'd2;
   assign direct_ready = !read_queued && !ring_pending && hold_valid && hold_beat.write && hold_beat.first
                         && !hold_beat.discard && posted_credits != 8'd0 && partner_initialized
-                        && payload_free >= 4'd4 && !line_active && !write_pressure;
+                        && payload_free >= 4'd4 && !line_active && !write_pressure && !rows_busy;
   assign read_line_go = read_line_valid && read_line_seen && read_line_ordered
                         && (read_line_unmapped || payload_free >= 4'd4);
   assign pio_go = pio_read_ready || pio_write_ready || direct_ready;
@@ -625,13 +628,13 @@ module tx_packet
                    && write_turn) begin
         choose_skip = 1'b1;
       end else if (cpl_valid && payload_free >= 4'd1) begin
-        choose_cpl = 1'b1;
+        choose_cpl = !rows_busy;
       end else if (pio_go && (pio_first || !read_line_go)) begin
         choose_pio_read = pio_read_ready;
         choose_pio_write = pio_write_ready;
         choose_direct = direct_ready;
       end else if (read_line_go) begin
-        choose_read_line = 1'b1;
+        choose_read_line = !rows_busy;
       end
     end
   end
@@ -689,13 +692,12 @@ module tx_packet
             fetch <= FETCH_READ;
           end else if (choose_pio_write) begin
             fetch <= FETCH_MASK;
-          end else if (choose_direct) begin
+          end else if (choose_direct && !direct_last) begin
             fetch <= FETCH_DIRECT;
           end
         end
         FETCH_READ:   fetch <= rbuf_beats_done ? FETCH_IDLE : FETCH_READ;
-        FETCH_MASK:   fetch <= maskbuf_rdata_valid ? FETCH_ROWS : FETCH_MASK;
-        FETCH_ROWS:   fetch <= (piobuf_word && rows_left == 2'd0) ? FETCH_IDLE : FETCH_ROWS;
+        FETCH_MASK:   fetch <= maskbuf_rdata_valid ? FETCH_IDLE : FETCH_MASK;
         FETCH_DIRECT: fetch <= (direct_move && direct_last) ? FETCH_IDLE : FETCH_DIRECT;
         default:      fetch <= FETCH_IDLE;
       endcase
@@ -741,6 +743,9 @@ module tx_packet
   // PIO line assembly
   // Beats leave the holding queue toward u_piobuf (spill), straight into the
   // payload queue (direct, only with the ring empty), or nowhere (discard).
+  // A direct line moves its first beat in the cycle that it is chosen. With
+  // a gap there, a stream at one beat a cycle would grow the holding queue by
+  // a beat a line and spill from its second line.
   logic         spill_active;
   logic         discard_active;
   logic         spill_start;
@@ -762,7 +767,7 @@ module tx_packet
   assign spill_last = hold_beat.last;
   assign spill_write = (spill_start || spill_active) && hold_valid && (!piobuf_read || write_pressure)
                        && !(spill_last && mask_count == 2'd2);
-  assign direct_move = fetch == FETCH_DIRECT && hold_valid;
+  assign direct_move = (choose_direct || fetch == FETCH_DIRECT) && hold_valid;
   assign direct_last = hold_beat.last;
   assign discard_move = hold_valid && (discard_start || discard_active);
   assign ring_take = spill_start || discard_start || choose_direct;
@@ -822,7 +827,7 @@ module tx_packet
 
   assign spill_slot = spill_start ? ring_alloc[5:0] : fetch_slot;
   assign beat_index = ring_take ? 2'd0 : line_beat;
-  assign beat_address = ring_take ? hold_beat.address[45:24] : line_address[45:24];
+  assign beat_address = ring_take ? hold_beat.address : line_address;
   assign active_slot = ring_take ? ring_alloc[5:0] : fetch_slot;
 
   assign line_mark = (discard_move || direct_move) && hold_beat.last;
@@ -870,7 +875,7 @@ module tx_packet
   always_ff @(posedge clk) begin
     if (mask_push) begin
       mask_queue_slot[mask_tail] <= spill_slot;
-      mask_queue_data[mask_tail] <= {beat_address, beat_index, line_poison_next,
+      mask_queue_data[mask_tail] <= {beat_address[45:24], beat_index, line_poison_next,
                                      beat_index == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be};
     end
   end
@@ -904,45 +909,60 @@ module tx_packet
   assign maskbuf_wdata = mask_write_data;
 
   // Rows of a spilled line
+  // The header is queued when the mask row is read, and the line's slot and
+  // length wait here for their rows. A second line can wait behind the one
+  // being read, so the next mask read overlaps these rows and the port reads
+  // one row every free cycle across lines. Payload words are reserved with
+  // the first row read rather than when the line is chosen, because the
+  // eight words cannot cover the mask read as well at the link rate.
   logic [1:0] piobuf_pipe;
   logic [1:0] spill_length;
+  logic       row_head;
+  logic       row_tail;
+  logic [5:0] row_queue_slot [2];
+  logic [1:0] row_queue_length [2];
+  logic [1:0] row_index;
+  logic       row_issue;
+  logic       row_start;
+  logic       row_pop;
 
   assign spill_length = maskbuf_rdata[41:40];
-  assign piobuf_read = fetch == FETCH_ROWS && !rows_all_issued;
+  assign piobuf_read = row_count != 2'd0 && (row_index != 2'd0 || payload_free > 4'(row_queue_length[row_head]));
   assign piobuf_word = piobuf_pipe[1];
+  assign row_issue = piobuf_read && !(spill_write && write_pressure);
+  assign row_start = row_issue && row_index == 2'd0;
+  assign row_pop = row_issue && row_index == row_queue_length[row_head];
+  assign rows_busy = row_count != 2'd0 || piobuf_pipe != 2'b00;
+  assign done_rows_waiting = row_count != 2'd0 && row_queue_slot[row_head] == ring_done[5:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       piobuf_pipe <= 2'b00;
-      rows_issued <= 2'd0;
-      rows_all_issued <= 1'b0;
-      rows_left <= 2'd0;
+      row_count <= 2'd0;
+      row_head <= 1'b0;
+      row_tail <= 1'b0;
+      row_index <= 2'd0;
     end else begin
-      piobuf_pipe <= {piobuf_pipe[0], piobuf_read && !(spill_write && write_pressure)};
+      piobuf_pipe <= {piobuf_pipe[0], row_issue};
+      row_count <= row_count + 2'(mask_read_done) - 2'(row_pop);
       if (mask_read_done) begin
-        rows_issued <= 2'd0;
-        rows_all_issued <= 1'b0;
-        rows_left <= spill_length;
-      end else begin
-        if (piobuf_read && !(spill_write && write_pressure)) begin
-          rows_issued <= rows_issued + 2'd1;
-          rows_all_issued <= rows_issued == rows_wanted;
-        end
-        if (piobuf_word) begin
-          rows_left <= rows_left - 2'd1;
-        end
+        row_tail <= !row_tail;
+      end
+      if (row_pop) begin
+        row_head <= !row_head;
+        row_index <= 2'd0;
+      end else if (row_issue) begin
+        row_index <= row_index + 2'd1;
       end
     end
   end
 
   // The send pointer moves on when the header is queued, so the rows are
   // read from the slot noted here.
-  logic [5:0] row_slot;
-
   always_ff @(posedge clk) begin
     if (mask_read_done) begin
-      rows_wanted <= spill_length;
-      row_slot <= ring_send[5:0];
+      row_queue_slot[row_tail] <= ring_send[5:0];
+      row_queue_length[row_tail] <= spill_length;
     end
   end
 
@@ -963,7 +983,7 @@ module tx_packet
       piobuf_addr <= {spill_slot, beat_index};
       piobuf_wdata <= hold_beat.data;
     end else if (piobuf_read) begin
-      piobuf_addr <= {row_slot, rows_issued};
+      piobuf_addr <= {row_queue_slot[row_head], row_index};
     end
   end
 
@@ -1021,8 +1041,11 @@ module tx_packet
                               read_length[read_head[2:0]] == 2'd0 ? read_be[read_head[2:0]] : 16'hFFFF,
                               CPL_OK, 8'd0, 1'b0, {18'd0, read_address[read_head[2:0]], 4'd0});
     end
-    if (choose_pio_write || choose_direct) begin
+    if (choose_direct) begin
       payload_reserve = 4'd4;
+    end
+    if (row_start) begin
+      payload_reserve = 4'(row_queue_length[row_head]) + 4'd1;
     end
     if (mask_read_done) begin
       header_push = 1'b1;
@@ -1043,15 +1066,14 @@ module tx_packet
         header_push = 1'b1;
         header_in = make_header(PKT_PIO_WR, 8'd0, 6'(beat_index) + 6'd1,
                                 beat_index == 2'd0 ? hold_beat.be : line_first_be, hold_beat.be, CPL_OK,
-                                line_poison_next, 1'b0, {18'd0, line_address, 4'd0});
+                                line_poison_next, 1'b0, {18'd0, beat_address, 4'd0});
         header_in_words = 3'(beat_index) + 3'd1;
       end
     end
   end
 
   // Words reserved for a PIO write but not carried by it are handed back.
-  assign payload_unused = (mask_read_done ? 4'(2'd3 - spill_length) : 4'd0)
-                          + ((direct_move && direct_last) ? 4'(2'd3 - beat_index) : 4'd0);
+  assign payload_unused = (direct_move && direct_last) ? 4'(2'd3 - beat_index) : 4'd0;
 
   assign ring_send_step = choose_skip || mask_read_done || (direct_move && direct_last);
 
@@ -1082,14 +1104,19 @@ module tx_packet
   logic         payload_ready;
 
   assign out_free = !tx_word_valid || tx_word_ready || !tx_up;
-  // A packet starts only when all its payload words are queued, because the
-  // link allows no IDLE inside a packet.
+  // A packet starts only when all its payload words are queued or will be
+  // by the time they are sent, because the link allows no IDLE inside a
+  // packet. A row read from u_piobuf is pushed two cycles after its read, so
+  // the row in the last stage counts, and the row in the first stage counts
+  // when a word is ahead of it for the first send.
   logic [3:0]   payload_count;
+  logic [3:0]   payload_coming;
 
   assign payload_count = payload_tail - payload_head;
   assign payload_ready = payload_count != 4'd0;
+  assign payload_coming = payload_count + 4'(piobuf_word) + 4'(piobuf_pipe[0] && (payload_ready || piobuf_word));
   assign start_packet = !sending && header_head != header_tail && out_free
-                        && payload_count >= 4'(header_words[header_head[0]]);
+                        && payload_coming >= 4'(header_words[header_head[0]]);
   assign send_word = sending && payload_ready && (out_free || send_drop);
   assign header_pop = start_packet;
   assign payload_pop = send_word;
