@@ -12,6 +12,12 @@ import ecc  # noqa: E402
 WORDS = [0, (1 << 64) - 1, 0x0123_4567_89AB_CDEF, 0xA5A5_5A5A_F0F0_0F0F]
 BITS = ecc.DATA_BITS + ecc.CHECK_BITS
 
+# POISON RULE
+# Position p is data bit p below 64 and check bit p - 64 above.
+POISON = 0xFF
+POISON_MISCORRECTED = 16
+POISON_POSITIONS = [0, 5, 20, 21, 36, 46, 52, 55] + list(range(56, 64))
+
 
 def flip(data, check, positions):
     for position in positions:
@@ -38,6 +44,26 @@ def code_faults(code):
             if code.decode(data, bad)[2] != ecc.UNCORRECTABLE:
                 faults.append(f"double error at bits {pair} of {word:#x} not detected")
     return faults
+
+
+def poison_outcomes(pattern, code=ecc.CODE):
+    """Decoder status of a word poisoned with `pattern` after one further flip, by position."""
+    outcomes = {}
+    for position in range(BITS):
+        seen = set()
+        for word in WORDS:
+            check = code.encode(word) ^ pattern
+            data, bad = flip(word, check, [position])
+            result_data, result_check, status = code.decode(data, bad)
+            if status == ecc.UNCORRECTABLE and (result_data, result_check) != (data, bad):
+                status = "altered"
+            seen.add(status)
+        outcomes[position] = seen.pop() if len(seen) == 1 else "mixed"
+    return outcomes
+
+
+def miscorrected(pattern, code=ecc.CODE):
+    return [position for position, status in poison_outcomes(pattern, code).items() if status == ecc.CORRECTED]
 
 
 class CodeTest(unittest.TestCase):
@@ -71,6 +97,37 @@ class CodeTest(unittest.TestCase):
         for word in WORDS:
             check = ecc.encode(word) ^ ecc.POISON
             self.assertEqual(ecc.decode(word, check)[2], ecc.UNCORRECTABLE)
+
+    def test_poison_is_all_ones(self):
+        self.assertEqual(ecc.POISON, POISON)
+
+    def test_poison_with_one_more_error(self):
+        outcomes = poison_outcomes(ecc.POISON)
+        positions = [position for position, status in outcomes.items() if status == ecc.CORRECTED]
+        self.assertEqual(len(positions), POISON_MISCORRECTED)
+        self.assertEqual(positions, POISON_POSITIONS)
+        for position, status in outcomes.items():
+            if position not in positions:
+                self.assertEqual(status, ecc.UNCORRECTABLE, f"position {position}")
+
+    def test_poison_count_matches_generator(self):
+        reported = getattr(ecc, "POISON_MISCORRECTED", None)
+        self.assertIsNotNone(reported, "model/ecc.py reports no miscorrected positions for POISON")
+        self.assertEqual(len(reported), len(miscorrected(ecc.POISON)))
+        self.assertEqual(list(reported), miscorrected(ecc.POISON))
+
+    def test_poison_is_best_even_syndrome(self):
+        patterns = [pattern for pattern in range(1, 1 << ecc.CHECK_BITS) if bin(pattern).count("1") % 2 == 0]
+        self.assertEqual(len(patterns), 127)
+        counts = {pattern: len(miscorrected(pattern)) for pattern in patterns}
+        fewest = min(counts.values())
+        best = min(pattern for pattern in patterns if counts[pattern] == fewest)
+        self.assertEqual((best, fewest), (POISON, POISON_MISCORRECTED))
+
+    def test_two_bit_poison_is_caught(self):
+        # The earlier pattern must fail the rule that the tests above apply.
+        self.assertEqual(len(miscorrected(0x03)), 52)
+        self.assertNotEqual(len(miscorrected(0x03)), POISON_MISCORRECTED)
 
     def test_wide_bus(self):
         generator = random.Random(7)
