@@ -165,10 +165,11 @@ package hds_tb_pkg;
 
   // ECC
   // Each check bit is the parity of the data bits in its mask, then XOR a constant. Both come from
-  // the reference model's table, so the bench and the RTL use one H matrix.
+  // the reference model's table, so the bench and the RTL use one H matrix. The poison mark comes
+  // from the generated package that the RTL reads.
   logic [63:0] ecc_mask[8];
   logic [7:0]  ecc_constant = 8'h00;
-  localparam logic [7:0] POISON_PATTERN = 8'h03;
+  localparam logic [7:0] POISON_PATTERN = hds_ecc_pkg::ECC_POISON;
 
   function automatic logic [7:0] ecc_of(logic [63:0] data);
     logic [7:0] check_bits;
