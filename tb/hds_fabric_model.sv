@@ -43,6 +43,8 @@ module hds_fabric_model (
   int     snoop_stall_percent = 15;
   int     issue_gap_max = 3;
   bit     eager = 1'b0;              // answer snoops at once and never stall
+  real    pio_write_pace = 0.0;      // core cycles from one PIO write to the next, 0 for back to back
+  real    pio_write_due = 0.0;
 
   // CPU CACHE
   cpu_line_t cpu[logic [39:0]];
@@ -291,9 +293,13 @@ module hds_fabric_model (
         cpu[line] = '{state: LINE_DIRTY, data: record_data(op), check: record_check(op)};
       end
       OP_PIO_WR: begin
+        if (pio_write_pace > 0.0 && real'(core_cycle) < pio_write_due)
+          return 1'b0;
         if (pio_write_credits == 0)
           return 1'b0;
         pio_write_credits--;
+        if (pio_write_pace > 0.0)
+          pio_write_due = (pio_write_due > 0.0 ? pio_write_due : real'(core_cycle)) + pio_write_pace;
         request.command = FAB_PIO_WR;
         request.tag = take_tag();
         request.address = record_arg(op)[45:0];

@@ -502,7 +502,10 @@ module hds_link_partner (
         end
         pio_measured++;
         if (pio_measured == pio_measure_total) begin
-          figure_pio = real'(core_cycle - pio_measure_first) / real'(pio_measure_total - 1);
+          if (measure_cut_through)
+            figure_pio_cut_through = real'(core_cycle - pio_measure_first) / real'(pio_measure_total - 1);
+          else
+            figure_pio = real'(core_cycle - pio_measure_first) / real'(pio_measure_total - 1);
           measure_pio_lines = 0;
           pio_measured = 0;
         end

@@ -629,6 +629,8 @@ module hds_slice_tb;
     power_up();
     wait_link_up("power-up");
     run_programs();
+    if (test_name == "workload")
+      run_pio_cut_through();
     finish_pass();
   end
 
@@ -659,19 +661,74 @@ module hds_slice_tb;
     u_partner.grant_nonposted = 1;
   endtask
 
+  // PIO STREAMS
+  // The full-line PIO writes of the workload are sent again at the end, paced at the link rate,
+  // into the empty PIO queue. On the lanes a one-line PIO_WR is a header and four payload words,
+  // one word per tx_clk cycle, so the link rate for this stream is 5 tx_clk cycles a line (5.31
+  // core cycles), not the 4 core cycles of a DMA line.
+  localparam int CUT_THROUGH_LINES = 64;
+  // The cut-through limit adds 6 tx_clk cycles over the whole stream: up to two control sets (a
+  // skip set is due every 1024 words and an align set every 4096), and up to four for the pointer
+  // synchronizer, the tx_clk phase and the rounding of both ends to core cycles.
+  localparam int CUT_THROUGH_SLACK = 6;
+  // A queued stream shares the single port of u_piobuf, four row writes and four row reads a line.
+  localparam real PIO_QUEUED_LIMIT = 8.0;
+
+  task automatic run_pio_cut_through();
+    record_t pairs[$];
+    for (int i = 0; i + 1 < MAX_RECORDS && record_op(records[i]) != OP_END; i++)
+      if (record_op(records[i]) == OP_PIO_WR && record_line(records[i])[2:0] == 3'd4 &&
+          record_op(records[i + 1]) == OP_EXPECT_PIO && !record_optional(records[i + 1])) begin
+        pairs.push_back(records[i]);
+        pairs.push_back(records[i + 1]);
+      end
+    if (pairs.size() == 0) begin
+      finish_fail("no full-line PIO write in the case for the cut-through stream");
+      return;
+    end
+    for (int line = 0; line < CUT_THROUGH_LINES; line++) begin
+      fabric_program.push_back(pairs[(2 * line) % pairs.size()]);
+      fabric_program.push_back(pairs[(2 * line + 1) % pairs.size()]);
+    end
+    u_fabric.eager = 1'b1;
+    u_fabric.pio_write_pace = 5.0 * tx_period / core_period;
+    measure_cut_through = 1'b1;
+    measure_pio_lines = CUT_THROUGH_LINES;
+    run_programs();
+  endtask
+
+  function automatic void judge_pio_streams();
+    real limit;
+    limit = real'(5 * (CUT_THROUGH_LINES - 1) + CUT_THROUGH_SLACK) / real'(CUT_THROUGH_LINES - 1) *
+            tx_period / core_period;
+    check(figure_pio > 0.0, "queued PIO stream not measured");
+    check(figure_pio <= PIO_QUEUED_LIMIT,
+          $sformatf("queued PIO stream takes %0.2f core cycles a line, above %0.2f", figure_pio, PIO_QUEUED_LIMIT));
+    check(figure_pio_cut_through > 0.0, "PIO stream at the link rate not measured");
+    check(figure_pio_cut_through <= limit,
+          $sformatf("PIO stream at the link rate leaves at %0.2f core cycles a line, above %0.2f",
+                    figure_pio_cut_through, limit));
+  endfunction
+
   function automatic void finish_pass();
     if (errors > 0 || finished) begin
       finish_fail("");
       return;
     end
-    finished = 1'b1;
     if (test_name == "workload") begin
       $display("FIGURE line_cycles %0.2f", figure_inbound > figure_outbound ? figure_inbound : figure_outbound);
       $display("FIGURE line_cycles_inbound %0.2f", figure_inbound);
       $display("FIGURE line_cycles_outbound %0.2f", figure_outbound);
       $display("FIGURE link_line_cycles %0.2f", figure_link);
       $display("FIGURE pio_line_cycles %0.2f", figure_pio);
+      $display("FIGURE pio_cut_through_cycles %0.2f", figure_pio_cut_through);
+      judge_pio_streams();
+      if (errors > 0) begin
+        finish_fail("");
+        return;
+      end
     end
+    finished = 1'b1;
     $display("%s: %0d core cycles, %0d packets sent, %0d TX packets, %0d memory writes, %0d memory reads, %0d fabric requests, %0d snoops (%0d dirty), %0d PIO writes ahead of a read, %0d resets",
              test_name, core_cycle, u_partner.packets_sent, u_partner.u_monitor.packets_seen, u_memory.writes_done,
              u_memory.reads_accepted, u_fabric.requests_done, u_fabric.snoops_seen, u_fabric.hits_dirty,

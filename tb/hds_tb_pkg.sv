@@ -417,12 +417,14 @@ package hds_tb_pkg;
   real     figure_outbound = 0.0;
   real     figure_link = 0.0;
   real     figure_pio = 0.0;
+  real     figure_pio_cut_through = 0.0;
 
   // SHARED EVENTS BETWEEN THE MODELS
   int      flushes_answered = 0;
   longint  pio_write_accept_cycle[$];   // core cycle of each PIO_WR accepted on fab_req
   longint  probe_answer_cycle[logic [39:0]][$];
   int      measure_pio_lines = 0;
+  bit      measure_cut_through = 1'b0;   // the measured PIO stream arrives at the link rate
   bit      loose = 1'b0;                // expectations after this point may be cut by a reset
   int      link_downs = 0;
 
