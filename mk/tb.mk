@@ -57,10 +57,12 @@ bench: $(TB_BINARY)
 	  $(TB_BINARY) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  figures=$$(grep -h '^FIGURE ' $$log | sed 's/^FIGURE //' | tr '\n' ' '); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'ERROR' $$log; then \
-	    passed=$$((passed + 1)); printf 'PASS %-28s %6.1f s  %s\n' "$$run" $$seconds "$$(grep -h '^FIGURE line_cycles ' $$log)"; \
+	    passed=$$((passed + 1)); printf 'PASS %-28s %6.1f s  %s\n' "$$run" $$seconds "$$figures"; \
 	  else \
 	    failed=$$((failed + 1)); printf 'FAIL %-28s %6.1f s  %s\n' "$$run" $$seconds "$$(grep -m1 -e ERROR -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	    [ -z "$$figures" ] || printf '     %-28s           %s\n' "" "$$figures"; \
 	  fi; \
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
