@@ -165,10 +165,11 @@ package hds_tb_pkg;
 
   // ECC
   // Each check bit is the parity of the data bits in its mask, then XOR a constant. Both come from
-  // the reference model's table, so the bench and the RTL use one H matrix.
+  // the reference model's table, so the bench and the RTL use one H matrix. The poison mark comes
+  // from the generated package that the RTL reads.
   logic [63:0] ecc_mask[8];
   logic [7:0]  ecc_constant = 8'h00;
-  localparam logic [7:0] POISON_PATTERN = 8'h03;
+  localparam logic [7:0] POISON_PATTERN = hds_ecc_pkg::ECC_POISON;
 
   function automatic logic [7:0] ecc_of(logic [63:0] data);
     logic [7:0] check_bits;
@@ -416,12 +417,14 @@ package hds_tb_pkg;
   real     figure_outbound = 0.0;
   real     figure_link = 0.0;
   real     figure_pio = 0.0;
+  real     figure_pio_cut_through = 0.0;
 
   // SHARED EVENTS BETWEEN THE MODELS
   int      flushes_answered = 0;
   longint  pio_write_accept_cycle[$];   // core cycle of each PIO_WR accepted on fab_req
   longint  probe_answer_cycle[logic [39:0]][$];
   int      measure_pio_lines = 0;
+  bit      measure_cut_through = 1'b0;   // the measured PIO stream arrives at the link rate
   bit      loose = 1'b0;                // expectations after this point may be cut by a reset
   int      link_downs = 0;
 
