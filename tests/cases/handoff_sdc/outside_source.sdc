@@ -1,0 +1,1 @@
+source tests/cases/checks/crossings.sdc
