@@ -140,9 +140,23 @@ if {[catch {
   set text [open [file join $out gray_bus.txt] w]
   set csv [open [file join $out gray_bus.csv] w]
   set bits_csv [open [file join $out gray_bus_bits.csv] w]
-  set header [format "%-58s %-9s %-9s %4s %10s %10s %6s" Bus From To Bits "Worst ps" "Spread ps" Result]
+  # RUN
+  # The run name and commit come from make, so that the hand-off copy of
+  # this report names the layout it was measured on.
+  set run_name unnamed
+  if {[info exists ::env(CHECK_RUN)] && $::env(CHECK_RUN) ne ""} {
+    set run_name $::env(CHECK_RUN)
+  }
+  set commit unknown
+  if {[info exists ::env(CHECK_COMMIT)] && $::env(CHECK_COMMIT) ne ""} {
+    set commit $::env(CHECK_COMMIT)
+  }
+
+  set header [format "%-58s %-9s %-9s %-6s %8s %6s %9s %6s %6s  %s" Bus From To Bits \
+                "Worst ps" Limit "Spread ps" Limit Result Run]
   foreach channel [list $text stdout] {
     puts $channel "Gray pointer buses of $top at the $corner_name corner"
+    puts $channel "Run: $run_name at commit $commit"
     puts $channel "Layout: $layout_source"
     puts $channel "Parasitics: $parasitics"
     puts $channel "Clocks: [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
@@ -154,14 +168,16 @@ if {[catch {
     puts $channel [string repeat - [string length $header]]
     foreach line [lsort -index 0 $summary] {
       lassign $line bus launch capture bit_count worst spread result
-      puts $channel [format "%-58s %-9s %-9s %4d %10.1f %10.1f %6s" $bus $launch $capture $bit_count $worst $spread $result]
+      puts $channel [format "%-58s %-9s %-9s %-6s %8.1f %6.0f %9.1f %6.0f %6s  %s" $bus $launch $capture \
+                       "\[[expr {$bit_count - 1}]:0\]" $worst $delay_limit $spread $spread_limit $result "$run_name $commit"]
     }
     puts $channel ""
   }
-  puts $csv "bus,launch_clock,capture_clock,bits,worst_delay_ps,spread_ps,delay_limit_ps,spread_limit_ps,result"
+  puts $csv "bus,launch_clock,capture_clock,bits,worst_delay_ps,spread_ps,delay_limit_ps,spread_limit_ps,result,run,commit"
   foreach line [lsort -index 0 $summary] {
     lassign $line bus launch capture bit_count worst spread result
-    puts $csv [format "%s,%s,%s,%d,%.1f,%.1f,%.0f,%.0f,%s" $bus $launch $capture $bit_count $worst $spread $delay_limit $spread_limit $result]
+    puts $csv [format "%s,%s,%s,%d,%.1f,%.1f,%.0f,%.0f,%s,%s,%s" $bus $launch $capture $bit_count $worst $spread \
+                 $delay_limit $spread_limit $result $run_name $commit]
   }
 
   set header [format "%-58s %4s %-60s %10s %10s %10s" Bus Bit "Capture pin" "Clock ps" "Delay ps" "Arrival ps"]
