@@ -10,7 +10,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout ci-selftest
 
-ci: ci-function ci-layout ci-selftest checks-selftest
+ci: ci-function ci-layout ci-selftest checks-selftest check-handoff-sdc-bad
 	@echo "ci: every step passed"
 
 ci-function:

@@ -1,0 +1,107 @@
+# HAND-OFF CHECKS
+# Each view of the hand-off set is held to the routed block that it was
+# written from. The checks read the views as they stand and build nothing,
+# so a missing view fails them.
+
+HANDOFF_CHECKS_DIR = $(CHECKS_DIR)/handoff
+HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+HANDOFF_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+
+# Sign-off's worst slacks, by default from the run that make signoff has
+# just made.
+SIGNOFF_REPORT ?= $(SIGNOFF_RUN_DIR)/report.json
+
+# The Gray-bus report names the run and commit that it was measured on. A
+# commit with local changes on top is marked with a plus.
+RUN_NAME ?= unnamed
+RUN_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo +)
+
+.PHONY: check-timing-model check-abstract check-handoff-sdc
+.PHONY: check-timing-model-bad check-abstract-bad check-handoff-sdc-bad
+
+gray-bus: export CHECK_RUN = $(RUN_NAME)
+gray-bus: export CHECK_COMMIT = $(RUN_COMMIT)
+
+# TIMING MODELS
+# Each corner's model against flat timing of the routed netlist, with the
+# hand-off parasitics and the constraints that the models were written from.
+timing_model = $(PYTHON) scripts/check_timing_model.py --corner $(1) --model $(2) --top $(DESIGN_TOP) \
+  --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef --sdc $(VIEWS_SDC) \
+  --abstract $(HANDOFF_LEF) --lefs $(HANDOFF_LEFS) --libs $(CORNER_LIBS_$(1)) $(MACRO_LIBS) \
+  --clocks $(CLOCK_PORTS) --openroad '$(HANDOFF_OPENROAD)'
+
+check-timing-model:
+	@status=0; \
+	$(call timing_model,slow,$(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib) --out $(HANDOFF_CHECKS_DIR)/timing_model/slow || status=1; \
+	$(call timing_model,fast,$(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib) --out $(HANDOFF_CHECKS_DIR)/timing_model/fast || status=1; \
+	exit $$status
+
+# The check must reject a copy of the slow model whose setup arc of
+# fab_req_valid is 20 ps late. Flat timing is taken from the last
+# check-timing-model when there is one, since it is the long part.
+BAD_MODEL_DIR = $(HANDOFF_CHECKS_DIR)/timing_model/bad
+BAD_MODEL_FLAT = $(HANDOFF_CHECKS_DIR)/timing_model/slow/flat.csv
+
+check-timing-model-bad:
+	$(PYTHON) scripts/altered_view.py lib $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(BAD_MODEL_DIR)/$(DESIGN_TOP)_slow.lib \
+	  --pin fab_req_valid --arc setup_rising --shift 20
+	@$(call timing_model,slow,$(BAD_MODEL_DIR)/$(DESIGN_TOP)_slow.lib) --out $(BAD_MODEL_DIR) \
+	  $(if $(wildcard $(BAD_MODEL_FLAT)),--flat $(BAD_MODEL_FLAT)) > $(BAD_MODEL_DIR)/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^fault: fab_req_valid core_clk setup:' $(BAD_MODEL_DIR)/check.log; then \
+	  tail -20 $(BAD_MODEL_DIR)/check.log; echo "check-timing-model-bad: the altered arc was not caught (exit $$status)"; exit 1; \
+	fi
+	@grep '^fault: fab_req_valid' $(BAD_MODEL_DIR)/check.log
+	@echo "check-timing-model-bad: rejected"
+
+# ABSTRACT
+ABSTRACT_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+SUPPLY_PIN_LAYER = M9
+abstract_check = $(PYTHON) scripts/check_abstract.py --def $(FINAL_DEF) --plan $(FLOORPLAN_DIR)/plan.json \
+  --top $(DESIGN_TOP) --signal-layers $(ABSTRACT_BLOCKED_LAYERS) --strap-layer $(SUPPLY_PIN_LAYER)
+
+check-abstract:
+	$(abstract_check) --lef $(HANDOFF_LEF) --report $(HANDOFF_CHECKS_DIR)/abstract/abstract.rpt
+
+# The check must reject a copy of the abstract with rx_valid2 moved 0.5 um
+# along the north edge.
+BAD_ABSTRACT_DIR = $(HANDOFF_CHECKS_DIR)/abstract/bad
+
+check-abstract-bad:
+	$(PYTHON) scripts/altered_view.py lef $(HANDOFF_LEF) $(BAD_ABSTRACT_DIR)/$(DESIGN_TOP).lef --pin rx_valid2 --shift 0.5
+	@$(abstract_check) --lef $(BAD_ABSTRACT_DIR)/$(DESIGN_TOP).lef --report $(BAD_ABSTRACT_DIR)/abstract.rpt \
+	  > $(BAD_ABSTRACT_DIR)/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^fault: pin rx_valid2:' $(BAD_ABSTRACT_DIR)/check.log; then \
+	  tail -20 $(BAD_ABSTRACT_DIR)/check.log; echo "check-abstract-bad: the moved pin was not caught (exit $$status)"; exit 1; \
+	fi
+	@grep '^fault: pin rx_valid2' $(BAD_ABSTRACT_DIR)/check.log
+	@echo "check-abstract-bad: rejected"
+
+# CONSTRAINTS
+# Both modes load in a clean timing session from the hand-off folder alone
+# and give sign-off's worst slacks at the slow and fast corners.
+handoff_sdc = $(PYTHON) scripts/check_handoff_sdc.py --top $(DESIGN_TOP) --lefs $(HANDOFF_LEFS) \
+  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --macro-libs $(MACRO_LIBS) --openroad '$(HANDOFF_OPENROAD)'
+
+check-handoff-sdc:
+	$(handoff_sdc) --dir $(HANDOFF_DIR) --modes func=$(DESIGN_TOP).sdc shift=$(DESIGN_TOP)_shift.sdc \
+	  --corners slow=SS fast=FF --signoff-report $(SIGNOFF_REPORT) --out $(HANDOFF_CHECKS_DIR)/constraints
+
+# The check must reject an SDC that sources a file from outside its folder
+# and one with a misspelt port. Both run on a small netlist of their own.
+SDC_CASES = tests/cases/handoff_sdc
+BAD_SDC_DIR = $(HANDOFF_CHECKS_DIR)/constraints_bad
+
+check-handoff-sdc-bad:
+	@mkdir -p $(BAD_SDC_DIR)
+	@$(handoff_sdc) --dir $(SDC_CASES) --netlist $(CHECK_CASES)/crossings.v --spef $(SDC_CASES)/$(DESIGN_TOP).spef \
+	  --modes outside=outside_source.sdc misspelt=misspelt_port.sdc --corners slow=SS \
+	  --signoff-report $(SDC_CASES)/report.json --out $(BAD_SDC_DIR) > $(BAD_SDC_DIR)/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^fault: outside slow: .*outside the hand-off folder' $(BAD_SDC_DIR)/check.log \
+	  || ! grep -q "^fault: misspelt slow: .*port 'tx_clkk' not found" $(BAD_SDC_DIR)/check.log; then \
+	  tail -20 $(BAD_SDC_DIR)/check.log; echo "check-handoff-sdc-bad: a bad SDC was not caught (exit $$status)"; exit 1; \
+	fi
+	@grep '^fault:' $(BAD_SDC_DIR)/check.log
+	@echo "check-handoff-sdc-bad: rejected"
