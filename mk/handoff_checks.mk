@@ -25,10 +25,13 @@ gray-bus: export CHECK_COMMIT = $(RUN_COMMIT)
 # TIMING MODELS
 # Each corner's model against flat timing of the routed netlist, with the
 # hand-off parasitics and the constraints that the models were written from.
+# Flat timing runs in the router's timer, which takes 10 s for the 3,000
+# per-port paths, where the open timer had done 100 of them after seven
+# minutes. The model is read by the open timer, as a chip would read it.
 timing_model = $(PYTHON) scripts/check_timing_model.py --corner $(1) --model $(2) --top $(DESIGN_TOP) \
   --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef --sdc $(VIEWS_SDC) \
   --abstract $(HANDOFF_LEF) --lefs $(HANDOFF_LEFS) --libs $(CORNER_LIBS_$(1)) $(MACRO_LIBS) \
-  --clocks $(CLOCK_PORTS) --openroad '$(HANDOFF_OPENROAD)'
+  --clocks $(CLOCK_PORTS) --flat-timer '$(PNR)' --model-timer '$(HANDOFF_OPENROAD)'
 
 check-timing-model:
 	@status=0; \
@@ -37,21 +40,21 @@ check-timing-model:
 	exit $$status
 
 # The check must reject a copy of the slow model whose setup arc of
-# fab_req_valid is 20 ps late. Flat timing is taken from the last
+# fab_req_last is 20 ps late. Flat timing is taken from the last
 # check-timing-model when there is one, since it is the long part.
 BAD_MODEL_DIR = $(HANDOFF_CHECKS_DIR)/timing_model/bad
 BAD_MODEL_FLAT = $(HANDOFF_CHECKS_DIR)/timing_model/slow/flat.csv
 
 check-timing-model-bad:
 	$(PYTHON) scripts/altered_view.py lib $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(BAD_MODEL_DIR)/$(DESIGN_TOP)_slow.lib \
-	  --pin fab_req_valid --arc setup_rising --shift 20
+	  --pin fab_req_last --arc setup_rising --shift 20
 	@$(call timing_model,slow,$(BAD_MODEL_DIR)/$(DESIGN_TOP)_slow.lib) --out $(BAD_MODEL_DIR) \
 	  $(if $(wildcard $(BAD_MODEL_FLAT)),--flat $(BAD_MODEL_FLAT)) > $(BAD_MODEL_DIR)/check.log 2>&1; \
 	status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -q '^fault: fab_req_valid core_clk setup:' $(BAD_MODEL_DIR)/check.log; then \
+	if [ $$status -ne 1 ] || ! grep -q '^fault: fab_req_last core_clk setup:' $(BAD_MODEL_DIR)/check.log; then \
 	  tail -20 $(BAD_MODEL_DIR)/check.log; echo "check-timing-model-bad: the altered arc was not caught (exit $$status)"; exit 1; \
 	fi
-	@grep '^fault: fab_req_valid' $(BAD_MODEL_DIR)/check.log
+	@grep '^fault: fab_req_last' $(BAD_MODEL_DIR)/check.log
 	@echo "check-timing-model-bad: rejected"
 
 # ABSTRACT

@@ -56,9 +56,9 @@ def output_load(sdc):
     return loads[0]
 
 
-def measure(side, env, openroad, out, timeout):
+def measure(side, env, timer, out, timeout):
     log = out / f"{side}.log"
-    command = openroad.split() + [str(Path(__file__).with_name("model_timing.tcl"))]
+    command = timer.split() + [str(Path(__file__).with_name("model_timing.tcl"))]
     start = time.monotonic()
     with open(log, "w") as handle:
         result = subprocess.run(command, env={**os.environ, **env, "MODEL_SIDE": side, "MODEL_OUT": str(out)},
@@ -95,7 +95,8 @@ def main():
     parser.add_argument("--libs", nargs="+", type=Path, default=[], help="the corner's cell and macro Liberty files")
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--flat", type=Path, help="flat measurement of an earlier run, in place of a new one")
-    parser.add_argument("--openroad", required=True)
+    parser.add_argument("--flat-timer", required=True, help="timing command for the routed netlist")
+    parser.add_argument("--model-timer", required=True, help="timing command for the model")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -112,7 +113,7 @@ def main():
         model_env = {**common, "CHECK_LEFS": " ".join(map(str, args.lefs + [args.abstract])),
                      "MODEL_LIB": str(args.model), "MODEL_WRAPPER": str(wrapper),
                      "MODEL_WRAPPER_TOP": f"{args.top}_model", "MODEL_LOAD": output_load(args.sdc)}
-        model_table, seconds["model"] = measure("model", model_env, args.openroad, args.out, args.timeout)
+        model_table, seconds["model"] = measure("model", model_env, args.model_timer, args.out, args.timeout)
         if args.flat:
             flat_table = args.flat
         else:
@@ -120,7 +121,7 @@ def main():
                 raise FileNotFoundError("flat timing needs the SPEF and the corner's Liberty files")
             flat_env = {**common, "CHECK_LEFS": " ".join(map(str, args.lefs)), "CHECK_LIBS": " ".join(map(str, args.libs)),
                         "MODEL_NETLIST": str(args.netlist), "MODEL_SPEF": str(args.spef), "MODEL_SDC": str(args.sdc)}
-            flat_table, seconds["flat"] = measure("flat", flat_env, args.openroad, args.out, args.timeout)
+            flat_table, seconds["flat"] = measure("flat", flat_env, args.flat_timer, args.out, args.timeout)
         flat = read_table(flat_table)
         model = read_table(model_table)
     except (OSError, ValueError, RuntimeError, subprocess.TimeoutExpired) as error:

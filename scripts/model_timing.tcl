@@ -77,6 +77,21 @@ if {[catch {
   }
   set outputs [all_outputs]
 
+  # BOUNDED PORTS
+  # A port bounded by set_max_delay -ignore_clock_latency (the resets) is
+  # a plain setup or recovery arc in the model, which cannot hold the bound.
+  # It is measured as that clocked check, from the early clock arrival at
+  # the capture register.
+  proc clocked_setup {end} {
+    set cell [get_cells -of_objects [$end pin]]
+    set clock_pin [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+    if {[llength $clock_pin] != 1} {
+      error "[get_full_name [$end pin]] has [llength $clock_pin] clock pins"
+    }
+    set latency [get_property $clock_pin arrival_min_rise]
+    return [expr {([$end data_arrival_time] + [$end margin]) * 1e12 - $latency}]
+  }
+
   # MEASUREMENT
   # One clock at a time, so that a path is launched and captured by the
   # same clock. Setup and clock-to-output are the period less the slack,
@@ -93,7 +108,9 @@ if {[catch {
       foreach end [find_timing_paths -from $port -to $clock -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
         if {[$end is_unconstrained]} continue
         set slack [get_property $end slack]
-        if {[$end min_max] eq "max"} {
+        if {[$end min_max] eq "max" && [$end is_path_delay]} {
+          puts $table [format "%s,%s,setup,%.2f" [get_full_name $port] $name [clocked_setup $end]]
+        } elseif {[$end min_max] eq "max"} {
           puts $table [format "%s,%s,setup,%.2f" [get_full_name $port] $name [expr {$period - $slack}]]
         } else {
           puts $table [format "%s,%s,hold,%.2f" [get_full_name $port] $name [expr {-$slack}]]
