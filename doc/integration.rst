@@ -245,10 +245,129 @@ netlist           routed Verilog, with the SRAM macros as instances
 SPEF              parasitics extracted from the routed layout
 SDC               constraints of the functional and scan shift modes
 pin order         the CSV described under Pins
-Gray-bus report   spread and worst delay of every Gray pointer bus, written
-                  by ``make gray-bus`` from the final layout
+Gray-bus report   one line for each Gray pointer bus with its bits, its worst
+                  delay and spread beside their limits (600 and 100 ps), and
+                  the run and commit that it was measured on, written by
+                  ``make gray-bus`` from the final layout. The run is named
+                  by ``make handoff RUN_NAME=...``
 ================= =============================================================
 
 The design is not yet signed off. Until it is, the set comes from the latest
 routed layout, and the status table of the README says which run that is
 and what is still open.
+
+Checks of the hand-off set
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three checks of our own hold the views to the routed block, and
+``make signoff`` runs them after the sign-off command. Each also runs on a
+view with one planted fault, which it must reject.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 14 22
+
+   * - Target
+     - Compares
+     - Tolerance
+     - Rejected input
+   * - ``check-timing-model``
+     - Each corner's model, read as one instance with its clocks propagated
+       from its pins, against flat timing of the routed netlist with the
+       hand-off SPEF and the constraints that the model was written from.
+       Setup and hold of every input pin, and the latest and earliest
+       clock-to-output of every output pin, for each clock. Inputs come at
+       zero delay and slew, outputs carry the constraints' 5 fF, and clocks
+       have no uncertainty. The report gives a line for each bus or single
+       pin, with its pin family.
+     - 5 ps on every pin
+     - the slow model with the setup arc of ``fab_req_last`` 20 ps late
+   * - ``check-abstract``
+     - The LEF against the final DEF. The same signal pins with their
+       direction, layer, side and shape, the die's size, blockage of M1 to
+       M7 over the whole die but the keep-out, which must stay wholly open,
+       and one M9 supply pin shape on each VDD and VSS strap of the DEF's
+       special wiring.
+     - exact, to 1 nm
+     - the LEF with ``rx_valid2`` moved 0.5 um along the north edge
+   * - ``check-handoff-sdc``
+     - Both hand-off SDCs, each read alone in a clean timing session with
+       the hand-off netlist and SPEF and the kit's views, at the slow and
+       fast corners. Opening or sourcing a file outside the hand-off
+       folder fails, as does any warning or error while they are read.
+       The worst setup and hold slack of each mode and corner is compared
+       with sign-off's figures (``SIGNOFF_REPORT``, by default the report
+       of the sign-off run just made).
+     - 1 ps
+     - an SDC that sources a file from outside its folder, and one with a
+       misspelt port (``tests/cases/handoff_sdc``, also run in CI)
+
+The model writer keeps the timing derates in the input checks but leaves
+them out of the clock-to-output arcs, so ``flow/views.tcl`` scales those
+arcs by the constraints' late and early derates. Before that, every
+clock-to-output arc was 5% off flat timing (``fab_req_ready`` at 541 ps late
+and 519 ps early against 568 and 493 ps).
+
+The reset pins are bounded inside the block by ``set_max_delay
+-ignore_clock_latency``, which a Liberty model cannot carry. The model
+gives them a plain recovery arc instead, and the check compares that arc
+with the same clocked check in flat timing. The chip must bound these pins
+itself.
+
+Results on ``route_scan_order``:
+
+================= =================================================== ========
+Check             Result                                              Run time
+================= =================================================== ========
+model, slow       fails. Of 3,074 arcs, only the setup of             40 s
+                  ``fab_req_cmd[1:0]`` is off, by 5.1 ps (model
+                  124.1 ps, flat 129.2 ps). Every other arc is within
+                  3.7 ps, hold and clock-to-output within 0.7 ps
+model, fast       passes, 3,074 arcs within 3.4 ps                    35 s
+abstract          fails. The 1,552 signal pins, the size and the 21   2 s
+                  VDD and 21 VSS straps match, but M1 to M7 are
+                  blocked over the keep-out (191.8 um2 on each)
+constraints       fails, see below                                    8 min
+================= =================================================== ========
+
+The cause of the ``fab_req_cmd`` difference is not known. The path is an
+ordinary one from the pin through a carry chain to
+``u_fabric_port.u_req.in_ready``, and the model's setup for a rising input
+is 5 ps below flat timing's. The keep-out is to be carved out of the
+abstract's blockages, and the check will pass on that part once it is.
+
+Worst slacks of the hand-off constraints against the sign-off run of
+``route_scan_order`` (ps):
+
+======== ====== ===== ========= ======== =========================================
+Mode     Corner Check Hand-off  Sign-off Note
+======== ====== ===== ========= ======== =========================================
+func     slow   setup 46.4      53.4     hand-off SPEF
+func     slow   hold  27.6      28.4
+func     fast   both  not read           library of the slow corner named
+shift    slow   setup 3,899.5   3,902.5  hand-off SPEF
+shift    slow   hold  33.0      28.4     clock-gate arcs of the kit's Liberty
+shift    fast   setup 3,942.6   3,944.1  hand-off SPEF
+shift    fast   hold  10.2      7.6      clock-gate arcs of the kit's Liberty
+======== ====== ===== ========= ======== =========================================
+
+Two faults of the set and one difference of sign-off account for the
+misses:
+
+* The functional SDC is the final stage's own, and its ``set_driving_cell``
+  lines name the slow corner's library
+  (``-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``), so the fast
+  corner's session stops with an error at the first of them. The shift SDC,
+  written by ``flow/views.tcl``, names no library and loads at both corners.
+* The hand-off SPEF is the flow's own extraction, and sign-off extracts
+  afresh. With sign-off's SS parasitics in place of ours, the same session
+  gives 53.421 ps setup and 28.449 ps hold in functional mode, sign-off's
+  figures exactly, and 3,902.534 ps setup in shift mode.
+* Sign-off reads its own copy of the kit's sequential Liberty files, in
+  which the clock gates' arcs have no ``when`` condition. The worst shift
+  hold path runs through the clock gate ``u_merge_ecc.u_hold_gate``, and
+  with ``scan_en`` held at 1 the kit's conditional arcs give it 4.1 ps
+  more slack. With sign-off's parasitics and its copy of those files, the shift
+  session gives 28.449 ps, sign-off's figure. The check keeps to the kit's
+  files, which the chip will read.
+
