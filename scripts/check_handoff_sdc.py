@@ -25,7 +25,7 @@ def named_pairs(text):
     return pairs
 
 
-def run_session(args, mode, sdc, corner, libs, log):
+def run_session(args, sdc, libs, log):
     env = dict(os.environ)
     env.update({
         "CHECK_TOP": args.top,
@@ -101,7 +101,7 @@ def main():
                 continue
             log = args.out / f"{mode}_{corner}.log"
             try:
-                seconds = run_session(args, mode, sdc, corner, corner_libs[corner], log)
+                seconds = run_session(args, sdc, corner_libs[corner], log)
             except subprocess.TimeoutExpired:
                 missing.append(f"{mode} {corner}: timed out after {args.timeout} s")
                 continue
