@@ -40,16 +40,14 @@ check-timing-model:
 	exit $$status
 
 # The check must reject a copy of the slow model whose setup arc of
-# fab_req_last is 20 ps late. Flat timing is taken from the last
-# check-timing-model when there is one, since it is the long part.
+# fab_req_last is 20 ps late.
 BAD_MODEL_DIR = $(HANDOFF_CHECKS_DIR)/timing_model/bad
-BAD_MODEL_FLAT = $(HANDOFF_CHECKS_DIR)/timing_model/slow/flat.csv
 
 check-timing-model-bad:
 	$(PYTHON) scripts/altered_view.py lib $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(BAD_MODEL_DIR)/$(DESIGN_TOP)_slow.lib \
 	  --pin fab_req_last --arc setup_rising --shift 20
 	@$(call timing_model,slow,$(BAD_MODEL_DIR)/$(DESIGN_TOP)_slow.lib) --out $(BAD_MODEL_DIR) \
-	  $(if $(wildcard $(BAD_MODEL_FLAT)),--flat $(BAD_MODEL_FLAT)) > $(BAD_MODEL_DIR)/check.log 2>&1; \
+	  > $(BAD_MODEL_DIR)/check.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q '^fault: fab_req_last core_clk setup:' $(BAD_MODEL_DIR)/check.log; then \
 	  tail -20 $(BAD_MODEL_DIR)/check.log; echo "check-timing-model-bad: the altered arc was not caught (exit $$status)"; exit 1; \

@@ -12,9 +12,9 @@ sys.path.insert(0, str(Path(__file__).parent))
 from pin_groups import group_of  # noqa: E402
 
 # Each pin's setup, hold and clock-to-output in the model must lie within
-# this much of flat timing (ps). Flat timing reads the routed parasitics,
-# and the model's tables are interpolated between slews and loads, so a
-# few picoseconds part them even when the model is right.
+# this much of flat timing (ps). The model's output tables are interpolated
+# between loads and its arcs come from the writer's own path search, so a
+# few picoseconds can part them even when the model is right.
 TOLERANCE_PS = 5.0
 
 QUANTITIES = ("setup", "hold", "clock_to_output_max", "clock_to_output_min")
@@ -88,13 +88,12 @@ def main():
     parser.add_argument("--model", type=Path, required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
-    parser.add_argument("--spef", type=Path)
+    parser.add_argument("--spef", type=Path, required=True)
     parser.add_argument("--sdc", type=Path, required=True, help="constraints the model was written from")
     parser.add_argument("--abstract", type=Path, required=True)
     parser.add_argument("--lefs", nargs="+", type=Path, required=True, help="technology and cell LEFs")
     parser.add_argument("--libs", nargs="+", type=Path, default=[], help="the corner's cell and macro Liberty files")
     parser.add_argument("--clocks", nargs="+", required=True)
-    parser.add_argument("--flat", type=Path, help="flat measurement of an earlier run, in place of a new one")
     parser.add_argument("--flat-timer", required=True, help="timing command for the routed netlist")
     parser.add_argument("--model-timer", required=True, help="timing command for the model")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -114,14 +113,11 @@ def main():
                      "MODEL_LIB": str(args.model), "MODEL_WRAPPER": str(wrapper),
                      "MODEL_WRAPPER_TOP": f"{args.top}_model", "MODEL_LOAD": output_load(args.sdc)}
         model_table, seconds["model"] = measure("model", model_env, args.model_timer, args.out, args.timeout)
-        if args.flat:
-            flat_table = args.flat
-        else:
-            if not args.spef or not args.spef.exists() or not args.libs:
-                raise FileNotFoundError("flat timing needs the SPEF and the corner's Liberty files")
-            flat_env = {**common, "CHECK_LEFS": " ".join(map(str, args.lefs)), "CHECK_LIBS": " ".join(map(str, args.libs)),
-                        "MODEL_NETLIST": str(args.netlist), "MODEL_SPEF": str(args.spef), "MODEL_SDC": str(args.sdc)}
-            flat_table, seconds["flat"] = measure("flat", flat_env, args.flat_timer, args.out, args.timeout)
+        if not args.spef.exists() or not args.libs:
+            raise FileNotFoundError("flat timing needs the SPEF and the corner's Liberty files")
+        flat_env = {**common, "CHECK_LEFS": " ".join(map(str, args.lefs)), "CHECK_LIBS": " ".join(map(str, args.libs)),
+                    "MODEL_NETLIST": str(args.netlist), "MODEL_SPEF": str(args.spef), "MODEL_SDC": str(args.sdc)}
+        flat_table, seconds["flat"] = measure("flat", flat_env, args.flat_timer, args.out, args.timeout)
         flat = read_table(flat_table)
         model = read_table(model_table)
     except (OSError, ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
@@ -140,7 +136,7 @@ def main():
         port, clock, quantity = key
         family, _ = group_of(port)
         row = rows.setdefault((bus_of(port), clock, quantity), {
-            "family": family, "pins": 0, "flat": [], "model": [], "difference": 0.0, "worst_pin": port, "missing": []})
+            "family": family, "pins": 0, "flat": [], "model": [], "difference": 0.0, "missing": []})
         row["pins"] += 1
         if key not in flat or key not in model:
             row["missing"].append(port)
@@ -150,7 +146,7 @@ def main():
         row["model"].append(model[key])
         difference = model[key] - flat[key]
         if abs(difference) > abs(row["difference"]):
-            row["difference"], row["worst_pin"] = difference, port
+            row["difference"] = difference
         if abs(difference) > TOLERANCE_PS:
             faults.append(f"{port} {clock} {quantity}: model {model[key]:.2f} ps, flat {flat[key]:.2f} ps")
 
@@ -161,7 +157,7 @@ def main():
 
     header = f"{'Bus':<18} {'Family':<25} {'Clock':<9} {'Quantity':<20} {'Pins':>4} {'Flat ps':>9} {'Model ps':>9} {'Worst pin diff':>14} Result"
     lines = [f"Timing model {args.model} at the {args.corner} corner",
-             f"Flat timing: {args.netlist}, {args.spef if not args.flat else args.flat}, {args.sdc}",
+             f"Flat timing: {args.netlist}, {args.spef}, {args.sdc}",
              f"Tolerance: {TOLERANCE_PS:.1f} ps on every pin",
              "Setup and hold from an input at zero delay, clock-to-output with the constraints' load, "
              "ideal clocks without uncertainty",
