@@ -327,7 +327,7 @@ model, fast       passes, 3,074 arcs within 3.4 ps                    35 s
 abstract          fails. The 1,552 signal pins, the size and the 21   2 s
                   VDD and 21 VSS straps match, but M1 to M7 are
                   blocked over the keep-out (191.8 um2 on each)
-constraints       fails, see below                                    8 min
+constraints       fails, see below                                    6 min
 ================= =================================================== ========
 
 The cause of the ``fab_req_cmd`` difference is not known. The path is an
