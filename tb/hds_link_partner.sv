@@ -504,8 +504,10 @@ module hds_link_partner (
         if (pio_measured == pio_measure_total) begin
           if (measure_cut_through)
             figure_pio_cut_through = real'(core_cycle - pio_measure_first) / real'(pio_measure_total - 1);
-          else
+          else begin
             figure_pio = real'(core_cycle - pio_measure_first) / real'(pio_measure_total - 1);
+            figure_pio_lines = pio_measure_total;
+          end
           measure_pio_lines = 0;
           pio_measured = 0;
         end

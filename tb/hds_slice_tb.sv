@@ -671,8 +671,11 @@ module hds_slice_tb;
   // skip set is due every 1024 words and an align set every 4096), and up to four for the pointer
   // synchronizer, the tx_clk phase and the rounding of both ends to core cycles.
   localparam int CUT_THROUGH_SLACK = 6;
-  // A queued stream shares the single port of u_piobuf, four row writes and four row reads a line.
-  localparam real PIO_QUEUED_LIMIT = 8.0;
+  // A queued burst of N lines at the full rate of fab_req takes the single port of u_piobuf for its
+  // row writes first, since fab_req never back-pressures a PIO write, and the lines not cut through
+  // then leave at the link rate. With the first two lines cut through the burst may take
+  // (4N + 5.31 (N - 2)) / (N - 1) core cycles a line, 9.25 for the workload's 24 lines.
+  localparam int PIO_QUEUED_CUT_THROUGH = 2;
 
   task automatic run_pio_cut_through();
     record_t pairs[$];
@@ -699,11 +702,14 @@ module hds_slice_tb;
 
   function automatic void judge_pio_streams();
     real limit;
+    real queued_limit;
     limit = real'(5 * (CUT_THROUGH_LINES - 1) + CUT_THROUGH_SLACK) / real'(CUT_THROUGH_LINES - 1) *
             tx_period / core_period;
-    check(figure_pio > 0.0, "queued PIO stream not measured");
-    check(figure_pio <= PIO_QUEUED_LIMIT,
-          $sformatf("queued PIO stream takes %0.2f core cycles a line, above %0.2f", figure_pio, PIO_QUEUED_LIMIT));
+    queued_limit = (4.0 * figure_pio_lines + 5.0 * tx_period / core_period * (figure_pio_lines - PIO_QUEUED_CUT_THROUGH)) /
+                   real'(figure_pio_lines - 1);
+    check(figure_pio > 0.0 && figure_pio_lines > PIO_QUEUED_CUT_THROUGH, "queued PIO stream not measured");
+    check(figure_pio <= queued_limit,
+          $sformatf("queued PIO stream takes %0.2f core cycles a line, above %0.2f", figure_pio, queued_limit));
     check(figure_pio_cut_through > 0.0, "PIO stream at the link rate not measured");
     check(figure_pio_cut_through <= limit,
           $sformatf("PIO stream at the link rate leaves at %0.2f core cycles a line, above %0.2f",

@@ -417,6 +417,7 @@ package hds_tb_pkg;
   real     figure_outbound = 0.0;
   real     figure_link = 0.0;
   real     figure_pio = 0.0;
+  int      figure_pio_lines = 0;
   real     figure_pio_cut_through = 0.0;
 
   // SHARED EVENTS BETWEEN THE MODELS
