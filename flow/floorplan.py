@@ -11,6 +11,7 @@ from pathlib import Path
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
+WIDE_SPACING = 1.0  # M8 and M9 spacing beside a strap 1 um wide or more
 
 
 def snap(value, step, origin=0.0):
@@ -265,7 +266,7 @@ def place_pins(args, ports, die_width, die_height):
 
 # BUMPS
 
-def place_bumps(args, core, width, height):
+def place_bumps(args, core, width, height, keepout):
     """Bump sites on a square pitch over the core, VDD and VSS alternating.
     Each site feeds the M9 strap of its net that runs under its pad; the
     strap pairs lie at a fraction of the bump pitch, so a pair passes under
@@ -286,6 +287,13 @@ def place_bumps(args, core, width, height):
             centre = ground if net == "VSS" else ground + args.strap_width + args.strap_spacing
             sources = [["M9", round(core[0] + centre, 3), round(core[1] + y - reach + k * args.strap_width, 3)]
                        for k in range(steps + 1)]
+
+            # A strap that passes within the wide spacing of the keep-out ends
+            # that far below it, so the feed points above that end are dropped.
+            west = core[0] + centre - args.strap_width / 2 - WIDE_SPACING
+            east = core[0] + centre + args.strap_width / 2 + WIDE_SPACING
+            if west < keepout[2] and east > keepout[0]:
+                sources = [point for point in sources if point[2] <= keepout[1] - WIDE_SPACING]
             bumps.append({"net": net, "x": round(core[0] + x, 3), "y": round(core[1] + y, 3), "sources": sources})
     return bumps
 
@@ -354,12 +362,12 @@ def main():
         macro["y"] = round(macro["y"] + args.margin, 4)
     pins = place_pins(args, ports, die_width, die_height)
 
-    core = [args.margin, args.margin]
-    bumps = place_bumps(args, core, core_width, core_height)
-
     keep_width, keep_height = args.keepout
     keepout = [snap(die_width / 2 - keep_width / 2, SITE_WIDTH), round(die_height - keep_height, 4),
                snap(die_width / 2 + keep_width / 2, SITE_WIDTH), die_height]
+
+    core = [args.margin, args.margin]
+    bumps = place_bumps(args, core, core_width, core_height, keepout)
 
     plan = {
         "top": args.top,

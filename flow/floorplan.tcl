@@ -28,12 +28,13 @@ foreach entry $plan_macros {
 }
 
 # KEEP-OUT
-# Nothing is placed or routed in the reference PLL's keep-out at the
-# middle of the north edge. The rows that cross it are cut in two, so that
-# no tap or rail lands there; the supply straps on M8 and M9 pass over it.
+# The reference PLL's keep-out at the middle of the north edge stays empty
+# on every layer. The rows that cross it are cut in two, so that no tap or
+# filler lands there. The obstructions stop the router and the grid, and the
+# grid ends a wide strap that runs beside the keep-out 1 um short of it.
 lassign [lmap value $plan_keepout {expr {round($value * $dbu)}}] x0 y0 x1 y1
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
 }
 foreach row [$block getRows] {
