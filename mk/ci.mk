@@ -18,7 +18,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) -j1 place
-	$(MAKE) -j1 equivalence early check-floorplan check-floorplan-bad
+	$(MAKE) -j1 equivalence early check-floorplan check-floorplan-bad check-floorplan-routed-bad
 
 ci-selftest:
 	$(PYTHON) model/test_ecc.py

@@ -23,7 +23,8 @@ FLOW_ENV = FLOW_SCRIPTS=flow DESIGN_TOP=$(DESIGN_TOP) TECH_LEF=$(TECH_LEF) SC_LE
   CLOCK_LAYERS=$(CLOCK_LAYERS) PLACE_DENSITY=$(PLACE_DENSITY) MAX_FANOUT=$(MAX_FANOUT) PORT_BUFFER=$(PORT_BUFFER) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   LINK_BAND_DEPTH=$(LINK_BAND_DEPTH) BUS_BOX='$(BUS_BOX)' MACRO_HALO=$(MACRO_HALO) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
-.PHONY: floorplan early check-floorplan check-floorplan-bad picture picture-route FORCE
+.PHONY: floorplan early check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad \
+  picture picture-route FORCE
 FORCE:
 
 # INPUT STAMPS
@@ -82,19 +83,38 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
 
 # FLOORPLAN CHECK
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(SC_LEFS) $(MACRO_LEFS)
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+CHECK_FLOORPLAN_INPUTS = --plan $(FLOORPLAN_DIR)/plan.json --report $(FLOORPLAN_DIR)/floorplan.rpt \
+  --config flow/config.mk --limits signoff/hds_slice.limits.toml --signoff $(SIGNOFF_CONFIG)
 BAD_FLOORPLAN = tests/cases/floorplan_bad
+BAD_ROUTED_FLOORPLAN = tests/cases/floorplan_routed_bad
 
 check-floorplan: $(PLACE_DEF)
-	$(CHECK_FLOORPLAN) --def $(PLACE_DEF) --plan $(FLOORPLAN_DIR)/plan.json \
-	  --report $(FLOORPLAN_DIR)/floorplan.rpt --config flow/config.mk --limits signoff/hds_slice.limits.toml \
-	  --signoff $(SIGNOFF_CONFIG)
+	$(CHECK_FLOORPLAN) --def $(PLACE_DEF) $(CHECK_FLOORPLAN_INPUTS) --chains $(PLACE_DIR)/scan_chains.json
 
 # The check must reject a floorplan that breaks every rule.
 check-floorplan-bad:
 	@if $(CHECK_FLOORPLAN) --def $(BAD_FLOORPLAN)/hds_slice.def --plan $(BAD_FLOORPLAN)/plan.json \
 	  --report $(BAD_FLOORPLAN)/floorplan.rpt --config $(BAD_FLOORPLAN)/config.mk; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+
+# The routed bad case must fail with exit status 1 and report each fault
+# that its faults.txt lists, so a parse error does not count as a catch.
+check-floorplan-routed-bad:
+	@mkdir -p $(BUILD)/floorplan_routed_bad
+	@$(CHECK_FLOORPLAN) --def $(BAD_ROUTED_FLOORPLAN)/hds_slice.def --plan $(BAD_ROUTED_FLOORPLAN)/plan.json \
+	  --report $(BAD_ROUTED_FLOORPLAN)/floorplan.rpt --config $(BAD_ROUTED_FLOORPLAN)/config.mk \
+	  --signoff $(BAD_ROUTED_FLOORPLAN)/power.toml --chains $(BAD_ROUTED_FLOORPLAN)/scan_chains.json --routed \
+	  > $(BUILD)/floorplan_routed_bad/check.txt; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(BUILD)/floorplan_routed_bad/check.txt; \
+	  echo "check_floorplan ended with status $$status on the bad routed layout, not 1"; exit 1; fi; \
+	missed=0; \
+	while IFS= read -r line; do \
+	  grep -qF -- "FAIL $$line" $(BUILD)/floorplan_routed_bad/check.txt || { echo "not reported: $$line"; missed=1; }; \
+	done < $(BAD_ROUTED_FLOORPLAN)/faults.txt; \
+	if [ $$missed -ne 0 ]; then exit 1; fi; \
+	echo "check_floorplan reported all $$(wc -l < $(BAD_ROUTED_FLOORPLAN)/faults.txt) faults of the bad routed layout"
 
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 # Each stage starts from the database of the stage before. The later
@@ -162,6 +182,15 @@ $(FINAL_GDS): $(FINAL_DEF)
 	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd empty='fakeram.*' \
 	  -rd def_file=$(FINAL_DEF) -rd top=$(DESIGN_TOP) -rd out=$@ > $(FINAL_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
+
+# ROUTED FLOORPLAN CHECK
+# The routed layout is held to the same rules, with the chains in the
+# order that the clock tree stage wrote. A later stage can point
+# ROUTED_CHECK_DEF at its own DEF.
+ROUTED_CHECK_DEF ?= $(FINAL_DEF)
+
+check-floorplan-routed: $(ROUTED_CHECK_DEF)
+	$(CHECK_FLOORPLAN) --def $(ROUTED_CHECK_DEF) $(CHECK_FLOORPLAN_INPUTS) --chains $(CTS_DIR)/scan_chains.json --routed
 
 # ROUTED PICTURE
 picture-route: $(FINAL_DIR)/$(DESIGN_TOP).png

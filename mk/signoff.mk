@@ -7,7 +7,7 @@
 SIGNOFF_RUN_DIR = $(BUILD)/signoff/$(DESIGN_TOP)
 SIGNOFF_LOGS = $(BUILD)/signoff/steps
 SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
-SIGNOFF_CHECKS = gray-bus clock-report slvt-share scan-shift reset-x check-floorplan
+SIGNOFF_CHECKS = gray-bus clock-report slvt-share scan-shift reset-x check-floorplan check-floorplan-routed
 
 # The steps call make through a variable of their own, so that
 # `make -n signoff` lists them rather than running them.
