@@ -28,7 +28,7 @@ handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_SDC) $(HANDOFF_PINS) $(H
 $(FINAL_VIEWS): $(FINAL_DEF)
 
 # INPUT STAMPS
-$(VIEWS_DIR)/abstract.sha256: $(ROUTE_DB) flow/views.tcl FORCE
+$(VIEWS_DIR)/abstract.sha256: $(ROUTE_DB) flow/views.tcl flow/abstract_keepout.py $(FLOORPLAN_DIR)/plan.json FORCE
 	$(call stamp,abstract)
 
 $(VIEWS_DIR)/slow.sha256 $(VIEWS_DIR)/fast.sha256: $(VIEWS_DIR)/%.sha256: $(ROUTE_DB) $(FINAL_SPEF) $(VIEWS_SDC) \
@@ -50,11 +50,15 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	@if grep -n '^[^#]*set_driving_cell' $@; then rm $@; echo "handoff: set_driving_cell left in $@"; exit 1; fi
 
 # ABSTRACT
+# The router's abstract blocks every layer over the whole block. The
+# reference PLL's keep-out is then cut out of those obstructions, so the
+# chip can place the PLL there.
 $(HANDOFF_LEF): $(VIEWS_DIR)/abstract.sha256
 	@mkdir -p $(HANDOFF_DIR)
-	$(VIEWS_ENV) VIEW=abstract \
+	$(VIEWS_ENV) OUT_DIR=$(VIEWS_DIR) VIEW=abstract \
 	$(PNR) -log $(VIEWS_DIR)/abstract.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	$(PYTHON) flow/abstract_keepout.py --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --plan $(FLOORPLAN_DIR)/plan.json --out $@
 
 # TIMING MODELS
 # Each corner is written by a run of its own.
