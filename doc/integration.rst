@@ -28,9 +28,11 @@ keep-out     x 129.33 to 141.32, y 230.24 to 246.24 (12 x 16 at the
              middle of the north edge)
 ============ ======================================================
 
-The keep-out is left for the SerDes quad's reference PLL and its clamp. No
-cell is placed there and no signal is routed there on M1 to M7, but our M8
-and M9 supply straps pass over it, so the PLL must accept them above it.
+The keep-out is left for the SerDes quad's reference PLL and its clamp.
+Nothing of the block lies in it on any layer from M1 to M9: no cell, fill,
+wire or via, and no supply strap. The M8 and M9 straps that would cross it
+stop short of it, the M9 straps 1 um below it, and the abstract has no
+obstruction over it.
 
 The eight macros are wholly inside the core. Seven stand in two rows in the
 south-west part, north of the memory band along the south edge and east of
@@ -189,14 +191,16 @@ Power
 
 The supply pins of the block are its VDD and VSS straps on M9, 1.6 um wide, in
 pairs at a 12.5 um pitch, running north to south over the whole core with
-M8 straps under them. Signals use M1 to M7 and M8 and M9 carry power only,
+M8 straps under them. The three M9 straps at x = 128.16, 137.06 and 140.66
+end at y = 229.24, 1 um below the keep-out. Signals use M1 to M7 and M8 and M9 carry power only,
 so chip signals should go around the block, not over it.
 
 The drop analysis assumes bump sites on a 50 um pitch, 5 x 5 sites starting
 25 um in from the core's south-west corner, with VDD and VSS alternating
 (13 VDD and 12 VSS). Each site feeds the M9 strap of its net under its
-16 um pad, at ten points 1.6 um apart along the strap. The site centres and
-their nets:
+16 um pad, at ten points 1.6 um apart along the strap. The VDD site at
+(127.16, 227.16) has six, since its strap ends below the keep-out. The site
+centres and their nets:
 
 ============ ========= ========= ========= ========= =========
 y \\ x (um)  27.16     77.16     127.16    177.16    227.16

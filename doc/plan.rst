@@ -366,6 +366,10 @@ Power grid
   Each site feeds the M9 strap of its net along its 16 um pad, not every
   strap, and the sign-off configuration gives ten feed points a site, one
   strap width apart.
+* No strap enters the keep-out. The grid keeps the 1 um spacing of wide M8
+  and M9 wires from it, so the M9 straps within that distance end 1 um
+  below it, and the VDD site at (127.16, 227.16) keeps the six feed points
+  that lie on its strap.
 
 The static drop limit is 3% per rail (18.9 mV at 0.63 V). Analysis counts
 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the others, 21 mW in
