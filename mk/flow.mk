@@ -69,6 +69,9 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DIR)/inputs.sha256
 	  || { tail -40 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@grep -E '^(floorplan|scan):' $(FLOORPLAN_DIR)/floorplan.log
 
+# The floorplan run writes its plan beside the DEF.
+$(FLOORPLAN_DIR)/plan.json: $(FLOORPLAN_DEF)
+
 # PICTURE
 picture: $(PLACE_DIR)/$(DESIGN_TOP).png
 
