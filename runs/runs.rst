@@ -29,6 +29,8 @@ route_strap      GDS,           +24.8      0           +8.3     0          0    
                  extracted      (core_clk)             (fast)              (deck)
 route_scan_order GDS,           +45.7      0           +9.9     0          0        64,430      route_scan_order
                  extracted      (core_clk)             (fast)              (deck)
+route_keepout    GDS,           +45.7      0           +9.9     0          0        64,430      route_keepout
+                 extracted      (core_clk)             (fast)              (router)
 ================ ============== ========== =========== ======== ========== ======== =========== ============
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
@@ -55,3 +57,8 @@ record.
 trees are built, which halves the hold buffers (29,525 to 14,628). Its
 whole sign-off run also gave SIGNOFF PASS, and is the layout of the
 README.
+
+``route_keepout`` obstructs the reference PLL's keep-out on M8 and M9 as
+well, so no strap crosses it, and cuts it out of the abstract. Its
+placement and signal routes are those of ``route_scan_order``. The sign-off
+deck's DRC was not run on it, so its DRC column gives the router's count.
