@@ -117,7 +117,7 @@ sources.VDD = [
   ["M9", 78.16, 169.96], ["M9", 78.16, 171.56], ["M9", 78.16, 173.16], ["M9", 78.16, 174.76], ["M9", 78.16, 176.36], ["M9", 78.16, 177.96], ["M9", 78.16, 179.56], ["M9", 78.16, 181.16], ["M9", 78.16, 182.76], ["M9", 78.16, 184.36],
   ["M9", 178.16, 169.96], ["M9", 178.16, 171.56], ["M9", 178.16, 173.16], ["M9", 178.16, 174.76], ["M9", 178.16, 176.36], ["M9", 178.16, 177.96], ["M9", 178.16, 179.56], ["M9", 178.16, 181.16], ["M9", 178.16, 182.76], ["M9", 178.16, 184.36],
   ["M9", 28.16, 219.96], ["M9", 28.16, 221.56], ["M9", 28.16, 223.16], ["M9", 28.16, 224.76], ["M9", 28.16, 226.36], ["M9", 28.16, 227.96], ["M9", 28.16, 229.56], ["M9", 28.16, 231.16], ["M9", 28.16, 232.76], ["M9", 28.16, 234.36],
-  ["M9", 128.16, 219.96], ["M9", 128.16, 221.56], ["M9", 128.16, 223.16], ["M9", 128.16, 224.76], ["M9", 128.16, 226.36], ["M9", 128.16, 227.96], ["M9", 128.16, 229.56], ["M9", 128.16, 231.16], ["M9", 128.16, 232.76], ["M9", 128.16, 234.36],
+  ["M9", 128.16, 219.96], ["M9", 128.16, 221.56], ["M9", 128.16, 223.16], ["M9", 128.16, 224.76], ["M9", 128.16, 226.36], ["M9", 128.16, 227.96],
   ["M9", 228.16, 219.96], ["M9", 228.16, 221.56], ["M9", 228.16, 223.16], ["M9", 228.16, 224.76], ["M9", 228.16, 226.36], ["M9", 228.16, 227.96], ["M9", 228.16, 229.56], ["M9", 228.16, 231.16], ["M9", 228.16, 232.76], ["M9", 228.16, 234.36],
 ]
 sources.VSS = [
