@@ -102,7 +102,9 @@ reason = "TX FIFO rows, read only at rows that the synchronized write pointer ha
 # POWER
 # Bump sites on a 50 um pitch, VDD and VSS alternating; each site feeds the
 # M9 strap of its net under its 16 um pad, one line a site, with a feed
-# point every strap width along the pad.
+# point every strap width along the pad. The VDD strap under the site at
+# (128.16, 227.16) ends short of the reference PLL's keep-out, so that site
+# keeps the six points on its metal.
 
 [power]
 sources.VDD = [
