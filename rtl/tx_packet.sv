@@ -362,7 +362,9 @@ module tx_packet
   end
 
   // Every line in the ring at a link-down is discarded, also one that becomes
-  // ready only after the link is back.
+  // ready only after the link is back. A line that was on its way at the
+  // link-down takes its own count when it steps the send pointer, or the
+  // count would discard a line written after the link is back.
   logic [6:0] skip_count;
 
   always_ff @(posedge clk) begin
@@ -370,7 +372,7 @@ module tx_packet
       skip_count <= 7'd0;
     end else if (link_fall) begin
       skip_count <= ring_alloc - ring_send - 7'(ring_send_step);
-    end else if (choose_skip && skip_count != 7'd0) begin
+    end else if (ring_send_step && skip_count != 7'd0) begin
       skip_count <= skip_count - 7'd1;
     end
   end
