@@ -38,12 +38,22 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# HOLD MARGIN AT THE DATA INPUTS
+# While the layout flow repairs hold it sets port_hold_margin, which moves
+# the earliest arrival at every data input that much earlier, so the paths
+# from the ports keep more in hand than the register paths do. Sign-off and
+# the hand-off read it as 0.
+if {![info exists ::port_hold_margin]} {
+  set ::port_hold_margin 0
+}
+set port_min [expr {-$::port_hold_margin}]
+
 # FABRIC PORT
 set core_outside [at_mean_arrival core_clk]
 set fabric_inputs [get_ports fab_* -filter "direction == input"]
 set fabric_outputs [get_ports fab_* -filter "direction == output"]
 set_input_delay {*}$core_outside -max 425 $fabric_inputs
-set_input_delay {*}$core_outside -min 0 $fabric_inputs
+set_input_delay {*}$core_outside -min $port_min $fabric_inputs
 set_output_delay {*}$core_outside -max 425 $fabric_outputs
 set_output_delay {*}$core_outside -min 0 $fabric_outputs
 
@@ -51,7 +61,7 @@ set_output_delay {*}$core_outside -min 0 $fabric_outputs
 set memory_inputs [get_ports mem_* -filter "direction == input"]
 set memory_outputs [get_ports mem_* -filter "direction == output"]
 set_input_delay {*}$core_outside -max 375 $memory_inputs
-set_input_delay {*}$core_outside -min 0 $memory_inputs
+set_input_delay {*}$core_outside -min $port_min $memory_inputs
 set_output_delay {*}$core_outside -max 375 $memory_outputs
 set_output_delay {*}$core_outside -min 0 $memory_outputs
 
@@ -61,7 +71,7 @@ set_output_delay {*}$core_outside -min 0 $memory_outputs
 foreach lane {0 1 2 3} {
   set lane_inputs [get_ports [list rx_valid$lane rx_data$lane* rx_datak$lane*]]
   set_input_delay -clock rx_clk$lane -max 450 $lane_inputs
-  set_input_delay -clock rx_clk$lane -min 350 $lane_inputs
+  set_input_delay -clock rx_clk$lane -min [expr {350 + $port_min}] $lane_inputs
 }
 
 # LINK TRANSMIT
@@ -78,7 +88,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
   set outside [expr {$clock eq "core_clk" ? $core_outside : [at_mean_arrival $clock]}]
   set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min $port_min [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }

@@ -33,6 +33,13 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# HOLD MARGIN AT THE DATA INPUTS
+# As in the functional constraints, the layout flow sets port_hold_margin
+# while it repairs hold, and sign-off reads it as 0.
+if {![info exists ::port_hold_margin]} {
+  set ::port_hold_margin 0
+}
+
 # PORTS
 # Every port is timed to the test clock at 40% of its period.
 set test_outside [at_mean_arrival test_clk]
@@ -46,7 +53,7 @@ foreach port [all_inputs] {
   }
 }
 set_input_delay {*}$test_outside -max 4000 $timed_inputs
-set_input_delay {*}$test_outside -min 0 $timed_inputs
+set_input_delay {*}$test_outside -min [expr {-$::port_hold_margin}] $timed_inputs
 set_output_delay {*}$test_outside -max 4000 [all_outputs]
 set_output_delay {*}$test_outside -min 0 [all_outputs]
 

@@ -91,12 +91,11 @@ PORT_BUFFER = BUFx2_ASAP7_75t_L
 # levels, which in LVT took 320 to 350 ps against the 350 ps insertion
 # limit, so the tree buffers are SLVT, about 2,400 cells in all. Skew is
 # held under the 80 ps limit with room for routing. Hold is repaired at
-# both corners with 10 ps in hand, because the estimate on global routes
-# read SRAM input hold 6 ps better than extraction did. More in hand put
-# hold buffers at the port pins that the router could not reach. The repair takes
-# 20 ps of hold uncertainty, in place of the 8 ps of the constraints, at
-# the SRAM clock pins, where that gap reached 11 ps, and 18 ps at the
-# registers behind the data inputs, where sign-off read 8 ps worse.
+# both corners with 10 ps in hand, since near that target the estimate on
+# global routes read register hold up to 14 ps better than sign-off. The
+# SRAM inputs get 12 ps more through 20 ps of hold uncertainty at the SRAM
+# clock pins, and the paths from the data inputs 5 ps more through an
+# earlier minimum input delay (runs/hold_correlation.rst).
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 CTS_BUFFERS = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 CTS_MAX_SKEW = 50
@@ -105,7 +104,7 @@ TX_ROOT_BUFFER = BUFx4_ASAP7_75t_SL
 CTS_SETUP_MARGIN = 0
 HOLD_MARGIN = 10
 SRAM_HOLD_UNCERTAINTY = 20
-PORT_HOLD_UNCERTAINTY = 18
+PORT_HOLD_MARGIN = 5
 
 # ROUTING
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry the main straps.

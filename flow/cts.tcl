@@ -107,7 +107,7 @@ source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # Port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the trees stand, and the shift mode
 # joins the functional one.
-read_modes
+read_modes $::env(PORT_HOLD_MARGIN)
 estimate_parasitics -placement
 
 # TX TREE IN SHIFT

@@ -3,7 +3,7 @@ source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
 source $::env(FLOW_SCRIPTS)/modes.tcl
 
-read_modes
+read_modes $::env(PORT_HOLD_MARGIN)
 source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
