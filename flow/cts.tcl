@@ -139,7 +139,7 @@ report_clock_latency -digits 1 > $::env(OUT_DIR)/latency.rpt
 # Setup first, then hold in both modes at both corners.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 widen_hold
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement
 global_connect

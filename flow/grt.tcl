@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 widen_hold
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt
 check_placement

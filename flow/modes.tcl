@@ -28,3 +28,15 @@ proc widen_hold {} {
   }
   set_mode func
 }
+
+# Hold repair leaves the nets from the data input pins to their port
+# buffers alone, because hold buffers on them crowd the pins at the core
+# edge, where the router left them open. The scan inputs have no port
+# buffer. The nets are released again before routing.
+proc repair_hold {} {
+  set inputs [get_ports {fab_* mem_* rx_data* rx_datak* rx_valid*} -filter "direction == input"]
+  set port_nets [get_nets -of_objects $inputs]
+  set_dont_touch $port_nets
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  unset_dont_touch $port_nets
+}

@@ -138,7 +138,7 @@ $(1): $$($(2)_DIR)/$$(DESIGN_TOP).odb
 $$($(2)_DIR)/$$(DESIGN_TOP).odb: $$($(2)_DIR)/inputs.sha256
 	$$(LATE_ENV) START_DB=$(3) OUT_DIR=$$($(2)_DIR) \
 	$$(PNR) -log $$($(2)_DIR)/$(1).log flow/$(1).tcl > /dev/null \
-	  || { tail -40 $$($(2)_DIR)/$(1).log; exit 1; }
+	  || { tail -40 $$($(2)_DIR)/$(1).log; rm -f $$@; exit 1; }
 	@cat $$($(2)_DIR)/timing.rpt
 endef
 $(eval $(call stage,cts,CTS,$(PLACE_DB)))
@@ -154,14 +154,14 @@ final: $(FINAL_GDS)
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
 	$(LATE_ENV) START_DB=$(ROUTE_DB) OUT_DIR=$(FINAL_DIR) \
 	$(PNR) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null \
-	  || { tail -40 $(FINAL_DIR)/final.log; exit 1; }
+	  || { tail -40 $(FINAL_DIR)/final.log; rm -f $@; exit 1; }
 	@cat $(FINAL_DIR)/timing.rpt
 
 $(FINAL_GDS): $(FINAL_DEF)
 	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd empty='fakeram.*' \
 	  -rd def_file=$(FINAL_DEF) -rd top=$(DESIGN_TOP) -rd out=$@ > $(FINAL_DIR)/stream.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
+	  || { tail -20 $(FINAL_DIR)/stream.log; rm -f $@; exit 1; }
 
 # ROUTED PICTURE
 picture-route: $(FINAL_DIR)/$(DESIGN_TOP).png

@@ -27,9 +27,8 @@ switch $::env(PARASITICS) {
 }
 
 # ENDPOINTS
-# Every hold endpoint under the bound, the worst path from a data input to
-# each register that it reaches, and the worst setup and hold of each
-# clock, for each scene.
+# Every hold endpoint under the bound, and the worst path from a data input
+# to each register that it reaches, for each scene.
 set inputs [get_ports {fab_* mem_* rx_data* rx_datak* rx_valid* scan_in*} -filter "direction == input"]
 set out [open $::env(OUT) w]
 foreach {mode scene} {func fast func slow shift shift_fast shift shift_slow} {
@@ -41,14 +40,6 @@ foreach {mode scene} {func fast func slow shift shift_fast shift shift_slow} {
   foreach path [find_timing_paths -path_delay min -scene $scene -from $inputs -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max 1000] {
     puts $out "port $mode $scene [get_full_name [get_property $path endpoint]] [get_property $path slack]"
-  }
-  foreach clock [all_clocks] {
-    foreach side {max min} {
-      set path [lindex [find_timing_paths -path_delay $side -scene $scene -to $clock -group_path_count 1] 0]
-      if {$path ne ""} {
-        puts $out "clock $mode $scene [get_name $clock] $side [get_property $path slack]"
-      }
-    }
   }
 }
 set_mode func
