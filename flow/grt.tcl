@@ -3,7 +3,7 @@ source $::env(FLOW_SCRIPTS)/checks.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
 source $::env(FLOW_SCRIPTS)/modes.tcl
 
-read_modes
+read_modes $::env(PORT_HOLD_MARGIN)
 source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 widen_hold
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt
 check_placement

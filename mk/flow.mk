@@ -134,7 +134,7 @@ FINAL_DEF = $(FINAL_DIR)/$(DESIGN_TOP).def
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
 LATE_SCRIPTS = $(FLOW_SCRIPTS) flow/report.tcl flow/modes.tcl $(SHIFT_SDC)
 
-LATE_ENV = $(FLOW_ENV) SHIFT_SDC=$(SHIFT_SDC) FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) PORT_HOLD_UNCERTAINTY=$(PORT_HOLD_UNCERTAINTY) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+LATE_ENV = $(FLOW_ENV) SHIFT_SDC=$(SHIFT_SDC) FAST_LIBS='$(FAST_LIBS)' HOLD_MARGIN=$(HOLD_MARGIN) SRAM_HOLD_UNCERTAINTY=$(SRAM_HOLD_UNCERTAINTY) PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) TX_ROOT_BUFFER=$(TX_ROOT_BUFFER) \
   CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) SCAN_ORDER_SKEW=$(SCAN_ORDER_SKEW) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) FILL_CELLS='$(FILL_CELLS)' \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
@@ -161,7 +161,7 @@ $(1): $$($(2)_DIR)/$$(DESIGN_TOP).odb
 $$($(2)_DIR)/$$(DESIGN_TOP).odb: $$($(2)_DIR)/inputs.sha256
 	$$(LATE_ENV) START_DB=$(3) OUT_DIR=$$($(2)_DIR) \
 	$$(PNR) -log $$($(2)_DIR)/$(1).log flow/$(1).tcl > /dev/null \
-	  || { tail -40 $$($(2)_DIR)/$(1).log; exit 1; }
+	  || { tail -40 $$($(2)_DIR)/$(1).log; rm -f $$@; exit 1; }
 	@cat $$($(2)_DIR)/timing.rpt
 endef
 $(eval $(call stage,cts,CTS,$(PLACE_DB)))
@@ -177,14 +177,14 @@ final: $(FINAL_GDS)
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
 	$(LATE_ENV) START_DB=$(ROUTE_DB) OUT_DIR=$(FINAL_DIR) \
 	$(PNR) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null \
-	  || { tail -40 $(FINAL_DIR)/final.log; exit 1; }
+	  || { tail -40 $(FINAL_DIR)/final.log; rm -f $@; exit 1; }
 	@cat $(FINAL_DIR)/timing.rpt
 
 $(FINAL_GDS): $(FINAL_DEF)
 	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd empty='fakeram.*' \
 	  -rd def_file=$(FINAL_DEF) -rd top=$(DESIGN_TOP) -rd out=$@ > $(FINAL_DIR)/stream.log 2>&1 \
-	  || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
+	  || { tail -20 $(FINAL_DIR)/stream.log; rm -f $@; exit 1; }
 
 # ROUTED FLOORPLAN CHECK
 # The routed layout is held to the same rules, with the chains in the
