@@ -115,3 +115,16 @@ ROUTE_ADJUSTMENT = 0.25
 FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
              DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# ECO
+# After routing, repair works on the extracted parasitics of both corners
+# and keeps the written hold uncertainty of 8 ps at the SRAM clock pins.
+# The registers behind the data inputs take 8 ps more, the gap that
+# sign-off reads there. The hold margin covers the 2.3 ps by which sign-off
+# read the fast corner's hold under the flow's on route_scan_order.
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 3
+ECO_SRAM_HOLD_UNCERTAINTY = 8
+ECO_PORT_HOLD_UNCERTAINTY = 16
+ECO_SLEW_MARGIN = 0
+ECO_CAP_MARGIN = 0

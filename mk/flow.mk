@@ -148,8 +148,9 @@ $(eval $(call stage,route,ROUTE,$(GRT_DB)))
 # FINAL VIEWS
 # The router's database is extracted and timed at both corners, and the
 # GDS is the DEF merged with the cells' layouts. The macros have no
-# layout and stay as their abstracts.
-final: $(FINAL_GDS)
+# layout and stay as their abstracts. The target goes on through the ECO
+# stage below, whose GDS is the last.
+final: $(FINAL_GDS) $(LAST_GDS)
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
 	$(LATE_ENV) START_DB=$(ROUTE_DB) OUT_DIR=$(FINAL_DIR) \
@@ -162,6 +163,55 @@ $(FINAL_GDS): $(FINAL_DEF)
 	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd empty='fakeram.*' \
 	  -rd def_file=$(FINAL_DEF) -rd top=$(DESIGN_TOP) -rd out=$@ > $(FINAL_DIR)/stream.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/stream.log; exit 1; }
+
+# ECO
+# Repair after routing starts from the router's database and the final
+# stage's parasitics. An unchanged layout keeps the final stage's views, so
+# the GDS is then a copy too. The LAST_ names give the layout that sign-off
+# and the hand-off read.
+ECO_DIR ?= $(FLOW_DIR)/eco
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
+FINAL_SPEF ?= $(FINAL_DIR)/$(DESIGN_TOP).spef
+FINAL_SDC = $(FINAL_DIR)/$(DESIGN_TOP).sdc
+ECO_DB = $(ECO_DIR)/$(DESIGN_TOP).odb
+ECO_DEF = $(ECO_DIR)/$(DESIGN_TOP).def
+ECO_GDS = $(ECO_DIR)/$(DESIGN_TOP).gds
+ECO_VIEWS = $(addprefix $(ECO_DIR)/$(DESIGN_TOP),.v .spef .sdc)
+LAST_DB = $(ECO_DB)
+LAST_DEF = $(ECO_DEF)
+LAST_GDS = $(ECO_GDS)
+LAST_NETLIST = $(ECO_DIR)/$(DESIGN_TOP).v
+LAST_SPEF = $(ECO_DIR)/$(DESIGN_TOP).spef
+LAST_SDC = $(ECO_DIR)/$(DESIGN_TOP).sdc
+
+ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SRAM_HOLD_UNCERTAINTY=$(ECO_SRAM_HOLD_UNCERTAINTY) ECO_PORT_HOLD_UNCERTAINTY=$(ECO_PORT_HOLD_UNCERTAINTY) \
+  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
+
+.PHONY: eco
+
+eco: $(ECO_GDS)
+
+$(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC): $(FINAL_DEF)
+$(ECO_VIEWS) $(ECO_DB): $(ECO_DEF)
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC) $(FUNC_SDC) \
+    flow/eco.tcl $(LATE_SCRIPTS) FORCE
+	$(call stamp,$(LATE_ENV) $(ECO_ENV))
+
+$(ECO_DEF): $(ECO_DIR)/inputs.sha256
+	$(LATE_ENV) $(ECO_ENV) START_DB=$(ROUTE_DB) START_SPEF=$(FINAL_SPEF) FINAL_DIR=$(FINAL_DIR) OUT_DIR=$(ECO_DIR) \
+	$(PNR) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null \
+	  || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
+	@grep '^eco:' $(ECO_DIR)/eco.log
+	@cat $(ECO_DIR)/timing.rpt
+
+$(ECO_GDS): $(ECO_DEF) $(FINAL_GDS)
+	if cmp -s $(ECO_DEF) $(FINAL_DEF); then cp $(FINAL_GDS) $@; else \
+	klayout -zz -r flow/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd empty='fakeram.*' \
+	  -rd def_file=$(ECO_DEF) -rd top=$(DESIGN_TOP) -rd out=$@ > $(ECO_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/stream.log; exit 1; }; fi
 
 # ROUTED PICTURE
 picture-route: $(FINAL_DIR)/$(DESIGN_TOP).png

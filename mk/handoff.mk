@@ -1,13 +1,12 @@
 # HAND-OFF VIEWS
 # The abstract, a timing model for each corner, the shift mode's constraints
-# and the pin order are written from the router's database and the final
-# parasitics. With copies of the final GDS, netlist, SPEF and functional
-# constraints they make up the hand-off folder.
+# and the pin order are written from the last database, that of the ECO
+# stage, and its parasitics. With copies of its GDS, netlist, SPEF and
+# functional constraints they make up the hand-off folder.
 
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS_SDC = $(VIEWS_DIR)/$(DESIGN_TOP)_views.sdc
-FINAL_VIEWS = $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_DIR)/$(DESIGN_TOP).sdc
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 HANDOFF_LIBS = $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib
 HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
@@ -15,7 +14,7 @@ HANDOFF_PINS = $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.csv
 HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .v .spef .sdc)
 HANDOFF_GRAY = $(HANDOFF_DIR)/$(DESIGN_TOP)_gray_bus.txt
 
-VIEWS_ENV = FLOW_SCRIPTS=flow DESIGN_TOP=$(DESIGN_TOP) START_DB=$(ROUTE_DB) OUT_DIR=$(HANDOFF_DIR)
+VIEWS_ENV = FLOW_SCRIPTS=flow DESIGN_TOP=$(DESIGN_TOP) START_DB=$(LAST_DB) OUT_DIR=$(HANDOFF_DIR)
 CORNER_LIBS_slow = $(SLOW_LIBS)
 CORNER_LIBS_fast = $(FAST_LIBS)
 
@@ -24,21 +23,18 @@ CORNER_LIBS_fast = $(FAST_LIBS)
 handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_SDC) $(HANDOFF_PINS) $(HANDOFF_COPIES) $(HANDOFF_GRAY)
 	@ls -l $^
 
-# The final stage writes these beside its DEF.
-$(FINAL_VIEWS): $(FINAL_DEF)
-
 # INPUT STAMPS
-$(VIEWS_DIR)/abstract.sha256: $(ROUTE_DB) flow/views.tcl FORCE
+$(VIEWS_DIR)/abstract.sha256: $(LAST_DB) flow/views.tcl FORCE
 	$(call stamp,abstract)
 
-$(VIEWS_DIR)/slow.sha256 $(VIEWS_DIR)/fast.sha256: $(VIEWS_DIR)/%.sha256: $(ROUTE_DB) $(FINAL_SPEF) $(VIEWS_SDC) \
+$(VIEWS_DIR)/slow.sha256 $(VIEWS_DIR)/fast.sha256: $(VIEWS_DIR)/%.sha256: $(LAST_DB) $(LAST_SPEF) $(VIEWS_SDC) \
     flow/views.tcl flow/checks.tcl FORCE
 	$(call stamp,$(CORNER_LIBS_$*) $(MACRO_LIBS))
 
-$(VIEWS_DIR)/shift.sha256: $(ROUTE_DB) $(FINAL_SPEF) $(SHIFT_SDC) flow/views.tcl flow/checks.tcl FORCE
+$(VIEWS_DIR)/shift.sha256: $(LAST_DB) $(LAST_SPEF) $(SHIFT_SDC) flow/views.tcl flow/checks.tcl FORCE
 	$(call stamp,$(SLOW_LIBS) $(MACRO_LIBS))
 
-$(VIEWS_DIR)/pins.sha256: $(FINAL_DEF) flow/pin_order.py FORCE
+$(VIEWS_DIR)/pins.sha256: $(LAST_DEF) flow/pin_order.py FORCE
 	$(call stamp,pins)
 
 # CONSTRAINTS FOR THE TIMING MODELS
@@ -61,7 +57,7 @@ $(HANDOFF_LEF): $(VIEWS_DIR)/abstract.sha256
 $(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/%.sha256
 	@mkdir -p $(HANDOFF_DIR)
 	$(VIEWS_ENV) VIEW=$* VIEW_LIBS='$(CORNER_LIBS_$*)' MACRO_LIBS='$(MACRO_LIBS)' VIEW_SDC=$(VIEWS_SDC) \
-	SPEF=$(FINAL_SPEF) RC_SETTINGS=$(RC_SETTINGS) \
+	SPEF=$(LAST_SPEF) RC_SETTINGS=$(RC_SETTINGS) \
 	$(PNR) -log $(VIEWS_DIR)/$*.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 
@@ -69,22 +65,22 @@ $(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/%.sha256
 $(HANDOFF_SHIFT_SDC): $(VIEWS_DIR)/shift.sha256
 	@mkdir -p $(HANDOFF_DIR)
 	$(VIEWS_ENV) VIEW=shift VIEW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' VIEW_SDC=$(SHIFT_SDC) \
-	SPEF=$(FINAL_SPEF) RC_SETTINGS=$(RC_SETTINGS) \
+	SPEF=$(LAST_SPEF) RC_SETTINGS=$(RC_SETTINGS) \
 	$(PNR) -log $(VIEWS_DIR)/shift.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/shift.log; exit 1; }
 
 # PIN ORDER
 $(HANDOFF_PINS): $(VIEWS_DIR)/pins.sha256
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) flow/pin_order.py --def $(FINAL_DEF) --out $@
+	$(PYTHON) flow/pin_order.py --def $(LAST_DEF) --out $@
 
-# FINAL VIEWS
-$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(FINAL_DIR)/%
+# LAST VIEWS
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(ECO_DIR)/%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # GRAY-BUS REPORT
-$(HANDOFF_GRAY): $(FINAL_DEF) $(FINAL_SPEF) scripts/gray_bus.tcl
+$(HANDOFF_GRAY): $(LAST_DEF) $(LAST_SPEF) scripts/gray_bus.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$(MAKE) gray-bus
 	cp $(CHECKS_DIR)/gray_bus/gray_bus.txt $@
