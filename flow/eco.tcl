@@ -45,7 +45,6 @@ set before [cell_states $block]
 # Cells stand where the router left them, so repair may add and resize
 # cells but moves none. Limits go first, then setup, then hold at both
 # corners in both modes.
-global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 
@@ -72,17 +71,37 @@ set after [cell_states $block]
 dict for {name state} $after {
   if {![dict exists $before $name]} {
     lappend added $name
-  } elseif {$state eq [dict get $before $name]} {
-    continue
-  } elseif {[lindex $state 0] ne [lindex [dict get $before $name] 0]} {
-    lappend resized $name
-  }
-  foreach {pin net} [lindex $state 3] {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] 3] {
+    foreach {pin net} [lindex $state 3] {
       dict set touched $net 1
+    }
+    continue
+  }
+  set old [dict get $before $name]
+  if {$state eq $old} continue
+
+  # A cell that changed its master or place takes all its nets along. On a
+  # cell that kept both, only the nets of the pins that moved count, so a
+  # flop given a hold buffer keeps its clock and scan enable wires.
+  if {[lrange $state 0 2] ne [lrange $old 0 2]} {
+    if {[lindex $state 0] ne [lindex $old 0]} {
+      lappend resized $name
+    }
+    foreach {pin net} [concat [lindex $old 3] [lindex $state 3]] {
+      dict set touched $net 1
+    }
+    continue
+  }
+  set old_pins [lindex $old 3]
+  set new_pins [lindex $state 3]
+  foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+    if {$old_net ne $new_net} {
+      foreach net [list $old_net $new_net] {
+        if {$net ne ""} {
+          dict set touched $net 1
+        }
+      }
     }
   }
 }
@@ -112,7 +131,6 @@ foreach name $removed {
 # this run, or make would see them older than their inputs.
 if {![dict size $touched]} {
   close $changes
-  global_route -end_incremental
   puts "eco: no change, the final stage's views stand"
   file copy -force $::env(START_DB) $out/$top.odb
   foreach suffix {def v sdc spef} {
@@ -158,7 +176,10 @@ foreach name [dict keys $moving] {
 
 # ROUTING
 # Every net whose pins changed loses its wires and is routed again, first
-# as guides and then in detail. The others keep their wires.
+# as guides and then in detail. The others keep their wires. The session
+# opens after repair and placement, so the nets it routes again are those
+# whose wires are taken off here.
+global_route -start_incremental
 set rerouted 0
 dict for {name value} $touched {
   set net [$block findNet $name]
@@ -174,16 +195,43 @@ global_connect
 check_placement
 check_supplies
 
+proc violation_count {file} {
+  set report [open $file]
+  set count [regexp -all {bbox = } [read $report]]
+  close $report
+  return $count
+}
+
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top_layer
 set violations $out/violations.rpt
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer -output_drc $violations -verbose 1
-set count [regexp -all {bbox = } [read [set report [open $violations]]]]
-close $report
+set count [violation_count $violations]
+set route incremental
 
-puts $changes "rerouted [expr {$rerouted}] nets"
+# FULL ROUTE
+# On a routed database read back from disk, the router takes up the wires
+# of port nets that start beyond the die edge whenever it has work to do,
+# and then leaves some of them open at the port buffers. If the incremental
+# route ends with violations, every signal and clock net is routed again on
+# its guides, as in the route stage, which closes in about a minute.
+if {$count} {
+  puts "eco: $count router violations after the incremental route, routing every net again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer -output_drc $violations -verbose 1
+  set count [violation_count $violations]
+  set route full
+}
+check_placement
+check_supplies
+
+puts $changes "rerouted [expr {$rerouted}] nets, $route route"
 close $changes
-puts [format "eco: %d cells added, %d resized, %d removed, %d nets rerouted, %d router violations" \
-  [llength $added] [llength $resized] [llength $removed] $rerouted $count]
+puts [format "eco: %d cells added, %d resized, %d removed, %d nets rerouted, %s route, %d router violations" \
+  [llength $added] [llength $resized] [llength $removed] $rerouted $route $count]
 
 # RESULTS
 # As in the route and final stages, the database is written before
