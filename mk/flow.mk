@@ -150,7 +150,7 @@ $(eval $(call stage,route,ROUTE,$(GRT_DB)))
 # GDS is the DEF merged with the cells' layouts. The macros have no
 # layout and stay as their abstracts. The target goes on through the ECO
 # stage below, whose GDS is the last.
-final: $(FINAL_GDS) $(LAST_GDS)
+final: $(FINAL_GDS)
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha256
 	$(LATE_ENV) START_DB=$(ROUTE_DB) OUT_DIR=$(FINAL_DIR) \
@@ -190,7 +190,7 @@ ECO_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN
 
 .PHONY: eco
 
-eco: $(ECO_GDS)
+eco final: $(LAST_GDS)
 
 $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDC): $(FINAL_DEF)
 $(ECO_VIEWS) $(ECO_DB): $(ECO_DEF)
