@@ -114,3 +114,15 @@ ROUTE_ADJUSTMENT = 0.25
 FILL_CELLS = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
              DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# ECO
+# After routing, repair works on the flow's extraction at both corners.
+# There sign-off read hold at most 4.6 ps worse at the registers, 5.9 ps on
+# the paths from the data inputs and 6.3 ps at the SRAM inputs
+# (runs/hold_correlation.rst), so hold is repaired to 6 ps, and the SRAM
+# clock pins carry 1 ps more uncertainty than the constraints.
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 6
+ECO_SRAM_HOLD_UNCERTAINTY = 9
+ECO_SLEW_MARGIN = 0
+ECO_CAP_MARGIN = 0

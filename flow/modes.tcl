@@ -33,10 +33,10 @@ proc widen_hold {} {
 # buffers alone, because hold buffers on them crowd the pins at the core
 # edge, where the router left them open. The scan inputs have no port
 # buffer. The nets are released again before routing.
-proc repair_hold {} {
+proc repair_hold {margin args} {
   set inputs [get_ports {fab_* mem_* rx_data* rx_datak* rx_valid*} -filter "direction == input"]
   set port_nets [get_nets -of_objects $inputs]
   set_dont_touch $port_nets
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $margin {*}$args
   unset_dont_touch $port_nets
 }

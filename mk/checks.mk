@@ -7,21 +7,19 @@ CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 SIMULATE ?= tools/simulate
 
 # Each check takes the latest layout that carries what it measures, and the
-# final layout comes with the parasitics that the flow extracted from it.
+# last layout, that of the ECO stage, comes with its extracted parasitics.
 ROUTE_DEF ?= $(ROUTE_DIR)/$(DESIGN_TOP).def
 ROUTE_NETLIST ?= $(ROUTE_DIR)/$(DESIGN_TOP).v
 CTS_DEF ?= $(CTS_DIR)/$(DESIGN_TOP).def
 CTS_NETLIST ?= $(CTS_DIR)/$(DESIGN_TOP).v
-FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
-FINAL_SPEF ?= $(FINAL_DIR)/$(DESIGN_TOP).spef
-GRAY_BUS_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(PLACE_DEF))
-SLVT_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(PLACE_DEF))
-CLOCK_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(ROUTE_DEF)) $(CTS_DEF))
-SCAN_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(ROUTE_NETLIST) $(CTS_NETLIST)) $(PLACE_NETLIST))
+GRAY_BUS_DEF ?= $(firstword $(wildcard $(LAST_DEF) $(ROUTE_DEF)) $(PLACE_DEF))
+SLVT_DEF ?= $(firstword $(wildcard $(LAST_DEF) $(ROUTE_DEF)) $(PLACE_DEF))
+CLOCK_DEF ?= $(firstword $(wildcard $(LAST_DEF) $(ROUTE_DEF)) $(CTS_DEF))
+SCAN_NETLIST ?= $(firstword $(wildcard $(LAST_NETLIST) $(ROUTE_NETLIST) $(CTS_NETLIST)) $(PLACE_NETLIST))
 # The clock tree stage orders the chains again and writes its own chain file.
 SCAN_CHAIN_FILE ?= $(if $(filter $(PLACE_NETLIST),$(SCAN_NETLIST)),$(PLACE_DIR),$(CTS_DIR))/scan_chains.json
-RESET_X_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST) $(ROUTE_NETLIST) $(PLACE_NETLIST)) $(SYN_NETLIST))
-spef_of = $(if $(filter $(FINAL_DEF),$(1)),$(FINAL_SPEF))
+RESET_X_NETLIST ?= $(firstword $(wildcard $(LAST_NETLIST) $(ROUTE_NETLIST) $(PLACE_NETLIST)) $(SYN_NETLIST))
+spef_of = $(if $(filter $(LAST_DEF),$(1)),$(LAST_SPEF))
 
 CHECK_ENV = CHECK_TOP=$(DESIGN_TOP) CHECK_LEFS='$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' CHECK_SDC='$(FUNC_SDC)' \
   CHECK_RC_SCRIPT=$(RC_SETTINGS) CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules

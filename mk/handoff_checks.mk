@@ -58,7 +58,7 @@ check-timing-model-bad:
 # ABSTRACT
 ABSTRACT_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
 SUPPLY_PIN_LAYER = M9
-abstract_check = $(PYTHON) scripts/check_abstract.py --def $(FINAL_DEF) --plan $(FLOORPLAN_DIR)/plan.json \
+abstract_check = $(PYTHON) scripts/check_abstract.py --def $(LAST_DEF) --plan $(FLOORPLAN_DIR)/plan.json \
   --top $(DESIGN_TOP) --signal-layers $(ABSTRACT_BLOCKED_LAYERS) --strap-layer $(SUPPLY_PIN_LAYER)
 
 check-abstract:

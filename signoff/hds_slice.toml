@@ -8,8 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/syn/hds_slice.v"
-def = "$build/flow/final/hds_slice.def"
-gds = "$build/flow/final/hds_slice.gds"
+def = "$build/flow/eco/hds_slice.def"
+gds = "$build/flow/eco/hds_slice.gds"
 
 # MODES
 
