@@ -57,3 +57,9 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	  || { tail -30 eqcheck.log; exit 1; }
 	@tail -5 $(EQUIV_DIR)/eqcheck.log
 	@touch $@
+
+# ECO OPTIONS
+# The router's own repair options after routing: routed cells stay where
+# they are, and hold is repaired only at the endpoints that miss.
+ECO_REPAIR_OPTIONS = -skip_cell_moves
+ECO_HOLD_OPTIONS = -hold_missed_only -skip_cell_moves
