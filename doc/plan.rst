@@ -459,14 +459,26 @@ that the 8-word payload queue covers the read latency. Once the fabric pauses,
 queued lines leave at the link rate, which is 5.31 core cycles for a PIO_WR of
 a header and four words.
 
-A line cuts through when the ring is empty and fewer than two beats wait in
-the holding queue. Its first beat moves in the cycle that it is chosen, so a
-stream at the link rate stays on the direct path. A faster stream fills the
-payload queue and spills. A burst of N lines at the full rate of ``fab_req``,
-of which the first k cut through, is therefore written first and sent after,
-and ``pio_line_cycles`` is about (4N + 5.31(N - k)) / (N - 1). The workload's
-burst has N = 24 and k = 2, which gives 9.25. The 8 cycles of the table hold
-only while the fabric leaves the port a free cycle for every write.
+A line cuts through when the ring is empty, fewer than two beats wait in
+the holding queue, no PIO_RD is queued, no queued rows are on their way to
+the payload queue, the payload queue has room for four words and the
+partner has a credit. Its first beat moves in the cycle that it is chosen,
+so a stream at the link rate stays on the direct path. A faster stream
+fills the payload queue and spills, and once one line is queued every
+later line of the burst is queued too.
+
+A burst of N lines at the full rate of ``fab_req``, of which the first k
+cut through, is therefore written first and sent after. Because
+``fab_req`` never back-pressures a PIO write, every port cycle of the burst
+is a row write, and the queued lines then leave at the link rate. The
+bench judges ``pio_line_cycles`` against (4N + 5.31(N - k)) / (N - 1), an
+upper bound that counts the first line's own time, with k = 2. The
+workload's burst has N = 24, which gives 9.25, and it measures 9.00. The
+8 cycles of the table hold only while the fabric leaves the port a free
+cycle for every write. For such a burst they would need the row reads to
+run during the burst, with about 57 beats of holding queue for the writes
+that they displace, or about 7 lines cut through, which the 8-word payload
+queue does not allow.
 
 A victim stream at the full rate of ``fab_req`` fills ``u_vbuf``'s port, so
 the extra reads for held lines slow the victims' memory writes until

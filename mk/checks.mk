@@ -129,3 +129,10 @@ checks-selftest: $(CELL_MODELS)
 	$(call expect_exit,reset-x-no-simulator,$(PYTHON) scripts/reset_x.py --label case \
 	  --design $(CHECK_CASES)/reset_x_unreset.sv --models $(CELL_MODELS) \
 	  --simulator absent-simulator --out $(SELFTEST_DIR)/reset_x,2)
+
+# CELL COUNT
+# Standard cells and their area in the last layout, without fill, taps and
+# macros, as the run table gives them.
+.PHONY: cell-count
+cell-count:
+	$(PYTHON) scripts/cell_count.py --def $(LAST_DEF) --lef $(SC_LEFS) $(MACRO_LEFS)
