@@ -45,6 +45,7 @@ module hds_fabric_model (
   bit     eager = 1'b0;              // answer snoops at once and never stall
   real    pio_write_pace = 0.0;      // core cycles from one PIO write to the next, 0 for back to back
   real    pio_write_due = 0.0;
+  bit     pio_gate = 1'b0;           // hold the next PIO write until the bench opens the gate
 
   // CPU CACHE
   cpu_line_t cpu[logic [39:0]];
@@ -137,6 +138,8 @@ module hds_fabric_model (
   int           snoop_wait_cycles = 0;
   int           pio_flush_need[logic [5:0]];   // flushes that must be answered before this PIO read's data
   longint       victim_writes = 0;             // set by the bench from the memory side
+  longint       pio_writes_accepted = 0;
+  longint       pio_write_dones = 0;
   bit           link_went_down = 1'b0;
 
   // PIO write stream measurement
@@ -293,6 +296,8 @@ module hds_fabric_model (
         cpu[line] = '{state: LINE_DIRTY, data: record_data(op), check: record_check(op)};
       end
       OP_PIO_WR: begin
+        if (pio_gate)
+          return 1'b0;
         if (pio_write_pace > 0.0 && real'(core_cycle) < pio_write_due)
           return 1'b0;
         if (pio_write_credits == 0)
@@ -356,6 +361,9 @@ module hds_fabric_model (
       end
       OP_ANSWER_GAP: begin
         answer_gap = int'(record_arg(op)[15:0]);
+      end
+      OP_PIO_GATE: begin
+        pio_gate = record_arg(op)[0];
       end
       default: fail($sformatf("bench: fabric program op %h", record_op(op)));
     endcase
@@ -501,7 +509,10 @@ module hds_fabric_model (
           pio_read_credits++;
           note_pio_read_done(receive_tag);
         end
-        default: pio_write_credits++;
+        default: begin
+          pio_write_credits++;
+          pio_write_dones++;
+        end
       endcase
       outstanding.delete(receive_tag);
       pio_flush_need.delete(receive_tag);
@@ -592,8 +603,10 @@ module hds_fabric_model (
           note($sformatf("fab_req cmd %0d tag %0d addr %h accepted", head.command, head.tag, head.address));
           if (head.command == FAB_VICTIM)
             victims_accepted++;
-          if (head.command == FAB_PIO_WR)
+          if (head.command == FAB_PIO_WR) begin
             pio_write_accept_cycle.push_back(core_cycle);
+            pio_writes_accepted++;
+          end
           if (head.command inside {FAB_PIO_WR, FAB_PIO_RD})
             note_pio_accepted();
         end

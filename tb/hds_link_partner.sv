@@ -57,6 +57,7 @@ module hds_link_partner (
   int     grant_posted = 16;              // partner credits for the next link-up
   int     grant_nonposted = 4;
   int     answer_delay_max = 40;
+  bit     hold_returns = 1'b0;            // return no credits, so the slice has only the grants
   bit     broken_align = 1'b0;            // send one align word on lane 0 alone
 
   // LINK STATE
@@ -754,6 +755,10 @@ module hds_link_partner (
         hds_slice_tb.u_memory.start_measure(int'(record_arg(head)[15:0]), 1'b1, 1'b0);
         void'(link_program.pop_front());
       end
+      OP_HOLD_CREDITS: begin
+        hold_returns = record_arg(head)[0];
+        void'(link_program.pop_front());
+      end
       OP_PARTNER_CREDITS: begin
         grant_posted = int'(record_arg(head)[7:0]);
         grant_nonposted = int'(record_arg(head)[15:8]);
@@ -772,7 +777,7 @@ module hds_link_partner (
       // the packets after a reset go once it is over
       OP_RESET: begin
         if (!reset_asked) begin
-          hds_slice_tb.reset_request = int'(record_arg(head)[7:0]);
+          hds_slice_tb.reset_request = int'(record_arg(head)[15:0]);
           resets_before = hds_slice_tb.reset_count;
           reset_asked = 1'b1;
         end else if (hds_slice_tb.reset_count > resets_before) begin
@@ -801,7 +806,7 @@ module hds_link_partner (
     if (state == LINK_UP) begin
       if (!hold_pio_reads && pio_reads.size() > 0 && pio_reads[0].due <= core_cycle)
         answer_pio_read(pio_reads.pop_front());
-      if ((return_posted > 0 || return_nonposted > 0) && core_cycle >= return_due) begin
+      if ((return_posted > 0 || return_nonposted > 0) && core_cycle >= return_due && !hold_returns) begin
         control_queue.push_back(credit_packet(return_posted, return_nonposted, 1'b0));
         partner_posted += return_posted;
         partner_nonposted += return_nonposted;

@@ -381,6 +381,44 @@ module hds_slice_tb;
     reset_domain(2, 6);
   endtask
 
+  // Let the held PIO write line go `lead` core cycles after this task starts and assert the lane 2
+  // reset after two, so that over the range of leads the link falls while the line passes
+  // straight to the transmitter. No other PIO write may follow before the link is up, since a
+  // line discarded meanwhile would hide a skip count left over for the next line.
+  task automatic cut_direct_pio_line(int lead);
+    longint start;
+    start = core_cycle;
+    while (!(u_fabric.pio_gate && fabric_program.size() > 0 && record_op(fabric_program[0]) == OP_PIO_WR)) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 1000)
+        finish_fail("bench: no PIO write held for the direct line cut");
+    end
+    fork
+      begin
+        repeat (lead) @(posedge core_clk);
+        u_fabric.pio_gate = 1'b0;
+      end
+    join_none
+    repeat (2) @(posedge core_clk);
+    reset_domain(3, lead + $urandom_range(12, 3));
+  endtask
+
+  // Assert the lane 2 reset `delay` core cycles after the first line of a queued run is seen on
+  // the link, while the later lines of the run are read from the PIO queue one by one.
+  task automatic cut_queued_pio_line(int delay);
+    longint start;
+    longint seen;
+    start = core_cycle;
+    seen = u_partner.pio_writes_seen;
+    while (u_partner.pio_writes_seen == seen) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 1000)
+        finish_fail("bench: queued PIO run not sent for the queued line cut");
+    end
+    repeat (delay) @(posedge core_clk);
+    reset_domain(3, $urandom_range(12, 3));
+  endtask
+
   // Everything pending may now be cut short by the reset.
   function automatic void loosen_pending();
     line_expect entry;
@@ -465,6 +503,37 @@ module hds_slice_tb;
 
   bit uncertain[logic [39:0]];
 
+  // PIO write counts at the last barrier
+  longint phase_pio_accepted = 0;
+  longint phase_pio_sent = 0;
+  longint phase_pio_done = 0;
+  int     phase_link_downs = 0;
+
+  // In a phase without a link-down, every PIO write that fab_req accepted is sent on the link
+  // exactly once and answered done exactly once. The expectations check order and data. A write
+  // is done once its header is queued, so the last lines may still be on their way to the lanes.
+  task automatic check_pio_writes(string where);
+    longint start;
+    longint accepted;
+    longint sent;
+    longint done;
+    start = core_cycle;
+    accepted = u_fabric.pio_writes_accepted - phase_pio_accepted;
+    while (link_downs == phase_link_downs && u_partner.pio_writes_seen - phase_pio_sent < accepted &&
+           core_cycle - start < 400)
+      @(posedge core_clk);
+    sent = u_partner.pio_writes_seen - phase_pio_sent;
+    done = u_fabric.pio_write_dones - phase_pio_done;
+    if (link_downs == phase_link_downs)
+      check(sent == accepted && done == accepted,
+            $sformatf("%0d PIO writes accepted since the last barrier, %0d sent on the link and %0d answered done at %s",
+                      accepted, sent, done, where));
+    phase_pio_accepted = u_fabric.pio_writes_accepted;
+    phase_pio_sent = u_partner.pio_writes_seen;
+    phase_pio_done = u_fabric.pio_write_dones;
+    phase_link_downs = link_downs;
+  endtask
+
   // Wait until nothing is outstanding, then for the slice to return every credit.
   task automatic settle(string where);
     longint start;
@@ -503,13 +572,15 @@ module hds_slice_tb;
         automatic int which = reset_request;
         reset_request = -1;
         strict_reset = which[4];
-        if (which % 16 != 8)
+        if (!(which % 16 inside {8, 9, 10}))
           repeat ($urandom_range(reset_delay_max, 1)) @(posedge core_clk);
         case (which % 16)
           0: reset_core_mid_burst(which % 16);
           6: break_alignment();
           7: retime_lanes();
           8: reset_lane_at_word();
+          9: cut_direct_pio_line(which >> 8);
+          10: cut_queued_pio_line(which >> 8);
           default: reset_domain(which % 16, which[5] ? LONG_RESET_CYCLES : $urandom_range(12, 3), which[5]);
         endcase
         wait_link_up("a reset");
@@ -517,6 +588,7 @@ module hds_slice_tb;
       if (barrier_link == barrier_passed + 1 && barrier_fabric == barrier_passed + 1) begin
         settle($sformatf("barrier %0d", barrier_passed + 1));
         check_coherence();
+        check_pio_writes($sformatf("barrier %0d", barrier_passed + 1));
         drop_optional();
         pio_read_space.delete();
         u_fabric.answered_lines.delete();
@@ -531,10 +603,11 @@ module hds_slice_tb;
         finish_fail($sformatf("no progress for %0d cycles: %s", HANG_CYCLES, pending_text()));
     end
     settle("the end");
+    check_pio_writes("the end");
   endtask
 
   // Reset codes: [3:0] the domain or event, [4] strict, [5] held long with every PIO request
-  // answered before the release.
+  // answered before the release, [15:8] the delay of a timed PIO write cut.
   int reset_request = -1;
   bit strict_reset = 1'b0;             // the case knows which lines were complete
   localparam int LONG_RESET_CYCLES = 400;
@@ -563,7 +636,7 @@ module hds_slice_tb;
           fabric_program.push_back(records[i]);
         end
         OP_FILL, OP_VICTIM, OP_STORE, OP_PIO_WR, OP_PIO_RD, OP_MEASURE_PIO, OP_AWAIT, OP_SNOOP_DELAY,
-        OP_AWAIT_SNOOP, OP_FILL_FIRST, OP_ANSWER_GAP: begin
+        OP_AWAIT_SNOOP, OP_FILL_FIRST, OP_ANSWER_GAP, OP_PIO_GATE: begin
           fabric_program.push_back(records[i]);
           to_fabric = 1'b1;
         end

@@ -303,6 +303,8 @@ package hds_tb_pkg;
   localparam logic [7:0] OP_FILL_FIRST    = 8'h50;
   localparam logic [7:0] OP_MEMORY_LATENCY = 8'h51;
   localparam logic [7:0] OP_ANSWER_GAP    = 8'h52;
+  localparam logic [7:0] OP_PIO_GATE      = 8'h53;
+  localparam logic [7:0] OP_HOLD_CREDITS  = 8'h54;
 
   // Bit 7 of op marks an expectation that a reset in its phase may cancel.
   function automatic logic [7:0]   record_op(record_t r);    return {1'b0, r[750:744]}; endfunction
