@@ -23,7 +23,7 @@ OP = {
     "MEASURE_LINK": 0x44, "MEASURE_PIO": 0x45, "WAIT": 0x46, "PARTNER_CREDITS": 0x47,
     "RESET": 0x48, "WAIT_PIO_READ": 0x49, "AWAIT": 0x4A, "SNOOP_DELAY": 0x4B, "HOLD_MEMORY": 0x4C,
     "EXPECT_INIT": 0x4D, "GRANT": 0x4E, "AWAIT_SNOOP": 0x4F, "FILL_FIRST": 0x50, "MEMORY_LATENCY": 0x51,
-    "ANSWER_GAP": 0x52,
+    "ANSWER_GAP": 0x52, "PIO_GATE": 0x53, "HOLD_CREDITS": 0x54,
 }
 
 # RESET CODES OF THE BENCH
@@ -32,6 +32,8 @@ RESET_TX = 5
 BROKEN_ALIGN = 6
 RETIME_LANES = 7
 LANE0_AT_WORD = 8    # lane 0 reset with the last word of the latest DMA_WR on the pins
+PIO_DIRECT_CUT = 9   # lane 2 reset, then the held PIO write goes after the delay
+PIO_QUEUED_CUT = 10  # lane 2 reset at the delay after the first PIO write of a run is sent
 STRICT = 16          # the expectations pending at the reset stay required
 LONG = 32            # held long, and every PIO request answered before the release
 OPTIONAL = 0x80
@@ -976,6 +978,17 @@ def races_case(seed=61):
 
 
 PIO_STALL_READS = 2
+PIO_CUT_LEADS = 8          # core cycles to the release of the direct line, the reset at 2
+PIO_CUT_DELAYS = 10        # core cycles from the first sent line of a queued run to the reset
+PIO_BURST_LINES = 8
+
+
+def pio_burst(case, base, lines=PIO_BURST_LINES):
+    """Full lines that queue for want of posted credits, then leave on one grant."""
+    for line in range(lines):
+        case.pio_write(PIO_BASE + base + 64 * line, random_words(case.rng, 4))
+    case.marker("WAIT", 60)
+    case.marker("GRANT", lines)
 
 
 def link_down_case(seed=71):
@@ -1083,6 +1096,39 @@ def link_down_case(seed=71):
         case.barrier()
         case.dma_read(bus, 4)
         case.barrier()
+
+    # From here the partner grants posted credits only by hand, so every burst after a link-up
+    # queues in the slice before it leaves.
+    case.marker("HOLD_CREDITS", 1)
+    case.marker("PARTNER_CREDITS", 4 << 8)
+
+    # link-downs while a PIO write line passes straight to the transmitter
+    for lead in range(PIO_CUT_LEADS):
+        case.loose = True
+        case.marker("GRANT", 1)
+        case.marker("WAIT", 50)
+        case.marker("PIO_GATE", 1)
+        case.pio_write(PIO_BASE + 0x2000, random_words(rng, 4))
+        case.marker("RESET", PIO_DIRECT_CUT | lead << 8)
+        case.loose = False
+        case.barrier()
+        pio_burst(case, 0x2400)
+        case.barrier()
+
+    # link-downs while the mask row of a queued line is read
+    for delay in range(PIO_CUT_DELAYS):
+        case.loose = True
+        for line in range(12):
+            case.pio_write(PIO_BASE + 0x2800 + 64 * line, random_words(rng, 4))
+        case.marker("WAIT", 100)
+        case.marker("GRANT", 12)
+        case.marker("RESET", PIO_QUEUED_CUT | delay << 8)
+        case.loose = False
+        case.barrier()
+        pio_burst(case, 0x2C00)
+        case.barrier()
+
+    case.marker("HOLD_CREDITS", 0)
     return case
 
 
