@@ -593,8 +593,11 @@ Run                    Checks
 ``+test=dirty_pio``    all-dirty DMA reads, PIO completions after DMA writes
 ``+test=races``        Murphi counterexamples and victim races on one line
 ``+test=link_down``    link-down effects and the initial credits after it,
-                       and nine lane 0 resets whose first edge carries the
-                       last word of a line
+                       nine lane 0 resets whose first edge carries the
+                       last word of a line, and lane resets while a PIO
+                       write line passes straight to the transmitter or
+                       has its mask row read, each followed by a burst
+                       that must leave exactly once with its data
 ====================== =======================================================
 
 The RX unit bench runs at ``EB_DEPTH`` 12, 16, 20 and 24, and measures the
