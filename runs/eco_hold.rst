@@ -94,6 +94,8 @@ fanout limit is broken before or after. The routed wire grows from
 the GDS included, and a second run gave the same DEF, netlist, SDC, SPEF
 and database to the byte. So did a rebuild of the whole demonstration from
 the clock tree stage with four threads in place of three.
+``make equivalence``, given the ECO stage's netlist in place of the placed
+one, proves it equal to the RTL with ``scan_en`` held low.
 
 Sign-off
 --------
