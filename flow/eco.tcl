@@ -195,34 +195,21 @@ global_connect
 check_placement
 check_supplies
 
-proc violation_count {file} {
-  set report [open $file]
-  set count [regexp -all {bbox = } [read $report]]
-  close $report
-  return $count
-}
-
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top_layer
+# DETAILED ROUTE
+# On a routed database read back from disk, the router can take up the
+# wires of port nets whenever it has work to do, and leave some of them
+# open. If the incremental route ends with violations, the route starts
+# again on its guides as in the route stage.
+set dbu [$block getDbUnitsPerMicron]
+lassign [split $::env(SIGNAL_LAYERS) -] route_bottom route_top
 set violations $out/violations.rpt
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer -output_drc $violations -verbose 1
-set count [violation_count $violations]
+source $::env(FLOW_SCRIPTS)/route_procs.tcl
+route_details
+set count [llength [violation_boxes $violations]]
 set route incremental
-
-# FULL ROUTE
-# On a routed database read back from disk, the router takes up the wires
-# of port nets that start beyond the die edge whenever it has work to do,
-# and then leaves some of them open at the port buffers. If the incremental
-# route ends with violations, every signal and clock net is routed again on
-# its guides, as in the route stage, which closes in about a minute.
 if {$count} {
-  puts "eco: $count router violations after the incremental route, routing every net again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top_layer -output_drc $violations -verbose 1
-  set count [violation_count $violations]
+  puts "eco: $count router violations after the incremental route, starting again"
+  set count [start_again $count]
   set route full
 }
 check_placement

@@ -56,12 +56,31 @@ foreach row [$block getRows] {
 }
 
 # PINS
+# The plan gives each pin's place on the die edge. The pin shape is set
+# inside the die with its outer end on the edge, because a shape centred on
+# the edge reaches beyond the die, and the router then left some port nets
+# open at their port buffers.
+set die_box [$block getDieArea]
+set die_width [expr {[$die_box xMax] / double($dbu)}]
+set die_height [expr {[$die_box yMax] / double($dbu)}]
+set pin_length 0.288
+set pin_width 0.024
 foreach entry $plan_pins {
   lassign $entry name layer x y
-  if {$layer eq "M4"} {
-    set size {0.288 0.024}
+  set inset [expr {$pin_length / 2}]
+  if {$x == 0} {
+    set x $inset
+  } elseif {abs($x - $die_width) < 0.001} {
+    set x [expr {$die_width - $inset}]
+  } elseif {$y == 0} {
+    set y $inset
   } else {
-    set size {0.024 0.288}
+    set y [expr {$die_height - $inset}]
+  }
+  if {$layer eq "M4"} {
+    set size [list $pin_length $pin_width]
+  } else {
+    set size [list $pin_width $pin_length]
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
 }
