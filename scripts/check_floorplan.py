@@ -473,11 +473,12 @@ def check_pins(design, plan):
             fault(f"pin {name} is not placed")
             continue
         placed += 1
+        x, y = pin["at"]
         x0, y0, x1, y1 = pin["shape"] or (pin["at"] * 2)
         if x0 < die[0] or y0 < die[1] or x1 > die[2] or y1 > die[3]:
             fault(f"pin {name} reaches beyond the die")
-        touched = [side for side, touches in (("north", y1 == die[3]), ("south", y0 == die[1]),
-                                             ("west", x0 == die[0]), ("east", x1 == die[2])) if touches]
+        touched = [side for side, touches in (("north", y1 >= die[3]), ("south", y0 <= die[1]),
+                                             ("west", x0 <= die[0]), ("east", x1 >= die[2])) if touches]
         actual = touched[0] if len(touched) == 1 else None
         if actual != edge:
             fault(f"pin {name} is on the {actual} edge, not the {edge}")
