@@ -21,7 +21,7 @@ detail, and the stage writes the views again, extracts both corners and
 times them. ``changes.rpt`` lists every cell added, resized or removed,
 and the log gives slack before and after for each clock and check.
 
-Settings are in the ECO part of ``flow/config.mk``:
+The demonstration below ran with these settings:
 
 ============================== ===== ========================================
 Setting                        Value Reason
@@ -34,6 +34,15 @@ Setting                        Value Reason
                                      sign-off reads worse at those registers
 ``ECO_SETUP_MARGIN``           0 ps  sign-off read setup better than the flow
 ============================== ===== ========================================
+
+The endpoint comparison of runs/hold_correlation.rst then replaced them
+(``flow/config.mk``, ECO part): hold is repaired to 6 ps, the largest gap
+to sign-off on the flow's extraction being 6.3 ps, the SRAM clock pins
+carry 9 ps, and the registers behind the data inputs no added
+uncertainty. The route steps moved into ``flow/route_procs.tcl``, which the
+route stage shares, so the ECO stage now starts again with another seed
+where the incremental route leaves violations, rather than routing every
+net once more.
 
 The unchanged layout
 --------------------
@@ -151,12 +160,7 @@ Open
 ----
 
 * The stage makes one round. A second repair after the full route would
-  take back what the new wires cost, and ``ECO_PORT_HOLD_UNCERTAINTY``
-  should rise to about 20 ps after the reading at ``skid_beat[149]``.
-  Neither was tried.
-* Sign-off reads the final stage's DEF and GDS until its configuration
-  names the ECO stage's. The project's checks (Gray buses, clock report,
-  SLVT share, scan shift, reset) also still read the final stage's views,
-  and only slack was run on the demonstration's ECO layout. The scan
-  chains only gain buffers.
-* The margin of 3 ps rests on one sign-off comparison.
+  take back what the new wires cost. It was not tried.
+* Only slack was run on the demonstration's ECO layout. Sign-off and the
+  project's checks now read the ECO stage's views.
+* The margins rest on one layout's comparison of the flow with sign-off.
