@@ -18,7 +18,9 @@ foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $::env(START_SPEF)
 }
 report_slacks before $out/before.rpt
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_before.rpt
+set_case_analysis 0 [get_ports scan_en]
 
 # Master, place and connections of every cell but the fill, to find what
 # the repair changed.
@@ -46,7 +48,11 @@ set before [cell_states $block]
 # cells but moves none. Limits go first, then setup, then hold at both
 # corners in both modes. The router's own options for that come from the
 # tool settings.
+# Case analysis holds scan_en in both modes, so its tree is seen by the
+# limits only while the port is freed, as in the placement stage.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_OPTIONS)
 
 # Extraction removes most of the gap between estimate and sign-off that the
@@ -235,7 +241,9 @@ foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $out/$top.spef
 }
 report_slacks eco $out/timing.rpt
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+set_case_analysis 0 [get_ports scan_en]
 
 # SLACK BEFORE AND AFTER
 set slacks {}

@@ -17,6 +17,20 @@ set core_box [$block getCoreArea]
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# The port buffers are held as they are. A remap in setup repair once took
+# the buffer of mem_wr_ready into an AND gate and left the port driving
+# logic, which the electrical rules forbid.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # LINK BANDS
 # Each lane's capture and elastic buffer are held in a band under the
 # lane's RX pins, and its TX FIFO slice and output registers under its TX
