@@ -17,12 +17,13 @@ set core_box [$block getCoreArea]
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
-# The port buffers are held as they are. A remap in setup repair once took
-# the buffer of mem_wr_ready into an AND gate and left the port driving
-# logic, which the electrical rules forbid.
+# The port buffers of the interfaces are held as they are. A remap in setup
+# repair once took the buffer of mem_wr_ready into an AND gate and left the
+# port driving logic, which the electrical rules forbid. The scan ports are
+# left free, because stitching and ordering the chains rewire them.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} continue
   foreach term [$net getITerms] {
     set inst [$term getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
