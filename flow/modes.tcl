@@ -29,14 +29,8 @@ proc widen_hold {} {
   set_mode func
 }
 
-# Hold repair leaves the nets from the data input pins to their port
-# buffers alone, because hold buffers on them crowd the pins at the core
-# edge, where the router left them open. The scan inputs have no port
-# buffer. The nets are released again before routing.
+# Hold repair keeps to the margin that it is given. The nets from the pins
+# to the port buffers are held from the placement stage on.
 proc repair_hold {margin args} {
-  set inputs [get_ports {fab_* mem_* rx_data* rx_datak* rx_valid*} -filter "direction == input"]
-  set port_nets [get_nets -of_objects $inputs]
-  set_dont_touch $port_nets
   repair_timing -hold -hold_margin $margin {*}$args
-  unset_dont_touch $port_nets
 }

@@ -17,13 +17,16 @@ set core_box [$block getCoreArea]
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
-# The port buffers of the interfaces are held as they are. A remap in setup
-# repair once took the buffer of mem_wr_ready into an AND gate and left the
-# port driving logic, which the electrical rules forbid. The scan ports are
-# left free, because stitching and ordering the chains rewire them.
+# The port buffers of the interfaces and their nets to the pins are held as
+# they are. A remap in setup repair once took the buffer of mem_wr_ready
+# into an AND gate, and load splitting hung an inverter on its pin net, so
+# the port drove logic, which the electrical rules forbid. Hold buffers on
+# those nets crowded the pins at the core edge too. The scan ports are left
+# free, because stitching and ordering the chains rewire them.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} continue
+  $net setDoNotTouch 1
   foreach term [$net getITerms] {
     set inst [$term getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
