@@ -26,12 +26,15 @@ insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_mode -buffer_name scan_
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} continue
-  $net setDoNotTouch 1
-  foreach term [$net getITerms] {
+  set buffers [lmap term [$net getITerms] {
     set inst [$term getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set inst
+  }]
+  if {![llength $buffers]} continue
+  $net setDoNotTouch 1
+  foreach inst $buffers {
+    $inst setDoNotTouch 1
   }
 }
 
