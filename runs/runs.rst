@@ -1,37 +1,48 @@
 Runs
 ====
 
-================ ============== ========== =========== ======== ========== ======== =========== ============
-Run              Stage reached  WNS (ps)   TNS (ns)    Hold     Overflow   DRC      Core (um2)  Record
-================ ============== ========== =========== ======== ========== ======== =========== ============
-place_first      detailed       -144.3     -139.5      +4.1     not routed not run  66,127      place_first
-                 placement      (core_clk)             (ideal)
-place_eb12       detailed       -168.0     -164.2      +14.8    not routed not run  64,954      none
-                 placement      (core_clk)             (ideal)
-place_repair     detailed       +34.2      0           +12.9    not routed not run  64,430      place_repair
-                 placement      (core_clk)             (ideal)
-route_first      detailed       +29.8      0           +0.8     0          0        64,430      route_first
-                 route,         (core_clk)             (fast)              (router)
+================ ============= ========== ======== ======= ========== ======== ======== ========== ================
+Run              Stage reached WNS (ps)   TNS (ns) Hold    Overflow   DRC      Cells    Cell (um2) Record
+================ ============= ========== ======== ======= ========== ======== ======== ========== ================
+place_first      detailed      -144.3     -139.5   +4.1    not routed not run  not kept not kept   place_first
+                 placement     (core_clk)          (ideal)
+place_eb12       detailed      -168.0     -164.2   +14.8   not routed not run  not kept not kept   none
+                 placement     (core_clk)          (ideal)
+place_repair     detailed      +34.2      0        +12.9   not routed not run  not kept not kept   place_repair
+                 placement     (core_clk)          (ideal)
+route_first      detailed      +29.8      0        +0.8    0          0        not kept not kept   route_first
+                 route,        (core_clk)          (fast)             (router)
                  extracted
-route_modes      GDS,           +57.9      0           +3.8     0          0        64,430      route_modes
-                 extracted      (core_clk)             (fast)              (deck)
-route_tx         GDS,           +37.1      0           +4.5     0          0        64,430      route_tx
-                 extracted      (core_clk)             (fast)              (deck)
-route_grid       GDS,           +56.7      0           +5.6     0          0        64,430      route_grid
-                 extracted      (core_clk)             (fast)              (deck)
-strap_wide       GDS,           +47.2      0           +0.8     0          4        64,430      route_strap
-                 extracted      (core_clk)             (fast)              (router)
-strap_hold14     detailed       +24.0      0           +8.0     0          14       64,430      route_strap
-                 route          (core_clk)             (est.)              (router)
-strap_hold12     detailed       +13.7      0           +9.7     0          3        64,430      route_strap
-                 route          (core_clk)             (est.)              (router)
-route_strap      GDS,           +24.8      0           +8.3     0          0        64,430      route_strap
-                 extracted      (core_clk)             (fast)              (deck)
-route_scan_order GDS,           +45.7      0           +9.9     0          0        64,430      route_scan_order
-                 extracted      (core_clk)             (fast)              (deck)
-route_keepout    GDS,           +45.7      0           +9.9     0          0        64,430      route_keepout
-                 extracted      (core_clk)             (fast)              (router)
-================ ============== ========== =========== ======== ========== ======== =========== ============
+route_modes      GDS,          +57.9      0        +3.8    0          0        not kept not kept   route_modes
+                 extracted     (core_clk)          (fast)             (deck)
+route_tx         GDS,          +37.1      0        +4.5    0          0        not kept not kept   route_tx
+                 extracted     (core_clk)          (fast)             (deck)
+route_grid       GDS,          +56.7      0        +5.6    0          0        155,384  not kept   route_grid
+                 extracted     (core_clk)          (fast)             (deck)
+strap_wide       GDS,          +47.2      0        +0.8    0          4        not kept not kept   route_strap
+                 extracted     (core_clk)          (fast)             (router)
+strap_hold14     detailed      +24.0      0        +8.0    0          14       not kept not kept   route_strap
+                 route         (core_clk)          (est.)             (router)
+strap_hold12     detailed      +13.7      0        +9.7    0          3        not kept not kept   route_strap
+                 route         (core_clk)          (est.)             (router)
+route_strap      GDS,          +24.8      0        +8.3    0          0        154,727  not kept   route_strap
+                 extracted     (core_clk)          (fast)             (deck)
+route_scan_order GDS,          +45.7      0        +9.9    0          0        139,774  23,594     route_scan_order
+                 extracted     (core_clk)          (fast)             (deck)
+route_keepout    GDS,          +45.7      0        +9.9    0          0        139,774  23,594     route_keepout
+                 extracted     (core_clk)          (fast)             (router)
+eco_hold         ECO, GDS,     +26.6      0        +2.0    0          0        134,945  23,238     eco_hold
+                 extracted     (core_clk)          (fast)             (router)
+hold_port        GDS,          +43.2      0        +8.1    0          0        136,491  23,351     hold_correlation
+                 extracted     (core_clk)          (fast)             (router)
+closure          ECO, GDS,     +46.3      0        +8.2    0          0        135,843  23,338     closure
+                 extracted     (core_clk)          (fast)             (router)
+================ ============= ========== ======== ======= ========== ======== ======== ========== ================
+
+The core is 266.328 x 241.92 um (64,430 um2) from ``place_repair`` on, and
+the outline is fixed from the RTL freeze. The cells and their area are
+counted without fill, taps and macros (``make cell-count``). Where a run's
+database was not kept, its count is not given.
 
 ``place_eb12`` repeats the flow at ``EB_DEPTH`` 12 with 113,576 cells from
 synthesis. Its core is 267.3 x 243.0 um at 48.03%. The equivalence and
@@ -55,10 +66,23 @@ record.
 
 ``route_scan_order`` orders the scan chains by clock leaf once the clock
 trees are built, which halves the hold buffers (29,525 to 14,628). Its
-whole sign-off run also gave SIGNOFF PASS, and is the layout of the
-README.
+whole sign-off run also gave SIGNOFF PASS.
 
 ``route_keepout`` obstructs the reference PLL's keep-out on M8 and M9 as
 well, so no strap crosses it, and cuts it out of the abstract. Its
 placement and signal routes are those of ``route_scan_order``. The sign-off
 deck's DRC was not run on it, so its DRC column gives the router's count.
+
+``eco_hold`` shows the ECO stage on a layout rebuilt from the clock tree
+stage without hold margins. Its figures are those after the ECO stage,
+which mended four fast-corner hold misses that sign-off had found.
+
+``hold_port`` moves the port hold margin from the registers' clock pins to
+the paths from the data inputs, on the RTL of ``route_scan_order``: 11,094
+hold buffers against 14,618. Its record is runs/hold_correlation.rst.
+
+``closure`` is the layout of the README, rebuilt from an empty build
+folder on the RTL with the closure's changes (PIO transmit, poison
+pattern, translate, link-down skip count), the keep-out free on every
+layer, pin shapes inside the die, held port buffers, the new hold margins
+and the ECO stage, which found nothing to change.
