@@ -114,12 +114,49 @@ Scan shift
 In scan shift the tester drives all six clock pins from one 100 MHz test
 clock, and the shift constraints put one 10 ns clock on the six ports. The
 chip must fan the test clock out to the six pins and count the skew between
-them at chip level. ``scan_en`` and ``scan_mode`` are held at 1 in shift and at 0
-in functional mode. ``scan_mode`` also holds the synchronized resets
-released, and the reset pins must stay inactive during shift.
+them at chip level. The two scan controls are held as follows:
 
-There are 16 chains, none crossing a clock domain. Chains 0 to 3 belong to
-the lanes, chain 4 to ``tx_clk`` and chains 5 to 15 to ``core_clk``.
+============= ===== ==========
+Pin           Shift Functional
+============= ===== ==========
+``scan_mode`` 1     0
+``scan_en``   1     0
+============= ===== ==========
+
+``scan_mode`` also holds the synchronized resets released, and the reset
+pins must stay inactive during shift.
+
+The 16 chains hold 34,654 of the 34,666 registers. The other twelve are the
+two stages of each reset synchronizer, which stay out of the chains. No chain
+crosses a clock domain, so each shifts on the test clock at one clock pin.
+The lengths are those of the chain order written by the clock tree stage of
+``closure`` (``build/flow/cts/scan_chains.json``), which the later stages
+keep:
+
+===== ============ ====== =============== ================ =========
+Chain Clock pin    Length Scan input      Scan output      Shift
+===== ============ ====== =============== ================ =========
+0     ``rx_clk0``  495    ``scan_in[0]``  ``scan_out[0]``  100 MHz
+1     ``rx_clk1``  495    ``scan_in[1]``  ``scan_out[1]``  100 MHz
+2     ``rx_clk2``  495    ``scan_in[2]``  ``scan_out[2]``  100 MHz
+3     ``rx_clk3``  495    ``scan_in[3]``  ``scan_out[3]``  100 MHz
+4     ``tx_clk``   215    ``scan_in[4]``  ``scan_out[4]``  100 MHz
+5     ``core_clk`` 2,951  ``scan_in[5]``  ``scan_out[5]``  100 MHz
+6     ``core_clk`` 2,951  ``scan_in[6]``  ``scan_out[6]``  100 MHz
+7     ``core_clk`` 2,951  ``scan_in[7]``  ``scan_out[7]``  100 MHz
+8     ``core_clk`` 2,951  ``scan_in[8]``  ``scan_out[8]``  100 MHz
+9     ``core_clk`` 2,951  ``scan_in[9]``  ``scan_out[9]``  100 MHz
+10    ``core_clk`` 2,950  ``scan_in[10]`` ``scan_out[10]`` 100 MHz
+11    ``core_clk`` 2,951  ``scan_in[11]`` ``scan_out[11]`` 100 MHz
+12    ``core_clk`` 2,951  ``scan_in[12]`` ``scan_out[12]`` 100 MHz
+13    ``core_clk`` 2,951  ``scan_in[13]`` ``scan_out[13]`` 100 MHz
+14    ``core_clk`` 2,951  ``scan_in[14]`` ``scan_out[14]`` 100 MHz
+15    ``core_clk`` 2,950  ``scan_in[15]`` ``scan_out[15]`` 100 MHz
+===== ============ ====== =============== ================ =========
+
+The scan ports lie in the middle of the east edge in the order of the
+table, ``scan_in[N]`` south of ``scan_out[N]``. The longest chain takes
+2,951 shift cycles, 29.5 us at 100 MHz, to load.
 
 Resets
 ~~~~~~
