@@ -165,11 +165,35 @@ Each clock domain has its own reset pin (``core_rst_n``, ``rx_rst_n0`` to
 ``rx_rst_n3`` and ``tx_rst_n``). Each is asserted asynchronously and
 released through two flops of its domain's clock, so the chip needs no timing
 relation between a reset pin and its clock. The path from each reset pin to
-its synchronizer is held to 376 ps inside the block. ``core_rst_n`` must also
-reset the fabric's and the memory controller's ends of this slice's ports,
-because no burst, tag or credit may survive it on either side. What a reset
-of each domain does is given in "Host data slice interface", section
-"Resets".
+its synchronizer is held to 376 ps inside the block.
+
+A reset shows the same way at the ports of every domain. From the first
+rising edge of the domain's clock after the reset is asserted, its ports
+accept nothing, its ``ready`` and ``valid`` outputs are low and its transmit
+lanes send IDLE. They stay so through the third rising edge after the
+release and work normally from the fifth. A request held valid from the
+first cycle after the release is accepted at the first edge with ``ready``
+high, and is never lost or taken twice. Each reset alone does the
+following at the ports:
+
+================ ==========================================================
+Reset            At the ports
+================ ==========================================================
+``rx_rst_nN``    Lane N's receive pins are ignored and the link goes down.
+                 The link comes up at the next align set after the release
+``tx_rst_n``     The TX lanes send IDLE, then an align set after the
+                 release. The link goes down
+``core_rst_n``   Every ``fab_*`` and ``mem_*`` ``ready`` and ``valid``
+                 output is low, and the link goes down. The fabric's and
+                 the memory controller's ends of the ports must be reset
+                 with it, because no burst, tag or credit may survive it on
+                 either side
+================ ==========================================================
+
+A link-down from a lane or transmit reset is also seen on the fabric port.
+Outstanding PIO reads are answered with status 1, and PIO writes queued
+while the link is down with status 2. The full rules are in "Host data slice
+interface", section "Resets".
 
 Port budgets
 ------------
