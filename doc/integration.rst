@@ -240,12 +240,45 @@ the mean ``core_clk`` arrival at our port registers. Their clock-to-output
 and the wires between must cover any skew by which the chip clock tree
 clocks them earlier.
 
-For chip-level timing, the block's timing views are the Liberty models of the
-hand-off set, one for the slow corner (SS) and one for the fast (FF). They
-are written from the routed layout with its extracted parasitics and the
-functional constraints, and without our assumed input driver, so that the
-drivers on the chip count once. The SRAM macros have typical timing only,
-derated by 10%, so the paths through them in the models are estimates.
+Timing models
+~~~~~~~~~~~~~
+
+For chip-level timing the block is read as the Liberty models of the
+hand-off set, one for the slow corner (SS, 0.63 V, 100 C) and one for the
+fast (FF). ``make handoff`` writes them from the last layout, that of the ECO
+stage, with its extracted parasitics and propagated clocks
+(``mk/handoff.mk`` and ``flow/views.tcl``):
+
+* Each corner is written in a session of its own, with only that corner's
+  libraries loaded. With both corners loaded together, the fast model took
+  the slow corner's minimum period for every clock.
+* The constraints are the functional ones with every ``set_driving_cell``
+  removed, so that the drivers on the chip count once. The rule stops if
+  one is left.
+* The model writer keeps the constraints' derates (0.95 early, 1.05 late)
+  in the input checks but leaves them out of the clock-to-output arcs. Those
+  arcs are scaled afterwards, the late tables by 1.05 and the early ones by
+  0.95. Before this, every clock-to-output arc was 5% off flat timing
+  (``fab_req_ready`` in ``route_scan_order`` at 541 ps late and 519 ps early
+  against 568 and 493 ps).
+
+The models leave out the following:
+
+* The crossings between the six clock domains. They lie wholly inside the
+  block and are bounded by ``set_max_delay -ignore_clock_latency`` to the
+  synchronizers and FIFO read registers: 250 ps for each lane's write
+  pointer, 600 ps for the other Gray pointers, 941 ps for the clear flags,
+  the transmit status and the elastic buffer rows, and 1,000 ps for the TX
+  FIFO rows. The model writer leaves out exceptions given with
+  ``-through`` or ``-to``. None of these ends at a port, so no arc at a
+  port changes. They are timed in the block's own sign-off, and the Gray
+  pointers also in the Gray-bus report.
+* The bound on the reset pins (``set_max_delay -ignore_clock_latency 376``),
+  which a Liberty model cannot carry. Each reset pin has a setup arc to its
+  domain's clock instead, and no hold arc. The chip must bound these pins
+  itself.
+* Scan shift. The models are functional only, and shift is timed flat with
+  the shift SDC, the netlist and the SPEF of the hand-off set.
 
 Power
 -----
@@ -367,17 +400,8 @@ view with one planted fault, which it must reject.
      - an SDC that sources a file from outside its folder, and one with a
        misspelt port (``tests/cases/handoff_sdc``, also run in CI)
 
-The model writer keeps the timing derates in the input checks but leaves
-them out of the clock-to-output arcs, so ``flow/views.tcl`` scales those
-arcs by the constraints' late and early derates. Before that, every
-clock-to-output arc was 5% off flat timing (``fab_req_ready`` at 541 ps late
-and 519 ps early against 568 and 493 ps).
-
-The reset pins are bounded inside the block by ``set_max_delay
--ignore_clock_latency``, which a Liberty model cannot carry. The model
-gives them a plain recovery arc instead, and the check compares that arc
-with the same clocked check in flat timing. The chip must bound these pins
-itself.
+The check compares the setup arc of each reset pin with the same clocked
+check in flat timing.
 
 Results on ``route_scan_order``:
 
