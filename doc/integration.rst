@@ -319,10 +319,41 @@ The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
 activity of the testbench's workload run. The whole block came to 88.3 mW in
 the sign-off power check of ``route_scan_order``, 45.0 mW of it in the SRAMs.
 
-The static drop limit of 3% per rail is the share of the block alone. The
-die grid above the bump sites belongs to the chip, and its drop adds to ours.
-The block meets its share with 2.36% on VDD and 2.21% on VSS in
-``route_scan_order``.
+The bump sites follow from ``BUMP_PITCH`` (50 um) and ``BUMP_PAD`` (16 um)
+in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and
+120 VSS feed points from the ``[power]`` table of ``signoff/hds_slice.toml``.
+
+The specification limits the static drop to 3% per rail. The drop of the
+chip's grid from the bumps to our straps adds to the block's own, so the 3%
+is shared between the two levels. The last measured drop of the block is
+2.36% on VDD and 2.21% on VSS (sign-off's ``ir`` check on
+``route_scan_order`` and again on ``route_keepout``, runs/route_keepout.rst).
+The block thus uses 79% of the 3% on VDD and 74% on VSS, which leaves the
+chip 0.64% (4.0 mV) on VDD and 0.79% (5.0 mV) on VSS at these sites.
+
+.. note::
+
+   The drop of ``closure`` is not given here yet. It is to be taken from
+   runs/closure.rst, and the shares above brought to it.
+
+Estimates
+---------
+
+The SRAM macros have no model of the real part, so some figures are
+estimates:
+
+* SRAM timing. The macros have a typical view only. The constraints derate
+  their delays by 10% in place of 5% and grow their setup and hold checks by
+  10%, at both corners. Every path into or out of an SRAM, in sign-off and
+  in the Liberty models, is an estimate.
+* SRAM power. The specification's per-macro figures, given under Power,
+  stand in for the macros' own power, so the block's power and its static
+  drop are estimates.
+* SRAM layout. The macros are empty cells in the GDS and must be filled at
+  chip level.
+
+The logic's power comes from the activity of a testbench run without cell
+delays, so glitch power is left out.
 
 Hand-off set
 ------------
