@@ -355,6 +355,77 @@ estimates:
 The logic's power comes from the activity of a testbench run without cell
 delays, so glitch power is left out.
 
+Size
+----
+
+The requirements planned about 50,000 instances. Synthesis of ``closure``
+gives 111,321 standard cells and the eight macros, and the final layout
+135,843 standard cells without fill and taps. The excess lies in the
+registers, in the inverters behind them and in repair during layout, and
+is spread over the units.
+
+Synthesis by unit
+~~~~~~~~~~~~~~~~~
+
+The registers come from the register list of synthesis
+(``build/syn/registers.tsv``) and the totals from its cell report
+(``build/syn/cells.rpt``). The gates of the flat netlist have no unit in
+their names, so each was counted with the unit of the cells that it drives,
+or, where those have none, of the cells that drive it. The inverters
+column counts those whose input comes straight from a register.
+
+=========================== ========= ========== ========= ========
+Unit                        Registers Inverters  Other     Total
+=========================== ========= ========== ========= ========
+``u_dma_engine``            11,139    6,429      28,306    45,874
+``u_tx_packet``             5,108     1,648      8,984     15,740
+``u_rx_packet``             6,280     1,679      7,576     15,535
+``u_memory_port``           2,135     1,595      4,630     8,360
+``u_rx_front``              3,961     461        3,064     7,486
+``u_fabric_port``           1,493     1,242      4,205     6,940
+``u_translate``             1,539     548        1,627     3,714
+``u_tx_fifo``               1,816     353        1,072     3,241
+``u_merge_ecc``             570       269        1,331     2,170
+``u_config_regs``           623       243        1,030     1,896
+SRAM wrappers (8)           0         7          338       345
+``u_core_reset_sync``, top  2         1          17        20
+total                       34,666    14,475     62,180    111,321
+=========================== ========= ========== ========= ========
+
+The flops of ASAP7 that we use have an inverted output only, and synthesis
+keeps the polarity of every register so that the equivalence check can pair
+it with the RTL. Of the 20,293 inverters, 14,475 sit straight behind a
+register. The registers and these inverters alone come to 49,141 cells,
+about the whole planned count. ``u_dma_engine`` holds a third of the
+registers.
+
+Final layout
+~~~~~~~~~~~~
+
+The floorplan stage swaps every chained register for a scan flop, and
+the layout adds 24,522 cells to synthesis. The cells of the final netlist of
+``closure``, grouped by the names that the flow gives them:
+
+=================================================== ========
+Cells                                               Count
+=================================================== ========
+scan flops                                          34,654
+reset synchronizer flops                            12
+clock gates                                         456
+other gates from synthesis (19,477 inverters)       74,271
+gates remapped by setup repair                      1,236
+buffers and inverters of timing and slew repair     9,325
+hold buffers                                        11,958
+clock tree, SRAM clock and ``tx_clk`` root buffers   2,398
+port buffers (820 input, 688 output)                1,508
+scan output and ``scan_mode`` buffers, tie cells    25
+total                                               135,843
+=================================================== ========
+
+Against synthesis, 1,928 of its gates were removed or replaced during
+repair. Hold repair, at 11,958 buffers, is the largest addition. Its
+history is in runs/route_scan_order.rst and runs/hold_correlation.rst.
+
 Hand-off set
 ------------
 
