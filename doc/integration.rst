@@ -75,15 +75,15 @@ cross to us without turns.
 Clocks
 ------
 
-================ ================== ============= ================= ===================================
-Clock            Pin                Period        Source            Tree insertion, slow (ps)
-================ ================== ============= ================= ===================================
-``core_clk``     west               941 ps        fabric            253 to 295 (``route_scan_order``)
-``rx_clkN``      north, in lane N's 1.0 ns        PHY, recovered    125 to 135 (``route_scan_order``)
+================ ================== ============= =================
+Clock            Pin                Period        Source
+================ ================== ============= =================
+``core_clk``     west               941 ps        fabric
+``rx_clkN``      north, in lane N's 1.0 ns        PHY, recovered
                  receive pins       +/-300 ppm
-``tx_clk``       north, west of     1.0 ns        PHY transmit PLL  278 to 288 (``route_scan_order``)
+``tx_clk``       north, west of     1.0 ns        PHY transmit PLL
                  the keep-out
-================ ================== ============= ================= ===================================
+================ ================== ============= =================
 
 Each clock has its own tree from its pin, with at most 80 ps of skew and
 350 ps of insertion. The six clocks are asynchronous to each other in
@@ -107,6 +107,48 @@ phase relation between them.
   ``tx_clk`` to us and of the TX lanes back both count on the PHY's side. The
   TX tree is held long on purpose, with its root delayed until the TX pins
   meet hold in scan shift (run ``route_tx``).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The Liberty models carry each clock's insertion from its pin to the clock
+pins inside the block, as a minimum and a maximum clock tree path at each
+corner, and the chip's timing balances its trees against
+these. The figures of ``closure`` for the rising edge with a 0 ps transition
+at the pin:
+
+============ ================ ================
+Clock        Slow, SS (ps)    Fast, FF (ps)
+============ ================ ================
+``core_clk`` 227.1 to 280.9   150.6 to 192.0
+``rx_clk0``  102.1 to 112.9   69.1 to 76.5
+``rx_clk1``  101.0 to 112.7   68.2 to 76.4
+``rx_clk2``  100.7 to 113.4   67.6 to 77.7
+``rx_clk3``  103.4 to 116.1   69.8 to 79.1
+``tx_clk``   258.0 to 273.8   168.4 to 179.6
+============ ================ ================
+
+Both ends grow with the transition at the pin, by about 9 ps at 40 ps at the
+slow corner and 6 ps at the fast one.
+
+The specification's limits of 80 ps skew and 350 ps insertion are checked
+by ``make clock-report`` on the same layout, with the constraints' input
+driver and derates. It takes the late arrival at every register and macro
+clock pin, and gave these figures on ``closure`` (ps):
+
+============ ====== ============== ========== ============== ==========
+Clock        Sinks  Slow, SS       Skew, SS   Fast, FF       Skew, FF
+============ ====== ============== ========== ============== ==========
+``core_clk`` 32,469 262.4 to 303.4 41.0       169.7 to 205.7 36.1
+``rx_clkN``  497    128.4 to 136.4 4.4 to 6.8 82.1 to 89.7   3.3 to 6.5
+``tx_clk``   217    280.3 to 291.5 11.2       182.0 to 190.7 8.7
+============ ====== ============== ========== ============== ==========
+
+These figures lie above the models', since they count the input driver and
+the 5% late derate. We have not traced the difference sink by sink, and the
+models' figures are the ones that the chip's timing reads. The flow's own
+tree reports (``cts/latency.rpt`` and ``final/tree.rpt``) give the slow
+corner only.
 
 Scan shift
 ~~~~~~~~~~
