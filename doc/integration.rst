@@ -291,7 +291,7 @@ fast (FF). ``make handoff`` writes them from the last layout, that of the ECO
 stage, with its extracted parasitics and propagated clocks
 (``mk/handoff.mk`` and ``flow/views.tcl``):
 
-* Each corner is written in a session of its own, with only that corner's
+* Each corner is written by a run of its own, with only that corner's
   libraries loaded. With both corners loaded together, the fast model took
   the slow corner's minimum period for every clock.
 * The constraints are the functional ones with every ``set_driving_cell``
