@@ -79,9 +79,17 @@ $(HANDOFF_PINS): $(VIEWS_DIR)/pins.sha256
 	$(PYTHON) flow/pin_order.py --def $(LAST_DEF) --out $@
 
 # LAST VIEWS
-$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(ECO_DIR)/%
+# The functional constraints as written name the slow corner's library in
+# set_driving_cell, which stops a fast-corner session, so the copy names
+# the cell alone.
+$(filter-out %.sdc,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(ECO_DIR)/%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).sdc: $(ECO_DIR)/$(DESIGN_TOP).sdc
+	@mkdir -p $(HANDOFF_DIR)
+	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $< > $@
+	@if grep -n '^set_driving_cell.* -library ' $@; then rm $@; echo "handoff: library left in $@"; exit 1; fi
 
 # GRAY-BUS REPORT
 $(HANDOFF_GRAY): $(LAST_DEF) $(LAST_SPEF) scripts/gray_bus.tcl
