@@ -124,7 +124,7 @@ independent of it.
      - A clock gate's enable is the functional enable OR the domain's
        synchronized reset.
      - ``+test=resets``
-     - passed on RTL and on the final netlist of ``route_scan_order`` (four-state reset check, ``resets``)
+     - passed on RTL and on the final netlist of ``closure`` (four-state reset check, ``resets``)
    * - R11
      - The macros did not fit the first outline. The south row was 149.7 um
        of a 160 um die, leaving 10 um for two channels of over 1,000 pins,
@@ -143,7 +143,7 @@ independent of it.
        on every crossing (pointers, data words, reset flags), no clock
        groups.
      - ``signoff run --early``, Gray-bus report
-     - passed: early sign-off in CI; Gray buses 135.1 ps worst, 37.4 ps spread (``route_scan_order``)
+     - passed: early sign-off in CI; Gray buses 123.6 ps worst, 27.7 ps spread (``closure``)
    * - R13
      - Flush beats on ``fab_snpr`` and victim beats on ``fab_req`` in the
        same cycle need four fabric ECC slices, and the plan had two.
@@ -281,8 +281,9 @@ independent of it.
        sent, yet answered done.
      - serious
      - The skip count falls with every step of the send pointer.
-     - ``+test=link_down``
-     - see the bench runs of the closure layout
+     - ``+test=link_down``, with a link-down during a direct line and
+       during a mask read, each followed by a PIO burst
+     - passed: seeds 1 to 20; the earlier ``tx_packet`` fails all 20
 
 The reviews also checked these and found them within budget: pin counts per
 edge (302 north, 577 west, 639 south, over six tracks a pin), the port

@@ -20,43 +20,63 @@ budgets, power feed and the hand-off set).
 
 ## Status
 
-The RTL is frozen at commit 25321f7, and the outline with it (core 266.328 x
-241.92 um, die 270.648 x 246.24 um). The figures below come from run
-`route_scan_order`, whose layout `make` rebuilds to the byte, and from a
-whole `signoff run` on it at commit 8220ba9 (the design files of this
-merge), which gave **SIGNOFF PASS**: 28 checks passed and six had nothing to
-judge (runs/route_scan_order.rst, figures in runs/signoff.csv).
-signoff/pending holds no row. The project's own checks below pass on the
-same layout. The layout before it, `route_strap`, which kept the scan order
-of placement, also passed a whole run (runs/route_strap.rst).
+The RTL was frozen at commit 25321f7 with its outline (core 266.328 x
+241.92 um, die 270.648 x 246.24 um). Four changes followed, each asked for
+by a review finding (doc/design_review.rst, T1 to T4):
+
+* The PIO transmit path reads the rows of queued lines back to back, with
+  the next line's mask read under the current rows, and returns a queued
+  line's credit once its rows are read (T3, R7).
+* The poison pattern is all ones, chosen by the ECC generator's search
+  over every even syndrome (T1).
+* The unreachable fill cancel and repeat of `translate` is removed (T2).
+* A PIO line on its way at a link-down takes its own skip count, so no
+  posted write written after the link comes back is dropped (T4).
+
+The figures below come from run `closure`, rebuilt from an empty build
+folder at commit 78694e8 (runs/closure.rst), and from a whole `signoff run`
+on it, which gave @@VERDICT@@ (@@VERDICT_DETAIL@@, figures in
+runs/signoff.csv). @@PENDING@@ The project's own checks below pass on the
+same layout, apart from the hand-off constraint check (Open).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on RTL, ten runs | pass | 10 of 10 (18 of 18 items) | sign-off bench |
-| Bench on the synthesized and final netlists | pass | pass (20 of 20 items) | sign-off gatesim |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 20 of 20 | sign-off mutants |
-| Coverage, lines and branches | 90% | 100% and 99.7% | sign-off coverage |
+| Bench on RTL, ten runs | pass | @@BENCH@@ | sign-off bench |
+| Bench on the synthesized and final netlists | pass | @@GATESIM@@ | sign-off gatesim |
+| Mutants | 85% of 30, 70% of 20 | @@MUTANTS@@ | sign-off mutants |
+| Coverage, lines and branches | 90% | @@COVERAGE@@ | sign-off coverage |
 | `FIGURE line_cycles` | at most 4.0 | 2.00 | workload run |
-| `link_line_cycles`, `pio_line_cycles` | not judged | 4.51 and 12.78 | workload run |
-| Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass (6 and 7 items) | sign-off equiv, rtl |
-| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +53.4 ps (core_clk, SS), hold +7.6 ps (FF) | sign-off slack |
-| Static IR drop per rail | 3% | pass: 2.36% VDD, 2.21% VSS (16.5 and 15.5 mV at 0.7 V, TT) | sign-off ir |
-| Power on the workload | not judged | 88.3 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
-| Clock skew / insertion, core_clk | 80 / 350 ps | 41.6 / 295.0 ps (SS) | `make clock-report` |
-| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.7 to 9.8 / 130.4 to 287.7 ps (SS) | `make clock-report` |
-| Gray buses: worst bit / widest spread | 600 / 100 ps | 135.1 / 37.4 ps, 10 of 10 buses pass | `make gray-bus` |
-| SLVT share | at most 35% | 5.0% of 139,774 cells | `make slvt-share` |
-| Starting utilization | 48% | 48.06% | `make check-floorplan` |
-| Floorplan and scan targets | pass | pass; the bad floorplan fails with 19 faults | `make check-floorplan` |
-| Scan shift through 16 chains | pass | 34,645 flops shift in every chain | `make scan-shift` |
+| `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
+| `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.33 | workload run |
+| Equivalence of the final netlist to the synthesized one and to the RTL | proved | @@EQUIV@@ | sign-off equiv, rtl |
+| Setup and hold, both modes, SS TT FF | 0 | @@SLACK@@ | sign-off slack |
+| Static IR drop per rail | 3% | @@IR@@ | sign-off ir |
+| Power on the workload | not judged | @@POWER@@ | sign-off power |
+| Clock skew / insertion, core_clk | 80 / 350 ps | 41.0 / 303.4 ps (SS) | `make clock-report` |
+| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.4 to 11.2 / 132.9 to 291.5 ps (SS) | `make clock-report` |
+| Gray buses: worst bit / widest spread | 600 / 100 ps | 123.6 / 27.7 ps, 10 of 10 buses pass | `make gray-bus` |
+| SLVT share | at most 35% | 3.9% | `make slvt-share` |
+| Starting utilization | 48% | 48.02% | `make check-floorplan` |
+| Floorplan and scan targets, placed and routed | pass | pass on both; the bad floorplan and the bad routed layout fail | `make check-floorplan`, `check-floorplan-routed` |
+| Keep-out free on M1 to M9 | nothing in it | nothing in it, and none of the abstract's obstructions | `make check-floorplan-routed`, `check-abstract` |
+| Scan shift through 16 chains | pass | 34,654 flops shift in every chain | `make scan-shift` |
 | Control outputs after reset, four-state | no X | none unknown, RTL and final netlist | `make reset-x` |
-| Global-route overflow, router violations | 0 | 0 and 0 | `route_scan_order` |
-| DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows (no rule class beyond a stock block's); LVS pass (metal traced to the pins, the kit has no LVS deck); router check 0; no antenna rules in the kit | sign-off drc, lvs, routing |
-| Synthesized cells | at most 1.5 x 100,000 | 111,716 | sign-off size |
-| Instances, planned about 50,000 | estimate | 139,774 placed without fill and taps | `route_scan_order` |
+| Global-route overflow, router violations | 0 | 0 and 0 | `closure` |
+| DRC, LVS, routing, antennas | clean | @@DRC@@ | sign-off drc, lvs, routing |
+| Die area | 66,640 to 66,650 um2 | 66,644 | sign-off goals |
+| Synthesized cells | at most 1.5 x 100,000 | 111,329 | sign-off size |
+| Instances, planned about 50,000 | estimate | 135,843 placed without fill and taps, 11,958 of them hold buffers | `make cell-count` |
 
 The design is flat, so no timing script across levels is needed; the
 sign-off slack check times the whole block.
+
+Against the last signed-off layout, `route_scan_order`, setup slack
+@@SETUP_CMP@@, and fast hold @@HOLD_CMP@@. The static drop @@IR_CMP@@. The
+Gray buses improved (worst bit 135.1 to 123.6 ps, widest spread 37.4 to
+27.7 ps), as did the SLVT share (5.0 to 3.9%). core_clk skew stayed at
+41 ps and its insertion grew from 295.0 to 303.4 ps. Hold repair inserted
+11,967 buffers against 14,628, and the layout has 135,843 cells against
+139,774.
 
 Closed:
 
@@ -64,38 +84,50 @@ Closed:
   the reference model.
 * The full RTL at `EB_DEPTH` 12, chosen as the allowed depth nearest the
   planned instance count ("Host data slice specification", Outline), frozen
-  with its outline.
+  with its outline, and the four changes above.
 * The top-level testbench with ten runs, run in CI with its mutants and
-  coverage, and the RX front-end unit bench at four depths.
-* Constraints for both modes, scan insertion, clock trees, routing, the
-  routed layout with its GDS, the hand-off views (`make handoff`) and
-  `make signoff`.
-* The project's own checks, each of which fails on its bad input in CI.
-* Scan chains ordered by clock leaf after the trees are built, which
-  halved hold repair (29,525 buffers to 14,628) and raised core_clk setup
-  slack from +24.8 to +45.7 ps in the flow (runs/route_scan_order.rst).
+  coverage, and the RX front-end unit bench at four depths. The workload
+  run fails when the queued PIO burst or the PIO stream at the link rate is
+  slower than the specification states.
+* Constraints for both modes, scan insertion, clock trees, routing, the ECO
+  stage after routing, the routed layout with its GDS, the hand-off views
+  (`make handoff`) and `make signoff`.
+* The reference PLL's keep-out is free on every layer, and the abstract
+  leaves it open (runs/route_keepout.rst).
+* Hold margins at their cause: the flow was compared with sign-off endpoint
+  by endpoint, and the port margin moved from the registers' clock pins to
+  the paths from the data inputs (runs/hold_correlation.rst).
+* The project's own checks, each of which fails on its bad input.
 
 Open:
 
-* The design is almost three times the planned instance count: 139,774
-  placed cells without fill and taps, against about 50,000 planned.
-  Synthesis gives 111,716 cells, under the sign-off bar of 1.5 times
-  100,000, of which about 20,000 are inverters after flops, because ASAP7's
-  scan flops have only an inverted output and synthesis keeps register
-  polarity for the equivalence checks. Hold repair adds 14,628 buffers.
-  Most of the short scan steps left within one clock leaf (2,380 of 2,450)
-  capture at a register behind a data input, whose clock pin carries the
-  flow's 18 ps of port hold uncertainty, so no scan order helps them.
-* The PIO stream through `u_piobuf` runs at 12.8 core cycles a line, against
-  the plan's 8.
-* A poisoned word with one further flipped bit is miscorrected in 52 of 72
-  bit positions with the poison pattern 8'h03 ("Host data slice interface",
-  ECC).
-* The translation fill cancel and repeat exists in `translate` but cannot
-  trigger, since configuration requests wait for translate to be empty.
-* `scripts/check_floorplan.py` stops with a parse error on a routed DEF.
-  It is run on the placed layout, where it passes; the chain order of the
-  final netlist was traced by hand for `route_scan_order`.
+* The queued PIO burst of the workload takes 9.00 core cycles a line. The
+  plan's 8 cycles hold only while the fabric leaves the port a free cycle
+  for every write. A burst at the full rate of `fab_req`, which never
+  back-pressures a PIO write, is bounded by its row writes and then the
+  link rate, 9.25 for its 24 lines ("Host data slice specification",
+  single-port buffers). The bench judges it against that bound.
+* The design is still almost three times the planned instance count:
+  135,843 cells, of which 11,958 are hold buffers, and about 14,500
+  inverters follow the QN-only scan flops, because synthesis keeps register
+  polarity for the equivalence checks ("Host data slice integration notes",
+  Size).
+* A poisoned word with one further flipped bit is still miscorrected in 16
+  of 72 positions with the all-ones pattern, the fewest of any pattern
+  ("Host data slice interface", ECC). No bench run sends a poisoned fill
+  down the path that takes either clean or poisoned check bits, so that
+  path is not covered.
+* Control mutant 109 (`drop_read_line` never set at a link-down) survives.
+  The engine drops the unsent completions itself a cycle later, so it may
+  be equivalent; no test shows a difference at the ports.
+* The hand-off constraint check (`make check-handoff-sdc`) fails: the
+  hand-off SPEF is the flow's extraction, whose worst setup differs from
+  sign-off's by @@SDC_GAP@@, and sign-off reads its own copy of the kit's
+  sequential Liberty files, without the clock gates' `when` conditions.
+* The ECO stage routes every net again when its incremental route leaves
+  violations. On `closure` it changed nothing.
+* The VDD bump pad at (127.16, 227.16) reaches about 5 um over the
+  keep-out's south-west corner. No feed point lies in the keep-out.
 * The SRAMs have only typical timing (derated by 10%) and no layout, and
   their power is the Liberty figure plus the specification's per-macro
   figure, so the SRAM paths, the power and the IR drop are estimates. The
@@ -112,15 +144,17 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the layout flow through placement (synthesis, floorplan, scan,
 placement), the equivalence check of the placed netlist against the RTL,
 the early sign-off run on the placed DEF, the floorplan and scan check (also
-on a bad floorplan, which must fail), and the self-tests of the ECC
-generator and of the project's own checks.
+on a bad floorplan and a bad routed layout, which must fail), and the
+self-tests of the ECC generator and of the project's own checks.
 
 `make signoff` rebuilds every stage to the GDS and the hand-off set, runs
 the whole `signoff run` and the project's own checks (Gray buses, clock
-trees, SLVT share, scan shift, four-state reset, floorplan and scan), and
-prints one line a step. It passes only on SIGNOFF PASS with every check
-passing. The whole sign-off run at commit 8220ba9 took 2 h 29 min with
-eight cores, most of it in the audit of the constraints.
+trees, SLVT share, scan shift, four-state reset, floorplan and scan on the
+placed and the routed layout, and the timing models, abstract and
+constraints of the hand-off set held to the block), and prints one line a
+step. It passes only on SIGNOFF PASS with every check
+passing. The whole sign-off run on `closure` took @@DURATION@@ with eight
+cores, most of it in the audit of the constraints.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
@@ -129,8 +163,9 @@ of both modes, the pin order and the Gray-bus report.
 Other targets: `make bench` (the top-level testbench in Verilator),
 `make model` (the Murphi protocol models, outside CI), `make rx-front` (the RX
 front-end unit bench at depths 12, 16, 20 and 24), the layout stages
-`make synth`, `make place`, `make cts`, `make grt`, `make route` and
-`make final`, `make equivalence`, `make early`, `make picture-route`, and
+`make synth`, `make place`, `make cts`, `make grt`, `make route`,
+`make final` (which ends with the ECO stage, also `make eco`),
+`make equivalence`, `make cell-count`, `make early`, `make picture-route`, and
 the project's own checks in mk/checks.mk. The pin group table of the
 integration notes is written by
 `python3 scripts/pin_groups.py build/flow/floorplan/plan.json -o doc/pin_groups.rst`.
