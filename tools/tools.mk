@@ -6,6 +6,11 @@ SIM_TOOL ?= poppy
 THREADS ?= 8
 PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
+# The router opens every file it writes with a comment line that gives its
+# name, version and source hash. The hand-off rules replace that line in
+# the views that are committed, which then name neither tool nor version.
+PNR_BANNER = generated-by: $(PNR_TOOL)
+
 DESIGN_TOP ?= hds_slice
 SYN_DIR ?= $(BUILD)/syn
 FLOW_DIR ?= $(BUILD)/flow
