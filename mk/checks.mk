@@ -35,10 +35,13 @@ SHOW_LOG = grep -v -e '^\[' -e '^OpenROAD ' -e '^Features included' -e 'license'
 .PHONY: gray-bus clock-report slvt-share scan-shift reset-x checks-selftest
 
 # GRAY POINTER BUSES
+# The report names the layout by the first 12 digits of the SHA-256 of its
+# DEF and SPEF together.
 gray-bus:
 	@mkdir -p $(CHECKS_DIR)/gray_bus
 	@echo "gray-bus: $(GRAY_BUS_DEF)"
 	@$(CHECK_ENV) $(SLOW_CORNER) CHECK_DEF=$(GRAY_BUS_DEF) CHECK_SPEF=$(call spef_of,$(GRAY_BUS_DEF)) \
+	  CHECK_LAYOUT_HASH=$$(cat $(GRAY_BUS_DEF) $(call spef_of,$(GRAY_BUS_DEF)) | sha256sum | cut -c1-12) \
 	  CHECK_OUT=$(CHECKS_DIR)/gray_bus \
 	  $(CHECK_OPENROAD) scripts/gray_bus.tcl > $(CHECKS_DIR)/gray_bus/gray_bus.log 2>&1 \
 	  || { $(SHOW_LOG) $(CHECKS_DIR)/gray_bus/gray_bus.log; exit 1; }

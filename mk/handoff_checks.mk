@@ -11,16 +11,15 @@ HANDOFF_LEFS = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 # just made.
 SIGNOFF_REPORT ?= $(SIGNOFF_RUN_DIR)/report.json
 
-# The Gray-bus report names the run and commit that it was measured on. A
-# commit with local changes on top is marked with a plus.
-RUN_NAME ?= unnamed
-RUN_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo +)
+# The Gray-bus report names the run that it was measured on. By default
+# that is the run of the committed hand-off views, so that make signoff
+# rebuilds the committed report unchanged. It moves with those views.
+RUN_NAME ?= closure
 
 .PHONY: check-timing-model check-abstract check-handoff-sdc
 .PHONY: check-timing-model-bad check-abstract-bad check-handoff-sdc-bad
 
 gray-bus: export CHECK_RUN = $(RUN_NAME)
-gray-bus: export CHECK_COMMIT = $(RUN_COMMIT)
 
 # TIMING MODELS
 # Each corner's model against flat timing of the routed netlist, with the

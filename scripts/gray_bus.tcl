@@ -141,22 +141,23 @@ if {[catch {
   set csv [open [file join $out gray_bus.csv] w]
   set bits_csv [open [file join $out gray_bus_bits.csv] w]
   # RUN
-  # The run name and commit come from make, so that the hand-off copy of
-  # this report names the layout it was measured on.
+  # The run name and the hash of the layout and its parasitics come from
+  # make. A commit hash is left out, because the report is committed with
+  # the hand-off views and must not change when only the commit does.
   set run_name unnamed
   if {[info exists ::env(CHECK_RUN)] && $::env(CHECK_RUN) ne ""} {
     set run_name $::env(CHECK_RUN)
   }
-  set commit unknown
-  if {[info exists ::env(CHECK_COMMIT)] && $::env(CHECK_COMMIT) ne ""} {
-    set commit $::env(CHECK_COMMIT)
+  set layout_hash unknown
+  if {[info exists ::env(CHECK_LAYOUT_HASH)] && $::env(CHECK_LAYOUT_HASH) ne ""} {
+    set layout_hash $::env(CHECK_LAYOUT_HASH)
   }
 
   set header [format "%-58s %-9s %-9s %-6s %8s %6s %9s %6s %6s  %s" Bus From To Bits \
                 "Worst ps" Limit "Spread ps" Limit Result Run]
   foreach channel [list $text stdout] {
     puts $channel "Gray pointer buses of $top at the $corner_name corner"
-    puts $channel "Run: $run_name at commit $commit"
+    puts $channel "Run: $run_name, layout sha256 $layout_hash"
     puts $channel "Layout: $layout_source"
     puts $channel "Parasitics: $parasitics"
     puts $channel "Clocks: [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
@@ -169,15 +170,15 @@ if {[catch {
     foreach line [lsort -index 0 $summary] {
       lassign $line bus launch capture bit_count worst spread result
       puts $channel [format "%-58s %-9s %-9s %-6s %8.1f %6.0f %9.1f %6.0f %6s  %s" $bus $launch $capture \
-                       "\[[expr {$bit_count - 1}]:0\]" $worst $delay_limit $spread $spread_limit $result "$run_name $commit"]
+                       "\[[expr {$bit_count - 1}]:0\]" $worst $delay_limit $spread $spread_limit $result "$run_name $layout_hash"]
     }
     puts $channel ""
   }
-  puts $csv "bus,launch_clock,capture_clock,bits,worst_delay_ps,spread_ps,delay_limit_ps,spread_limit_ps,result,run,commit"
+  puts $csv "bus,launch_clock,capture_clock,bits,worst_delay_ps,spread_ps,delay_limit_ps,spread_limit_ps,result,run,layout_sha256"
   foreach line [lsort -index 0 $summary] {
     lassign $line bus launch capture bit_count worst spread result
     puts $csv [format "%s,%s,%s,%d,%.1f,%.1f,%.0f,%.0f,%s,%s,%s" $bus $launch $capture $bit_count $worst $spread \
-                 $delay_limit $spread_limit $result $run_name $commit]
+                 $delay_limit $spread_limit $result $run_name $layout_hash]
   }
 
   set header [format "%-58s %4s %-60s %10s %10s %10s" Bus Bit "Capture pin" "Clock ps" "Delay ps" "Arrival ps"]
