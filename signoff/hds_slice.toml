@@ -137,6 +137,38 @@ sources.VSS = [
   ["M9", 174.56, 219.96], ["M9", 174.56, 221.56], ["M9", 174.56, 223.16], ["M9", 174.56, 224.76], ["M9", 174.56, 226.36], ["M9", 174.56, 227.96], ["M9", 174.56, 229.56], ["M9", 174.56, 231.16], ["M9", 174.56, 232.76], ["M9", 174.56, 234.36],
 ]
 
+# HAND-OFF VIEWS
+# The committed small views against those that make handoff has just
+# written. GDS, netlist and SPEF are build products only.
+
+[[rebuilt]]
+committed = "handoff/hds_slice.lef"
+built = "$build/flow/handoff/hds_slice.lef"
+
+[[rebuilt]]
+committed = "handoff/hds_slice_slow.lib"
+built = "$build/flow/handoff/hds_slice_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/hds_slice_fast.lib"
+built = "$build/flow/handoff/hds_slice_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/hds_slice.sdc"
+built = "$build/flow/handoff/hds_slice.sdc"
+
+[[rebuilt]]
+committed = "handoff/hds_slice_shift.sdc"
+built = "$build/flow/handoff/hds_slice_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/hds_slice_pins.csv"
+built = "$build/flow/handoff/hds_slice_pins.csv"
+
+[[rebuilt]]
+committed = "handoff/hds_slice_gray_bus.txt"
+built = "$build/flow/handoff/hds_slice_gray_bus.txt"
+
 # COVERAGE
 
 [[coverage.exclude]]
