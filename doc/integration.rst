@@ -472,31 +472,60 @@ Hand-off set
 ------------
 
 ``make handoff`` builds the set from the routed database and its extracted
-parasitics, and puts it in ``build/flow/handoff``:
+parasitics, and puts it in ``build/flow/handoff``. The small views are also
+committed in ``handoff/``. GDS, netlist and SPEF are build products only.
 
-================= =============================================================
-View              Contents
-================= =============================================================
-GDS               routed layout merged with the standard cells' layouts. The
-                  SRAM macros have no layout in the kit, so they are empty
-                  cells here and must be filled at chip level
-LEF               abstract of the block, with the signal pins and the M9
-                  supply straps
-Liberty           timing models at the slow (SS) and fast (FF) corners
-netlist           routed Verilog, with the SRAM macros as instances
-SPEF              parasitics extracted from the routed layout
-SDC               constraints of the functional and scan shift modes
-pin order         the CSV described under Pins
-Gray-bus report   one line for each Gray pointer bus with its bits, its worst
-                  delay and spread beside their limits (600 and 100 ps), and
-                  the run and commit that it was measured on, written by
-                  ``make gray-bus`` from the final layout. The run is named
-                  by ``make handoff RUN_NAME=...``
-================= =============================================================
+================= ========= ===================================================
+View              Committed Contents
+================= ========= ===================================================
+GDS               no        routed layout merged with the standard cells'
+                            layouts. The SRAM macros have no layout in the
+                            kit, so they are empty cells here and must be
+                            filled at chip level
+LEF               yes       abstract of the block, with the signal pins and
+                            the M9 supply straps
+Liberty           yes       timing models at the slow (SS) and fast (FF)
+                            corners
+netlist           no        routed Verilog, with the SRAM macros as instances
+SPEF              no        parasitics extracted from the routed layout
+SDC               yes       constraints of the functional and scan shift modes
+pin order         yes       the CSV described under Pins
+Gray-bus report   yes       one line for each Gray pointer bus with its bits,
+                            its worst delay and spread beside their limits
+                            (600 and 100 ps), and the run and layout that it
+                            was measured on, written by ``make gray-bus``
+                            from the final layout
+================= ========= ===================================================
 
 The design is not yet signed off. Until it is, the set comes from the latest
 routed layout, and the status table of the README says which run that is
 and what is still open.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+Every committed view opens with a comment line that names ``make handoff``
+and the script that writes it, with ``/* */`` in Liberty and ``#`` in the
+others. The make rules write the same line into the built views, in place
+of the router's own first line, so a built view and its committed copy are
+equal. Note that the first line of the pin order is this comment, so a
+reader of the CSV must skip lines that begin with ``#``.
+
+Sign-off's ``rebuilt`` check compares each committed view with the one just
+built. They must be equal, except that Liberty figures may differ by 1% or
+0.5 ps. When the layout changes, we run ``make handoff`` and copy the seven
+views into ``handoff/`` in the same commit.
+
+The Gray-bus report names its run and its layout. The run is that of the
+committed views (``closure``, the default of ``RUN_NAME`` in
+``mk/handoff_checks.mk``, which moves with them) unless
+``make handoff RUN_NAME=...`` gives another. The layout is named by the first 12 digits of the SHA-256 of the
+DEF and SPEF that the report read. We left out the commit hash, because the
+committed report cannot name the commit that holds it, and a commit hash
+would change with every commit while the layout stays the same. The layout
+hash changes only with the layout. The report also gives the DEF and SPEF by
+their path under ``build/``, so it matches its committed copy only when the
+views are built with the default ``BUILD`` folder (which may be a link).
 
 Checks of the hand-off set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -124,7 +124,10 @@ eight cores, most of it in the audit of the constraints.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
-of both modes, the pin order and the Gray-bus report.
+of both modes, the pin order and the Gray-bus report. The small views of
+the set are committed in handoff/, and sign-off holds them equal to the
+ones just built ("Host data slice integration notes", section "Hand-off
+set").
 
 Other targets: `make bench` (the top-level testbench in Verilator),
 `make model` (the Murphi protocol models, outside CI), `make rx-front` (the RX
@@ -158,4 +161,5 @@ content of its inputs changes.
 | tools/ | tool bindings, the synthesis script and log excerpts |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, the locked limits, pending items |
+| handoff/ | the hand-off LEF, Liberty models, SDC of both modes, pin order and Gray-bus report of the current layout, as `make handoff` writes them |
 | runs/ | the run table and the records of runs that decided something |
