@@ -91,3 +91,44 @@ Of the 2,167 hold buffers saved, the test run ``hold_port`` on the earlier
 RTL saved 3,524. The new RTL has longer paths at ``tx_packet``, whose
 skip count now falls with every step of the send pointer, and the
 global-route repair added 3,098 buffers here against 1,359 there.
+
+Sign-off
+--------
+
+A whole ``signoff run --record`` (``-j 8``) on the layout of commit 78694e8
+started at 03:28. @@SIGNOFF_RESULT@@
+
+Worst slack by mode and corner (ps), against ``route_scan_order``:
+
+===== ====== ===== ================ ========
+Mode  Corner Check route_scan_order closure
+===== ====== ===== ================ ========
+func  SS     setup +53.4            +49.9
+func  SS     hold  +28.4            +25.6
+func  TT     setup +169.8           +168.3
+func  TT     hold  +16.8            +16.4
+func  FF     setup +190.3           +189.2
+func  FF     hold  +7.6             +7.3
+shift SS     hold  +28.4            +19.6
+shift TT     hold  +16.8            +12.7
+shift FF     hold  +7.6             +5.0
+===== ====== ===== ================ ========
+
+* Setup at SS fell by 3.5 ps. Its worst path now runs from ``mem_cmd_ready``
+  to ``u_memory_port.write_grants[7]``, an input path whose budget is
+  fixed, and the layout moved with the new RTL.
+* Shift hold at FF fell from +7.6 to +5.0 ps, at the fabric request inputs
+  (``fab_req_be[10]`` to ``u_fabric_port.u_req.skid_beat[208]``). Those
+  paths were repaired to the flow's margins with the 5 ps port margin in
+  place of 18 ps of uncertainty at their registers, and in shift the flow
+  reads the paths from the ports about 7 ps better than sign-off, because
+  it places the port budgets against one reference register for both
+  corners (runs/hold_correlation.rst). Functional hold at FF moved by
+  0.3 ps.
+* Mutants: 30 of 30 caught (one more proved equivalent) and 19 of 20 of the
+  control draw. Control mutant 109 (``u_tx_packet.idle`` held low in the
+  link-down branch that sets ``drop_read_line``) survives: a DMA read line
+  at a link-down is dropped by ``dma_engine`` one cycle later anyway, and
+  no run shows a difference at the ports.
+* Static drop 2.37% VDD and 2.21% VSS, as before. The keep-out's cut
+  straps left the drop next to it under 1%.
