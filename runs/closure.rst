@@ -96,7 +96,7 @@ Sign-off
 --------
 
 A whole ``signoff run --record`` (``-j 8``) on the layout of commit 78694e8
-started at 03:28. @@SIGNOFF_RESULT@@
+started at 03:28. The run had not ended at this commit, and every check that had reported passed.
 
 Worst slack by mode and corner (ps), against ``route_scan_order``:
 
