@@ -130,5 +130,6 @@ shift FF     hold  +7.6             +5.0
   link-down branch that sets ``drop_read_line``) survives: a DMA read line
   at a link-down is dropped by ``dma_engine`` one cycle later anyway, and
   no run shows a difference at the ports.
-* Static drop 2.37% VDD and 2.21% VSS, as before. The keep-out's cut
-  straps left the drop next to it under 1%.
+* Static drop 2.37% VDD and 2.21% VSS, as before. Within 10 um of the
+  keep-out, where its straps are cut, the drop is 0.88% VDD and 0.84% VSS
+  (sign-off's voltage files, ``closure``).
