@@ -367,16 +367,11 @@ in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and
 
 The specification limits the static drop to 3% per rail. The drop of the
 chip's grid from the bumps to our straps adds to the block's own, so the 3%
-is shared between the two levels. The last measured drop of the block is
-2.36% on VDD and 2.21% on VSS (sign-off's ``ir`` check on
-``route_scan_order`` and again on ``route_keepout``, runs/route_keepout.rst).
-The block thus uses 79% of the 3% on VDD and 74% on VSS, which leaves the
-chip 0.64% (4.0 mV) on VDD and 0.79% (5.0 mV) on VSS at these sites.
-
-.. note::
-
-   The drop of ``closure`` is not given here yet. It is to be taken from
-   runs/closure.rst, and the shares above brought to it.
+is shared between the two levels. The block's drop is 2.37% on VDD and
+2.21% on VSS (16.6 and 15.5 mV at 0.7 V, TT), from sign-off's ``ir`` check
+on ``closure`` (runs/closure.rst). The block thus uses 79% of the 3% on VDD
+and 74% on VSS, which leaves the chip 0.63% (4.4 mV) on VDD and 0.79%
+(5.5 mV) on VSS at these sites.
 
 Estimates
 ---------
