@@ -143,3 +143,12 @@ sources.VSS = [
 module = "tx_packet"
 text = ["default: fetch <= FETCH_IDLE;"]
 reason = "fetch is reset to FETCH_IDLE and is only ever given its five named codes, so no input reaches the three unused codes of its three bits"
+
+# FAULTS
+# The layout faults edit the built DEF in the copy, and the floorplan check
+# takes that DEF as it stands, so make rebuilds nothing before it.
+
+[[fault]]
+name = "dma_write_order"
+patch = "tests/faults/dma_write_order.patch"
+fails = "bench:test=races,seed=6"
