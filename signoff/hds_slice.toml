@@ -152,3 +152,9 @@ reason = "fetch is reset to FETCH_IDLE and is only ever given its five named cod
 name = "dma_write_order"
 patch = "tests/faults/dma_write_order.patch"
 fails = "bench:test=races,seed=6"
+
+[[fault]]
+name = "binary_write_pointer"
+patch = "tests/faults/binary_write_pointer.patch"
+command = "make rx-front RX_FRONT_DEPTHS=16"
+says = "write pointer moved"
