@@ -158,3 +158,9 @@ name = "binary_write_pointer"
 patch = "tests/faults/binary_write_pointer.patch"
 command = "make rx-front RX_FRONT_DEPTHS=16"
 says = "write pointer moved"
+
+[[fault]]
+name = "skipped_sync_stage"
+build = "python3 tests/faults/skip_sync_stage.py --def build/flow/eco/hds_slice.def"
+fails = "crossings:synchroniser/u_rx_front.g_lane*.u_lane_rx.u_write_pointer.gray*"
+needs = ["build/flow/eco/hds_slice.def"]
