@@ -164,3 +164,10 @@ name = "skipped_sync_stage"
 build = "python3 tests/faults/skip_sync_stage.py --def build/flow/eco/hds_slice.def"
 fails = "crossings:synchroniser/u_rx_front.g_lane*.u_lane_rx.u_write_pointer.gray*"
 needs = ["build/flow/eco/hds_slice.def"]
+
+[[fault]]
+name = "cross_domain_chain"
+build = "python3 tests/faults/cross_chain.py --def build/flow/place/hds_slice.def --chains build/flow/place/scan_chains.json"
+command = "make check-floorplan -o build/flow/place/hds_slice.def"
+says = "crosses domains"
+needs = ["build/flow/place/hds_slice.def", "build/flow/place/scan_chains.json"]
