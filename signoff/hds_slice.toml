@@ -171,3 +171,10 @@ build = "python3 tests/faults/cross_chain.py --def build/flow/place/hds_slice.de
 command = "make check-floorplan -o build/flow/place/hds_slice.def"
 says = "crosses domains"
 needs = ["build/flow/place/hds_slice.def", "build/flow/place/scan_chains.json"]
+
+[[fault]]
+name = "memory_pin_on_west_edge"
+build = "python3 tests/faults/move_pin.py --def build/flow/place/hds_slice.def --pin mem_cmd_valid"
+command = "make check-floorplan -o build/flow/place/hds_slice.def"
+says = "pin mem_cmd_valid is on the west edge, not the south"
+needs = ["build/flow/place/hds_slice.def", "build/flow/place/scan_chains.json"]
