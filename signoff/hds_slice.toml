@@ -151,7 +151,7 @@ reason = "fetch is reset to FETCH_IDLE and is only ever given its five named cod
 [[fault]]
 name = "dma_write_order"
 patch = "tests/faults/dma_write_order.patch"
-fails = "bench:test=races,seed=6"
+fails = "bench:run/test=races,seed=6"
 
 [[fault]]
 name = "binary_write_pointer"
