@@ -164,6 +164,7 @@ name = "skipped_sync_stage"
 build = "python3 tests/faults/skip_sync_stage.py --def build/flow/eco/hds_slice.def"
 fails = "crossings:synchroniser/u_rx_front.g_lane*.u_lane_rx.u_write_pointer.gray*"
 needs = ["build/flow/eco/hds_slice.def"]
+release = true
 
 [[fault]]
 name = "cross_domain_chain"
