@@ -179,3 +179,12 @@ build = "python3 tests/faults/move_pin.py --def build/flow/place/hds_slice.def -
 command = "make check-floorplan -o build/flow/place/hds_slice.def"
 says = "pin mem_cmd_valid is on the west edge, not the south"
 needs = ["build/flow/place/hds_slice.def", "build/flow/place/scan_chains.json"]
+
+# The placed DEF is timed with estimated wires, which is enough to show one
+# bit far from the others.
+[[fault]]
+name = "scattered_pointer_bit"
+build = "python3 tests/faults/scatter_pointer_bit.py --def build/flow/place/hds_slice.def"
+command = "make gray-bus GRAY_BUS_DEF=build/flow/place/hds_slice.def CHECK_THREADS=1 -o build/flow/place/hds_slice.def"
+says = "1 of 10 buses miss a limit"
+needs = ["build/flow/place/hds_slice.def"]
