@@ -175,3 +175,48 @@ built = "$build/flow/handoff/hds_slice_gray_bus.txt"
 module = "tx_packet"
 text = ["default: fetch <= FETCH_IDLE;"]
 reason = "fetch is reset to FETCH_IDLE and is only ever given its five named codes, so no input reaches the three unused codes of its three bits"
+
+# FAULTS
+# The layout faults edit the built DEF in the copy, and the floorplan check
+# takes that DEF as it stands, so make rebuilds nothing before it.
+
+[[fault]]
+name = "dma_write_order"
+patch = "tests/faults/dma_write_order.patch"
+fails = "bench:run/test=races,seed=6"
+
+[[fault]]
+name = "binary_write_pointer"
+patch = "tests/faults/binary_write_pointer.patch"
+command = "make rx-front RX_FRONT_DEPTHS=16"
+says = "write pointer moved"
+
+[[fault]]
+name = "skipped_sync_stage"
+build = "python3 tests/faults/skip_sync_stage.py --def build/flow/eco/hds_slice.def"
+fails = "crossings:synchroniser/u_rx_front.g_lane*.u_lane_rx.u_write_pointer.gray*"
+needs = ["build/flow/eco/hds_slice.def"]
+release = true
+
+[[fault]]
+name = "cross_domain_chain"
+build = "python3 tests/faults/cross_chain.py --def build/flow/place/hds_slice.def --chains build/flow/place/scan_chains.json"
+command = "make check-floorplan -o build/flow/place/hds_slice.def"
+says = "crosses domains"
+needs = ["build/flow/place/hds_slice.def", "build/flow/place/scan_chains.json"]
+
+[[fault]]
+name = "memory_pin_on_west_edge"
+build = "python3 tests/faults/move_pin.py --def build/flow/place/hds_slice.def --pin mem_cmd_valid"
+command = "make check-floorplan -o build/flow/place/hds_slice.def"
+says = "pin mem_cmd_valid is on the west edge, not the south"
+needs = ["build/flow/place/hds_slice.def", "build/flow/place/scan_chains.json"]
+
+# The placed DEF is timed with estimated wires, which is enough to show one
+# bit far from the others.
+[[fault]]
+name = "scattered_pointer_bit"
+build = "python3 tests/faults/scatter_pointer_bit.py --def build/flow/place/hds_slice.def"
+command = "make gray-bus GRAY_BUS_DEF=build/flow/place/hds_slice.def CHECK_THREADS=1 -o build/flow/place/hds_slice.def"
+says = "1 of 10 buses miss a limit"
+needs = ["build/flow/place/hds_slice.def"]
