@@ -191,6 +191,7 @@ content of its inputs changes.
 | tb/ | the top-level testbench; tb/rx_front/ the RX front-end unit bench |
 | model/ | the Python reference model, the ECC generator, the Murphi models |
 | tests/cases/ | test inputs written by the reference model (with their generator) |
+| tests/faults/ | the faults that sign-off plants in a copy of the project, each of which a check must catch |
 | constraints/ | SDC for the functional and shift modes |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, final and hand-off view scripts |
 | tools/ | tool bindings, the synthesis script and log excerpts |
