@@ -98,6 +98,11 @@ Closed:
   by endpoint, and the port margin moved from the registers' clock pins to
   the paths from the data inputs (runs/hold_correlation.rst).
 * The project's own checks, each of which fails on its bad input.
+* The hand-off set's small views are committed in handoff/ and held equal
+  to the built ones by sign-off's rebuilt check. The timing models and the
+  abstract are held to the block by checks of our own.
+* Six faults special to this block, each planted by sign-off in a copy of
+  the project and caught by a check (tests/faults/).
 
 Open:
 
