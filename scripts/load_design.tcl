@@ -1,16 +1,4 @@
-proc require_env {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc require_file {path} {
-  if {![file readable $path]} {
-    error "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [info script]] require.tcl]
 
 # LIBRARIES
 # Standard cells must come before the macros, because the first Liberty file
