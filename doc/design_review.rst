@@ -12,10 +12,10 @@ full pass through sign-off and from the review of the PIO transmit change
 that followed it. Every fix is now part of the specification.
 
 Each finding is covered by a test or run. The status column names the runs
-that passed. The ten bench runs pass on the frozen RTL and on the netlists
-of the routed layout ``route_scan_order``; the seed sweeps and the RX unit bench
-ran on the RTL of the placement runs before it, and the protocol models are
-independent of it.
+that passed. The ten bench runs pass on the RTL with the changes T1 to T4
+and on the netlists of the routed layout ``closure``; the seed sweeps and
+the RX unit bench ran on earlier RTL where the row says so, and the protocol
+models are independent of it.
 
 .. list-table::
    :header-rows: 1
@@ -290,4 +290,4 @@ edge (302 north, 577 west, 639 south, over six tracks a pin), the port
 budgets at the slow corner with OCV and uncertainty, the SRAM read stage and
 both one-cycle ECC stages, and the instance ceiling. IR drop and the SLVT share
 could not be judged from the plan. They were left to the sign-off run, where
-``route_scan_order`` meets both (2.36% drop, 5.0% SLVT).
+``closure`` meets both (2.37% drop, 3.9% SLVT).
