@@ -13,9 +13,10 @@ that followed it. Every fix is now part of the specification.
 
 Each finding is covered by a test or run. The status column names the runs
 that passed. The ten bench runs pass on the RTL with the changes T1 to T4
-and on the netlists of the routed layout ``closure``; the seed sweeps and
-the RX unit bench ran on earlier RTL where the row says so, and the protocol
-models are independent of it.
+and on the netlists of the routed layout ``closure``. The seed sweeps ran
+on the RTL of earlier runs, the RX unit bench covers units that have not
+changed since the freeze, and the protocol models are independent of the
+RTL.
 
 .. list-table::
    :header-rows: 1
