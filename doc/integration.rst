@@ -359,7 +359,7 @@ keep-out.
 The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
 128x64 and 256x34 macros, 21 mW in all, and the logic's power from the
 activity of the testbench's workload run. The whole block came to 88.3 mW in
-the sign-off power check of ``route_scan_order``, 45.0 mW of it in the SRAMs.
+the sign-off power check of ``closure``, 45.0 mW of it in the SRAMs.
 
 The bump sites follow from ``BUMP_PITCH`` (50 um) and ``BUMP_PAD`` (16 um)
 in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and

@@ -96,7 +96,14 @@ Sign-off
 --------
 
 A whole ``signoff run --record`` (``-j 8``) on the layout of commit 78694e8
-started at 03:28. The run had not ended at this commit, and every check that had reported passed.
+gave SIGNOFF PASS in 2 h 38 min: 28 checks passed, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge::
+
+  SIGNOFF PASS hds_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff/pending holds no row. runs/signoff.csv holds its figures. Power on
+the workload is 88.3 mW at TT, 45.0 mW of it in the SRAMs, and DRC passed
+on 140 of the 700 windows.
 
 Worst slack by mode and corner (ps), against ``route_scan_order``:
 

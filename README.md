@@ -35,23 +35,26 @@ by a review finding (doc/design_review.rst, T1 to T4):
 
 The figures below come from run `closure`, rebuilt from an empty build
 folder at commit 78694e8 (runs/closure.rst), and from a whole `signoff run`
-on it, which gave no verdict yet (the run was under way at this commit; every check that had reported passed, figures in
-runs/signoff.csv). signoff/pending holds no row. The project's own checks below pass on the
-same layout, apart from the hand-off constraint check (Open).
+on it, which gave **SIGNOFF PASS**: 28 checks passed and six had nothing to
+judge (frozen, antenna, rebuilt, levels, faults, record; figures in
+runs/signoff.csv). signoff/pending holds no row. Later commits add the
+committed hand-off views, the planted faults and documents, and no design
+file changed. The project's own checks below pass on the same layout,
+apart from the hand-off constraint check (Open).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Bench on RTL, ten runs | pass | 10 of 10 (18 of 18 items) | sign-off bench |
 | Bench on the synthesized and final netlists | pass | pass (20 of 20 items) | sign-off gatesim |
-| Mutants | 85% of 30, 70% of 20 | not yet reported | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 19 of 20 | sign-off mutants |
 | Coverage, lines and branches | 90% | pass (4 of 4 items) | sign-off coverage |
 | `FIGURE line_cycles` | at most 4.0 | 2.00 | workload run |
 | `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
 | `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.33 | workload run |
-| Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass (6 items); RTL check not yet reported | sign-off equiv, rtl |
-| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +49.9 ps (func, SS), hold +5.0 ps (shift, FF) | sign-off slack |
+| Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass (6 and 7 items) | sign-off equiv, rtl |
+| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +49.9 ps (core_clk, SS), hold +5.0 ps (shift, FF) and +7.3 ps (func, FF) | sign-off slack |
 | Static IR drop per rail | 3% | pass: 2.37% VDD, 2.21% VSS (16.6 and 15.5 mV at 0.7 V, TT) | sign-off ir |
-| Power on the workload | not judged | not yet read | sign-off power |
+| Power on the workload | not judged | 88.3 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
 | Clock skew / insertion, core_clk | 80 / 350 ps | 41.0 / 303.4 ps (SS) | `make clock-report` |
 | Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.4 to 11.2 / 132.9 to 291.5 ps (SS) | `make clock-report` |
 | Gray buses: worst bit / widest spread | 600 / 100 ps | 123.6 / 27.7 ps, 10 of 10 buses pass | `make gray-bus` |
@@ -62,7 +65,7 @@ same layout, apart from the hand-off constraint check (Open).
 | Scan shift through 16 chains | pass | 34,654 flops shift in every chain | `make scan-shift` |
 | Control outputs after reset, four-state | no X | none unknown, RTL and final netlist | `make reset-x` |
 | Global-route overflow, router violations | 0 | 0 and 0 | `closure` |
-| DRC, LVS, routing, antennas | clean | LVS pass (metal traced to the pins, the kit has no LVS deck); DRC and routing not yet reported; no antenna rules in the kit | sign-off drc, lvs, routing |
+| DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows (no rule class beyond a stock block's); LVS pass (metal traced to the pins, the kit has no LVS deck); router check 0; no antenna rules in the kit | sign-off drc, lvs, routing |
 | Die area | 66,640 to 66,650 um2 | 66,644 | sign-off goals |
 | Synthesized cells | at most 1.5 x 100,000 | 111,329 | sign-off size |
 | Instances, planned about 50,000 | estimate | 135,843 placed without fill and taps, 11,958 of them hold buffers | `make cell-count` |
@@ -70,13 +73,17 @@ same layout, apart from the hand-off constraint check (Open).
 The design is flat, so no timing script across levels is needed; the
 sign-off slack check times the whole block.
 
-Against the last signed-off layout, `route_scan_order`, setup slack
-fell from +53.4 to +49.9 ps (core_clk, SS), and fast hold from +7.6 to +5.0 ps (shift, FF). The static drop stayed at 2.37% and 2.21%. The
-Gray buses improved (worst bit 135.1 to 123.6 ps, widest spread 37.4 to
-27.7 ps), as did the SLVT share (5.0 to 3.9%). core_clk skew stayed at
-41 ps and its insertion grew from 295.0 to 303.4 ps. Hold repair inserted
-11,967 buffers against 14,628, and the layout has 135,843 cells against
-139,774.
+Against the last signed-off layout, `route_scan_order`, setup slack fell
+from +53.4 to +49.9 ps (core_clk, SS), now on an input path from
+`mem_cmd_ready`. Fast hold fell from +7.6 to +5.0 ps in shift, at the fabric
+request inputs: their margin moved off the registers' clock pins, and in
+shift the flow reads the paths from the ports about 7 ps better than
+sign-off (runs/closure.rst). The static drop went from 2.36% to 2.37% on
+VDD and stayed at 2.21% on VSS. The Gray buses improved (worst bit 135.1 to
+123.6 ps, widest spread 37.4 to 27.7 ps), as did the SLVT share (5.0 to
+3.9%). core_clk skew stayed at 41 ps and its insertion grew from 295.0 to
+303.4 ps. Hold repair inserted 11,967 buffers against 14,628, and the
+layout has 135,843 cells against 139,774.
 
 Closed:
 
@@ -158,7 +165,7 @@ trees, SLVT share, scan shift, four-state reset, floorplan and scan on the
 placed and the routed layout, and the timing models, abstract and
 constraints of the hand-off set held to the block), and prints one line a
 step. It passes only on SIGNOFF PASS with every check
-passing. The whole sign-off run on `closure` took about two and a half hours with eight
+passing. The whole sign-off run on `closure` took 2 h 38 min with eight
 cores, most of it in the audit of the constraints.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
