@@ -492,9 +492,10 @@ Gray-bus report   yes       one line for each Gray pointer bus with its bits,
                             from the final layout
 ================= ========= ===================================================
 
-The design is not yet signed off. Until it is, the set comes from the latest
-routed layout, and the status table of the README says which run that is
-and what is still open.
+The set comes from the layout ``closure``, on which the whole sign-off run
+gave SIGNOFF PASS (runs/closure.rst). The project's own check of the
+hand-off constraints still fails (below), and the status table of the
+README says what else is open.
 
 Committed views
 ~~~~~~~~~~~~~~~
@@ -571,60 +572,53 @@ view with one planted fault, which it must reject.
 The check compares the setup arc of each reset pin with the same clocked
 check in flat timing.
 
-Results on ``route_scan_order``:
+Results on ``closure``, against its whole sign-off run:
 
 ================= =================================================== ========
 Check             Result                                              Run time
 ================= =================================================== ========
-model, slow       fails. Of 3,074 arcs, only the setup of             40 s
-                  ``fab_req_cmd[1:0]`` is off, by 5.1 ps (model
-                  124.1 ps, flat 129.2 ps). Every other arc is within
-                  3.7 ps, hold and clock-to-output within 0.7 ps
-model, fast       passes, 3,074 arcs within 3.4 ps                    35 s
-abstract          fails. The 1,552 signal pins, the size and the 21   2 s
-                  VDD and 21 VSS straps match, but M1 to M7 are
-                  blocked over the keep-out (191.8 um2 on each)
-constraints       fails, see below                                    6 min
+model, slow       passes, every group within 5.0 ps                   25 s
+model, fast       passes, every group within 5.0 ps, the largest      25 s
+                  difference 0.5 ps
+abstract          passes: pins, size, the M9 supply pins, and M1 to   2 s
+                  M7 blocked everywhere but the keep-out, which is
+                  open
+constraints       fails, see below                                    7 min
 ================= =================================================== ========
 
-The cause of the ``fab_req_cmd`` difference is not known. The path is an
-ordinary one from the pin through a carry chain to
-``u_fabric_port.u_req.in_ready``, and the model's setup for a rising input
-is 5 ps below flat timing's. The keep-out is to be carved out of the
-abstract's blockages, and the check will pass on that part once it is.
+Worst slacks of the hand-off constraints against sign-off (ps):
 
-Worst slacks of the hand-off constraints against the sign-off run of
-``route_scan_order`` (ps):
+======== ====== ===== ========= ======== ====== =================================
+Mode     Corner Check Hand-off  Sign-off Diff   Note
+======== ====== ===== ========= ======== ====== =================================
+func     slow   setup 46.6      49.9     -3.3   hand-off SPEF
+func     slow   hold  26.9      25.6     +1.3   hand-off SPEF
+func     fast   setup 188.6     189.2    -0.7
+func     fast   hold  8.2       7.3      +0.9
+shift    slow   setup 3,910.3   3,912.1  -1.8   hand-off SPEF
+shift    slow   hold  30.6      19.6     +11.0  clock-gate arcs, port reference
+shift    fast   setup 3,951.9   3,952.5  -0.6
+shift    fast   hold  8.6       5.0      +3.6   clock-gate arcs, port reference
+======== ====== ===== ========= ======== ====== =================================
 
-======== ====== ===== ========= ======== =========================================
-Mode     Corner Check Hand-off  Sign-off Note
-======== ====== ===== ========= ======== =========================================
-func     slow   setup 46.4      53.4     hand-off SPEF
-func     slow   hold  27.6      28.4
-func     fast   both  not read           library of the slow corner named
-shift    slow   setup 3,899.5   3,902.5  hand-off SPEF
-shift    slow   hold  33.0      28.4     clock-gate arcs of the kit's Liberty
-shift    fast   setup 3,942.6   3,944.1  hand-off SPEF
-shift    fast   hold  10.2      7.6      clock-gate arcs of the kit's Liberty
-======== ====== ===== ========= ======== =========================================
+The hand-off copy of the functional SDC no longer names the slow corner's
+library, so it now loads at the fast corner too. Three differences of
+sign-off account for the misses:
 
-Two faults of the set and one difference of sign-off account for the
-misses:
-
-* The functional SDC is the final stage's own, and its ``set_driving_cell``
-  lines name the slow corner's library
-  (``-library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``), so the fast
-  corner's session stops with an error at the first of them. The shift SDC,
-  written by ``flow/views.tcl``, names no library and loads at both corners.
 * The hand-off SPEF is the flow's own extraction, and sign-off extracts
-  afresh. With sign-off's SS parasitics in place of ours, the same session
-  gives 53.421 ps setup and 28.449 ps hold in functional mode, sign-off's
-  figures exactly, and 3,902.534 ps setup in shift mode.
+  afresh, with about 16% less capacitance and no coupling grounded
+  (runs/hold_correlation.rst). On ``route_scan_order``, with sign-off's
+  parasitics in place of ours, the same session gave sign-off's functional
+  figures exactly.
 * Sign-off reads its own copy of the kit's sequential Liberty files, in
-  which the clock gates' arcs have no ``when`` condition. The worst shift
-  hold path runs through the clock gate ``u_merge_ecc.u_hold_gate``, and
-  with ``scan_en`` held at 1 the kit's conditional arcs give it 4.1 ps
-  more slack. With sign-off's parasitics and its copy of those files, the shift
-  session gives 28.449 ps, sign-off's figure. The check keeps to the kit's
-  files, which the chip will read.
+  which the clock gates' arcs have no ``when`` condition, so in shift, with
+  ``scan_en`` held at 1, paths through the clock gates keep less slack
+  there than with the kit's files.
+* In shift the worst hold path runs from a fabric request input. Sign-off
+  places the port budgets against a reference register of each corner, and
+  a session with the hand-off files alone does the same, but the two read
+  the registers' arrivals on different parasitics.
+
+The check keeps to the kit's files and the hand-off SPEF, which the chip
+will read, so it fails by these differences. Its tolerance of 1 ps stays.
 

@@ -133,9 +133,12 @@ Open:
   The engine drops the unsent completions itself a cycle later, so it may
   be equivalent; no test shows a difference at the ports.
 * The hand-off constraint check (`make check-handoff-sdc`) fails: the
-  hand-off SPEF is the flow's extraction, whose worst setup differs from
-  sign-off's by several ps, and sign-off reads its own copy of the kit's
-  sequential Liberty files, without the clock gates' `when` conditions.
+  hand-off SPEF is the flow's extraction, and sign-off reads its own copy
+  of the kit's sequential Liberty files, without the clock gates' `when`
+  conditions. Of its eight worst slacks, three are within the 1 ps
+  tolerance of sign-off's; functional setup at SS reads 3.3 ps lower and
+  shift hold at SS 11.0 ps higher ("Host data slice integration notes",
+  Checks of the hand-off set).
 * The ECO stage routes every net again when its incremental route leaves
   violations. On `closure` it changed nothing.
 * The VDD bump pad at (127.16, 227.16) reaches about 5 um over the
