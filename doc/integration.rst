@@ -596,28 +596,25 @@ func     slow   hold  26.9      25.6     +1.3   hand-off SPEF
 func     fast   setup 188.6     189.2    -0.7
 func     fast   hold  8.2       7.3      +0.9
 shift    slow   setup 3,910.3   3,912.1  -1.8   hand-off SPEF
-shift    slow   hold  30.6      19.6     +11.0  clock-gate arcs, port reference
+shift    slow   hold  30.6      19.6     +11.0  clock-gate arcs
 shift    fast   setup 3,951.9   3,952.5  -0.6
-shift    fast   hold  8.6       5.0      +3.6   clock-gate arcs, port reference
+shift    fast   hold  8.6       5.0      +3.6   clock-gate arcs
 ======== ====== ===== ========= ======== ====== =================================
 
 The hand-off copy of the functional SDC no longer names the slow corner's
-library, so it now loads at the fast corner too. Three differences of
-sign-off account for the misses:
+library, so it now loads at the fast corner too. On ``route_scan_order``
+two differences of sign-off were shown to account for the misses, each by
+rerunning the session with sign-off's file in place of ours. We take them
+to do so here as well, but did not repeat that on ``closure``:
 
 * The hand-off SPEF is the flow's own extraction, and sign-off extracts
   afresh, with about 16% less capacitance and no coupling grounded
-  (runs/hold_correlation.rst). On ``route_scan_order``, with sign-off's
-  parasitics in place of ours, the same session gave sign-off's functional
-  figures exactly.
+  (runs/hold_correlation.rst). With sign-off's parasitics, the session
+  gave sign-off's functional figures exactly.
 * Sign-off reads its own copy of the kit's sequential Liberty files, in
-  which the clock gates' arcs have no ``when`` condition, so in shift, with
-  ``scan_en`` held at 1, paths through the clock gates keep less slack
-  there than with the kit's files.
-* In shift the worst hold path runs from a fabric request input. Sign-off
-  places the port budgets against a reference register of each corner, and
-  a session with the hand-off files alone does the same, but the two read
-  the registers' arrivals on different parasitics.
+  which the clock gates' arcs have no ``when`` condition. With ``scan_en``
+  held at 1, paths through the clock gates keep more slack with the kit's
+  files than with sign-off's copy.
 
 The check keeps to the kit's files and the hand-off SPEF, which the chip
 will read, so it fails by these differences. Its tolerance of 1 ps stays.
