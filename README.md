@@ -47,7 +47,7 @@ apart from the hand-off constraint check (Open).
 | Bench on RTL, ten runs | pass | 10 of 10 (18 of 18 items) | sign-off bench |
 | Bench on the synthesized and final netlists | pass | pass (20 of 20 items) | sign-off gatesim |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 19 of 20 | sign-off mutants |
-| Coverage, lines and branches | 90% | pass (4 of 4 items) | sign-off coverage |
+| Coverage, lines and branches | 90% | 100% and 99.7% | sign-off coverage |
 | `FIGURE line_cycles` | at most 4.0 | 2.00 | workload run |
 | `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
 | `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.33 | workload run |
