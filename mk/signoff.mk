@@ -10,6 +10,11 @@ SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_CHECKS = gray-bus clock-report slvt-share scan-shift reset-x check-floorplan check-floorplan-routed \
   check-timing-model check-abstract check-handoff-sdc check-timing-model-bad check-abstract-bad check-handoff-sdc-bad
 
+# SIGNOFF_FLAGS passes options to the command: --release for a release,
+# which also plants the slow faults and allows nothing to stand open.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+
 # The steps call make through a variable of their own, so that
 # `make -n signoff` lists them rather than running them.
 STEP_MAKE = $(MAKE)
@@ -31,7 +36,7 @@ signoff:
 	$(call signoff_step,layout,$(STEP_MAKE) final handoff)
 
 	@echo "signoff: signoff-run, log in $(SIGNOFF_LOGS)/signoff-run.log"
-	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 --out $(SIGNOFF_RUN_DIR) > $(SIGNOFF_LOGS)/signoff-run.log 2>&1; \
+	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_DIR) > $(SIGNOFF_LOGS)/signoff-run.log 2>&1; \
 	status=$$?; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-run.log | tail -n 1); \
 	case "$$status $$verdict" in \
@@ -48,3 +53,13 @@ signoff:
 	  echo "signoff: not signed off"; exit 1; \
 	fi
 	@echo "signoff: every step passed"
+
+# RELEASE RECORD
+# The generated part of the release record, from the run that make signoff
+# has just made in this checkout.
+RELEASE_RESULTS ?= runs/release_results.rst
+
+.PHONY: release-record
+release-record:
+	$(PYTHON) scripts/release_record.py --report $(SIGNOFF_RUN_DIR)/report.json --log $(SIGNOFF_LOGS)/signoff-run.log \
+	  --summary $(SIGNOFF_SUMMARY) --handoff $(HANDOFF_DIR) --commit $$(git rev-parse --short=12 HEAD) --out $(RELEASE_RESULTS)
