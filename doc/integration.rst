@@ -288,8 +288,8 @@ Timing models
 For chip-level timing the block is read as the Liberty models of the
 hand-off set, one for the slow corner (SS, 0.63 V, 100 C) and one for the
 fast (FF). ``make handoff`` writes them from the last layout, that of the ECO
-stage, with its extracted parasitics and propagated clocks
-(``mk/handoff.mk`` and ``flow/views.tcl``):
+stage, with the hand-off SPEF and propagated clocks (``mk/handoff.mk`` and
+``flow/views.tcl``):
 
 * Each corner is written by a run of its own, with only that corner's
   libraries loaded. With both corners loaded together, the fast model took
@@ -320,7 +320,35 @@ The models leave out the following:
   domain's clock instead, and no hold arc. The chip must bound these pins
   itself.
 * Scan shift. The models are functional only, and shift is timed flat with
-  the shift SDC, the netlist and the SPEF of the hand-off set.
+  the shift SDCs, the netlist and the SPEF of the hand-off set.
+
+Flat timing of the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top that times the block flat reads the hand-off netlist, SPEF and SDCs:
+
+* The SPEF is extracted again from the final DEF by the open extractor
+  (``flow/extract.tcl``), with the kit's extraction rules and the kit's via
+  resistances. Sign-off extracts the same way, and the two files are equal
+  but for the date line. The flow's own extraction, which its repairs use,
+  reads about 9% more wire capacitance on the same wires and is not handed
+  off. The kit has one set of rules, so one SPEF serves every corner.
+* There is one SDC for each mode and corner:
+  ``hds_slice_func_slow.sdc``, ``hds_slice_func_fast.sdc``,
+  ``hds_slice_shift_slow.sdc`` and ``hds_slice_shift_fast.sdc``. Each is
+  written flat by an open-timer session with only that corner's libraries
+  loaded (``flow/handoff_sdc.tcl``). A port budget counts from the register
+  whose clock arrives nearest the tree's mean, and that register is not the
+  same at both corners, so one file cannot serve both. Load the file of the
+  corner being timed.
+* The kit's clock gates (``ICGx*``) give the arc from CLK to GCLK of the
+  open gate the condition ``(ENA) + (!ENA * SE)``. In the shift mode
+  ``scan_en`` holds SE at 1, and the open timer then passes no rising edge
+  through the gate, so the registers behind every clock gate go untimed.
+  Time the shift mode with copies of the kit's sequential Liberty files in
+  which that one condition is dropped. ``scripts/icg_liberty.py`` writes
+  such a copy, and the constraints' own check and the hand-off SDCs use it.
+  In the functional mode SE is held at 0 and the copy changes nothing.
 
 Power
 -----
@@ -466,8 +494,8 @@ history is in runs/route_scan_order.rst and runs/hold_correlation.rst.
 Hand-off set
 ------------
 
-``make handoff`` builds the set from the routed database and its extracted
-parasitics, and puts it in ``build/flow/handoff``. The small views are also
+``make handoff`` builds the set from the routed database and the hand-off
+SPEF, and puts it in ``build/flow/handoff``. The small views are also
 committed in ``handoff/``. GDS, netlist and SPEF are build products only.
 
 ================= ========= ===================================================
@@ -482,8 +510,10 @@ LEF               yes       abstract of the block, with the signal pins and
 Liberty           yes       timing models at the slow (SS) and fast (FF)
                             corners
 netlist           no        routed Verilog, with the SRAM macros as instances
-SPEF              no        parasitics extracted from the routed layout
-SDC               yes       constraints of the functional and scan shift modes
+SPEF              no        parasitics extracted from the final DEF by the
+                            open extractor, as sign-off extracts them
+SDC               yes       constraints of the functional and scan shift
+                            modes, one file for each mode and corner
 pin order         yes       the CSV described under Pins
 Gray-bus report   yes       one line for each Gray pointer bus with its bits,
                             its worst delay and spread beside their limits
@@ -493,9 +523,8 @@ Gray-bus report   yes       one line for each Gray pointer bus with its bits,
 ================= ========= ===================================================
 
 The set comes from the layout ``closure``, on which the whole sign-off run
-gave SIGNOFF PASS (runs/closure.rst). The project's own check of the
-hand-off constraints still fails (below), and the status table of the
-README says what else is open.
+gave SIGNOFF PASS (runs/closure.rst). The project's own checks of the set
+pass on it (below), and the status table of the README says what is open.
 
 Committed views
 ~~~~~~~~~~~~~~~
@@ -509,7 +538,7 @@ reader of the CSV must skip lines that begin with ``#``.
 
 Sign-off's ``rebuilt`` check compares each committed view with the one just
 built. They must be equal, except that Liberty figures may differ by 1% or
-0.5 ps. When the layout changes, we run ``make handoff`` and copy the seven
+0.5 ps. When the layout changes, we run ``make handoff`` and copy the nine
 views into ``handoff/`` in the same commit.
 
 The Gray-bus report names its run and its layout. The run is that of the
@@ -577,45 +606,45 @@ Results on ``closure``, against its whole sign-off run:
 ================= =================================================== ========
 Check             Result                                              Run time
 ================= =================================================== ========
-model, slow       passes, every group within 5.0 ps                   25 s
+model, slow       passes, every group within 5.0 ps, the largest      25 s
+                  difference 1.0 ps
 model, fast       passes, every group within 5.0 ps, the largest      25 s
                   difference 0.5 ps
 abstract          passes: pins, size, the M9 supply pins, and M1 to   2 s
                   M7 blocked everywhere but the keep-out, which is
                   open
-constraints       fails, see below                                    7 min
+constraints       passes, all eight slacks equal to sign-off's        9 min
 ================= =================================================== ========
 
-Worst slacks of the hand-off constraints against sign-off (ps):
+Worst slacks of the hand-off constraints against sign-off (ps), at each
+step that the check took to pass. "Before" is the hand-off set as it stood
+at the whole sign-off run of ``closure``; the other columns give the
+difference from sign-off after each change below.
 
-======== ====== ===== ========= ======== ====== =================================
-Mode     Corner Check Hand-off  Sign-off Diff   Note
-======== ====== ===== ========= ======== ====== =================================
-func     slow   setup 46.6      49.9     -3.3   hand-off SPEF
-func     slow   hold  26.9      25.6     +1.3   hand-off SPEF
-func     fast   setup 188.6     189.2    -0.7
-func     fast   hold  8.2       7.3      +0.9
-shift    slow   setup 3,910.3   3,912.1  -1.8   hand-off SPEF
-shift    slow   hold  30.6      19.6     +11.0  clock-gate arcs
-shift    fast   setup 3,951.9   3,952.5  -0.6
-shift    fast   hold  8.6       5.0      +3.6   clock-gate arcs
-======== ====== ===== ========= ======== ====== =================================
+======== ====== ===== ========= ====== ====== ====== ======
+Mode     Corner Check Sign-off  Before Step 1 Step 2 Step 3
+======== ====== ===== ========= ====== ====== ====== ======
+func     slow   setup 49.9      -3.3   -2.6   -1.1   0.0
+func     slow   hold  25.6      +1.3   0.0    -0.8   0.0
+func     fast   setup 189.2     -0.7   0.0    0.0    0.0
+func     fast   hold  7.3       +0.9   0.0    0.0    0.0
+shift    slow   setup 3,912.1   -1.8   0.0    0.0    0.0
+shift    slow   hold  19.6      +11.0  0.0    0.0    0.0
+shift    fast   setup 3,952.5   -0.6   0.0    0.0    0.0
+shift    fast   hold  5.0       +3.6   +2.3   +1.4   0.0
+======== ====== ===== ========= ====== ====== ====== ======
 
-The hand-off copy of the functional SDC no longer names the slow corner's
-library, so it now loads at the fast corner too. On ``route_scan_order``
-two differences of sign-off were shown to account for the misses, each by
-rerunning the session with sign-off's file in place of ours. We take them
-to do so here as well, but did not repeat that on ``closure``:
+1. The hand-off SPEF is extracted by the open extractor with the kit's via
+   resistances (``flow/extract.tcl``), and the timing session reads the
+   sequential views as clock-gate copies. The SPEF is then equal to
+   sign-off's. With the kit's own views, ``scan_en`` held at 1 left the
+   registers behind the clock gates untimed, which gave the 11 ps in shift.
+2. One SDC for each mode and corner. A single file carried the reference
+   registers chosen at the slow corner into the fast one.
+3. The SDCs are written by the open timer (``flow/handoff_sdc.tcl``) in
+   place of the router's. The two timers chose other registers as nearest
+   to the mean clock arrival.
 
-* The hand-off SPEF is the flow's own extraction, and sign-off extracts
-  afresh, with about 16% less capacitance and no coupling grounded
-  (runs/hold_correlation.rst). With sign-off's parasitics, the session
-  gave sign-off's functional figures exactly.
-* Sign-off reads its own copy of the kit's sequential Liberty files, in
-  which the clock gates' arcs have no ``when`` condition. With ``scan_en``
-  held at 1, paths through the clock gates keep more slack with the kit's
-  files than with sign-off's copy.
-
-The check keeps to the kit's files and the hand-off SPEF, which the chip
-will read, so it fails by these differences. Its tolerance of 1 ps stays.
+The check keeps its tolerance of 1 ps. Its four sessions, one for each
+mode and corner, run one after another, about two minutes each.
 

@@ -35,14 +35,6 @@ set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# SHIFT CONSTRAINTS
-# The final stage writes the functional constraints only. The shift mode's
-# are written here, flat, as the top reads them.
-if {$view eq "shift"} {
-  write_sdc $::env(OUT_DIR)/${top}_shift.sdc
-  exit
-}
-
 # TIMING MODEL
 # The constraints come without set_driving_cell, since the top brings
 # drivers of its own. OpenROAD's model counts the clock port's driver into

@@ -1,17 +1,24 @@
 # HAND-OFF VIEWS
 # The abstract, a timing model for each corner, the shift mode's constraints
 # and the pin order are written from the last database, that of the ECO
-# stage, and its parasitics. With copies of its GDS, netlist, SPEF and
-# functional constraints they make up the hand-off folder.
+# stage. The parasitics are extracted again from its DEF by the open
+# extractor (flow/extract.tcl), and the models and the shift constraints are
+# written with them. With copies of its GDS, netlist and functional
+# constraints they make up the hand-off folder.
 
 HANDOFF_DIR ?= $(FLOW_DIR)/handoff
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS_SDC = $(VIEWS_DIR)/$(DESIGN_TOP)_views.sdc
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 HANDOFF_LIBS = $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.lib
-HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 HANDOFF_PINS = $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.csv
-HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .v .spef .sdc)
+HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+HANDOFF_COPIES = $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .v)
 HANDOFF_GRAY = $(HANDOFF_DIR)/$(DESIGN_TOP)_gray_bus.txt
 
 VIEWS_ENV = FLOW_SCRIPTS=flow DESIGN_TOP=$(DESIGN_TOP) START_DB=$(LAST_DB) OUT_DIR=$(HANDOFF_DIR)
@@ -33,19 +40,26 @@ endef
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_SDC) $(HANDOFF_PINS) $(HANDOFF_COPIES) $(HANDOFF_GRAY)
+handoff: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_PINS) $(HANDOFF_SPEF) $(HANDOFF_COPIES) \
+    $(HANDOFF_GRAY)
 	@ls -l $^
 
 # INPUT STAMPS
 $(VIEWS_DIR)/abstract.sha256: $(LAST_DB) flow/views.tcl flow/abstract_keepout.py $(FLOORPLAN_DIR)/plan.json FORCE
 	$(call stamp,abstract)
 
-$(VIEWS_DIR)/slow.sha256 $(VIEWS_DIR)/fast.sha256: $(VIEWS_DIR)/%.sha256: $(LAST_DB) $(LAST_SPEF) $(VIEWS_SDC) \
+$(VIEWS_DIR)/slow.sha256 $(VIEWS_DIR)/fast.sha256: $(VIEWS_DIR)/%.sha256: $(LAST_DB) $(HANDOFF_SPEF) $(VIEWS_SDC) \
     flow/views.tcl flow/checks.tcl FORCE
 	$(call stamp,$(CORNER_LIBS_$*) $(MACRO_LIBS))
 
-$(VIEWS_DIR)/shift.sha256: $(LAST_DB) $(LAST_SPEF) $(SHIFT_SDC) flow/views.tcl flow/checks.tcl FORCE
-	$(call stamp,$(SLOW_LIBS) $(MACRO_LIBS))
+define sdc_stamp
+$(VIEWS_DIR)/$(1)_$(2).sha256: $(LAST_DEF) $(HANDOFF_SPEF) $(MODE_SDC_$(1)) flow/handoff_sdc.tcl scripts/require.tcl FORCE
+	$$(call stamp,$(CORNER_LIBS_$(2)) $(MACRO_LIBS))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call sdc_stamp,$(mode),$(corner)))))
+
+$(VIEWS_DIR)/extract.sha256: $(LAST_DEF) flow/extract.tcl scripts/require.tcl FORCE
+	$(call stamp,$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(RC_SETTINGS) $(RCX_RULES))
 
 $(VIEWS_DIR)/pins.sha256: $(LAST_DEF) flow/pin_order.py FORCE
 	$(call stamp,pins)
@@ -70,24 +84,63 @@ $(HANDOFF_LEF): $(VIEWS_DIR)/abstract.sha256
 	$(PYTHON) flow/abstract_keepout.py --lef $(VIEWS_DIR)/$(DESIGN_TOP).lef --plan $(FLOORPLAN_DIR)/plan.json --out $@
 	$(call first_line,$(call hash_comment,flow/views.tcl and flow/abstract_keepout.py))
 
+# PARASITICS
+# The open extractor, on one thread, as sign-off's timing reads the layout.
+# The router's own extraction, which the flow's repairs use, reads about 9%
+# more wire capacitance on the same wires.
+EXTRACT_ENV = TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' START_DEF=$(LAST_DEF) \
+  RC_SETTINGS=$(RC_SETTINGS) RCX_RULES=$(RCX_RULES)
+
+$(HANDOFF_SPEF): $(VIEWS_DIR)/extract.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	$(EXTRACT_ENV) SPEF_OUT=$@.next $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/extract.tcl \
+	  > $(VIEWS_DIR)/extract.log 2>&1 || { rm -f $@.next; tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
+	mv $@.next $@
+
 # TIMING MODELS
 # Each corner is written by a run of its own.
 $(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/%.sha256
 	@mkdir -p $(HANDOFF_DIR)
 	$(VIEWS_ENV) VIEW=$* VIEW_LIBS='$(CORNER_LIBS_$*)' MACRO_LIBS='$(MACRO_LIBS)' VIEW_SDC=$(VIEWS_SDC) \
-	SPEF=$(LAST_SPEF) RC_SETTINGS=$(RC_SETTINGS) \
+	SPEF=$(HANDOFF_SPEF) RC_SETTINGS=$(RC_SETTINGS) \
 	$(PNR) -log $(VIEWS_DIR)/$*.log flow/views.tcl > /dev/null \
 	  || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
 	$(call first_line,$(call block_comment,flow/views.tcl))
 
-# SHIFT CONSTRAINTS
-$(HANDOFF_SHIFT_SDC): $(VIEWS_DIR)/shift.sha256
+# HAND-OFF CONSTRAINTS
+# Each mode at each corner is written by an open-timer session of its own
+# (flow/handoff_sdc.tcl), with the hand-off parasitics. The router's timer
+# picked other reference registers for the port budgets, up to 1.4 ps of
+# slack away from sign-off's. The kit's sequential views are read as
+# run-time copies whose clock gates pass the clock when SE is held at 1
+# (scripts/icg_liberty.py): with the kit's own, the open timer leaves the
+# registers behind each clock gate untimed in the shift mode, while
+# sign-off times them. The constraints name a driving cell by its cell
+# alone, so that the file loads with either corner's library.
+ICG_LIB_DIR = $(VIEWS_DIR)/liberty
+icg_copies = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ICG_LIB_DIR)/$(notdir $(lib)),$(lib)))
+ICG_CORNER_LIBS_slow = $(call icg_copies,$(SLOW_LIBS))
+ICG_CORNER_LIBS_fast = $(call icg_copies,$(FAST_LIBS))
+ICG_LIBS = $(filter $(ICG_LIB_DIR)/%,$(ICG_CORNER_LIBS_slow) $(ICG_CORNER_LIBS_fast))
+
+$(ICG_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib scripts/icg_liberty.py
+	$(PYTHON) scripts/icg_liberty.py $< $@
+
+handoff_sdc_corner = $(lastword $(subst _, ,$(1)))
+handoff_sdc_mode = $(firstword $(subst _, ,$(1)))
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(VIEWS_DIR)/%.sha256 $(ICG_LIBS)
 	@mkdir -p $(HANDOFF_DIR)
-	$(VIEWS_ENV) VIEW=shift VIEW_LIBS='$(SLOW_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' VIEW_SDC=$(SHIFT_SDC) \
-	SPEF=$(LAST_SPEF) RC_SETTINGS=$(RC_SETTINGS) \
-	$(PNR) -log $(VIEWS_DIR)/shift.log flow/views.tcl > /dev/null \
-	  || { tail -20 $(VIEWS_DIR)/shift.log; exit 1; }
-	$(call first_line,$(call hash_comment,flow/views.tcl))
+	TECH_LEF=$(TECH_LEF) SC_LEFS='$(SC_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' START_DEF=$(LAST_DEF) SPEF=$(HANDOFF_SPEF) \
+	VIEW_LIBS='$(ICG_CORNER_LIBS_$(call handoff_sdc_corner,$*))' MACRO_LIBS='$(MACRO_LIBS)' \
+	VIEW_SDC=$(MODE_SDC_$(call handoff_sdc_mode,$*)) SDC_OUT=$@.written \
+	$(OPENROAD) -no_init -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	  || { rm -f $@.written; tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	sed -E -e '/^set_driving_cell/s/ -library [^ ]+//' -e '/^# Created by write_sdc$$/{n;/^# [A-Z][a-z]{2} [A-Z][a-z]{2} /d}' \
+	  $@.written > $@ && rm $@.written
+	@if grep -n '^set_driving_cell.* -library ' $@; then rm $@; echo "handoff: library left in $@"; exit 1; fi
+	@if sed -n 2,6p $@ | grep -n -E '[0-9]{2}:[0-9]{2}:[0-9]{2}'; then rm $@; echo "handoff: a date left in $@"; exit 1; fi
+	$(call first_line,$(call hash_comment,flow/handoff_sdc.tcl))
 
 # PIN ORDER
 $(HANDOFF_PINS): $(VIEWS_DIR)/pins.sha256
@@ -96,18 +149,9 @@ $(HANDOFF_PINS): $(VIEWS_DIR)/pins.sha256
 	$(call first_line,$(call hash_comment,flow/pin_order.py))
 
 # LAST VIEWS
-# The functional constraints as written name the slow corner's library in
-# set_driving_cell, which stops a fast-corner session, so the copy names
-# the cell alone.
 $(filter-out %.sdc,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(ECO_DIR)/%
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN_TOP).sdc: $(ECO_DIR)/$(DESIGN_TOP).sdc
-	@mkdir -p $(HANDOFF_DIR)
-	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $< > $@
-	@if grep -n '^set_driving_cell.* -library ' $@; then rm $@; echo "handoff: library left in $@"; exit 1; fi
-	$(call first_line,$(call hash_comment,flow/eco.tcl))
 
 # GRAY-BUS REPORT
 $(HANDOFF_GRAY): $(LAST_DEF) $(LAST_SPEF) scripts/gray_bus.tcl

@@ -81,11 +81,18 @@ check-abstract-bad:
 # CONSTRAINTS
 # Both modes load in a clean timing session from the hand-off folder alone
 # and give sign-off's worst slacks at the slow and fast corners.
-handoff_sdc = $(PYTHON) scripts/check_handoff_sdc.py --top $(DESIGN_TOP) --lefs $(HANDOFF_LEFS) \
-  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --macro-libs $(MACRO_LIBS) --openroad '$(HANDOFF_OPENROAD)'
+#
+# The kit's sequential views are read as the run-time copies that the
+# hand-off constraints are written with (mk/handoff.mk). The integration
+# notes give the same change to the top.
+CHECK_SLOW_LIBS = $(ICG_CORNER_LIBS_slow)
+CHECK_FAST_LIBS = $(ICG_CORNER_LIBS_fast)
 
-check-handoff-sdc:
-	$(handoff_sdc) --dir $(HANDOFF_DIR) --modes func=$(DESIGN_TOP).sdc shift=$(DESIGN_TOP)_shift.sdc \
+handoff_sdc = $(PYTHON) scripts/check_handoff_sdc.py --top $(DESIGN_TOP) --lefs $(HANDOFF_LEFS) \
+  --slow-libs $(CHECK_SLOW_LIBS) --fast-libs $(CHECK_FAST_LIBS) --macro-libs $(MACRO_LIBS) --openroad '$(HANDOFF_OPENROAD)'
+
+check-handoff-sdc: $(ICG_LIBS)
+	$(handoff_sdc) --dir $(HANDOFF_DIR) --modes $(foreach mode,$(HANDOFF_MODES),$(mode)=$(DESIGN_TOP)_$(mode)_{corner}.sdc) \
 	  --corners slow=SS fast=FF --signoff-report $(SIGNOFF_REPORT) --out $(HANDOFF_CHECKS_DIR)/constraints
 
 # The check must reject an SDC that sources a file from outside its folder
@@ -93,7 +100,7 @@ check-handoff-sdc:
 SDC_CASES = tests/cases/handoff_sdc
 BAD_SDC_DIR = $(HANDOFF_CHECKS_DIR)/constraints_bad
 
-check-handoff-sdc-bad:
+check-handoff-sdc-bad: $(filter $(ICG_LIB_DIR)/%,$(CHECK_SLOW_LIBS))
 	@mkdir -p $(BAD_SDC_DIR)
 	@$(handoff_sdc) --dir $(SDC_CASES) --netlist $(CHECK_CASES)/crossings.v --spef $(SDC_CASES)/$(DESIGN_TOP).spef \
 	  --modes outside=outside_source.sdc misspelt=misspelt_port.sdc --corners slow=SS \

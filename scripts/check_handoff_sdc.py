@@ -68,7 +68,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--spef", type=Path)
-    parser.add_argument("--modes", nargs="+", required=True, help="MODE=SDC, the SDC inside the folder")
+    parser.add_argument("--modes", nargs="+", required=True,
+                        help="MODE=SDC, the SDC inside the folder; {corner} in its name stands for the corner")
     parser.add_argument("--corners", nargs="+", required=True, help="CORNER=NAME, NAME as in sign-off's figures")
     parser.add_argument("--signoff-report", type=Path, required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
@@ -91,11 +92,12 @@ def main():
     corner_libs = {"slow": args.slow_libs, "fast": args.fast_libs}
 
     faults, missing, rows = [], [], []
-    for mode, sdc in named_pairs(args.modes):
-        if not (args.dir / sdc).is_file():
-            missing.append(f"{mode}: {args.dir / sdc} is missing")
-            continue
+    for mode, template in named_pairs(args.modes):
         for corner, name in named_pairs(args.corners):
+            sdc = template.replace("{corner}", corner)
+            if not (args.dir / sdc).is_file():
+                missing.append(f"{mode} {corner}: {args.dir / sdc} is missing")
+                continue
             if not corner_libs.get(corner):
                 missing.append(f"{mode} {corner}: no Liberty files for the corner")
                 continue

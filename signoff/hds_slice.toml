@@ -154,12 +154,8 @@ committed = "handoff/hds_slice_fast.lib"
 built = "$build/flow/handoff/hds_slice_fast.lib"
 
 [[rebuilt]]
-committed = "handoff/hds_slice.sdc"
-built = "$build/flow/handoff/hds_slice.sdc"
-
-[[rebuilt]]
-committed = "handoff/hds_slice_shift.sdc"
-built = "$build/flow/handoff/hds_slice_shift.sdc"
+committed = "handoff/hds_slice_*_*.sdc"
+built = "$build/flow/handoff/hds_slice_*_*.sdc"
 
 [[rebuilt]]
 committed = "handoff/hds_slice_pins.csv"

@@ -39,8 +39,7 @@ on it, which gave **SIGNOFF PASS**: 28 checks passed and six had nothing to
 judge (frozen, antenna, rebuilt, levels, faults, record; figures in
 runs/signoff.csv). signoff/pending holds no row. Later commits add the
 committed hand-off views, the planted faults and documents, and no design
-file changed. The project's own checks below pass on the same layout,
-apart from the hand-off constraint check (Open).
+file changed. The project's own checks below pass on the same layout.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -106,8 +105,12 @@ Closed:
   the paths from the data inputs (runs/hold_correlation.rst).
 * The project's own checks, each of which fails on its bad input.
 * The hand-off set's small views are committed in handoff/ and held equal
-  to the built ones by sign-off's rebuilt check. The timing models and the
-  abstract are held to the block by checks of our own.
+  to the built ones by sign-off's rebuilt check. The timing models, the
+  abstract and the constraints are held to the block by checks of our own.
+  The hand-off SPEF is the open extractor's, equal to sign-off's, and the
+  SDCs come one for each mode and corner. Read alone with the netlist and
+  SPEF, they give sign-off's eight worst slacks exactly ("Host data slice
+  integration notes", Flat timing of the block).
 * Six faults special to this block, each planted by sign-off in a copy of
   the project and caught by a check (tests/faults/).
 
@@ -132,13 +135,6 @@ Open:
 * Control mutant 109 (`drop_read_line` never set at a link-down) survives.
   The engine drops the unsent completions itself a cycle later, so it may
   be equivalent; no test shows a difference at the ports.
-* The hand-off constraint check (`make check-handoff-sdc`) fails: the
-  hand-off SPEF is the flow's extraction, and sign-off reads its own copy
-  of the kit's sequential Liberty files, without the clock gates' `when`
-  conditions. Of its eight worst slacks, three are within the 1 ps
-  tolerance of sign-off's; functional setup at SS reads 3.3 ps lower and
-  shift hold at SS 11.0 ps higher ("Host data slice integration notes",
-  Checks of the hand-off set).
 * The ECO stage routes every net again when its incremental route leaves
   violations. On `closure` it changed nothing.
 * The VDD bump pad at (127.16, 227.16) reaches about 5 um over the
@@ -168,12 +164,14 @@ trees, SLVT share, scan shift, four-state reset, floorplan and scan on the
 placed and the routed layout, and the timing models, abstract and
 constraints of the hand-off set held to the block), and prints one line a
 step. It passes only on SIGNOFF PASS with every check
-passing. The whole sign-off run on `closure` took 2 h 38 min with eight
+passing. `make signoff SIGNOFF_FLAGS=--release` makes it a release run,
+which also plants the slow faults, and `make release-record` then writes
+the generated part of the release record from its results. The whole sign-off run on `closure` took 2 h 38 min with eight
 cores, most of it in the audit of the constraints.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
-of both modes, the pin order and the Gray-bus report. The small views of
+of each mode and corner, the pin order and the Gray-bus report. The small views of
 the set are committed in handoff/, and sign-off holds them equal to the
 ones just built ("Host data slice integration notes", section "Hand-off
 set").
