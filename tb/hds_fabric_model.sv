@@ -79,8 +79,9 @@ module hds_fabric_model (
     logic [63:0]  check;
     bit           error_allowed;
     bit           error_required;
-    bit           any_data;        // a race leaves the fill's data open; the coherence check judges it
+    bit           any_data;        // a race leaves open which version of the line the fill returns
     int           flush_need;      // flushes that must be answered before the data
+    int           first_version;   // oldest memory version of the line that the fill may return
   } outstanding_t;
 
   request_t     send_queue[$];
@@ -138,6 +139,7 @@ module hds_fabric_model (
   int           snoop_wait_cycles = 0;
   int           pio_flush_need[logic [5:0]];   // flushes that must be answered before this PIO read's data
   longint       victim_writes = 0;             // set by the bench from the memory side
+  int           poisoned_race_fills = 0;       // racing fills that returned a poisoned word
   longint       pio_writes_accepted = 0;
   longint       pio_write_dones = 0;
   bit           link_went_down = 1'b0;
@@ -272,7 +274,8 @@ module hds_fabric_model (
         request.beats = 1;
         waiting = '{kind: WAIT_FILL, line: line, beats: 4, data: record_data(op), check: record_check(op),
                     error_allowed: 1'b0, error_required: 1'b0, any_data: record_arg(op)[32],
-                    flush_need: int'(record_arg(op)[31:0])};
+                    flush_need: int'(record_arg(op)[31:0]),
+                    first_version: hds_slice_tb.u_memory.version_count(line) - 1};
         outstanding[request.tag] = waiting;
         send_queue.push_back(request);
       end
@@ -313,7 +316,7 @@ module hds_fabric_model (
         request.check = record_check(op);
         request.enables = record_arg(op)[127:64];
         waiting = '{kind: WAIT_PIO_WRITE, line: '0, beats: 1, data: '0, check: '0, error_allowed: 1'b0,
-                    error_required: 1'b0, any_data: 1'b0, flush_need: 0};
+                    error_required: 1'b0, any_data: 1'b0, flush_need: 0, first_version: 0};
         outstanding[request.tag] = waiting;
         send_queue.push_back(request);
       end
@@ -331,7 +334,7 @@ module hds_fabric_model (
         request.enables = {48'b0, record_arg(op)[63:48]};
         waiting = '{kind: WAIT_PIO_READ, line: '0, beats: int'(line[1:0]) + 1, data: record_data(op),
                     check: record_check(op), error_allowed: link_went_down || record_arg(op)[64],
-                    error_required: record_arg(op)[64], any_data: 1'b0, flush_need: 0};
+                    error_required: record_arg(op)[64], any_data: 1'b0, flush_need: 0, first_version: 0};
         outstanding[request.tag] = waiting;
         send_queue.push_back(request);
       end
@@ -427,6 +430,29 @@ module hds_fabric_model (
     snoops.push_back('{tag: tag, command: command, line: line, due: core_cycle + delay});
   endfunction
 
+  // A fill that races a write of its line returns one whole version of the line from memory,
+  // checked as the slice checks a read. So poisoned words keep their data as stored and carry
+  // the poison mark, and the other words are clean or corrected.
+  function automatic void check_fill_version(outstanding_t waiting, logic [511:0] data, logic [63:0] check_bits);
+    line_version_t version;
+    logic [511:0] held;
+    logic [7:0] poison;
+    for (int index = waiting.first_version; index < hds_slice_tb.u_memory.version_count(waiting.line); index++) begin
+      version = hds_slice_tb.u_memory.version_at(waiting.line, index);
+      if (!version.present)
+        continue;
+      held_line(version.data, version.check, held, poison);
+      if (data == held && check_bits == marked_ecc_of_line(held, poison)) begin
+        note($sformatf("FILL of line %h returned memory version %0d, poison %b", waiting.line, index, poison));
+        if (poison != 8'h00)
+          poisoned_race_fills++;
+        return;
+      end
+    end
+    fail($sformatf("racing FILL of line %h returned %h/%h, no version of the line in memory since the request",
+                   waiting.line, data, check_bits));
+  endfunction
+
   function automatic void take_response_beat();
     outstanding_t waiting;
     logic [127:0] want_data;
@@ -456,9 +482,6 @@ module hds_fabric_model (
                           waiting.line, waiting.flush_need, flushes_answered));
         want_data = waiting.any_data ? rsp_data : waiting.data[128*receive_beat +: 128];
         want_check = waiting.any_data ? rsp_ecc : waiting.check[16*receive_beat +: 16];
-        if (waiting.any_data)
-          check(ecc_marked(rsp_data, rsp_ecc), $sformatf("FILL of line %h beat %0d: check bits %h fit neither data nor poison",
-                                                          waiting.line, receive_beat, rsp_ecc));
         check(rsp_data == want_data && rsp_ecc == want_check,
               $sformatf("FILL of line %h beat %0d: %h/%h, expected %h/%h", waiting.line, receive_beat,
                         rsp_data, rsp_ecc, want_data, want_check));
@@ -503,6 +526,8 @@ module hds_fabric_model (
       case (waiting.kind)
         WAIT_FILL: begin
           fill_credits++;
+          if (waiting.any_data)
+            check_fill_version(waiting, receive_data, receive_check);
           cpu[waiting.line] = '{state: LINE_CLEAN, data: receive_data, check: receive_check};
         end
         WAIT_PIO_READ: begin

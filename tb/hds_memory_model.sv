@@ -105,6 +105,14 @@ module hds_memory_model (
     entry.versions[0] = '{data: data, check: check, present: 1'b1};
   endfunction
 
+  function automatic int version_count(logic [39:0] line);
+    return history_of(line).versions.size();
+  endfunction
+
+  function automatic line_version_t version_at(logic [39:0] line, int index);
+    return history_of(line).versions[index];
+  endfunction
+
   function automatic line_version_t newest(logic [39:0] line);
     line_history entry;
     entry = history_of(line);

@@ -699,6 +699,8 @@ module hds_slice_tb;
     endcase
 
     load_case(test_name);
+    if (test_name == "ecc")
+      add_poisoned_fills();
     power_up();
     wait_link_up("power-up");
     run_programs();
@@ -733,6 +735,179 @@ module hds_slice_tb;
     u_partner.grant_posted = 1;
     u_partner.grant_nonposted = 1;
   endtask
+
+  // POISONED FILLS
+  // Lines with poisoned words in memory, as the slice writes them (check bits XOR the poison
+  // mark) or as a double error, are filled and read by DMA. Then fills race DMA writes over the
+  // same lines, so that the fill may return the line before or after the merge. The phases
+  // follow the records of the ecc case and use its direct window, beyond the lines it touches.
+  localparam logic [63:0] POISON_BUS_BASE = 64'h4000_0000 + 64'(64 * 8192);
+  localparam logic [39:0] POISON_LINE_BASE = 40'h4000_0000 + 40'd8192;
+  localparam int POISON_RACE_ROUNDS = 3;
+  localparam int POISON_RACE_FILLS = 12;       // racing fills whose every version is poisoned
+  // Core cycles from the barrier to the fill: ahead of the flush, between the flush and the
+  // memory write of the merge, and after it.
+  localparam int POISON_RACE_DELAY[POISON_RACE_ROUNDS] = '{0, 40, 120};
+
+  typedef struct {
+    logic [7:0]  marked;       // words stored with the poison mark
+    int          word;         // word of the further faults
+    logic [63:0] data_flip;
+    logic [7:0]  check_flip;
+  } stored_fault_t;
+
+  typedef struct {
+    logic [5:0]  offset;       // 16-byte aligned offset in the line
+    int          words;
+    logic [15:0] first_be;
+  } race_write_t;
+
+  typedef struct {
+    int           index;
+    logic [511:0] held;        // line as the slice holds it once read from memory
+    logic [7:0]   poison;
+  } read_back_t;
+
+  read_back_t read_backs[$];
+  logic [7:0] poison_tag = 8'hE0;
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] data;
+    for (int part = 0; part < 16; part++)
+      data[32*part +: 32] = $urandom;
+    return data;
+  endfunction
+
+  function automatic void store_faulty(logic [39:0] line, stored_fault_t fault, output logic [511:0] data,
+                                       output logic [63:0] check_bits);
+    data = random_line();
+    check_bits = marked_ecc_of_line(data, fault.marked);
+    data[64*fault.word +: 64] ^= fault.data_flip;
+    check_bits[8*fault.word +: 8] ^= fault.check_flip;
+    u_memory.set_line(line, data, check_bits);
+  endfunction
+
+  function automatic void push_both(record_t r);
+    link_program.push_back(r);
+    fabric_program.push_back(r);
+  endfunction
+
+  // A DMA read of one line, with its probe and its completion from the held data.
+  function automatic void poison_read(int index, logic [511:0] held, logic [7:0] poison);
+    header_t request;
+    header_t answer;
+    request = '0;
+    request.ptype = PKT_DMA_RD;
+    request.tag = poison_tag;
+    request.length = 6'd4;
+    request.first_be = 16'hFFFF;
+    request.last_be = 16'hFFFF;
+    request.address = POISON_BUS_BASE + 64'(64 * index);
+    answer = request;
+    answer.ptype = PKT_CPL_D;
+    answer.status = poison != 8'h00 ? CPL_POISONED : CPL_OK;
+    answer.poison = poison != 8'h00;
+    answer.poison_half = poison;
+    answer.last = 1'b1;
+    link_program.push_back(make_record(OP_SEND, '0, request, '0, '0));
+    link_program.push_back(make_record(OP_EXPECT_SNOOP, POISON_LINE_BASE + 40'(index), 128'(SNOOP_PROBE), '0, '0));
+    link_program.push_back(make_record(OP_EXPECT_CPL, POISON_LINE_BASE + 40'(index), answer, held, '0));
+    poison_tag++;
+  endfunction
+
+  function automatic void add_poisoned_fills();
+    stored_fault_t exact[6];
+    stored_fault_t racing[6];
+    race_write_t writes[6];
+    logic [511:0] data;
+    logic [63:0] check_bits;
+    logic [511:0] held;
+    logic [7:0] poison;
+    logic [511:0] payload;
+    logic [63:0] enables;
+    logic [511:0] merged;
+    logic [7:0] merged_poison;
+    header_t header;
+    int index;
+
+    // fills of poisoned words, then DMA reads of them
+    exact[0] = '{marked: 8'h02, word: 1, data_flip: '0, check_flip: '0};
+    exact[1] = '{marked: 8'h81, word: 0, data_flip: '0, check_flip: '0};
+    exact[2] = '{marked: 8'h40, word: 6, data_flip: 64'h2, check_flip: '0};         // flagged
+    exact[3] = '{marked: 8'h10, word: 4, data_flip: '0, check_flip: 8'h04};         // flagged
+    exact[4] = '{marked: 8'h08, word: 3, data_flip: 64'h1, check_flip: '0};         // miscorrected
+    exact[5] = '{marked: 8'h04, word: 2, data_flip: 64'(1) << 60, check_flip: '0};  // miscorrected
+    for (int line = 0; line < 6; line++) begin
+      store_faulty(POISON_LINE_BASE + 40'(line), exact[line], data, check_bits);
+      held_line(data, check_bits, held, poison);
+      fabric_program.push_back(make_record(OP_FILL, POISON_LINE_BASE + 40'(line), '0, held,
+                                           marked_ecc_of_line(held, poison)));
+      read_backs.push_back('{index: line, held: held, poison: poison});
+    end
+    push_both(make_record(OP_BARRIER, '0, '0, '0, '0));
+    foreach (read_backs[i])
+      poison_read(read_backs[i].index, read_backs[i].held, read_backs[i].poison);
+    push_both(make_record(OP_BARRIER, '0, '0, '0, '0));
+    read_backs.delete();
+
+    // Each stored fault meets one write, and the fill comes at one of the delays. Only the
+    // whole-word write of fault 0 and the full-line write of fault 5 remove the poison.
+    racing[0] = '{marked: 8'h04, word: 2, data_flip: '0, check_flip: '0};
+    racing[1] = '{marked: 8'h04, word: 2, data_flip: '0, check_flip: '0};
+    racing[2] = '{marked: 8'h20, word: 5, data_flip: '0, check_flip: '0};
+    racing[3] = '{marked: 8'h00, word: 6, data_flip: 64'h0000_0100_0000_0010, check_flip: '0};  // double error
+    racing[4] = '{marked: 8'h01, word: 0, data_flip: 64'h2, check_flip: '0};
+    racing[5] = '{marked: 8'h12, word: 1, data_flip: '0, check_flip: '0};
+    writes[0] = '{offset: 6'd16, words: 1, first_be: 16'h00FF};
+    writes[1] = '{offset: 6'd16, words: 1, first_be: 16'h000F};
+    writes[2] = '{offset: 6'd0, words: 1, first_be: 16'hFFFF};
+    writes[3] = '{offset: 6'd48, words: 1, first_be: 16'h00F0};
+    writes[4] = '{offset: 6'd48, words: 1, first_be: 16'hFF00};
+    writes[5] = '{offset: 6'd0, words: 4, first_be: 16'hFFFF};
+    for (int round = 0; round < 6 * POISON_RACE_ROUNDS; round++) begin
+      index = 6 + round;
+      store_faulty(POISON_LINE_BASE + 40'(index), racing[round % 6], data, check_bits);
+      held_line(data, check_bits, held, poison);
+
+      if (POISON_RACE_DELAY[round / 6] > 0)
+        fabric_program.push_back(make_record(OP_AWAIT, '0, 128'(POISON_RACE_DELAY[round / 6]), '0, '0));
+      fabric_program.push_back(make_record(OP_FILL, POISON_LINE_BASE + 40'(index), 128'(1) << 32, held,
+                                           marked_ecc_of_line(held, poison)));
+
+      payload = random_line();
+      enables = '0;
+      for (int word = 0; word < writes[round % 6].words; word++)
+        enables[16 * word +: 16] = word == 0 ? writes[round % 6].first_be : 16'hFFFF;
+      enables = enables << writes[round % 6].offset;
+      payload = payload & ((512'(1) << (128 * writes[round % 6].words)) - 1);
+      merged = held;
+      for (int position = 0; position < 64; position++)
+        if (enables[position])
+          merged[8*position +: 8] = payload[8*(position - writes[round % 6].offset) +: 8];
+      merged_poison = poison;
+      for (int word = 0; word < 8; word++)
+        if (enables[8*word +: 8] == 8'hFF)
+          merged_poison[word] = 1'b0;
+
+      header = '0;
+      header.ptype = PKT_DMA_WR;
+      header.length = 6'(writes[round % 6].words);
+      header.first_be = writes[round % 6].first_be;
+      header.last_be = writes[round % 6].words == 1 ? writes[round % 6].first_be : 16'hFFFF;
+      header.address = POISON_BUS_BASE + 64'(64 * index) + 64'(writes[round % 6].offset);
+      link_program.push_back(make_record(OP_SEND, 40'(writes[round % 6].words) | 40'h100, header, payload, '0));
+      link_program.push_back(make_record(OP_EXPECT_SNOOP, POISON_LINE_BASE + 40'(index), 128'(SNOOP_FLUSH), '0, '0));
+      link_program.push_back(make_record(OP_EXPECT_WRITE, POISON_LINE_BASE + 40'(index), '0, merged,
+                                         marked_ecc_of_line(merged, merged_poison)));
+      push_both(make_record(OP_BARRIER, '0, '0, '0, '0));
+      read_backs.push_back('{index: index, held: merged, poison: merged_poison});
+    end
+
+    // the merged lines read back by DMA, poison marked on the link
+    foreach (read_backs[i])
+      poison_read(read_backs[i].index, read_backs[i].held, read_backs[i].poison);
+    push_both(make_record(OP_BARRIER, '0, '0, '0, '0));
+  endfunction
 
   // PIO STREAMS
   // The full-line PIO writes of the workload are sent again at the end, paced at the link rate,
@@ -793,6 +968,16 @@ module hds_slice_tb;
     if (errors > 0 || finished) begin
       finish_fail("");
       return;
+    end
+    if (test_name == "ecc") begin
+      check(u_fabric.poisoned_race_fills >= POISON_RACE_FILLS,
+            $sformatf("%0d racing fills returned poisoned data, fewer than the %0d that must",
+                      u_fabric.poisoned_race_fills, POISON_RACE_FILLS));
+      $display("ecc: %0d racing fills returned poisoned words", u_fabric.poisoned_race_fills);
+      if (errors > 0) begin
+        finish_fail("");
+        return;
+      end
     end
     if (test_name == "workload") begin
       $display("FIGURE line_cycles %0.2f", figure_inbound > figure_outbound ? figure_inbound : figure_outbound);

@@ -186,14 +186,6 @@ package hds_tb_pkg;
     return {ecc_of(data[255:192]), ecc_of(data[191:128]), ecc_of(data[127:64]), ecc_of(data[63:0])};
   endfunction
 
-  // Check bits that are right for the data, or right XOR the poison mark, in each slice.
-  function automatic bit ecc_marked(logic [127:0] data, logic [15:0] check_bits);
-    logic [15:0] difference;
-    difference = check_bits ^ ecc_of_128(data);
-    return (difference[7:0] == 8'h00 || difference[7:0] == POISON_PATTERN) &&
-           (difference[15:8] == 8'h00 || difference[15:8] == POISON_PATTERN);
-  endfunction
-
   // Data as the slice passes it on: single errors corrected, other words as received.
   function automatic logic [63:0] corrected_word(logic [63:0] data, logic [7:0] check_bits);
     logic [7:0] syndrome;
@@ -216,6 +208,29 @@ package hds_tb_pkg;
 
   function automatic logic [63:0] ecc_of_line(logic [511:0] data);
     return {ecc_of_256(data[511:256]), ecc_of_256(data[255:0])};
+  endfunction
+
+  // A line as the slice holds it after the check of a read: single errors corrected, and every
+  // other word poisoned with its data as received. The 16 positions at which a poisoned word
+  // with one further error is miscorrected come out corrected here as in the RTL.
+  function automatic void held_line(input logic [511:0] data, input logic [63:0] check_bits,
+                                    output logic [511:0] held, output logic [7:0] poison);
+    logic [7:0] syndrome;
+    held = corrected_line(data, check_bits);
+    for (int word = 0; word < 8; word++) begin
+      syndrome = ecc_of(data[64*word +: 64]) ^ check_bits[8*word +: 8];
+      poison[word] = syndrome != 8'h00 && held[64*word +: 64] == data[64*word +: 64] && $countones(syndrome) != 1;
+    end
+  endfunction
+
+  // Check bits that the slice sends with held data, the poison mark on poisoned words.
+  function automatic logic [63:0] marked_ecc_of_line(logic [511:0] data, logic [7:0] poison);
+    logic [63:0] check_bits;
+    check_bits = ecc_of_line(data);
+    for (int word = 0; word < 8; word++)
+      if (poison[word])
+        check_bits[8*word +: 8] ^= POISON_PATTERN;
+    return check_bits;
   endfunction
 
   // LINK STREAM
@@ -313,6 +328,11 @@ package hds_tb_pkg;
   function automatic logic [127:0] record_arg(record_t r);   return r[703:576]; endfunction
   function automatic logic [511:0] record_data(record_t r);  return r[575:64];  endfunction
   function automatic logic [63:0]  record_check(record_t r); return r[63:0];    endfunction
+
+  function automatic record_t make_record(logic [7:0] op, logic [39:0] line, logic [127:0] arg,
+                                          logic [511:0] data, logic [63:0] check_bits);
+    return {op, line, arg, data, check_bits};
+  endfunction
 
   // MEMORY LINES
   typedef struct packed {
