@@ -13,7 +13,8 @@ that followed it. Every fix is now part of the specification.
 
 Each finding is covered by a test or run. The status column names the runs
 that passed. The ten bench runs pass on the RTL with the changes T1 to T4
-and on the netlists of the routed layout ``closure``. The seed sweeps ran
+and on the netlists of the routed layout ``closure``. The poisoned fills of
+``ecc`` came later and have run on the RTL only. The seed sweeps ran
 on the RTL of earlier runs, the RX unit bench covers units that have not
 changed since the freeze, and the protocol models are independent of the
 RTL.
@@ -115,8 +116,11 @@ RTL.
      - Poison flag per 64-bit word beside each buffer. A poisoned word is
        written with two inverted check bits unless fully overwritten, and
        TX marks poisoned data.
-     - ``+test=ecc``
-     - passed: ``ecc``
+     - ``+test=ecc``, also with fills that race the merge of a DMA write
+       over a poisoned word
+     - passed: ``ecc``. A copy of the RTL that reads the poison mark from
+       memory as clean data passes the earlier ``ecc`` and fails this one
+       (31 errors, 8 of the 18 racing fills among them)
    * - R10
      - Clock-gated register banks never see the synchronous reset, because
        their enable is low during reset. Windows are unknown at power-up and
@@ -253,8 +257,12 @@ RTL.
        even syndrome. All ones is the best: 16 positions (data bits 0, 5,
        20, 21, 36, 46, 52, 55 and 56 to 63) are still miscorrected, and
        every other position reads as uncorrectable.
-     - ECC self-test (``model/test_ecc.py``), ``+test=ecc``
-     - passed: 16 of 72 miscorrected, every other position flagged
+     - ECC self-test (``model/test_ecc.py``), ``+test=ecc`` with poisoned
+       memory words filled and read by DMA, alone and with one further
+       error
+     - passed: 16 of 72 miscorrected, every other position flagged.
+       ``ecc``: data bits 0 and 60 corrected, data bit 1 and check bit 2
+       still poisoned at ``fab_rsp`` and on the link
    * - T2
      - The fill cancel and repeat of ``translate`` cannot trigger, because
        a configuration request waits until translation is empty, so no

@@ -599,7 +599,9 @@ Run                    Checks
 ``+test=tx_phase``     idle-to-busy starts at random ``tx_clk`` phases, every
                        TX word checked across lanes
 ``+test=ecc``          single and double errors on memory, snoop and victim
-                       data, poison through the buffers
+                       data, poison through the buffers, and memory words
+                       with the poison mark filled, read by DMA and filled
+                       while a DMA write merges over them
 ``+test=credits_full`` credits, slots and queues exhausted
 ``+test=translate``    windows, map writes against DMA, locked entries
 ``+test=dirty_pio``    all-dirty DMA reads, PIO completions after DMA writes
