@@ -9,7 +9,8 @@ The first review gave R1 to R14. A second review of the revised plan gave S1
 to S6. S7 was found later by a seed sweep of the top-level testbench, and its
 fix changes the transmit order. T1 to T4 come from a review of the first
 full pass through sign-off and from the review of the PIO transmit change
-that followed it. Every fix is now part of the specification.
+that followed it. T5 is the one control mutant that survives sign-off's
+mutation check. Every fix is now part of the specification.
 
 Each finding is covered by a test or run. The status column names the runs
 that passed. The ten bench runs pass on the RTL with the changes T1 to T4
@@ -293,6 +294,15 @@ RTL.
      - ``+test=link_down``, with a link-down during a direct line and
        during a mask read, each followed by a PIO burst
      - passed: seeds 1 to 20; the earlier ``tx_packet`` fails all 20
+   * - T5
+     - Control mutant 109 survives every run. It holds ``u_tx_packet.idle``
+       low in the link-down branch, so ``drop_read_line`` is never set.
+     - none
+     - None. The mutant is equivalent at the ports, as shown below.
+     - ``+test=link_down`` and ``+test=resets``, seeds 1 to 50, on the RTL
+       and on the mutant
+     - passed: both pass all 100 runs with identical port traces. The
+       mutant acts in 18 ``resets`` seeds and in no ``link_down`` seed
 
 The reviews also checked these and found them within budget: pin counts per
 edge (302 north, 577 west, 639 south, over six tracks a pin), the port
@@ -300,3 +310,45 @@ budgets at the slow corner with OCV and uncertainty, the SRAM read stage and
 both one-cycle ECC stages, and the instance ceiling. IR drop and the SLVT share
 could not be judged from the plan. They were left to the sign-off run, where
 ``closure`` meets both (2.37% drop, 3.9% SLVT).
+
+Control mutant 109
+------------------
+
+``tx_packet`` drops the DMA read line at the head of ``dma_engine`` while
+``link_ok`` (``link_up && tx_up``) is low. The mutant removes that drop. We
+find it equivalent at the ports for these reasons:
+
+* ``link_up`` is registered from the alignment and ``tx_up``. So
+  ``link_ok`` falls together with ``link_up`` (cycle T+1 below), or one
+  cycle ahead of it when ``tx_up`` falls (cycle T).
+* At the end of the first cycle with ``link_up`` low, ``dma_engine`` sets
+  ``read_discard`` on every busy read slot whose line has not been
+  presented. From T+2 on, ``completion_valid`` is low for such a line and
+  ``read_drop`` frees it, one slot a cycle.
+* The lines that ``tx_packet`` would drop at T and T+1 are therefore dropped
+  by ``dma_engine`` instead. ``link_ok`` is low in both cycles, so
+  ``choose_read_line`` cannot send them first, and the discard flag does
+  not depend on how long the link stays down.
+* Only the release of the read slots and their line table entries moves,
+  by one or two cycles. A DMA read line that waits for a read slot at the
+  link-down may take it that much later, which moves its probe and memory
+  read. Its completion is dropped either way. The specification fixes no
+  cycle for those commands, and read slots do not enter the credits sent
+  with ``init``, so no check can tell the two designs apart.
+
+We ran seeds 1 to 50 of ``link_down`` and ``resets`` on the RTL and on the
+mutant, and logged every transfer at the core ports and every transmit
+lane word. The 200 runs pass, and each mutant trace equals the RTL trace of
+its seed. ``drop_read_line`` is never set in ``link_down``. In ``resets`` it
+is set 22 times in 18 seeds. Seed 12 of ``resets`` has a transmit reset
+(``tx_up`` falls in cycle 2673, ``link_up`` in 2674):
+
+====== ==================================== ==============================
+Cycle  RTL                                  Mutant
+====== ==================================== ==============================
+2673   ``drop_read_line``, slot 10 leaves   slot 10 offered, not taken
+2674   ``drop_read_line``, slot 11 leaves   slot 10 offered, not taken
+2675   ``read_drop`` of slot 12             ``read_drop`` of slot 10
+2676                                        ``read_drop`` of slot 11
+2677                                        ``read_drop`` of slot 12
+====== ==================================== ==============================
