@@ -147,6 +147,12 @@ module hds_fabric_model (
   // PIO write stream measurement
   int           measure_pio = 0;
 
+  // beats other than VICTIM offered and held with a victim slot free
+  longint       offered_cycles = 0;
+  longint       held_cycles = 0;
+  int           held_run = 0;
+  int           held_longest = 0;
+
   // PIO reads outstanding at a link-down, or issued while it lasts, may end with an error.
   function automatic void note_link_down();
     link_went_down = 1'b1;
@@ -643,6 +649,20 @@ module hds_fabric_model (
                          victims_accepted - victim_writes));
       end else begin
         ready_low_cycles = 0;
+      end
+      // Every FILL or PIO beat must be taken at once while a victim slot is free.
+      if (active && req_valid && req_cmd != FAB_VICTIM && victims_accepted - victim_writes < VICTIM_SLOTS)
+        offered_cycles++;
+      if (active && req_valid && !req_ready && req_cmd != FAB_VICTIM && victims_accepted - victim_writes < VICTIM_SLOTS) begin
+        held_cycles++;
+        held_run++;
+        if (held_run > held_longest)
+          held_longest = held_run;
+        fail($sformatf("fab_req_ready low for a %s beat with %0d victims in the slice",
+                       req_cmd == FAB_FILL ? "FILL" : req_cmd == FAB_PIO_RD ? "PIO_RD" : "PIO_WR",
+                       victims_accepted - victim_writes));
+      end else begin
+        held_run = 0;
       end
 
       // RESPONSE CHANNEL

@@ -244,12 +244,18 @@ module hds_slice_tb;
 
   bit finished = 1'b0;
 
+  function automatic void report_ready();
+    $display("fab_req: FILL or PIO beats offered with a victim slot free in %0d cycles, held in %0d, longest %0d",
+             u_fabric.offered_cycles, u_fabric.held_cycles, u_fabric.held_longest);
+  endfunction
+
   function automatic void finish_fail(string text);
     if (finished)
       return;
     finished = 1'b1;
     if (text != "")
       $display("%0.3f ns: ERROR %s", $realtime, text);
+    report_ready();
     $display("BENCH FAIL %s: %0d error(s) at core cycle %0d", test_name, errors + (text != ""), core_cycle);
     $finish;
   endfunction
@@ -993,6 +999,7 @@ module hds_slice_tb;
       end
     end
     finished = 1'b1;
+    report_ready();
     $display("%s: %0d core cycles, %0d packets sent, %0d TX packets, %0d memory writes, %0d memory reads, %0d fabric requests, %0d snoops (%0d dirty), %0d PIO writes ahead of a read, %0d resets",
              test_name, core_cycle, u_partner.packets_sent, u_partner.u_monitor.packets_seen, u_memory.writes_done,
              u_memory.reads_accepted, u_fabric.requests_done, u_fabric.snoops_seen, u_fabric.hits_dirty,
