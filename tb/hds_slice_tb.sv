@@ -685,6 +685,9 @@ module hds_slice_tb;
       ;
     keep_going = $test$plusargs("keep_going");
     trace = $test$plusargs("trace");
+    if ($value$plusargs("stress_reads=%d", stress_reads))
+      ;
+    stress_stall = $test$plusargs("stress_stall");
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     void'($urandom(seed));
@@ -710,8 +713,10 @@ module hds_slice_tb;
     power_up();
     wait_link_up("power-up");
     run_programs();
-    if (test_name == "workload")
+    if (test_name == "workload") begin
       run_pio_cut_through();
+      run_pio_stress();
+    end
     finish_pass();
   end
 
@@ -953,6 +958,137 @@ module hds_slice_tb;
     measure_pio_lines = CUT_THROUGH_LINES;
     run_programs();
   endtask
+
+  // PIO WRITES AGAINST DMA AT THE LINK RATE
+  // The DMA writes of the workload's link measurement go again with no idle slots, each followed
+  // by one-line reads of the lines of its read measurement, while the fabric sends full-line PIO
+  // writes in bursts of one per PIO write credit at one beat a cycle. DMA writes and PIO lines
+  // share the port of the mask buffer, so the holding queue of PIO beats meets its heaviest load
+  // here, and the fabric model fails the run if fab_req_ready drops for a PIO beat.
+  // Some seeds hang the transmitter in this phase with a DMA read line held for good, which is
+  // open as T6 in the review table.
+  localparam int STRESS_ROUNDS = 14;
+  localparam int STRESS_BURSTS = 6;
+  int stress_reads = 2;                    // one-line reads after each DMA write
+  bit stress_stall = 1'b0;                 // memory stalls, so merge reads of the mask buffer bunch
+  localparam logic [7:0] STRESS_TAG = 8'hC0;
+
+  // Packets of one phase of the case, from its marker to the next barrier, each as its SEND
+  // records and their expectations.
+  function automatic void phase_packets(logic [7:0] marker, ref record_t packets[$], ref int starts[$]);
+    int index;
+    index = 0;
+    while (index < MAX_RECORDS && record_op(records[index]) != marker && record_op(records[index]) != OP_END)
+      index++;
+    for (index = index + 1; index < MAX_RECORDS; index++) begin
+      if (record_op(records[index]) inside {OP_BARRIER, OP_END})
+        break;
+      if (record_op(records[index]) == OP_SEND)
+        starts.push_back(packets.size());
+      packets.push_back(records[index]);
+    end
+    starts.push_back(packets.size());
+  endfunction
+
+  // One line of a measured read as a read of its own: request, probe and completion.
+  function automatic void line_reads(record_t packets[$], ref record_t requests[$], ref record_t probes[$],
+                                     ref record_t answers[$]);
+    header_t header;
+    header_t request;
+    foreach (packets[index])
+      case (record_op(packets[index]))
+        OP_SEND: request = header_t'(record_arg(packets[index]));
+        OP_EXPECT_SNOOP: probes.push_back(packets[index]);
+        OP_EXPECT_CPL: begin
+          header = header_t'(record_arg(packets[index]));
+          header.last = 1'b1;
+          answers.push_back(make_record(OP_EXPECT_CPL, record_line(packets[index]), header,
+                                        record_data(packets[index]), record_check(packets[index])));
+          request.length = 6'd4;
+          request.address = header.address;
+          requests.push_back(make_record(OP_SEND, '0, request, '0, '0));
+        end
+        default: ;
+      endcase
+  endfunction
+
+  task automatic run_pio_stress();
+    record_t writes[$];
+    record_t reads[$];
+    record_t pairs[$];
+    record_t requests[$];
+    record_t probes[$];
+    record_t answers[$];
+    int write_starts[$];
+    int read_starts[$];
+    int write_count;
+    int read_lines;
+    header_t header;
+    record_t answer;
+    int read_index;
+
+    phase_packets(OP_MEASURE_LINK, writes, write_starts);
+    phase_packets(OP_MEASURE_READS, reads, read_starts);
+    line_reads(reads, requests, probes, answers);
+    for (int i = 0; i + 1 < MAX_RECORDS && record_op(records[i]) != OP_END; i++)
+      if (record_op(records[i]) == OP_PIO_WR && record_line(records[i])[2:0] == 3'd4 &&
+          record_op(records[i + 1]) == OP_EXPECT_PIO && !record_optional(records[i + 1])) begin
+        pairs.push_back(records[i]);
+        pairs.push_back(records[i + 1]);
+      end
+    write_count = write_starts.size() - 1;
+    read_lines = requests.size();
+    if (write_count == 0 || read_lines == 0 || probes.size() != read_lines || pairs.size() == 0) begin
+      finish_fail($sformatf("bench: PIO stress needs DMA writes, DMA read lines and full PIO lines, found %0d, %0d and %0d",
+                            write_count, read_lines, pairs.size() / 2));
+      return;
+    end
+
+    read_index = 0;
+    for (int round = 0; round < STRESS_ROUNDS; round++)
+      for (int packet = 0; packet < write_count; packet++) begin
+        for (int index = write_starts[packet]; index < write_starts[packet + 1]; index++)
+          link_program.push_back(writes[index]);
+        for (int read = 0; read < stress_reads; read++) begin
+          header = header_t'(record_arg(requests[read_index % read_lines]));
+          header.tag = STRESS_TAG + 8'(read_index % 32);
+          link_program.push_back(make_record(OP_SEND, '0, header, '0, '0));
+          link_program.push_back(probes[read_index % read_lines]);
+          answer = answers[read_index % read_lines];
+          header = header_t'(record_arg(answer));
+          header.tag = STRESS_TAG + 8'(read_index % 32);
+          link_program.push_back(make_record(OP_EXPECT_CPL, record_line(answer), header, record_data(answer),
+                                             record_check(answer)));
+          read_index++;
+        end
+      end
+
+    // each burst waits for every done response, so that it starts with all credits
+    for (int burst = 0; burst < STRESS_BURSTS; burst++) begin
+      for (int line = 0; line < PIO_WR_CREDITS; line++) begin
+        fabric_program.push_back(pairs[(2 * line) % pairs.size()]);
+        fabric_program.push_back(pairs[(2 * line + 1) % pairs.size()]);
+      end
+      fabric_program.push_back(make_record(OP_AWAIT, '0, '0, '0, '0));
+    end
+
+    measure_cut_through = 1'b0;
+    measure_pio_lines = 0;
+    u_fabric.pio_write_pace = 0.0;
+    u_fabric.eager = 1'b1;
+    u_memory.eager = !stress_stall;
+    if (stress_stall) begin
+      u_memory.stall_percent = 40;
+      u_memory.latency_max = 80;
+    end
+    u_partner.idle_percent = 0;
+    stress_start = core_cycle;
+    run_programs();
+    $display("PIO stress: %0d DMA writes, %0d DMA reads and %0d PIO lines in %0d core cycles",
+             STRESS_ROUNDS * write_count, read_index, STRESS_BURSTS * PIO_WR_CREDITS, core_cycle - stress_start);
+  endtask
+
+  longint stress_start = 0;
 
   function automatic void judge_pio_streams();
     real limit;
