@@ -10,12 +10,14 @@ to S6. S7 was found later by a seed sweep of the top-level testbench, and its
 fix changes the transmit order. T1 to T4 come from a review of the first
 full pass through sign-off and from the review of the PIO transmit change
 that followed it. T5 is the one control mutant that survives sign-off's
-mutation check. Every fix is now part of the specification.
+mutation check. Every fix is now part of the specification. T6 was found by
+the PIO stress phase of ``workload`` and is open.
 
 Each finding is covered by a test or run. The status column names the runs
 that passed. The ten bench runs pass on the RTL with the changes T1 to T4
 and on the netlists of the routed layout ``closure``. The poisoned fills of
-``ecc`` came later and have run on the RTL only. The seed sweeps ran
+``ecc`` and the PIO stress phase of ``workload`` came later and have run on
+the RTL only. The seed sweeps ran
 on the RTL of earlier runs, the RX unit bench covers units that have not
 changed since the freeze, and the protocol models are independent of the
 RTL.
@@ -303,6 +305,28 @@ RTL.
        and on the mutant
      - passed: both pass all 100 runs with identical port traces. The
        mutant acts in 18 ``resets`` seeds and in no ``link_down`` seed
+   * - T6
+     - Full-line PIO writes at one beat a cycle against DMA writes and
+       one-line DMA reads at the link rate. A DMA read line leaves only when
+       ``$signed(pio_passed - read_line_pio_mark) >= 0`` on 7 bits, where
+       the mark is ``pio_write_count`` at its probe answer. PIO lines can
+       take the transmitter while read lines wait, for instance for four
+       free payload words, so 64 or more PIO lines can leave after a queued
+       line's mark. The line
+       then reads as waiting for PIO writes until the counters wrap, and for
+       good once the PIO writes stop. In seed 4 the head read slot holds
+       mark 25 from cycle 9929 while ``pio_write_count`` and ``pio_passed``
+       are both 24, every PIO write has been answered, and no completion
+       leaves for 20000 cycles. Earlier in the run another read line waited
+       at least 279 cycles with mark 89 against a count of 88.
+     - serious
+     - Open for the block owner, RTL unchanged. The compare needs a window
+       wider than the PIO lines that can leave while a read line waits, or
+       a read line must not wait behind more than 63 of them.
+     - ``+test=workload +seed=4``, and ``+stress_stall`` for memory stalls
+     - open: the committed run (seed 1) passes. Seeds 4, 5, 8, 12, 15, 18,
+       19 and 20 of 1 to 20 hang, and 15 of 20 with ``+stress_stall``.
+       With ``+stress_reads=0`` all 40 pass
 
 The reviews also checked these and found them within budget: pin counts per
 edge (302 north, 577 west, 639 south, over six tracks a pin), the port
@@ -310,6 +334,19 @@ budgets at the slow corner with OCV and uncertainty, the SRAM read stage and
 both one-cycle ECC stages, and the instance ceiling. IR drop and the SLVT share
 could not be judged from the plan. They were left to the sign-off run, where
 ``closure`` meets both (2.37% drop, 3.9% SLVT).
+
+We also checked that ``fab_req`` never holds a FILL, PIO_RD or PIO_WR beat
+while a victim slot is free. Before the fabric model failed on such a cycle,
+``workload``, ``races``, ``dirty_pio`` and ``credits_full`` at seeds 1 to 20
+held none in 496,398 core cycles. With the check in place, all ten runs at
+seeds 1 to 20 hold none either (eight ``workload`` seeds then hang as in T6),
+and neither does the PIO stress phase with or without DMA reads and memory
+stalls. The holding queue of PIO beats never
+held more than 2 of its 4 beats there, though the two mask rows that may
+wait for the port were both in use. A copy of the RTL that gives the PIO
+side the mask port one cycle in eight fails the check in ``workload``,
+``dirty_pio`` and ``credits_full``. Its longest stretch in ``workload`` is 20
+cycles, so the earlier 24-cycle limit alone does not catch it.
 
 Control mutant 109
 ------------------
