@@ -592,7 +592,10 @@ Run                    Checks
 ====================== =======================================================
 ``+test=workload``     sustained traffic in both directions, printing
                        ``FIGURE line_cycles``, ``link_line_cycles`` and
-                       ``pio_line_cycles``, and gives the activity for power
+                       ``pio_line_cycles``, and gives the activity for power,
+                       then full-rate PIO write bursts against DMA writes and
+                       reads at the link rate, in which ``fab_req`` must take
+                       every PIO beat at once
 ``+test=resets``       each domain's reset alone in mid-traffic, and an access
                        in the first cycle after each release
 ``+test=ppm_skew``     +/-300 ppm and lane skew up to ``EB_DEPTH - 4``
