@@ -125,7 +125,8 @@
       "+test=translate",
       "+test=dirty_pio +seed=4",
       "+test=races +seed=6",
-      "+test=link_down +seed=8"
+      "+test=link_down +seed=8",
+      "+test=pio_stress +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,12 +11,12 @@ fix changes the transmit order. T1 to T4 come from a review of the first
 full pass through sign-off and from the review of the PIO transmit change
 that followed it. T5 is the one control mutant that survives sign-off's
 mutation check. Every fix is now part of the specification. T6 was found by
-the PIO stress phase of ``workload`` and is open.
+the PIO stress run ``pio_stress`` and is open.
 
 Each finding is covered by a test or run. The status column names the runs
 that passed. The ten bench runs pass on the RTL with the changes T1 to T4
 and on the netlists of the routed layout ``closure``. The poisoned fills of
-``ecc`` and the PIO stress phase of ``workload`` came later and have run on
+``ecc`` and the ``pio_stress`` run came later and have run on
 the RTL only. The seed sweeps ran
 on the RTL of earlier runs, the RX unit bench covers units that have not
 changed since the freeze, and the protocol models are independent of the
@@ -323,7 +323,7 @@ RTL.
      - Open for the block owner, RTL unchanged. The compare needs a window
        wider than the PIO lines that can leave while a read line waits, or
        a read line must not wait behind more than 63 of them.
-     - ``+test=workload +seed=4``, and ``+stress_stall`` for memory stalls
+     - ``+test=pio_stress +seed=4``, and ``+stress_stall`` for memory stalls
      - open: the committed run (seed 1) passes. Seeds 4, 5, 8, 12, 15, 18,
        19 and 20 of 1 to 20 hang, and 15 of 20 with ``+stress_stall``.
        With ``+stress_reads=0`` all 40 pass
@@ -339,7 +339,7 @@ We also checked that ``fab_req`` never holds a FILL, PIO_RD or PIO_WR beat
 while a victim slot is free. Before the fabric model failed on such a cycle,
 ``workload``, ``races``, ``dirty_pio`` and ``credits_full`` at seeds 1 to 20
 held none in 496,398 core cycles. With the check in place, all ten runs at
-seeds 1 to 20 hold none either (eight ``workload`` seeds then hang as in T6),
+seeds 1 to 20 hold none either (eight seeds then hang in the PIO stress as in T6),
 and neither does the PIO stress phase with or without DMA reads and memory
 stalls. The holding queue of PIO beats never
 held more than 2 of its 4 beats there, though the two mask rows that may

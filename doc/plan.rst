@@ -592,10 +592,7 @@ Run                    Checks
 ====================== =======================================================
 ``+test=workload``     sustained traffic in both directions, printing
                        ``FIGURE line_cycles``, ``link_line_cycles`` and
-                       ``pio_line_cycles``, and gives the activity for power,
-                       then full-rate PIO write bursts against DMA writes and
-                       reads at the link rate, in which ``fab_req`` must take
-                       every PIO beat at once
+                       ``pio_line_cycles``, and gives the activity for power
 ``+test=resets``       each domain's reset alone in mid-traffic, and an access
                        in the first cycle after each release
 ``+test=ppm_skew``     +/-300 ppm and lane skew up to ``EB_DEPTH - 4``
@@ -615,6 +612,11 @@ Run                    Checks
                        write line passes straight to the transmitter or
                        has its mask row read, each followed by a burst
                        that must leave exactly once with its data
+``+test=pio_stress``   the workload's traffic, then full-rate PIO write
+                       bursts against DMA writes and one-line DMA reads at
+                       the link rate, in which ``fab_req`` must take every
+                       PIO beat at once (``+stress_stall`` adds memory
+                       stalls)
 ====================== =======================================================
 
 The RX unit bench runs at ``EB_DEPTH`` 12, 16, 20 and 24, and measures the

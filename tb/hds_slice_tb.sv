@@ -707,16 +707,17 @@ module hds_slice_tb;
       default: ;
     endcase
 
-    load_case(test_name);
+    // the PIO stress follows the workload's traffic, whose case it reads
+    load_case(test_name == "pio_stress" ? "workload" : test_name);
     if (test_name == "ecc")
       add_poisoned_fills();
     power_up();
     wait_link_up("power-up");
     run_programs();
-    if (test_name == "workload") begin
+    if (test_name == "workload" || test_name == "pio_stress")
       run_pio_cut_through();
+    if (test_name == "pio_stress")
       run_pio_stress();
-    end
     finish_pass();
   end
 
