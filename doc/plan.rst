@@ -486,6 +486,31 @@ the extra reads for held lines slow the victims' memory writes until
 before headers, so the throughput of 4 core cycles a line is measured at the
 memory port, where lines queue.
 
+Read completions behind PIO writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each DMA read slot notes ``pio_write_count``, the PIO_WR lines received
+modulo 128, when the line's snoop answer is accepted. The transmitter counts
+the PIO_WR lines sent or skipped in ``pio_passed``, and the line may leave
+once ``pio_passed`` has reached its mark. The fabric's 64 PIO write credits
+keep the mark at most 64 lines ahead of ``pio_passed``.
+
+Nothing bounds how far ``pio_passed`` can run past a mark while the line
+waits. The line can wait for memory data or behind earlier lines while PIO
+lines leave. At the head, the alternation of the transmit order applies
+only in a cycle where the read line can go, and it cannot go in the cycle
+after a PIO line is queued or while fewer than four payload words are free.
+Queued PIO lines reserve their words only at their first row read, so during
+a burst the read line often finds fewer than four.
+
+A signed 7-bit compare of the two counts would therefore read a line 64 or
+more lines past its mark as waiting again. We keep a flag for each read
+slot, set when ``pio_passed`` equals the slot's mark and cleared when the
+mark is written. ``pio_passed`` steps by one, so it cannot jump over the
+mark. A line is ordered while its flag is set or the compare is at or above
+zero, which keeps the first cycle of the compare and holds the answer after
+it.
+
 Port budgets
 ~~~~~~~~~~~~
 

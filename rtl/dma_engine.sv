@@ -44,9 +44,11 @@ module dma_engine
   output logic          completion_cache,
   output logic [7:0]    completion_poison,
   output logic [6:0]    completion_pio_mark,
+  output logic          completion_pio_reached, // pio_passed has been at the mark
   input  logic          read_slot_free_valid,
   input  slot_t         read_slot_free,
   input  logic [6:0]    pio_write_count,
+  input  logic [6:0]    pio_passed,
 
   // READ BUFFER ROWS FOR THE TRANSMITTER
   input  logic          rbuf_read_valid,
@@ -287,6 +289,7 @@ module dma_engine
   logic [7:0]             read_memory_poison [READ_SLOTS];
   logic [7:0]             read_cache_poison [READ_SLOTS];
   logic [6:0]             read_pio_mark [READ_SLOTS];
+  logic [READ_SLOTS-1:0]  read_pio_reached;    // pio_passed has been at the mark
   logic [READ_SLOTS-1:0]  read_continued;      // same request run as the line before
   logic [READ_SLOTS-1:0]  read_last;
   logic [7:0]             run_tag [READ_RUNS];
@@ -1423,6 +1426,7 @@ module dma_engine
   assign completion_cache = read_hit[read_head] || read_victim_data[read_head];
   assign completion_poison = completion_cache ? read_cache_poison[read_head] : read_memory_poison[read_head];
   assign completion_pio_mark = read_pio_mark[read_head];
+  assign completion_pio_reached = read_pio_reached[read_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1814,6 +1818,21 @@ module dma_engine
         if (read_copy_victim[copy_write_slot] == copy_write_victim) begin
           read_copy_wait[copy_write_slot] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // PIO lines keep leaving while a read line waits, so pio_passed can run 64
+  // or more lines past the mark, where the 7-bit compare reads the line as
+  // waiting again. The flag is set when pio_passed steps onto the mark and
+  // holds until the mark is written again.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < READ_SLOTS; slot++) begin
+      if (!rst_n || (line_take && !stage_write && read_tail_select[slot])
+          || (answer_read_end && answer_slot == slot_t'(slot))) begin
+        read_pio_reached[slot] <= 1'b0;
+      end else if (read_pio_mark[slot] == pio_passed) begin
+        read_pio_reached[slot] <= 1'b1;
       end
     end
   end

@@ -632,9 +632,11 @@ module hds_slice #(
   logic         completion_cache;
   logic [7:0]   completion_poison;
   logic [6:0]   completion_pio_mark;
+  logic         completion_pio_reached;
   logic         read_slot_free_valid;
   logic [4:0]   read_slot_free;
   logic [6:0]   pio_write_count;
+  logic [6:0]   pio_passed;
   logic         rbuf_read_valid;
   logic         rbuf_read_ready;
   logic         rbuf_read_cache;
@@ -712,9 +714,11 @@ module hds_slice #(
     .completion_cache     (completion_cache),
     .completion_poison    (completion_poison),
     .completion_pio_mark  (completion_pio_mark),
+    .completion_pio_reached (completion_pio_reached),
     .read_slot_free_valid (read_slot_free_valid),
     .read_slot_free       (read_slot_free),
     .pio_write_count      (pio_write_count),
+    .pio_passed           (pio_passed),
     .rbuf_read_valid      (rbuf_read_valid),
     .rbuf_read_ready      (rbuf_read_ready),
     .rbuf_read_cache      (rbuf_read_cache),
@@ -912,6 +916,7 @@ module hds_slice #(
     .read_line_cache          (completion_cache),
     .read_line_poison         (completion_poison),
     .read_line_pio_mark       (completion_pio_mark),
+    .read_line_pio_reached    (completion_pio_reached),
     .read_slot_free_valid     (read_slot_free_valid),
     .read_slot_free           (read_slot_free),
     .rbuf_read_valid          (rbuf_read_valid),
@@ -930,6 +935,7 @@ module hds_slice #(
     .pio_req_poisoned         (req_poisoned),
     .pio_req_last             (req_last),
     .pio_write_count          (pio_write_count),
+    .pio_passed               (pio_passed),
     .pio_read_issue_valid     (pio_read_issue_valid),
     .pio_read_issue_tag       (pio_read_issue_tag),
     .pio_read_issue_length    (pio_read_issue_length),

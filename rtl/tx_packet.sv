@@ -42,6 +42,7 @@ module tx_packet
   input  logic          read_line_cache,        // data in u_rbuf_cache, else u_rbuf_mem
   input  logic [7:0]    read_line_poison,       // per 64-bit word of the line
   input  logic [6:0]    read_line_pio_mark,     // pio_write_count when the probe was answered
+  input  logic          read_line_pio_reached,  // pio_passed has been at the mark
   output logic          read_slot_free_valid,   // both rows read, or the line dropped
   output logic [4:0]    read_slot_free,
 
@@ -66,6 +67,7 @@ module tx_packet
   input  logic [1:0]    pio_req_poisoned,
   input  logic          pio_req_last,
   output logic [6:0]    pio_write_count,        // PIO_WR requests received, modulo 128
+  output logic [6:0]    pio_passed,             // PIO_WR lines sent or skipped, modulo 128
 
   // PIO READ TRACKING ON THE RECEIVE SIDE
   output logic          pio_read_issue_valid,
@@ -542,7 +544,6 @@ module tx_packet
 
   fetch_t       fetch;
   logic         pio_first;
-  logic [6:0]   pio_passed;
   logic         choose_credit;
   logic         choose_cpl;
   logic         choose_read_line;
@@ -589,7 +590,7 @@ module tx_packet
   end
 
   always_ff @(posedge clk) begin
-    read_line_ordered <= $signed(pio_passed - read_line_pio_mark) >= 0 && !ring_send_step;
+    read_line_ordered <= (read_line_pio_reached || $signed(pio_passed - read_line_pio_mark) >= 0) && !ring_send_step;
   end
 
   // The receive side takes a PIO_RD's words off pio_read_space two cycles

@@ -966,8 +966,6 @@ module hds_slice_tb;
   // writes in bursts of one per PIO write credit at one beat a cycle. DMA writes and PIO lines
   // share the port of the mask buffer, so the holding queue of PIO beats meets its heaviest load
   // here, and the fabric model fails the run if fab_req_ready drops for a PIO beat.
-  // Some seeds hang the transmitter in this phase with a DMA read line held for good, which is
-  // open as T6 in the review table.
   localparam int STRESS_ROUNDS = 14;
   localparam int STRESS_BURSTS = 6;
   int stress_reads = 2;                    // one-line reads after each DMA write
