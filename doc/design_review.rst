@@ -11,12 +11,12 @@ fix changes the transmit order. T1 to T4 come from a review of the first
 full pass through sign-off and from the review of the PIO transmit change
 that followed it. T5 is the one control mutant that survives sign-off's
 mutation check. Every fix is now part of the specification. T6 was found by
-the PIO stress run ``pio_stress`` and is open.
+the PIO stress run ``pio_stress`` after sign-off and is fixed in the RTL.
 
 Each finding is covered by a test or run. The status column names the runs
 that passed. The ten bench runs pass on the RTL with the changes T1 to T4
 and on the netlists of the routed layout ``closure``. The poisoned fills of
-``ecc`` and the ``pio_stress`` run came later and have run on
+``ecc``, the ``pio_stress`` run and the fix of T6 came later and have run on
 the RTL only. The seed sweeps ran
 on the RTL of earlier runs, the RX unit bench covers units that have not
 changed since the freeze, and the protocol models are independent of the
@@ -318,15 +318,25 @@ RTL.
        mark 25 from cycle 9929 while ``pio_write_count`` and ``pio_passed``
        are both 24, every PIO write has been answered, and no completion
        leaves for 20000 cycles. Earlier in the run another read line waited
-       at least 279 cycles with mark 89 against a count of 88.
+       at least 279 cycles with mark 89 against a count of 88. Between two
+       read lines sent in that seed, 126 PIO lines left while a read line
+       was offered. In 81 of those cycles it read as unordered and in 65 it
+       lacked four free payload words.
      - serious
-     - Open for the block owner, RTL unchanged. The compare needs a window
-       wider than the PIO lines that can leave while a read line waits, or
-       a read line must not wait behind more than 63 of them.
-     - ``+test=pio_stress +seed=4``, and ``+stress_stall`` for memory stalls
-     - open: the committed run (seed 1) passes. Seeds 4, 5, 8, 12, 15, 18,
-       19 and 20 of 1 to 20 hang, and 15 of 20 with ``+stress_stall``.
-       With ``+stress_reads=0`` all 40 pass
+     - No arbitration bounds the PIO lines that pass a waiting read line,
+       because a line waiting for memory data or behind the head is not
+       offered at all. Each read slot now keeps a flag, set when
+       ``pio_passed`` steps onto its mark and cleared when the mark is
+       written, and the line is ordered while the flag is set or the
+       compare is at or above zero (plan, "Read completions behind PIO
+       writes"). The order rule and the timing of the first ordered cycle
+       are unchanged.
+     - ``+test=pio_stress +seed=4`` in the bench runs, and seeds 1 to 20
+       of ``pio_stress`` with and without ``+stress_stall``
+     - passed: all 40 ``pio_stress`` seeds, and seeds 1 to 20 of
+       ``races``, ``link_down``, ``dirty_pio``, ``credits_full`` and
+       ``workload``. Before the fix seeds 4, 5, 8, 12, 15, 18, 19 and 20
+       hang, and 15 of 20 with ``+stress_stall``
 
 The reviews also checked these and found them within budget: pin counts per
 edge (302 north, 577 west, 639 south, over six tracks a pin), the port
