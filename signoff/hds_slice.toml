@@ -1,6 +1,11 @@
 include = "signoff/hds_slice.limits.toml"
 design = "design.json"
-patience = 3
+# The sign-off command's audit of the functional constraints at SS runs in
+# one thread for hours at this size. The whole run on closure passed it at
+# patience 3; the release run of release_1_0 stopped it at 180 minutes,
+# when its second pass over the 1,534 ports had reached 501. Patience 6
+# gives it six hours. A longer time-out changes no bar, only how late a hang is caught.
+patience = 6
 
 # The build folder is the make file's BUILD; pass -D build=DIR for another.
 [vars]
