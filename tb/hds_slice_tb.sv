@@ -937,14 +937,21 @@ module hds_slice_tb;
   // (4N + 5.31 (N - 2)) / (N - 1) core cycles a line, 9.25 for the workload's 24 lines.
   localparam int PIO_QUEUED_CUT_THROUGH = 2;
 
-  task automatic run_pio_cut_through();
-    record_t pairs[$];
+  // Each full-line PIO write of the case with the answer that it expects,
+  // in case order, as the fabric programs of the PIO streams replay them.
+  task automatic full_line_pio_pairs(ref record_t pairs[$]);
+    pairs.delete();
     for (int i = 0; i + 1 < MAX_RECORDS && record_op(records[i]) != OP_END; i++)
       if (record_op(records[i]) == OP_PIO_WR && record_line(records[i])[2:0] == 3'd4 &&
           record_op(records[i + 1]) == OP_EXPECT_PIO && !record_optional(records[i + 1])) begin
         pairs.push_back(records[i]);
         pairs.push_back(records[i + 1]);
       end
+  endtask
+
+  task automatic run_pio_cut_through();
+    record_t pairs[$];
+    full_line_pio_pairs(pairs);
     if (pairs.size() == 0) begin
       finish_fail("no full-line PIO write in the case for the cut-through stream");
       return;
@@ -1029,12 +1036,7 @@ module hds_slice_tb;
     phase_packets(OP_MEASURE_LINK, writes, write_starts);
     phase_packets(OP_MEASURE_READS, reads, read_starts);
     line_reads(reads, requests, probes, answers);
-    for (int i = 0; i + 1 < MAX_RECORDS && record_op(records[i]) != OP_END; i++)
-      if (record_op(records[i]) == OP_PIO_WR && record_line(records[i])[2:0] == 3'd4 &&
-          record_op(records[i + 1]) == OP_EXPECT_PIO && !record_optional(records[i + 1])) begin
-        pairs.push_back(records[i]);
-        pairs.push_back(records[i + 1]);
-      end
+    full_line_pio_pairs(pairs);
     write_count = write_starts.size() - 1;
     read_lines = requests.size();
     if (write_count == 0 || read_lines == 0 || probes.size() != read_lines || pairs.size() == 0) begin
