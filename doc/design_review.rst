@@ -14,10 +14,11 @@ mutation check. Every fix is now part of the specification. T6 was found by
 the PIO stress run ``pio_stress`` after sign-off and is fixed in the RTL.
 
 Each finding is covered by a test or run. The status column names the runs
-that passed. The ten bench runs pass on the RTL with the changes T1 to T4
-and on the netlists of the routed layout ``closure``. The poisoned fills of
-``ecc``, the ``pio_stress`` run and the fix of T6 came later and have run on
-the RTL only. The seed sweeps ran
+that passed. The eleven bench runs, ``pio_stress`` and the poisoned fills
+of ``ecc`` among them, pass on the RTL with the changes T1 to T4 and T6, and
+on the synthesized and final netlists of the routed layout ``release_1_0``
+(sign-off's bench and gatesim checks in its release run,
+runs/release_run_1.rst). The seed sweeps ran
 on the RTL of earlier runs, the RX unit bench covers units that have not
 changed since the freeze, and the protocol models are independent of the
 RTL.
@@ -132,7 +133,7 @@ RTL.
      - A clock gate's enable is the functional enable OR the domain's
        synchronized reset.
      - ``+test=resets``
-     - passed on RTL and on the final netlist of ``closure`` (four-state reset check, ``resets``)
+     - passed on RTL and on the final netlist of ``release_1_0`` (four-state reset check, ``resets``)
    * - R11
      - The macros did not fit the first outline. The south row was 149.7 um
        of a 160 um die, leaving 10 um for two channels of over 1,000 pins,
@@ -151,7 +152,7 @@ RTL.
        on every crossing (pointers, data words, reset flags), no clock
        groups.
      - ``signoff run --early``, Gray-bus report
-     - passed: early sign-off in CI; Gray buses 123.6 ps worst, 27.7 ps spread (``closure``)
+     - passed: early sign-off in CI; Gray buses 114.5 ps worst, 24.2 ps spread (``release_1_0``)
    * - R13
      - Flush beats on ``fab_snpr`` and victim beats on ``fab_req`` in the
        same cycle need four fabric ECC slices, and the plan had two.
@@ -343,7 +344,7 @@ edge (302 north, 577 west, 639 south, over six tracks a pin), the port
 budgets at the slow corner with OCV and uncertainty, the SRAM read stage and
 both one-cycle ECC stages, and the instance ceiling. IR drop and the SLVT share
 could not be judged from the plan. They were left to the sign-off run, where
-``closure`` meets both (2.37% drop, 3.9% SLVT).
+``release_1_0`` meets both (2.36% drop, 5.1% SLVT).
 
 We also checked that ``fab_req`` never holds a FILL, PIO_RD or PIO_WR beat
 while a victim slot is free. Before the fabric model failed on such a cycle,

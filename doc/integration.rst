@@ -114,18 +114,18 @@ Insertion delay
 The Liberty models carry each clock's insertion from its pin to the clock
 pins inside the block, as a minimum and a maximum clock tree path at each
 corner, and the chip's timing balances its trees against
-these. The figures of ``closure`` for the rising edge with a 0 ps transition
+these. The figures of ``release_1_0`` for the rising edge with a 0 ps transition
 at the pin:
 
 ============ ================ ================
 Clock        Slow, SS (ps)    Fast, FF (ps)
 ============ ================ ================
-``core_clk`` 227.1 to 280.9   150.6 to 192.0
-``rx_clk0``  102.1 to 112.9   69.1 to 76.5
-``rx_clk1``  101.0 to 112.7   68.2 to 76.4
-``rx_clk2``  100.7 to 113.4   67.6 to 77.7
-``rx_clk3``  103.4 to 116.1   69.8 to 79.1
-``tx_clk``   258.0 to 273.8   168.4 to 179.6
+``core_clk`` 221.4 to 278.9   148.3 to 190.2
+``rx_clk0``  104.4 to 116.4   71.1 to 79.7
+``rx_clk1``  100.6 to 112.2   67.6 to 76.3
+``rx_clk2``  105.2 to 118.3   71.4 to 81.2
+``rx_clk3``  99.2 to 112.9    65.4 to 76.2
+``tx_clk``   274.5 to 292.2   178.6 to 191.3
 ============ ================ ================
 
 Both ends grow with the transition at the pin, by about 9 ps at 40 ps at the
@@ -134,14 +134,14 @@ slow corner and 6 ps at the fast one.
 The specification's limits of 80 ps skew and 350 ps insertion are checked
 by ``make clock-report`` on the same layout, with the constraints' input
 driver and derates. It takes the late arrival at every register and macro
-clock pin, and gave these figures on ``closure`` (ps):
+clock pin, and gave these figures on ``release_1_0`` (ps):
 
 ============ ====== ============== ========== ============== ==========
 Clock        Sinks  Slow, SS       Skew, SS   Fast, FF       Skew, FF
 ============ ====== ============== ========== ============== ==========
-``core_clk`` 32,469 262.4 to 303.4 41.0       169.7 to 205.7 36.1
-``rx_clkN``  497    128.4 to 136.4 4.4 to 6.8 82.1 to 89.7   3.3 to 6.5
-``tx_clk``   217    280.3 to 291.5 11.2       182.0 to 190.7 8.7
+``core_clk`` 32,501 252.2 to 301.7 49.5       165.5 to 202.5 37.0
+``rx_clkN``  497    126.5 to 139.3 4.7 to 6.6 80.6 to 92.1   5.3 to 6.3
+``tx_clk``   217    296.5 to 309.8 13.3       192.4 to 202.1 9.7
 ============ ====== ============== ========== ============== ==========
 
 These figures lie above the models', since they count the input driver and
@@ -168,11 +168,11 @@ Pin           Shift Functional
 ``scan_mode`` also holds the synchronized resets released, and the reset
 pins must stay inactive during shift.
 
-The 16 chains hold 34,654 of the 34,666 registers. The other twelve are the
+The 16 chains hold 34,686 of the 34,698 registers. The other twelve are the
 two stages of each reset synchronizer, which stay out of the chains. No chain
 crosses a clock domain, so each shifts on the test clock at one clock pin.
 The lengths are those of the chain order written by the clock tree stage of
-``closure`` (``build/flow/cts/scan_chains.json``), which the later stages
+``release_1_0`` (``build/flow/cts/scan_chains.json``), which the later stages
 keep:
 
 ===== ============ ====== =============== ================ =========
@@ -183,22 +183,22 @@ Chain Clock pin    Length Scan input      Scan output      Shift
 2     ``rx_clk2``  495    ``scan_in[2]``  ``scan_out[2]``  100 MHz
 3     ``rx_clk3``  495    ``scan_in[3]``  ``scan_out[3]``  100 MHz
 4     ``tx_clk``   215    ``scan_in[4]``  ``scan_out[4]``  100 MHz
-5     ``core_clk`` 2,951  ``scan_in[5]``  ``scan_out[5]``  100 MHz
-6     ``core_clk`` 2,951  ``scan_in[6]``  ``scan_out[6]``  100 MHz
-7     ``core_clk`` 2,951  ``scan_in[7]``  ``scan_out[7]``  100 MHz
-8     ``core_clk`` 2,951  ``scan_in[8]``  ``scan_out[8]``  100 MHz
-9     ``core_clk`` 2,951  ``scan_in[9]``  ``scan_out[9]``  100 MHz
-10    ``core_clk`` 2,950  ``scan_in[10]`` ``scan_out[10]`` 100 MHz
-11    ``core_clk`` 2,951  ``scan_in[11]`` ``scan_out[11]`` 100 MHz
-12    ``core_clk`` 2,951  ``scan_in[12]`` ``scan_out[12]`` 100 MHz
-13    ``core_clk`` 2,951  ``scan_in[13]`` ``scan_out[13]`` 100 MHz
-14    ``core_clk`` 2,951  ``scan_in[14]`` ``scan_out[14]`` 100 MHz
-15    ``core_clk`` 2,950  ``scan_in[15]`` ``scan_out[15]`` 100 MHz
+5     ``core_clk`` 2,954  ``scan_in[5]``  ``scan_out[5]``  100 MHz
+6     ``core_clk`` 2,954  ``scan_in[6]``  ``scan_out[6]``  100 MHz
+7     ``core_clk`` 2,954  ``scan_in[7]``  ``scan_out[7]``  100 MHz
+8     ``core_clk`` 2,953  ``scan_in[8]``  ``scan_out[8]``  100 MHz
+9     ``core_clk`` 2,954  ``scan_in[9]``  ``scan_out[9]``  100 MHz
+10    ``core_clk`` 2,954  ``scan_in[10]`` ``scan_out[10]`` 100 MHz
+11    ``core_clk`` 2,954  ``scan_in[11]`` ``scan_out[11]`` 100 MHz
+12    ``core_clk`` 2,953  ``scan_in[12]`` ``scan_out[12]`` 100 MHz
+13    ``core_clk`` 2,954  ``scan_in[13]`` ``scan_out[13]`` 100 MHz
+14    ``core_clk`` 2,954  ``scan_in[14]`` ``scan_out[14]`` 100 MHz
+15    ``core_clk`` 2,953  ``scan_in[15]`` ``scan_out[15]`` 100 MHz
 ===== ============ ====== =============== ================ =========
 
 The scan ports lie in the middle of the east edge in the order of the
 table, ``scan_in[N]`` south of ``scan_out[N]``. The longest chain takes
-2,951 shift cycles, 29.5 us at 100 MHz, to load.
+2,954 shift cycles, 29.5 us at 100 MHz, to load.
 
 Resets
 ~~~~~~
@@ -386,8 +386,8 @@ keep-out.
 
 The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
 128x64 and 256x34 macros, 21 mW in all, and the logic's power from the
-activity of the testbench's workload run. The whole block came to 88.3 mW in
-the sign-off power check of ``closure``, 45.0 mW of it in the SRAMs.
+activity of the testbench's workload run. The whole block came to 88.0 mW in
+the sign-off power check of ``release_1_0``, 45.0 mW of it in the SRAMs.
 
 The bump sites follow from ``BUMP_PITCH`` (50 um) and ``BUMP_PAD`` (16 um)
 in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and
@@ -395,11 +395,11 @@ in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and
 
 The specification limits the static drop to 3% per rail. The drop of the
 chip's grid from the bumps to our straps adds to the block's own, so the 3%
-is shared between the two levels. The block's drop is 2.37% on VDD and
-2.21% on VSS (16.6 and 15.5 mV at 0.7 V, TT), from sign-off's ``ir`` check
-on ``closure`` (runs/closure.rst). The block thus uses 79% of the 3% on VDD
-and 74% on VSS, which leaves the chip 0.63% (4.4 mV) on VDD and 0.79%
-(5.5 mV) on VSS at these sites.
+is shared between the two levels. The block's drop is 2.36% on VDD and
+2.21% on VSS (16.5 and 15.5 mV at 0.7 V, TT), from sign-off's ``ir`` check
+in the release run of ``release_1_0`` (runs/release_run_1.rst). The block
+thus uses 79% of the 3% on VDD and 74% on VSS, which leaves the chip 0.64%
+(4.5 mV) on VDD and 0.79% (5.5 mV) on VSS at these sites.
 
 Estimates
 ---------
@@ -423,11 +423,17 @@ delays, so glitch power is left out.
 Size
 ----
 
-The requirements planned about 50,000 instances. Synthesis of ``closure``
-gives 111,321 standard cells and the eight macros, and the final layout
-135,843 standard cells without fill and taps. The excess lies in the
-registers, in the inverters behind them and in repair during layout, and
-is spread over the units.
+The requirements planned about 50,000 instances. Synthesis of
+``release_1_0`` gives 112,801 standard cells and the eight macros, and the
+final layout 136,655 standard cells without fill and taps. The excess lies
+in the registers, in the inverters behind them and in repair during layout,
+and is spread over the units.
+
+The two tables below were counted on ``closure``, the layout before the fix
+of review row T6. That fix adds a flag for each of the 32 DMA read slots to
+``u_dma_engine``, with its compare logic: 1,480 more cells in synthesis
+(111,321 to 112,801) and 812 more in the final layout (135,843 to 136,655).
+The tables were not counted again.
 
 Synthesis by unit
 ~~~~~~~~~~~~~~~~~
@@ -468,8 +474,8 @@ Final layout
 ~~~~~~~~~~~~
 
 The floorplan stage swaps every chained register for a scan flop, and
-the layout adds 24,522 cells to synthesis. The cells of the final netlist of
-``closure``, grouped by the names that the flow gives them:
+the layout of ``closure`` adds 24,522 cells to synthesis. The cells of its
+final netlist, grouped by the names that the flow gives them:
 
 =================================================== ========
 Cells                                               Count
@@ -522,9 +528,12 @@ Gray-bus report   yes       one line for each Gray pointer bus with its bits,
                             from the final layout
 ================= ========= ===================================================
 
-The set comes from the layout ``closure``, on which the whole sign-off run
-gave SIGNOFF PASS (runs/closure.rst). The project's own checks of the set
-pass on it (below), and the status table of the README says what is open.
+The set comes from the layout ``release_1_0``, the flow of ``closure`` on
+the RTL with the fix of review row T6. Its release run passed every
+sign-off check but the four that wait for the audit of the functional
+constraints, which ran out of time, so the set is not yet signed off
+(runs/release_run_1.rst). The project's own checks of the set pass on it
+(below), and the status table of the README says what is open.
 
 Committed views
 ~~~~~~~~~~~~~~~
@@ -542,7 +551,7 @@ built. They must be equal, except that Liberty figures may differ by 1% or
 views into ``handoff/`` in the same commit.
 
 The Gray-bus report names its run and its layout. The run is that of the
-committed views (``closure``, the default of ``RUN_NAME`` in
+committed views (``release_1_0``, the default of ``RUN_NAME`` in
 ``mk/handoff_checks.mk``, which moves with them) unless
 ``make handoff RUN_NAME=...`` gives another. The layout is named by the first 12 digits of the SHA-256 of the
 DEF and SPEF that the report read. We left out the commit hash, because the
@@ -601,24 +610,25 @@ view with one planted fault, which it must reject.
 The check compares the setup arc of each reset pin with the same clocked
 check in flat timing.
 
-Results on ``closure``, against its whole sign-off run:
+Results on ``release_1_0``, against the sign-off slack of the same
+layout (runs/release_run_1.rst):
 
 ================= =================================================== ========
 Check             Result                                              Run time
 ================= =================================================== ========
-model, slow       passes, every group within 5.0 ps, the largest      25 s
-                  difference 1.0 ps
-model, fast       passes, every group within 5.0 ps, the largest      25 s
+model, slow       passes, every group within 5.0 ps, the largest      38 s
+                  difference 0.7 ps
+model, fast       passes, every group within 5.0 ps, the largest      40 s
                   difference 0.5 ps
-abstract          passes: pins, size, the M9 supply pins, and M1 to   2 s
+abstract          passes: pins, size, the M9 supply pins, and M1 to   4 s
                   M7 blocked everywhere but the keep-out, which is
                   open
-constraints       passes, all eight slacks equal to sign-off's        9 min
+constraints       passes, all eight slacks equal to sign-off's        15 min
 ================= =================================================== ========
 
-Worst slacks of the hand-off constraints against sign-off (ps), at each
-step that the check took to pass. "Before" is the hand-off set as it stood
-at the whole sign-off run of ``closure``; the other columns give the
+Worst slacks of the hand-off constraints of ``closure`` against its
+sign-off (ps), at each step that the check took to pass. "Before" is the
+hand-off set as it stood at the whole sign-off run of ``closure``; the other columns give the
 difference from sign-off after each change below.
 
 ======== ====== ===== ========= ====== ====== ====== ======

@@ -37,6 +37,8 @@ hold_port        GDS,          +43.2      0        +8.1    0          0        1
                  extracted     (core_clk)          (fast)             (router)
 closure          ECO, GDS,     +46.3      0        +8.2    0          0        135,843  23,338     closure
                  extracted     (core_clk)          (fast)             (router)
+release_1_0      ECO, GDS,     +65.4      0        +7.6    0          0        136,655  23,377     release_run_1
+                 extracted     (core_clk)          (fast)             (router)
 ================ ============= ========== ======== ======= ========== ======== ======== ========== ================
 
 The core is 266.328 x 241.92 um (64,430 um2) from ``place_repair`` on, and
@@ -81,8 +83,17 @@ which mended four fast-corner hold misses that sign-off had found.
 the paths from the data inputs, on the RTL of ``route_scan_order``: 11,094
 hold buffers against 14,618. Its record is runs/hold_correlation.rst.
 
-``closure`` is the layout of the README, rebuilt from an empty build
+``closure``, the layout before release 1.0, was rebuilt from an empty build
 folder on the RTL with the closure's changes (PIO transmit, poison
 pattern, translate, link-down skip count), the keep-out free on every
 layer, pin shapes inside the die, held port buffers, the new hold margins
 and the ECO stage, which found nothing to change.
+
+``release_1_0`` is the layout of the candidate for release 1.0: the flow
+of ``closure``, run from an empty build folder on the RTL with the fix of
+review row T6. Its
+ECO stage found nothing to change. Its global route ends with 925 gcell
+edges over the adjusted capacity, all with free tracks, and detailed
+routing with no violation. Its release run passed every sign-off check
+but the four that wait for the audit of the functional constraints, which
+ran out of time, and the record check (runs/release_run_1.rst).

@@ -11,78 +11,76 @@ through four windows with a translation cache, and every 64-bit word carries
 
 ![routed layout](runs/hds_slice_routed.png)
 
-The specification is in doc/: "Host data slice specification" (units,
-pipeline, clocks, resets, floorplan, derived budgets), "Host data slice
-interface" (ports, packets, registers and every collision outcome), "Design
-review" (review findings and the test or run that covers each) and "Host
-data slice integration notes" (outline, pins, clocks at the pins, port
-budgets, power feed and the hand-off set).
+## Status: release 1.0 not yet signed off
 
-## Status
+Commit 2a182dd is the candidate for release 1.0. Its layout,
+`release_1_0`, is the flow of `closure` (runs/closure.rst) on the RTL with
+the fix of review row T6, and its committed hand-off views and record
+figures are that layout's. From a clean checkout with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt every stage to the
+GDS and the hand-off set, ran `signoff run --release` on that build, and
+then ran the project's own checks on it (runs/release_run_1.rst). Its
+verdict:
 
-The RTL was frozen at commit 25321f7 with its outline (core 266.328 x
-241.92 um, die 270.648 x 246.24 um). Four changes followed, each asked for
-by a review finding (doc/design_review.rst, T1 to T4):
+    SIGNOFF FAIL hds_slice (not signed off): 26 passed; failed: clocks, sdc, constrained, exceptions, record; not applicable: frozen, antenna, levels
 
-* The PIO transmit path reads the rows of queued lines back to back, with
-  the next line's mask read under the current rows, and returns a queued
-  line's credit once its rows are read (T3, R7).
-* The poison pattern is all ones, chosen by the ECC generator's search
-  over every even syndrome (T1).
-* The unreachable fill cancel and repeat of `translate` is removed (T2).
-* A PIO line on its way at a link-down takes its own skip count, so no
-  posted write written after the link comes back is dropped (T4).
+The four timing checks failed with no finding: each ended in a time-out,
+because the sign-off command's audit of the functional constraints at SS
+had not finished after 180 minutes (its patience was 3). The record check
+then lacked the four figures that the audit gives. Every other check
+passed, the six planted faults among them, and so did all 13 steps of the project's own checks. The
+block is therefore not signed off, and release 1.0 is not made. Patience
+is now 6 (signoff/hds_slice.toml), and the release run must be made again.
+signoff/pending holds no row. Commits after 2a182dd raise the patience,
+gather a repeated loop of the bench into one task (the eleven runs pass
+with the same figures, and CI passes on it), and bring the documents to
+this run. None changes the RTL, the constraints, the flow or the hand-off
+views.
 
-The figures below come from run `closure`, rebuilt from an empty build
-folder at commit 78694e8 (runs/closure.rst), and from a whole `signoff run`
-on it, which gave **SIGNOFF PASS**: 28 checks passed and six had nothing to
-judge (frozen, antenna, rebuilt, levels, faults, record; figures in
-runs/signoff.csv). signoff/pending holds no row. Later commits add the
-committed hand-off views, the planted faults and documents, and no design
-file changed. The project's own checks below pass on the same layout.
+The last whole sign-off with SIGNOFF PASS is that of `closure`, the layout
+before the T6 fix (runs/closure.rst). The figures below come from the
+release run of 2a182dd unless the table names another source.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on RTL, ten runs | pass | 10 of 10 (18 of 18 items) | sign-off bench |
-| Bench on the synthesized and final netlists | pass | pass (20 of 20 items) | sign-off gatesim |
+| Bench on RTL, eleven runs | pass | 11 of 11 runs (19 of 19 items) | sign-off bench |
+| Bench on the synthesized and final netlists | pass | pass (22 of 22 items) | sign-off gatesim |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 19 of 20 | sign-off mutants |
-| Coverage, lines and branches | 90% | 100% and 99.7% | sign-off coverage |
+| Coverage, lines and branches | 90% | 100% (2,285 lines) and 99.7% | sign-off coverage |
 | `FIGURE line_cycles` | at most 4.0 | 2.00 | workload run |
 | `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
 | `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.33 | workload run |
 | Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass (6 and 7 items) | sign-off equiv, rtl |
-| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +49.9 ps (core_clk, SS), hold +5.0 ps (shift, FF) and +7.3 ps (func, FF) | sign-off slack |
-| Static IR drop per rail | 3% | pass: 2.37% VDD, 2.21% VSS (16.6 and 15.5 mV at 0.7 V, TT) | sign-off ir |
-| Power on the workload | not judged | 88.3 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
-| Clock skew / insertion, core_clk | 80 / 350 ps | 41.0 / 303.4 ps (SS) | `make clock-report` |
-| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.4 to 11.2 / 132.9 to 291.5 ps (SS) | `make clock-report` |
-| Gray buses: worst bit / widest spread | 600 / 100 ps | 123.6 / 27.7 ps, 10 of 10 buses pass | `make gray-bus` |
-| SLVT share | at most 35% | 3.9% | `make slvt-share` |
-| Starting utilization | 48% | 48.02% | `make check-floorplan` |
+| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | not judged: the audit ended in a time-out at 180 minutes (patience 3) | sign-off clocks, sdc, constrained, exceptions |
+| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +72.0 ps (core_clk, func, SS), hold +6.2 ps (func and shift, FF) | sign-off slack |
+| Static IR drop per rail | 3% | pass: 2.36% VDD, 2.21% VSS (16.5 and 15.5 mV at 0.7 V, TT) | sign-off ir |
+| Power on the workload | not judged | 88.0 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
+| Clock skew / insertion, core_clk | 80 / 350 ps | 49.5 / 301.7 ps (SS), 37.0 / 202.5 ps (FF) | `make clock-report` |
+| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.7 to 13.3 / 132.4 to 309.8 ps (SS) | `make clock-report` |
+| Gray buses: worst bit / widest spread | 600 / 100 ps | 114.5 / 24.2 ps, 10 of 10 buses pass | `make gray-bus` |
+| SLVT share | at most 35% | 5.1% | `make slvt-share` |
+| Starting utilization | 48% | 48.19% (the outline is that of the RTL freeze) | `make check-floorplan` |
 | Floorplan and scan targets, placed and routed | pass | pass on both; the bad floorplan and the bad routed layout fail | `make check-floorplan`, `check-floorplan-routed` |
 | Keep-out free on M1 to M9 | nothing in it | nothing in it, and none of the abstract's obstructions | `make check-floorplan-routed`, `check-abstract` |
-| Scan shift through 16 chains | pass | 34,654 flops shift in every chain | `make scan-shift` |
+| Scan shift through 16 chains | pass | 34,686 flops shift in every chain | `make scan-shift` |
 | Control outputs after reset, four-state | no X | none unknown, RTL and final netlist | `make reset-x` |
-| Global-route overflow, router violations | 0 | 0 and 0 | `closure` |
-| DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows (no rule class beyond a stock block's); LVS pass (metal traced to the pins, the kit has no LVS deck); router check 0; no antenna rules in the kit | sign-off drc, lvs, routing |
+| Hand-off models and constraints against flat timing | 5 ps and 1 ps | models within 0.7 ps (SS) and 0.5 ps (FF); the eight worst slacks of the hand-off SDCs equal to sign-off's | `make check-timing-model`, `check-handoff-sdc` |
+| Global-route overflow, router violations | 0 | 0 and 0 (925 global-route edges over the adjusted capacity, all with free tracks) | flow logs of `release_1_0` |
+| DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows (98,399 markers in 14 rules that stock blocks break too); LVS pass (metal traced to the pins, the kit has no LVS deck); router check 0; no antenna rules in the kit | sign-off drc, lvs, routing |
 | Die area | 66,640 to 66,650 um2 | 66,644 | sign-off goals |
-| Synthesized cells | at most 1.5 x 100,000 | 111,329 | sign-off size |
-| Instances, planned about 50,000 | estimate | 135,843 placed without fill and taps, 11,958 of them hold buffers | `make cell-count` |
+| Synthesized cells | at most 1.5 x 100,000 | 112,801 | sign-off size |
+| Instances, planned about 50,000 | estimate | 136,655 placed without fill and taps | `make cell-count` |
 
 The design is flat, so no timing script across levels is needed; the
 sign-off slack check times the whole block.
 
-Against the last signed-off layout, `route_scan_order`, setup slack fell
-from +53.4 to +49.9 ps (core_clk, SS), now on an input path from
-`mem_cmd_ready`. Fast hold fell from +7.6 to +5.0 ps in shift, at the fabric
-request inputs: their margin moved off the registers' clock pins, and in
-shift the flow reads the paths from the ports about 7 ps better than
-sign-off (runs/closure.rst). The static drop went from 2.36% to 2.37% on
-VDD and stayed at 2.21% on VSS. The Gray buses improved (worst bit 135.1 to
-123.6 ps, widest spread 37.4 to 27.7 ps), as did the SLVT share (5.0 to
-3.9%). core_clk skew stayed at 41 ps and its insertion grew from 295.0 to
-303.4 ps. Hold repair inserted 11,967 buffers against 14,628, and the
-layout has 135,843 cells against 139,774.
+Against `closure`, the last layout before the T6 fix, setup slack rose from
++49.9 to +72.0 ps (func, SS; the worst path is now the memory read check)
+and fast hold from +5.0 to +6.2 ps. core_clk skew grew from 41.0 to 49.5
+ps and its insertion fell from 303.4 to 301.7 ps at SS. The Gray buses
+improved (worst bit 123.6 to 114.5 ps, widest spread 27.7 to 24.2 ps); the
+SLVT share rose from 3.9 to 5.1%. The fix adds 1,480 cells in synthesis and
+812 in the layout, which starts at 48.19% in place of 48.02%.
 
 Closed:
 
@@ -90,11 +88,16 @@ Closed:
   the reference model.
 * The full RTL at `EB_DEPTH` 12, chosen as the allowed depth nearest the
   planned instance count ("Host data slice specification", Outline), frozen
-  with its outline, and the four changes above.
-* The top-level testbench with ten runs, run in CI with its mutants and
+  with its outline, and the five changes listed under Changes since the RTL
+  freeze.
+* The top-level testbench with eleven runs, run in CI with its mutants and
   coverage, and the RX front-end unit bench at four depths. The workload
   run fails when the queued PIO burst or the PIO stream at the link rate is
-  slower than the specification states.
+  slower than the specification states. The `ecc` run sends poisoned words
+  through fills, DMA reads and fills that race a DMA write's merge; the
+  fabric model fails a run on any cycle in which `fab_req` holds a FILL,
+  PIO_RD or PIO_WR beat while a victim slot is free; `pio_stress` drives
+  full-rate PIO write bursts against DMA traffic at the link rate.
 * Constraints for both modes, scan insertion, clock trees, routing, the ECO
   stage after routing, the routed layout with its GDS, the hand-off views
   (`make handoff`) and `make signoff`.
@@ -108,14 +111,22 @@ Closed:
   to the built ones by sign-off's rebuilt check. The timing models, the
   abstract and the constraints are held to the block by checks of our own.
   The hand-off SPEF is the open extractor's, equal to sign-off's, and the
-  SDCs come one for each mode and corner. Read alone with the netlist and
-  SPEF, they give sign-off's eight worst slacks exactly ("Host data slice
-  integration notes", Flat timing of the block).
+  SDCs come one for each mode and corner ("Host data slice integration
+  notes", Flat timing of the block).
 * Six faults special to this block, each planted by sign-off in a copy of
-  the project and caught by a check (tests/faults/).
+  the project and caught by a check (tests/faults/), all six in the
+  release run.
 
 Open:
 
+* Release 1.0. The release run of 2a182dd passed every check but the four
+  that wait for the sign-off command's audit of the functional constraints
+  at SS, which ran out of time, and the record check, which lacked their
+  figures (Status, above). With patience 6 the release run must be made
+  again; on this machine it takes five hours or more, since the audit
+alone ran over three. The figures of those
+  four checks on `release_1_0` are not known: the last ones that passed
+  are those of `closure`.
 * The queued PIO burst of the workload takes 9.00 core cycles a line. The
   plan's 8 cycles hold only while the fabric leaves the port a free cycle
   for every write. A burst at the full rate of `fab_req`, which never
@@ -123,20 +134,19 @@ Open:
   link rate, 9.25 for its 24 lines ("Host data slice specification",
   single-port buffers). The bench judges it against that bound.
 * The design is still almost three times the planned instance count:
-  135,843 cells, of which 11,958 are hold buffers, and about 14,500
-  inverters follow the QN-only scan flops, because synthesis keeps register
-  polarity for the equivalence checks ("Host data slice integration notes",
-  Size).
+  136,655 cells. On `closure`, 11,958 of its 135,843 were hold buffers, and
+  about 14,500 inverters follow the QN-only scan flops, because synthesis
+  keeps register polarity for the equivalence checks ("Host data slice
+  integration notes", Size).
 * A poisoned word with one further flipped bit is still miscorrected in 16
   of 72 positions with the all-ones pattern, the fewest of any pattern
-  ("Host data slice interface", ECC). No bench run sends a poisoned fill
-  down the path that takes either clean or poisoned check bits, so that
-  path is not covered.
+  ("Host data slice interface", ECC).
 * Control mutant 109 (`drop_read_line` never set at a link-down) survives.
-  The engine drops the unsent completions itself a cycle later, so it may
-  be equivalent; no test shows a difference at the ports.
+  It is argued equivalent at the ports, from the cycles at which the engine
+  drops the same lines, and 200 runs with equal port traces (review row
+  T5). This is an argument and a test, not a proof.
 * The ECO stage routes every net again when its incremental route leaves
-  violations. On `closure` it changed nothing.
+  violations. On `closure` and `release_1_0` it changed nothing.
 * The VDD bump pad at (127.16, 227.16) reaches about 5 um over the
   keep-out's south-west corner. No feed point lies in the keep-out.
 * The SRAMs have only typical timing (derated by 10%) and no layout, and
@@ -144,6 +154,42 @@ Open:
   figure, so the SRAM paths, the power and the IR drop are estimates. The
   workload's activity comes from a run without cell delays, so glitch power
   is left out.
+* DRC runs on the windows that sign-off draws (140 of 700), and the kit has no
+  LVS deck, so LVS traces metal to the pins only.
+* The unit and cell-group tables of the integration notes ("Size") were
+  counted on `closure` and not again on `release_1_0`.
+
+## Specification
+
+The specification is in doc/: "Host data slice specification" (units,
+pipeline, clocks, resets, floorplan, derived budgets), "Host data slice
+interface" (ports, packets, registers and every collision outcome), "Design
+review" (review findings and the test or run that covers each) and "Host
+data slice integration notes" (outline, pins, clocks at the pins, port
+budgets, power feed and the hand-off set).
+
+## Changes since the RTL freeze
+
+The RTL was frozen at commit 25321f7 with its outline (core 266.328 x
+241.92 um, die 270.648 x 246.24 um). Five changes followed, each asked for
+by a review finding (doc/design_review.rst, T1 to T4 and T6):
+
+* The PIO transmit path reads the rows of queued lines back to back, with
+  the next line's mask read under the current rows, and returns a queued
+  line's credit once its rows are read (T3, R7).
+* The poison pattern is all ones, chosen by the ECC generator's search
+  over every even syndrome (T1).
+* The unreachable fill cancel and repeat of `translate` is removed (T2).
+* A PIO line on its way at a link-down takes its own skip count, so no
+  posted write written after the link comes back is dropped (T4).
+* A DMA read line holds its PIO order in a flag per read slot (T6). Before,
+  it compared its PIO mark with the 7-bit count of PIO lines sent, so once
+  64 or more PIO lines had left while it waited, it read as waiting again,
+  until the count wrapped or for good. The `pio_stress` run found it: seed
+  4 hangs on the RTL without the fix, and seeds 1 to 20 hung in 8 cases, in
+  15 with memory stalls. With the fix all 40 pass, as do seeds 1 to 20 of
+  `races`, `link_down`, `dirty_pio`, `credits_full` and `workload`
+  (commit 5f6d6fa).
 
 ## Building and testing
 
@@ -166,8 +212,11 @@ constraints of the hand-off set held to the block), and prints one line a
 step. It passes only on SIGNOFF PASS with every check
 passing. `make signoff SIGNOFF_FLAGS=--release` makes it a release run,
 which also plants the slow faults, and `make release-record` then writes
-the generated part of the release record from its results. The whole sign-off run on `closure` took 2 h 38 min with eight
-cores, most of it in the audit of the constraints.
+the generated part of the release record from its results. The whole
+sign-off run on `closure` took 2 h 38 min with eight cores, most of it in
+the audit of the constraints. The release run of 2a182dd took 50 min for
+the layout and 4 h for the sign-off command, which stopped the audit at
+180 minutes.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
