@@ -7,8 +7,13 @@
 SIGNOFF_RUN_DIR = $(BUILD)/signoff/$(DESIGN_TOP)
 SIGNOFF_LOGS = $(BUILD)/signoff/steps
 SIGNOFF_SUMMARY = $(SIGNOFF_LOGS)/summary.txt
-SIGNOFF_CHECKS = gray-bus clock-report slvt-share scan-shift reset-x check-floorplan check-floorplan-routed \
-  check-timing-model check-abstract check-handoff-sdc check-timing-model-bad check-abstract-bad check-handoff-sdc-bad
+# The checks that read only the layout and the hand-off set run beside the
+# sign-off command, whose constraints audit takes hours on one thread; the
+# hand-off SDC checks need its report and run after it.
+SIGNOFF_LAYOUT_CHECKS = gray-bus clock-report slvt-share scan-shift reset-x check-floorplan check-floorplan-routed \
+  check-timing-model check-abstract check-timing-model-bad check-abstract-bad
+SIGNOFF_REPORT_CHECKS = check-handoff-sdc check-handoff-sdc-bad
+SIGNOFF_CHECKS = $(SIGNOFF_LAYOUT_CHECKS) $(SIGNOFF_REPORT_CHECKS)
 
 # SIGNOFF_FLAGS passes options to the command: --release for a release,
 # which also plants the slow faults and allows nothing to stand open.
@@ -35,6 +40,13 @@ signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,layout,$(STEP_MAKE) final handoff)
 
+	@echo "signoff: $(SIGNOFF_LAYOUT_CHECKS) beside the sign-off command, logs in $(SIGNOFF_LOGS)"
+	@rm -f $(SIGNOFF_LOGS)/layout-checks.txt
+	@for check in $(SIGNOFF_LAYOUT_CHECKS); do \
+	  if $(STEP_MAKE) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then result=pass; else result=fail; fi; \
+	  printf 'signoff: %-16s %s\n' $$check $$result >> $(SIGNOFF_LOGS)/layout-checks.txt; \
+	done & echo $$! > $(SIGNOFF_LOGS)/layout-checks.pid
+
 	@echo "signoff: signoff-run, log in $(SIGNOFF_LOGS)/signoff-run.log"
 	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_DIR) > $(SIGNOFF_LOGS)/signoff-run.log 2>&1; \
 	status=$$?; \
@@ -47,7 +59,12 @@ signoff:
 	printf 'signoff: %-16s %s\n' signoff-run $$result >> $(SIGNOFF_SUMMARY); \
 	tail -n 4 $(SIGNOFF_LOGS)/signoff-run.log | sed 's/^/    /' >> $(SIGNOFF_SUMMARY)
 
-	$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(STEP_MAKE) $(check)))
+	@pid=$$(cat $(SIGNOFF_LOGS)/layout-checks.pid); while kill -0 $$pid 2>/dev/null; do sleep 10; done
+	@for check in $(SIGNOFF_LAYOUT_CHECKS); do \
+	  grep -E "^signoff: $$check +(pass|fail)$$" $(SIGNOFF_LOGS)/layout-checks.txt >> $(SIGNOFF_SUMMARY) \
+	    || printf 'signoff: %-16s %s\n' $$check fail >> $(SIGNOFF_SUMMARY); \
+	done
+	$(foreach check,$(SIGNOFF_REPORT_CHECKS),$(call signoff_step,$(check),$(STEP_MAKE) $(check)))
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -q -E '^signoff: .* (fail|open)$$' $(SIGNOFF_SUMMARY); then \
 	  echo "signoff: not signed off"; exit 1; \
