@@ -139,3 +139,12 @@ checks-selftest: $(CELL_MODELS)
 .PHONY: cell-count
 cell-count:
 	$(PYTHON) scripts/cell_count.py --def $(LAST_DEF) --lef $(SC_LEFS) $(MACRO_LEFS)
+
+# CELLS BY UNIT
+# The two size tables of the integration notes, from synthesis and the
+# final layout.
+.PHONY: unit-size
+unit-size:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/unit_size.py --synthesis $(SYN_NETLIST) --registers $(SYN_DIR)/registers.tsv \
+	  --cells $(SYN_DIR)/cells.rpt --layout $(FINAL_NETLIST) --out $(CHECKS_DIR)/unit_size.rst
