@@ -4,6 +4,10 @@ import os
 import re
 import sys
 from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from pin_groups import table  # noqa: E402
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
@@ -438,15 +442,6 @@ def layout_table(netlist, synthesis, registers):
 # TABLES
 def number(value):
     return f"{value:,}"
-
-
-def table(header, lines):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *lines)]
-    rule = " ".join("=" * width for width in widths)
-    out = [rule, " ".join(str(c).ljust(w) for c, w in zip(header, widths)).rstrip(), rule]
-    out += [" ".join(str(c).ljust(w) for c, w in zip(line, widths)).rstrip() for line in lines]
-    out.append(rule)
-    return out
 
 
 def main():
