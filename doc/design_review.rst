@@ -18,7 +18,7 @@ that passed. The eleven bench runs, ``pio_stress`` and the poisoned fills
 of ``ecc`` among them, pass on the RTL with the changes T1 to T4 and T6, and
 on the synthesized and final netlists of the routed layout ``release_1_0``
 (sign-off's bench and gatesim checks in its release run,
-runs/release_run_1.rst). The seed sweeps ran
+runs/release_1_0.rst). The seed sweeps ran
 on the RTL of earlier runs, the RX unit bench covers units that have not
 changed since the freeze, and the protocol models are independent of the
 RTL.

@@ -397,7 +397,7 @@ The specification limits the static drop to 3% per rail. The drop of the
 chip's grid from the bumps to our straps adds to the block's own, so the 3%
 is shared between the two levels. The block's drop is 2.36% on VDD and
 2.21% on VSS (16.5 and 15.5 mV at 0.7 V, TT), from sign-off's ``ir`` check
-in the release run of ``release_1_0`` (runs/release_run_1.rst). The block
+in the release run of ``release_1_0`` (runs/release_1_0.rst). The block
 thus uses 79% of the 3% on VDD and 74% on VSS, which leaves the chip 0.64%
 (4.5 mV) on VDD and 0.79% (5.5 mV) on VSS at these sites.
 
@@ -534,10 +534,9 @@ Gray-bus report   yes       one line for each Gray pointer bus with its bits,
 ================= ========= ===================================================
 
 The set comes from the layout ``release_1_0``, the flow of ``closure`` on
-the RTL with the fix of review row T6. Its release run passed every
-sign-off check but the four that wait for the audit of the functional
-constraints, which ran out of time, so the set is not yet signed off
-(runs/release_run_1.rst). The project's own checks of the set pass on it
+the RTL with the fix of review row T6, and is release 1.0: its release
+run gave SIGNOFF PASS (runs/release_1_0.rst). The project's own checks of
+the set pass on it
 (below), and the status table of the README says what is open.
 
 Committed views
@@ -616,7 +615,7 @@ The check compares the setup arc of each reset pin with the same clocked
 check in flat timing.
 
 Results on ``release_1_0``, against the sign-off slack of the same
-layout (runs/release_run_1.rst):
+layout (runs/release_1_0.rst):
 
 ================= =================================================== ========
 Check             Result                                              Run time

@@ -37,7 +37,7 @@ hold_port        GDS,          +43.2      0        +8.1    0          0        1
                  extracted     (core_clk)          (fast)             (router)
 closure          ECO, GDS,     +46.3      0        +8.2    0          0        135,843  23,338     closure
                  extracted     (core_clk)          (fast)             (router)
-release_1_0      ECO, GDS,     +65.4      0        +7.6    0          0        136,655  23,377     release_run_1
+release_1_0      ECO, GDS,     +65.4      0        +7.6    0          0        136,655  23,377     release_1_0
                  extracted     (core_clk)          (fast)             (router)
 ================ ============= ========== ======== ======= ========== ======== ======== ========== ================
 
@@ -89,11 +89,12 @@ pattern, translate, link-down skip count), the keep-out free on every
 layer, pin shapes inside the die, held port buffers, the new hold margins
 and the ECO stage, which found nothing to change.
 
-``release_1_0`` is the layout of the candidate for release 1.0: the flow
+``release_1_0`` is the layout of release 1.0: the flow
 of ``closure``, run from an empty build folder on the RTL with the fix of
 review row T6. Its
 ECO stage found nothing to change. Its global route ends with 925 gcell
 edges over the adjusted capacity, all with free tracks, and detailed
-routing with no violation. Its release run passed every sign-off check
-but the four that wait for the audit of the functional constraints, which
-ran out of time, and the record check (runs/release_run_1.rst).
+routing with no violation. Its first release run passed every sign-off
+check but the four that wait for the audit of the functional constraints,
+which ran out of time, and the record check (runs/release_run_1.rst). The
+second, at patience 6, gave SIGNOFF PASS (runs/release_1_0.rst).

@@ -11,35 +11,29 @@ through four windows with a translation cache, and every 64-bit word carries
 
 ![routed layout](runs/hds_slice_routed.png)
 
-## Status: release 1.0 not yet signed off
+## Status: release 1.0
 
-Commit 2a182dd is the candidate for release 1.0. Its layout,
-`release_1_0`, is the flow of `closure` (runs/closure.rst) on the RTL with
-the fix of review row T6, and its committed hand-off views and record
-figures are that layout's. From a clean checkout with an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt every stage to the
-GDS and the hand-off set, ran `signoff run --release` on that build, and
-then ran the project's own checks on it (runs/release_run_1.rst). Its
-verdict:
+Release 1.0 is commit 2219068, with the layout `release_1_0`: the flow of
+`closure` (runs/closure.rst) on the RTL with the fix of review row T6. From
+a clean checkout with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt every stage to the GDS and the hand-off
+set, ran `signoff run --release` on that build, and ran the project's own
+checks on it (runs/release_1_0.rst). Its verdicts:
 
-    SIGNOFF FAIL hds_slice (not signed off): 26 passed; failed: clocks, sdc, constrained, exceptions, record; not applicable: frozen, antenna, levels
+    SIGNOFF PASS hds_slice: 31 passed; not applicable: frozen, antenna, levels
+    signoff: every step passed
 
-The four timing checks failed with no finding: each ended in a time-out,
-because the sign-off command's audit of the functional constraints at SS
-had not finished after 180 minutes (its patience was 3). The record check
-then lacked the four figures that the audit gives. Every other check
-passed, the six planted faults among them, and so did all 13 steps of the project's own checks. The
-block is therefore not signed off, and release 1.0 is not made. Patience
-is now 6 (signoff/hds_slice.toml), and the release run must be made again.
-signoff/pending holds no row. Commits after 2a182dd raise the patience,
-gather a repeated loop of the bench into one task (the eleven runs pass
-with the same figures, and CI passes on it), and bring the documents to
-this run. None changes the RTL, the constraints, the flow or the hand-off
-views.
+Every committed hand-off view was rebuilt equal to the built one, the six
+planted faults were caught, and all 13 steps of the project's own checks
+passed. signoff/pending holds no row. The commits after 2219068 add `make
+unit-size`, which generates the size tables of the integration notes, and
+the release record. None changes the RTL, the constraints, the flow or the
+hand-off views. The first release run, of 2a182dd, failed only because the
+sign-off command's constraints audit ran out of time at patience 3
+(runs/release_run_1.rst).
 
-The last whole sign-off with SIGNOFF PASS is that of `closure`, the layout
-before the T6 fix (runs/closure.rst). The figures below come from the
-release run of 2a182dd unless the table names another source.
+The figures below come from the release run of 2219068 unless the table
+names another source.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,7 +45,7 @@ release run of 2a182dd unless the table names another source.
 | `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
 | `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.33 | workload run |
 | Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass (6 and 7 items) | sign-off equiv, rtl |
-| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | not judged: the audit ended in a time-out at 180 minutes (patience 3) | sign-off clocks, sdc, constrained, exceptions |
+| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | pass: 41 exceptions, 7,305 excepted of 144,250 timed endpoints | sign-off clocks, sdc, constrained, exceptions |
 | Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +72.0 ps (core_clk, func, SS), hold +6.2 ps (func and shift, FF) | sign-off slack |
 | Static IR drop per rail | 3% | pass: 2.36% VDD, 2.21% VSS (16.5 and 15.5 mV at 0.7 V, TT) | sign-off ir |
 | Power on the workload | not judged | 88.0 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
@@ -84,6 +78,8 @@ SLVT share rose from 3.9 to 5.1%. The fix adds 1,480 cells in synthesis and
 
 Closed:
 
+* Release 1.0, commit 2219068, signed off by a release run from a clean
+  checkout (runs/release_1_0.rst).
 * The specification, the review table, the protocol models (both pass) and
   the reference model.
 * The full RTL at `EB_DEPTH` 12, chosen as the allowed depth nearest the
@@ -119,14 +115,9 @@ Closed:
 
 Open:
 
-* Release 1.0. The release run of 2a182dd passed every check but the four
-  that wait for the sign-off command's audit of the functional constraints
-  at SS, which ran out of time, and the record check, which lacked their
-  figures (Status, above). With patience 6 the release run must be made
-  again; on this machine it takes five hours or more, since the audit
-alone ran over three. The figures of those
-  four checks on `release_1_0` are not known: the last ones that passed
-  are those of `closure`.
+* The sign-off command's audit of the constraints runs on one thread and
+  took 4 h 36 min of the release run's 5 h 22 min in the command, so a
+  release run takes about six and a half hours on this machine.
 * The queued PIO burst of the workload takes 9.00 core cycles a line. The
   plan's 8 cycles hold only while the fabric leaves the port a free cycle
   for every write. A burst at the full rate of `fab_req`, which never
@@ -212,9 +203,9 @@ passing. `make signoff SIGNOFF_FLAGS=--release` makes it a release run,
 which also plants the slow faults, and `make release-record` then writes
 the generated part of the release record from its results. The whole
 sign-off run on `closure` took 2 h 38 min with eight cores, most of it in
-the audit of the constraints. The release run of 2a182dd took 50 min for
-the layout and 4 h for the sign-off command, which stopped the audit at
-180 minutes.
+the audit of the constraints. The release run of 2219068 took 48 min for
+the layout and 5 h 22 min for the sign-off command, 4 h 36 min of it in
+the audit. The checks that read only the layout run beside the command.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
