@@ -84,7 +84,7 @@ load_ff = 5.0
 # GOALS
 
 [[goal]]
-figure = "bench_line_cycles"    # FIGURE line_cycles of the workload run
+figure = "bench_line_cycles"    # FIGURE line_cycles of the workload run: core cycles per 64-byte line at the link, the slower direction
 max = 4.0
 
 [[goal]]
