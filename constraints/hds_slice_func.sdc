@@ -75,9 +75,11 @@ foreach lane {0 1 2 3} {
 }
 
 # LINK TRANSMIT
+# The PHY takes the lanes in a window at the pin: each output changes 50 to
+# 400 ps after tx_clk at the pin, so the delays count from the clock port.
 set transmit_outputs [get_ports {tx_data* tx_datak*}]
-set_output_delay -clock tx_clk -max 400 $transmit_outputs
-set_output_delay -clock tx_clk -min 50 $transmit_outputs
+set_output_delay -clock tx_clk -max 600 $transmit_outputs
+set_output_delay -clock tx_clk -min -50 $transmit_outputs
 
 # SCAN PORTS
 # Chains 0 to 3 belong to the lanes, chain 4 to tx_clk and chains 5 to 15

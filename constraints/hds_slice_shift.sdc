@@ -2,11 +2,15 @@
 # Times in ps and loads in fF, as in the ASAP7 standard cell libraries.
 
 # TEST CLOCK
-# In shift the tester drives all six clock pins from one 100 MHz clock, so
-# one clock stands on the six ports and the domains are timed together.
-create_clock -name test_clk -period 10000 [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}]
-set_clock_uncertainty -setup 30 [get_clocks test_clk]
-set_clock_uncertainty -hold 8 [get_clocks test_clk]
+# In shift the tester drives all six clock pins from one 100 MHz clock. The
+# tx_clk pin gets a clock of its own with the same waveform, so that the TX
+# lane pins and the TX chain count from their own tree, which is about 170
+# ps shorter than the core tree, as they count from tx_clk in the functional
+# mode. Paths between the two clocks are timed as within one clock.
+create_clock -name test_clk -period 10000 [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+create_clock -name test_tx_clk -period 10000 [get_ports tx_clk]
+set_clock_uncertainty -setup 30 [get_clocks {test_clk test_tx_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {test_clk test_tx_clk}]
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -41,21 +45,40 @@ if {![info exists ::port_hold_margin]} {
 }
 
 # PORTS
-# Every port is timed to the test clock at 40% of its period.
+# Every port is timed to its test clock at 40% of its period. The TX lane
+# pins and scan chain 4 belong to tx_clk, the rest to the other five trees.
 set test_outside [at_mean_arrival test_clk]
+set test_tx_outside [at_mean_arrival test_tx_clk]
 set clock_ports [get_ports {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}]
 set reset_ports [get_ports {core_rst_n rx_rst_n* tx_rst_n}]
 set held_ports [get_ports {scan_mode scan_en}]
+set tx_ports [get_ports {tx_data* tx_datak* scan_in[4] scan_out[4]}]
 set timed_inputs {}
+set tx_inputs {}
 foreach port [all_inputs] {
-  if {$port ni [concat $clock_ports $reset_ports $held_ports]} {
+  if {$port in $tx_ports} {
+    lappend tx_inputs $port
+  } elseif {$port ni [concat $clock_ports $reset_ports $held_ports]} {
     lappend timed_inputs $port
+  }
+}
+set timed_outputs {}
+set tx_outputs {}
+foreach port [all_outputs] {
+  if {$port in $tx_ports} {
+    lappend tx_outputs $port
+  } else {
+    lappend timed_outputs $port
   }
 }
 set_input_delay {*}$test_outside -max 4000 $timed_inputs
 set_input_delay {*}$test_outside -min [expr {-$::port_hold_margin}] $timed_inputs
-set_output_delay {*}$test_outside -max 4000 [all_outputs]
-set_output_delay {*}$test_outside -min 0 [all_outputs]
+set_output_delay {*}$test_outside -max 4000 $timed_outputs
+set_output_delay {*}$test_outside -min 0 $timed_outputs
+set_input_delay {*}$test_tx_outside -max 4000 $tx_inputs
+set_input_delay {*}$test_tx_outside -min [expr {-$::port_hold_margin}] $tx_inputs
+set_output_delay {*}$test_tx_outside -max 4000 $tx_outputs
+set_output_delay {*}$test_tx_outside -min 0 $tx_outputs
 
 # RESETS
 # Each reset asserts asynchronously and is released through its domain's

@@ -105,8 +105,9 @@ phase relation between them.
 * ``tx_clk``. The TX outputs change from 50 to 400 ps after ``tx_clk`` at our
   pin, with our tree and clock-to-output inside that. The wires of
   ``tx_clk`` to us and of the TX lanes back both count on the PHY's side. The
-  TX tree is held long on purpose, with its root delayed until the TX pins
-  meet hold in scan shift (run ``route_tx``).
+  constraints time exactly this window. In scan shift the TX pins and scan
+  chain 4 count from the mean arrival of the TX tree, as the hand-off shift
+  constraints state.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -166,8 +166,11 @@ Clock           Source                           Period       Drives
 ``core_clk`` is exactly 17/16 of the link word rate, so the elastic buffers are
 read on a strobe that is high in 16 of every 17 core cycles. The six clocks are
 asynchronous to each other in functional mode (``func``). In scan shift
-(``shift``) the tester drives the six clock pins from one 100 MHz test clock,
-and the constraints create one 10 ns clock on the six ports. There is no clock
+(``shift``) the tester drives the six clock pins from one 100 MHz test clock.
+The constraints create it as two 10 ns clocks with one waveform, ``test_tx_clk``
+on ``tx_clk`` and ``test_clk`` on the other five ports, so the TX ports count
+from the TX tree in both modes. Paths between the two are timed as within one
+clock. There is no clock
 mux in the design and no capture mode in the specification. ``func`` holds
 ``scan_mode`` and ``scan_en`` at 0, and ``shift`` holds both at 1.
 

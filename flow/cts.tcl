@@ -109,29 +109,6 @@ source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 # joins the functional one.
 read_modes $::env(PORT_HOLD_MARGIN)
 estimate_parasitics -placement
-
-# TX TREE IN SHIFT
-# In shift the TX lane pins are held against the mean arrival of all six
-# trees, which the core tree sets 80 to 100 ps after the TX tree, while in
-# the functional mode they keep 280 ps of setup slack against tx_clk.
-# Buffers at the root of the TX tree move all of its sinks later until the
-# pins meet that hold. Padding each of the 144 paths instead took all of
-# that setup slack, because small data buffers slow down at the slow
-# corner more than tree buffers do.
-set tx_pins [get_ports {tx_data* tx_datak*}]
-set tx_root [get_name [get_nets -of_objects [get_ports tx_clk]]]
-set_mode shift
-for {set stage 0} {$stage < 16} {incr stage} {
-  set path [lindex [find_timing_paths -path_delay min -scene shift_fast -to $tx_pins -group_path_count 1] 0]
-  if {[get_property $path slack] >= $::env(HOLD_MARGIN)} break
-  set buffer [insert_buffer -buffer_cell $::env(TX_ROOT_BUFFER) -net $tx_root \
-    -buffer_name tx_clk_delay_$stage -net_name tx_clk_delayed_$stage]
-  set_dont_touch $buffer
-}
-puts [format "cts: %d buffers at the root of the tx_clk tree, TX pin hold in shift %.1f ps" $stage [get_property $path slack]]
-set_mode func
-detailed_placement
-estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(OUT_DIR)/tree.rpt
 report_clock_latency -digits 1 > $::env(OUT_DIR)/latency.rpt
 

@@ -1,8 +1,8 @@
 # From the clock tree on, both modes are timed in one session: the
 # functional mode at the slow and fast corners that load.tcl defines, and
-# scan shift at both corners as scenes of its own. In shift the six clock
-# pins carry one test clock, so the scan paths and the ports are held there
-# against one mean arrival over all six trees. The stages that repair hold
+# scan shift at both corners as scenes of its own. In shift the tester's
+# clock stands as test_clk on five clock pins and as test_tx_clk on tx_clk,
+# so the TX ports count from the TX tree and the others from the rest. The stages that repair hold
 # pass the port hold margin, which the constraints take from the variable.
 proc read_modes {{port_hold_margin 0}} {
   set ::clock_tree_built 1

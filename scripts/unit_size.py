@@ -19,7 +19,7 @@ BUFFER = ("BUF", "HB", "INV", "CKINV")
 
 # Prefixes that the flow's stages give the cells that they add
 TIMING_REPAIR = re.compile(r"(rebuffer|split|wire|fanout|load_slew|max_cap|max_length)\d+")
-CLOCK_TREE = re.compile(r"clkbuf_\w+|sram_clock_buffer_\d+|tx_clk_delay_\d+")
+CLOCK_TREE = re.compile(r"clkbuf_\w+|sram_clock_buffer_\d+")
 SCAN_BUFFER = re.compile(r"scan_out_buffer_\d+|scan_mode_buffer\d*")
 
 LAYOUT_ROWS = [
