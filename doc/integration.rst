@@ -212,10 +212,12 @@ its synchronizer is held to 376 ps inside the block.
 A reset shows the same way at the ports of every domain. From the first
 rising edge of the domain's clock after the reset is asserted, its ports
 accept nothing, its ``ready`` and ``valid`` outputs are low and its transmit
-lanes send IDLE. They stay so through the third rising edge after the
-release and work normally from the fifth. A request held valid from the
-first cycle after the release is accepted at the first edge with ``ready``
-high, and is never lost or taken twice. Each reset alone does the
+lanes send IDLE. No transfer happens at the first three rising edges after
+the release. An output registered at the third edge can already be high, so
+a port can transfer from the fourth edge, and every port works normally by
+the fifth (the release can be caught one edge late). A request held valid
+from the first cycle after the release is accepted at the first edge with
+``ready`` high, and is never lost or taken twice. Each reset alone does the
 following at the ports:
 
 ================ ==========================================================

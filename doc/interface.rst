@@ -23,9 +23,9 @@ Sizes used throughout:
 * A bus address on the link is 64 bits. A page is 8 KB.
 * A link word is 128 bits (16 bytes). Byte k of a word is bits [8k+7:8k] and
   sits at byte offset k from the word's address.
-* ``EB_DEPTH`` is the elastic buffer depth, 16 by default. Even values from 12
-  to 24 are legal. The lane-to-lane skew that the receiver removes is
-  ``EB_DEPTH - 4`` words.
+* ``EB_DEPTH`` is the elastic buffer depth, 12 by default and in the release.
+  Even values from 12 to 24 are legal. The lane-to-lane skew that the receiver
+  removes is ``EB_DEPTH - 4`` words.
 
 Ports
 -----
@@ -45,7 +45,7 @@ Port                Dir   Width Clock       Meaning
 ``rx_validN``       in    1     rx_clkN     a word is present on lane N this cycle
 ``rx_dataN``        in    32    rx_clkN     lane N word
 ``rx_datakN``       in    4     rx_clkN     control flag per byte of the lane word
-``tx_clk``          in    1                 transmit clock, 1.0 ns
+``tx_clk``          in    1                 transmit clock, 1.0 ns +/-300 ppm
 ``tx_rst_n``        in    1     async       transmit domain reset
 ``tx_dataN``        out   32    tx_clk      lane N word
 ``tx_datakN``       out   4     tx_clk      control flag per byte of the lane word
@@ -345,8 +345,8 @@ snpr    HIT_DIRTY  4       the dirty line, which is now clean or invalid
 * PIO addresses on the link are ``{18'b0, fab_req_addr[45:4], 4'b0}``. A PIO
   request stays inside one aligned 64-byte block. A PIO_RD goes out with
   tag ``{2'b00, fab_req_tag}``.
-* A FILL response holds the line with every DMA write that arrived before the
-  FILL applied. A PIO_WR is done, and its credit returned, when the packet has
+* A FILL response holds the line with every DMA write line translated before
+  the FILL was accepted. A PIO_WR is done, and its credit returned, when the packet has
   been passed to the transmitter (its header queued and, for a line held in
   the PIO queue, its data read back) or discarded at a link-down.
 * ``fab_snp_tag`` is the slot that asked: 0 to 31 are DMA write slots, which
@@ -543,10 +543,12 @@ Requests that meet
 On one line
 ~~~~~~~~~~~
 
-Accesses to one line take effect in the order in which they arrive at the
-slice: a DMA_WR or DMA_RD when its header word is received, a FILL or VICTIM
-when accepted on ``fab_req``. The memory commands of one line are issued in
-that order. A VICTIM is the exception, because it carries data that the CPU
+Accesses to one line take effect in order. A DMA line takes effect when it is
+translated, which is after its header is received and before its snoop is
+issued. A FILL or VICTIM takes effect when it is accepted on ``fab_req``.
+Lines are translated in arrival order, so a line can be translated long after
+its header arrives while earlier DMA read lines wait for read slots. The
+memory commands of one line are issued in that order. A VICTIM is the exception, because it carries data that the CPU
 held before the slice's snoop. It counts as older than a DMA access whose
 snoop is answered after the victim is accepted, and as newer than one whose
 snoop was answered before.
@@ -633,10 +635,11 @@ Resets
 Each of the six domains has its own reset, asserted asynchronously and
 released through two flops of its own clock. From the first rising edge of
 the domain's clock after its reset is asserted, its ports accept nothing:
-``ready`` and ``valid`` outputs are low and transmit lanes send IDLE. They
-stay so through the third rising edge after the release, and work normally by
-the fifth (the release can be caught one edge late, and outputs are
-registered). A request that the bench holds valid from the first cycle after
+``ready`` and ``valid`` outputs are low and transmit lanes send IDLE. No
+transfer happens at the first three rising edges after the release. An output
+registered at the third edge can already be high, so a port can transfer from
+the fourth edge, and every port works normally by the fifth (the release can
+be caught one edge late). A request that the bench holds valid from the first cycle after
 the release is accepted at the first edge at which ``ready`` is high, and is
 never lost or taken twice.
 

@@ -81,14 +81,14 @@ is held in flops beside it.
 Instance           Macro             Contents                       Written from         Read toward
 ================== ================= ============================== ==================== ======================
 ``u_wbuf_data``    fakeram7_64x256   32 DMA write line slots        link RX              merge
-``u_wbuf_merge``   fakeram7_64x256   same slots, flush or memory    snoop data, memory   merge
-                                     data
+``u_wbuf_merge``   fakeram7_64x256   same slots, flush or memory    snoop data, memory,  merge
+                                     data                           ``u_vbuf``
 ``u_rbuf_mem``     fakeram7_64x256   32 DMA read slots, memory data memory               TX
 ``u_rbuf_cache``   fakeram7_64x256   same slots, dirty probe or     snoop data,          TX
                                      victim data                    ``u_vbuf``
-``u_vbuf``         fakeram7_64x256   32 victim line slots           ``fab_req``          merge, memory,
-                                                                                         ``u_rbuf_cache``,
-                                                                                         fills
+``u_vbuf``         fakeram7_64x256   32 victim line slots           ``fab_req``          merge,
+                                                                                         ``u_wbuf_merge``,
+                                                                                         ``u_rbuf_cache``
 ``u_piobuf``       fakeram_256x128   64 PIO write line slots        ``fab_req``          TX
 ``u_maskbuf``      fakeram7_128x64   byte masks, rows 0 to 31 DMA   link RX,             merge, TX
                                      write slots, 64 to 127 PIO     ``fab_req``
@@ -438,9 +438,9 @@ Buffer              Accesses per line        Total  Note
 ``u_rbuf_mem``      write 2, TX read 2       4
 ``u_rbuf_cache``    write 2, TX read 2       4      the write back is fed from
                                                     the checked snoop beats
-``u_vbuf``          write 2, read 2 to       4 (+2) the extra read serves a
-                    memory                          DMA access or fill of a
-                                                    held line
+``u_vbuf``          write 2, read 2 to       4 (+2) the extra read copies a
+                    memory                          held line into a DMA
+                                                    access's slot
 ``u_piobuf``        write 4, TX read 4       8      queued lines at 8 cycles
                                                     while writes leave room,
                                                     cut through when the
@@ -479,6 +479,9 @@ cycle for every write. For such a burst they would need the row reads to
 run during the burst, with about 57 beats of holding queue for the writes
 that they displace, or about 7 lines cut through, which the 8-word payload
 queue does not allow.
+
+A fill of a held line waits until the victim's memory write is issued and
+then reads memory, so ``u_vbuf`` is not read toward fills.
 
 A victim stream at the full rate of ``fab_req`` fills ``u_vbuf``'s port, so
 the extra reads for held lines slow the victims' memory writes until
