@@ -155,6 +155,10 @@ word arrives on a lane without ALIGN on the other three lanes within the
 deskew range. It comes up again at the next align set that meets the rule.
 Status bit 0 (register 0x0108) shows the state.
 
+After a link-down the slice takes the first data word after the align set that
+brings the link up as a header. A partner must therefore end a packet that was
+in progress at the link-down before it sends that align set.
+
 Transmitter
 ~~~~~~~~~~~
 
@@ -199,8 +203,9 @@ Bits        Field        Meaning
 =========== ============ =====================================================
 
 Fields that a type does not use are sent as zero and ignored on receipt.
-Middle payload words have all 16 bytes enabled. Addresses of DMA, PIO and
-configuration packets are 16-byte aligned, and bits [3:0] are ignored.
+Middle payload words have all 16 bytes enabled. Addresses of DMA and PIO
+packets are 16-byte aligned, and bits [3:0] are ignored. Configuration packets
+address a register with [15:3], and [2:0] are ignored.
 
 ====== ======== ======== ======== ======= ====================================
 Type   Name     Sent by  Length   Payload Use
@@ -220,8 +225,9 @@ Type   Name     Sent by  Length   Payload Use
 For DMA_RD and PIO_RD the length field counts the words asked for. A packet of
 an unknown type, a length outside its range, a completion whose tag matches no
 outstanding request, or a request beyond the credits granted is a protocol
-error. The slice drops it, skips the payload
-words that its length field gives, and counts it in register 0x0128.
+error. The slice drops it and counts it in register 0x0128. A dropped packet
+skips as many words as its length field gives, also for a type without
+payload, and none for a DMA_RD or PIO_RD.
 
 Completions sent by the slice:
 
@@ -233,9 +239,11 @@ Completions sent by the slice:
   address. A line with a poisoned 64-bit half is sent with status 2, ``poison``
   set and the half marked in ``poison_half``.
 * A CFG_RD is answered by a CPL_D of one word with the register value in
-  [63:0]. A CFG_WR is answered by a CPL. Both carry the register address and
-  ``last`` set. An access to an undefined register address is answered by a
-  CPL with status 1 and has no effect.
+  [63:0]. A CFG_WR is answered by a CPL. Both carry the request's address
+  [15:0], zero above it, and ``last`` set. An access to an undefined register
+  address is answered by a CPL with status 1 and has no effect.
+* A CPL_D carries ``first_be`` and ``last_be`` of all ones, and a CPL
+  carries zero in both.
 * The slice never sends status 3.
 
 Completions received by the slice answer its PIO reads. A CPL_D with status 0
@@ -269,6 +277,8 @@ and replace the receiver's own. Without it they are increments.
   still drain.
 * The slice sends no PIO_WR or PIO_RD before it has received the partner's
   CREDIT with ``init``, and then only within the partner's credits.
+* Every link-down clears the partner's credits and status bit 1, and the
+  slice then sends no PIO until the partner's next CREDIT with ``init``.
 * A posted credit returns when its write slot is freed (the line's memory
   write is issued, or the line is dropped). A non-posted credit returns when
   its request leaves the request queue (every line of a DMA read has a read
@@ -500,8 +510,8 @@ must write the map entries that it uses before it enables window 1.
 Address            Access   Content
 ================== ======== ==================================================
 0x0000 + 0x20*w    RW       window w control: [0] enable
-0x0008 + 0x20*w    RW       window w base [63:13] (window 2 uses only
-                            [63:46])
+0x0008 + 0x20*w    RW       window w base [63:13]. Window 2 keeps only
+                            [63:46], and [45:13] read zero
 0x0010 + 0x20*w    RW       window w size mask, with [12:0] read as ones.
                             Windows 0 and 3 write [63:13]. Window 1 writes
                             [20:13], and [63:21] read zero. Window 2 reads
@@ -521,6 +531,11 @@ Address            Access   Content
 
 The four counters saturate at all ones, and a write of any value clears one.
 A write to the status register is ignored and completed with status 0.
+
+A protocol error is counted when its header is decoded, which can be before a
+configuration request received ahead of it is carried out. Whether a CFG_RD
+of 0x0128 or a clear of it, received before the faulty packet, sees the count
+is therefore free.
 
 A CFG_WR to a window register, the lock register or a map entry takes effect
 after every line of every earlier packet has been translated, and before any
@@ -588,12 +603,13 @@ A DMA read line that its probe finds dirty returns the probe data and also
 writes it to memory. The data of a DMA read is taken, in priority order, from
 a HIT_DIRTY probe answer, a victim of the line held by the slice, and memory.
 
-A victim that is accepted after a HIT_DIRTY probe answer is newer than that
-answer. If the probe's write-back has not been issued, it is dropped, and
-memory ends with the victim's data. The read still returns the probe data
-whole. A victim accepted while the HIT_DIRTY beats are still arriving is
-not copied into the read's slot, so a read never returns a mix of probe and
-victim data.
+A victim that is accepted after a HIT_DIRTY probe answer, or while such an
+answer of its line waits on ``fab_snpr``, is newer than that answer, because
+the fabric decided the answer first. If the probe's write-back has not been
+issued, it is dropped, and memory ends with the victim's data. The read still
+returns the probe data whole. A victim accepted while the HIT_DIRTY beats are
+still arriving is not copied into the read's slot, so a read never returns a
+mix of probe and victim data.
 
 Other meetings
 ~~~~~~~~~~~~~~
