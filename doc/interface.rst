@@ -23,9 +23,9 @@ Sizes used throughout:
 * A bus address on the link is 64 bits. A page is 8 KB.
 * A link word is 128 bits (16 bytes). Byte k of a word is bits [8k+7:8k] and
   sits at byte offset k from the word's address.
-* ``EB_DEPTH`` is the elastic buffer depth, 16 by default. Even values from 12
-  to 24 are legal. The lane-to-lane skew that the receiver removes is
-  ``EB_DEPTH - 4`` words.
+* ``EB_DEPTH`` is the elastic buffer depth, 12 by default and in the release.
+  Even values from 12 to 24 are legal. The lane-to-lane skew that the receiver
+  removes is ``EB_DEPTH - 4`` words.
 
 Ports
 -----
@@ -45,7 +45,7 @@ Port                Dir   Width Clock       Meaning
 ``rx_validN``       in    1     rx_clkN     a word is present on lane N this cycle
 ``rx_dataN``        in    32    rx_clkN     lane N word
 ``rx_datakN``       in    4     rx_clkN     control flag per byte of the lane word
-``tx_clk``          in    1                 transmit clock, 1.0 ns
+``tx_clk``          in    1                 transmit clock, 1.0 ns +/-300 ppm
 ``tx_rst_n``        in    1     async       transmit domain reset
 ``tx_dataN``        out   32    tx_clk      lane N word
 ``tx_datakN``       out   4     tx_clk      control flag per byte of the lane word
@@ -155,6 +155,10 @@ word arrives on a lane without ALIGN on the other three lanes within the
 deskew range. It comes up again at the next align set that meets the rule.
 Status bit 0 (register 0x0108) shows the state.
 
+After a link-down the slice takes the first data word after the align set that
+brings the link up as a header. A partner must therefore end a packet that was
+in progress at the link-down before it sends that align set.
+
 Transmitter
 ~~~~~~~~~~~
 
@@ -199,8 +203,9 @@ Bits        Field        Meaning
 =========== ============ =====================================================
 
 Fields that a type does not use are sent as zero and ignored on receipt.
-Middle payload words have all 16 bytes enabled. Addresses of DMA, PIO and
-configuration packets are 16-byte aligned, and bits [3:0] are ignored.
+Middle payload words have all 16 bytes enabled. Addresses of DMA and PIO
+packets are 16-byte aligned, and bits [3:0] are ignored. Configuration packets
+address a register with [15:3], and [2:0] are ignored.
 
 ====== ======== ======== ======== ======= ====================================
 Type   Name     Sent by  Length   Payload Use
@@ -220,8 +225,9 @@ Type   Name     Sent by  Length   Payload Use
 For DMA_RD and PIO_RD the length field counts the words asked for. A packet of
 an unknown type, a length outside its range, a completion whose tag matches no
 outstanding request, or a request beyond the credits granted is a protocol
-error. The slice drops it, skips the payload
-words that its length field gives, and counts it in register 0x0128.
+error. The slice drops it and counts it in register 0x0128. A dropped packet
+skips as many words as its length field gives, also for a type without
+payload, and none for a DMA_RD or PIO_RD.
 
 Completions sent by the slice:
 
@@ -233,9 +239,11 @@ Completions sent by the slice:
   address. A line with a poisoned 64-bit half is sent with status 2, ``poison``
   set and the half marked in ``poison_half``.
 * A CFG_RD is answered by a CPL_D of one word with the register value in
-  [63:0]. A CFG_WR is answered by a CPL. Both carry the register address and
-  ``last`` set. An access to an undefined register address is answered by a
-  CPL with status 1 and has no effect.
+  [63:0]. A CFG_WR is answered by a CPL. Both carry the request's address
+  [15:0], zero above it, and ``last`` set. An access to an undefined register
+  address is answered by a CPL with status 1 and has no effect.
+* A CPL_D carries ``first_be`` and ``last_be`` of all ones, and a CPL
+  carries zero in both.
 * The slice never sends status 3.
 
 Completions received by the slice answer its PIO reads. A CPL_D with status 0
@@ -269,6 +277,8 @@ and replace the receiver's own. Without it they are increments.
   still drain.
 * The slice sends no PIO_WR or PIO_RD before it has received the partner's
   CREDIT with ``init``, and then only within the partner's credits.
+* Every link-down clears the partner's credits and status bit 1, and the
+  slice then sends no PIO until the partner's next CREDIT with ``init``.
 * A posted credit returns when its write slot is freed (the line's memory
   write is issued, or the line is dropped). A non-posted credit returns when
   its request leaves the request queue (every line of a DMA read has a read
@@ -345,8 +355,8 @@ snpr    HIT_DIRTY  4       the dirty line, which is now clean or invalid
 * PIO addresses on the link are ``{18'b0, fab_req_addr[45:4], 4'b0}``. A PIO
   request stays inside one aligned 64-byte block. A PIO_RD goes out with
   tag ``{2'b00, fab_req_tag}``.
-* A FILL response holds the line with every DMA write that arrived before the
-  FILL applied. A PIO_WR is done, and its credit returned, when the packet has
+* A FILL response holds the line with every DMA write line translated before
+  the FILL was accepted. A PIO_WR is done, and its credit returned, when the packet has
   been passed to the transmitter (its header queued and, for a line held in
   the PIO queue, its data read back) or discarded at a link-down.
 * ``fab_snp_tag`` is the slot that asked: 0 to 31 are DMA write slots, which
@@ -500,8 +510,8 @@ must write the map entries that it uses before it enables window 1.
 Address            Access   Content
 ================== ======== ==================================================
 0x0000 + 0x20*w    RW       window w control: [0] enable
-0x0008 + 0x20*w    RW       window w base [63:13] (window 2 uses only
-                            [63:46])
+0x0008 + 0x20*w    RW       window w base [63:13]. Window 2 keeps only
+                            [63:46], and [45:13] read zero
 0x0010 + 0x20*w    RW       window w size mask, with [12:0] read as ones.
                             Windows 0 and 3 write [63:13]. Window 1 writes
                             [20:13], and [63:21] read zero. Window 2 reads
@@ -521,6 +531,11 @@ Address            Access   Content
 
 The four counters saturate at all ones, and a write of any value clears one.
 A write to the status register is ignored and completed with status 0.
+
+A protocol error is counted when its header is decoded, which can be before a
+configuration request received ahead of it is carried out. Whether a CFG_RD
+of 0x0128 or a clear of it, received before the faulty packet, sees the count
+is therefore free.
 
 A CFG_WR to a window register, the lock register or a map entry takes effect
 after every line of every earlier packet has been translated, and before any
@@ -543,10 +558,12 @@ Requests that meet
 On one line
 ~~~~~~~~~~~
 
-Accesses to one line take effect in the order in which they arrive at the
-slice: a DMA_WR or DMA_RD when its header word is received, a FILL or VICTIM
-when accepted on ``fab_req``. The memory commands of one line are issued in
-that order. A VICTIM is the exception, because it carries data that the CPU
+Accesses to one line take effect in order. A DMA line takes effect when it is
+translated, which is after its header is received and before its snoop is
+issued. A FILL or VICTIM takes effect when it is accepted on ``fab_req``.
+Lines are translated in arrival order, so a line can be translated long after
+its header arrives while earlier DMA read lines wait for read slots. The
+memory commands of one line are issued in that order. A VICTIM is the exception, because it carries data that the CPU
 held before the slice's snoop. It counts as older than a DMA access whose
 snoop is answered after the victim is accepted, and as newer than one whose
 snoop was answered before.
@@ -586,12 +603,13 @@ A DMA read line that its probe finds dirty returns the probe data and also
 writes it to memory. The data of a DMA read is taken, in priority order, from
 a HIT_DIRTY probe answer, a victim of the line held by the slice, and memory.
 
-A victim that is accepted after a HIT_DIRTY probe answer is newer than that
-answer. If the probe's write-back has not been issued, it is dropped, and
-memory ends with the victim's data. The read still returns the probe data
-whole. A victim accepted while the HIT_DIRTY beats are still arriving is
-not copied into the read's slot, so a read never returns a mix of probe and
-victim data.
+A victim that is accepted after a HIT_DIRTY probe answer, or while such an
+answer of its line waits on ``fab_snpr``, is newer than that answer, because
+the fabric decided the answer first. If the probe's write-back has not been
+issued, it is dropped, and memory ends with the victim's data. The read still
+returns the probe data whole. A victim accepted while the HIT_DIRTY beats are
+still arriving is not copied into the read's slot, so a read never returns a
+mix of probe and victim data.
 
 Other meetings
 ~~~~~~~~~~~~~~
@@ -633,10 +651,11 @@ Resets
 Each of the six domains has its own reset, asserted asynchronously and
 released through two flops of its own clock. From the first rising edge of
 the domain's clock after its reset is asserted, its ports accept nothing:
-``ready`` and ``valid`` outputs are low and transmit lanes send IDLE. They
-stay so through the third rising edge after the release, and work normally by
-the fifth (the release can be caught one edge late, and outputs are
-registered). A request that the bench holds valid from the first cycle after
+``ready`` and ``valid`` outputs are low and transmit lanes send IDLE. No
+transfer happens at the first three rising edges after the release. An output
+registered at the third edge can already be high, so a port can transfer from
+the fourth edge, and every port works normally by the fifth (the release can
+be caught one edge late). A request that the bench holds valid from the first cycle after
 the release is accepted at the first edge at which ``ready`` is high, and is
 never lost or taken twice.
 
