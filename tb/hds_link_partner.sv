@@ -126,6 +126,11 @@ module hds_link_partner (
   int     pio_measured = 0;
   int     pio_measure_total = 0;
 
+  // LINE RATE AT THE LINK
+  line_meter inbound_meter = new();       // DMA write lines on the RX lanes
+  line_meter outbound_meter = new();      // DMA read completion lines on the TX lanes
+  longint    inbound_line_ends[$];        // ring slots that carry the last word of a DMA write line
+
   function automatic logic [63:0] mix64(logic [63:0] value);
     value = value ^ (value >> 31);
     value = value * 64'h9E37_79B9_7F4A_7C15;
@@ -141,6 +146,13 @@ module hds_link_partner (
     if (!device.exists(index))
       device[index] = {mix64({3'b0, index, 1'b1}), mix64({3'b0, index, 1'b0})};
     return device[index];
+  endfunction
+
+  function automatic bit lanes_past(longint slot);
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_slot[lane] < slot)
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic bit is_up();
@@ -163,6 +175,7 @@ module hds_link_partner (
     link_downs++;
     stream_running = 1'b0;
     current = null;
+    inbound_line_ends.delete();
     control_queue.delete();
     send_queue.delete();
     send_need.delete();
@@ -308,6 +321,9 @@ module hds_link_partner (
       symbol.word = (word_index < 0) ? 128'(current.header) : current.payload[word_index];
       if (word_index >= 0)
         data_words_sent++;
+      if (word_index >= 0 && current.header.ptype == PKT_DMA_WR && inbound_meter.armed() &&
+          ((int'(current.header.address[5:4]) + word_index) % 4 == 3 || word_index == current.payload.size() - 1))
+        inbound_line_ends.push_back(ring_produced);
       word_index++;
       if (word_index == current.payload.size()) begin
         if (current.header.ptype == PKT_DMA_WR)
@@ -376,6 +392,8 @@ module hds_link_partner (
 
     want = match_completion(expect_dma, got, "DMA read");
     dma_completions++;
+    if (got.header.ptype == PKT_CPL_D)
+      outbound_meter.point(got.cycle);
     if (got.header.last)
       tag_kind[tag] = TAG_FREE;
     if (want == null || got.header.ptype != PKT_CPL_D || link_downs != 0)
@@ -746,6 +764,7 @@ module hds_link_partner (
         hds_slice_tb.u_memory.eager = 1'b1;
         hds_slice_tb.u_fabric.eager = 1'b1;
         hds_slice_tb.u_memory.start_measure(int'(record_arg(head)[15:0]), 1'b0, 1'b0);
+        outbound_meter.start(int'(record_arg(head)[15:0]));
         void'(link_program.pop_front());
       end
       OP_MEASURE_LINK: begin
@@ -753,6 +772,7 @@ module hds_link_partner (
         hds_slice_tb.u_fabric.eager = 1'b1;
         idle_percent = 0;
         hds_slice_tb.u_memory.start_measure(int'(record_arg(head)[15:0]), 1'b1, 1'b0);
+        inbound_meter.start(int'(record_arg(head)[15:0]));
         void'(link_program.pop_front());
       end
       OP_HOLD_CREDITS: begin
@@ -816,6 +836,12 @@ module hds_link_partner (
       end
     end
     run_program();
+
+    // a DMA write line is in once every lane has sent its last word
+    while (inbound_line_ends.size() > 0 && lanes_past(inbound_line_ends[0])) begin
+      inbound_meter.point(core_cycle);
+      void'(inbound_line_ends.pop_front());
+    end
   end
 
   initial

@@ -74,7 +74,7 @@ module hds_memory_model (
   int             measure_total = 0;
   longint         measure_first = 0;
   longint         measure_last = 0;
-  bit             measure_inbound = 1'b0;
+  bit             measure_drain = 1'b0;
   bit             measure_link = 1'b0;
 
   function automatic logic [63:0] mix64(logic [63:0] value);
@@ -122,13 +122,13 @@ module hds_memory_model (
     return entry.versions[0];
   endfunction
 
-  function automatic void start_measure(int lines, bit on_writes, bit inbound);
+  function automatic void start_measure(int lines, bit on_writes, bit drain);
     measured = 0;
     measure_total = lines;
     if (on_writes) begin
       measure_writes = lines;
-      measure_inbound = inbound;
-      measure_link = !inbound;
+      measure_drain = drain;
+      measure_link = !drain;
     end else begin
       measure_reads = lines;
     end
@@ -147,9 +147,9 @@ module hds_memory_model (
       measure_reads--;
     if (measured == measure_total && measure_total > 1) begin
       if (!on_writes)
-        figure_outbound = real'(measure_last - measure_first) / real'(measure_total - 1);
-      else if (measure_inbound)
-        figure_inbound = real'(measure_last - measure_first) / real'(measure_total - 1);
+        figure_memory_read = real'(measure_last - measure_first) / real'(measure_total - 1);
+      else if (measure_drain)
+        figure_memory_drain = real'(measure_last - measure_first) / real'(measure_total - 1);
       else
         figure_link = real'(measure_last - measure_first) / real'(measure_total - 1);
     end

@@ -1108,6 +1108,8 @@ module hds_slice_tb;
   endfunction
 
   function automatic void finish_pass();
+    real inbound;
+    real outbound;
     if (errors > 0 || finished) begin
       finish_fail("");
       return;
@@ -1123,9 +1125,21 @@ module hds_slice_tb;
       end
     end
     if (test_name == "workload") begin
-      $display("FIGURE line_cycles %0.2f", figure_inbound > figure_outbound ? figure_inbound : figure_outbound);
-      $display("FIGURE line_cycles_inbound %0.2f", figure_inbound);
-      $display("FIGURE line_cycles_outbound %0.2f", figure_outbound);
+      // Inbound runs on the RX lanes while the partner sends the link phase's DMA writes back to
+      // back, from the last word of its first line to that of its 48th. Outbound runs on the TX
+      // lanes during the burst of four DMA reads, from the last word of the first CPL_D to that
+      // of the 32nd. On the memory port the drain of the 24 held write lines, the reads of the
+      // same burst and the link phase's writes count from the first beat of the first line to
+      // that of the last.
+      inbound = u_partner.inbound_meter.cycles;
+      outbound = u_partner.outbound_meter.cycles;
+      check(inbound > 0.0, "DMA write lines on the RX lanes not measured");
+      check(outbound > 0.0, "DMA read completion lines on the TX lanes not measured");
+      $display("FIGURE line_cycles %0.2f", inbound > outbound ? inbound : outbound);
+      $display("FIGURE line_cycles_inbound %0.2f", inbound);
+      $display("FIGURE line_cycles_outbound %0.2f", outbound);
+      $display("FIGURE memory_drain_line_cycles %0.2f", figure_memory_drain);
+      $display("FIGURE memory_read_line_cycles %0.2f", figure_memory_read);
       $display("FIGURE link_line_cycles %0.2f", figure_link);
       $display("FIGURE pio_line_cycles %0.2f", figure_pio);
       $display("FIGURE pio_cut_through_cycles %0.2f", figure_pio_cut_through);

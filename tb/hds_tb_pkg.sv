@@ -435,12 +435,39 @@ package hds_tb_pkg;
   int      barrier_passed = 0;
 
   // FIGURES
-  real     figure_inbound = 0.0;
-  real     figure_outbound = 0.0;
+  real     figure_memory_drain = 0.0;
+  real     figure_memory_read = 0.0;
   real     figure_link = 0.0;
   real     figure_pio = 0.0;
   int      figure_pio_lines = 0;
   real     figure_pio_cut_through = 0.0;
+
+  // Core cycles a line over a run of lines, from the event of the first line to that of the last.
+  class line_meter;
+    int     lines = 0;
+    int     seen = 0;
+    longint first = 0;
+    real    cycles = 0.0;                 // core cycles a line, once every line is seen
+
+    function void start(int count);
+      lines = count;
+      seen = 0;
+    endfunction
+
+    function bit armed();
+      return seen < lines;
+    endfunction
+
+    function void point(longint cycle);
+      if (!armed())
+        return;
+      if (seen == 0)
+        first = cycle;
+      seen++;
+      if (seen == lines && lines > 1)
+        cycles = real'(cycle - first) / real'(lines - 1);
+    endfunction
+  endclass
 
   // SHARED EVENTS BETWEEN THE MODELS
   int      flushes_answered = 0;
