@@ -483,8 +483,12 @@ queue does not allow.
 A victim stream at the full rate of ``fab_req`` fills ``u_vbuf``'s port, so
 the extra reads for held lines slow the victims' memory writes until
 ``fab_req_ready`` drops. The link itself brings a line every 4.25 core cycles
-before headers, so the throughput of 4 core cycles a line is measured at the
-memory port, where lines queue.
+before headers, and a DMA read line leaves as a CPL_D of a header and four
+words in 5.31, so 4 core cycles a line cannot be met at the link in either
+direction. The workload run takes ``line_cycles`` at the link as the slower
+of DMA write lines arriving on the RX lanes while the partner sends back to
+back, and DMA read completion lines leaving on the TX lanes during a burst of
+reads with no PIO traffic.
 
 Read completions behind PIO writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
