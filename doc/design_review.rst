@@ -99,7 +99,7 @@ RTL.
        mask read under the current rows, so a burst at the full rate of
        ``fab_req`` is bounded by its row writes and then the link rate.
      - ``+test=workload``, ``+test=dirty_pio``
-     - passed: ``line_cycles`` 2.00; the queued burst ``pio_line_cycles``
+     - passed: the queued burst ``pio_line_cycles``
        9.00 against its bound of 9.25; a stream at the link rate
        ``pio_cut_through_cycles`` 5.33 against 5.41. The plan's 8 cycles
        are not reached by a full-rate burst of 24 lines
