@@ -11,6 +11,7 @@ module ecc_check
   input  logic [64*SLICES-1:0]    in_data,         // from the caller's port register
   input  logic [8*SLICES-1:0]     in_check,
   input  logic [SIDE_WIDTH-1:0]   in_side,         // carried alongside unchanged
+  input  logic                    in_checked,      // beat carries checked data
   output logic [64*SLICES-1:0]    out_data,
   output logic [SLICES-1:0]       out_corrected,   // single error corrected
   output logic [SLICES-1:0]       out_poisoned,    // uncorrectable, or marked poisoned
@@ -22,6 +23,8 @@ module ecc_check
   logic [SLICES-1:0]    poisoned;
 
   // CHECK AND CORRECT
+  // A beat that is not a checked input passes as received and unflagged,
+  // because its data can hold a command field (the length of a PIO_RD).
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     logic [63:0] data;
     logic [7:0]  syndrome;
@@ -32,16 +35,16 @@ module ecc_check
     assign syndrome = ecc_syndrome(data, in_check[8*slice +: 8]);
 
     for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_data_bit
-      assign data_hit[bit_index] = syndrome == ECC_COLUMN[bit_index];
+      assign data_hit[bit_index] = in_checked && syndrome == ECC_COLUMN[bit_index];
     end
 
     for (genvar row = 0; row < 8; row++) begin : g_check_bit
-      assign check_hit[row] = syndrome == 8'(1 << row);
+      assign check_hit[row] = in_checked && syndrome == 8'(1 << row);
     end
 
     assign data_fixed[64*slice +: 64] = data ^ data_hit;
     assign corrected[slice] = |{data_hit, check_hit};
-    assign poisoned[slice] = (syndrome != 8'd0) && !corrected[slice];
+    assign poisoned[slice] = in_checked && syndrome != 8'd0 && !corrected[slice];
   end
 
   // OUTPUT REGISTER

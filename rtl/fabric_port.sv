@@ -136,14 +136,13 @@ module fabric_port
   end
 
   // REQUEST CHANNEL
-  logic       req_has_data;
-  logic [1:0] req_corrected_raw;
-  logic [1:0] req_poisoned_raw;
   logic [70:0] req_next_side;
 
   port_in_check #(
-    .SLICES     (2),
-    .SIDE_WIDTH (71)
+    .SLICES        (2),
+    .SIDE_WIDTH    (71),
+    .KIND_WIDTH    (2),
+    .CHECKED_KINDS (4'(1 << CMD_VICTIM) | 4'(1 << CMD_PIO_WR))
   ) u_req (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -157,8 +156,8 @@ module fabric_port
     .out_valid     (req_valid),
     .out_ready     (req_ready),
     .out_data      (req_data),
-    .out_corrected (req_corrected_raw),
-    .out_poisoned  (req_poisoned_raw),
+    .out_corrected (req_corrected),
+    .out_poisoned  (req_poisoned),
     .out_side      ({req_last, req_be, req_addr, req_tag, req_cmd}),
     .next_valid    (req_next_valid),
     .next_side     (req_next_side)
@@ -167,18 +166,14 @@ module fabric_port
   assign req_next_cmd = req_next_side[1:0];
   assign req_next_addr = req_next_side[53:8];
 
-  assign req_has_data = req_cmd == CMD_VICTIM || req_cmd == CMD_PIO_WR;
-  assign req_corrected = req_has_data ? req_corrected_raw : 2'b00;
-  assign req_poisoned = req_has_data ? req_poisoned_raw : 2'b00;
-
   // SNOOP RESPONSE CHANNEL
-  logic [1:0] snpr_corrected_raw;
-  logic [1:0] snpr_poisoned_raw;
   logic [7:0] snpr_next_side;
 
   port_in_check #(
-    .SLICES     (2),
-    .SIDE_WIDTH (8)
+    .SLICES        (2),
+    .SIDE_WIDTH    (8),
+    .KIND_WIDTH    (1),
+    .CHECKED_KINDS (2'b10)        // HIT_DIRTY
   ) u_snpr (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -192,17 +187,14 @@ module fabric_port
     .out_valid     (snpr_valid),
     .out_ready     (snpr_ready),
     .out_data      (snpr_data),
-    .out_corrected (snpr_corrected_raw),
-    .out_poisoned  (snpr_poisoned_raw),
+    .out_corrected (snpr_corrected),
+    .out_poisoned  (snpr_poisoned),
     .out_side      ({snpr_last, snpr_tag, snpr_status}),
     .next_valid    (),
     .next_side     (snpr_next_side)
   );
 
   assign snpr_next_tag = snpr_next_side[6:1];
-
-  assign snpr_corrected = snpr_status ? snpr_corrected_raw : 2'b00;
-  assign snpr_poisoned = snpr_status ? snpr_poisoned_raw : 2'b00;
 
   // SNOOP CHANNEL
   port_out_buffer #(

@@ -1,7 +1,9 @@
 // Inbound port channel with a skid register and SEC-DED check toward the core.
 module port_in_check #(
   parameter int SLICES     = 4,
-  parameter int SIDE_WIDTH = 8
+  parameter int SIDE_WIDTH = 8,
+  parameter int KIND_WIDTH = 1,                          // in_side[KIND_WIDTH-1:0] is the beat's kind
+  parameter logic [2**KIND_WIDTH-1:0] CHECKED_KINDS = '1  // one bit per kind that carries checked data
 ) (
   input  logic                   clk,
   input  logic                   rst_n,          // synchronized core reset
@@ -105,6 +107,10 @@ module port_in_check #(
   assign next_side = port_beat[WIDTH-1:72*SLICES];
 
   // CHECK AND CORRECT
+  logic port_checked;
+
+  assign port_checked = CHECKED_KINDS[port_beat[72*SLICES +: KIND_WIDTH]];
+
   ecc_check #(
     .SLICES     (SLICES),
     .SIDE_WIDTH (SIDE_WIDTH)
@@ -115,6 +121,7 @@ module port_in_check #(
     .in_data       (port_beat[64*SLICES-1:0]),
     .in_check      (port_beat[72*SLICES-1:64*SLICES]),
     .in_side       (port_beat[WIDTH-1:72*SLICES]),
+    .in_checked    (port_checked),
     .out_data      (out_data),
     .out_corrected (out_corrected),
     .out_poisoned  (out_poisoned),
