@@ -496,12 +496,8 @@ once ``pio_passed`` has reached its mark. The fabric's 64 PIO write credits
 keep the mark at most 64 lines ahead of ``pio_passed``.
 
 Nothing bounds how far ``pio_passed`` can run past a mark while the line
-waits. The line can wait for memory data or behind earlier lines while PIO
-lines leave. At the head, the alternation of the transmit order applies
-only in a cycle where the read line can go, and it cannot go in the cycle
-after a PIO line is queued or while fewer than four payload words are free.
-Queued PIO lines reserve their words only at their first row read, so during
-a burst the read line often finds fewer than four.
+waits for memory data or behind earlier lines, because PIO lines keep
+leaving meanwhile.
 
 A signed 7-bit compare of the two counts would therefore read a line 64 or
 more lines past its mark as waiting again. We keep a flag for each read
@@ -510,6 +506,15 @@ mark is written. ``pio_passed`` steps by one, so it cannot jump over the
 mark. A line is ordered while its flag is set or the compare is at or above
 zero, which keeps the first cycle of the compare and holds the answer after
 it.
+
+At the head, a line is ready for the alternation of the transmit order once
+it is ordered, whether or not four payload words are free. On its turn, PIO
+packets wait until the words are free and the rows of the last PIO line are
+in the payload queue. Queued PIO lines reserve their words only at their
+first row read, so a read line that had to find four words free before its
+turn counted would lose every choice to a PIO burst. The order check is
+registered, and in the cycle after a PIO line is queued it already counts
+that line, because the next choice falls in that cycle.
 
 Port budgets
 ~~~~~~~~~~~~

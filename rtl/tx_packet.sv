@@ -557,6 +557,7 @@ module tx_packet
   logic         pio_write_ready;
   logic         direct_ready;
   logic         read_line_ordered;
+  logic         read_line_due;          // ready to be chosen but for payload space
   logic         read_line_go;
   logic         pio_go;
   logic         idle;
@@ -578,8 +579,11 @@ module tx_packet
   // Read lines leave after every PIO write accepted before their probe was
   // answered has gone out.
   // The order check is registered and used only on a line that was already
-  // offered in the cycle before, so a new line waits one cycle.
-  logic read_line_seen;
+  // offered in the cycle before, so a new line waits one cycle. It counts a
+  // PIO line whose header is queued in the same cycle, because the next
+  // choice follows at once and would otherwise find the read line not ready.
+  logic       read_line_seen;
+  logic [6:0] read_line_lead;           // pio_passed less the line's mark
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -589,8 +593,11 @@ module tx_packet
     end
   end
 
+  assign read_line_lead = pio_passed - read_line_pio_mark;
+
   always_ff @(posedge clk) begin
-    read_line_ordered <= (read_line_pio_reached || $signed(pio_passed - read_line_pio_mark) >= 0) && !ring_send_step;
+    read_line_ordered <= read_line_pio_reached || $signed(read_line_lead) >= 0
+                         || (read_line_lead == 7'h7F && ring_send_step);
   end
 
   // The receive side takes a PIO_RD's words off pio_read_space two cycles
@@ -602,8 +609,13 @@ module tx_packet
   assign direct_ready = !read_queued && !ring_pending && hold_valid && hold_beat.write && hold_beat.first
                         && !hold_beat.discard && posted_credits != 8'd0 && partner_initialized
                         && payload_free >= 4'd4 && !line_active && !write_pressure && !rows_busy;
-  assign read_line_go = read_line_valid && read_line_seen && read_line_ordered
-                        && (read_line_unmapped || payload_free >= 4'd4);
+
+  // On the read line's turn, PIO packets wait while the line waits for its
+  // payload words. The rows of queued PIO lines take free words as they are
+  // read, so a read line that needed them free before its turn counted would
+  // lose every choice to a PIO stream.
+  assign read_line_due = read_line_valid && read_line_seen && read_line_ordered;
+  assign read_line_go = read_line_due && (read_line_unmapped || payload_free >= 4'd4);
   assign pio_go = pio_read_ready || pio_write_ready || direct_ready;
 
   always_comb begin
@@ -632,7 +644,7 @@ module tx_packet
         choose_skip = 1'b1;
       end else if (cpl_valid && payload_free >= 4'd1) begin
         choose_cpl = !rows_busy;
-      end else if (pio_go && (pio_first || !read_line_go)) begin
+      end else if (pio_go && (pio_first || !read_line_due)) begin
         choose_pio_read = pio_read_ready;
         choose_pio_write = pio_write_ready;
         choose_direct = direct_ready;
