@@ -175,7 +175,7 @@ built = "$build/flow/handoff/hds_slice_gray_bus.txt"
 [[coverage.exclude]]
 module = "tx_packet"
 text = ["default: fetch <= FETCH_IDLE;"]
-reason = "fetch is reset to FETCH_IDLE and is only ever given its five named codes, so no input reaches the three unused codes of its three bits"
+reason = "fetch is reset to FETCH_IDLE and is only ever given its four named codes, so no input reaches the four unused codes of its three bits"
 
 # FAULTS
 # The layout faults edit the built DEF in the copy, and the floorplan check
