@@ -593,6 +593,7 @@ module hds_link_partner (
 
   function automatic void take_packet(packet got);
     note($sformatf("TX %s", got.describe()));
+    hds_slice_tb.check_read_packet(got);
     if (state != LINK_UP && !(got.header.ptype == PKT_CREDIT && got.header.address[16])) begin
       // a packet begun before the link went down may still finish
       if (got.start_cycle - down_cycle > 40)
@@ -715,8 +716,9 @@ module hds_link_partner (
         hds_slice_tb.u_memory.hold_writes = 1'b1;
         void'(link_program.pop_front());
       end
+      // arg [1] holds the commands alone
       OP_HOLD_MEMORY: begin
-        hds_slice_tb.u_memory.hold_writes = record_arg(head)[0];
+        hds_slice_tb.u_memory.hold_writes = record_arg(head)[0] && !record_arg(head)[1];
         hds_slice_tb.u_memory.hold_commands = record_arg(head)[0];
         void'(link_program.pop_front());
       end

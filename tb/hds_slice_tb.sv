@@ -587,6 +587,8 @@ module hds_slice_tb;
           8: reset_lane_at_word();
           9: cut_direct_pio_line(which >> 8);
           10: cut_queued_pio_line(which >> 8);
+          11: reset_with_reads(1 + ((which >> 6) & 3), which >> 8);
+          12: reset_with_reads(5, which >> 8);
           default: reset_domain(which % 16, which[5] ? LONG_RESET_CYCLES : $urandom_range(12, 3), which[5]);
         endcase
         wait_link_up("a reset");
@@ -613,7 +615,8 @@ module hds_slice_tb;
   endtask
 
   // Reset codes: [3:0] the domain or event, [4] strict, [5] held long with every PIO request
-  // answered before the release, [15:8] the delay of a timed PIO write cut.
+  // answered before the release, [7:6] the lane of code 11, [15:8] the delay of a timed PIO
+  // write cut or the hold of codes 11 and 12.
   int reset_request = -1;
   bit strict_reset = 1'b0;             // the case knows which lines were complete
   localparam int LONG_RESET_CYCLES = 400;
@@ -704,6 +707,7 @@ module hds_slice_tb;
       "ppm_skew": setup_ppm_skew();
       "credits_full": setup_credits_full();
       "link_down": setup_link_down();
+      "dma_reads": setup_dma_reads();
       default: ;
     endcase
 
@@ -739,6 +743,12 @@ module hds_slice_tb;
     lane_skew[0] = 3;
     for (int lane = 1; lane < 4; lane++)
       lane_skew[lane] = $urandom_range(1);
+  endtask
+
+  // PIO writes wait for a grant by hand from the first link-up
+  task automatic setup_dma_reads();
+    u_partner.grant_posted = 0;
+    read_checks = 1'b1;
   endtask
 
   task automatic setup_credits_full();
@@ -1106,6 +1116,304 @@ module hds_slice_tb;
           $sformatf("PIO stream at the link rate leaves at %0.2f core cycles a line, above %0.2f",
                     figure_pio_cut_through, limit));
   endfunction
+
+  // DMA READ CHECKS
+  localparam logic [63:0] DIRECT_BUS_BASE = 64'h4000_0000;
+  localparam logic [63:0] DIRECT_BUS_MASK = 64'hF_FFFF;
+  localparam logic [39:0] DIRECT_LINE_BASE = 40'h4000_0000;
+  // A completion may see the PIO writes already in the TX FIFO pass it, and one more by the
+  // alternation.
+  localparam int READY_PIO_LIMIT = 4;
+  localparam int WRITEBACK_CYCLES = 400;
+
+  bit read_checks = 1'b0;
+
+  typedef struct {
+    logic [39:0] line;
+    bit          probed;
+    bit          answered;
+    bit          read_issued;
+  } read_slot_t;
+
+  typedef struct {
+    logic [39:0]  line;
+    int           slot;
+    logic [511:0] data;
+    int           waited;
+    bit           issued;
+    bit           excused;       // a newer victim of the line may take its place
+  } writeback_t;
+
+  read_slot_t   read_slots[32];
+  logic [39:0]  snoop_target[logic [5:0]];
+  logic [39:0]  read_tag_line[logic [6:0]];
+  longint       probe_answered[logic [39:0]];
+  longint       pio_before_answer[logic [39:0]];
+  longint       memory_data_done[logic [39:0]];
+  int           victims_in_slice[logic [39:0]];
+  int           victim_order[logic [39:0]][$];     // read slots whose memory read a victim must follow
+  logic [511:0] data_at_answer[logic [39:0]];
+  bit           victim_after_answer[logic [39:0]];
+  writeback_t   writebacks[$];
+  int           writeback_barrier = 0;
+  logic [511:0] snoop_beats;
+  int           snoop_beat = 0;
+  bit           snoop_excused = 1'b0;
+
+  // transmit order
+  completion_expect ready_head = null;
+  longint       ready_mark = -1;
+  bit           ready_reported = 1'b0;
+  longint       ready_cycle = 0;
+  bit           alternate_armed = 1'b0;
+  int           alternate_barrier = 0;
+  int           alternate_last = -1;               // 0 PIO packet, 1 DMA read completion
+  int           granted_before = 0;
+
+  // link-downs
+  bit           stale_tags[logic [7:0]];
+  bit           stale_armed = 1'b0;
+  bit           stale_after_init = 1'b0;
+
+  function automatic logic [39:0] direct_line(logic [63:0] address);
+    return DIRECT_LINE_BASE + 40'((address & DIRECT_BUS_MASK) >> 6);
+  endfunction
+
+  function automatic bit direct_hit(logic [63:0] address);
+    return (address & ~DIRECT_BUS_MASK) == DIRECT_BUS_BASE;
+  endfunction
+
+  function automatic completion_expect read_head();
+    foreach (expect_dma[i])
+      if (!expect_dma[i].optional)
+        return expect_dma[i].header.ptype == PKT_CPL_D ? expect_dma[i] : null;
+    return null;
+  endfunction
+
+  // The head's data is in and every PIO write accepted before its probe answer has left.
+  function automatic bit head_ready(completion_expect head);
+    if (head == null)
+      return 1'b0;
+    return probe_answered.exists(head.line) && memory_data_done.exists(head.line) &&
+           u_partner.pio_writes_seen >= pio_before_answer[head.line];
+  endfunction
+
+  function automatic bit dma_completion(packet got);
+    return (got.header.ptype == PKT_CPL_D && got.header.length == 6'd4) ||
+           (got.header.ptype == PKT_CPL && stale_tags.exists(got.header.tag));
+  endfunction
+
+  // Called by the link partner for every TX packet, before it takes the packet.
+  function automatic void check_read_packet(packet got);
+    int kind;
+    logic [39:0] line;
+    logic [511:0] payload;
+    bit pio_waiting;
+    string what;
+    if (!read_checks)
+      return;
+
+    if (stale_armed && got.header.ptype == PKT_CREDIT && got.header.address[16])
+      stale_after_init = 1'b1;
+    if (stale_after_init && dma_completion(got) && stale_tags.exists(got.header.tag))
+      fail($sformatf("Resets (stale completion): DMA read tag %02h was received before the link-down, its completion is sent after the CREDIT with init: %s",
+                     got.header.tag, got.describe()));
+
+    kind = -1;
+    if (got.header.ptype inside {PKT_PIO_WR, PKT_PIO_RD})
+      kind = 0;
+    else if (got.header.ptype == PKT_CPL_D && got.header.length == 6'd4)
+      kind = 1;
+    if (alternate_armed && kind >= 0) begin
+      pio_waiting = u_fabric.pio_writes_accepted > u_partner.pio_writes_seen && u_partner.partner_posted > 0;
+      what = kind == 0 ? "PIO packet" : "DMA read completion";
+      if (pio_waiting && head_ready(read_head()) && kind == alternate_last)
+        fail($sformatf("Transmit order (alternation): a %s follows another %s while both a PIO packet and the DMA read completion of line %h were ready",
+                       what, what, read_head().line));
+      alternate_last = kind;
+    end
+
+    if (got.header.ptype != PKT_CPL_D || got.header.length != 6'd4 || !direct_hit(got.header.address))
+      return;
+    line = direct_line(got.header.address);
+    foreach (got.payload[word])
+      payload[128*word +: 128] = got.payload[word];
+    if (data_at_answer.exists(line) && victim_after_answer.exists(line))
+      check(payload == data_at_answer[line],
+            $sformatf("On one line (data at answer): the DMA read completion of line %h is not the line as at its probe answer, with a victim accepted after the answer",
+                      line));
+    probe_answered.delete(line);
+    pio_before_answer.delete(line);
+    memory_data_done.delete(line);
+    data_at_answer.delete(line);
+    victim_after_answer.delete(line);
+  endfunction
+
+  // Probe data found dirty must reach memory, unless a newer victim of the line came in.
+  function automatic void judge_writebacks();
+    line_version_t newest;
+    foreach (writebacks[i]) begin
+      if (writebacks[i].excused)
+        continue;
+      if (!writebacks[i].issued) begin
+        if (writebacks[i].waited < WRITEBACK_CYCLES)
+          fail($sformatf("On one line (write-back): DMA read line %h found dirty by its probe (read slot %0d) is not written back to memory by the end of its phase",
+                         writebacks[i].line, writebacks[i].slot));
+      end
+      newest = u_memory.newest(writebacks[i].line);
+      check(corrected_line(newest.data, newest.check) == writebacks[i].data,
+            $sformatf("On one line (probe data in memory): memory does not hold the dirty probe data of DMA read line %h",
+                      writebacks[i].line));
+    end
+    writebacks.delete();
+  endfunction
+
+  // Stale tags are the DMA reads still expected when the link goes down.
+  task automatic reset_with_reads(int which, int hold_cycles);
+    foreach (expect_dma[i])
+      stale_tags[expect_dma[i].header.tag] = 1'b1;
+    stale_armed = 1'b1;
+    stale_after_init = 1'b0;
+    reset_domain(which, hold_cycles);
+  endtask
+
+  always @(posedge core_clk) begin
+    logic [39:0] line;
+    int slot;
+    completion_expect head;
+    line_version_t newest;
+
+    if (read_checks && core_active) begin
+      // SNOOPS
+      if (fab_snp_valid && fab_snp_ready && fab_snp_tag >= 6'd32) begin
+        slot = int'(fab_snp_tag) - 32;
+        snoop_target[fab_snp_tag] = fab_snp_addr;
+        if (read_slots[slot].probed)
+          read_slots[slot] = '{line: '0, probed: 1'b0, answered: 1'b0, read_issued: 1'b0};
+        read_slots[slot].probed = 1'b1;
+        read_slots[slot].line = fab_snp_addr;
+        probe_answered.delete(fab_snp_addr);
+      end
+
+      // SNOOP ANSWERS
+      if (fab_snpr_valid && fab_snpr_ready && fab_snpr_tag >= 6'd32 && snoop_target.exists(fab_snpr_tag)) begin
+        line = snoop_target[fab_snpr_tag];
+        slot = int'(fab_snpr_tag) - 32;
+        if (fab_snpr_status == SNOOP_HIT_DIRTY) begin
+          snoop_beats[128*snoop_beat +: 128] = {corrected_word(fab_snpr_data[127:64], fab_snpr_ecc[15:8]),
+                                               corrected_word(fab_snpr_data[63:0], fab_snpr_ecc[7:0])};
+          snoop_beat++;
+        end
+        if (fab_snpr_last) begin
+          probe_answered[line] = core_cycle;
+          pio_before_answer[line] = u_fabric.pio_writes_accepted;
+          read_slots[slot].answered = 1'b1;
+          if (fab_snpr_status == SNOOP_HIT_DIRTY)
+            writebacks.push_back('{line: line, slot: slot, data: snoop_beats, waited: 0, issued: 1'b0,
+                                   excused: snoop_excused});
+          else if (!victims_in_slice.exists(line) || victims_in_slice[line] == 0) begin
+            newest = u_memory.newest(line);
+            data_at_answer[line] = corrected_line(newest.data, newest.check);
+          end
+          snoop_beat = 0;
+          snoop_excused = 1'b0;
+        end
+      end
+
+      // VICTIMS
+      if (fab_req_valid && fab_req_ready && fab_req_cmd == FAB_VICTIM && fab_req_last) begin
+        line = fab_req_addr[45:6];
+        victims_in_slice[line] = victims_in_slice.exists(line) ? victims_in_slice[line] + 1 : 1;
+        foreach (writebacks[i])
+          if (writebacks[i].line == line && !writebacks[i].issued)
+            writebacks[i].excused = 1'b1;
+        if (snoop_beat > 0 && snoop_target.exists(fab_snpr_tag) && snoop_target[fab_snpr_tag] == line)
+          snoop_excused = 1'b1;
+        for (int index = 0; index < 32; index++)
+          if (read_slots[index].line == line && read_slots[index].answered && !read_slots[index].read_issued)
+            victim_order[line].push_back(index);
+        if (data_at_answer.exists(line))
+          victim_after_answer[line] = 1'b1;
+      end
+
+      // MEMORY COMMANDS
+      if (mem_cmd_valid && mem_cmd_ready) begin
+        line = mem_cmd_addr;
+        slot = int'(mem_cmd_tag[4:0]);
+        if (!mem_cmd_write && mem_cmd_tag[6:5] == 2'd1) begin
+          if (read_slots[slot].read_issued)
+            read_slots[slot] = '{line: '0, probed: 1'b0, answered: 1'b0, read_issued: 1'b0};
+          read_slots[slot].read_issued = 1'b1;
+          read_slots[slot].line = line;
+          read_tag_line[mem_cmd_tag] = line;
+          memory_data_done.delete(line);
+          if (victim_order.exists(line))
+            for (int index = victim_order[line].size() - 1; index >= 0; index--)
+              if (victim_order[line][index] == slot)
+                victim_order[line].delete(index);
+        end
+        if (mem_cmd_write && mem_cmd_tag[6:5] == 2'd3) begin
+          if (victims_in_slice.exists(line))
+            victims_in_slice[line]--;
+          if (victim_order.exists(line) && victim_order[line].size() > 0)
+            fail($sformatf("On one line (memory order): the victim write of line %h is issued before the memory read of read slot %0d, whose probe was answered before the victim was accepted",
+                           line, victim_order[line][0]));
+        end
+        if (mem_cmd_write && mem_cmd_tag[6:5] == 2'd1)
+          foreach (writebacks[i])
+            if (writebacks[i].line == line && writebacks[i].slot == slot)
+              writebacks[i].issued = 1'b1;
+      end
+      if (mem_rd_valid && mem_rd_ready && mem_rd_last && read_tag_line.exists(mem_rd_tag)) begin
+        memory_data_done[read_tag_line[mem_rd_tag]] = core_cycle;
+        read_tag_line.delete(mem_rd_tag);
+      end
+
+      // WRITE-BACK WAIT
+      foreach (writebacks[i])
+        if (!writebacks[i].issued && !writebacks[i].excused && !u_memory.hold_commands) begin
+          writebacks[i].waited++;
+          if (writebacks[i].waited == WRITEBACK_CYCLES)
+            fail($sformatf("On one line (write-back): DMA read line %h found dirty by its probe (read slot %0d) is not written back to memory %0d cycles after the answer",
+                           writebacks[i].line, writebacks[i].slot, WRITEBACK_CYCLES));
+        end
+      if (barrier_passed != writeback_barrier) begin
+        writeback_barrier = barrier_passed;
+        judge_writebacks();
+      end
+
+      // READY COMPLETIONS PASSED BY PIO WRITES
+      if (link_downs == 0) begin
+        head = read_head();
+        if (head != ready_head) begin
+          ready_head = head;
+          ready_mark = -1;
+          ready_reported = 1'b0;
+        end
+        if (head != null && ready_mark < 0 && head_ready(head)) begin
+          ready_mark = u_partner.pio_writes_seen;
+          ready_cycle = core_cycle;
+        end
+        if (ready_mark >= 0 && !ready_reported && u_partner.pio_writes_seen - ready_mark > READY_PIO_LIMIT) begin
+          ready_reported = 1'b1;
+          fail($sformatf("Transmit order (bound): the DMA read completion of line %h, ready since core cycle %0d, is passed by %0d PIO writes",
+                         head.line, ready_cycle, u_partner.pio_writes_seen - ready_mark));
+        end
+      end
+
+      // ALTERNATION AFTER A GRANT
+      // A grant while the partner holds its credit returns releases PIO writes queued behind
+      // ready completions, so both kinds wait from then to the end of the phase.
+      if (u_partner.hold_returns && u_partner.partner_posted > granted_before) begin
+        alternate_armed = 1'b1;
+        alternate_barrier = barrier_passed;
+        alternate_last = -1;
+      end
+      if (barrier_passed != alternate_barrier)
+        alternate_armed = 1'b0;
+      granted_before = u_partner.partner_posted;
+    end
+  end
 
   function automatic void finish_pass();
     if (errors > 0 || finished) begin
