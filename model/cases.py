@@ -34,9 +34,12 @@ RETIME_LANES = 7
 LANE0_AT_WORD = 8    # lane 0 reset with the last word of the latest DMA_WR on the pins
 PIO_DIRECT_CUT = 9   # lane 2 reset, then the held PIO write goes after the delay
 PIO_QUEUED_CUT = 10  # lane 2 reset at the delay after the first PIO write of a run is sent
+LANE_HELD = 11       # lane [7:6] reset, held for [15:8] core cycles
+TX_HELD = 12         # TX reset, held for [15:8] core cycles
 STRICT = 16          # the expectations pending at the reset stay required
 LONG = 32            # held long, and every PIO request answered before the release
 OPTIONAL = 0x80
+HOLD_COMMANDS_ONLY = 2   # HOLD_MEMORY leaves the write data channel open
 
 # ADDRESS MAP OF THE CASES
 DIRECT_BASE = 0x0000_0000_4000_0000
@@ -1233,8 +1236,114 @@ def tx_phase_case(seed=101):
     return case
 
 
+def dma_reads_case(seed=111):
+    case = Case("dma_reads", seed)
+    rng = case.rng
+    lines = iter(range(7000, 9000))
+
+    def fresh():
+        bus = dma_bus_address(0, next(lines))
+        return bus, physical_line(case, bus)
+
+    def fresh_block(count):
+        block = [fresh() for _ in range(count)]
+        return block[0][0], [line for _, line in block]
+
+    case.windows(map_entries=0)
+    case.barrier()
+
+    # the partner grants no posted credit until every read line is ready
+    case.marker("HOLD_CREDITS", 1)
+    for lengths, later in (([32, 32, 32, 32], 15), ([4, 13, 32], 5)):
+        case.pio_write(PIO_BASE + 0x4000, random_words(rng, 4))
+        for length in lengths:
+            bus, _ = fresh_block(8)
+            case.dma_read(bus, length)
+        case.marker("AWAIT", 400)
+        for line in range(later):
+            case.pio_write(PIO_BASE + 0x4040 + 64 * line, random_words(rng, 4))
+        case.marker("WAIT", 700)
+        case.marker("GRANT", later + 1)
+        case.barrier()
+
+    # DMA reads while the fabric keeps the PIO queue full
+    case.marker("HOLD_CREDITS", 0)
+    case.marker("GRANT", 40)
+    case.record("MEASURE_PIO", arg=0)
+    for line in range(150):
+        case.pio_write(PIO_BASE + 0x5000 + 64 * (line % 64), random_words(rng, 4))
+    case.marker("WAIT", 60)
+    bus, _ = fresh()
+    case.dma_read(bus, 1)
+    case.marker("WAIT", 250)
+    bus, _ = fresh_block(4)
+    case.dma_read(bus, 16)
+    case.barrier()
+
+    # A victim while a probe is open marks its read slot. After 31 more lines the slot comes
+    # round to a line that the probe finds dirty.
+    victims = [fresh() for _ in range(2)]
+    other_bus, other_line = fresh()
+    for _, line in victims:
+        case.store(line)
+    case.store(other_line)
+    case.barrier()
+    for round_number, (bus, line) in enumerate(victims):
+        case.record("SNOOP_DELAY", line=line, arg=200)
+        case.marker("AWAIT", 60)
+        case.victim(line, race=True)
+        case.dma_read(bus, 4)
+        case.barrier()
+        for _ in range(31):
+            case.dma_read(fresh()[0], 4)
+        if round_number == 0:
+            case.dma_read(other_bus, 4, writeback_optional=True)
+        else:
+            case.store(line)
+            case.dma_read(bus, 4, writeback_optional=True)
+        case.barrier()
+
+    # Probes of clean lines are answered while memory commands are held, then the CPU writes
+    # the lines and evicts them, last line first, so that the victim writes meet the reads
+    # that have not reached the port.
+    for hold in (150, 450, 850):
+        bus, block = fresh_block(4)
+        for line in block:
+            case.fill(line)
+        case.barrier()
+        case.marker("HOLD_MEMORY", 1 | HOLD_COMMANDS_ONLY)
+        case.dma_read(bus, 16)
+        for line in block:
+            case.record("AWAIT_SNOOP", line=line)
+        for line in reversed(block):
+            case.store(line)
+            case.victim(line)
+        case.marker("WAIT", hold)
+        case.marker("HOLD_MEMORY", 0)
+        case.barrier()
+
+    # 48 read lines against 32 read slots when the link goes down, then a read after it
+    for reset, hold in ((LANE_HELD | 2 << 6, 5), (TX_HELD, 40)):
+        requests = [fresh_block(8) for _ in range(6)]
+        for _, block in requests:
+            for line in block:
+                case.record("SNOOP_DELAY", line=line, arg=700)
+        case.barrier()
+        case.loose = True
+        for bus, _ in requests:
+            case.dma_read(bus, 32)
+        case.marker("WAIT", 30)
+        case.marker("RESET", reset | hold << 8)
+        case.loose = False
+        case.barrier()
+        case.dma_read(fresh()[0], 4)
+        case.barrier()
+    return case
+
+
 CASES = [workload, ecc_case, translate_case, credits_case, dirty_pio_case, races_case, link_down_case,
-         resets_case, ppm_skew_case, tx_phase_case]
+         resets_case, ppm_skew_case, tx_phase_case,
+         dma_reads_case]
 
 
 def write_masks(folder):
