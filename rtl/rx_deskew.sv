@@ -24,6 +24,7 @@ module rx_deskew
 );
 
   localparam int STORE_DEPTH = EB_DEPTH - 1;
+  localparam int DESKEW_RANGE = EB_DEPTH - 4;
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
   // LINK-RATE STROBE
@@ -47,6 +48,7 @@ module rx_deskew
   logic [3:0]  arriving_align;
   logic [3:0]  nonempty;
   logic [3:0]  full;
+  logic [3:0]  beyond;                 // more than DESKEW_RANGE words stored
   logic [3:0]  current;
   logic [3:0]  current_align;
   logic [3:0]  current_data;
@@ -76,6 +78,11 @@ module rx_deskew
   // aligns the link. A slot with ALIGN on some lanes only means that they
   // have slipped, and the link waits for the next align set. A slot of data
   // and IDLE words is dropped.
+  //
+  // When all four ALIGN words are current, the earliest lane's store holds
+  // the skew in words. An attempt beyond DESKEW_RANGE is dropped, so that the
+  // last three entries stay free for the skip, synchronizer and strobe
+  // differences that can build up after alignment.
   logic       aligned;
   logic       fire;
   logic [3:0] accept;
@@ -91,7 +98,8 @@ module rx_deskew
   assign mixed = |current_align && !(&current_align);
   assign data_slot = fire && aligned && &current_data;
   assign overflow = |(push & ~pop & full);
-  assign drop_all = overflow || (aligned && (|lane_stopped || (fire && mixed)));
+  assign drop_all = overflow || (aligned && (|lane_stopped || (fire && mixed)))
+                    || (!aligned && fire && |beyond);
   assign flush = lane_stopped | {4{drop_all}};
 
   always_ff @(posedge core_clk) begin
@@ -163,6 +171,7 @@ module rx_deskew
         count <= '0;
         nonempty[lane] <= 1'b0;
         full[lane] <= 1'b0;
+        beyond[lane] <= 1'b0;
       end else begin
         if (push[lane]) begin
           write_slot <= {write_slot[STORE_DEPTH-2:0], write_slot[STORE_DEPTH-1]};
@@ -174,10 +183,12 @@ module rx_deskew
           count <= count + 1'b1;
           nonempty[lane] <= 1'b1;
           full[lane] <= count == COUNT_BITS'(STORE_DEPTH - 1);
+          beyond[lane] <= count >= COUNT_BITS'(DESKEW_RANGE);
         end else if (shrink) begin
           count <= count - 1'b1;
           nonempty[lane] <= count != COUNT_BITS'(1);
           full[lane] <= 1'b0;
+          beyond[lane] <= count > COUNT_BITS'(DESKEW_RANGE + 1);
         end
       end
     end

@@ -10,6 +10,7 @@ module rx_front_tb #(
   localparam int POINTER_OFFSET = ((1 << POINTER_BITS) - 2 * EB_DEPTH) / 2;
   localparam logic [POINTER_BITS-1:0] RESET_GRAY = POINTER_BITS'(POINTER_OFFSET ^ (POINTER_OFFSET >> 1));
   localparam int SKEW_RANGE = EB_DEPTH - 4;
+  localparam int BEYOND_SKEWS = 5;         // EB_DEPTH - 2 to EB_DEPTH + 2
   localparam int SETTLE_SLOTS = 128;
   localparam int TAIL_SLOTS = 96;
   localparam real LATENCY_LIMIT = 8.0;     // core cycles beyond the lane's own skew
@@ -75,6 +76,8 @@ module rx_front_tb #(
   int         round_ppm;
   int         round_skew;
   int         round_phase;
+  bit         round_beyond;               // skew beyond EB_DEPTH - 4, lanes must not align
+  bit         round_aligned;
   int         traffic_words = 2500;
 
   // SLOT SCHEDULE
@@ -244,7 +247,7 @@ module rx_front_tb #(
   bit      phase_taken;
 
   always @(posedge core_clk) begin
-    if (!checking) begin
+    if (!checking || round_beyond) begin
       align_launched = 1'b0;
       phase_taken = 1'b0;
     end else if (!align_launched && slot_launch[SETTLE_SLOTS][earliest_lane] != 0.0) begin
@@ -296,6 +299,9 @@ module rx_front_tb #(
         end
         words_checked++;
       end
+    end
+    if (checking && rx_aligned) begin
+      round_aligned = 1'b1;
     end
     if (checking && rx_aligned && (rx_lane_down != '0 || rx_align_seen != 4'hF)) begin
       fail($sformatf("lane down %b, align seen %b while aligned", rx_lane_down, rx_align_seen));
@@ -370,7 +376,7 @@ module rx_front_tb #(
   endfunction
 
   // ROUND
-  task automatic run_round(int ppm, int skew, int phase, real core_ps);
+  task automatic run_round(int ppm, int skew, int phase, real core_ps, bit beyond);
     int  order [4];
     real base;
     int  settle_cycles;
@@ -378,6 +384,8 @@ module rx_front_tb #(
     round_ppm = ppm;
     round_skew = skew;
     round_phase = phase;
+    round_beyond = beyond;
+    round_aligned = 1'b0;
     latency_round_max = 0.0;
 
     // all domains held in reset, lane clocks stopped
@@ -389,6 +397,9 @@ module rx_front_tb #(
     core_period = core_ps;
     lane_period = 1.0e6 / (1.0e3 + ppm * 1.0e-3);
     build_schedule();
+    if (beyond) begin
+      expected.delete();
+    end
 
     // lane offsets: the earliest lane starts at the strobe phase, the latest
     // one skew words later, and the other two anywhere between
@@ -434,10 +445,19 @@ module rx_front_tb #(
       fail($sformatf("%0d of %0d data words never arrived", expected.size(),
                      words_in_schedule()));
     end
-    if (!rx_aligned) begin
+    if (beyond && round_aligned) begin
+      fail("lanes aligned beyond the deskew range");
+    end
+    if (!beyond && !rx_aligned) begin
       fail("lanes never aligned");
     end
     checking = 1'b0;
+    if (beyond) begin
+      $display("round %0d: ppm %0d skew %0d phase %0d core %.3f ps: beyond the range",
+               round, ppm, skew, phase, core_ps);
+      round++;
+      return;
+    end
 
     // lanes that split on one skip set
     for (int set = 0; set < dropped_in_set.size(); set++) begin
@@ -500,10 +520,14 @@ module rx_front_tb #(
 
   // RUN
   // Each ppm value takes every skew from 0 to EB_DEPTH - 4 and every one of
-  // the 17 strobe phases. The last two rounds run the core clock at the
-  // rounded 941 ps, which puts the slow lanes 488 ppm behind the strobe.
+  // the 17 strobe phases. Two rounds run the core clock at the rounded
+  // 941 ps, which puts the slow lanes 488 ppm behind the strobe. The last
+  // rounds take skews from EB_DEPTH - 2 to EB_DEPTH + 2, which must not align.
+  // EB_DEPTH - 3 is left out, because lanes that have split on a skip set
+  // deliver their align words one word closer than the pins.
   initial begin
     int rounds;
+    int beyond_rounds;
     int seed;
     static int ppm_values [2] = '{300, -300};
 
@@ -516,16 +540,24 @@ module rx_front_tb #(
     if ($test$plusargs("bad_pointer")) begin
       rounds = 1;
     end
-    time_limit = (2 * rounds + 2) * (traffic_words + 2000) * 1.2 * 1000.0;
+    beyond_rounds = $test$plusargs("bad_pointer") ? 0 : 17;
+    time_limit = (2 * rounds + 2 * beyond_rounds + 2) * (traffic_words + 2000) * 1.2 * 1000.0;
 
     foreach (ppm_values[index]) begin
       for (int step = 0; step < rounds; step++) begin
-        run_round(ppm_values[index], step % (SKEW_RANGE + 1), step % 17, 941.176);
+        run_round(ppm_values[index], step % (SKEW_RANGE + 1), step % 17, 941.176, 1'b0);
       end
     end
     if (!$test$plusargs("bad_pointer")) begin
-      run_round(-300, SKEW_RANGE, 5, 941.0);
-      run_round(300, SKEW_RANGE, 11, 941.0);
+      run_round(-300, SKEW_RANGE, 5, 941.0, 1'b0);
+      run_round(300, SKEW_RANGE, 11, 941.0, 1'b0);
+    end
+
+    // skew beyond the range at every strobe phase
+    foreach (ppm_values[index]) begin
+      for (int step = 0; step < beyond_rounds; step++) begin
+        run_round(ppm_values[index], SKEW_RANGE + 2 + step % BEYOND_SKEWS, step % 17, 941.176, 1'b1);
+      end
     end
 
     $display("FIGURE latency_max %.2f", latency_max);
