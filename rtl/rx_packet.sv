@@ -209,15 +209,17 @@ module rx_packet
   assign header_error = !kind_known || !length_good || !credit_good || !tag_good;
   assign has_payload = word.kind == PKT_DMA_WR || word.kind == PKT_CFG_WR || word.kind == PKT_CPL_D;
 
-  // Dropped packets skip the words that their length field names, also for
-  // types that carry no payload.
+  // A dropped packet skips the words that its length field names, except a
+  // read, whose length counts the words asked for and which has no payload.
+  logic         asks_words;
   logic [5:0]   skip_words;
   logic         header_dma_write;
   logic         header_request;
   logic         header_completion;
   logic         header_credit;
 
-  assign skip_words = (header_error || has_payload) ? word.length : 6'd0;
+  assign asks_words = word.kind == PKT_DMA_RD || word.kind == PKT_PIO_RD;
+  assign skip_words = (header_error || has_payload) && !asks_words ? word.length : 6'd0;
   assign header_dma_write = header_valid && !header_error && word.kind == PKT_DMA_WR;
   assign header_request = header_valid && !header_error && is_request;
   assign header_completion = header_valid && !header_error && is_completion;
