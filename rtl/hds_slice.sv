@@ -124,12 +124,14 @@ module hds_slice #(
   logic         rx_aligned;
   logic [3:0]   rx_align_seen;
   logic [3:0]   rx_lane_down;
+  logic         tx_up;
 
   rx_front #(
     .EB_DEPTH (EB_DEPTH)
   ) u_rx_front (
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
+    .tx_down       (!tx_up),
     .rx_clk0       (rx_clk0),
     .rx_rst_n0     (rx_rst_n0),
     .rx_valid0     (rx_valid0),
@@ -160,7 +162,6 @@ module hds_slice #(
   );
 
   // RECEIVE PACKETS
-  logic         tx_up;
   logic         link_up;
   logic         wbuf_write_valid;
   logic [5:0]   wbuf_write_row;

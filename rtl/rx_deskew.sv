@@ -8,6 +8,7 @@ module rx_deskew
   input  logic                    core_clk,
   input  logic                    core_reset_n,      // synchronized core reset
   input  logic                    scan_en,
+  input  logic                    tx_down,           // transmit side in reset or its align set not yet sent
 
   // ELASTIC BUFFER READ
   output logic                    strobe,            // 16 of every 17 cycles
@@ -83,6 +84,10 @@ module rx_deskew
   // the skew in words. An attempt beyond DESKEW_RANGE is dropped, so that the
   // last three entries stay free for the skip, synchronizer and strobe
   // differences that can build up after alignment.
+  //
+  // Alignment is also dropped while the transmit side is down. A transmit
+  // reset alone would otherwise leave the lanes aligned in the middle of a
+  // packet of the partner, and only an align set marks a packet boundary.
   logic       aligned;
   logic       fire;
   logic [3:0] accept;
@@ -98,7 +103,7 @@ module rx_deskew
   assign mixed = |current_align && !(&current_align);
   assign data_slot = fire && aligned && &current_data;
   assign overflow = |(push & ~pop & full);
-  assign drop_all = overflow || (aligned && (|lane_stopped || (fire && mixed)))
+  assign drop_all = overflow || tx_down || (aligned && (|lane_stopped || (fire && mixed)))
                     || (!aligned && fire && |beyond);
   assign flush = lane_stopped | {4{drop_all}};
 

@@ -7,6 +7,7 @@ module rx_front
   // CORE CLOCK AND RESET
   input  logic         core_clk,
   input  logic         core_reset_n,    // synchronized core reset
+  input  logic         tx_down,         // transmit side in reset or its align set not yet sent
 
   // LANE PINS
   input  logic         rx_clk0,
@@ -128,6 +129,7 @@ module rx_front
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
     .scan_en       (scan_en),
+    .tx_down       (tx_down),
     .strobe        (strobe),
     .lane_valid    (read_valid),
     .lane_entry    (read_entry),

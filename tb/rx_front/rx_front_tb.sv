@@ -37,6 +37,7 @@ module rx_front_tb #(
   ) dut (
     .core_clk      (core_clk),
     .core_reset_n  (core_reset_n),
+    .tx_down       (1'b0),
     .rx_clk0       (rx_clk[0]),
     .rx_rst_n0     (rx_rst_n[0]),
     .rx_valid0     (rx_valid[0]),
