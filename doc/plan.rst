@@ -635,7 +635,7 @@ Run                    Checks
                        ``pio_line_cycles``, and gives the activity for power
 ``+test=resets``       each domain's reset alone in mid-traffic, and an access
                        in the first cycle after each release
-``+test=ppm_skew``     +/-300 ppm and lane skew up to ``EB_DEPTH - 4``
+``+test=ppm_skew``     +/-300 ppm and lane skew up to ``EB_DEPTH - 4``, lane phases included
 ``+test=tx_phase``     idle-to-busy starts at random ``tx_clk`` phases, every
                        TX word checked across lanes
 ``+test=ecc``          single and double errors on memory, snoop and victim

@@ -380,7 +380,7 @@ module hds_slice_tb;
   task automatic retime_lanes();
     for (int lane = 0; lane < 4; lane++)
       rx_period[lane] = 0.9997;
-    lane_skew[0] = EB_DEPTH - 4;
+    lane_skew[0] = EB_DEPTH - 5;
     lane_skew[1] = 0;
     lane_skew[2] = 7;
     lane_skew[3] = 3;
@@ -729,9 +729,9 @@ module hds_slice_tb;
     for (int lane = 0; lane < 4; lane++)
       rx_period[lane] = 1.0003;
     lane_skew[0] = 0;
-    lane_skew[1] = EB_DEPTH - 4;
+    lane_skew[1] = EB_DEPTH - 5;
     lane_skew[2] = 5;
-    lane_skew[3] = 9;
+    lane_skew[3] = 3;
     u_partner.skip_interval_min = 1024;
     u_partner.align_interval = 4096;
     u_partner.gap_percent = 1;
