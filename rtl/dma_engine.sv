@@ -1755,9 +1755,13 @@ module dma_engine
       read_copy_wait <= '0;
       read_victim_data <= '0;
     end else begin
+      // Whole-vector updates come first, so that the per-slot writes below override them.
       if (!link_up) begin
         read_discard <= read_discard | (read_busy & ~read_presented);
       end
+      read_writeback <= read_writeback & ~writeback_cancel;
+      read_newer_victim <= read_newer_victim | read_victim_match;
+
       if (line_take && !stage_write) begin
         read_busy[read_tail] <= 1'b1;
         read_presented[read_tail] <= 1'b0;
@@ -1790,8 +1794,6 @@ module dma_engine
       if (memory_fire && memory_kind == TAG_READ && rd_last) begin
         read_memory_done[memory_slot] <= 1'b1;
       end
-      read_writeback <= read_writeback & ~writeback_cancel;
-      read_newer_victim <= read_newer_victim | read_victim_match;
 
       // A dirty probe is not written back when a newer victim of the line came in.
       if (answer_read_end) begin
