@@ -179,13 +179,17 @@ module dma_engine
   // per line, so this gives arrival order at memory, and a snoop never
   // overtakes the data of an earlier fill of its line.
   //
-  // A victim never waits. When it is accepted, a started DMA access of its
+  // A victim is always accepted. When it is, a started DMA access of its
   // line whose snoop is not answered gets a copy of the victim's data in its
   // own slot, and a MISS then counts as HIT_DIRTY with that data. If that
   // access is a write, the victim's memory write is dropped in its favour. A
   // victim that comes in after a probe went out drops the probe's write-back
   // if it has not been issued, because with a HIT_DIRTY answer the victim
-  // was evicted after the answer and holds newer data.
+  // was evicted after the answer and holds newer data. A victim that comes in
+  // after a probe of its line was answered, while that read's memory read is
+  // still to be issued, holds its memory write until the read has issued,
+  // so the read returns the line as it was at the answer. Victim writes
+  // leave in acceptance order.
   //
   // Write lines are answered in arrival order: a line's memory write waits
   // for its own flush answer and for those of all earlier lines. A dirty
@@ -314,7 +318,9 @@ module dma_engine
   logic [VICTIM_SLOTS-1:0] victim_queued;
   logic [VICTIM_SLOTS-1:0] victim_copy_pending;
   logic [VICTIM_SLOTS-1:0] victim_copy_to_read;
+  logic [VICTIM_SLOTS-1:0] victim_read_hold;    // an answered read of the line has not read memory
   slot_t                   victim_copy_slot [VICTIM_SLOTS];
+  slot_t                   victim_read_slot [VICTIM_SLOTS];
   logic [7:0]              victim_poison [VICTIM_SLOTS];
   line_t                   victim_line [VICTIM_SLOTS];
 
@@ -603,6 +609,7 @@ module dma_engine
   logic [VICTIM_SLOTS-1:0] victim_head_select;
   logic                    head_filled;
   logic                    head_dropped;
+  logic                    head_read_hold;
   line_t                   head_line;
   logic [7:0]              head_poison;
 
@@ -623,12 +630,14 @@ module dma_engine
   always_comb begin
     head_filled = 1'b0;
     head_dropped = 1'b0;
+    head_read_hold = 1'b0;
     head_line = '0;
     head_poison = 8'd0;
     for (int slot = 0; slot < VICTIM_SLOTS; slot++) begin
       if (victim_head_select[slot]) begin
         head_filled = head_filled | victim_filled[slot];
         head_dropped = head_dropped | victim_dropped[slot];
+        head_read_hold = head_read_hold | victim_read_hold[slot];
         head_line = head_line | victim_line[slot];
         head_poison = head_poison | victim_poison[slot];
       end
@@ -662,6 +671,9 @@ module dma_engine
   logic [ENTRIES-1:0] waiting_match;
   logic [READ_SLOTS-1:0] writeback_cancel;
   logic [READ_SLOTS-1:0] read_victim_match;
+  logic [READ_SLOTS-1:0] read_order_match;
+  logic                  read_order_found;
+  slot_t                 read_order_slot;
 
   // An answer whose beats are still coming counts as answered, because a
   // victim taken now was evicted after the fabric answered.
@@ -681,6 +693,13 @@ module dma_engine
   assign waiting_match = match_entry & ~entry_started;
   assign read_victim_match = victim_arrive ? (match_entry[READ_BASE +: READ_SLOTS] & entry_started[READ_BASE +: READ_SLOTS]) : '0;
   assign writeback_cancel = read_victim_match & read_writeback;
+
+  // An answered read whose memory read has not been issued is older than the
+  // victim. A line has at most one such read, because the next access of the
+  // line starts only when it is released.
+  assign read_order_match = match_entry[READ_BASE +: READ_SLOTS] & read_answered & ~read_memory_issued;
+  assign read_order_found = read_order_match != '0;
+  assign read_order_slot = 5'(lowest({96'b0, read_order_match}));
 
   // SNOOP ANSWERS
   logic         answer_read;
@@ -894,7 +913,7 @@ module dma_engine
   end
 
   assign deferred_candidates = read_busy & read_writeback;
-  assign victim_candidate = !victim_order_empty && head_filled && !head_dropped;
+  assign victim_candidate = !victim_order_empty && head_filled && !head_dropped && !head_read_hold;
 
   // PICKS FOR THE SEQUENCER
   // The write pick and its line are registered. A write line stays a
@@ -1267,6 +1286,7 @@ module dma_engine
   logic [6:0]         read_start;
   logic               read_load;
   logic               read_issue;
+  logic               read_slot_issue;          // memory read of a read slot issued now
   logic               sequence_command;
 
   always_comb begin
@@ -1284,6 +1304,7 @@ module dma_engine
   assign read_next = rotate_pick({56'b0, read_open}, read_start);
   assign sequence_command = stream_start || start_deferred || start_write || start_victim;
   assign read_issue = !sequence_command && read_held && cmd_ready;
+  assign read_slot_issue = read_issue && read_pick >= entry_t'(READ_BASE) && read_pick < entry_t'(FILL_BASE);
   assign read_load = !read_held || read_issue;
 
   always_ff @(posedge clk) begin
@@ -1901,9 +1922,16 @@ module dma_engine
       victim_done <= '0;
       victim_queued <= '0;
       victim_copy_pending <= '0;
+      victim_read_hold <= '0;
       victim_order_head <= '0;
       victim_order_tail <= '0;
     end else begin
+      // holds end as their reads issue
+      for (int slot = 0; slot < VICTIM_SLOTS; slot++) begin
+        if (read_slot_issue && read_pick[4:0] == victim_read_slot[slot]) begin
+          victim_read_hold[slot] <= 1'b0;
+        end
+      end
       if (victim_arrive) begin
         victim_newest <= victim_newest & ~match_victim;
         victim_busy[victim_new] <= 1'b1;
@@ -1914,6 +1942,7 @@ module dma_engine
         victim_done[victim_new] <= 1'b0;
         victim_queued[victim_new] <= 1'b1;
         victim_copy_pending[victim_new] <= victim_copy_now;
+        victim_read_hold[victim_new] <= read_order_found && !(read_slot_issue && read_pick[4:0] == read_order_slot);
         victim_order_tail <= victim_order_tail + 6'd1;
       end
       if (victim_beat && req_last) begin
@@ -1944,6 +1973,7 @@ module dma_engine
       victim_order[victim_order_tail[4:0]] <= victim_new;
       victim_copy_to_read[victim_new] <= !active_write;
       victim_copy_slot[victim_new] <= active[4:0];
+      victim_read_slot[victim_new] <= read_order_slot;
     end
     for (int beat = 0; beat < 4; beat++) begin
       if (victim_beat && victim_beat_index == 2'(beat)) begin
@@ -2169,6 +2199,7 @@ module dma_engine
     end
     if (rst_n && reset_seen && victim_arrive) begin
       assert (!victim_busy[victim_new]);
+      assert ((read_order_match & (read_order_match - 1'b1)) == '0);
     end
     if (rst_n && reset_seen && merge_valid) begin
       assert (merge_ready);
