@@ -18,6 +18,7 @@ module dma_engine
   input  logic [7:0]    line_tag,               // read lines
   input  logic [63:6]   line_bus_address,       // read lines
   input  logic          line_last,              // read lines
+  input  logic          line_discard,           // read lines held across a link-down
 
   // WRITE SLOT EVENTS
   output logic          slot_release_valid,     // memory write issued, slot free
@@ -415,6 +416,7 @@ module dma_engine
   logic [7:0]  stage_tag;
   logic [63:6] stage_bus_address;
   logic        stage_last;
+  logic        stage_discard;
   logic        line_load;
   logic        line_take;
   logic        line_table;
@@ -431,6 +433,16 @@ module dma_engine
       stage_valid <= 1'b0;
     end else if (line_ready) begin
       stage_valid <= line_valid;
+    end
+  end
+
+  // A line that waits here for a read slot during a link-down is marked as
+  // well, so that a slot taken after the link is up again drops it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_discard <= 1'b0;
+    end else begin
+      stage_discard <= (line_ready ? line_discard : stage_discard) || !link_up;
     end
   end
 
@@ -1786,7 +1798,7 @@ module dma_engine
       if (line_take && !stage_write) begin
         read_busy[read_tail] <= 1'b1;
         read_presented[read_tail] <= 1'b0;
-        read_discard[read_tail] <= !link_up;
+        read_discard[read_tail] <= !link_up || stage_discard;
         read_snooped[read_tail] <= 1'b0;
         read_answered[read_tail] <= 1'b0;
         read_memory_issued[read_tail] <= 1'b0;

@@ -182,6 +182,7 @@ module hds_slice #(
   logic         line_full;
   logic [7:0]   line_tag;
   logic         line_last;
+  logic         line_discard;
   logic         translate_idle;
   logic         cfg_valid;
   logic         cfg_ready;
@@ -243,6 +244,7 @@ module hds_slice #(
     .line_full                (line_full),
     .line_tag                 (line_tag),
     .line_last                (line_last),
+    .line_discard             (line_discard),
     .translate_idle           (translate_idle),
     .cfg_valid                (cfg_valid),
     .cfg_ready                (cfg_ready),
@@ -352,6 +354,7 @@ module hds_slice #(
   logic [7:0]   dma_tag;
   logic [63:6]  dma_bus_line;
   logic         dma_last;
+  logic         dma_discard;
   logic         maptable_ce;
   logic         maptable_we;
   logic [7:0]   maptable_addr;
@@ -362,6 +365,7 @@ module hds_slice #(
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
+    .link_up         (link_up),
     .line_valid      (line_valid),
     .line_ready      (line_ready),
     .line_write      (line_write),
@@ -370,6 +374,7 @@ module hds_slice #(
     .line_full       (line_full),
     .line_tag        (line_tag),
     .line_last       (line_last),
+    .line_discard    (line_discard),
     .translate_idle  (translate_idle),
     .window_enable   (window_enable),
     .window_base     (window_base),
@@ -386,6 +391,7 @@ module hds_slice #(
     .dma_tag         (dma_tag),
     .dma_bus_line    (dma_bus_line),
     .dma_last        (dma_last),
+    .dma_discard     (dma_discard),
     .slot_drop_valid (slot_drop_valid),
     .slot_drop       (slot_drop),
     .unmapped_event  (unmapped_event),
@@ -694,6 +700,7 @@ module hds_slice #(
     .line_tag             (dma_tag),
     .line_bus_address     (dma_bus_line),
     .line_last            (dma_last),
+    .line_discard         (dma_discard),
     .slot_release_valid   (slot_release_valid),
     .slot_release         (slot_release),
     .flush_done_valid     (flush_done_valid),

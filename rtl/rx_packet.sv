@@ -38,6 +38,7 @@ module rx_packet
   output logic          line_full,              // write line with all 64 bytes enabled
   output logic [7:0]    line_tag,               // read lines
   output logic          line_last,              // final line of a read request
+  output logic          line_discard,           // held here during a link-down
   input  logic          translate_idle,
 
   // CONFIGURATION REQUESTS
@@ -696,6 +697,17 @@ module rx_packet
       line_address <= read_line_count == 4'd0 ? head_address[63:6] : line_address + 58'd1;
       line_tag <= entry_tag[head_entry];
       line_last <= read_line_count == read_lines - 4'd1;
+    end
+  end
+
+  // A read line that waits here while the link is down belongs to a request
+  // that the partner has dropped, so it is marked for its completion to be
+  // dropped too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_discard <= 1'b0;
+    end else begin
+      line_discard <= (line_discard && !line_free) || !link_up;
     end
   end
 

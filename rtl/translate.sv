@@ -5,6 +5,7 @@ module translate
   input  logic                clk,
   input  logic                rst_n,                // synchronized core reset
   input  logic                scan_en,
+  input  logic                link_up,
 
   // LINES FROM THE RECEIVE SIDE, IN ARRIVAL ORDER
   input  logic                line_valid,
@@ -15,6 +16,7 @@ module translate
   input  logic                line_full,
   input  logic [7:0]          line_tag,
   input  logic                line_last,
+  input  logic                line_discard,         // held across a link-down
   output logic                translate_idle,       // no line inside
 
   // WINDOWS AND CACHE LOCKS
@@ -35,6 +37,7 @@ module translate
   output logic [7:0]          dma_tag,              // read lines
   output logic [63:6]         dma_bus_line,         // read lines, for the completion
   output logic                dma_last,             // read lines
+  output logic                dma_discard,          // held across a link-down
 
   // UNMAPPED LINES
   output logic                slot_drop_valid,      // write line dropped, slot free
@@ -74,6 +77,7 @@ module translate
   logic         s1_full;
   logic [7:0]   s1_tag;
   logic         s1_last;
+  logic         s1_discard;
   logic         s1_move;
 
   // STAGE 2: WINDOW AND CACHE RESULT
@@ -84,6 +88,7 @@ module translate
   logic         s2_full;
   logic [7:0]   s2_tag;
   logic         s2_last;
+  logic         s2_discard;
   logic [3:0]   s2_window;              // one-hot, lowest hit
   logic [7:0]   s2_page;
   logic         s2_hit;
@@ -259,6 +264,21 @@ module translate
       dma_bus_line <= s2_address;
       dma_last <= s2_last;
       slot_drop <= s2_slot;
+    end
+  end
+
+  // LINK-DOWN MARKS
+  // Every line inside during a link-down is marked, and the mark moves with
+  // the line, however many times the link goes down while it waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_discard <= 1'b0;
+      s2_discard <= 1'b0;
+      dma_discard <= 1'b0;
+    end else begin
+      s1_discard <= (line_ready ? line_discard : s1_discard) || !link_up;
+      s2_discard <= (s1_move ? s1_discard : s2_discard) || !link_up;
+      dma_discard <= (s2_move ? s2_discard : dma_discard) || !link_up;
     end
   end
 
