@@ -180,17 +180,17 @@ module dma_engine
   // per line, so this gives arrival order at memory, and a snoop never
   // overtakes the data of an earlier fill of its line.
   //
-  // A victim is always accepted. When it is, a started DMA access of its
-  // line whose snoop is not answered gets a copy of the victim's data in its
-  // own slot, and a MISS then counts as HIT_DIRTY with that data. If that
-  // access is a write, the victim's memory write is dropped in its favour. A
-  // victim that comes in after a probe went out drops the probe's write-back
-  // if it has not been issued, because with a HIT_DIRTY answer the victim
-  // was evicted after the answer and holds newer data. A victim that comes in
-  // after a probe of its line was answered, while that read's memory read is
-  // still to be issued, holds its memory write until the read has issued,
-  // so the read returns the line as it was at the answer. Victim writes
-  // leave in acceptance order.
+  // A victim is taken without waiting for any access of its line. Then a
+  // started DMA access of its line whose snoop is not answered gets a copy of
+  // the victim's data in its own slot, and a MISS then counts as HIT_DIRTY
+  // with that data. If that access is a write, the victim's memory write is
+  // dropped in its favour. A victim that comes in after a probe went out drops
+  // the probe's write-back if it has not been issued, because with a HIT_DIRTY
+  // answer the victim was evicted after the answer and holds newer data. A
+  // victim that comes in after a probe of its line was answered, while that
+  // read's memory read is still to be issued, holds its memory write until the
+  // read has issued, so the read returns the line as it was at the answer.
+  // Victim writes leave in acceptance order.
   //
   // Write lines are answered in arrival order: a line's memory write waits
   // for its own flush answer and for those of all earlier lines. A dirty
