@@ -371,7 +371,10 @@ find it equivalent at the ports for these reasons:
   cycle ahead of it when ``tx_up`` falls (cycle T).
 * At the end of the first cycle with ``link_up`` low, ``dma_engine`` sets
   ``read_discard`` on every busy read slot whose line has not been
-  presented. From T+2 on, ``completion_valid`` is low for such a line and
+  presented. A DMA read line that has no read slot yet carries a discard
+  mark, set in every cycle with ``link_up`` low, from the line register of
+  ``rx_packet`` through ``translate`` and the stage of ``dma_engine``
+  into its slot's ``read_discard``. From T+2 on, ``completion_valid`` is low for such a line and
   ``read_drop`` frees it, one slot a cycle.
 * The lines that ``tx_packet`` would drop at T and T+1 are therefore dropped
   by ``dma_engine`` instead. ``link_ok`` is low in both cycles, so
@@ -383,6 +386,13 @@ find it equivalent at the ports for these reasons:
   read. Its completion is dropped either way. The specification fixes no
   cycle for those commands, and read slots do not enter the credits sent
   with ``init``, so no check can tell the two designs apart.
+
+Before those marks, a line that waited for a read slot across the
+link-down took its slot unmarked once the link was up again, and its
+completion was sent. The mutant behaves the same there, so the argument
+above held only for lines that took a slot while the link was down. The
+``dma_reads`` run sends 48 read lines against the 32 slots at a lane reset
+and at a transmit reset, and fails on the earlier RTL.
 
 We ran seeds 1 to 50 of ``link_down`` and ``resets`` on the RTL and on the
 mutant, and logged every transfer at the core ports and every transmit
