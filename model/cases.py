@@ -473,6 +473,12 @@ def ecc_case(seed=21):
     data = ref.memory_pattern(merge_line)
     case.memory_init(merge_line, flip(data, [64 * 3 + 6, 64 * 3 + 44]), ref.line_ecc(data))
 
+    # check bit k of every word in error, one line for each k
+    check_lines = [physical_line_direct(base + 56 + bit) for bit in range(8)]
+    for bit, line in enumerate(check_lines):
+        data = ref.memory_pattern(line)
+        case.memory_init(line, data, flip(ref.line_ecc(data), [8 * word + bit for word in range(8)]))
+
     case.windows()
     case.barrier()
 
@@ -519,6 +525,20 @@ def ecc_case(seed=21):
             case.dma_write(bus, random_words(rng, 4))
     case.barrier()
     case.record("SNOOP_DELAY", arg=12)
+
+    # single check-bit errors in every slice of memory reads, probe answers and victims
+    probe_lines = [physical_line_direct(base + 48 + bit) for bit in range(8)]
+    victim_lines = [CPU_REGION + 80 + bit for bit in range(8)]
+    for bit in range(8):
+        for line in (probe_lines[bit], victim_lines[bit]):
+            data = rng.getrandbits(512)
+            case.store(line, data, flip(ref.line_ecc(data), [8 * word + bit for word in range(8)]))
+    case.barrier()
+    for bit in range(8):
+        case.dma_read(DIRECT_BASE + 64 * (base + 48 + bit), 4)
+        case.dma_read(DIRECT_BASE + 64 * (base + 56 + bit), 4)
+        case.victim(victim_lines[bit])
+    case.barrier()
 
     # PIO data with errors in both directions
     for index in range(4):
