@@ -336,7 +336,7 @@ module hds_fabric_model (
         request.beats = 1;
         last_tag = request.tag;
         request.data = {510'b0, line[1:0]};
-        request.check = {48'b0, ecc_of_128({126'b0, line[1:0]})};
+        request.check = {48'b0, ecc_of_128({126'b0, line[1:0]}) ^ record_arg(op)[95:80]};
         request.enables = {48'b0, record_arg(op)[63:48]};
         waiting = '{kind: WAIT_PIO_READ, line: '0, beats: int'(line[1:0]) + 1, data: record_data(op),
                     check: record_check(op), error_allowed: link_went_down || record_arg(op)[64],

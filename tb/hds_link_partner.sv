@@ -195,6 +195,21 @@ module hds_link_partner (
       ring_write(next_slot());
   endfunction
 
+  // The slice's transmitter went down while a packet of the partner was on the lanes. The
+  // partner finishes that packet on the running stream and then trains again.
+  function automatic void retrain_after_packet();
+    packet unfinished;
+    int index;
+    unfinished = current;
+    index = word_index;
+    link_down();
+    stream_running = 1'b1;
+    current = unfinished;
+    word_index = index;
+    state = LINK_TRAINING;
+    since_align = 0;
+  endfunction
+
   // STREAM
   function automatic packet credit_packet(int posted, int nonposted, bit init);
     packet credit;
@@ -480,6 +495,10 @@ module hds_link_partner (
       if (!want.optional) begin
         if (want.header.ptype == PKT_PIO_WR)
           fail($sformatf("PIO_RD ahead of an earlier PIO_WR: got %s, expected %s", got.describe(), completion_text(want)));
+        else if (want.header.ptype == PKT_PIO_RD && want.header.tag == got.header.tag &&
+                 want.header.length != got.header.length)
+          fail($sformatf("PIO_RD tag %02h asks for %0d words, fab_req_data[1:0] + 1 is %0d whatever fab_req_ecc holds (Fabric port, PIO_RD): %s",
+                         got.header.tag, got.header.length, want.header.length, got.describe()));
         else
           fail($sformatf("PIO packet differs: got %s, expected %s", got.describe(), completion_text(want)));
         return;
@@ -777,7 +796,7 @@ module hds_link_partner (
       // the packets after a reset go once it is over
       OP_RESET: begin
         if (!reset_asked) begin
-          hds_slice_tb.reset_request = int'(record_arg(head)[15:0]);
+          hds_slice_tb.reset_request = int'(record_arg(head)[31:0]);
           resets_before = hds_slice_tb.reset_count;
           reset_asked = 1'b1;
         end else if (hds_slice_tb.reset_count > resets_before) begin

@@ -587,6 +587,10 @@ module hds_slice_tb;
           8: reset_lane_at_word();
           9: cut_direct_pio_line(which >> 8);
           10: cut_queued_pio_line(which >> 8);
+          12: send_beyond_credits(which >> 8 & 255);
+          13: check_deskew_range();
+          14: cut_in_write(which >> 8 & 255, which >> 16 & 255, which >> 24 & 15);
+          15: await_answers(which >> 8 & 255);
           default: reset_domain(which % 16, which[5] ? LONG_RESET_CYCLES : $urandom_range(12, 3), which[5]);
         endcase
         wait_link_up("a reset");
@@ -613,7 +617,8 @@ module hds_slice_tb;
   endtask
 
   // Reset codes: [3:0] the domain or event, [4] strict, [5] held long with every PIO request
-  // answered before the release, [15:8] the delay of a timed PIO write cut.
+  // answered before the release, [15:8] the delay of a timed PIO write cut or a word count,
+  // [23:16] and [27:24] the hold and domain of a reset inside a DMA_WR.
   int reset_request = -1;
   bit strict_reset = 1'b0;             // the case knows which lines were complete
   localparam int LONG_RESET_CYCLES = 400;
@@ -704,6 +709,7 @@ module hds_slice_tb;
       "ppm_skew": setup_ppm_skew();
       "credits_full": setup_credits_full();
       "link_down": setup_link_down();
+      "link_rules": setup_link_rules();
       default: ;
     endcase
 
@@ -739,6 +745,233 @@ module hds_slice_tb;
     lane_skew[0] = 3;
     for (int lane = 1; lane < 4; lane++)
       lane_skew[lane] = $urandom_range(1);
+  endtask
+
+  // LINK RULES
+  localparam int DESKEW_WORDS = EB_DEPTH - 4;
+  localparam int DOWN_WATCH_CYCLES = 480;    // seven align sets of a training partner
+  localparam int ANSWER_CYCLES = 1500;
+  localparam int CREDIT_STEADY_CYCLES = 64;  // longer than a credit may wait in the slice
+
+  // One rate and one phase on every lane, so that a lane delay of N slots is a skew of exactly
+  // N words.
+  task automatic setup_link_rules();
+    for (int lane = 1; lane < 4; lane++)
+      rx_phase[lane] = rx_phase[0];
+  endtask
+
+  function automatic longint lane_slot_min();
+    longint lowest;
+    lowest = lane_slot[0];
+    for (int lane = 1; lane < 4; lane++)
+      if (lane_slot[lane] < lowest)
+        lowest = lane_slot[lane];
+    return lowest;
+  endfunction
+
+  // Take the link down with a lane 3 reset, then train with lane 3 late by `delay` words. The
+  // first skip set comes 1024 words after the restart, so that no SKIP word falls between the
+  // ALIGN words of one set while the link must stay down.
+  task automatic restart_late_lane(int delay);
+    u_partner.link_down();
+    u_fabric.note_link_down();
+    rx_rst_n[3] = 1'b0;
+    repeat (4) @(posedge core_clk);
+    rx_rst_n[3] = 1'b1;
+    @(posedge rx_clk3);
+    lane_skew[3] = delay;
+    u_partner.since_skip = 0;
+    u_partner.skip_interval = 1024;
+    u_partner.link_start();
+  endtask
+
+  task automatic check_deskew_range();
+    longint start;
+    for (int lane = 0; lane < 3; lane++)
+      lane_skew[lane] = 0;
+
+    // beyond the range
+    for (int delay = DESKEW_WORDS + 1; delay <= EB_DEPTH; delay++) begin
+      restart_late_lane(delay);
+      start = core_cycle;
+      while (core_cycle - start < DOWN_WATCH_CYCLES && !u_partner.slice_init_seen)
+        @(posedge core_clk);
+      check(!u_partner.slice_init_seen,
+            $sformatf("lane 3 late by %0d words, beyond the deskew range of EB_DEPTH - 4 = %0d words, yet the link came up (CREDIT with init sent) (Receiver)",
+                      delay, DESKEW_WORDS));
+    end
+
+    // Lanes 0 and 3 run at +300 ppm and lanes 1 and 2 at -300 ppm, so the first pair drops SKIP
+    // words and the second adds them, each at its own skip sets. Lanes 0 and 3 keep their phase,
+    // so the skew stays exactly EB_DEPTH - 4 words while lanes 1 and 2 drift between them.
+    rx_period = '{0.9997, 1.0003, 1.0003, 0.9997};
+    restart_late_lane(DESKEW_WORDS);
+    u_partner.skip_interval_min = 100;
+    u_partner.skip_interval_max = 200;
+    u_partner.skip_interval = 100;
+    start = core_cycle;
+    while (core_cycle - start < 1000 && !(u_partner.is_up() && u_partner.init_sent))
+      @(posedge core_clk);
+    check(u_partner.is_up(),
+          $sformatf("link not up %0d cycles after training with lane 3 late by %0d words, inside the deskew range (Receiver)",
+                    core_cycle - start, DESKEW_WORDS));
+    reset_count++;
+  endtask
+
+  // Once the partner has held no non-posted credit for longer than a credit may wait in the
+  // slice, with a request waiting for one, send a DMA_RD of `words` ahead of that request. Then
+  // memory may go on.
+  task automatic send_beyond_credits(int words);
+    longint start;
+    int steady;
+    packet request;
+
+    reset_count++;
+    start = core_cycle;
+    steady = 0;
+    while (steady < CREDIT_STEADY_CYCLES) begin
+      @(posedge core_clk);
+      steady = (u_partner.slice_nonposted == 0 && u_partner.send_queue.size() > 0) ? steady + 1 : 0;
+      if (core_cycle - start > 4000) begin
+        fail($sformatf("bench: partner still holds %0d non-posted credits", u_partner.slice_nonposted));
+        break;
+      end
+    end
+
+    request = new();
+    request.header = '0;
+    request.header.ptype = PKT_DMA_RD;
+    request.header.tag = 8'hF1;
+    request.header.length = 6'(words);
+    request.header.first_be = 16'hFFFF;
+    request.header.last_be = 16'hFFFF;
+    u_partner.send_queue.push_front(request);
+    u_partner.send_need.push_front(0);
+    u_partner.send_unchecked.push_front(1'b1);
+    while (u_partner.send_queue.size() > 0 && u_partner.send_queue[0] == request)
+      @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+    u_memory.hold_commands = 1'b0;
+    u_memory.hold_writes = 1'b0;
+  endtask
+
+  // Assert the reset of `domain` (5 TX, 1 to 4 a lane) once `words` payload words of the next
+  // 16-word DMA_WR are on every lane, and hold it `hold` core cycles. The partner finishes the
+  // packet and trains again on the running stream. The link may come up only on an align set
+  // that no lane had sent at the reset.
+  task automatic cut_in_write(int words, int hold, int domain);
+    longint start;
+    longint scanned;
+    longint header_slot;
+    longint target;
+    longint align_slot;
+    longint sent;
+    int seen;
+    slot_t symbol;
+    header_t header;
+    string name;
+
+    name = domain == 5 ? "TX" : $sformatf("lane %0d", domain - 1);
+
+    // the DMA_WR waits behind the reset record
+    scanned = ring_produced;
+    reset_count++;
+
+    start = core_cycle;
+    header_slot = -1;
+    target = -1;
+    seen = 0;
+    while (target < 0) begin
+      @(posedge core_clk);
+      for (; scanned < ring_produced && target < 0; scanned++) begin
+        symbol = ring[int'(scanned % RING_SIZE)];
+        if (symbol.kind != SLOT_DATA)
+          continue;
+        header = header_t'(symbol.word);
+        if (header_slot < 0 && header.ptype == PKT_DMA_WR && header.length == 6'd16) begin
+          header_slot = scanned;
+        end else if (header_slot >= 0) begin
+          seen++;
+          if (seen == words)
+            target = scanned;
+        end
+      end
+      if (core_cycle - start > 2000) begin
+        fail("bench: no 16-word DMA_WR after the timed reset");
+        return;
+      end
+    end
+    while (lane_slot_min() < target)
+      @(posedge core_clk);
+
+    #($urandom_range(940) * 1ps);
+    loosen_pending();
+    if (domain == 5)
+      tx_rst_n = 1'b0;
+    else
+      rx_rst_n[domain - 1] = 1'b0;
+    sent = lane_slot_max();
+    u_partner.retrain_after_packet();
+    u_fabric.note_link_down();
+    if (domain == 5)
+      u_partner.u_monitor.abandon();
+    repeat (hold) @(posedge core_clk);
+    #($urandom_range(940) * 1ps);
+    if (domain == 5)
+      tx_rst_n = 1'b1;
+    else
+      rx_rst_n[domain - 1] = 1'b1;
+
+    start = core_cycle;
+    align_slot = -1;
+    scanned = sent + 1;
+    while (!u_partner.is_up()) begin
+      @(posedge core_clk);
+      for (; scanned < ring_produced && align_slot < 0; scanned++)
+        if (ring[int'(scanned % RING_SIZE)].kind == SLOT_ALIGN)
+          align_slot = scanned;
+      if (u_partner.slice_init_seen && (align_slot < 0 || lane_slot_min() < align_slot)) begin
+        fail($sformatf("%s reset of %0d cycles after %0d words of a DMA_WR: link up (CREDIT with init sent) %0d cycles after the release, before the partner's next align set reached every lane (Receiver)",
+                       name, hold, words, core_cycle - start));
+        break;
+      end
+      if (core_cycle - start > 3000) begin
+        fail($sformatf("%s reset of %0d cycles after %0d words of a DMA_WR: link not up %0d cycles after the release, with align sets on every lane (Receiver)",
+                       name, hold, words, core_cycle - start));
+        break;
+      end
+    end
+  endtask
+
+  // Wait for the fabric to reach the same record and for every request so far to be answered.
+  // On a time-out name the rule, then take the link down through a lane reset so that the next
+  // phase starts clean.
+  task automatic await_answers(int rule);
+    longint start;
+    string text;
+    start = core_cycle;
+    while (!(fabric_program.size() > 0 && record_op(fabric_program[0]) == OP_RESET &&
+             u_fabric.send_queue.size() == 0 && u_fabric.outstanding.size() == 0 &&
+             u_partner.send_queue.size() == 0 && u_partner.current == null && !u_partner.tags_outstanding() &&
+             pending_required(expect_dma) == 0 && pending_required(expect_config) == 0 &&
+             pending_required(expect_pio) == 0 && !line_work_left())) begin
+      @(posedge core_clk);
+      if (core_cycle - (progress_cycle > start ? progress_cycle : start) > ANSWER_CYCLES) begin
+        case (rule)
+          1: text = "PIO reads with check bits that are not the code of their data not all answered: a PIO_RD reads data[1:0] + 1 words, and beats without data are not checked (Fabric port, ECC)";
+          2: text = "requests after a dropped DMA_RD or PIO_RD not answered: a read request carries no payload words, so nothing after it is skipped (Packets)";
+          3: text = "requests after a DMA_RD beyond the non-posted credits not answered: a read request carries no payload words, so nothing after it is skipped (Packets)";
+          4: text = "requests after the link-down not answered: the link comes up at the next align set, and the first data word after it starts a packet (Receiver)";
+          5: text = $sformatf("requests not answered with lane 3 late by %0d words and the lanes at +/-300 ppm: the link stays up inside the deskew range (Receiver)",
+                              DESKEW_WORDS);
+          default: text = $sformatf("requests not answered under rule %0d", rule);
+        endcase
+        fail($sformatf("%s, %0d cycles without progress: %s", text, ANSWER_CYCLES, pending_text()));
+        reset_domain(1, 8);
+        return;
+      end
+    end
+    reset_count++;
   endtask
 
   task automatic setup_credits_full();
