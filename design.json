@@ -126,7 +126,8 @@
       "+test=dirty_pio +seed=4",
       "+test=races +seed=6",
       "+test=link_down +seed=8",
-      "+test=pio_stress +seed=4"
+      "+test=pio_stress +seed=4",
+      "+test=link_rules +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -637,6 +637,13 @@ Run                    Checks
                        write line passes straight to the transmitter or
                        has its mask row read, each followed by a burst
                        that must leave exactly once with its data
+``+test=link_rules``   PIO_RD lengths whatever ``fab_req_ecc`` holds, read
+                       requests dropped for their length, type or credits
+                       that skip no words, TX and lane resets inside a
+                       partner's DMA_WR with the link back only at the next
+                       align set, and lane 3 late by 9 to 12 words (link
+                       stays down) or by exactly ``EB_DEPTH - 4`` at mixed
+                       ppm (link stays up under traffic)
 ``+test=pio_stress``   the workload's traffic, then full-rate PIO write
                        bursts against DMA writes and one-line DMA reads at
                        the link rate, in which ``fab_req`` must take every

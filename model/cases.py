@@ -34,6 +34,10 @@ RETIME_LANES = 7
 LANE0_AT_WORD = 8    # lane 0 reset with the last word of the latest DMA_WR on the pins
 PIO_DIRECT_CUT = 9   # lane 2 reset, then the held PIO write goes after the delay
 PIO_QUEUED_CUT = 10  # lane 2 reset at the delay after the first PIO write of a run is sent
+BEYOND_CREDITS = 12  # a DMA_RD of [15:8] words once the partner has held no non-posted credit for a while
+DESKEW_RANGE = 13    # lane 3 late by more than EB_DEPTH - 4 words, then by exactly that many
+CUT_IN_WRITE = 14    # reset of domain [27:24] after [15:8] words of the next DMA_WR, held [23:16] cycles
+ANSWERS_DUE = 15     # every request so far answered in bounded time, else rule [15:8] fails
 STRICT = 16          # the expectations pending at the reset stay required
 LONG = 32            # held long, and every PIO request answered before the release
 OPTIONAL = 0x80
@@ -223,15 +227,17 @@ class Case:
                     check=sum(check << (16 * index) for index, check in enumerate(checks)))
         self.record("EXPECT_PIO", arg=header, data=words_to_line(payload), optional=self.loose)
 
-    def pio_read(self, address, length, first_be=0xFFFF):
-        """Reads of device address bit 14 end in an error, and bit 15 poisons each word's low half."""
+    def pio_read(self, address, length, first_be=0xFFFF, check_flip=0):
+        """Reads of device address bit 14 end in an error, and bit 15 poisons each word's low half.
+        The fabric sends the request's check bits XOR `check_flip`."""
         self.fabric_requests += 1
         header, words = self.model.pio_read(address, length, first_be, 0)
         error = address >> 14 & 1
         poison = sum(1 << (2 * word) for word in range(length)) if address >> 15 & 1 else 0
         data = 0 if error else words_to_line(words)
         check = 0 if error else ecc.encode_wide(data, 2 * length, poison)
-        self.record("PIO_RD", line=length - 1, arg=address | first_be << 48 | error << 64, data=data, check=check)
+        arg = address | first_be << 48 | error << 64 | check_flip << 80
+        self.record("PIO_RD", line=length - 1, arg=arg, data=data, check=check)
         self.record("EXPECT_PIO", arg=header, optional=self.loose)
 
     def pad_fabric_tags(self, tag):
@@ -1233,8 +1239,127 @@ def tx_phase_case(seed=101):
     return case
 
 
+# Rules that the bench names when requests go unanswered
+RULE_PIO_LENGTH = 1
+RULE_READ_SKIP = 2
+RULE_CREDIT_SKIP = 3
+RULE_FRAMING = 4
+RULE_DESKEW = 5
+
+# (payload words on the lanes before the reset, core cycles held, domain)
+CUT_POINTS = ((1, 1, RESET_TX), (2, 30, RESET_TX), (4, 5, RESET_TX), (7, 12, RESET_TX), (8, 1, RESET_TX),
+              (11, 20, RESET_TX), (14, 3, RESET_TX), (15, 30, RESET_TX), (5, 3, 2), (12, 10, 4))
+
+
+def link_rules_case(seed=111):
+    case = Case("link_rules", seed)
+    rng = case.rng
+    next_line = [7000]
+
+    def fresh_line():
+        next_line[0] += 1
+        return dma_bus_address(0, next_line[0])
+
+    def await_answers(rule):
+        case.marker("RESET", ANSWERS_DUE | rule << 8)
+
+    case.config_write(0x08, DIRECT_BASE)
+    case.config_write(0x10, DIRECT_MASK)
+    case.config_write(0x18, DIRECT_TBASE)
+    case.config_write(0x00, 1)
+    case.barrier()
+
+    # PIO_RD lengths with check bits that are not the code of the request data
+    columns = ecc.CODE.columns
+    flips = [columns[0], columns[1], columns[0] ^ columns[1], columns[60], 0x10, ecc.POISON, columns[0] << 8]
+    block = 0
+    for length in range(1, 5):
+        zero_check = ecc.CODE.encode(length - 1)
+        for flip in flips + ([zero_check] if zero_check not in flips + [0] else []):
+            first_be = rng.randrange(1, 1 << 16)
+            case.pio_read(PIO_BASE + 0x3000 + 64 * block, length, first_be, check_flip=flip)
+            case.marker("AWAIT")
+            block += 1
+    await_answers(RULE_PIO_LENGTH)
+    case.config_read(ref.REG_CORRECTED)
+    case.config_read(ref.REG_UNCORRECTABLE)
+    case.barrier()
+
+    # Read requests dropped for their length or type skip nothing. The counter is cleared ahead
+    # of each, because a protocol error is counted on receipt and a register write only once the
+    # packets before it are translated.
+    for kind, length in ((ref.DMA_RD, 40), (ref.DMA_RD, 33), (ref.DMA_RD, 63), (ref.PIO_RD, 4)):
+        case.config_write(ref.REG_PROTOCOL, 0)
+        case.barrier()
+        case.raw(ref.pack_header(kind, tag=0xF0, length=length, first_be=0xFFFF, last_be=0xFFFF,
+                                 address=fresh_line()), [])
+        bus = fresh_line()
+        case.dma_write(bus, random_words(rng, 4))
+        case.dma_read(bus, 4)
+        case.config_read(ref.REG_PROTOCOL)
+        await_answers(RULE_READ_SKIP)
+        case.barrier()
+
+    # A DMA_RD beyond the non-posted credits. Memory holds every read slot and the request queue
+    # fills behind them. The bench sends the DMA_RD ahead of the reads that wait for credits, then
+    # lets memory go.
+    case.config_write(ref.REG_PROTOCOL, 0)
+    case.barrier()
+    case.marker("HOLD_MEMORY", 1)
+    next_line[0] += 64
+    for request in range(4):
+        case.dma_read(dma_bus_address(0, next_line[0] + 8 * request), 32)
+    next_line[0] += 32
+    case.marker("RESET", BEYOND_CREDITS | 4 << 8)
+    case.model.counters.add("protocol")
+    for request in range(16):
+        case.dma_read(fresh_line(), 1)
+    case.config_read(ref.REG_PROTOCOL)
+    case.dma_read(fresh_line(), 4)
+    case.config_read(ref.REG_STATUS)
+    case.config_read(ref.REG_PROTOCOL)
+    await_answers(RULE_CREDIT_SKIP)
+    case.barrier()
+
+    # A reset while the partner's DMA_WR is on the lanes. The partner finishes it, and its
+    # payload words read as headers of no known type, so a receiver that frames them swallows
+    # what follows.
+    for words, hold, domain in CUT_POINTS:
+        case.marker("RESET", CUT_IN_WRITE | words << 8 | hold << 16 | domain << 24)
+        case.loose = True
+        bus = dma_bus_address(0, next_line[0] + 1)
+        next_line[0] += 5
+        payload = [word & ~(0xF << 124) for word in random_words(rng, 16)]
+        case.dma_write(bus, payload)
+        case.loose = False
+        case.barrier()
+        bus = fresh_line()
+        case.dma_write(bus, random_words(rng, 4))
+        case.dma_read(bus, 4)
+        case.config_read(ref.REG_STATUS)
+        case.config_read(ref.REG_PROTOCOL)
+        await_answers(RULE_FRAMING)
+        case.barrier()
+
+    # lane 3 late by more than the deskew range, then by exactly EB_DEPTH - 4 words under traffic
+    case.marker("RESET", DESKEW_RANGE)
+    case.barrier()
+    case.config_read(ref.REG_STATUS)
+    for round in range(6):
+        lines = [fresh_line() for _ in range(3)]
+        for bus in lines:
+            case.dma_write(bus, random_words(rng, 4))
+        for bus in lines:
+            case.dma_read(bus, 4)
+        case.config_read(ref.REG_STATUS)
+        case.marker("WAIT", 700)
+    await_answers(RULE_DESKEW)
+    case.barrier()
+    return case
+
+
 CASES = [workload, ecc_case, translate_case, credits_case, dirty_pio_case, races_case, link_down_case,
-         resets_case, ppm_skew_case, tx_phase_case]
+         resets_case, ppm_skew_case, tx_phase_case, link_rules_case]
 
 
 def write_masks(folder):
