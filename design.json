@@ -127,7 +127,8 @@
       "+test=races +seed=6",
       "+test=link_down +seed=8",
       "+test=pio_stress +seed=4",
-      "+test=dma_reads +seed=9"
+      "+test=dma_reads +seed=9",
+      "+test=link_rules +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
