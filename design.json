@@ -127,8 +127,7 @@
       "+test=races +seed=6",
       "+test=link_down +seed=8",
       "+test=pio_stress +seed=4",
-      "+test=dma_reads +seed=9",
-      "+test=link_rules +seed=9"
+      "+test=port_rules +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -652,18 +652,25 @@ Run                    Checks
                        write line passes straight to the transmitter or
                        has its mask row read, each followed by a burst
                        that must leave exactly once with its data
-``+test=link_rules``   PIO_RD lengths whatever ``fab_req_ecc`` holds, read
-                       requests dropped for their length, type or credits
-                       that skip no words, TX and lane resets inside a
-                       partner's DMA_WR with the link back only at the next
-                       align set, and lane 3 late by 9 to 12 words (link
-                       stays down) or by exactly ``EB_DEPTH - 4`` at mixed
-                       ppm (link stays up under traffic)
 ``+test=pio_stress``   the workload's traffic, then full-rate PIO write
                        bursts against DMA writes and one-line DMA reads at
                        the link rate, in which ``fab_req`` must take every
                        PIO beat at once (``+stress_stall`` adds memory
                        stalls)
+``+test=port_rules``   DMA read completions and PIO packets in turn after a
+                       grant, at most four PIO writes past a ready
+                       completion, dirty probe data of a read slot that
+                       met a victim written back, a victim's memory write
+                       after the memory read of an earlier DMA read, and
+                       no completion from before a link-down after the
+                       next CREDIT with init. Then PIO_RD lengths whatever
+                       ``fab_req_ecc`` holds, read requests dropped for
+                       their length, type or credits that skip no words,
+                       TX and lane resets inside a partner's DMA_WR with
+                       the link back only at the next align set, and lane
+                       3 late by 9 to 12 words (link stays down) or by
+                       exactly ``EB_DEPTH - 4`` at mixed ppm (link stays
+                       up under traffic)
 ====================== =======================================================
 
 The RX unit bench runs at ``EB_DEPTH`` 12, 16, 20 and 24, and measures the

@@ -25,7 +25,7 @@ TB_THREADS ?= 4
 # One run per entry; a colon separates a test's plusargs.
 TB_RUNS = test=workload test=resets:seed=3 test=ppm_skew:seed=5 test=tx_phase:seed=7 test=ecc \
   test=credits_full:seed=2 test=translate test=dirty_pio:seed=4 test=races:seed=6 test=link_down:seed=8 \
-  test=pio_stress:seed=4 test=dma_reads:seed=9 test=link_rules:seed=9
+  test=pio_stress:seed=4 test=port_rules:seed=9
 TB_PERIOD = 0.941
 
 CASES = tests/cases/index.txt

@@ -1243,10 +1243,8 @@ def tx_phase_case(seed=101):
     return case
 
 
-def dma_reads_case(seed=111):
-    case = Case("dma_reads", seed)
+def dma_read_rules(case, lines):
     rng = case.rng
-    lines = iter(range(7000, 9000))
 
     def fresh():
         bus = dma_bus_address(0, next(lines))
@@ -1345,7 +1343,6 @@ def dma_reads_case(seed=111):
         case.barrier()
         case.dma_read(fresh()[0], 4)
         case.barrier()
-    return case
 
 
 # Rules that the bench names when requests go unanswered
@@ -1360,10 +1357,9 @@ CUT_POINTS = ((1, 1, RESET_TX), (2, 30, RESET_TX), (4, 5, RESET_TX), (7, 12, RES
               (11, 20, RESET_TX), (14, 3, RESET_TX), (15, 30, RESET_TX), (5, 3, 2), (12, 10, 4))
 
 
-def link_rules_case(seed=111):
-    case = Case("link_rules", seed)
+def link_rules(case, first_line):
     rng = case.rng
-    next_line = [7000]
+    next_line = [first_line]
 
     def fresh_line():
         next_line[0] += 1
@@ -1464,11 +1460,21 @@ def link_rules_case(seed=111):
         case.marker("WAIT", 700)
     await_answers(RULE_DESKEW)
     case.barrier()
+
+
+# The DMA read part goes first, because the bench bounds the PIO writes that pass a ready
+# completion only before the first link-down, and the deskew part leaves the lanes at mixed ppm.
+# Tags count up from 0 without wrapping, so none comes round to a stale tag of the DMA part or
+# to the F0 and F1 of the raw requests.
+def port_rules_case(seed=111):
+    case = Case("port_rules", seed)
+    dma_read_rules(case, iter(range(7000, 9000)))
+    link_rules(case, 9000)
     return case
 
 
 CASES = [workload, ecc_case, translate_case, credits_case, dirty_pio_case, races_case, link_down_case,
-         resets_case, ppm_skew_case, tx_phase_case, dma_reads_case, link_rules_case]
+         resets_case, ppm_skew_case, tx_phase_case, port_rules_case]
 
 
 def write_masks(folder):

@@ -717,8 +717,10 @@ module hds_slice_tb;
       "ppm_skew": setup_ppm_skew();
       "credits_full": setup_credits_full();
       "link_down": setup_link_down();
-      "dma_reads": setup_dma_reads();
-      "link_rules": setup_link_rules();
+      "port_rules": begin
+        setup_dma_reads();
+        setup_link_rules();
+      end
       default: ;
     endcase
 
