@@ -8,6 +8,7 @@ module rx_deskew
   input  logic                    core_clk,
   input  logic                    core_reset_n,      // synchronized core reset
   input  logic                    scan_en,
+  input  logic                    tx_down,           // transmit side in reset or its align set not yet sent
 
   // ELASTIC BUFFER READ
   output logic                    strobe,            // 16 of every 17 cycles
@@ -24,6 +25,7 @@ module rx_deskew
 );
 
   localparam int STORE_DEPTH = EB_DEPTH - 1;
+  localparam int DESKEW_RANGE = EB_DEPTH - 4;
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
   // LINK-RATE STROBE
@@ -47,6 +49,7 @@ module rx_deskew
   logic [3:0]  arriving_align;
   logic [3:0]  nonempty;
   logic [3:0]  full;
+  logic [3:0]  beyond;                 // more than DESKEW_RANGE words stored
   logic [3:0]  current;
   logic [3:0]  current_align;
   logic [3:0]  current_data;
@@ -76,6 +79,15 @@ module rx_deskew
   // aligns the link. A slot with ALIGN on some lanes only means that they
   // have slipped, and the link waits for the next align set. A slot of data
   // and IDLE words is dropped.
+  //
+  // When all four ALIGN words are current, the earliest lane's store holds
+  // the skew in words. An attempt beyond DESKEW_RANGE is dropped, so that the
+  // last three entries stay free for the skip, synchronizer and strobe
+  // differences that can build up after alignment.
+  //
+  // Alignment is also dropped while the transmit side is down. A transmit
+  // reset alone would otherwise leave the lanes aligned in the middle of a
+  // packet of the partner, and only an align set marks a packet boundary.
   logic       aligned;
   logic       fire;
   logic [3:0] accept;
@@ -91,7 +103,8 @@ module rx_deskew
   assign mixed = |current_align && !(&current_align);
   assign data_slot = fire && aligned && &current_data;
   assign overflow = |(push & ~pop & full);
-  assign drop_all = overflow || (aligned && (|lane_stopped || (fire && mixed)));
+  assign drop_all = overflow || tx_down || (aligned && (|lane_stopped || (fire && mixed)))
+                    || (!aligned && fire && |beyond);
   assign flush = lane_stopped | {4{drop_all}};
 
   always_ff @(posedge core_clk) begin
@@ -163,6 +176,7 @@ module rx_deskew
         count <= '0;
         nonempty[lane] <= 1'b0;
         full[lane] <= 1'b0;
+        beyond[lane] <= 1'b0;
       end else begin
         if (push[lane]) begin
           write_slot <= {write_slot[STORE_DEPTH-2:0], write_slot[STORE_DEPTH-1]};
@@ -174,10 +188,12 @@ module rx_deskew
           count <= count + 1'b1;
           nonempty[lane] <= 1'b1;
           full[lane] <= count == COUNT_BITS'(STORE_DEPTH - 1);
+          beyond[lane] <= count >= COUNT_BITS'(DESKEW_RANGE);
         end else if (shrink) begin
           count <= count - 1'b1;
           nonempty[lane] <= count != COUNT_BITS'(1);
           full[lane] <= 1'b0;
+          beyond[lane] <= count > COUNT_BITS'(DESKEW_RANGE + 1);
         end
       end
     end

@@ -38,6 +38,7 @@ module rx_packet
   output logic          line_full,              // write line with all 64 bytes enabled
   output logic [7:0]    line_tag,               // read lines
   output logic          line_last,              // final line of a read request
+  output logic          line_discard,           // held here during a link-down
   input  logic          translate_idle,
 
   // CONFIGURATION REQUESTS
@@ -209,15 +210,17 @@ module rx_packet
   assign header_error = !kind_known || !length_good || !credit_good || !tag_good;
   assign has_payload = word.kind == PKT_DMA_WR || word.kind == PKT_CFG_WR || word.kind == PKT_CPL_D;
 
-  // Dropped packets skip the words that their length field names, also for
-  // types that carry no payload.
+  // A dropped packet skips the words that its length field names, except a
+  // read, whose length counts the words asked for and which has no payload.
+  logic         asks_words;
   logic [5:0]   skip_words;
   logic         header_dma_write;
   logic         header_request;
   logic         header_completion;
   logic         header_credit;
 
-  assign skip_words = (header_error || has_payload) ? word.length : 6'd0;
+  assign asks_words = word.kind == PKT_DMA_RD || word.kind == PKT_PIO_RD;
+  assign skip_words = (header_error || has_payload) && !asks_words ? word.length : 6'd0;
   assign header_dma_write = header_valid && !header_error && word.kind == PKT_DMA_WR;
   assign header_request = header_valid && !header_error && is_request;
   assign header_completion = header_valid && !header_error && is_completion;
@@ -696,6 +699,17 @@ module rx_packet
       line_address <= read_line_count == 4'd0 ? head_address[63:6] : line_address + 58'd1;
       line_tag <= entry_tag[head_entry];
       line_last <= read_line_count == read_lines - 4'd1;
+    end
+  end
+
+  // A read line that waits here while the link is down belongs to a request
+  // that the partner has dropped, so it is marked for its completion to be
+  // dropped too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_discard <= 1'b0;
+    end else begin
+      line_discard <= (line_discard && !line_free) || !link_up;
     end
   end
 
