@@ -391,7 +391,7 @@ Before those marks, a line that waited for a read slot across the
 link-down took its slot unmarked once the link was up again, and its
 completion was sent. The mutant behaves the same there, so the argument
 above held only for lines that took a slot while the link was down. The
-``dma_reads`` run sends 48 read lines against the 32 slots at a lane reset
+``port_rules`` run sends 48 read lines against the 32 slots at a lane reset
 and at a transmit reset, and fails on the earlier RTL.
 
 We ran seeds 1 to 50 of ``link_down`` and ``resets`` on the RTL and on the

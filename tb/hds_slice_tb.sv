@@ -170,6 +170,10 @@ module hds_slice_tb;
     end
   end
 
+  // the reset acts at once, so a pulse between two edges also restarts the monitor
+  always @(negedge tx_rst_n)
+    tx_edges_released = 0;
+
   // the monitor samples at the falling edge, after the outputs of the rising edge
   always @(negedge tx_clk) begin
     tx_idle_only = (!tx_rst_n && tx_edges_in_reset >= (powered_up ? 1 : 3)) || (tx_rst_n && tx_edges_released <= 2 && tx_was_reset);
