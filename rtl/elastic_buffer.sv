@@ -3,7 +3,8 @@ module elastic_buffer
   import hds_link_pkg::*;
 #(
   parameter int EB_DEPTH = 16,
-  localparam int POINTER_BITS = $clog2(2 * EB_DEPTH)
+  localparam int POINTER_BITS = $clog2(2 * EB_DEPTH),
+  localparam int FILL_BITS = $clog2(EB_DEPTH + 1)
 ) (
   // WRITE SIDE (rx_clk)
   input  logic                    rx_clk,
@@ -23,6 +24,7 @@ module elastic_buffer
   input  logic                    strobe,
   output logic                    read_valid,       // entry taken this cycle
   output logic [ENTRY_BITS-1:0]   read_entry,
+  output logic [FILL_BITS-1:0]    fill,             // written by the last pointer sample, not yet read
   output logic                    stopped           // lane or core side clearing
 );
 
@@ -99,16 +101,50 @@ module elastic_buffer
   assign empty = read_gray == write_gray_sync;
   assign read_valid = strobe && !stopped && !empty;
 
+  logic [POINTER_BITS-1:0] read_code;
+  logic [POINTER_BITS-1:0] read_code_next;
+
   hds_gray_pointer #(
     .DEPTH (EB_DEPTH)
   ) u_read_pointer (
     .clk       (core_clk),
     .clear     (clear),
     .advance   (read_valid),
-    .code      (),
-    .code_next (),
+    .code      (read_code),
+    .code_next (read_code_next),
     .gray      (read_gray),
     .row       (read_row)
   );
+
+  // FILL
+  // The fill counts the words that the synchronized write pointer of the
+  // last cycle covers and the read pointer has not passed. Both differences
+  // come from registers, and the late read_valid only selects between them.
+  localparam int MODULUS = 2 * EB_DEPTH;
+
+  logic [POINTER_BITS-1:0] write_code_sync;
+  logic [POINTER_BITS:0]   difference_hold;
+  logic [POINTER_BITS:0]   difference_step;
+  logic [FILL_BITS-1:0]    fill_hold;
+  logic [FILL_BITS-1:0]    fill_step;
+
+  always_comb begin
+    for (int i = 0; i < POINTER_BITS; i++) begin
+      write_code_sync[i] = ^(write_gray_sync >> i);
+    end
+  end
+
+  assign difference_hold = {1'b0, write_code_sync} - {1'b0, read_code};
+  assign difference_step = {1'b0, write_code_sync} - {1'b0, read_code_next};
+  assign fill_hold = FILL_BITS'(difference_hold[POINTER_BITS] ? difference_hold + (POINTER_BITS + 1)'(MODULUS) : difference_hold);
+  assign fill_step = FILL_BITS'(difference_step[POINTER_BITS] ? difference_step + (POINTER_BITS + 1)'(MODULUS) : difference_step);
+
+  always_ff @(posedge core_clk) begin
+    if (clear) begin
+      fill <= '0;
+    end else begin
+      fill <= read_valid ? fill_step : fill_hold;
+    end
+  end
 
 endmodule

@@ -2,7 +2,8 @@
 module rx_deskew
   import hds_link_pkg::*;
 #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 16,
+  localparam int FILL_BITS = $clog2(EB_DEPTH + 1)
 ) (
   // CORE CLOCK AND RESET
   input  logic                    core_clk,
@@ -14,6 +15,7 @@ module rx_deskew
   output logic                    strobe,            // 16 of every 17 cycles
   input  logic [3:0]              lane_valid,
   input  logic [4*ENTRY_BITS-1:0] lane_entry,        // lane N in [35N+34:35N]
+  input  logic [4*FILL_BITS-1:0]  lane_fill,         // elastic buffer fill, registered
   input  logic [3:0]              lane_stopped,
 
   // CORE STREAM
@@ -27,6 +29,7 @@ module rx_deskew
   localparam int STORE_DEPTH = EB_DEPTH - 1;
   localparam int DESKEW_RANGE = EB_DEPTH - 4;
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
+  localparam int SPAN_BITS = $clog2(STORE_DEPTH + EB_DEPTH + 1);
 
   // LINK-RATE STROBE
   logic [4:0] strobe_count;
@@ -49,7 +52,7 @@ module rx_deskew
   logic [3:0]  arriving_align;
   logic [3:0]  nonempty;
   logic [3:0]  full;
-  logic [3:0]  beyond;                 // more than DESKEW_RANGE words stored
+  logic [SPAN_BITS-1:0] span [4];      // store count plus elastic buffer fill
   logic [3:0]  current;
   logic [3:0]  current_align;
   logic [3:0]  current_data;
@@ -80,11 +83,6 @@ module rx_deskew
   // have slipped, and the link waits for the next align set. A slot of data
   // and IDLE words is dropped.
   //
-  // When all four ALIGN words are current, the earliest lane's store holds
-  // the skew in words. An attempt beyond DESKEW_RANGE is dropped, so that the
-  // last three entries stay free for the skip, synchronizer and strobe
-  // differences that can build up after alignment.
-  //
   // Alignment is also dropped while the transmit side is down. A transmit
   // reset alone would otherwise leave the lanes aligned in the middle of a
   // packet of the partner, and only an align set marks a packet boundary.
@@ -94,6 +92,7 @@ module rx_deskew
   logic       mixed;
   logic       data_slot;
   logic       drop_all;
+  logic       beyond;                  // last slot aligned lanes too far apart at the pins
 
   assign fire = &current && (aligned || &current_align);
   assign consume = {4{fire}};
@@ -103,8 +102,7 @@ module rx_deskew
   assign mixed = |current_align && !(&current_align);
   assign data_slot = fire && aligned && &current_data;
   assign overflow = |(push & ~pop & full);
-  assign drop_all = overflow || tx_down || (aligned && (|lane_stopped || (fire && mixed)))
-                    || (!aligned && fire && |beyond);
+  assign drop_all = overflow || tx_down || beyond || (aligned && (|lane_stopped || (fire && mixed)));
   assign flush = lane_stopped | {4{drop_all}};
 
   always_ff @(posedge core_clk) begin
@@ -112,6 +110,38 @@ module rx_deskew
       aligned <= 1'b0;
     end else if (fire) begin
       aligned <= !mixed;
+    end
+  end
+
+  // SKEW AT THE PINS
+  // A lane's span is its store count plus its elastic buffer fill, which is
+  // the number of words its write pointer has counted since its ALIGN, taken
+  // on the same core edge for all four lanes. Once every lane holds ALIGN,
+  // the spans differ by the skew at the pins whatever the latency of each
+  // buffer. A SKIP word after a lane's ALIGN is not counted, so a SKIP set
+  // inside the skew makes the earlier lanes look one word closer.
+  //
+  // The compare is registered, so an attempt with lanes more than
+  // DESKEW_RANGE apart is dropped in the cycle after it aligns. The output
+  // registers are loaded under the flush, so nothing leaves in that cycle.
+  logic wide;
+
+  always_comb begin
+    wide = 1'b0;
+    for (int early = 0; early < 4; early++) begin
+      for (int late = 0; late < 4; late++) begin
+        if ({1'b0, span[early]} > {1'b0, span[late]} + (SPAN_BITS + 1)'(DESKEW_RANGE)) begin
+          wide = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      beyond <= 1'b0;
+    end else begin
+      beyond <= fire && !aligned && wide && !(|flush);
     end
   end
 
@@ -135,6 +165,7 @@ module rx_deskew
     logic [ENTRY_BITS-1:0]  entry;
 
     assign entry = lane_entry[lane*ENTRY_BITS +: ENTRY_BITS];
+    assign span[lane] = SPAN_BITS'(count) + SPAN_BITS'(lane_fill[lane*FILL_BITS +: FILL_BITS]);
 
     for (genvar slot = 0; slot < STORE_DEPTH; slot++) begin : g_slot
       logic                  slot_clk;
@@ -176,7 +207,6 @@ module rx_deskew
         count <= '0;
         nonempty[lane] <= 1'b0;
         full[lane] <= 1'b0;
-        beyond[lane] <= 1'b0;
       end else begin
         if (push[lane]) begin
           write_slot <= {write_slot[STORE_DEPTH-2:0], write_slot[STORE_DEPTH-1]};
@@ -188,12 +218,10 @@ module rx_deskew
           count <= count + 1'b1;
           nonempty[lane] <= 1'b1;
           full[lane] <= count == COUNT_BITS'(STORE_DEPTH - 1);
-          beyond[lane] <= count >= COUNT_BITS'(DESKEW_RANGE);
         end else if (shrink) begin
           count <= count - 1'b1;
           nonempty[lane] <= count != COUNT_BITS'(1);
           full[lane] <= 1'b0;
-          beyond[lane] <= count > COUNT_BITS'(DESKEW_RANGE + 1);
         end
       end
     end

@@ -44,6 +44,7 @@ module rx_front
 );
 
   localparam int POINTER_BITS = $clog2(2 * EB_DEPTH);
+  localparam int FILL_BITS = $clog2(EB_DEPTH + 1);
 
   // LANE BUSES
   logic [3:0]        lane_clk;
@@ -62,6 +63,7 @@ module rx_front
   logic                    strobe;
   logic [3:0]              read_valid;
   logic [4*ENTRY_BITS-1:0] read_entry;
+  logic [4*FILL_BITS-1:0]  fill;
   logic [3:0]              stopped;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -118,6 +120,7 @@ module rx_front
       .strobe         (strobe),
       .read_valid     (read_valid[lane]),
       .read_entry     (read_entry[lane*ENTRY_BITS +: ENTRY_BITS]),
+      .fill           (fill[lane*FILL_BITS +: FILL_BITS]),
       .stopped        (stopped[lane])
     );
   end
@@ -133,6 +136,7 @@ module rx_front
     .strobe        (strobe),
     .lane_valid    (read_valid),
     .lane_entry    (read_entry),
+    .lane_fill     (fill),
     .lane_stopped  (stopped),
     .rx_word_valid (rx_word_valid),
     .rx_word       (rx_word),
