@@ -36,6 +36,7 @@ module lane_rx
   // end, because an early drop costs nothing and the reader adds the skip back
   // at its next strobe.
   localparam int FILL_HIGH = 5;
+  localparam int HOLD_BITS = $clog2(EB_DEPTH + 1);
 
   // CLEAR SEQUENCE
   logic stop;
@@ -78,9 +79,12 @@ module lane_rx
   logic [EB_DEPTH-1:0] last_row;
   logic                dropped;                // last word was a dropped skip
   logic [EB_DEPTH-1:0] write_row;
+  logic                drop;
+  logic [HOLD_BITS-1:0] align_hold;           // words left in which no skip is dropped
 
   assign take = rx_valid && !stop;
-  assign advance = take && !(word_skip && fill_high);
+  assign drop = word_skip && fill_high && align_hold == '0;
+  assign advance = take && !drop;
   assign write_row = dropped ? last_row : next_row;
   assign row_write = take ? write_row : '0;
 
@@ -91,7 +95,21 @@ module lane_rx
     end else if (take) begin
       next_row <= {write_row[EB_DEPTH-2:0], write_row[EB_DEPTH-1]};
       last_row <= write_row;
-      dropped <= word_skip && fill_high;
+      dropped <= drop;
+    end
+  end
+
+  // SKIP HOLD
+  // No skip word is dropped in the EB_DEPTH words after an ALIGN. The deskew
+  // counts the words between the lanes' ALIGN words from the write pointers,
+  // and a dropped skip there would be missing from that count.
+  always_ff @(posedge rx_clk) begin
+    if (clear) begin
+      align_hold <= '0;
+    end else if (take && word_align) begin
+      align_hold <= HOLD_BITS'(EB_DEPTH);
+    end else if (take && align_hold != '0) begin
+      align_hold <= align_hold - 1'b1;
     end
   end
 

@@ -52,7 +52,7 @@ module rx_deskew
   logic [3:0]  arriving_align;
   logic [3:0]  nonempty;
   logic [3:0]  full;
-  logic [SPAN_BITS-1:0] span [4];      // store count plus elastic buffer fill
+  logic [SPAN_BITS-1:0] span [4];      // words read since ALIGN plus elastic buffer fill
   logic [3:0]  current;
   logic [3:0]  current_align;
   logic [3:0]  current_data;
@@ -114,12 +114,13 @@ module rx_deskew
   end
 
   // SKEW AT THE PINS
-  // A lane's span is its store count plus its elastic buffer fill, which is
-  // the number of words its write pointer has counted since its ALIGN, taken
-  // on the same core edge for all four lanes. Once every lane holds ALIGN,
-  // the spans differ by the skew at the pins whatever the latency of each
-  // buffer. A SKIP word after a lane's ALIGN is not counted, so a SKIP set
-  // inside the skew makes the earlier lanes look one word closer.
+  // A lane's span is the number of words it has read since the ALIGN at the
+  // head of its store, SKIP words included, plus its elastic buffer fill.
+  // That is the count of its write pointer since the ALIGN, taken on the
+  // same core edge for all four lanes. Once every lane holds ALIGN, the
+  // spans differ by the skew at the pins whatever the latency of each
+  // buffer. The lanes keep every SKIP word that follows an ALIGN closely, so
+  // none is missing from the count.
   //
   // The compare is registered, so an attempt with lanes more than
   // DESKEW_RANGE apart is dropped in the cycle after it aligns. The output
@@ -161,11 +162,12 @@ module rx_deskew
     logic [STORE_DEPTH-1:0] write_slot;    // one-hot
     logic [STORE_DEPTH-1:0] read_slot;     // one-hot
     logic [COUNT_BITS-1:0]  count;
+    logic [SPAN_BITS-1:0]   taken;         // words read since the ALIGN at the head
     logic [STORE_BITS-1:0]  slot_selected [STORE_DEPTH];
     logic [ENTRY_BITS-1:0]  entry;
 
     assign entry = lane_entry[lane*ENTRY_BITS +: ENTRY_BITS];
-    assign span[lane] = SPAN_BITS'(count) + SPAN_BITS'(lane_fill[lane*FILL_BITS +: FILL_BITS]);
+    assign span[lane] = taken + SPAN_BITS'(lane_fill[lane*FILL_BITS +: FILL_BITS]);
 
     for (genvar slot = 0; slot < STORE_DEPTH; slot++) begin : g_slot
       logic                  slot_clk;
@@ -189,6 +191,14 @@ module rx_deskew
       head[lane] = '0;
       for (int slot = 0; slot < STORE_DEPTH; slot++) begin
         head[lane] = head[lane] | slot_selected[slot];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n || flush[lane] || aligned) begin
+        taken <= '0;
+      end else if (push[lane] || (nonempty[lane] && lane_valid[lane])) begin
+        taken <= taken + 1'b1;
       end
     end
 
