@@ -426,18 +426,22 @@ three added up. At depth 16 the stores hold 4 x 15 entries of 34 bits (data and
 word kind), about 2,000 flops. The deskew range, and so the requirement, is unchanged.
 
 The skew is judged at the pins, not in the store. When the last ALIGN is
-read, each lane's span is its store count plus its elastic buffer fill (the
-synchronized write pointer of the previous cycle minus the read pointer).
-That is the number of words the lane's write pointer has counted since its
-ALIGN, taken on one core edge for all four lanes, so the spans differ by the
-pin skew whatever the latency of each buffer. The attempt is dropped when two
-spans differ by more than ``EB_DEPTH - 4``. The store count alone differs
+read, each lane's span is the number of words it has read since its ALIGN
+(SKIP words included) plus its elastic buffer fill (the synchronized write
+pointer of the previous cycle minus the read pointer). That is the number of
+words the lane's write pointer has counted since its ALIGN, taken on one core
+edge for all four lanes, so the spans differ by the pin skew whatever the
+latency of each buffer. A lane drops no SKIP word in the ``EB_DEPTH`` words
+after an ALIGN, because a dropped word would be missing from its span. The
+drop then waits for the next skip set, at most 1024 words later, and the
+elastic buffer holds the 0.6 words that 600 ppm adds meanwhile. An attempt is
+abandoned when two spans differ by more than ``EB_DEPTH - 4``. The store count alone differs
 from the pin skew by the difference of the buffer latencies, which can stay
 at one word while the lane rates are equal. The stored count at alignment can
 then be one word above the skew, and that word is the synchronizer or strobe
 word of the list above.
 
-Three things keep the decision from being exact:
+Two things keep the decision from being exact:
 
 * A core edge samples whole words, so a pin skew between ``EB_DEPTH - 4`` and
   ``EB_DEPTH - 3`` words can go either way. Lanes in phase with an integer
@@ -446,11 +450,6 @@ Three things keep the decision from being exact:
   250 ps) differ between lanes, so in silicon a skew within 0.6 words of
   either limit can be misjudged at some strobe phases. The phase moves at the
   next align set, because the core clock is asynchronous to the lanes.
-* A SKIP word after a lane's ALIGN is either dropped by the lane or read and
-  not stored, so it is missing from the span. A skip set that falls inside the
-  skew therefore lets ``EB_DEPTH - 3`` words align. Counting the SKIP words
-  read before alignment and holding write-side drops for ``EB_DEPTH`` words
-  after an ALIGN would close this.
 
 Single-port buffers
 ~~~~~~~~~~~~~~~~~~~

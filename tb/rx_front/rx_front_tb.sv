@@ -523,9 +523,8 @@ module rx_front_tb #(
   // Each ppm value takes every skew from 0 to EB_DEPTH - 4 and every one of
   // the 17 strobe phases. Two rounds run the core clock at the rounded
   // 941 ps, which puts the slow lanes 488 ppm behind the strobe. The last
-  // rounds take skews from EB_DEPTH - 2 to EB_DEPTH + 2, which must not align.
-  // EB_DEPTH - 3 is left out, because lanes that have split on a skip set
-  // deliver their align words one word closer than the pins.
+  // rounds take skews from EB_DEPTH - 2 to EB_DEPTH + 2, and then exactly
+  // EB_DEPTH - 3 at every strobe phase, none of which may align.
   initial begin
     int rounds;
     int beyond_rounds;
@@ -542,7 +541,7 @@ module rx_front_tb #(
       rounds = 1;
     end
     beyond_rounds = $test$plusargs("bad_pointer") ? 0 : 17;
-    time_limit = (2 * rounds + 2 * beyond_rounds + 2) * (traffic_words + 2000) * 1.2 * 1000.0;
+    time_limit = (2 * rounds + 4 * beyond_rounds + 2) * (traffic_words + 2000) * 1.2 * 1000.0;
 
     foreach (ppm_values[index]) begin
       for (int step = 0; step < rounds; step++) begin
@@ -558,6 +557,13 @@ module rx_front_tb #(
     foreach (ppm_values[index]) begin
       for (int step = 0; step < beyond_rounds; step++) begin
         run_round(ppm_values[index], SKEW_RANGE + 2 + step % BEYOND_SKEWS, step % 17, 941.176, 1'b1);
+      end
+    end
+
+    // one word beyond the range
+    foreach (ppm_values[index]) begin
+      for (int step = 0; step < beyond_rounds; step++) begin
+        run_round(ppm_values[index], SKEW_RANGE + 1, step % 17, 941.176, 1'b1);
       end
     end
 
