@@ -799,7 +799,11 @@ module hds_slice_tb;
     rx_rst_n[3] = 1'b0;
     repeat (4) @(posedge core_clk);
     rx_rst_n[3] = 1'b1;
+
+    // Change the stream a quarter word after an edge, so that every lane in phase takes it at
+    // the same next edge. At the edge itself a lane could take it one word apart.
     @(posedge rx_clk3);
+    #0.25;
     lane_skew[3] = delay;
     u_partner.since_skip = 0;
     u_partner.skip_interval = 1024;
