@@ -188,9 +188,9 @@ module dma_engine
   // the probe's write-back if it has not been issued, because with a HIT_DIRTY
   // answer the victim was evicted after the answer and holds newer data. A
   // victim that comes in after a probe of its line was answered, while that
-  // read's memory read is still to be issued, holds its memory write until the
-  // read has issued, so the read returns the line as it was at the answer.
-  // Victim writes leave in acceptance order.
+  // read's memory read is still to be issued, holds the victim writes until
+  // the read has issued, so the read returns the line as it was at the
+  // answer. Victim writes leave in acceptance order.
   //
   // Write lines are answered in arrival order: a line's memory write waits
   // for its own flush answer and for those of all earlier lines. A dirty
@@ -319,9 +319,7 @@ module dma_engine
   logic [VICTIM_SLOTS-1:0] victim_queued;
   logic [VICTIM_SLOTS-1:0] victim_copy_pending;
   logic [VICTIM_SLOTS-1:0] victim_copy_to_read;
-  logic [VICTIM_SLOTS-1:0] victim_read_hold;    // an answered read of the line has not read memory
   slot_t                   victim_copy_slot [VICTIM_SLOTS];
-  slot_t                   victim_read_slot [VICTIM_SLOTS];
   logic [7:0]              victim_poison [VICTIM_SLOTS];
   line_t                   victim_line [VICTIM_SLOTS];
 
@@ -621,7 +619,6 @@ module dma_engine
   logic [VICTIM_SLOTS-1:0] victim_head_select;
   logic                    head_filled;
   logic                    head_dropped;
-  logic                    head_read_hold;
   line_t                   head_line;
   logic [7:0]              head_poison;
 
@@ -642,14 +639,12 @@ module dma_engine
   always_comb begin
     head_filled = 1'b0;
     head_dropped = 1'b0;
-    head_read_hold = 1'b0;
     head_line = '0;
     head_poison = 8'd0;
     for (int slot = 0; slot < VICTIM_SLOTS; slot++) begin
       if (victim_head_select[slot]) begin
         head_filled = head_filled | victim_filled[slot];
         head_dropped = head_dropped | victim_dropped[slot];
-        head_read_hold = head_read_hold | victim_read_hold[slot];
         head_line = head_line | victim_line[slot];
         head_poison = head_poison | victim_poison[slot];
       end
@@ -684,8 +679,7 @@ module dma_engine
   logic [READ_SLOTS-1:0] writeback_cancel;
   logic [READ_SLOTS-1:0] read_victim_match;
   logic [READ_SLOTS-1:0] read_order_match;
-  logic                  read_order_found;
-  slot_t                 read_order_slot;
+  logic [READ_SLOTS-1:0] read_victim_hold;      // answered read that a later victim's write waits for
 
   // An answer whose beats are still coming counts as answered, because a
   // victim taken now was evicted after the fabric answered.
@@ -710,8 +704,6 @@ module dma_engine
   // victim. A line has at most one such read, because the next access of the
   // line starts only when it is released.
   assign read_order_match = match_entry[READ_BASE +: READ_SLOTS] & read_answered & ~read_memory_issued;
-  assign read_order_found = read_order_match != '0;
-  assign read_order_slot = 5'(lowest({96'b0, read_order_match}));
 
   // SNOOP ANSWERS
   logic         answer_read;
@@ -925,7 +917,7 @@ module dma_engine
   end
 
   assign deferred_candidates = read_busy & read_writeback;
-  assign victim_candidate = !victim_order_empty && head_filled && !head_dropped && !head_read_hold;
+  assign victim_candidate = !victim_order_empty && head_filled && !head_dropped && read_victim_hold == '0;
 
   // PICKS FOR THE SEQUENCER
   // The write pick and its line are registered. A write line stays a
@@ -1934,16 +1926,9 @@ module dma_engine
       victim_done <= '0;
       victim_queued <= '0;
       victim_copy_pending <= '0;
-      victim_read_hold <= '0;
       victim_order_head <= '0;
       victim_order_tail <= '0;
     end else begin
-      // holds end as their reads issue
-      for (int slot = 0; slot < VICTIM_SLOTS; slot++) begin
-        if (read_slot_issue && read_pick[4:0] == victim_read_slot[slot]) begin
-          victim_read_hold[slot] <= 1'b0;
-        end
-      end
       if (victim_arrive) begin
         victim_newest <= victim_newest & ~match_victim;
         victim_busy[victim_new] <= 1'b1;
@@ -1954,7 +1939,6 @@ module dma_engine
         victim_done[victim_new] <= 1'b0;
         victim_queued[victim_new] <= 1'b1;
         victim_copy_pending[victim_new] <= victim_copy_now;
-        victim_read_hold[victim_new] <= read_order_found && !(read_slot_issue && read_pick[4:0] == read_order_slot);
         victim_order_tail <= victim_order_tail + 6'd1;
       end
       if (victim_beat && req_last) begin
@@ -1980,12 +1964,28 @@ module dma_engine
     end
   end
 
+  // READS THAT HOLD VICTIM WRITES
+  // A victim accepted after a read of its line was answered, while that
+  // read's memory read is still to be issued, marks the read slot. No victim
+  // write starts while any slot is marked, so victim writes keep acceptance
+  // order and each waits for the reads that are older than it.
+  logic [READ_SLOTS-1:0] read_issue_now;
+
+  assign read_issue_now = read_slot_issue ? READ_SLOTS'(1) << read_pick[4:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_victim_hold <= '0;
+    end else begin
+      read_victim_hold <= (read_victim_hold | (victim_arrive ? read_order_match : '0)) & ~read_issue_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (victim_arrive) begin
       victim_order[victim_order_tail[4:0]] <= victim_new;
       victim_copy_to_read[victim_new] <= !active_write;
       victim_copy_slot[victim_new] <= active[4:0];
-      victim_read_slot[victim_new] <= read_order_slot;
     end
     for (int beat = 0; beat < 4; beat++) begin
       if (victim_beat && victim_beat_index == 2'(beat)) begin
