@@ -10,7 +10,8 @@ is specified in "Host data slice interface", and the floorplan and clocking
 in "Host data slice specification".
 
 The outline is fixed, since the RTL is frozen. Figures from a layout name
-their run in runs/. Coordinates are in um from the south-west corner of the die.
+that layout, and its run in runs/ where one is recorded. Coordinates are in
+um from the south-west corner of the die.
 
 Outline
 -------
@@ -105,28 +106,29 @@ phase relation between them.
 * ``tx_clk``. The TX outputs change from 50 to 400 ps after ``tx_clk`` at our
   pin, with our tree and clock-to-output inside that. The wires of
   ``tx_clk`` to us and of the TX lanes back both count on the PHY's side. The
-  constraints time exactly this window. In scan shift the TX pins and scan
-  chain 4 count from the mean arrival of the TX tree, as the hand-off shift
-  constraints state.
+  constraints time exactly this window. In scan shift the ``tx_clk`` pin
+  carries a test clock of its own, ``test_tx_clk``, and the TX pins and scan
+  chain 4 count from its mean arrival (see Scan shift).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The Liberty models carry each clock's insertion from its pin to the clock
 pins inside the block, as a minimum and a maximum clock tree path at each
-corner, and the chip's timing balances its trees against
-these. The figures of ``release_1_0`` for the rising edge with a 0 ps transition
-at the pin:
+corner, and the chip's timing balances its trees against these. The table
+gives the ``cell_rise`` value of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin at the first index, a 0 ps
+transition at the pin, from the models of ``repairs``:
 
 ============ ================ ================
 Clock        Slow, SS (ps)    Fast, FF (ps)
 ============ ================ ================
-``core_clk`` 221.4 to 278.9   148.3 to 190.2
-``rx_clk0``  104.4 to 116.4   71.1 to 79.7
-``rx_clk1``  100.6 to 112.2   67.6 to 76.3
-``rx_clk2``  105.2 to 118.3   71.4 to 81.2
-``rx_clk3``  99.2 to 112.9    65.4 to 76.2
-``tx_clk``   274.5 to 292.2   178.6 to 191.3
+``core_clk`` 246.7 to 307.9   162.0 to 213.3
+``rx_clk0``  100.3 to 111.2   67.5 to 75.4
+``rx_clk1``  101.0 to 112.5   68.5 to 77.1
+``rx_clk2``  93.5 to 114.9    61.9 to 80.1
+``rx_clk3``  101.8 to 113.6   67.4 to 77.2
+``tx_clk``   122.2 to 132.1   85.7 to 94.8
 ============ ================ ================
 
 Both ends grow with the transition at the pin, by about 9 ps at 40 ps at the
@@ -135,15 +137,15 @@ slow corner and 6 ps at the fast one.
 The specification's limits of 80 ps skew and 350 ps insertion are checked
 by ``make clock-report`` on the same layout, with the constraints' input
 driver and derates. It takes the late arrival at every register and macro
-clock pin, and gave these figures on ``release_1_0`` (ps):
+clock pin, and gave these figures on ``repairs`` (ps):
 
-============ ====== ============== ========== ============== ==========
-Clock        Sinks  Slow, SS       Skew, SS   Fast, FF       Skew, FF
-============ ====== ============== ========== ============== ==========
-``core_clk`` 32,501 252.2 to 301.7 49.5       165.5 to 202.5 37.0
-``rx_clkN``  497    126.5 to 139.3 4.7 to 6.6 80.6 to 92.1   5.3 to 6.3
-``tx_clk``   217    296.5 to 309.8 13.3       192.4 to 202.1 9.7
-============ ====== ============== ========== ============== ==========
+============ ====== ============== =========== ============== ===========
+Clock        Sinks  Slow, SS       Skew, SS    Fast, FF       Skew, FF
+============ ====== ============== =========== ============== ===========
+``core_clk`` 32,575 275.9 to 330.6 54.7        181.6 to 226.6 44.9
+``rx_clkN``  501    122.8 to 136.6 4.4 to 12.7 77.2 to 90.6   4.8 to 13.4
+``tx_clk``   217    140.3 to 146.5 6.2         96.2 to 103.1  6.9
+============ ====== ============== =========== ============== ===========
 
 These figures lie above the models', since they count the input driver and
 the 5% late derate. We have not traced the difference sink by sink, and the
@@ -155,9 +157,18 @@ Scan shift
 ~~~~~~~~~~
 
 In scan shift the tester drives all six clock pins from one 100 MHz test
-clock, and the shift constraints put one 10 ns clock on the six ports. The
-chip must fan the test clock out to the six pins and count the skew between
-them at chip level. The two scan controls are held as follows:
+clock. The shift constraints model it as two 10 ns clocks with the same
+waveform:
+
+* ``test_tx_clk`` on ``tx_clk``. The TX lane pins and the ports of scan chain
+  4 count from its mean arrival at their registers, as they count from
+  ``tx_clk`` in the functional mode.
+* ``test_clk`` on ``core_clk`` and ``rx_clk0`` to ``rx_clk3``. Every other
+  timed port counts from its mean arrival.
+
+Paths between the two clocks are timed as within one clock. The chip must
+fan the test clock out to the six pins and count the skew between them at
+chip level. The two scan controls are held as follows:
 
 ============= ===== ==========
 Pin           Shift Functional
@@ -169,37 +180,37 @@ Pin           Shift Functional
 ``scan_mode`` also holds the synchronized resets released, and the reset
 pins must stay inactive during shift.
 
-The 16 chains hold 34,686 of the 34,698 registers. The other twelve are the
+The 16 chains hold 34,776 of the 34,788 registers. The other twelve are the
 two stages of each reset synchronizer, which stay out of the chains. No chain
-crosses a clock domain, so each shifts on the test clock at one clock pin.
+crosses a clock domain, so each shifts on one test clock at one clock pin.
 The lengths are those of the chain order written by the clock tree stage of
-``release_1_0`` (``build/flow/cts/scan_chains.json``), which the later stages
+``repairs`` (``build/flow/cts/scan_chains.json``), which the later stages
 keep:
 
-===== ============ ====== =============== ================ =========
-Chain Clock pin    Length Scan input      Scan output      Shift
-===== ============ ====== =============== ================ =========
-0     ``rx_clk0``  495    ``scan_in[0]``  ``scan_out[0]``  100 MHz
-1     ``rx_clk1``  495    ``scan_in[1]``  ``scan_out[1]``  100 MHz
-2     ``rx_clk2``  495    ``scan_in[2]``  ``scan_out[2]``  100 MHz
-3     ``rx_clk3``  495    ``scan_in[3]``  ``scan_out[3]``  100 MHz
-4     ``tx_clk``   215    ``scan_in[4]``  ``scan_out[4]``  100 MHz
-5     ``core_clk`` 2,954  ``scan_in[5]``  ``scan_out[5]``  100 MHz
-6     ``core_clk`` 2,954  ``scan_in[6]``  ``scan_out[6]``  100 MHz
-7     ``core_clk`` 2,954  ``scan_in[7]``  ``scan_out[7]``  100 MHz
-8     ``core_clk`` 2,953  ``scan_in[8]``  ``scan_out[8]``  100 MHz
-9     ``core_clk`` 2,954  ``scan_in[9]``  ``scan_out[9]``  100 MHz
-10    ``core_clk`` 2,954  ``scan_in[10]`` ``scan_out[10]`` 100 MHz
-11    ``core_clk`` 2,954  ``scan_in[11]`` ``scan_out[11]`` 100 MHz
-12    ``core_clk`` 2,953  ``scan_in[12]`` ``scan_out[12]`` 100 MHz
-13    ``core_clk`` 2,954  ``scan_in[13]`` ``scan_out[13]`` 100 MHz
-14    ``core_clk`` 2,954  ``scan_in[14]`` ``scan_out[14]`` 100 MHz
-15    ``core_clk`` 2,953  ``scan_in[15]`` ``scan_out[15]`` 100 MHz
-===== ============ ====== =============== ================ =========
+===== ============ ====== =============== ================ ===============
+Chain Clock pin    Length Scan input      Scan output      Test clock
+===== ============ ====== =============== ================ ===============
+0     ``rx_clk0``  499    ``scan_in[0]``  ``scan_out[0]``  ``test_clk``
+1     ``rx_clk1``  499    ``scan_in[1]``  ``scan_out[1]``  ``test_clk``
+2     ``rx_clk2``  499    ``scan_in[2]``  ``scan_out[2]``  ``test_clk``
+3     ``rx_clk3``  499    ``scan_in[3]``  ``scan_out[3]``  ``test_clk``
+4     ``tx_clk``   215    ``scan_in[4]``  ``scan_out[4]``  ``test_tx_clk``
+5     ``core_clk`` 2,961  ``scan_in[5]``  ``scan_out[5]``  ``test_clk``
+6     ``core_clk`` 2,960  ``scan_in[6]``  ``scan_out[6]``  ``test_clk``
+7     ``core_clk`` 2,961  ``scan_in[7]``  ``scan_out[7]``  ``test_clk``
+8     ``core_clk`` 2,960  ``scan_in[8]``  ``scan_out[8]``  ``test_clk``
+9     ``core_clk`` 2,961  ``scan_in[9]``  ``scan_out[9]``  ``test_clk``
+10    ``core_clk`` 2,960  ``scan_in[10]`` ``scan_out[10]`` ``test_clk``
+11    ``core_clk`` 2,961  ``scan_in[11]`` ``scan_out[11]`` ``test_clk``
+12    ``core_clk`` 2,960  ``scan_in[12]`` ``scan_out[12]`` ``test_clk``
+13    ``core_clk`` 2,961  ``scan_in[13]`` ``scan_out[13]`` ``test_clk``
+14    ``core_clk`` 2,960  ``scan_in[14]`` ``scan_out[14]`` ``test_clk``
+15    ``core_clk`` 2,960  ``scan_in[15]`` ``scan_out[15]`` ``test_clk``
+===== ============ ====== =============== ================ ===============
 
 The scan ports lie in the middle of the east edge in the order of the
-table, ``scan_in[N]`` south of ``scan_out[N]``. The longest chain takes
-2,954 shift cycles, 29.5 us at 100 MHz, to load.
+table, ``scan_in[N]`` south of ``scan_out[N]``. Every chain shifts at
+100 MHz, and the longest takes 2,961 shift cycles, 29.6 us, to load.
 
 Resets
 ~~~~~~
@@ -276,7 +287,7 @@ share. Input and output delays are in ps.
      - 40% of the period / 0
 
 In scan shift every port but the clocks, resets, ``scan_en`` and
-``scan_mode`` is timed at 4,000 ps against the test clock. In both modes the
+``scan_mode`` is timed at 4,000 ps against its test clock. In both modes the
 inputs are driven by a ``BUFx4_ASAP7_75t_L`` and the outputs drive 5 fF.
 
 A minimum delay of 0 ps on the fabric and memory ports means that our hold
@@ -334,8 +345,9 @@ A top that times the block flat reads the hand-off netlist, SPEF and SDCs:
   (``flow/extract.tcl``), with the kit's extraction rules and the kit's via
   resistances. Sign-off extracts the same way, and the two files are equal
   but for the date line. The flow's own extraction, which its repairs use,
-  reads about 9% more wire capacitance on the same wires and is not handed
-  off. The kit has one set of rules, so one SPEF serves every corner.
+  is not handed off. On ``closure`` it read about 9% more wire capacitance
+  on the same wires, and this has not been measured on ``repairs``. The kit
+  has one set of rules, so one SPEF serves every corner.
 * There is one SDC for each mode and corner:
   ``hds_slice_func_slow.sdc``, ``hds_slice_func_fast.sdc``,
   ``hds_slice_shift_slow.sdc`` and ``hds_slice_shift_fast.sdc``. Each is
@@ -389,8 +401,8 @@ keep-out.
 
 The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
 128x64 and 256x34 macros, 21 mW in all, and the logic's power from the
-activity of the testbench's workload run. The whole block came to 88.0 mW in
-the sign-off power check of ``release_1_0``, 45.0 mW of it in the SRAMs.
+activity of the testbench's workload run. The whole block came to 89.2 mW in
+the sign-off power check of ``repairs``, 45.0 mW of it in the SRAMs.
 
 The bump sites follow from ``BUMP_PITCH`` (50 um) and ``BUMP_PAD`` (16 um)
 in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and
@@ -398,10 +410,11 @@ in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and
 
 The specification limits the static drop to 3% per rail. The drop of the
 chip's grid from the bumps to our straps adds to the block's own, so the 3%
-is shared between the two levels. The block's drop is 2.36% on VDD and
-2.21% on VSS (16.5 and 15.5 mV at 0.7 V, TT), from sign-off's ``ir`` check
-in the release run of ``release_1_0`` (runs/release_1_0.rst). The block
-thus uses 79% of the 3% on VDD and 74% on VSS, which leaves the chip 0.64%
+is shared between the two levels. Sign-off's ``ir`` check has not yet run
+on ``repairs``, and its drop is left to the next whole sign-off run. On
+``release_1_0`` the block's drop was 2.36% on VDD and 2.21% on VSS (16.5 and
+15.5 mV at 0.7 V, TT), in the release run (runs/release_1_0.rst). That
+layout used 79% of the 3% on VDD and 74% on VSS, which left the chip 0.64%
 (4.5 mV) on VDD and 0.79% (5.5 mV) on VSS at these sites.
 
 Estimates
@@ -427,8 +440,8 @@ Size
 ----
 
 The requirements planned about 50,000 instances. Synthesis of
-``release_1_0`` gives 112,801 standard cells and the eight macros, and the
-final layout 136,655 standard cells without fill and taps. The excess lies
+``repairs`` gives 113,070 standard cells and the eight macros, and the
+final layout 139,645 standard cells without fill and taps. The excess lies
 in the registers, in the inverters behind them and in repair during layout,
 and is spread over the units.
 
@@ -446,28 +459,28 @@ whose input comes straight from a register.
 ========================== ========= ========= ====== =======
 Unit                       Registers Inverters Other  Total
 ========================== ========= ========= ====== =======
-``u_dma_engine``           11,171    6,145     28,773 46,089
-``u_tx_packet``            5,108     1,993     9,227  16,328
-``u_rx_packet``            6,280     1,562     7,708  15,550
-``u_memory_port``          2,135     1,585     4,606  8,326
-``u_rx_front``             3,961     452       3,066  7,479
-``u_fabric_port``          1,493     1,297     4,312  7,102
-``u_translate``            1,539     515       1,622  3,676
-``u_tx_fifo``              1,816     353       1,067  3,236
-``u_merge_ecc``            570       149       1,165  1,884
-``u_config_regs``          623       203       1,025  1,851
-SRAM wrappers (8)          0         528       732    1,260
+``u_dma_engine``           11,204    6,217     29,124 46,545
+``u_tx_packet``            5,108     1,775     8,794  15,677
+``u_rx_packet``            6,281     1,601     7,590  15,472
+``u_memory_port``          2,135     1,623     4,629  8,387
+``u_rx_front``             4,014     508       3,431  7,953
+``u_fabric_port``          1,493     1,289     4,233  7,015
+``u_translate``            1,542     501       1,623  3,666
+``u_tx_fifo``              1,816     352       1,071  3,239
+``u_merge_ecc``            570       145       1,328  2,043
+``u_config_regs``          623       231       1,016  1,870
+SRAM wrappers (8)          0         421       762    1,183
 ``u_core_reset_sync``, top 2         1         17     20
-total                      34,698    14,783    63,320 112,801
+total                      34,788    14,664    63,618 113,070
 ========================== ========= ========= ====== =======
 
 The table is generated by ``make unit-size`` (scripts/unit_size.py) from the
-build of ``release_1_0``.
+build of ``repairs``.
 
 The flops of ASAP7 that we use have an inverted output only, and synthesis
 keeps the polarity of every register so that the equivalence check can pair
-it with the RTL. Of the 20,853 inverters, 14,783 sit straight behind a
-register. The registers and these inverters alone come to 49,481 cells,
+it with the RTL. Of the 20,843 inverters, 14,664 sit straight behind a
+register. The registers and these inverters alone come to 49,452 cells,
 about the whole planned count. ``u_dma_engine`` holds a third of the
 registers. The wrappers hold no logic, so their row gives the gates that
 drive mainly the macros' inputs.
@@ -476,33 +489,33 @@ Final layout
 ~~~~~~~~~~~~
 
 The floorplan stage swaps every chained register for a scan flop, and the
-layout of ``release_1_0`` adds 23,854 cells to synthesis. The ECO stage
-changed no cell of it. The cells of its final netlist
+layout of ``repairs`` adds 26,575 cells to synthesis. The ECO stage's DEF
+holds the same 139,645 standard cells. The cells of its final netlist
 (``build/flow/final/hds_slice.v``), grouped by the names that the flow gives
 them:
 
 ================================================== =======
 Cells                                              Count
 ================================================== =======
-scan flops                                         34,686
+scan flops                                         34,776
 reset synchronizer flops                           12
 clock gates                                        456
-other gates from synthesis (20,101 inverters)      75,709
-gates remapped by setup repair                     1,334
-buffers and inverters of timing and slew repair    9,016
-hold buffers                                       11,563
-clock tree, SRAM clock and ``tx_clk`` root buffers 2,344
+other gates from synthesis (19,906 inverters)      75,395
+gates remapped by setup repair                     1,998
+buffers and inverters of timing and slew repair    9,992
+hold buffers                                       13,067
+clock tree, SRAM clock and ``tx_clk`` root buffers 2,413
 port buffers (820 input, 688 output)               1,508
-scan output and ``scan_mode`` buffers, tie cells   27
-total                                              136,655
+scan output and ``scan_mode`` buffers, tie cells   28
+total                                              139,645
 ================================================== =======
 
 The table is generated by ``make unit-size`` (scripts/unit_size.py) from the
-build of ``release_1_0``. A cell whose name fits no group stops the script
+build of ``repairs``. A cell whose name fits no group stops the script
 with an error (tests/cases/checks/unit_size_unknown.v).
 
-Against synthesis, 1,938 of its gates were removed or replaced during
-repair. Hold repair, at 11,563 buffers, is the largest addition. Its
+Against synthesis, 2,431 of its gates were removed or replaced during
+repair. Hold repair, at 13,067 buffers, is the largest addition. Its
 history is in runs/route_scan_order.rst and runs/hold_correlation.rst.
 
 Hand-off set
@@ -536,11 +549,17 @@ Gray-bus report   yes       one line for each Gray pointer bus with its bits,
                             from the final layout
 ================= ========= ===================================================
 
-The set comes from the layout ``release_1_0``, the flow of ``closure`` on
-the RTL with the fix of review row T6, and is release 1.0: its release
-run gave SIGNOFF PASS (runs/release_1_0.rst). The project's own checks of
-the set pass on it
-(below), and the status table of the README says what is open.
+The set comes from the layout ``repairs``. It differs from
+``release_1_0``, the layout of release 1.0, by the RTL repairs of eight
+functional faults, a deskew that judges skew at the pins, a short ``tx_clk``
+tree and TX outputs timed in the window after ``tx_clk`` at the pin. Sign-off of
+``repairs`` has so far run its size, placement, routing, parasitics,
+corners, slack, electrical and power checks, which pass (setup slack
+80.8 ps, hold slack 8.2 ps). The other checks, among them the testbench,
+equivalence, ``ir``, DRC, LVS and ``rebuilt``, are left to the whole
+sign-off run that follows. The project's own checks of the set pass on it,
+apart from the constraints check, which has not yet run (below). The status
+table of the README says what is open.
 
 Committed views
 ~~~~~~~~~~~~~~~
@@ -558,7 +577,7 @@ built. They must be equal, except that Liberty figures may differ by 1% or
 views into ``handoff/`` in the same commit.
 
 The Gray-bus report names its run and its layout. The run is that of the
-committed views (``release_1_0``, the default of ``RUN_NAME`` in
+committed views (``repairs``, the default of ``RUN_NAME`` in
 ``mk/handoff_checks.mk``, which moves with them) unless
 ``make handoff RUN_NAME=...`` gives another. The layout is named by the first 12 digits of the SHA-256 of the
 DEF and SPEF that the report read. We left out the commit hash, because the
@@ -617,21 +636,23 @@ view with one planted fault, which it must reject.
 The check compares the setup arc of each reset pin with the same clocked
 check in flat timing.
 
-Results on ``release_1_0``, against the sign-off slack of the same
-layout (runs/release_1_0.rst):
+Results on ``repairs``. Each planted fault was rejected. The constraints
+check has not yet run on ``repairs``, and the figures in its row are of
+``release_1_0`` (runs/release_1_0.rst).
 
-================= =================================================== ========
+================= =================================================== ==========
 Check             Result                                              Run time
-================= =================================================== ========
-model, slow       passes, every group within 5.0 ps, the largest      38 s
-                  difference 0.7 ps
-model, fast       passes, every group within 5.0 ps, the largest      40 s
-                  difference 0.5 ps
-abstract          passes: pins, size, the M9 supply pins, and M1 to   4 s
-                  M7 blocked everywhere but the keep-out, which is
-                  open
-constraints       passes, all eight slacks equal to sign-off's        15 min
-================= =================================================== ========
+================= =================================================== ==========
+model, slow       passes, every group within 5.0 ps, the largest      12 s model,
+                  difference 4.9 ps (a hold pin of ``fab_req_cmd``)   4 s flat
+model, fast       passes, every group within 5.0 ps, the largest      12 s model,
+                  difference 0.3 ps                                   5 s flat
+abstract          passes: 1,552 pins, size, 21 VDD and 21 VSS         not logged
+                  supply pins on M9, and M1 to M7 blocked everywhere
+                  but the keep-out, which is open
+constraints       on ``release_1_0``, passes, all eight slacks equal  15 min
+                  to sign-off's
+================= =================================================== ==========
 
 Worst slacks of the hand-off constraints of ``closure`` against its
 sign-off (ps), at each step that the check took to pass. "Before" is the
