@@ -39,6 +39,10 @@ closure          ECO, GDS,     +46.3      0        +8.2    0          0        1
                  extracted     (core_clk)          (fast)             (router)
 release_1_0      ECO, GDS,     +65.4      0        +7.6    0          0        136,655  23,377     release_1_0
                  extracted     (core_clk)          (fast)             (router)
+repairs_first    ECO, GDS,     +26.2      0        +7.3    0          0        140,613  23,772     repairs
+                 extracted     (core_clk)          (fast)             (router)
+repairs          ECO, GDS,     +69.1      0        +8.7    0          0        139,645  23,714     repairs
+                 extracted     (core_clk)          (fast)             (router)
 ================ ============= ========== ======== ======= ========== ======== ======== ========== ================
 
 The core is 266.328 x 241.92 um (64,430 um2) from ``place_repair`` on, and
@@ -98,3 +102,13 @@ routing with no violation. Its first release run passed every sign-off
 check but the four that wait for the audit of the functional constraints,
 which ran out of time, and the record check (runs/release_run_1.rst). The
 second, at patience 6, gave SIGNOFF PASS (runs/release_1_0.rst).
+
+``repairs_first`` is the layout of commit ``0a35432``: the eight
+functional repairs after release 1.0, the TX outputs in their 50 to 400 ps
+window with a short TX tree, and the deskew range counted in the store.
+Its ECO stage added 7 hold cells. The whole sign-off run on it passed every
+check but the bench (the deskew boundary), the rebuilt views and the record,
+with the goal ``bench_line_cycles`` open. ``repairs`` judges the deskew
+range at the pins and holds victim writes with one mark per read slot,
+which brings the starting utilization back to 48.34%. Its ECO stage found
+nothing to change. Both are in runs/repairs.rst.

@@ -11,133 +11,128 @@ through four windows with a translation cache, and every 64-bit word carries
 
 ![routed layout](runs/hds_slice_routed.png)
 
-## Status: release 1.0
+## Status: repairs after release 1.0, whole sign-off run pending
 
-Release 1.0 is commit 2219068, with the layout `release_1_0`: the flow of
-`closure` (runs/closure.rst) on the RTL with the fix of review row T6. From
-a clean checkout with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt every stage to the GDS and the hand-off
-set, ran `signoff run --release` on that build, and ran the project's own
-checks on it (runs/release_1_0.rst). Its verdicts:
+Release 1.0 (commit 2219068, layout `release_1_0`) was signed off with
+SIGNOFF PASS by a release run (runs/release_1_0.rst). Since then eight
+functional faults have been mended in the RTL, the TX outputs are timed in
+the 50 to 400 ps window after `tx_clk` that the documents promise, and the
+workload's `line_cycles` is measured at the link. The new layout is
+`repairs`, commit e9f5471 (runs/repairs.rst). It is not signed off: its
+whole sign-off run had not finished when this was written, and the goal
+`bench_line_cycles` stands open in signoff/pending, since 4 core cycles a
+line cannot be met at the link.
 
-    SIGNOFF PASS hds_slice: 31 passed; not applicable: frozen, antenna, levels
-    signoff: every step passed
-
-Every committed hand-off view was rebuilt equal to the built one, the six
-planted faults were caught, and all 13 steps of the project's own checks
-passed. signoff/pending holds no row. The commits after 2219068 add `make
-unit-size`, which generates the size tables of the integration notes, and
-the release record. None changes the RTL, the constraints, the flow or the
-hand-off views. The first release run, of 2a182dd, failed only because the
-sign-off command's constraints audit ran out of time at patience 3
-(runs/release_run_1.rst).
-
-The figures below come from the release run of 2219068 unless the table
-names another source.
+The figures below are of `repairs` unless the table names another source.
+The sign-off checks size, placement, slack, power, routing, parasitics,
+corners and electrical ran on it, and all of the project's own layout
+checks. The other sign-off checks ran in the whole run on
+`repairs_first`, the layout of commit 0a35432, which has the same
+constraints, the eight repairs and an earlier deskew and victim hold:
+`SIGNOFF FAIL hds_slice: 27 passed; failed: bench, rebuilt, record; open:
+goals`. The bench failed there on the deskew boundary that `repairs`
+mends, `rebuilt` because that layout's views were not committed, and
+`record` because its figures were not recorded.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on RTL, eleven runs | pass | 11 of 11 runs (19 of 19 items) | sign-off bench |
-| Bench on the synthesized and final netlists | pass | pass (22 of 22 items) | sign-off gatesim |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 19 of 20 | sign-off mutants |
-| Coverage, lines and branches | 90% | 100% (2,285 lines) and 99.7% | sign-off coverage |
-| `FIGURE line_cycles` | at most 4.0 | 2.00 | workload run |
+| Bench on RTL, twelve runs | pass | 12 of 12 runs | `make bench` |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 items, on `repairs_first` | sign-off gatesim |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 on `repairs_first` (109 survives) | sign-off mutants |
+| Coverage, lines and branches | 90% | 99.87% and 99.65% on `repairs_first` | sign-off coverage |
+| `FIGURE line_cycles`, core cycles a 64-byte line at the link, slower direction | at most 4.0 | **missed: 5.35** (DMA read completions out; DMA writes in 4.49). The link carries a line in 4 words, 4.25 core cycles before headers, and a completion line needs 5 words, 5.31 | workload run, signoff/pending |
 | `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
 | `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.33 | workload run |
-| Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass (6 and 7 items) | sign-off equiv, rtl |
-| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | pass: 41 exceptions, 7,305 excepted of 144,250 timed endpoints | sign-off clocks, sdc, constrained, exceptions |
-| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +72.0 ps (core_clk, func, SS), hold +6.2 ps (func and shift, FF) | sign-off slack |
-| Static IR drop per rail | 3% | pass: 2.36% VDD, 2.21% VSS (16.5 and 15.5 mV at 0.7 V, TT) | sign-off ir |
-| Power on the workload | not judged | 88.0 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
-| Clock skew / insertion, core_clk | 80 / 350 ps | 49.5 / 301.7 ps (SS), 37.0 / 202.5 ps (FF) | `make clock-report` |
-| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.7 to 13.3 / 132.4 to 309.8 ps (SS) | `make clock-report` |
-| Gray buses: worst bit / widest spread | 600 / 100 ps | 114.5 / 24.2 ps, 10 of 10 buses pass | `make gray-bus` |
-| SLVT share | at most 35% | 5.1% | `make slvt-share` |
-| Starting utilization | 48% | 48.19% (the outline is that of the RTL freeze) | `make check-floorplan` |
-| Floorplan and scan targets, placed and routed | pass | pass on both; the bad floorplan and the bad routed layout fail | `make check-floorplan`, `check-floorplan-routed` |
-| Keep-out free on M1 to M9 | nothing in it | nothing in it, and none of the abstract's obstructions | `make check-floorplan-routed`, `check-abstract` |
-| Scan shift through 16 chains | pass | 34,686 flops shift in every chain | `make scan-shift` |
+| Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass on `repairs_first` | sign-off equiv, rtl |
+| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | pass on `repairs_first`: 41 exceptions, 7,353 excepted of 145,053 timed endpoints | sign-off clocks, sdc, constrained, exceptions |
+| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +80.8 ps (core_clk, func, SS), hold +8.2 ps (FF) | sign-off slack |
+| TX outputs after `tx_clk` at the pin | 50 to 400 ps | timed as `-max 600`, `-min -50`; slowest pin about 288 ps at SS | sign-off slack, flow |
+| Static IR drop per rail | 3% | 2.40% VDD, 2.23% VSS on `repairs_first` (89.2 mW there as on `repairs`) | sign-off ir |
+| Power on the workload | not judged | 89.2 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
+| Clock skew / insertion, core_clk | 80 / 350 ps | 54.7 / 330.6 ps (SS), 44.9 / 226.6 ps (FF) | `make clock-report` |
+| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.4 to 12.7 / 131.7 to 146.5 ps (SS) | `make clock-report` |
+| Gray buses: worst bit / widest spread | 600 / 100 ps | 118.5 / 15.4 ps, 10 of 10 buses pass | `make gray-bus` |
+| SLVT share | at most 35% | 7.8% | `make slvt-share` |
+| Starting utilization | 48% | 48.34% (the outline is that of the RTL freeze) | `make check-floorplan` |
+| Floorplan and scan targets, placed and routed | pass | pass on both | `make check-floorplan`, `check-floorplan-routed` |
+| Scan shift through 16 chains | pass | 34,776 flops shift in every chain | `make scan-shift` |
 | Control outputs after reset, four-state | no X | none unknown, RTL and final netlist | `make reset-x` |
-| Hand-off models and constraints against flat timing | 5 ps and 1 ps | models within 0.7 ps (SS) and 0.5 ps (FF); the eight worst slacks of the hand-off SDCs equal to sign-off's | `make check-timing-model`, `check-handoff-sdc` |
-| Global-route overflow, router violations | 0 | 0 and 0 (925 global-route edges over the adjusted capacity, all with free tracks) | flow logs of `release_1_0` |
-| DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows (98,399 markers in 14 rules that stock blocks break too); LVS pass (metal traced to the pins, the kit has no LVS deck); router check 0; no antenna rules in the kit | sign-off drc, lvs, routing |
+| Hand-off models against flat timing | 5 ps | 4.9 ps (SS, a hold pin of `fab_req_cmd`) and 0.3 ps (FF) | `make check-timing-model` |
+| Hand-off constraints against sign-off, eight worst slacks | 1 ps | equal on `repairs_first` | `make check-handoff-sdc` |
+| Global-route overflow, router violations | 0 | 0 and 0 (864 global-route edges over the adjusted capacity, all with free tracks) | flow logs of `repairs` |
+| DRC, LVS, routing, antennas | clean | routing pass on `repairs`; DRC (140 of 700 windows) and LVS (metal trace) pass on `repairs_first`; no antenna rules in the kit | sign-off drc, lvs, routing |
 | Die area | 66,640 to 66,650 um2 | 66,644 | sign-off goals |
-| Synthesized cells | at most 1.5 x 100,000 | 112,801 | sign-off size |
-| Instances, planned about 50,000 | estimate | 136,655 placed without fill and taps | `make cell-count` |
+| Synthesized cells | at most 1.5 x 100,000 | 113,070 | sign-off size |
+| Instances, planned about 50,000 | estimate | 139,645 placed without fill and taps | `make cell-count` |
 
 The design is flat, so no timing script across levels is needed; the
 sign-off slack check times the whole block.
 
-Against `closure`, the last layout before the T6 fix, setup slack rose from
-+49.9 to +72.0 ps (func, SS; the worst path is now the memory read check)
-and fast hold from +5.0 to +6.2 ps. core_clk skew grew from 41.0 to 49.5
-ps and its insertion fell from 303.4 to 301.7 ps at SS. The Gray buses
-improved (worst bit 123.6 to 114.5 ps, widest spread 27.7 to 24.2 ps); the
-SLVT share rose from 3.9 to 5.1%. The fix adds 1,480 cells in synthesis and
-812 in the layout, which starts at 48.19% in place of 48.02%.
-
 Closed:
 
-* Release 1.0, commit 2219068, signed off by a release run from a clean
-  checkout (runs/release_1_0.rst).
+* The eight functional repairs after release 1.0, each with a check in the
+  `port_rules` run that fails on the RTL of release 1.0 ("Repairs after
+  release 1.0" in runs/repairs.rst): PIO_RD length from unchecked data,
+  the deskew range, words skipped after a dropped read, DMA read
+  completions behind PIO writes, write-back of dirty probe data, victim
+  writes against earlier reads, completions from before a link-down, and
+  framing after a TX reset.
+* The TX output window of the documents, with a short TX tree and a test
+  clock of its own on `tx_clk` in scan shift.
+* `line_cycles` measured at the link, in both directions.
 * The specification, the review table, the protocol models (both pass) and
   the reference model.
 * The full RTL at `EB_DEPTH` 12, chosen as the allowed depth nearest the
   planned instance count ("Host data slice specification", Outline), frozen
-  with its outline, and the five changes listed under Changes since the RTL
+  with its outline, and the changes listed under Changes since the RTL
   freeze.
-* The top-level testbench with eleven runs, run in CI with its mutants and
-  coverage, and the RX front-end unit bench at four depths. The workload
-  run fails when the queued PIO burst or the PIO stream at the link rate is
-  slower than the specification states. The `ecc` run sends poisoned words
-  through fills, DMA reads and fills that race a DMA write's merge; the
-  fabric model fails a run on any cycle in which `fab_req` holds a FILL,
-  PIO_RD or PIO_WR beat while a victim slot is free; `pio_stress` drives
-  full-rate PIO write bursts against DMA traffic at the link rate.
+* The top-level testbench with twelve runs, run in CI with its mutants and
+  coverage, and the RX front-end unit bench at four depths.
 * Constraints for both modes, scan insertion, clock trees, routing, the ECO
   stage after routing, the routed layout with its GDS, the hand-off views
-  (`make handoff`) and `make signoff`.
+  (`make handoff`, committed small views in handoff/) and `make signoff`.
 * The reference PLL's keep-out is free on every layer, and the abstract
   leaves it open (runs/route_keepout.rst).
-* Hold margins at their cause: the flow was compared with sign-off endpoint
-  by endpoint, and the port margin moved from the registers' clock pins to
-  the paths from the data inputs (runs/hold_correlation.rst).
 * The project's own checks, each of which fails on its bad input.
-* The hand-off set's small views are committed in handoff/ and held equal
-  to the built ones by sign-off's rebuilt check. The timing models, the
-  abstract and the constraints are held to the block by checks of our own.
-  The hand-off SPEF is the open extractor's, equal to sign-off's, and the
-  SDCs come one for each mode and corner ("Host data slice integration
-  notes", Flat timing of the block).
 * Six faults special to this block, each planted by sign-off in a copy of
   the project and caught by a check (tests/faults/), all six in the
-  release run.
+  release run of release 1.0.
 
 Open:
 
-* The sign-off command's audit of the constraints runs on one thread and
-  took 4 h 36 min of the release run's 5 h 22 min in the command, so a
-  release run takes about six and a half hours on this machine.
-* The queued PIO burst of the workload takes 9.00 core cycles a line. The
-  plan's 8 cycles hold only while the fabric leaves the port a free cycle
-  for every write. A burst at the full rate of `fab_req`, which never
-  back-pressures a PIO write, is bounded by its row writes and then the
-  link rate, 9.25 for its 24 lines ("Host data slice specification",
-  single-port buffers). The bench judges it against that bound.
-* The design is still almost three times the planned instance count:
-  136,655 cells. On `release_1_0`, 11,563 of them are hold buffers, and
-  about 14,800 inverters follow the QN-only scan flops, because synthesis
-  keeps register polarity for the equivalence checks ("Host data slice
-  integration notes", Size, generated by `make unit-size`).
+* The whole sign-off run of `repairs`. Its constraints audit takes about
+  two hours on one thread.
+* `bench_line_cycles` (5.35 against 4.0), listed in signoff/pending. The
+  link's own rate does not allow 4 core cycles a line with headers.
+* The deskew range is exact for lanes in phase at whole-word skews. A skew
+  between `EB_DEPTH - 4` and `EB_DEPTH - 3` words can go either way, and
+  on silicon a skew within about 0.6 words of either limit can be misjudged
+  until a later align set.
+* A FILL whose memory read has not been issued can still be overtaken by
+  a later VICTIM's memory write of its line, the cause of the DMA read
+  fault above, and a fill waiting in a line's chain is treated as younger
+  than a victim that arrives after it. The interface lists no FILL,
+  VICTIM pair. Both were found by reading the RTL, and neither is tested.
+* The order point of a FILL against DMA write lines lies a few cycles
+  after the points that the interface gives (acceptance and translation),
+  so a DMA write line translated within a few cycles of a FILL's acceptance
+  can fall on either side of it. Found by reading the RTL.
+* A non-posted credit of a DMA read returns when its last line is handed
+  to translation, before every line has a read slot as the interface says.
+  Seen in the bench, not yet judged against the credit rules.
+* The queued PIO burst of the workload takes 9.00 core cycles a line,
+  bounded by its row writes and then the link rate, 9.25 for its 24 lines
+  ("Host data slice specification", single-port buffers).
+* The design is almost three times the planned instance count: 139,645
+  cells, 13,067 of them hold buffers, and about 14,700 inverters follow
+  the QN-only scan flops ("Host data slice integration notes", Size).
 * A poisoned word with one further flipped bit is still miscorrected in 16
-  of 72 positions with the all-ones pattern, the fewest of any pattern
-  ("Host data slice interface", ECC).
+  of 72 positions with the all-ones pattern ("Host data slice
+  interface", ECC).
 * Control mutant 109 (`drop_read_line` never set at a link-down) survives.
-  It is argued equivalent at the ports, from the cycles at which the engine
-  drops the same lines, and 200 runs with equal port traces (review row
-  T5). This is an argument and a test, not a proof.
-* The ECO stage routes every net again when its incremental route leaves
-  violations. On `closure` and `release_1_0` it changed nothing.
+  It is argued equivalent at the ports, now also for read lines that wait
+  for a read slot across a link-down (review row T5). This is an argument
+  and a test, not a proof.
 * The VDD bump pad at (127.16, 227.16) reaches about 5 um over the
   keep-out's south-west corner. No feed point lies in the keep-out.
 * The SRAMs have only typical timing (derated by 10%) and no layout, and
@@ -147,6 +142,9 @@ Open:
   is left out.
 * DRC runs on the windows that sign-off draws (140 of 700), and the kit has no
   LVS deck, so LVS traces metal to the pins only.
+
+No ECO script or patch of release 1.0 is left outside the flow: the ECO
+stage (flow/eco.tcl) runs in every layout.
 
 ## Specification
 
@@ -180,6 +178,10 @@ by a review finding (doc/design_review.rst, T1 to T4 and T6):
   `races`, `link_down`, `dirty_pio`, `credits_full` and `workload`
   (commit 5f6d6fa).
 
+After release 1.0 the RTL took the eight repairs of runs/repairs.rst, the
+deskew range judged at the pins from each elastic buffer's fill, and a
+victim hold with one mark per read slot (commits 8f0656c to 16a55af).
+
 ## Building and testing
 
 The test command, which CI runs:
@@ -201,11 +203,12 @@ constraints of the hand-off set held to the block), and prints one line a
 step. It passes only on SIGNOFF PASS with every check
 passing. `make signoff SIGNOFF_FLAGS=--release` makes it a release run,
 which also plants the slow faults, and `make release-record` then writes
-the generated part of the release record from its results. The whole
-sign-off run on `closure` took 2 h 38 min with eight cores, most of it in
-the audit of the constraints. The release run of 2219068 took 48 min for
-the layout and 5 h 22 min for the sign-off command, 4 h 36 min of it in
-the audit. The checks that read only the layout run beside the command.
+the generated part of the release record from its results, and
+`SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv for
+the record check of later runs. The whole run on `repairs_first` took
+24 min for the layout and hand-off views, 2 h 2 min in the command with
+eight jobs (its single-thread audit of the constraints ended 1 h 57 min
+in), and 8 min for the hand-off SDC checks after it. The checks that read only the layout run beside the command.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
