@@ -99,12 +99,27 @@ timing (a hold pin of ``fab_req_cmd``), against 0.7 ps before, inside the
 capacity, all with free tracks, detailed routing with no violation, and the
 ECO stage found nothing to change.
 
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit ``e9f5471``, in the
+build of ``repairs``, 22:58 to 01:18::
+
+  SIGNOFF OPEN hds_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+Only the goal ``bench_line_cycles`` (5.35 against 4.0, in signoff/pending)
+is open. All 13 project checks passed beside and after the command. IR
+drop is 2.40% on VDD and 2.24% on VSS, the constraints audit passed with 41
+exceptions covering 7,557 of 144,609 timed endpoints, and the run wrote its
+figures to runs/signoff.csv. Mutants caught 28 of 30 and 19 of 20: besides
+control mutant 109, mutants 6 and 13 survive, both in the logic that judges
+the deskew range at the pins, and no run yet reaches them.
+
 Not checked here
 ----------------
 
-The whole sign-off run of ``repairs`` is recorded in runs/runs.rst when it
-has finished. The boundary of the deskew range is exact only for lanes in
-phase at whole-word skews. A skew between ``EB_DEPTH - 4`` and
-``EB_DEPTH - 3`` words can go either way, and on silicon the lanes' clock
-insertion and pointer flight can misjudge a skew within about 0.6 words of
-either limit until a later align set.
+The boundary of the deskew range is exact only for lanes in phase at
+whole-word skews. A skew between ``EB_DEPTH - 4`` and ``EB_DEPTH - 3``
+words can go either way, and on silicon the lanes' clock insertion and
+pointer flight can misjudge a skew within about 0.6 words of either limit
+until a later align set. The slow fault of a release run was not planted.

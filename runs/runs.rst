@@ -111,4 +111,5 @@ check but the bench (the deskew boundary), the rebuilt views and the record,
 with the goal ``bench_line_cycles`` open. ``repairs`` judges the deskew
 range at the pins and holds victim writes with one mark per read slot,
 which brings the starting utilization back to 48.34%. Its ECO stage found
-nothing to change. Both are in runs/repairs.rst.
+nothing to change, and its whole sign-off run gave SIGNOFF OPEN with only
+that goal open. Both are in runs/repairs.rst.

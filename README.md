@@ -11,43 +11,43 @@ through four windows with a translation cache, and every 64-bit word carries
 
 ![routed layout](runs/hds_slice_routed.png)
 
-## Status: repairs after release 1.0, whole sign-off run pending
+## Status: repairs after release 1.0, open on one goal
 
 Release 1.0 (commit 2219068, layout `release_1_0`) was signed off with
 SIGNOFF PASS by a release run (runs/release_1_0.rst). Since then eight
 functional faults have been mended in the RTL, the TX outputs are timed in
 the 50 to 400 ps window after `tx_clk` that the documents promise, and the
 workload's `line_cycles` is measured at the link. The new layout is
-`repairs`, commit e9f5471 (runs/repairs.rst). It is not signed off: its
-whole sign-off run had not finished when this was written, and the goal
-`bench_line_cycles` stands open in signoff/pending, since 4 core cycles a
-line cannot be met at the link.
+`repairs`, commit e9f5471 (runs/repairs.rst). `make signoff
+SIGNOFF_FLAGS=--record` on that commit, in a build made from it, gave:
 
-The figures below are of `repairs` unless the table names another source.
-The sign-off checks size, placement, slack, power, routing, parasitics,
-corners and electrical ran on it, and all of the project's own layout
-checks. The other sign-off checks ran in the whole run on
-`repairs_first`, the layout of commit 0a35432, which has the same
-constraints, the eight repairs and an earlier deskew and victim hold:
-`SIGNOFF FAIL hds_slice: 27 passed; failed: bench, rebuilt, record; open:
-goals`. The bench failed there on the deskew boundary that `repairs`
-mends, `rebuilt` because that layout's views were not committed, and
-`record` because its figures were not recorded.
+    SIGNOFF OPEN hds_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+It is not signed off, because the goal `bench_line_cycles` stands open in
+signoff/pending: 4 core cycles a line cannot be met at the link. The run
+wrote its figures to runs/signoff.csv (`--record`), so its own record
+check had nothing to compare. It was not a release run, so the slow
+fault was not planted (5 of 5 faults caught).
+
+`make signoff` then ends with "not signed off", because only SIGNOFF PASS
+passes. Every other step passed: the layout, and the 13 project checks
+beside and after the command. The figures below come from that run and the
+project's checks on `repairs`, unless the table names another source.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Bench on RTL, twelve runs | pass | 12 of 12 runs | `make bench` |
-| Bench on the synthesized and final netlists | pass | pass, 24 of 24 items, on `repairs_first` | sign-off gatesim |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30 and 19 of 20 on `repairs_first` (109 survives) | sign-off mutants |
-| Coverage, lines and branches | 90% | 99.87% and 99.65% on `repairs_first` | sign-off coverage |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 items | sign-off gatesim |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 (one more equivalent) and 19 of 20; survivors 6, 13 and 109 | sign-off mutants |
+| Coverage, lines and branches | 90% | 99.87% (2,341 lines) and 99.66% | sign-off coverage |
 | `FIGURE line_cycles`, core cycles a 64-byte line at the link, slower direction | at most 4.0 | **missed: 5.35** (DMA read completions out; DMA writes in 4.49). The link carries a line in 4 words, 4.25 core cycles before headers, and a completion line needs 5 words, 5.31 | workload run, signoff/pending |
 | `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
 | `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.33 | workload run |
-| Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass on `repairs_first` | sign-off equiv, rtl |
-| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | pass on `repairs_first`: 41 exceptions, 7,353 excepted of 145,053 timed endpoints | sign-off clocks, sdc, constrained, exceptions |
+| Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass | sign-off equiv, rtl |
+| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | pass: 41 exceptions, 7,557 excepted of 144,609 timed endpoints | sign-off clocks, sdc, constrained, exceptions |
 | Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +80.8 ps (core_clk, func, SS), hold +8.2 ps (FF) | sign-off slack |
 | TX outputs after `tx_clk` at the pin | 50 to 400 ps | timed as `-max 600`, `-min -50`; slowest pin about 288 ps at SS | sign-off slack, flow |
-| Static IR drop per rail | 3% | 2.40% VDD, 2.23% VSS on `repairs_first` (89.2 mW there as on `repairs`) | sign-off ir |
+| Static IR drop per rail | 3% | 2.40% VDD, 2.24% VSS (16.8 and 15.7 mV) | sign-off ir |
 | Power on the workload | not judged | 89.2 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
 | Clock skew / insertion, core_clk | 80 / 350 ps | 54.7 / 330.6 ps (SS), 44.9 / 226.6 ps (FF) | `make clock-report` |
 | Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.4 to 12.7 / 131.7 to 146.5 ps (SS) | `make clock-report` |
@@ -58,9 +58,9 @@ mends, `rebuilt` because that layout's views were not committed, and
 | Scan shift through 16 chains | pass | 34,776 flops shift in every chain | `make scan-shift` |
 | Control outputs after reset, four-state | no X | none unknown, RTL and final netlist | `make reset-x` |
 | Hand-off models against flat timing | 5 ps | 4.9 ps (SS, a hold pin of `fab_req_cmd`) and 0.3 ps (FF) | `make check-timing-model` |
-| Hand-off constraints against sign-off, eight worst slacks | 1 ps | equal on `repairs_first` | `make check-handoff-sdc` |
+| Hand-off constraints against sign-off, eight worst slacks | 1 ps | equal | `make check-handoff-sdc` |
 | Global-route overflow, router violations | 0 | 0 and 0 (864 global-route edges over the adjusted capacity, all with free tracks) | flow logs of `repairs` |
-| DRC, LVS, routing, antennas | clean | routing pass on `repairs`; DRC (140 of 700 windows) and LVS (metal trace) pass on `repairs_first`; no antenna rules in the kit | sign-off drc, lvs, routing |
+| DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows; LVS pass (metal traced to the pins, the kit has no LVS deck); routing pass; no antenna rules in the kit | sign-off drc, lvs, routing |
 | Die area | 66,640 to 66,650 um2 | 66,644 | sign-off goals |
 | Synthesized cells | at most 1.5 x 100,000 | 113,070 | sign-off size |
 | Instances, planned about 50,000 | estimate | 139,645 placed without fill and taps | `make cell-count` |
@@ -100,8 +100,10 @@ Closed:
 
 Open:
 
-* The whole sign-off run of `repairs`. Its constraints audit takes about
-  two hours on one thread.
+* Mutants 6 and 13 survive. Both sit in the logic that judges the deskew
+  range at the pins (`align_hold` of `lane_rx` in lane 2, and bit 3 of the
+  fill step of lane 1's elastic buffer), and no run yet reaches them.
+  They need better tests.
 * `bench_line_cycles` (5.35 against 4.0), listed in signoff/pending. The
   link's own rate does not allow 4 core cycles a line with headers.
 * The deskew range is exact for lanes in phase at whole-word skews. A skew
@@ -205,10 +207,11 @@ passing. `make signoff SIGNOFF_FLAGS=--release` makes it a release run,
 which also plants the slow faults, and `make release-record` then writes
 the generated part of the release record from its results, and
 `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv for
-the record check of later runs. The whole run on `repairs_first` took
-24 min for the layout and hand-off views, 2 h 2 min in the command with
-eight jobs (its single-thread audit of the constraints ended 1 h 57 min
-in), and 8 min for the hand-off SDC checks after it. The checks that read only the layout run beside the command.
+the record check of later runs. The run on `repairs` took 2 h 13 min in
+the command with eight jobs (its single-thread audit of the constraints
+ended 2 h 4 min in), and 7 min for the hand-off SDC checks after it, on a
+build whose layout was already up to date. From an empty build the layout
+and hand-off views add about 25 min. The checks that read only the layout run beside the command.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
