@@ -281,8 +281,9 @@ and replace the receiver's own. Without it they are increments.
   slice then sends no PIO until the partner's next CREDIT with ``init``.
 * A posted credit returns when its write slot is freed (the line's memory
   write is issued, or the line is dropped). A non-posted credit returns when
-  its request leaves the request queue (every line of a DMA read has a read
-  slot, or a configuration request has been completed).
+  its request leaves the request queue (the last line of a DMA read has been
+  taken from the queue toward translation, or a configuration request has
+  been completed).
 * A CREDIT without ``init`` is sent when at least 4 posted credits or 1
   non-posted credit are waiting to be returned, or when any credit has waited
   32 core cycles.

@@ -119,9 +119,6 @@ Open:
   after the points that the interface gives (acceptance and translation),
   so a DMA write line translated within a few cycles of a FILL's acceptance
   can fall on either side of it. Found by reading the RTL.
-* A non-posted credit of a DMA read returns when its last line is handed
-  to translation, before every line has a read slot as the interface says.
-  Seen in the bench, not yet judged against the credit rules.
 * The queued PIO burst of the workload takes 9.00 core cycles a line,
   bounded by its row writes and then the link rate, 9.25 for its 24 lines
   ("Host data slice specification", single-port buffers).
