@@ -95,11 +95,22 @@ module elastic_buffer
   );
 
   // READ POINTER
-  // An empty buffer at a strobe reads nothing, which adds a skip.
+  // An empty buffer at a strobe reads nothing, which adds a skip. A marked
+  // SKIP word read on a strobe is made up in the next cycle without a strobe,
+  // which reads one more word and so drops the skip.
   logic empty;
+  logic drop_due;
 
   assign empty = read_gray == write_gray_sync;
-  assign read_valid = strobe && !stopped && !empty;
+  assign read_valid = (strobe || drop_due) && !stopped && !empty;
+
+  always_ff @(posedge core_clk) begin
+    if (clear || !strobe) begin
+      drop_due <= 1'b0;
+    end else if (read_valid && read_entry[ENTRY_DROP]) begin
+      drop_due <= 1'b1;
+    end
+  end
 
   logic [POINTER_BITS-1:0] read_code;
   logic [POINTER_BITS-1:0] read_code_next;

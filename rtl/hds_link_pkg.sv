@@ -7,10 +7,11 @@ package hds_link_pkg;
   localparam logic [31:0] ALIGN_WORD = 32'hF7F7_F7F7;
 
   // ELASTIC BUFFER ENTRY
-  localparam int ENTRY_BITS = 35;
+  localparam int ENTRY_BITS = 36;
   localparam int ENTRY_DATA_WORD = 32;   // datak was 4'b0000
   localparam int ENTRY_SKIP = 33;
   localparam int ENTRY_ALIGN = 34;
+  localparam int ENTRY_DROP = 35;        // SKIP kept by the write side, dropped by the read side
 
   // DESKEW STORE ENTRY (skip words are never stored)
   localparam int STORE_BITS = 34;

@@ -64,7 +64,9 @@ module lane_rx
   assign word_skip = rx_datak == 4'b1111 && rx_data == SKIP_WORD;
   assign word_align = rx_datak == 4'b1111 && rx_data == ALIGN_WORD;
 
-  assign row_entry = {word_align, word_skip, word_data, rx_data};
+  logic late_drop;
+
+  assign row_entry = {late_drop, word_align, word_skip, word_data, rx_data};
 
   // ROW WRITE
   // Every valid word is written into the row under the pointer. A dropped
@@ -84,6 +86,7 @@ module lane_rx
 
   assign take = rx_valid && !stop;
   assign drop = word_skip && fill_high && align_hold == '0;
+  assign late_drop = word_skip && fill_high && align_hold != '0;
   assign advance = take && !drop;
   assign write_row = dropped ? last_row : next_row;
   assign row_write = take ? write_row : '0;
@@ -100,9 +103,11 @@ module lane_rx
   end
 
   // SKIP HOLD
-  // No skip word is dropped in the EB_DEPTH words after an ALIGN. The deskew
-  // counts the words between the lanes' ALIGN words from the write pointers,
-  // and a dropped skip there would be missing from that count.
+  // In the EB_DEPTH words after an ALIGN a skip word is written even when the
+  // fill is high, because the deskew counts the words between the lanes'
+  // ALIGN words from the write pointers. The entry is marked instead, and the
+  // read side drops it. Skip sets may all fall inside the hold, so waiting
+  // for a later one could overrun the buffer.
   always_ff @(posedge rx_clk) begin
     if (clear) begin
       align_hold <= '0;

@@ -14,7 +14,7 @@ module rx_deskew
   // ELASTIC BUFFER READ
   output logic                    strobe,            // 16 of every 17 cycles
   input  logic [3:0]              lane_valid,
-  input  logic [4*ENTRY_BITS-1:0] lane_entry,        // lane N in [35N+34:35N]
+  input  logic [4*ENTRY_BITS-1:0] lane_entry,        // lane N in [36N+35:36N]
   input  logic [4*FILL_BITS-1:0]  lane_fill,         // elastic buffer fill, registered
   input  logic [3:0]              lane_stopped,
 
@@ -119,8 +119,9 @@ module rx_deskew
   // That is the count of its write pointer since the ALIGN, taken on the
   // same core edge for all four lanes. Once every lane holds ALIGN, the
   // spans differ by the skew at the pins whatever the latency of each
-  // buffer. The lanes keep every SKIP word that follows an ALIGN closely, so
-  // none is missing from the count.
+  // buffer. A SKIP word that follows an ALIGN closely is written and counted
+  // even when it is dropped, because the elastic buffer drops it on the read
+  // side.
   //
   // The compare is registered, so an attempt with lanes more than
   // DESKEW_RANGE apart is dropped in the cycle after it aligns. The output
