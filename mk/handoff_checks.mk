@@ -14,7 +14,7 @@ SIGNOFF_REPORT ?= $(SIGNOFF_RUN_DIR)/report.json
 # The Gray-bus report names the run that it was measured on. By default
 # that is the run of the committed hand-off views, so that make signoff
 # rebuilds the committed report unchanged. It moves with those views.
-RUN_NAME ?= repairs
+RUN_NAME ?= skip_drop
 
 .PHONY: check-timing-model check-abstract check-handoff-sdc
 .PHONY: check-timing-model-bad check-abstract-bad check-handoff-sdc-bad
