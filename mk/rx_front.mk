@@ -4,6 +4,8 @@ RX_FRONT_BUILD := $(BUILD)/rx_front
 RX_FRONT_DEPTHS := 12 16 20 24
 RX_FRONT_SEED := 1
 RX_FRONT_WORDS := 2500
+RX_FRONT_HOLD_WORDS := 90000
+RX_FRONT_THREADS ?= 2
 RX_FRONT_RTL := rtl/hds_link_pkg.sv rtl/hds_sync.sv rtl/hds_reset_sync.sv rtl/hds_clock_gate.sv \
   rtl/hds_gray_pointer.sv rtl/hds_fifo_clear.sv rtl/lane_rx.sv rtl/elastic_buffer.sv \
   rtl/rx_deskew.sv rtl/rx_front.sv
@@ -31,8 +33,9 @@ $(RX_FRONT_BUILD)/depth_%/Vrx_front_tb: $(RX_FRONT_RTL) $(RX_FRONT_BENCH) $(RX_F
 
 rx-front-build: $(foreach depth,$(RX_FRONT_DEPTHS),$(RX_FRONT_BUILD)/depth_$(depth)/Vrx_front_tb)
 
-# Every depth must pass, the run with a forced bad pointer must stop on the
-# Gray step check, and the four-state simulator runs the middle depth once.
+# Every depth must pass its rounds and its long run with every skip set just
+# after an ALIGN, the run with a forced bad pointer must stop on the Gray step
+# check, and the four-state simulator runs the middle depth once.
 rx-front: rx-front-build
 	@failed=0; \
 	for depth in $(RX_FRONT_DEPTHS); do \
@@ -46,6 +49,18 @@ rx-front: rx-front-build
 	    failed=$$((failed + 1)); \
 	    printf 'FAIL depth %2s  %s\n' $$depth "$$(grep -m1 -e '^ERROR' -e '%Error' -e 'RX_FRONT FAIL' $$log)"; \
 	  fi; \
+	  log=$(RX_FRONT_BUILD)/depth_$$depth/skips_after_align.log; \
+	  $(RX_FRONT_BUILD)/depth_$$depth/Vrx_front_tb +seed=$(RX_FRONT_SEED) +skips_after_align \
+	    +words=$(RX_FRONT_HOLD_WORDS) > $$log 2>&1; \
+	  occupancy="$$(awk '/^FIGURE occupancy_max/ {print $$3, $$4, $$5, $$6}' $$log)"; \
+	  if grep -q "^RX_FRONT PASS" $$log && ! grep -q -e '^ERROR' -e '%Error' $$log; then \
+	    printf 'PASS depth %2s  skips after align  words %s  occupancy max %s\n' $$depth \
+	      "$$(awk '/^FIGURE words/ {print $$3}' $$log)" "$$occupancy"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf 'FAIL depth %2s  skips after align  occupancy max %s  %s\n' $$depth "$$occupancy" \
+	      "$$(grep -m1 -e '^ERROR' -e '%Error' -e 'RX_FRONT FAIL' $$log)"; \
+	  fi; \
 	done; \
 	log=$(RX_FRONT_BUILD)/depth_16/bad_pointer.log; \
 	$(RX_FRONT_BUILD)/depth_16/Vrx_front_tb +seed=$(RX_FRONT_SEED) +words=500 +bad_pointer > $$log 2>&1; \
@@ -55,7 +70,7 @@ rx-front: rx-front-build
 	  failed=$$((failed + 1)); echo "FAIL bad pointer: the Gray step check did not fire"; \
 	fi; \
 	log=$(RX_FRONT_BUILD)/four_state.log; \
-	if $(RX_FRONT_SIMULATE) rx_front_tb $(RX_FRONT_RTL) $(RX_FRONT_CELLS) $(RX_FRONT_BENCH) \
+	if SIM_THREADS=$(RX_FRONT_THREADS) $(RX_FRONT_SIMULATE) rx_front_tb $(RX_FRONT_RTL) $(RX_FRONT_CELLS) $(RX_FRONT_BENCH) \
 	     -G EB_DEPTH=16 +seed=$(RX_FRONT_SEED) +words=$(RX_FRONT_WORDS) > $$log 2>&1 \
 	   && grep -q "^RX_FRONT PASS" $$log; then \
 	  echo "PASS four-state simulation, depth 16"; \

@@ -15,6 +15,8 @@ module rx_front_tb #(
   localparam int TAIL_SLOTS = 96;
   localparam real LATENCY_LIMIT = 8.0;     // core cycles beyond the lane's own skew
   localparam real DATA_DELAY = 400.0;      // pin data after the lane clock, inside 350 to 450 ps
+  localparam real CORE_PERIOD = 16000.0 / 17.0;   // 17/16 of the link word rate
+  localparam real ROUNDED_CORE_PERIOD = 941.0;
 
   typedef enum logic [1:0] { SLOT_IDLE, SLOT_DATA, SLOT_SKIP, SLOT_ALIGN } slot_kind_t;
 
@@ -68,7 +70,7 @@ module rx_front_tb #(
   );
 
   // ROUND SETTINGS
-  real        core_period = 941.176;      // 17/16 of the link word rate
+  real        core_period = CORE_PERIOD;
   real        lane_period = 1000.0;
   real        lane_offset [4];
   bit         lanes_running = 1'b0;
@@ -79,7 +81,9 @@ module rx_front_tb #(
   int         round_phase;
   bit         round_beyond;               // skew beyond EB_DEPTH - 4, lanes must not align
   bit         round_aligned;
+  bit         round_down;                 // link lost after aligning
   int         traffic_words = 2500;
+  bit         skips_after_align = 1'b0;   // every skip set inside the hold after ALIGN
 
   // SLOT SCHEDULE
   // Every lane sends the same slot sequence, each on its own clock, so a
@@ -104,24 +108,36 @@ module rx_front_tb #(
   int  drops_total [4] = '{0, 0, 0, 0};
   int  adds_total [4] = '{0, 0, 0, 0};
 
+  int errors_shown = 20;
+
   function automatic void fail(string message);
     errors++;
-    if (errors <= 20) begin
+    if (errors <= errors_shown) begin
       $display("ERROR round %0d (ppm %0d skew %0d phase %0d) at %0t: %s",
                round, round_ppm, round_skew, round_phase, $realtime, message);
     end
   endfunction
 
   // CORE CLOCK
+  // Edges are placed at their exact times, so rounding each half period to
+  // the time precision does not shift the rate by a fraction of a ppm.
+  real core_edge_time = 0.0;
+
   initial begin
     forever begin
-      #(core_period / 2.0) core_clk = 1'b1;
-      #(core_period / 2.0) core_clk = 1'b0;
+      core_edge_time += core_period / 2.0;
+      #(core_edge_time - $realtime) core_clk = 1'b1;
+      core_edge_time += core_period / 2.0;
+      #(core_edge_time - $realtime) core_clk = 1'b0;
     end
   end
 
   // LANE SOURCES
   int skips_written [4];
+  int pointer_written [4];                // write pointer steps since its clear
+  int pointer_read [4];                   // read pointer steps since its clear
+  int occupancy_max [4] = '{0, 0, 0, 0};
+  bit overrun_seen [4];
   int earliest_lane = 0;
   int interval_now = 0;
 
@@ -200,7 +216,52 @@ module rx_front_tb #(
       end
       read_gray_last = dut.g_lane[lane].u_elastic_buffer.u_read_sync.data_in;
     end
+
+    // Buffer occupancy from the pointer steps on each side. A write that
+    // takes it past EB_DEPTH lands on a row that has not been read.
+    always @(posedge rx_clk[lane]) begin
+      logic                    clear_before;
+      logic [POINTER_BITS-1:0] gray_before;
+      clear_before = dut.g_lane[lane].u_lane_rx.clear;
+      gray_before = dut.g_lane[lane].write_gray;
+      #1;
+      if (clear_before) begin
+        pointer_written[lane] = 0;
+      end else if (dut.g_lane[lane].write_gray != gray_before) begin
+        pointer_written[lane]++;
+      end
+      check_occupancy(lane, dut.g_lane[lane].u_lane_rx.clear || dut.g_lane[lane].u_elastic_buffer.clear);
+    end
+
+    always @(posedge core_clk) begin
+      logic                    clear_before;
+      logic [POINTER_BITS-1:0] gray_before;
+      clear_before = dut.g_lane[lane].u_elastic_buffer.clear;
+      gray_before = dut.g_lane[lane].u_elastic_buffer.u_read_sync.data_in;
+      #1;
+      if (clear_before) begin
+        pointer_read[lane] = 0;
+      end else if (dut.g_lane[lane].u_elastic_buffer.u_read_sync.data_in != gray_before) begin
+        pointer_read[lane]++;
+      end
+    end
   end
+
+  function automatic void check_occupancy(int lane, bit clearing);
+    int occupancy;
+    if (!checking || clearing) begin
+      return;
+    end
+    occupancy = pointer_written[lane] - pointer_read[lane];
+    if (occupancy > occupancy_max[lane]) begin
+      occupancy_max[lane] = occupancy;
+    end
+    if (occupancy > EB_DEPTH && !overrun_seen[lane]) begin
+      overrun_seen[lane] = 1'b1;
+      fail($sformatf("lane %0d elastic buffer overrun: %0d words written and not read, %0d rows",
+                     lane, occupancy, EB_DEPTH));
+    end
+  endfunction
 
   // SKIP DROPS AND ADDS PER LANE
   // A lane has dropped the skip word of set j when fewer than j + 1 skip
@@ -304,6 +365,10 @@ module rx_front_tb #(
     if (checking && rx_aligned) begin
       round_aligned = 1'b1;
     end
+    if (checking && round_aligned && !rx_aligned && !round_down) begin
+      round_down = 1'b1;
+      fail("link went down after aligning");
+    end
     if (checking && rx_aligned && (rx_lane_down != '0 || rx_align_seen != 4'hF)) begin
       fail($sformatf("lane down %b, align seen %b while aligned", rx_lane_down, rx_align_seen));
     end
@@ -341,6 +406,27 @@ module rx_front_tb #(
     end
   endfunction
 
+  // With skips_after_align, an align set comes every 960 to 1000 slots and
+  // its skip set 1 to 8 slots after it, so every SKIP word arrives inside
+  // the lane's hold after ALIGN. There are no other skip sets.
+  int since_align;
+  int align_spacing;
+  int skip_after;
+
+  function automatic void place_hold_sets();
+    since_align++;
+    if (since_align == skip_after) begin
+      add_slot(SLOT_SKIP);
+      since_align++;
+    end
+    if (since_align >= align_spacing) begin
+      add_slot(SLOT_ALIGN);
+      since_align = 0;
+      align_spacing = $urandom_range(1000, 960);
+      skip_after = $urandom_range(8, 1);
+    end
+  endfunction
+
   // Packets of 1 to 20 words with short idle gaps, a skip set every 200 to
   // 1000 words and a second align set halfway.
   function automatic void build_schedule();
@@ -355,6 +441,11 @@ module rx_front_tb #(
     repeat (SETTLE_SLOTS) add_slot(SLOT_IDLE);
     add_slot(SLOT_ALIGN);
     skip_due = $urandom_range(1000, 200);
+    if (skips_after_align) begin
+      since_align = 0;
+      align_spacing = $urandom_range(1000, 960);
+      skip_after = $urandom_range(8, 1);
+    end
     words = 0;
     while (words < traffic_words) begin
       int length;
@@ -362,6 +453,10 @@ module rx_front_tb #(
       for (int word = 0; word < length; word++) begin
         add_slot(SLOT_DATA);
         words++;
+        if (skips_after_align) begin
+          place_hold_sets();
+          continue;
+        end
         skip_due--;
         if (skip_due == 0) begin
           add_slot(SLOT_SKIP);
@@ -371,7 +466,12 @@ module rx_front_tb #(
           add_slot(SLOT_ALIGN);
         end
       end
-      repeat ($urandom_range(4)) add_slot(SLOT_IDLE);
+      repeat ($urandom_range(4)) begin
+        add_slot(SLOT_IDLE);
+        if (skips_after_align) begin
+          place_hold_sets();
+        end
+      end
     end
     repeat (TAIL_SLOTS) add_slot(SLOT_IDLE);
   endfunction
@@ -387,7 +487,9 @@ module rx_front_tb #(
     round_phase = phase;
     round_beyond = beyond;
     round_aligned = 1'b0;
+    round_down = 1'b0;
     latency_round_max = 0.0;
+    overrun_seen = '{0, 0, 0, 0};
 
     // all domains held in reset, lane clocks stopped
     lanes_running = 1'b0;
@@ -525,6 +627,9 @@ module rx_front_tb #(
   // 941 ps, which puts the slow lanes 488 ppm behind the strobe. The last
   // rounds take skews from EB_DEPTH - 2 to EB_DEPTH + 2, and then exactly
   // EB_DEPTH - 3 at every strobe phase, none of which may align.
+  //
+  // With +skips_after_align one long round at +300 ppm puts every skip set
+  // just after an ALIGN.
   initial begin
     int rounds;
     int beyond_rounds;
@@ -534,7 +639,12 @@ module rx_front_tb #(
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
+    skips_after_align = $test$plusargs("skips_after_align");
+    if (skips_after_align) begin
+      traffic_words = 90000;
+    end
     void'($value$plusargs("words=%d", traffic_words));
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     rounds = SKEW_RANGE + 1 > 17 ? SKEW_RANGE + 1 : 17;
     void'($value$plusargs("rounds=%d", rounds));
     if ($test$plusargs("bad_pointer")) begin
@@ -542,31 +652,40 @@ module rx_front_tb #(
     end
     beyond_rounds = $test$plusargs("bad_pointer") ? 0 : 17;
     time_limit = (2 * rounds + 4 * beyond_rounds + 2) * (traffic_words + 2000) * 1.2 * 1000.0;
+    if (skips_after_align) begin
+      time_limit = (traffic_words + 2000) * 1.2 * 1000.0;
+    end
 
-    foreach (ppm_values[index]) begin
-      for (int step = 0; step < rounds; step++) begin
-        run_round(ppm_values[index], step % (SKEW_RANGE + 1), step % 17, 941.176, 1'b0);
+    if (skips_after_align) begin
+      run_round(300, SKEW_RANGE, 7, CORE_PERIOD, 1'b0);
+    end else begin
+      foreach (ppm_values[index]) begin
+        for (int step = 0; step < rounds; step++) begin
+          run_round(ppm_values[index], step % (SKEW_RANGE + 1), step % 17, CORE_PERIOD, 1'b0);
+        end
+      end
+      if (!$test$plusargs("bad_pointer")) begin
+        run_round(-300, SKEW_RANGE, 5, ROUNDED_CORE_PERIOD, 1'b0);
+        run_round(300, SKEW_RANGE, 11, ROUNDED_CORE_PERIOD, 1'b0);
+      end
+
+      // skew beyond the range at every strobe phase
+      foreach (ppm_values[index]) begin
+        for (int step = 0; step < beyond_rounds; step++) begin
+          run_round(ppm_values[index], SKEW_RANGE + 2 + step % BEYOND_SKEWS, step % 17, CORE_PERIOD, 1'b1);
+        end
+      end
+
+      // one word beyond the range
+      foreach (ppm_values[index]) begin
+        for (int step = 0; step < beyond_rounds; step++) begin
+          run_round(ppm_values[index], SKEW_RANGE + 1, step % 17, CORE_PERIOD, 1'b1);
+        end
       end
     end
-    if (!$test$plusargs("bad_pointer")) begin
-      run_round(-300, SKEW_RANGE, 5, 941.0, 1'b0);
-      run_round(300, SKEW_RANGE, 11, 941.0, 1'b0);
-    end
 
-    // skew beyond the range at every strobe phase
-    foreach (ppm_values[index]) begin
-      for (int step = 0; step < beyond_rounds; step++) begin
-        run_round(ppm_values[index], SKEW_RANGE + 2 + step % BEYOND_SKEWS, step % 17, 941.176, 1'b1);
-      end
-    end
-
-    // one word beyond the range
-    foreach (ppm_values[index]) begin
-      for (int step = 0; step < beyond_rounds; step++) begin
-        run_round(ppm_values[index], SKEW_RANGE + 1, step % 17, 941.176, 1'b1);
-      end
-    end
-
+    $display("FIGURE occupancy_max %0d %0d %0d %0d", occupancy_max[0], occupancy_max[1],
+             occupancy_max[2], occupancy_max[3]);
     $display("FIGURE latency_max %.2f", latency_max);
     $display("FIGURE latency_misses %0d", latency_misses);
     $display("FIGURE gray_errors %0d", gray_errors);
@@ -581,7 +700,7 @@ module rx_front_tb #(
       phases = 0;
       foreach (strobe_phase_seen[fast][phase]) phases += strobe_phase_seen[fast][phase];
       $display("FIGURE strobe_phases %s %0d", fast ? "+300" : "-300", phases);
-      if (phases != 17 && rounds >= 17) begin
+      if (phases != 17 && rounds >= 17 && !skips_after_align) begin
         fail($sformatf("%0d of 17 strobe phases reached", phases));
       end
     end
@@ -589,7 +708,7 @@ module rx_front_tb #(
     if (words_checked != words_total) begin
       fail($sformatf("%0d of %0d words checked", words_checked, words_total));
     end
-    if (drop_sets_split == 0 || add_intervals_split == 0) begin
+    if (!skips_after_align && (drop_sets_split == 0 || add_intervals_split == 0)) begin
       fail("no skip set on which lanes dropped or added differently");
     end
     if (errors != 0) begin
