@@ -33,9 +33,10 @@ $(RX_FRONT_BUILD)/depth_%/Vrx_front_tb: $(RX_FRONT_RTL) $(RX_FRONT_BENCH) $(RX_F
 
 rx-front-build: $(foreach depth,$(RX_FRONT_DEPTHS),$(RX_FRONT_BUILD)/depth_$(depth)/Vrx_front_tb)
 
-# Every depth must pass its rounds and its long run with every skip set just
-# after an ALIGN, the run with a forced bad pointer must stop on the Gray step
-# check, and the four-state simulator runs the middle depth once.
+# Every depth must pass its rounds, its long run with every skip set just
+# after an ALIGN and its rounds at fractional skews. The run with a forced bad
+# pointer must stop on the Gray step check, and the four-state simulator runs
+# the middle depth once.
 rx-front: rx-front-build
 	@failed=0; \
 	for depth in $(RX_FRONT_DEPTHS); do \
@@ -54,11 +55,24 @@ rx-front: rx-front-build
 	    +words=$(RX_FRONT_HOLD_WORDS) > $$log 2>&1; \
 	  occupancy="$$(awk '/^FIGURE occupancy_max/ {print $$3, $$4, $$5, $$6}' $$log)"; \
 	  if grep -q "^RX_FRONT PASS" $$log && ! grep -q -e '^ERROR' -e '%Error' $$log; then \
-	    printf 'PASS depth %2s  skips after align  words %s  occupancy max %s\n' $$depth \
-	      "$$(awk '/^FIGURE words/ {print $$3}' $$log)" "$$occupancy"; \
+	    printf 'PASS depth %2s  skips after align  words %s  occupancy max %s  read side drops %s\n' $$depth \
+	      "$$(awk '/^FIGURE words/ {print $$3}' $$log)" "$$occupancy" \
+	      "$$(awk '/^FIGURE read_side_drops/ {print $$3}' $$log)"; \
 	  else \
 	    failed=$$((failed + 1)); \
 	    printf 'FAIL depth %2s  skips after align  occupancy max %s  %s\n' $$depth "$$occupancy" \
+	      "$$(grep -m1 -e '^ERROR' -e '%Error' -e 'RX_FRONT FAIL' $$log)"; \
+	  fi; \
+	  log=$(RX_FRONT_BUILD)/depth_$$depth/fraction_skews.log; \
+	  $(RX_FRONT_BUILD)/depth_$$depth/Vrx_front_tb +seed=$(RX_FRONT_SEED) +fraction_skews > $$log 2>&1; \
+	  within="$$(sed -n 's/^FIGURE fraction_aligned_within//p' $$log)"; \
+	  if grep -q "^RX_FRONT PASS" $$log && ! grep -q -e '^ERROR' -e '%Error' $$log; then \
+	    printf 'PASS depth %2s  fractional skews  aligned of 17, %s.1 to %s.9 words:%s  %s.1 to %s.9 words:%s\n' \
+	      $$depth $$((depth - 4)) $$((depth - 4)) "$$within" $$((depth - 3)) $$((depth - 3)) \
+	      "$$(sed -n 's/^FIGURE fraction_aligned_beyond//p' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf 'FAIL depth %2s  fractional skews  %s\n' $$depth \
 	      "$$(grep -m1 -e '^ERROR' -e '%Error' -e 'RX_FRONT FAIL' $$log)"; \
 	  fi; \
 	done; \

@@ -77,13 +77,18 @@ module rx_front_tb #(
   bit         checking = 1'b0;
   int         round = 0;
   int         round_ppm;
-  int         round_skew;
+  real        round_skew;                 // words, with a fraction in the fractional rounds
   int         round_phase;
   bit         round_beyond;               // skew beyond EB_DEPTH - 4, lanes must not align
   bit         round_aligned;
   bit         round_down;                 // link lost after aligning
+  bit         round_fraction;             // judged from the pins, one align set only
+  bit         round_judged;
+  bit         round_in_range_at_pins;
+  int         round_pin_difference;
   int         traffic_words = 2500;
   bit         skips_after_align = 1'b0;   // every skip set inside the hold after ALIGN
+  bit         second_align = 1'b1;        // align set halfway through the traffic
 
   // SLOT SCHEDULE
   // Every lane sends the same slot sequence, each on its own clock, so a
@@ -113,7 +118,7 @@ module rx_front_tb #(
   function automatic void fail(string message);
     errors++;
     if (errors <= errors_shown) begin
-      $display("ERROR round %0d (ppm %0d skew %0d phase %0d) at %0t: %s",
+      $display("ERROR round %0d (ppm %0d skew %.1f phase %0d) at %0t: %s",
                round, round_ppm, round_skew, round_phase, $realtime, message);
     end
   endfunction
@@ -300,6 +305,18 @@ module rx_front_tb #(
     end
   end
 
+  // A read in a cycle without a strobe is the read side dropping a marked
+  // SKIP word. The values are taken mid-cycle, where they are settled.
+  int read_drops_total [4] = '{0, 0, 0, 0};
+
+  always @(negedge core_clk) begin
+    if (checking) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        read_drops_total[lane] += dut.read_valid[lane] && !dut.strobe;
+      end
+    end
+  end
+
   // STROBE PHASE
   // The phase is the number of core cycles, modulo 17, from the earliest
   // lane's first align word to the next cycle without a strobe.
@@ -324,6 +341,45 @@ module rx_front_tb #(
     end
   end
 
+  // SKEW JUDGED AT THE PINS
+  // The lanes are judged on the core edge that takes the slot with ALIGN on
+  // all four (rx_align_seen turns to 4'b1111). The spans that it compares
+  // come from the write pointers as the synchronizer sampled them three core
+  // edges earlier, so the bench counts each lane's capture edges since its
+  // ALIGN up to that edge.
+  realtime core_edges [4];
+
+  function automatic int words_since_align(int lane, real at);
+    int count;
+    count = 0;
+    for (int slot = SETTLE_SLOTS + 1; slot < slot_kind.size(); slot++) begin
+      if (slot_launch[slot][lane] == 0.0 || slot_launch[slot][lane] >= at) begin
+        break;
+      end
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void judge_at_pins();
+    int most;
+    int fewest;
+    most = 0;
+    fewest = 1 << 30;
+    for (int lane = 0; lane < 4; lane++) begin
+      int words;
+      words = words_since_align(lane, core_edges[3]);
+      most = words > most ? words : most;
+      fewest = words < fewest ? words : fewest;
+    end
+    round_judged = 1'b1;
+    round_pin_difference = most - fewest;
+    round_in_range_at_pins = round_pin_difference <= SKEW_RANGE;
+    if (!round_in_range_at_pins) begin
+      expected.delete();
+    end
+  endfunction
+
   // STREAM CHECK
   // Outputs are registered, so they are read just after the edge that loads
   // them, and the latency runs from the latest lane's launching clock edge.
@@ -333,7 +389,14 @@ module rx_front_tb #(
     real     latest;
     real     latency;
     edge_time = $realtime;
+    for (int edge_index = 3; edge_index > 0; edge_index--) begin
+      core_edges[edge_index] = core_edges[edge_index - 1];
+    end
+    core_edges[0] = edge_time;
     #1;
+    if (checking && round_fraction && !round_judged && rx_align_seen == 4'hF) begin
+      judge_at_pins();
+    end
     if (checking && $isunknown({rx_word_valid, rx_aligned, rx_lane_down})) begin
       fail("unknown control output");
     end
@@ -462,7 +525,7 @@ module rx_front_tb #(
           add_slot(SLOT_SKIP);
           skip_due = $urandom_range(1000, 200);
         end
-        if (words == traffic_words / 2) begin
+        if (words == traffic_words / 2 && second_align) begin
           add_slot(SLOT_ALIGN);
         end
       end
@@ -477,7 +540,7 @@ module rx_front_tb #(
   endfunction
 
   // ROUND
-  task automatic run_round(int ppm, int skew, int phase, real core_ps, bit beyond);
+  task automatic run_round(int ppm, real skew, int phase, real core_ps, bit beyond, bit fractional = 1'b0);
     int  order [4];
     real base;
     int  settle_cycles;
@@ -488,6 +551,9 @@ module rx_front_tb #(
     round_beyond = beyond;
     round_aligned = 1'b0;
     round_down = 1'b0;
+    round_fraction = fractional;
+    round_judged = 1'b0;
+    round_in_range_at_pins = 1'b1;
     latency_round_max = 0.0;
     overrun_seen = '{0, 0, 0, 0};
 
@@ -505,7 +571,8 @@ module rx_front_tb #(
     end
 
     // lane offsets: the earliest lane starts at the strobe phase, the latest
-    // one skew words later, and the other two anywhere between
+    // one skew words later, and the other two anywhere between, or with the
+    // earliest in the fractional rounds
     order = '{0, 1, 2, 3};
     for (int index = 3; index > 0; index--) begin
       int other;
@@ -516,11 +583,22 @@ module rx_front_tb #(
       order[other] = held;
     end
     earliest_lane = order[0];
+    // The fractional rounds also step the lanes through 17 positions within
+    // the core cycle. They stay 0.06 of a cycle clear of the core edges, where
+    // the strobe phase count would slip by one.
     base = (phase + 0.37) * core_period;
+    if (fractional) begin
+      base = (phase + 0.06 + 0.88 * ((phase * 7) % 17 + 0.5) / 17.0) * core_period;
+    end
     lane_offset[order[0]] = base;
     lane_offset[order[1]] = base + skew * lane_period;
-    lane_offset[order[2]] = base + $urandom_range(1000) / 1000.0 * skew * lane_period;
-    lane_offset[order[3]] = base + $urandom_range(1000) / 1000.0 * skew * lane_period;
+    if (fractional) begin
+      lane_offset[order[2]] = base;
+      lane_offset[order[3]] = base;
+    end else begin
+      lane_offset[order[2]] = base + $urandom_range(1000) / 1000.0 * skew * lane_period;
+      lane_offset[order[3]] = base + $urandom_range(1000) / 1000.0 * skew * lane_period;
+    end
     for (int lane = 0; lane < 4; lane++) begin
       skips_written[lane] = 0;
       drops_before[lane] = 0;
@@ -551,13 +629,16 @@ module rx_front_tb #(
     if (beyond && round_aligned) begin
       fail("lanes aligned beyond the deskew range");
     end
-    if (!beyond && !rx_aligned) begin
+    if (!beyond && !round_in_range_at_pins && round_aligned) begin
+      fail($sformatf("lanes aligned %0d words apart at the judging edge", round_pin_difference));
+    end
+    if (!beyond && round_in_range_at_pins && !rx_aligned) begin
       fail("lanes never aligned");
     end
     checking = 1'b0;
-    if (beyond) begin
-      $display("round %0d: ppm %0d skew %0d phase %0d core %.3f ps: beyond the range",
-               round, ppm, skew, phase, core_ps);
+    if (beyond || !round_in_range_at_pins) begin
+      $display("round %0d: ppm %0d skew %.1f phase %0d core %.3f ps: %0s", round, ppm, skew, phase,
+               core_ps, beyond ? "beyond the range" : "judged beyond the range at the pins");
       round++;
       return;
     end
@@ -580,7 +661,7 @@ module rx_front_tb #(
       latency_max = latency_round_max;
     end
     words_total += words_in_schedule();
-    $display("round %0d: ppm %0d skew %0d phase %0d core %.3f ps: %0d words, latency %.2f",
+    $display("round %0d: ppm %0d skew %.1f phase %0d core %.3f ps: %0d words, latency %.2f",
              round, ppm, skew, phase, core_ps, words_in_schedule(), latency_round_max);
     round++;
   endtask
@@ -629,19 +710,32 @@ module rx_front_tb #(
   // EB_DEPTH - 3 at every strobe phase, none of which may align.
   //
   // With +skips_after_align one long round at +300 ppm puts every skip set
-  // just after an ALIGN.
+  // just after an ALIGN. With +fraction_skews the lanes are in phase except
+  // the latest, which is EB_DEPTH - 4 or EB_DEPTH - 3 words plus a fraction
+  // late, over every strobe phase at each ppm value. Below EB_DEPTH - 3 the
+  // outcome follows the whole words counted at the judging edge.
+  real fractions [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+  int  fraction_aligned [2][2][5];       // [beyond][fast][fraction], phases that aligned
+  int  fraction_in_range [2][2][5];      // phases judged within the range at the pins
+
   initial begin
     int rounds;
     int beyond_rounds;
     int seed;
+    bit fraction_skews;
     static int ppm_values [2] = '{300, -300};
 
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
     skips_after_align = $test$plusargs("skips_after_align");
+    fraction_skews = $test$plusargs("fraction_skews");
     if (skips_after_align) begin
       traffic_words = 90000;
+    end
+    if (fraction_skews) begin
+      traffic_words = 300;
+      second_align = 1'b0;
     end
     void'($value$plusargs("words=%d", traffic_words));
     void'($value$plusargs("errors_shown=%d", errors_shown));
@@ -655,9 +749,26 @@ module rx_front_tb #(
     if (skips_after_align) begin
       time_limit = (traffic_words + 2000) * 1.2 * 1000.0;
     end
+    if (fraction_skews) begin
+      rounds = 17;
+      time_limit = 4 * 5 * 17 * (traffic_words + 2000) * 1.2 * 1000.0;
+    end
 
     if (skips_after_align) begin
       run_round(300, SKEW_RANGE, 7, CORE_PERIOD, 1'b0);
+    end else if (fraction_skews) begin
+      for (int beyond = 0; beyond < 2; beyond++) begin
+        foreach (ppm_values[index]) begin
+          foreach (fractions[fraction]) begin
+            for (int phase = 0; phase < 17; phase++) begin
+              run_round(ppm_values[index], SKEW_RANGE + beyond + fractions[fraction], phase,
+                        CORE_PERIOD, beyond, 1'b1);
+              fraction_aligned[beyond][ppm_values[index] > 0][fraction] += round_aligned;
+              fraction_in_range[beyond][ppm_values[index] > 0][fraction] += round_judged && round_in_range_at_pins;
+            end
+          end
+        end
+      end
     end else begin
       foreach (ppm_values[index]) begin
         for (int step = 0; step < rounds; step++) begin
@@ -684,8 +795,32 @@ module rx_front_tb #(
       end
     end
 
+    if (fraction_skews) begin
+      for (int beyond = 0; beyond < 2; beyond++) begin
+        for (int fast = 1; fast >= 0; fast--) begin
+          foreach (fractions[fraction]) begin
+            $display("FIGURE fraction_aligned %s skew %.1f aligned %0d of 17, within range at the pins %0d",
+                     fast ? "+300" : "-300", SKEW_RANGE + beyond + fractions[fraction],
+                     fraction_aligned[beyond][fast][fraction], fraction_in_range[beyond][fast][fraction]);
+          end
+        end
+      end
+      for (int beyond = 0; beyond < 2; beyond++) begin
+        string counts;
+        counts = "";
+        for (int fast = 1; fast >= 0; fast--) begin
+          counts = {counts, fast ? " +300" : " -300"};
+          foreach (fractions[fraction]) begin
+            counts = {counts, $sformatf(" %0d", fraction_aligned[beyond][fast][fraction])};
+          end
+        end
+        $display("FIGURE fraction_aligned_%0s%0s", beyond ? "beyond" : "within", counts);
+      end
+    end
     $display("FIGURE occupancy_max %0d %0d %0d %0d", occupancy_max[0], occupancy_max[1],
              occupancy_max[2], occupancy_max[3]);
+    $display("FIGURE read_side_drops %0d %0d %0d %0d", read_drops_total[0], read_drops_total[1],
+             read_drops_total[2], read_drops_total[3]);
     $display("FIGURE latency_max %.2f", latency_max);
     $display("FIGURE latency_misses %0d", latency_misses);
     $display("FIGURE gray_errors %0d", gray_errors);
@@ -708,7 +843,7 @@ module rx_front_tb #(
     if (words_checked != words_total) begin
       fail($sformatf("%0d of %0d words checked", words_checked, words_total));
     end
-    if (!skips_after_align && (drop_sets_split == 0 || add_intervals_split == 0)) begin
+    if (!skips_after_align && !fraction_skews && (drop_sets_split == 0 || add_intervals_split == 0)) begin
       fail("no skip set on which lanes dropped or added differently");
     end
     if (errors != 0) begin
