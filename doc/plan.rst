@@ -28,9 +28,10 @@ Unit                Domain               Function
                                          elastic buffer row, skip and marker
                                          detection, skip drop when the fill is
                                          high, Gray write pointer
-``elastic_buffer``  ``rx_clkN`` write,   ``EB_DEPTH`` entries of 35 flops
-                                         (data and word kind), read on the
-x4                  ``core_clk`` read    link-rate strobe, skip add when empty
+``elastic_buffer``  ``rx_clkN`` write,   ``EB_DEPTH`` entries of 36 flops
+                                         (data, word kind and drop mark), read
+x4                  ``core_clk`` read    on the link-rate strobe, skip add
+                                         when empty, drop of marked SKIP words
 ``rx_deskew``       ``core_clk``         per-lane store of ``EB_DEPTH - 1``
                                          words, SKIP words dropped before the
                                          store, alignment on ALIGN, 128-bit
@@ -410,6 +411,9 @@ Elastic buffer and deskew store
 The elastic buffer absorbs only the crossing and the frequency offset. A skip
 set comes at least every 1024 words, which covers up to 977 ppm against a
 worst relative offset of 600 ppm (both clocks 300 ppm off), so one drop or add per skip set is enough.
+The write side drops a SKIP word when its fill is high, and the read side
+adds one when the buffer is empty at a strobe. Close after an ALIGN the drop
+is made on the read side instead, as described below.
 
 The skew between lanes waits in ``rx_deskew``, not in the elastic buffer,
 because a word of the latest lane spends up to 5 words in its elastic buffer
@@ -431,10 +435,13 @@ read, each lane's span is the number of words it has read since its ALIGN
 pointer of the previous cycle minus the read pointer). That is the number of
 words the lane's write pointer has counted since its ALIGN, taken on one core
 edge for all four lanes, so the spans differ by the pin skew whatever the
-latency of each buffer. A lane drops no SKIP word in the ``EB_DEPTH`` words
-after an ALIGN, because a dropped word would be missing from its span. The
-drop then waits for the next skip set, at most 1024 words later, and the
-elastic buffer holds the 0.6 words that 600 ppm adds meanwhile. An attempt is
+latency of each buffer. In the ``EB_DEPTH`` words after an ALIGN the write
+side moves its pointer past every SKIP word, because a word dropped there
+would be missing from the span. A SKIP word that arrives there while the fill
+is high is marked in its entry instead. When the read side takes a marked
+SKIP on a strobe, it reads one more word in the next cycle without a strobe,
+which drops the SKIP after it has been counted. Skip sets may all fall in
+that window, so a drop must not wait for a later one. An attempt is
 abandoned when two spans differ by more than ``EB_DEPTH - 4``. The store count alone differs
 from the pin skew by the difference of the buffer latencies, which can stay
 at one word while the lane rates are equal. The stored count at alignment can
