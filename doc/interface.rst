@@ -149,10 +149,12 @@ form the 128-bit stream.
 
 The link is up when ALIGN has arrived on all four lanes within
 ``EB_DEPTH - 4`` words of each other, every domain is out of reset, and the
-transmitter has sent its own align set. The link goes down when any of
-``core_rst_n``, ``rx_rst_nN`` or ``tx_rst_n`` is asserted, or when an ALIGN
-word arrives on a lane without ALIGN on the other three lanes within the
-deskew range. It comes up again at the next align set that meets the rule.
+transmitter has sent its own align set. Lanes ``EB_DEPTH - 4`` words and a
+fraction f of a word apart also come up, at about 1 - f of the phases of the
+core clock, and lanes ``EB_DEPTH - 3`` words or more apart never do. The
+link goes down when any of ``core_rst_n``, ``rx_rst_nN`` or ``tx_rst_n`` is
+asserted, or when an ALIGN word arrives on a lane without ALIGN on the other
+three lanes within the deskew range. It comes up again at the next align set that meets the rule.
 Status bit 0 (register 0x0108) shows the state.
 
 After a link-down the slice takes the first data word after the align set that

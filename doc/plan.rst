@@ -450,9 +450,13 @@ word of the list above.
 
 Two things keep the decision from being exact:
 
-* A core edge samples whole words, so a pin skew between ``EB_DEPTH - 4`` and
-  ``EB_DEPTH - 3`` words can go either way. Lanes in phase with an integer
-  skew are judged exactly in simulation.
+* A core edge samples whole words. The spans count each lane's clock edges
+  up to the edge at which the synchronizers sampled the write pointers, three
+  core edges before the slot with ALIGN on every lane is taken. Lanes at most
+  ``EB_DEPTH - 4`` whole words apart always align, and lanes ``EB_DEPTH - 3``
+  words or more apart never do. A lane late by ``EB_DEPTH - 4`` words and a
+  fraction f of a word is taken at about 1 - f of the phases of that edge and
+  refused at the others. The RX unit bench shows all three at every depth.
 * The lane clock insertion (up to 350 ps) and the write-pointer flight (up to
   250 ps) differ between lanes, so in silicon a skew within 0.6 words of
   either limit can be misjudged at some strobe phases. The phase moves at the

@@ -106,10 +106,9 @@ Open:
   They need better tests.
 * `bench_line_cycles` (5.35 against 4.0), listed in signoff/pending. The
   link's own rate does not allow 4 core cycles a line with headers.
-* The deskew range is exact for lanes in phase at whole-word skews. A skew
-  between `EB_DEPTH - 4` and `EB_DEPTH - 3` words can go either way, and
-  on silicon a skew within about 0.6 words of either limit can be misjudged
-  until a later align set.
+* The deskew range is judged in simulation, which has no wire delay. In
+  silicon the lanes' clock insertion and pointer flight can misjudge a skew
+  within about 0.6 words of either limit until a later align set.
 * A FILL whose memory read has not been issued can still be overtaken by
   a later VICTIM's memory write of its line, the cause of the DMA read
   fault above, and a fill waiting in a line's chain is treated as younger
