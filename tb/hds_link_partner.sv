@@ -51,6 +51,8 @@ module hds_link_partner (
   int     skip_interval_min = 700;
   int     skip_interval_max = 1024;
   int     align_interval = 2048;
+  int     align_interval_max = 0;         // above align_interval: each spacing drawn between the two
+  int     skip_after_align = 0;           // above 0: the only skip sets, one 1 to this many words after each ALIGN
   int     gap_percent = 0;                // rx_valid low on every lane in this share of slots
   int     junk_percent = 0;               // framing errors between packets, in this share of idle slots
   int     idle_percent = 10;              // IDLE between packets though one is ready
@@ -70,6 +72,8 @@ module hds_link_partner (
   int     since_skip = 0;
   int     since_align = 0;
   int     skip_interval = 1024;
+  int     align_spacing = 2048;
+  int     skip_countdown = 0;
   bit     align_first = 1'b0;
   packet  current;
   int     word_index = 0;
@@ -85,6 +89,7 @@ module hds_link_partner (
   int     slice_posted = 0;               // granted by the slice, not yet used
   int     slice_nonposted = 0;
   bit     slice_init_seen = 1'b0;
+  int     slice_inits = 0;                // CREDIT packets with init, one for each link-up
   int     partner_posted = 0;             // granted to the slice, not yet used
   int     partner_nonposted = 0;
   int     return_posted = 0;
@@ -123,6 +128,16 @@ module hds_link_partner (
   longint packets_sent = 0;
   longint data_words_sent = 0;
   longint pio_measure_first = 0;
+  longint align_sets = 0;
+  longint skip_sets = 0;
+
+  // IDLE STRETCHES
+  // The longest run of slots without a data word, over `watch_words` slots from the first data
+  // word after the watch starts.
+  longint watch_words = 0;
+  longint watch_first = -1;
+  longint watch_last_data = -1;
+  longint idle_longest = 0;
   int     pio_measured = 0;
   int     pio_measure_total = 0;
 
@@ -205,7 +220,7 @@ module hds_link_partner (
     since_align = 0;
     stream_restart();
     while (ring_produced < LEAD)
-      ring_write(next_slot());
+      produce();
   endfunction
 
   // The slice's transmitter went down while a packet of the partner was on the lanes. The
@@ -286,8 +301,25 @@ module hds_link_partner (
     hds_slice_tb.u_fabric.pio_flush_need[tag[5:0]] = need;
   endfunction
 
+  function automatic slot_t align_slot();
+    since_align = 0;
+    align_sets++;
+    if (align_interval_max > align_interval)
+      align_spacing = $urandom_range(align_interval_max, align_interval);
+    if (skip_after_align > 0)
+      skip_countdown = $urandom_range(skip_after_align, 1);
+    return '{kind: SLOT_ALIGN, word: '0};
+  endfunction
+
+  function automatic slot_t skip_slot();
+    since_skip = 0;
+    skip_sets++;
+    return '{kind: SLOT_SKIP, word: '0};
+  endfunction
+
   function automatic slot_t next_slot();
     slot_t symbol;
+    int spacing;
     symbol.kind = SLOT_IDLE;
     symbol.word = '0;
     since_skip++;
@@ -295,21 +327,21 @@ module hds_link_partner (
 
     if (align_first) begin
       align_first = 1'b0;
-      since_align = 0;
-      symbol.kind = SLOT_ALIGN;
-      return symbol;
+      return align_slot();
     end
-    if (since_skip >= skip_interval) begin
-      since_skip = 0;
+    if (skip_after_align > 0) begin
+      if (skip_countdown > 0) begin
+        skip_countdown--;
+        if (skip_countdown == 0)
+          return skip_slot();
+      end
+    end else if (since_skip >= skip_interval) begin
       skip_interval = $urandom_range(skip_interval_max, skip_interval_min);
-      symbol.kind = SLOT_SKIP;
-      return symbol;
+      return skip_slot();
     end
-    if (since_align >= (state == LINK_UP ? align_interval : TRAINING_ALIGN)) begin
-      since_align = 0;
-      symbol.kind = SLOT_ALIGN;
-      return symbol;
-    end
+    spacing = align_interval_max > align_interval ? align_spacing : align_interval;
+    if (since_align >= (state == LINK_UP ? spacing : TRAINING_ALIGN))
+      return align_slot();
     if (broken_align) begin
       broken_align = 1'b0;
       symbol.kind = SLOT_BROKEN_ALIGN;
@@ -349,10 +381,23 @@ module hds_link_partner (
     return symbol;
   endfunction
 
+  function automatic void produce();
+    slot_t symbol;
+    symbol = next_slot();
+    if (watch_words > 0 && symbol.kind == SLOT_DATA) begin
+      if (watch_first < 0)
+        watch_first = ring_produced;
+      else if (ring_produced < watch_first + watch_words && ring_produced - watch_last_data - 1 > idle_longest)
+        idle_longest = ring_produced - watch_last_data - 1;
+      watch_last_data = ring_produced;
+    end
+    ring_write(symbol);
+  endfunction
+
   always @(posedge rx_clk0 or posedge rx_clk1 or posedge rx_clk2 or posedge rx_clk3) begin
     if (stream_running)
       while (ring_produced <= lane_slot_max() + LEAD)
-        ring_write(next_slot());
+        produce();
   end
 
   // COMPLETIONS FROM THE SLICE
@@ -610,6 +655,7 @@ module hds_link_partner (
       slice_posted = posted;
       slice_nonposted = nonposted;
       slice_init_seen = 1'b1;
+      slice_inits++;
       if (state == LINK_TRAINING) begin
         state = LINK_UP;
         control_queue.push_back(credit_packet(grant_posted, grant_nonposted, 1'b1));
