@@ -23,7 +23,7 @@ OP = {
     "MEASURE_LINK": 0x44, "MEASURE_PIO": 0x45, "WAIT": 0x46, "PARTNER_CREDITS": 0x47,
     "RESET": 0x48, "WAIT_PIO_READ": 0x49, "AWAIT": 0x4A, "SNOOP_DELAY": 0x4B, "HOLD_MEMORY": 0x4C,
     "EXPECT_INIT": 0x4D, "GRANT": 0x4E, "AWAIT_SNOOP": 0x4F, "FILL_FIRST": 0x50, "MEMORY_LATENCY": 0x51,
-    "ANSWER_GAP": 0x52, "PIO_GATE": 0x53, "HOLD_CREDITS": 0x54,
+    "ANSWER_GAP": 0x52, "PIO_GATE": 0x53, "HOLD_CREDITS": 0x54, "REPEAT": 0x55,
 }
 
 # RESET CODES OF THE BENCH
@@ -41,6 +41,7 @@ DESKEW_RANGE = 14    # lane 3 late by more than EB_DEPTH - 4 words, then by exac
 CUT_IN_WRITE = 15    # reset of domain [27:24] after [15:8] words of the next DMA_WR, held [23:16] cycles
 # Codes from 16 up keep their high bits in [29:28], clear of the flags and of every field.
 ANSWERS_DUE = 1 << 28  # code 16: every request so far answered in bounded time, else rule [15:8] fails
+SKIP_HOLD = 1 << 28 | 1  # code 17: retrain at the exact core clock, +300 ppm, skip sets just after ALIGN
 STRICT = 16          # the expectations pending at the reset stay required
 LONG = 32            # held long, and every PIO request answered before the release
 OPTIONAL = 0x80
@@ -1216,6 +1217,11 @@ def resets_case(seed=81):
     return case
 
 
+HOLD_WORDS = 45000       # link words of traffic that the align hold part must carry
+HOLD_WRITE_BLOCKS = 48   # 256-byte blocks written once in each play
+HOLD_READ_LINES = 64
+
+
 def ppm_skew_case(seed=91):
     case = Case("ppm_skew", seed)
     rng = case.rng
@@ -1237,7 +1243,98 @@ def ppm_skew_case(seed=91):
         case.barrier()
         cpu_takes_dma_lines(case, lines, 6)
         case.barrier()
+
+    # skip sets only inside the align hold, under traffic for HOLD_WORDS words
+    case.marker("RESET", SKIP_HOLD)
+    case.barrier()
+    case.config_read(ref.REG_STATUS)
+    case.barrier()
+    repeated_block(case, hold_block(case, 8192, 12288), HOLD_WORDS)
+    case.barrier()
+    case.config_read(ref.REG_STATUS)
+    case.config_read(ref.REG_PROTOCOL)
+    case.barrier()
     return case
+
+
+def hold_block(case, write_first, read_first):
+    """One play of the align hold traffic as a list of operations. Every 256-byte block of the
+    write area is written once, and read only after that write. The read area and the PIO read
+    lines are never written, and the CPU holds none of these lines."""
+    rng = case.rng
+    blocks = list(range(HOLD_WRITE_BLOCKS))
+    rng.shuffle(blocks)
+    written = []
+    operations = []
+    link_words = 0
+    while blocks:
+        choice = rng.random()
+        if choice < 0.6:
+            block = blocks.pop()
+            length = rng.choice([1, 2, 3, 4, 4, 8, 8, 16])
+            offset = rng.randrange(16 - length + 1)
+            if rng.random() < 0.4:
+                first_be, last_be = 0xFFFF, 0xFFFF
+            else:
+                first_be = rng.getrandbits(16) | 1
+                last_be = first_be if length == 1 else rng.getrandbits(16) | 0x8000
+            address = dma_bus_address(0, write_first + 4 * block) + 16 * offset
+            operations.append(("write", address, random_words(rng, length), first_be, last_be))
+            written.append(block)
+            link_words += 1 + length
+        elif choice < 0.8:
+            if written and rng.random() < 0.5:
+                length = rng.choice([1, 4, 8, 16])
+                address = dma_bus_address(0, write_first + 4 * rng.choice(written))
+                address += 16 * rng.randrange(16 - length + 1)
+            else:
+                length = rng.choice([4, 8, 16, 32])
+                address = dma_bus_address(0, read_first + rng.randrange(HOLD_READ_LINES - length // 4 + 1))
+            operations.append(("read", address, length))
+            link_words += 1
+        elif choice < 0.9:
+            beats = rng.choice([1, 2, 4])
+            enables = [rng.getrandbits(16) | 1] + [0xFFFF] * (beats - 1)
+            operations.append(("pio_write", PIO_BASE + 64 * rng.randrange(32), random_words(rng, beats), enables))
+        else:
+            length = rng.choice([1, 2])
+            operations.append(("pio_read", PIO_BASE + 64 * (32 + rng.randrange(32)) + 16 * rng.randrange(2), length))
+            link_words += 1 + length
+    return operations, link_words
+
+
+def repeated_block(case, block, words):
+    """Records of one play of `block`, which the bench plays often enough to send `words` link
+    words. A second play from the state after the first must give the same records, or the
+    expectations would not hold from the second play on."""
+    operations, link_words = block
+    pio_operations = sum(1 for operation in operations if operation[0].startswith("pio"))
+    # PIO requests spread over the play, ending a little ahead of the link side
+    pio_gap = int(link_words * 17 / 16 * 0.8 / max(pio_operations, 1))
+
+    def play():
+        for operation in operations:
+            kind = operation[0]
+            if kind == "write":
+                case.dma_write(*operation[1:])
+            elif kind == "read":
+                case.dma_read(*operation[1:])
+            elif kind == "pio_write":
+                case.marker("AWAIT", pio_gap)
+                case.pio_write(operation[1], operation[2], operation[3])
+            else:
+                case.marker("AWAIT", pio_gap)
+                case.pio_read(*operation[1:])
+
+    case.marker("REPEAT", -(-words // link_words))
+    start = len(case.records)
+    tag = case.next_tag
+    play()
+    first = case.records[start:]
+    case.next_tag = tag
+    play()
+    assert case.records[start + len(first):] == first, "the repeated block changes the state that it reads"
+    del case.records[start + len(first):]
 
 
 def tx_phase_case(seed=101):

@@ -180,6 +180,12 @@ module hds_slice_tb;
     tx_active = tx_rst_n && tx_edges_released >= 4;
   end
 
+  realtime rx_edge[4];
+  always @(posedge rx_clk0) rx_edge[0] = $realtime;
+  always @(posedge rx_clk1) rx_edge[1] = $realtime;
+  always @(posedge rx_clk2) rx_edge[2] = $realtime;
+  always @(posedge rx_clk3) rx_edge[3] = $realtime;
+
   always @(posedge rx_clk0) rx_edges_released[0] = rx_rst_n[0] ? rx_edges_released[0] + 1 : 0;
   always @(posedge rx_clk1) rx_edges_released[1] = rx_rst_n[1] ? rx_edges_released[1] + 1 : 0;
   always @(posedge rx_clk2) rx_edges_released[2] = rx_rst_n[2] ? rx_edges_released[2] + 1 : 0;
@@ -259,6 +265,9 @@ module hds_slice_tb;
     finished = 1'b1;
     if (text != "")
       $display("%0.3f ns: ERROR %s", $realtime, text);
+    if (hold_part)
+      $display("skip hold: failed %0d words after the first data word, %0d align sets in, with every skip set 1 to 8 words after its ALIGN, core_clk at 17/16 of the word rate and the lanes at +300 ppm",
+               hold_words(), u_partner.align_sets - hold_align_sets);
     report_ready();
     $display("BENCH FAIL %s: %0d error(s) at core cycle %0d", test_name, errors + (text != ""), core_cycle);
     $finish;
@@ -598,6 +607,7 @@ module hds_slice_tb;
           14: check_deskew_range();
           15: cut_in_write(which >> 8 & 255, which >> 16 & 255, which >> 24 & 15);
           16: await_answers(which >> 8 & 255);
+          17: hold_skips_after_align();
           default: reset_domain(code, which[5] ? LONG_RESET_CYCLES : $urandom_range(12, 3), which[5]);
         endcase
         wait_link_up("a reset");
@@ -640,45 +650,61 @@ module hds_slice_tb;
   // LOADING
   record_t records[MAX_RECORDS];
 
+  function automatic void load_record(record_t r, ref bit to_fabric);
+    case (record_op(r))
+      OP_MEMORY: u_memory.set_line(record_line(r), record_data(r), record_check(r));
+      OP_CPU: u_fabric.cpu[record_line(r)] = '{state: cpu_state_e'(record_arg(r)[1:0]),
+                                               data: record_data(r), check: record_check(r)};
+      OP_RESET: begin
+        link_program.push_back(r);
+        fabric_program.push_back(r);
+      end
+      OP_FILL, OP_VICTIM, OP_STORE, OP_PIO_WR, OP_PIO_RD, OP_MEASURE_PIO, OP_AWAIT, OP_SNOOP_DELAY,
+      OP_AWAIT_SNOOP, OP_FILL_FIRST, OP_ANSWER_GAP, OP_PIO_GATE: begin
+        fabric_program.push_back(r);
+        to_fabric = 1'b1;
+      end
+      OP_EXPECT_PIO: fabric_program.push_back(r);
+      // a racing victim's write is expected from the start of its phase
+      OP_EXPECT_WRITE, OP_EXPECT_SNOOP:
+        if (to_fabric && !record_arg(r)[127])
+          fabric_program.push_back(r);
+        else
+          link_program.push_back(r);
+      OP_BARRIER: begin
+        link_program.push_back(r);
+        fabric_program.push_back(r);
+      end
+      default: begin
+        link_program.push_back(r);
+        to_fabric = 1'b0;
+      end
+    endcase
+  endfunction
+
   task automatic load_case(string name);
     string path;
     bit to_fabric;
+    int last;
     path = {"tests/cases/", name, ".hex"};
     for (int i = 0; i < MAX_RECORDS; i++)
       records[i] = '0;
     $readmemh(path, records);
     to_fabric = 1'b0;
     for (int i = 0; i < MAX_RECORDS; i++) begin
-      case (record_op(records[i]))
-        OP_END: break;
-        OP_MEMORY: u_memory.set_line(record_line(records[i]), record_data(records[i]), record_check(records[i]));
-        OP_CPU: u_fabric.cpu[record_line(records[i])] = '{state: cpu_state_e'(record_arg(records[i])[1:0]),
-                                                          data: record_data(records[i]), check: record_check(records[i])};
-        OP_RESET: begin
-          link_program.push_back(records[i]);
-          fabric_program.push_back(records[i]);
-        end
-        OP_FILL, OP_VICTIM, OP_STORE, OP_PIO_WR, OP_PIO_RD, OP_MEASURE_PIO, OP_AWAIT, OP_SNOOP_DELAY,
-        OP_AWAIT_SNOOP, OP_FILL_FIRST, OP_ANSWER_GAP, OP_PIO_GATE: begin
-          fabric_program.push_back(records[i]);
-          to_fabric = 1'b1;
-        end
-        OP_EXPECT_PIO: fabric_program.push_back(records[i]);
-        // a racing victim's write is expected from the start of its phase
-        OP_EXPECT_WRITE, OP_EXPECT_SNOOP:
-          if (to_fabric && !record_arg(records[i])[127])
-            fabric_program.push_back(records[i]);
-          else
-            link_program.push_back(records[i]);
-        OP_BARRIER: begin
-          link_program.push_back(records[i]);
-          fabric_program.push_back(records[i]);
-        end
-        default: begin
-          link_program.push_back(records[i]);
-          to_fabric = 1'b0;
-        end
-      endcase
+      if (record_op(records[i]) == OP_END)
+        break;
+      if (record_op(records[i]) == OP_REPEAT) begin
+        last = i + 1;
+        while (last < MAX_RECORDS && !(record_op(records[last]) inside {OP_BARRIER, OP_END}))
+          last++;
+        for (int play = 0; play < int'(record_arg(records[i])[31:0]); play++)
+          for (int index = i + 1; index < last; index++)
+            load_record(records[index], to_fabric);
+        i = last - 1;
+        continue;
+      end
+      load_record(records[i], to_fabric);
     end
     if (link_program.size() == 0 && fabric_program.size() == 0)
       finish_fail($sformatf("no records in %s", path));
@@ -998,6 +1024,100 @@ module hds_slice_tb;
     end
     reset_count++;
   endtask
+
+  // SKIP SETS IN THE ALIGN HOLD
+  // A lane keeps its SKIP words in the EB_DEPTH words after an ALIGN. In this part the partner
+  // sends its only skip set 1 to 8 words after each ALIGN, with core_clk at exactly 17/16 of the
+  // word rate and every lane 300 ppm fast, so the offset must be taken out of skip sets that all
+  // fall in that hold.
+  localparam int HOLD_WORDS = 45000;         // link words that the part must cover with traffic
+  localparam int HOLD_IDLE_LIMIT = 100;      // longest run of words without data in them
+
+  bit     hold_part = 1'b0;
+  int     hold_inits = 0;
+  int     hold_link_downs = 0;
+  longint hold_align_sets = 0;
+  longint hold_skip_sets = 0;
+
+  function automatic longint hold_words();
+    return u_partner.watch_first < 0 ? 0 : ring_produced - u_partner.watch_first;
+  endfunction
+
+  task automatic hold_skips_after_align();
+    realtime first_edge[4];
+    int latest;
+    int earliest;
+
+    // link down through a lane 0 reset
+    u_partner.link_down();
+    u_fabric.note_link_down();
+    rx_rst_n[0] = 1'b0;
+    repeat (4) @(posedge core_clk);
+    rx_rst_n[0] = 1'b1;
+
+    // the core clock whatever +period_ns says, as 0.941 ns would hide 188 ppm of the offset
+    core_period = 16.0 / 17.0;
+    for (int lane = 0; lane < 4; lane++)
+      rx_period[lane] = 0.9997;
+    u_partner.gap_percent = 0;
+    u_partner.junk_percent = 0;
+    u_partner.align_interval = 960;
+    u_partner.align_interval_max = 1000;
+    u_partner.skip_after_align = 8;
+    u_partner.watch_words = HOLD_WORDS;
+    u_partner.watch_first = -1;
+    u_partner.idle_longest = 0;
+    hold_inits = u_partner.slice_inits;
+    hold_link_downs = link_downs;
+    hold_align_sets = u_partner.align_sets;
+    hold_skip_sets = u_partner.skip_sets;
+    hold_part = 1'b1;
+
+    // Slot 0 leaves each lane at its first edge after the restart. The lane whose first edge
+    // comes last gets no skew and the one whose first edge comes first gets the whole range,
+    // so the skew at the pins stays inside EB_DEPTH - 4 words by their phase difference.
+    @(posedge rx_clk0);
+    #0.1;
+    for (int lane = 0; lane < 4; lane++) begin
+      first_edge[lane] = rx_edge[lane] + rx_period[lane];
+      lane_skew[lane] = $urandom_range(DESKEW_WORDS - 1, 1);
+    end
+    latest = $urandom_range(3);
+    earliest = (latest + 1 + $urandom_range(2)) % 4;
+    for (int lane = 0; lane < 4; lane++)
+      if (first_edge[lane] > first_edge[latest])
+        latest = lane;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != latest && first_edge[lane] < first_edge[earliest])
+        earliest = lane;
+    lane_skew[latest] = 0;
+    lane_skew[earliest] = DESKEW_WORDS;
+    $display("skip hold: core period %0.7f ns, lane period %0.5f ns, lane skews %0d %0d %0d %0d words, %0.3f words at the pins",
+             core_period, rx_period[0], lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3],
+             DESKEW_WORDS - (first_edge[latest] - first_edge[earliest]) / rx_period[0]);
+    u_partner.link_start();
+    reset_count++;
+  endtask
+
+  function automatic void judge_skip_hold();
+    longint aligns;
+    longint skips;
+    aligns = u_partner.align_sets - hold_align_sets;
+    skips = u_partner.skip_sets - hold_skip_sets;
+    check(u_partner.slice_inits - hold_inits == 1 && link_downs == hold_link_downs && u_partner.is_up(),
+          $sformatf("skip hold: %0d link-ups (CREDIT with init from the slice) in the part, where the link must come up once and stay up (Receiver)",
+                    u_partner.slice_inits - hold_inits));
+    check(hold_words() >= HOLD_WORDS,
+          $sformatf("bench: skip hold part covers %0d words from its first data word, fewer than %0d",
+                    hold_words(), HOLD_WORDS));
+    check(u_partner.idle_longest <= HOLD_IDLE_LIMIT,
+          $sformatf("bench: skip hold part has %0d words without data in a row, more than %0d",
+                    u_partner.idle_longest, HOLD_IDLE_LIMIT));
+    check(skips == aligns || skips == aligns - 1,
+          $sformatf("bench: skip hold part sent %0d skip sets against %0d align sets", skips, aligns));
+    $display("skip hold: %0d words from the first data word, %0d align sets each with one skip set after it, longest run without data %0d words, link up once",
+             hold_words(), aligns, u_partner.idle_longest);
+  endfunction
 
   task automatic setup_credits_full();
     u_memory.stall_percent = 40;
@@ -1700,6 +1820,13 @@ module hds_slice_tb;
       $display("FIGURE pio_line_cycles %0.2f", figure_pio);
       $display("FIGURE pio_cut_through_cycles %0.2f", figure_pio_cut_through);
       judge_pio_streams();
+      if (errors > 0) begin
+        finish_fail("");
+        return;
+      end
+    end
+    if (hold_part) begin
+      judge_skip_hold();
       if (errors > 0) begin
         finish_fail("");
         return;

@@ -320,6 +320,7 @@ package hds_tb_pkg;
   localparam logic [7:0] OP_ANSWER_GAP    = 8'h52;
   localparam logic [7:0] OP_PIO_GATE      = 8'h53;
   localparam logic [7:0] OP_HOLD_CREDITS  = 8'h54;
+  localparam logic [7:0] OP_REPEAT        = 8'h55;   // the records up to the next barrier, played arg times
 
   // Bit 7 of op marks an expectation that a reset in its phase may cancel.
   function automatic logic [7:0]   record_op(record_t r);    return {1'b0, r[750:744]}; endfunction
