@@ -672,8 +672,9 @@ Run                    Checks
                        ``pio_line_cycles``, and gives the activity for power
 ``+test=resets``       each domain's reset alone in mid-traffic, and an access
                        in the first cycle after each release
-``+test=ppm_skew``     +/-300 ppm and lane skew up to ``EB_DEPTH - 5``, then
-                       ``core_clk`` at exactly 17/16 of the word rate, every
+``+test=ppm_skew``     +/-300 ppm and lane skew up to ``EB_DEPTH - 5``, lane
+                       phases included, then ``core_clk`` at exactly 17/16
+                       of the word rate, every
                        lane at +300 ppm with skews from 0 to ``EB_DEPTH - 4``
                        and the only skip set 1 to 8 words after each ALIGN
                        (align sets every 960 to 1000 words), under DMA and

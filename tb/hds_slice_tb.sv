@@ -25,22 +25,27 @@ module hds_slice_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
   initial begin
+    #0;
     #(1.0 + rx_phase[0]);
     forever #(rx_period[0] / 2.0) rx_clk0 = ~rx_clk0;
   end
   initial begin
+    #0;
     #(1.0 + rx_phase[1]);
     forever #(rx_period[1] / 2.0) rx_clk1 = ~rx_clk1;
   end
   initial begin
+    #0;
     #(1.0 + rx_phase[2]);
     forever #(rx_period[2] / 2.0) rx_clk2 = ~rx_clk2;
   end
   initial begin
+    #0;
     #(1.0 + rx_phase[3]);
     forever #(rx_period[3] / 2.0) rx_clk3 = ~rx_clk3;
   end
   initial begin
+    #0;
     #(1.0 + tx_phase);
     forever #(tx_period / 2.0) tx_clk = ~tx_clk;
   end
