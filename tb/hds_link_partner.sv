@@ -33,7 +33,6 @@ module hds_link_partner (
   import hds_tb_pkg::*;
 
   localparam int LEAD = 6;               // slots written ahead of the leading lane
-  localparam int TRAINING_ALIGN = 64;    // align sets while waiting for the slice's credits
 
   // LANES
   hds_lane_tx #(.LANE(0)) u_lane0 (.clk(rx_clk0), .valid(rx_valid0), .data(rx_data0), .datak(rx_datak0));
@@ -52,6 +51,7 @@ module hds_link_partner (
   int     skip_interval_max = 1024;
   int     align_interval = 2048;
   int     align_interval_max = 0;         // above align_interval: each spacing drawn between the two
+  int     training_align = 64;            // align set spacing while waiting for the slice's credits
   int     skip_after_align = 0;           // above 0: the only skip sets, one 1 to this many words after each ALIGN
   int     gap_percent = 0;                // rx_valid low on every lane in this share of slots
   int     junk_percent = 0;               // framing errors between packets, in this share of idle slots
@@ -340,7 +340,7 @@ module hds_link_partner (
       return skip_slot();
     end
     spacing = align_interval_max > align_interval ? align_spacing : align_interval;
-    if (since_align >= (state == LINK_UP ? spacing : TRAINING_ALIGN))
+    if (since_align >= (state == LINK_UP ? spacing : training_align))
       return align_slot();
     if (broken_align) begin
       broken_align = 1'b0;
