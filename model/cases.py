@@ -37,7 +37,10 @@ PIO_QUEUED_CUT = 10  # lane 2 reset at the delay after the first PIO write of a 
 LANE_HELD = 11       # lane [7:6] reset, held for [15:8] core cycles
 TX_HELD = 12         # TX reset, held for [15:8] core cycles
 BEYOND_CREDITS = 13  # a DMA_RD of [15:8] words once the partner has held no non-posted credit for a while
-DESKEW_RANGE = 14    # lane 3 late by more than EB_DEPTH - 4 words, then by exactly that many
+DESKEW_RANGE = 14    # lane [9:8] late by more than EB_DEPTH - 4 words, then by exactly that many
+DESKEW_SKIP_HOLD = 1 << 10   # code 14 at +300 ppm with the only skip sets just after ALIGN
+DESKEW_MIXED = 1 << 11       # code 14 with lane 3 late by EB_DEPTH - 4 words at mixed ppm
+DESKEW_EARLY = 1 << 12       # code 14 with the lane early and the other three late
 CUT_IN_WRITE = 15    # reset of domain [27:24] after [15:8] words of the next DMA_WR, held [23:16] cycles
 # Codes from 16 up keep their high bits in [29:28], clear of the flags and of every field.
 ANSWERS_DUE = 1 << 28  # code 16: every request so far answered in bounded time, else rule [15:8] fails
@@ -1563,8 +1566,26 @@ def link_rules(case, first_line):
         await_answers(RULE_FRAMING)
         case.barrier()
 
-    # lane 3 late by more than the deskew range, then by exactly EB_DEPTH - 4 words under traffic
-    case.marker("RESET", DESKEW_RANGE)
+    # Each lane in turn late, then early against the other three, by more than the deskew range
+    # and then by exactly EB_DEPTH - 4 words, at one rate and in the skip hold. Traffic follows
+    # every link-up.
+    for setting in (0, DESKEW_SKIP_HOLD):
+        for lane in range(4):
+            for side in (0, DESKEW_EARLY):
+                case.marker("RESET", DESKEW_RANGE | lane << 8 | setting | side)
+                case.barrier()
+                case.config_read(ref.REG_STATUS)
+                lines = [fresh_line() for _ in range(3)]
+                for bus in lines:
+                    case.dma_write(bus, random_words(rng, 4))
+                for bus in lines:
+                    case.dma_read(bus, 4)
+                case.config_read(ref.REG_STATUS)
+                await_answers(RULE_DESKEW)
+                case.barrier()
+
+    # lane 3 late by exactly EB_DEPTH - 4 words at mixed ppm under traffic
+    case.marker("RESET", DESKEW_RANGE | 3 << 8 | DESKEW_MIXED)
     case.barrier()
     case.config_read(ref.REG_STATUS)
     for round in range(6):

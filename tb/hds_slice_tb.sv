@@ -609,7 +609,7 @@ module hds_slice_tb;
           11: reset_with_reads(1 + ((which >> 6) & 3), which >> 8 & 255);
           12: reset_with_reads(5, which >> 8 & 255);
           13: send_beyond_credits(which >> 8 & 255);
-          14: check_deskew_range();
+          14: if (which[11]) check_mixed_rates(); else check_deskew_range(which >> 8 & 3, which[12], which[10]);
           15: cut_in_write(which >> 8 & 255, which >> 16 & 255, which >> 24 & 15);
           16: await_answers(which >> 8 & 255);
           17: hold_skips_after_align();
@@ -640,8 +640,9 @@ module hds_slice_tb;
 
   // Reset codes: [3:0] the domain or event, with [29:28] as its high bits, [4] strict, [5] held
   // long with every PIO request answered before the release, [7:6] the lane of code 11, [15:8]
-  // the delay of a timed PIO write cut, the hold of codes 11 and 12, or a word count, [23:16] and
-  // [27:24] the hold and domain of a reset inside a DMA_WR.
+  // the delay of a timed PIO write cut, the hold of codes 11 and 12, or a word count, [9:8] the
+  // lane of code 14 with [10] for its skip hold, [11] for its mixed rates and [12] for a lane
+  // early rather than late, [23:16] and [27:24] the hold and domain of a reset inside a DMA_WR.
   int reset_request = -1;
   bit strict_reset = 1'b0;             // the case knows which lines were complete
   localparam int LONG_RESET_CYCLES = 400;
@@ -801,15 +802,26 @@ module hds_slice_tb;
 
   // LINK RULES
   localparam int DESKEW_WORDS = EB_DEPTH - 4;
-  localparam int DOWN_WATCH_CYCLES = 480;    // seven align sets of a training partner
+  localparam int DOWN_ALIGN_WORDS = 2 * EB_DEPTH + 1;  // align set spacing, link kept down
+  localparam int DOWN_WATCH_CYCLES = 680;    // 25 align sets at that spacing
+  localparam int RESTART_CYCLES = 100;       // lane reset release to the restart of the stream
+  localparam int FIRST_ALIGN_CYCLES = 1000;  // watch for a link-up on the first align set
+  localparam int LONE_ALIGN_WORDS = 4096;    // longest align set spacing of a transmitter
   localparam int ANSWER_CYCLES = 1500;
   localparam int CREDIT_STEADY_CYCLES = 64;  // longer than a credit may wait in the slice
+
+  real   rules_core_period;
+  int    rules_align_interval;
+  string deskew_lanes = "lane 3 late";
+  string deskew_setting = "";
 
   // One rate and one phase on every lane, so that a lane delay of N slots is a skew of exactly
   // N words.
   task automatic setup_link_rules();
     for (int lane = 1; lane < 4; lane++)
       rx_phase[lane] = rx_phase[0];
+    rules_core_period = core_period;
+    rules_align_interval = u_partner.align_interval;
   endtask
 
   function automatic longint lane_slot_min();
@@ -821,47 +833,113 @@ module hds_slice_tb;
     return lowest;
   endfunction
 
-  // Take the link down with a lane 3 reset, then train with lane 3 late by `delay` words. The
-  // first skip set comes 1024 words after the restart, so that no SKIP word falls between the
-  // ALIGN words of one set while the link must stay down.
-  task automatic restart_late_lane(int delay);
+  task automatic lane_edge(int lane);
+    case (lane)
+      0: @(posedge rx_clk0);
+      1: @(posedge rx_clk1);
+      2: @(posedge rx_clk2);
+      default: @(posedge rx_clk3);
+    endcase
+  endtask
+
+  // Take the link down with a reset of `lane`, then train with that lane late by `delay` words,
+  // or with the other three late by as many. The lane's elastic buffer clears through a
+  // handshake with the core side after the release, so the stream restarts only RESTART_CYCLES
+  // later and its first align set finds every lane ready. Outside the skip hold the first skip
+  // set comes 1024 words after the restart.
+  task automatic restart_skewed(int lane, bit early, int delay);
     u_partner.link_down();
     u_fabric.note_link_down();
-    rx_rst_n[3] = 1'b0;
+    rx_rst_n[lane] = 1'b0;
     repeat (4) @(posedge core_clk);
-    rx_rst_n[3] = 1'b1;
+    rx_rst_n[lane] = 1'b1;
+    repeat (RESTART_CYCLES) @(posedge core_clk);
 
     // Change the stream a quarter word after an edge, so that every lane in phase takes it at
     // the same next edge. At the edge itself a lane could take it one word apart.
-    @(posedge rx_clk3);
+    lane_edge(lane);
     #0.25;
-    lane_skew[3] = delay;
+    for (int other = 0; other < 4; other++)
+      lane_skew[other] = ((other == lane) != early) ? delay : 0;
     u_partner.since_skip = 0;
     u_partner.skip_interval = 1024;
     u_partner.link_start();
   endtask
 
-  task automatic check_deskew_range();
+  // The lanes train with `lane` late, or early against the other three, by each skew beyond
+  // the deskew range, then by exactly EB_DEPTH - 4 words. For that last restart the partner
+  // spaces its align sets by the longest spacing a transmitter may use, so the link must come
+  // up on the first one. With `skip_hold` core_clk runs at exactly 17/16 of the word rate,
+  // every lane 300 ppm fast, and the only skip set comes 1 to 8 words after each ALIGN, so its
+  // SKIP words reach every lane inside the hold and mostly with the fill high.
+  //
+  // While the link must stay down the align sets come every 2 x EB_DEPTH + 1 words, one word
+  // more than a trip of the pointers. Within each watch the ALIGN of every lane then takes each
+  // position in its elastic buffer in turn, at changing strobe phases.
+  task automatic check_deskew_range(int lane, bit early, bit skip_hold);
     longint start;
-    for (int lane = 0; lane < 3; lane++)
-      lane_skew[lane] = 0;
+    int     training_align;
+
+    if (early)
+      deskew_lanes = $sformatf("lane %0d early", lane);
+    else
+      deskew_lanes = $sformatf("lane %0d late", lane);
+    if (skip_hold) begin
+      core_period = 16.0 / 17.0;
+      for (int other = 0; other < 4; other++)
+        rx_period[other] = 0.9997;
+      u_partner.skip_after_align = 8;
+      u_partner.align_interval = 960;
+      u_partner.align_interval_max = 1000;
+      deskew_setting = "at +300 ppm, core_clk at 17/16 of the word rate and the only skip set 1 to 8 words after each ALIGN";
+    end else begin
+      deskew_setting = "at one rate";
+    end
 
     // beyond the range
+    training_align = u_partner.training_align;
+    u_partner.training_align = DOWN_ALIGN_WORDS;
     for (int delay = DESKEW_WORDS + 1; delay <= EB_DEPTH; delay++) begin
-      restart_late_lane(delay);
+      restart_skewed(lane, early, delay);
       start = core_cycle;
       while (core_cycle - start < DOWN_WATCH_CYCLES && !u_partner.slice_init_seen)
         @(posedge core_clk);
       check(!u_partner.slice_init_seen,
-            $sformatf("lane 3 late by %0d words, beyond the deskew range of EB_DEPTH - 4 = %0d words, yet the link came up (CREDIT with init sent) (Receiver)",
-                      delay, DESKEW_WORDS));
+            $sformatf("%s by %0d words %s, beyond the deskew range of EB_DEPTH - 4 = %0d words, yet the link came up (CREDIT with init sent) (Receiver)",
+                      deskew_lanes, delay, deskew_setting, DESKEW_WORDS));
     end
 
-    // Lanes 0 and 3 run at +300 ppm and lanes 1 and 2 at -300 ppm, so the first pair drops SKIP
-    // words and the second adds them, each at its own skip sets. Lanes 0 and 3 keep their phase,
-    // so the skew stays exactly EB_DEPTH - 4 words while lanes 1 and 2 drift between them.
+    // at the limit, on the first align set
+    u_partner.training_align = LONE_ALIGN_WORDS;
+    restart_skewed(lane, early, DESKEW_WORDS);
+    start = core_cycle;
+    while (core_cycle - start < FIRST_ALIGN_CYCLES && !u_partner.slice_init_seen)
+      @(posedge core_clk);
+    check(u_partner.slice_init_seen,
+          $sformatf("%s by %0d words %s: link not up %0d cycles after the restart, though its first align set, the only one sent, lies inside the deskew range (Receiver)",
+                    deskew_lanes, DESKEW_WORDS, deskew_setting, core_cycle - start));
+    if (u_partner.slice_init_seen)
+      $display("deskew: %s %s, link down at %0d to %0d words, up on the first align set at %0d words, %0d cycles after the restart",
+               deskew_lanes, deskew_setting, DESKEW_WORDS + 1, EB_DEPTH, DESKEW_WORDS, core_cycle - start);
+    u_partner.training_align = training_align;
+    reset_count++;
+  endtask
+
+  // Lanes 0 and 3 run at +300 ppm and lanes 1 and 2 at -300 ppm, so the first pair drops SKIP
+  // words and the second adds them, each at its own skip sets. Lanes 0 and 3 keep their phase,
+  // so the skew stays exactly EB_DEPTH - 4 words while lanes 1 and 2 drift between them. The
+  // run's core clock and the partner's align spacing come back first.
+  task automatic check_mixed_rates();
+    longint start;
+
+    deskew_lanes = "lane 3 late";
+    deskew_setting = "and the lanes at +/-300 ppm";
+    core_period = rules_core_period;
+    u_partner.skip_after_align = 0;
+    u_partner.align_interval = rules_align_interval;
+    u_partner.align_interval_max = 0;
     rx_period = '{0.9997, 1.0003, 1.0003, 0.9997};
-    restart_late_lane(DESKEW_WORDS);
+    restart_skewed(3, 1'b0, DESKEW_WORDS);
     u_partner.skip_interval_min = 100;
     u_partner.skip_interval_max = 200;
     u_partner.skip_interval = 100;
@@ -1018,8 +1096,8 @@ module hds_slice_tb;
           2: text = "requests after a dropped DMA_RD or PIO_RD not answered: a read request carries no payload words, so nothing after it is skipped (Packets)";
           3: text = "requests after a DMA_RD beyond the non-posted credits not answered: a read request carries no payload words, so nothing after it is skipped (Packets)";
           4: text = "requests after the link-down not answered: the link comes up at the next align set, and the first data word after it starts a packet (Receiver)";
-          5: text = $sformatf("requests not answered with lane 3 late by %0d words and the lanes at +/-300 ppm: the link stays up inside the deskew range (Receiver)",
-                              DESKEW_WORDS);
+          5: text = $sformatf("requests not answered with %s by %0d words %s: the link stays up inside the deskew range (Receiver)",
+                              deskew_lanes, DESKEW_WORDS, deskew_setting);
           default: text = $sformatf("requests not answered under rule %0d", rule);
         endcase
         fail($sformatf("%s, %0d cycles without progress: %s", text, ANSWER_CYCLES, pending_text()));
