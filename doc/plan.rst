@@ -710,11 +710,17 @@ Run                    Checks
                        next CREDIT with init. Then PIO_RD lengths whatever
                        ``fab_req_ecc`` holds, read requests dropped for
                        their length, type or credits that skip no words,
-                       TX and lane resets inside a partner's DMA_WR with
-                       the link back only at the next align set, and lane
-                       3 late by 9 to 12 words (link stays down) or by
-                       exactly ``EB_DEPTH - 4`` at mixed ppm (link stays
-                       up under traffic)
+                       and TX and lane resets inside a partner's DMA_WR
+                       with the link back only at the next align set. Each
+                       lane in turn late, and early against the other
+                       three, by ``EB_DEPTH - 3`` to ``EB_DEPTH`` words
+                       (link stays down) and by exactly ``EB_DEPTH - 4``
+                       (link up on the first align set, then traffic),
+                       at one rate and at +300 ppm with ``core_clk`` at
+                       exactly 17/16 of the word rate and the only skip
+                       set 1 to 8 words after each ALIGN. Last, lane 3
+                       late by exactly ``EB_DEPTH - 4`` at mixed ppm
+                       (link stays up under traffic)
 ====================== =======================================================
 
 The RX unit bench runs at ``EB_DEPTH`` 12, 16, 20 and 24, and measures the
