@@ -43,6 +43,8 @@ repairs_first    ECO, GDS,     +26.2      0        +7.3    0          0        1
                  extracted     (core_clk)          (fast)             (router)
 repairs          ECO, GDS,     +69.1      0        +8.7    0          0        139,645  23,714     repairs
                  extracted     (core_clk)          (fast)             (router)
+skip_drop        ECO, GDS,     +35.0      0        +9.1    0          0        138,078  23,567     skip_drop
+                 extracted     (core_clk)          (fast)             (router)
 ================ ============= ========== ======== ======= ========== ======== ======== ========== ================
 
 The core is 266.328 x 241.92 um (64,430 um2) from ``place_repair`` on, and
@@ -113,3 +115,9 @@ range at the pins and holds victim writes with one mark per read slot,
 which brings the starting utilization back to 48.34%. Its ECO stage found
 nothing to change, and its whole sign-off run gave SIGNOFF OPEN with only
 that goal open. Both are in runs/repairs.rst.
+
+``skip_drop`` is the flow of ``repairs`` from an empty build folder on the
+RTL whose elastic buffers drop a SKIP word kept after an ALIGN on the read
+side. Its ECO stage added one cell and resized one, and its whole sign-off
+run gave SIGNOFF OPEN with only the goal ``bench_line_cycles`` open
+(runs/skip_drop.rst).
