@@ -11,15 +11,17 @@ through four windows with a translation cache, and every 64-bit word carries
 
 ![routed layout](runs/hds_slice_routed.png)
 
-## Status: repairs after release 1.0, open on one goal
+## Status: skip_drop, open on one goal
 
 Release 1.0 (commit 2219068, layout `release_1_0`) was signed off with
 SIGNOFF PASS by a release run (runs/release_1_0.rst). Since then eight
 functional faults have been mended in the RTL, the TX outputs are timed in
-the 50 to 400 ps window after `tx_clk` that the documents promise, and the
-workload's `line_cycles` is measured at the link. The new layout is
-`repairs`, commit e9f5471 (runs/repairs.rst). `make signoff
-SIGNOFF_FLAGS=--record` on that commit, in a build made from it, gave:
+the 50 to 400 ps window after `tx_clk` that the documents promise, the
+workload's `line_cycles` is measured at the link (runs/repairs.rst), and
+an elastic buffer drops a SKIP word kept after an ALIGN on its read side
+(runs/skip_drop.rst). The current layout is `skip_drop`, commit 5e65f59.
+`make signoff SIGNOFF_FLAGS=--record` on that commit, from an empty build,
+gave:
 
     SIGNOFF OPEN hds_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
 
@@ -31,39 +33,42 @@ fault was not planted (5 of 5 faults caught).
 
 `make signoff` then ends with "not signed off", because only SIGNOFF PASS
 passes. Every other step passed: the layout, and the 13 project checks
-beside and after the command. The figures below come from that run and the
-project's checks on `repairs`, unless the table names another source.
+beside and after the command. The port_rules run then gained checks of
+the deskew range with every lane late and early (commit c1e2b31), and
+`signoff run --only bench,coverage,mutants` on that commit gave the
+bench, coverage and mutant rows below. The figures below come from that run and the
+project's checks on `skip_drop`, unless the table names another source.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on RTL, twelve runs | pass | 12 of 12 runs | `make bench` |
+| Bench on RTL, twelve runs | pass | 12 of 12 runs (20 of 20 items) | sign-off bench, c1e2b31 |
 | Bench on the synthesized and final netlists | pass | pass, 24 of 24 items | sign-off gatesim |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 (one more equivalent) and 19 of 20; survivors 6, 13 and 109 | sign-off mutants |
-| Coverage, lines and branches | 90% | 99.87% (2,341 lines) and 99.66% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 19 of 20; control 109 survives | sign-off mutants, c1e2b31 |
+| Coverage, lines and branches | 90% | 99.87% (2,346 lines) and 99.66% | sign-off coverage, c1e2b31 |
 | `FIGURE line_cycles`, core cycles a 64-byte line at the link, slower direction | at most 4.0 | **missed: 5.35** (DMA read completions out; DMA writes in 4.49). The link carries a line in 4 words, 4.25 core cycles before headers, and a completion line needs 5 words, 5.31 | workload run, signoff/pending |
 | `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
-| `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.33 | workload run |
+| `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.35 | workload run |
 | Equivalence of the final netlist to the synthesized one and to the RTL | proved | pass | sign-off equiv, rtl |
-| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | pass: 41 exceptions, 7,557 excepted of 144,609 timed endpoints | sign-off clocks, sdc, constrained, exceptions |
-| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +80.8 ps (core_clk, func, SS), hold +8.2 ps (FF) | sign-off slack |
-| TX outputs after `tx_clk` at the pin | 50 to 400 ps | timed as `-max 600`, `-min -50`; slowest pin about 288 ps at SS | sign-off slack, flow |
-| Static IR drop per rail | 3% | 2.40% VDD, 2.24% VSS (16.8 and 15.7 mV) | sign-off ir |
-| Power on the workload | not judged | 89.2 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
-| Clock skew / insertion, core_clk | 80 / 350 ps | 54.7 / 330.6 ps (SS), 44.9 / 226.6 ps (FF) | `make clock-report` |
-| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.4 to 12.7 / 131.7 to 146.5 ps (SS) | `make clock-report` |
-| Gray buses: worst bit / widest spread | 600 / 100 ps | 118.5 / 15.4 ps, 10 of 10 buses pass | `make gray-bus` |
-| SLVT share | at most 35% | 7.8% | `make slvt-share` |
-| Starting utilization | 48% | 48.34% (the outline is that of the RTL freeze) | `make check-floorplan` |
+| Constraints: clocks, budgets, nothing unconstrained, exceptions | pass | pass: 41 exceptions, 7,565 excepted of 144,817 timed endpoints | sign-off clocks, sdc, constrained, exceptions |
+| Setup and hold, both modes, SS TT FF | 0 | pass, 42 of 42 items: setup +42.5 ps (core_clk, func, SS), hold +8.8 ps (FF) | sign-off slack |
+| TX outputs after `tx_clk` at the pin | 50 to 400 ps | timed as `-max 600`, `-min -50`; slowest pin about 261 ps at SS | sign-off slack, flow |
+| Static IR drop per rail | 3% | 2.41% VDD, 2.22% VSS (16.8 and 15.5 mV) | sign-off ir |
+| Power on the workload | not judged | 88.6 mW at TT, 45.0 mW of it in the SRAMs | sign-off power |
+| Clock skew / insertion, core_clk | 80 / 350 ps | 40.6 / 290.5 ps (SS), 31.2 / 197.6 ps (FF) | `make clock-report` |
+| Clock skew / insertion, lanes and tx_clk | 80 / 350 ps | 4.0 to 10.7 / 114.4 to 136.6 ps (SS) | `make clock-report` |
+| Gray buses: worst bit / widest spread | 600 / 100 ps | 131.0 / 34.8 ps, 10 of 10 buses pass | `make gray-bus` |
+| SLVT share | at most 35% | 4.3% | `make slvt-share` |
+| Starting utilization | 48% | 48.41% (the outline is that of the RTL freeze) | `make check-floorplan` |
 | Floorplan and scan targets, placed and routed | pass | pass on both | `make check-floorplan`, `check-floorplan-routed` |
-| Scan shift through 16 chains | pass | 34,776 flops shift in every chain | `make scan-shift` |
+| Scan shift through 16 chains | pass | 34,828 flops shift in every chain | `make scan-shift` |
 | Control outputs after reset, four-state | no X | none unknown, RTL and final netlist | `make reset-x` |
-| Hand-off models against flat timing | 5 ps | 4.9 ps (SS, a hold pin of `fab_req_cmd`) and 0.3 ps (FF) | `make check-timing-model` |
+| Hand-off models against flat timing | 5 ps | 0.9 ps (SS) and 0.4 ps (FF) | `make check-timing-model` |
 | Hand-off constraints against sign-off, eight worst slacks | 1 ps | equal | `make check-handoff-sdc` |
-| Global-route overflow, router violations | 0 | 0 and 0 (864 global-route edges over the adjusted capacity, all with free tracks) | flow logs of `repairs` |
+| Global-route overflow, router violations | 0 | 0 and 0 (1,146 global-route edges over the adjusted capacity, all with free tracks) | flow logs of `skip_drop` |
 | DRC, LVS, routing, antennas | clean | DRC pass on 140 of 700 windows; LVS pass (metal traced to the pins, the kit has no LVS deck); routing pass; no antenna rules in the kit | sign-off drc, lvs, routing |
 | Die area | 66,640 to 66,650 um2 | 66,644 | sign-off goals |
-| Synthesized cells | at most 1.5 x 100,000 | 113,070 | sign-off size |
-| Instances, planned about 50,000 | estimate | 139,645 placed without fill and taps | `make cell-count` |
+| Synthesized cells | at most 1.5 x 100,000 | 113,264 | sign-off size |
+| Instances, planned about 50,000 | estimate | 138,078 placed without fill and taps | `make cell-count` |
 
 The design is flat, so no timing script across levels is needed; the
 sign-off slack check times the whole block.
@@ -77,6 +82,19 @@ Closed:
   completions behind PIO writes, write-back of dirty probe data, victim
   writes against earlier reads, completions from before a link-down, and
   framing after a TX reset.
+* Clock compensation after an align set. A SKIP word kept in the
+  `EB_DEPTH` words after an ALIGN while the fill is high is marked and
+  dropped on the read side, so the buffers drop SKIP words wherever the
+  skip sets fall, and the deskew range is judged as before. The third part
+  of `ppm_skew` (every skip set just after an ALIGN, +300 ppm, exact core
+  clock) and the RX unit bench's long run at each depth fail on the RTL of
+  `repairs` (commit e5e94b2) and pass (runs/skip_drop.rst).
+* Mutants 6 and 13, in the logic that judges the deskew range. The
+  `port_rules` run makes each lane in turn late and early, by
+  `EB_DEPTH - 3` to `EB_DEPTH` words (link stays down) and by exactly
+  `EB_DEPTH - 4` (link up at the first align set), at one rate and at
+  +300 ppm with the skip set just after each ALIGN, with the ALIGN swept
+  through every buffer position. Both mutants fail it on seeds 1 to 16.
 * The TX output window of the documents, with a short TX tree and a test
   clock of its own on `tx_clk` in scan shift.
 * `line_cycles` measured at the link, in both directions.
@@ -100,15 +118,28 @@ Closed:
 
 Open:
 
-* Mutants 6 and 13 survive. Both sit in the logic that judges the deskew
-  range at the pins (`align_hold` of `lane_rx` in lane 2, and bit 3 of the
-  fill step of lane 1's elastic buffer), and no run yet reaches them.
-  They need better tests.
 * `bench_line_cycles` (5.35 against 4.0), listed in signoff/pending. The
   link's own rate does not allow 4 core cycles a line with headers.
 * The deskew range is judged in simulation, which has no wire delay. In
   silicon the lanes' clock insertion and pointer flight can misjudge a skew
-  within about 0.6 words of either limit until a later align set.
+  within about 0.6 words of either limit until a later align set. The RX
+  unit bench's rounds at fractional skews place the deciding lane edge at
+  two positions within a word only, and its pin check assumes the
+  three-edge offset of simulation.
+* The third part of `ppm_skew` catches the overrun of the old RTL only at
+  `EB_DEPTH` 12, the design's depth, and its traffic is narrower than the
+  workload's (direct windows, no fills or victims). The RX unit bench's long
+  run uses one seed, at +300 ppm only. A read-side drop is not made when
+  the buffer is empty in the cycle after the strobe. An empty buffer needs
+  no drop, but no test aims at that cycle. In that run each lane dropped 110
+  marked SKIP words and added 78, a net 32 drops, so the lanes drop and add
+  far more often than the offset needs.
+* Mutant 6 is caught by one check only (lane 2 early by 9 words inside
+  the hold, at +300 ppm). The interface gives no time for a lane to clear
+  after its reset is released, so the bench restarts the stream 100 core
+  cycles after the release. At the skew decision a buffer holds 0 or 1
+  words, so a fault tied to one buffer position shows only when the ALIGN
+  sits at that position, and only `port_rules` sweeps it.
 * A FILL whose memory read has not been issued can still be overtaken by
   a later VICTIM's memory write of its line, the cause of the DMA read
   fault above, and a fill waiting in a line's chain is treated as younger
@@ -121,8 +152,8 @@ Open:
 * The queued PIO burst of the workload takes 9.00 core cycles a line,
   bounded by its row writes and then the link rate, 9.25 for its 24 lines
   ("Host data slice specification", single-port buffers).
-* The design is almost three times the planned instance count: 139,645
-  cells, 13,067 of them hold buffers, and about 14,700 inverters follow
+* The design is almost three times the planned instance count: 138,078
+  cells, 12,212 of them hold buffers, and about 14,400 inverters follow
   the QN-only scan flops ("Host data slice integration notes", Size).
 * A poisoned word with one further flipped bit is still miscorrected in 16
   of 72 positions with the all-ones pattern ("Host data slice
@@ -141,8 +172,9 @@ Open:
 * DRC runs on the windows that sign-off draws (140 of 700), and the kit has no
   LVS deck, so LVS traces metal to the pins only.
 
-No ECO script or patch of release 1.0 is left outside the flow: the ECO
-stage (flow/eco.tcl) runs in every layout.
+No ECO script or metal patch is left outside the flow. `skip_drop` was
+laid out again from synthesis, and the ECO stage (flow/eco.tcl) runs in
+every layout.
 
 ## Specification
 
@@ -178,7 +210,9 @@ by a review finding (doc/design_review.rst, T1 to T4 and T6):
 
 After release 1.0 the RTL took the eight repairs of runs/repairs.rst, the
 deskew range judged at the pins from each elastic buffer's fill, and a
-victim hold with one mark per read slot (commits 8f0656c to 16a55af).
+victim hold with one mark per read slot (commits 8f0656c to 16a55af), and
+then the read-side drop of a SKIP word kept after an ALIGN (commit
+7088fb6).
 
 ## Building and testing
 
@@ -203,11 +237,10 @@ passing. `make signoff SIGNOFF_FLAGS=--release` makes it a release run,
 which also plants the slow faults, and `make release-record` then writes
 the generated part of the release record from its results, and
 `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv for
-the record check of later runs. The run on `repairs` took 2 h 13 min in
-the command with eight jobs (its single-thread audit of the constraints
-ended 2 h 4 min in), and 7 min for the hand-off SDC checks after it, on a
-build whose layout was already up to date. From an empty build the layout
-and hand-off views add about 25 min. The checks that read only the layout run beside the command.
+the record check of later runs. The run on `skip_drop` from an empty build took 22 min for the layout
+and hand-off views, 2 h 8 min in the command with eight jobs (its
+single-thread audit of the constraints ended 2 h 1 min in), and 8 min for
+the hand-off SDC checks after it. The checks that read only the layout run beside the command.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
