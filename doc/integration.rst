@@ -118,17 +118,17 @@ pins inside the block, as a minimum and a maximum clock tree path at each
 corner, and the chip's timing balances its trees against these. The table
 gives the ``cell_rise`` value of the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of each clock pin at the first index, a 0 ps
-transition at the pin, from the models of ``repairs``:
+transition at the pin, from the models of ``skip_drop``:
 
 ============ ================ ================
 Clock        Slow, SS (ps)    Fast, FF (ps)
 ============ ================ ================
-``core_clk`` 246.7 to 307.9   162.0 to 213.3
-``rx_clk0``  100.3 to 111.2   67.5 to 75.4
-``rx_clk1``  101.0 to 112.5   68.5 to 77.1
-``rx_clk2``  93.5 to 114.9    61.9 to 80.1
-``rx_clk3``  101.8 to 113.6   67.4 to 77.2
-``tx_clk``   122.2 to 132.1   85.7 to 94.8
+``core_clk`` 218.9 to 271.0   148.8 to 187.6
+``rx_clk0``  101.6 to 112.6   69.2 to 77.2
+``rx_clk1``  103.8 to 116.5   70.6 to 80.5
+``rx_clk2``  103.8 to 115.3   70.7 to 78.4
+``rx_clk3``  100.2 to 112.4   65.6 to 76.0
+``tx_clk``   82.9 to 95.4     57.2 to 67.9
 ============ ================ ================
 
 Both ends grow with the transition at the pin, by about 9 ps at 40 ps at the
@@ -137,14 +137,14 @@ slow corner and 6 ps at the fast one.
 The specification's limits of 80 ps skew and 350 ps insertion are checked
 by ``make clock-report`` on the same layout, with the constraints' input
 driver and derates. It takes the late arrival at every register and macro
-clock pin, and gave these figures on ``repairs`` (ps):
+clock pin, and gave these figures on ``skip_drop`` (ps):
 
 ============ ====== ============== =========== ============== ===========
 Clock        Sinks  Slow, SS       Skew, SS    Fast, FF       Skew, FF
 ============ ====== ============== =========== ============== ===========
-``core_clk`` 32,575 275.9 to 330.6 54.7        181.6 to 226.6 44.9
-``rx_clkN``  501    122.8 to 136.6 4.4 to 12.7 77.2 to 90.6   4.8 to 13.4
-``tx_clk``   217    140.3 to 146.5 6.2         96.2 to 103.1  6.9
+``core_clk`` 32,579 249.9 to 290.5 40.6        166.5 to 197.6 31.2
+``rx_clkN``  513    128.1 to 136.6 4.0 to 6.7  80.0 to 90.3   3.5 to 7.2
+``tx_clk``   217    103.7 to 114.4 10.7        67.7 to 77.3   9.6
 ============ ====== ============== =========== ============== ===========
 
 These figures lie above the models', since they count the input driver and
@@ -180,31 +180,31 @@ Pin           Shift Functional
 ``scan_mode`` also holds the synchronized resets released, and the reset
 pins must stay inactive during shift.
 
-The 16 chains hold 34,776 of the 34,788 registers. The other twelve are the
+The 16 chains hold 34,828 of the 34,840 registers. The other twelve are the
 two stages of each reset synchronizer, which stay out of the chains. No chain
 crosses a clock domain, so each shifts on one test clock at one clock pin.
 The lengths are those of the chain order written by the clock tree stage of
-``repairs`` (``build/flow/cts/scan_chains.json``), which the later stages
+``skip_drop`` (``build/flow/cts/scan_chains.json``), which the later stages
 keep:
 
 ===== ============ ====== =============== ================ ===============
 Chain Clock pin    Length Scan input      Scan output      Test clock
 ===== ============ ====== =============== ================ ===============
-0     ``rx_clk0``  499    ``scan_in[0]``  ``scan_out[0]``  ``test_clk``
-1     ``rx_clk1``  499    ``scan_in[1]``  ``scan_out[1]``  ``test_clk``
-2     ``rx_clk2``  499    ``scan_in[2]``  ``scan_out[2]``  ``test_clk``
-3     ``rx_clk3``  499    ``scan_in[3]``  ``scan_out[3]``  ``test_clk``
+0     ``rx_clk0``  511    ``scan_in[0]``  ``scan_out[0]``  ``test_clk``
+1     ``rx_clk1``  511    ``scan_in[1]``  ``scan_out[1]``  ``test_clk``
+2     ``rx_clk2``  511    ``scan_in[2]``  ``scan_out[2]``  ``test_clk``
+3     ``rx_clk3``  511    ``scan_in[3]``  ``scan_out[3]``  ``test_clk``
 4     ``tx_clk``   215    ``scan_in[4]``  ``scan_out[4]``  ``test_tx_clk``
 5     ``core_clk`` 2,961  ``scan_in[5]``  ``scan_out[5]``  ``test_clk``
-6     ``core_clk`` 2,960  ``scan_in[6]``  ``scan_out[6]``  ``test_clk``
+6     ``core_clk`` 2,961  ``scan_in[6]``  ``scan_out[6]``  ``test_clk``
 7     ``core_clk`` 2,961  ``scan_in[7]``  ``scan_out[7]``  ``test_clk``
-8     ``core_clk`` 2,960  ``scan_in[8]``  ``scan_out[8]``  ``test_clk``
+8     ``core_clk`` 2,961  ``scan_in[8]``  ``scan_out[8]``  ``test_clk``
 9     ``core_clk`` 2,961  ``scan_in[9]``  ``scan_out[9]``  ``test_clk``
 10    ``core_clk`` 2,960  ``scan_in[10]`` ``scan_out[10]`` ``test_clk``
 11    ``core_clk`` 2,961  ``scan_in[11]`` ``scan_out[11]`` ``test_clk``
-12    ``core_clk`` 2,960  ``scan_in[12]`` ``scan_out[12]`` ``test_clk``
+12    ``core_clk`` 2,961  ``scan_in[12]`` ``scan_out[12]`` ``test_clk``
 13    ``core_clk`` 2,961  ``scan_in[13]`` ``scan_out[13]`` ``test_clk``
-14    ``core_clk`` 2,960  ``scan_in[14]`` ``scan_out[14]`` ``test_clk``
+14    ``core_clk`` 2,961  ``scan_in[14]`` ``scan_out[14]`` ``test_clk``
 15    ``core_clk`` 2,960  ``scan_in[15]`` ``scan_out[15]`` ``test_clk``
 ===== ============ ====== =============== ================ ===============
 
@@ -346,8 +346,9 @@ A top that times the block flat reads the hand-off netlist, SPEF and SDCs:
   resistances. Sign-off extracts the same way, and the two files are equal
   but for the date line. The flow's own extraction, which its repairs use,
   is not handed off. On ``closure`` it read about 9% more wire capacitance
-  on the same wires, and this has not been measured on ``repairs``. The kit
-  has one set of rules, so one SPEF serves every corner.
+  on the same wires, and the difference has not been measured on
+  ``skip_drop``. The kit has one set of rules, so one SPEF serves every
+  corner.
 * There is one SDC for each mode and corner:
   ``hds_slice_func_slow.sdc``, ``hds_slice_func_fast.sdc``,
   ``hds_slice_shift_slow.sdc`` and ``hds_slice_shift_fast.sdc``. Each is
@@ -401,8 +402,9 @@ keep-out.
 
 The analysis counts 3 mW for each 64x256 or 256x128 macro and 1.5 mW for the
 128x64 and 256x34 macros, 21 mW in all, and the logic's power from the
-activity of the testbench's workload run. The whole block came to 89.2 mW in
-the sign-off power check of ``repairs``, 45.0 mW of it in the SRAMs.
+activity of the testbench's workload run. The whole block came to 88.6 mW in
+the sign-off power check of ``skip_drop`` at TT, 45.0 mW of it in the SRAMs
+(24.0 mW from their Liberty views and the 21 mW above).
 
 The bump sites follow from ``BUMP_PITCH`` (50 um) and ``BUMP_PAD`` (16 um)
 in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and
@@ -410,12 +412,11 @@ in ``flow/config.mk``, and sign-off's drop analysis takes their 126 VDD and
 
 The specification limits the static drop to 3% per rail. The drop of the
 chip's grid from the bumps to our straps adds to the block's own, so the 3%
-is shared between the two levels. Sign-off's ``ir`` check has not yet run
-on ``repairs``, and its drop is left to the next whole sign-off run. On
-``release_1_0`` the block's drop was 2.36% on VDD and 2.21% on VSS (16.5 and
-15.5 mV at 0.7 V, TT), in the release run (runs/release_1_0.rst). That
-layout used 79% of the 3% on VDD and 74% on VSS, which left the chip 0.64%
-(4.5 mV) on VDD and 0.79% (5.5 mV) on VSS at these sites.
+is shared between the two levels. In the whole sign-off run of
+``skip_drop`` the ``ir`` check gave the block a drop of 2.41% on VDD and
+2.22% on VSS (16.8 and 15.5 mV at 0.7 V, TT). The block uses 80% of the 3%
+on VDD and 74% on VSS, which leaves the chip 0.59% (4.2 mV) on VDD and
+0.78% (5.5 mV) on VSS at these sites.
 
 Estimates
 ---------
@@ -440,8 +441,8 @@ Size
 ----
 
 The requirements planned about 50,000 instances. Synthesis of
-``repairs`` gives 113,070 standard cells and the eight macros, and the
-final layout 139,645 standard cells without fill and taps. The excess lies
+``skip_drop`` gives 113,264 standard cells and the eight macros, and the
+final layout 138,077 standard cells without fill and taps. The excess lies
 in the registers, in the inverters behind them and in repair during layout,
 and is spread over the units.
 
@@ -459,28 +460,28 @@ whose input comes straight from a register.
 ========================== ========= ========= ====== =======
 Unit                       Registers Inverters Other  Total
 ========================== ========= ========= ====== =======
-``u_dma_engine``           11,204    6,217     29,124 46,545
-``u_tx_packet``            5,108     1,775     8,794  15,677
-``u_rx_packet``            6,281     1,601     7,590  15,472
-``u_memory_port``          2,135     1,623     4,629  8,387
-``u_rx_front``             4,014     508       3,431  7,953
-``u_fabric_port``          1,493     1,289     4,233  7,015
-``u_translate``            1,542     501       1,623  3,666
-``u_tx_fifo``              1,816     352       1,071  3,239
-``u_merge_ecc``            570       145       1,328  2,043
-``u_config_regs``          623       231       1,016  1,870
-SRAM wrappers (8)          0         421       762    1,183
+``u_dma_engine``           11,204    6,133     29,393 46,730
+``u_tx_packet``            5,108     1,693     8,922  15,723
+``u_rx_packet``            6,281     1,561     7,623  15,465
+``u_memory_port``          2,135     1,583     4,605  8,323
+``u_rx_front``             4,066     505       3,447  8,018
+``u_fabric_port``          1,493     1,299     4,198  6,990
+``u_translate``            1,542     496       1,646  3,684
+``u_tx_fifo``              1,816     355       1,072  3,243
+``u_merge_ecc``            570       154       1,283  2,007
+``u_config_regs``          623       214       1,006  1,843
+SRAM wrappers (8)          0         437       781    1,218
 ``u_core_reset_sync``, top 2         1         17     20
-total                      34,788    14,664    63,618 113,070
+total                      34,840    14,431    63,993 113,264
 ========================== ========= ========= ====== =======
 
 The table is generated by ``make unit-size`` (scripts/unit_size.py) from the
-build of ``repairs``.
+build of ``skip_drop``.
 
 The flops of ASAP7 that we use have an inverted output only, and synthesis
 keeps the polarity of every register so that the equivalence check can pair
-it with the RTL. Of the 20,843 inverters, 14,664 sit straight behind a
-register. The registers and these inverters alone come to 49,452 cells,
+it with the RTL. Of the 20,573 inverters, 14,431 sit straight behind a
+register. The registers and these inverters alone come to 49,271 cells,
 about the whole planned count. ``u_dma_engine`` holds a third of the
 registers. The wrappers hold no logic, so their row gives the gates that
 drive mainly the macros' inputs.
@@ -489,34 +490,37 @@ Final layout
 ~~~~~~~~~~~~
 
 The floorplan stage swaps every chained register for a scan flop, and the
-layout of ``repairs`` adds 26,575 cells to synthesis. The ECO stage's DEF
-holds the same 139,645 standard cells. The cells of its final netlist
-(``build/flow/final/hds_slice.v``), grouped by the names that the flow gives
-them:
+final layout of ``skip_drop`` adds 24,813 cells to synthesis. The cells of
+its netlist (``build/flow/final/hds_slice.v``), grouped by the names that
+the flow gives them:
 
 ================================================== =======
 Cells                                              Count
 ================================================== =======
-scan flops                                         34,776
+scan flops                                         34,828
 reset synchronizer flops                           12
 clock gates                                        456
-other gates from synthesis (19,906 inverters)      75,395
-gates remapped by setup repair                     1,998
-buffers and inverters of timing and slew repair    9,992
-hold buffers                                       13,067
-clock tree, SRAM clock and ``tx_clk`` root buffers 2,413
+other gates from synthesis (19,663 inverters)      75,655
+gates remapped by setup repair                     1,606
+buffers and inverters of timing and slew repair    9,311
+hold buffers                                       12,212
+clock tree, SRAM clock and ``tx_clk`` root buffers 2,463
 port buffers (820 input, 688 output)               1,508
-scan output and ``scan_mode`` buffers, tie cells   28
-total                                              139,645
+scan output and ``scan_mode`` buffers, tie cells   26
+total                                              138,077
 ================================================== =======
 
 The table is generated by ``make unit-size`` (scripts/unit_size.py) from the
-build of ``repairs``. A cell whose name fits no group stops the script
+build of ``skip_drop``. A cell whose name fits no group stops the script
 with an error (tests/cases/checks/unit_size_unknown.v).
 
-Against synthesis, 2,431 of its gates were removed or replaced during
-repair. Hold repair, at 13,067 buffers, is the largest addition. Its
+Against synthesis, 2,313 of its gates were removed or replaced during
+repair. Hold repair, at 12,212 buffers, is the largest addition. Its
 history is in runs/route_scan_order.rst and runs/hold_correlation.rst.
+
+The ECO stage adds one slew buffer (``load_slew36328``) and resizes one
+other, so its DEF, from which the hand-off set is written, holds 138,078
+standard cells (``make cell-count``).
 
 Hand-off set
 ------------
@@ -549,17 +553,24 @@ Gray-bus report   yes       one line for each Gray pointer bus with its bits,
                             from the final layout
 ================= ========= ===================================================
 
-The set comes from the layout ``repairs``. It differs from
+The set comes from the layout ``skip_drop``. It differs from
 ``release_1_0``, the layout of release 1.0, by the RTL repairs of eight
-functional faults, a deskew that judges skew at the pins, a short ``tx_clk``
-tree and TX outputs timed in the window after ``tx_clk`` at the pin. Sign-off of
-``repairs`` has so far run its size, placement, routing, parasitics,
-corners, slack, electrical and power checks, which pass (setup slack
-80.8 ps, hold slack 8.2 ps). The other checks, among them the testbench,
-equivalence, ``ir``, DRC, LVS and ``rebuilt``, are left to the whole
-sign-off run that follows. The project's own checks of the set pass on it,
-apart from the constraints check, which has not yet run (below). The status
-table of the README says what is open.
+functional faults, a deskew that judges skew at the pins, the read-side
+drop of a SKIP word that arrives within ``EB_DEPTH`` words after an ALIGN
+while the elastic buffer's fill is high, a short ``tx_clk`` tree and TX
+outputs timed in the window after ``tx_clk`` at the pin.
+
+The whole sign-off run of ``skip_drop`` (``make signoff``) ended with::
+
+  SIGNOFF OPEN hds_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+
+Every check of the sign-off command passed, the testbench, equivalence,
+``ir``, DRC, LVS and ``rebuilt`` among them, with a setup slack of 42.5 ps
+and a hold slack of 8.8 ps. The one open item is the goal
+``bench_line_cycles``, at 5.35 core cycles a line outbound (4.49 inbound)
+against 4.0. The block is therefore not signed off. All 13 of the
+project's own checks passed beside and after the command, the checks of the
+set below among them. The status table of the README says what is open.
 
 Committed views
 ~~~~~~~~~~~~~~~
@@ -577,7 +588,7 @@ built. They must be equal, except that Liberty figures may differ by 1% or
 views into ``handoff/`` in the same commit.
 
 The Gray-bus report names its run and its layout. The run is that of the
-committed views (``repairs``, the default of ``RUN_NAME`` in
+committed views (``skip_drop``, the default of ``RUN_NAME`` in
 ``mk/handoff_checks.mk``, which moves with them) unless
 ``make handoff RUN_NAME=...`` gives another. The layout is named by the first 12 digits of the SHA-256 of the
 DEF and SPEF that the report read. We left out the commit hash, because the
@@ -636,22 +647,20 @@ view with one planted fault, which it must reject.
 The check compares the setup arc of each reset pin with the same clocked
 check in flat timing.
 
-Results on ``repairs``. Each planted fault was rejected. The constraints
-check has not yet run on ``repairs``, and the figures in its row are of
-``release_1_0`` (runs/release_1_0.rst).
+Results on ``skip_drop``, from its whole sign-off run. Each planted fault
+was rejected.
 
 ================= =================================================== ==========
 Check             Result                                              Run time
 ================= =================================================== ==========
-model, slow       passes, every group within 5.0 ps, the largest      12 s model,
-                  difference 4.9 ps (a hold pin of ``fab_req_cmd``)   4 s flat
+model, slow       passes, every group within 5.0 ps, the largest      13 s model,
+                  difference 0.9 ps (a setup pin of ``rx_data2``)     6 s flat
 model, fast       passes, every group within 5.0 ps, the largest      12 s model,
-                  difference 0.3 ps                                   5 s flat
+                  difference 0.4 ps                                   4 s flat
 abstract          passes: 1,552 pins, size, 21 VDD and 21 VSS         not logged
                   supply pins on M9, and M1 to M7 blocked everywhere
                   but the keep-out, which is open
-constraints       on ``release_1_0``, passes, all eight slacks equal  15 min
-                  to sign-off's
+constraints       passes, all eight slacks equal to sign-off's        8 min
 ================= =================================================== ==========
 
 Worst slacks of the hand-off constraints of ``closure`` against its
