@@ -560,9 +560,10 @@ drop of a SKIP word that arrives within ``EB_DEPTH`` words after an ALIGN
 while the elastic buffer's fill is high, a short ``tx_clk`` tree and TX
 outputs timed in the window after ``tx_clk`` at the pin.
 
-The whole sign-off run of ``skip_drop`` (``make signoff``) ended with::
+The latest whole sign-off run of ``skip_drop`` (``make signoff`` on commit
+``4967d46``) ended with::
 
-  SIGNOFF OPEN hds_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+  SIGNOFF OPEN hds_slice (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, levels
 
 Every check of the sign-off command passed, the testbench, equivalence,
 ``ir``, DRC, LVS and ``rebuilt`` among them, with a setup slack of 42.5 ps

@@ -19,32 +19,31 @@ functional faults have been mended in the RTL, the TX outputs are timed in
 the 50 to 400 ps window after `tx_clk` that the documents promise, the
 workload's `line_cycles` is measured at the link (runs/repairs.rst), and
 an elastic buffer drops a SKIP word kept after an ALIGN on its read side
-(runs/skip_drop.rst). The current layout is `skip_drop`, commit 5e65f59.
-`make signoff SIGNOFF_FLAGS=--record` on that commit, from an empty build,
-gave:
+(runs/skip_drop.rst). The current layout is `skip_drop`. A first
+`make signoff SIGNOFF_FLAGS=--record` on commit 5e65f59, from an empty
+build, wrote its figures to runs/signoff.csv. The `port_rules` run then
+gained checks of the deskew range with every lane late and early, and
+`make signoff` on commit 4967d46, in the same build, gave:
 
-    SIGNOFF OPEN hds_slice (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, record
+    SIGNOFF OPEN hds_slice (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, levels
 
 It is not signed off, because the goal `bench_line_cycles` stands open in
-signoff/pending: 4 core cycles a line cannot be met at the link. The run
-wrote its figures to runs/signoff.csv (`--record`), so its own record
-check had nothing to compare. It was not a release run, so the slow
-fault was not planted (5 of 5 faults caught).
+signoff/pending: 4 core cycles a line cannot be met at the link. The
+record check found the figures of the first run again. It was not a
+release run, so the slow fault was not planted (5 of 5 faults caught).
 
 `make signoff` then ends with "not signed off", because only SIGNOFF PASS
 passes. Every other step passed: the layout, and the 13 project checks
-beside and after the command. The port_rules run then gained checks of
-the deskew range with every lane late and early (commit c1e2b31), and
-`signoff run --only bench,coverage,mutants` on that commit gave the
-bench, coverage and mutant rows below. The figures below come from that run and the
-project's checks on `skip_drop`, unless the table names another source.
+beside and after the command. The figures below come from the run on
+4967d46 and the project's checks on `skip_drop`, unless the table names
+another source.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Bench on RTL, twelve runs | pass | 12 of 12 runs (20 of 20 items) | sign-off bench, c1e2b31 |
+| Bench on RTL, twelve runs | pass | 12 of 12 runs (20 of 20 items) | sign-off bench |
 | Bench on the synthesized and final netlists | pass | pass, 24 of 24 items | sign-off gatesim |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 19 of 20; control 109 survives | sign-off mutants, c1e2b31 |
-| Coverage, lines and branches | 90% | 99.87% (2,346 lines) and 99.66% | sign-off coverage, c1e2b31 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30 (one more proved equivalent) and 19 of 20; control 109 survives | sign-off mutants |
+| Coverage, lines and branches | 90% | 99.87% (2,346 lines) and 99.66% | sign-off coverage |
 | `FIGURE line_cycles`, core cycles a 64-byte line at the link, slower direction | at most 4.0 | **missed: 5.35** (DMA read completions out; DMA writes in 4.49). The link carries a line in 4 words, 4.25 core cycles before headers, and a completion line needs 5 words, 5.31 | workload run, signoff/pending |
 | `pio_line_cycles`, a queued burst of 24 lines | at most 9.25 (derived) | 9.00 | workload run |
 | `pio_cut_through_cycles`, a stream at the link rate | at most 5.41 | 5.35 | workload run |
@@ -237,10 +236,11 @@ passing. `make signoff SIGNOFF_FLAGS=--release` makes it a release run,
 which also plants the slow faults, and `make release-record` then writes
 the generated part of the release record from its results, and
 `SIGNOFF_FLAGS=--record` writes the run's figures to runs/signoff.csv for
-the record check of later runs. The run on `skip_drop` from an empty build took 22 min for the layout
-and hand-off views, 2 h 8 min in the command with eight jobs (its
+the record check of later runs. The first run on `skip_drop`, from an empty build, took 22 min for the
+layout and hand-off views, 2 h 8 min in the command with eight jobs (its
 single-thread audit of the constraints ended 2 h 1 min in), and 8 min for
-the hand-off SDC checks after it. The checks that read only the layout run beside the command.
+the hand-off SDC checks after it. The second, on an up-to-date layout,
+took 1 h 58 min in the command and 6 min after it. The checks that read only the layout run beside the command.
 
 `make handoff` writes the hand-off set to `build/flow/handoff`: GDS, LEF,
 Liberty models at the slow and fast corners, routed netlist, SPEF, the SDC
