@@ -1488,6 +1488,14 @@ def link_rules(case, first_line):
     def await_answers(rule):
         case.marker("RESET", ANSWERS_DUE | rule << 8)
 
+    def write_and_read_lines():
+        lines = [fresh_line() for _ in range(3)]
+        for bus in lines:
+            case.dma_write(bus, random_words(rng, 4))
+        for bus in lines:
+            case.dma_read(bus, 4)
+        case.config_read(ref.REG_STATUS)
+
     case.config_write(0x08, DIRECT_BASE)
     case.config_write(0x10, DIRECT_MASK)
     case.config_write(0x18, DIRECT_TBASE)
@@ -1575,12 +1583,7 @@ def link_rules(case, first_line):
                 case.marker("RESET", DESKEW_RANGE | lane << 8 | setting | side)
                 case.barrier()
                 case.config_read(ref.REG_STATUS)
-                lines = [fresh_line() for _ in range(3)]
-                for bus in lines:
-                    case.dma_write(bus, random_words(rng, 4))
-                for bus in lines:
-                    case.dma_read(bus, 4)
-                case.config_read(ref.REG_STATUS)
+                write_and_read_lines()
                 await_answers(RULE_DESKEW)
                 case.barrier()
 
@@ -1589,12 +1592,7 @@ def link_rules(case, first_line):
     case.barrier()
     case.config_read(ref.REG_STATUS)
     for round in range(6):
-        lines = [fresh_line() for _ in range(3)]
-        for bus in lines:
-            case.dma_write(bus, random_words(rng, 4))
-        for bus in lines:
-            case.dma_read(bus, 4)
-        case.config_read(ref.REG_STATUS)
+        write_and_read_lines()
         case.marker("WAIT", 700)
     await_answers(RULE_DESKEW)
     case.barrier()

@@ -866,6 +866,16 @@ module hds_slice_tb;
     u_partner.link_start();
   endtask
 
+  // The core clock is set whatever +period_ns says, as 0.941 ns would hide 188 ppm of the offset.
+  function automatic void skip_hold_rates();
+    core_period = 16.0 / 17.0;
+    for (int lane = 0; lane < 4; lane++)
+      rx_period[lane] = 0.9997;
+    u_partner.align_interval = 960;
+    u_partner.align_interval_max = 1000;
+    u_partner.skip_after_align = 8;
+  endfunction
+
   // The lanes train with `lane` late, or early against the other three, by each skew beyond
   // the deskew range, then by exactly EB_DEPTH - 4 words. For that last restart the partner
   // spaces its align sets by the longest spacing a transmitter may use, so the link must come
@@ -885,12 +895,7 @@ module hds_slice_tb;
     else
       deskew_lanes = $sformatf("lane %0d late", lane);
     if (skip_hold) begin
-      core_period = 16.0 / 17.0;
-      for (int other = 0; other < 4; other++)
-        rx_period[other] = 0.9997;
-      u_partner.skip_after_align = 8;
-      u_partner.align_interval = 960;
-      u_partner.align_interval_max = 1000;
+      skip_hold_rates();
       deskew_setting = "at +300 ppm, core_clk at 17/16 of the word rate and the only skip set 1 to 8 words after each ALIGN";
     end else begin
       deskew_setting = "at one rate";
@@ -1138,15 +1143,9 @@ module hds_slice_tb;
     repeat (4) @(posedge core_clk);
     rx_rst_n[0] = 1'b1;
 
-    // the core clock whatever +period_ns says, as 0.941 ns would hide 188 ppm of the offset
-    core_period = 16.0 / 17.0;
-    for (int lane = 0; lane < 4; lane++)
-      rx_period[lane] = 0.9997;
+    skip_hold_rates();
     u_partner.gap_percent = 0;
     u_partner.junk_percent = 0;
-    u_partner.align_interval = 960;
-    u_partner.align_interval_max = 1000;
-    u_partner.skip_after_align = 8;
     u_partner.watch_words = HOLD_WORDS;
     u_partner.watch_first = -1;
     u_partner.idle_longest = 0;
