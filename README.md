@@ -36,7 +36,9 @@ release run, so the slow fault was not planted (5 of 5 faults caught).
 passes. Every other step passed: the layout, and the 13 project checks
 beside and after the command. The figures below come from the run on
 4967d46 and the project's checks on `skip_drop`, unless the table names
-another source.
+another source. The commits after it change documents, and factor two
+repeated blocks of the testbench (commit 6bd0455), after which the cases
+are byte-equal and the `port_rules` and `ppm_skew` logs are unchanged.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
